@@ -16,7 +16,7 @@ package are_pkg;
   // Flow control
   localparam int P1_CREDITS         = 4;
   localparam int P2_CREDITS         = 2;
-  localparam int TXQ_P1_DEPTH       = 14;
+  localparam int TXQ_P1_DEPTH       = 15;
   localparam int TXQ_P2_DEPTH       = 2;
   localparam int TURN_QUEUE_DEPTH   = 8;
   localparam int RESULT_QUEUE_DEPTH = 2;
