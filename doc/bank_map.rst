@@ -1,0 +1,172 @@
+=================
+ARE Tile Bank Map
+=================
+
+1 Staging
+=========
+
+1.1 Banks and macros
+--------------------
+
+Staging holds the tile's own gradient chunks in two groups. Group t holds the
+contexts whose bit 0 is t and is read only by the lane that adds their phase 1.
+Each group has three logical banks of 256 words of 128 bits, and each bank is
+made of two ``fakeram_256x64`` macros on one address. The twelve macros are
+listed below.
+
+======================================= ===== ==== ======== =====================================
+Macro                                   Group Bank Bits     Reader
+======================================= ===== ==== ======== =====================================
+staging group 0 bank 0 low half         0     0    63:0     row lane with ``add_phase`` 0 (R1)
+staging group 0 bank 0 high half        0     0    127:64
+staging group 0 bank 1 low half         0     1    63:0
+staging group 0 bank 1 high half        0     1    127:64
+staging group 0 bank 2 low half         0     2    63:0
+staging group 0 bank 2 high half        0     2    127:64
+staging group 1 bank 0 low half         1     0    63:0     column lane with ``add_phase`` 0 (C1)
+staging group 1 bank 0 high half        1     0    127:64
+staging group 1 bank 1 low half         1     1    63:0
+staging group 1 bank 1 high half        1     1    127:64
+staging group 1 bank 2 low half         1     2    63:0
+staging group 1 bank 2 high half        1     2    127:64
+======================================= ===== ==== ======== =====================================
+
+1.2 Slots
+---------
+
+A group is divided into 48 slots of 16 words. Slot q lies in bank q mod 3, in
+rows 16 (q div 3) to 16 (q div 3) + 15, so consecutive slots rotate over the
+banks. The slots of each row block are listed below.
+
+========== ====== ====== ======
+Rows       Bank 0 Bank 1 Bank 2
+========== ====== ====== ======
+0 to 15    0      1      2
+16 to 31   3      4      5
+32 to 47   6      7      8
+48 to 63   9      10     11
+64 to 79   12     13     14
+80 to 95   15     16     17
+96 to 111  18     19     20
+112 to 127 21     22     23
+128 to 143 24     25     26
+144 to 159 27     28     29
+160 to 175 30     31     32
+176 to 191 33     34     35
+192 to 207 36     37     38
+208 to 223 39     40     41
+224 to 239 42     43     44
+240 to 255 45     46     47
+========== ====== ====== ======
+
+1.3 Contexts and slices
+-----------------------
+
+Context c lies in group t = c[0] and uses third j = (c >> 1) mod 3 of it.
+Slice s (0 to 31) of the context goes into slot q = (16 j + s) mod 48, and
+word i of the slice into row 16 (q div 3) + i of bank q mod 3. Each slot
+therefore holds one whole slice. The slots of each third follow.
+
+======= ============================== ==============================
+Third j Slices 0 to 15 in slots        Slices 16 to 31 in slots
+======= ============================== ==============================
+0       0 to 15                        16 to 31
+1       16 to 31                       32 to 47
+2       32 to 47                       0 to 15
+======= ============================== ==============================
+
+Contexts 0, 1, 6, 7, 12, 13 and so on use third 0, contexts 2, 3, 8, 9 and so
+on third 1, and contexts 4, 5, 10, 11 and so on third 2. Two contexts of a
+group in number order share one third. The later one stages its slices 0 to 15
+as the earlier one's slices 16 to 31 are read, and its slices 16 to 31 in the
+third that is free. With 40 or 64 contexts this also holds at the wrap from
+the last context number of a group back to 0 or 1. With 80 contexts, contexts
+78 and 0 (and 79 and 1) use the same two thirds, so the wrap waits for the
+whole earlier context.
+
+1.4 Ingest beats
+----------------
+
+Beat b of a context (m = b[7:4], i = b[3:0]) carries word i of slice 2m in
+``tm_in_data[127:0]`` and word i of slice 2m + 1 in ``tm_in_data[255:128]``.
+The two slices fall in adjacent slots, q and q + 1 mod 48, and therefore in
+two different banks of the group.
+
+1.5 Slot use
+------------
+
+A slot is free when it holds no unread word. A beat is written only into free
+slots or into slots that the same context is already filling, and it waits
+otherwise. Every staged word is read exactly once, and a slot is free again
+after its 16th read. ABORT frees every slot of the context. The order of
+access to a bank is given in the ARE Tile Specification, section 6.
+
+2 Partial bank
+==============
+
+2.1 Address map
+---------------
+
+Each partition has a partial bank of 256 words of 128 bits. It is made of two
+macros on one address, the partial bank low half for bits 63:0 and the high
+half for bits 127:64. Its address map follows.
+
+=============== ===================================================================
+Address         Contents
+=============== ===================================================================
+16 r + i        operand region r (0 to 7), word i (0 to 15) of the owned slice of a
+                context with c[3:1] = r
+128 + c         result word of context c
+=============== ===================================================================
+
+The operand region of context c lies in the bank of the lane that adds c's
+phase 2, and its result in the bank of the opposite partition. Each operand
+bank holds only one set type (ARE Tile Specification, section 2.2), so the
+contexts that share a region are those equal modulo 16. A turned sum of word
+i is written at {0, c[3:1], i}, a phase-2 chain of sub-slice k reads
+{0, c[3:1], k[4:1]}, and a result is written at {1, c[6:0]}.
+
+3 Examples
+==========
+
+3.1 Context 5, slice 7, word 3
+------------------------------
+
+Context 5 has c[0] = 1, so it is column-first and lies in staging group 1,
+which the column lane with ``add_phase`` 0 reads. Its third is
+j = (5 >> 1) mod 3 = 2. Slice 7 goes into slot q = (32 + 7) mod 48 = 39, which
+is bank 39 mod 3 = 0. Word 3 is in row 16 x 13 + 3 = 211. The word is
+therefore held in row 211 of staging group 1 bank 0, with bits 63:0 in the low
+half and bits 127:64 in the high half.
+
+Its word index is 7 x 16 + 3 = 115. Slice 7 is 2m + 1 with m = 3, so the word
+arrives in ``tm_in_data[255:128]`` of beat 51 (m = 3, i = 3). The same beat
+carries word 3 of slice 6 in ``tm_in_data[127:0]``, which goes into slot 38,
+row 195 of bank 2. A phase-1 flit of this word carries tag 0x0A73 on a column
+link.
+
+In a tile that owns slice 7 on its column, the phase-1 sum of this word ends
+there. It is turned into the bank of the row lane with ``add_phase`` 1 at
+address {0, 010, 0011} = 35. In phase 2, sub-slices 6 and 7 (k[4:1] = 3) read
+that word, sub-slice 6 adding elements 0 and 1 and sub-slice 7 elements 2 and
+3. A phase-2 flit of sub-slice 7 carries tag 0x0A07 on a row link. With 64
+contexts, region 2 of that bank is shared by contexts 5, 21, 37 and 53.
+
+3.2 Context 12, result
+----------------------
+
+Context 12 has c[0] = 0, so it is row-first. Its phase 2 is added by the
+column lane with ``add_phase`` 1, whose bank holds its operands in region
+c[3:1] = 6, addresses 96 to 111. The result is written by the opposite column
+lane, the one with ``add_phase`` 0, into its own bank at address
+{1, 0001100} = 140.
+
+A RESULT request for context 12 reads address 140 of that bank once the
+context is COMPLETE. The response carries op 0, context 12, state 5 and result
+valid 1, with the result word in bits 127:0, and the context becomes FREE. The
+final sums are elements 2k[0] and 2k[0] + 1, where k is the ``position`` of
+the column lane with ``add_phase`` 1. For k = 9 they are elements 2 and 3, in
+bits 95:64 and 127:96.
+
+In staging, context 12 uses group 0 and third (12 >> 1) mod 3 = 0, so slice s
+lies in slot s.

@@ -1,0 +1,152 @@
+======================
+ARE Tile Design Review
+======================
+
+1 Findings
+==========
+
+The architecture of the tile was reviewed against the requirements by working
+concrete cases through it step by step. Each finding below is such a case
+that fails, and its fix is part of the ARE Tile Specification. A serious
+finding breaks the function, a throughput or latency target, or freedom from
+deadlock. A minor finding has a local cause and a local fix.
+
+The table gives each finding with its failing case, severity, fix or reason
+for none, and the testbench run (``+test=NAME``), assertion, protocol model
+(``make model``) or flow run that covers it. The cases named within a run are
+those of the ARE Tile Specification, section 11.2.
+
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| Finding            | Failing case                                   | Severity | Fix or reason for none                   | Covered by                      |
++====================+================================================+==========+==========================================+=================================+
+| DR-1 Phase-1       | With one of four entries kept for phase 2,     | Serious  | Fixed. Phase 1 owns the four-entry       | - make model, pipeline mesh     |
+| credits            | phase 1 has three credits in a four-cycle loop |          | buffer, phase 2 has its own two entries  |   (early phase-2 flits on both  |
+|                    | and reaches 75% of line rate. With shared      |          | and credits, and the credit loop is      |   dimensions), and the copy     |
+|                    | entries, early phase-2 flits on rows and       |          | exactly four cycles.                     |   whose phase-2 flits do not    |
+|                    | columns can take the last free entries of two  |          |                                          |   wait for release              |
+|                    | full phase-1 rings, and neither ring moves.    |          |                                          | - early phase-2 flit case in    |
+|                    |                                                |          |                                          |   +test=phase2_wait             |
+|                    |                                                |          |                                          | - +test=workload at 90% or      |
+|                    |                                                |          |                                          |   more                          |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-2 Queue         | A link credit reserved at issue is held for 13 | Serious  | Fixed. Each partition has a transmit     | - make model, pipeline fill and |
+| reservation loop   | to 17 cycles, so three credits give about 18%  |          | queue per class (15 and 2 places) that   |   rate, and the copies with the |
+|                    | of line rate.                                  |          | the opposite lane reserves at issue. The |   bubble rule off and with 14   |
+|                    |                                                |          | partition estimate grew to about         |   places                        |
+|                    |                                                |          | 90 x 90 um.                              | - bubble case in                |
+|                    |                                                |          |                                          |   +test=backpressure (no flit   |
+|                    |                                                |          |                                          |   lost or duplicated)           |
+|                    |                                                |          |                                          | - sustained-rate case in        |
+|                    |                                                |          |                                          |   +test=workload                |
+|                    |                                                |          |                                          | - placed area at first          |
+|                    |                                                |          |                                          |   synthesis                     |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-3 Staging       | With a word-modulo-6 map both phase-1 adders   | Serious  | Fixed. Two bank groups of three banks,   | - are_staging assertion         |
+| conflicts          | hit one bank about one cycle in six, and the   |          | each read by one lane only, so the lane  |   (operand read never refused)  |
+|                    | loser has already left its buffer with no way  |          | read always wins. Ingest and             | - +test=workload reports        |
+|                    | to stall. Ingest gets one word per cycle       |          | partial-bank writes are queued, reserved |   ingest rate and queue         |
+|                    | against 1.94 needed.                           |          | at issue where a flit turns or ends.     |   occupancy                     |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-4 Context slot  | A tile that counted only phase-1 sums could    | Serious  | Fixed. States run to COMPLETE and        | - +test=slot_reuse              |
+| reuse              | reopen a slot while a late phase-2 flit of the |          | read-back, a slot is reopened only after |   (back-to-back reuse, a stray  |
+|                    | old context was still on its way, and the flit |          | every tile freed it, and a flit for a    |   flit for a free slot, drop    |
+|                    | added into the new context. Read-back had no   |          | free slot is dropped and counted with    |   counter)                      |
+|                    | sign that a result was final.                  |          | its credit returned.                     |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-5 Phase 1       | A chain reaches a tile that is still ingesting | Serious  | Fixed. START is taken only in STAGED     | - are_staging assertion (no     |
+| before staging     | the context, so the lane reads an unwritten    |          | (every word written), and originations   |   read of an unwritten word)    |
+|                    | word or holds the flit and blocks other        |          | start only then.                         | - +test=workload starts         |
+|                    | contexts.                                      |          |                                          |   contexts as early as the      |
+|                    |                                                |          |                                          |   rules allow                   |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-6 Tag and bank  | Class, 64 to 80 contexts, chain owner and word | Serious  | Fixed. The class follows from the set    | - +test=workload checks every   |
+| use                | index do not fit a 16-bit tag, and two of the  |          | type and the link. The tag is a 7-bit    |   owned element against the     |
+|                    | four partial banks are never written.          |          | context and a 9-bit word, and phase-2    |   reference model at            |
+|                    |                                                |          | results are written into the opposite    |   TRACKER_CONTEXTS 40, 64 and   |
+|                    |                                                |          | bank.                                    |   80                            |
+|                    |                                                |          |                                          | - coverage of writes into all   |
+|                    |                                                |          |                                          |   four partial banks            |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-7 Core reset    | A neighbour that sent three flits just before  | Serious  | Fixed. Link-up handshake with zero       | - make model, link model (core  |
+| and credits        | this tile's core reset never gets their        |          | credits while the peer is down, both     |   reset of either tile in any   |
+|                    | credits back. A tile that resets its credits   |          | sides flushed and restarted empty with   |   cycle), and the copies with 3 |
+|                    | to full overfills a neighbour that still holds |          | full credits, lost contexts flagged      |   phase-2 credits and with a    |
+|                    | old flits.                                     |          | failed.                                  |   2-cycle hold-down             |
+|                    |                                                |          |                                          | - one-cycle reset case in       |
+|                    |                                                |          |                                          |   +test=core_reset              |
+|                    |                                                |          |                                          | - credit overfill case in       |
+|                    |                                                |          |                                          |   +test=link_flap               |
+|                    |                                                |          |                                          | - an access in the first cycle  |
+|                    |                                                |          |                                          |   after the reset or link-up in |
+|                    |                                                |          |                                          |   both runs                     |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-8 Configuration | A ring write or ring reset changes the lane    | Serious  | Fixed. The lanes use a core-side copy,   | - +test=ring_reset              |
+| under traffic      | roles while flits are in flight, a phase-1 sum |          | loaded only while every context is FREE  | - +test=ring_config (a write    |
+|                    | is forwarded instead of turned, and its        |          | or OPEN. A ring reset leaves the copy.   |   during traffic takes effect   |
+|                    | context never completes.                       |          |                                          |   only when idle)               |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-9 Scan and link | In shift, tx_valid and rx_credit come from     | Minor    | Fixed. The link outputs are held low     | - Scan shift simulation         |
+| outputs            | scan flops, and a neighbour in func counts     |          | while scan_en or reset is active.        |   through every chain, with     |
+|                    | them.                                          |          |                                          |   the link outputs checked      |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-10 In-place     | Two sub-slices share an operand word, so       | Minor    | Fixed. Results go to the opposite bank,  | - +test=workload element        |
+| phase-2 write      | writing a result over its operand would        |          | and the adders add only the sub-slice's  |   checks                        |
+|                    | destroy an operand that a later chain still    |          | elements.                                | - +test=fp_special (carried     |
+|                    | reads.                                         |          |                                          |   elements bit-exact)           |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-11 Mirrored pin | Mirroring keeps the master's horizontal edges  | Minor    | Fixed in part. Link pins on the top edge | - Top placement, with the wire  |
+| groups             | horizontal, so the e and w instances had both  |          | in the right half, inner pins on the     |   length of each interface      |
+|                    | pin groups on the wrong edges, with about      |          | bottom edge in the left half, staging    |   measured                      |
+|                    | 1,100 wires each over the partition.           |          | macros 4, 4, 2 and 2 in the pockets. The |                                 |
+|                    |                                                |          | e and w link wires still run about 45 um |                                 |
+|                    |                                                |          | over the partition, and their inner pins |                                 |
+|                    |                                                |          | sit 40.5 um from the centre square.      |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-12 Operand      | Registering both sides of every boundary adds  | Minor    | Fixed. The request goes from the         | - Placed timing of the operand  |
+| request boundary   | a cycle to the operand path.                   |          | partition's output register through      |   request path at SS            |
+|                    |                                                |          | arbitration to the macro pins in one     |                                 |
+|                    |                                                |          | cycle, and that path is budgeted.        |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-13 Start before | A row-first context staged in every tile of    | Serious  | Fixed in this specification by a module  | - +test=phase2_wait (phase-2    |
+| the whole mesh     | row 0 is started there while row 1 still       |          | rule. A context is started only after    |   flits for a staged,           |
+| staged             | ingests it. About 760 cycles later the phase-2 |          | every tile of the mesh has staged it.    |   unreleased context wait and   |
+|                    | flits reach row 1, meet a free slot and are    |          |                                          |   are not dropped)              |
+|                    | dropped, so their owners never complete.       |          |                                          |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-14 Free while   | A tile that has written its result and read    | Serious  | Fixed by pass counting. COMPLETE also    | - +test=slot_reuse (the last    |
+| sums still pass    | its last operand is read back and freed while  |          | needs the configured number of PASS      |   pass arrives after the        |
+|                    | another owner's phase-2 sum is still coming    |          | events (496 + 31 on a full line).        |   result write, and the         |
+|                    | back through its passing lane, about 370       |          |                                          |   context stays RELEASED until  |
+|                    | cycles later. The sum is dropped and its owner |          |                                          |   it does)                      |
+|                    | never completes.                               |          |                                          |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-15 Start stuck  | With START on the ingest data port, the START  | Serious  | Fixed. Commands have their own channel,  | - +test=slot_reuse (START       |
+| behind data        | waits behind a beat of the next context, which |          | whose ready is low only in reset.        |   taken while tm_in_ready is    |
+|                    | waits for slots that only the started context  |          |                                          |   held low by a waiting beat)   |
+|                    | frees, and the line hangs.                     |          |                                          |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-16 Staging      | A tile uses a context's words over about 760   | Serious  | Open. Reuse per 16-word slot is          | - +test=slot_reuse (per-slot    |
+| reuse over the     | cycles of ring delay. Half of the next context |          | specified. The sustained run with the    |   reuse)                        |
+| real ring delay    | reuses the space of slices that some tiles     |          | full ring delay is not built, because a  | - the full-ring-delay run is    |
+|                    | read last, so it is staged only about 760      |          | one-tile bench with prompt neighbours    |   open                          |
+|                    | cycles later, and a link carries 527 flits in  |          | cannot show it.                          |                                 |
+|                    | that time, about 69% of line rate.             |          |                                          |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-17 Context lost | A core reset in one tile loses its part of a   | Serious  | Fixed. ABORT returns a context in any    | - +test=link_flap (failed       |
+| by one tile's      | context. A distant tile that saw no link drop  |          | state to FREE and frees its staging, and |   flag, ABORT, slots freed,     |
+| reset              | keeps about 300 staged words of that context   |          | the module sends it to every tile after  |   the context reopened and      |
+|                    | for good, and its staging for the set type     |          | a failure.                               |   staged again)                 |
+|                    | stops.                                         |          |                                          |                                 |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+| DR-18 Phase-2 tag  | The two sub-slices of one operand word have    | Serious  | Fixed. In phase 2, word[4:0] is the      | - +test=phase2_wait (both       |
+|                    | different owners but carried the same word     |          | sub-slice and word[8:5] is zero.         |   sub-slices of one word, a     |
+|                    | tag, so a tile could take another tile's sum.  |          |                                          |   nonzero word[8:5] dropped     |
+|                    |                                                |          |                                          |   and counted)                  |
+|                    |                                                |          |                                          | - +test=workload element        |
+|                    |                                                |          |                                          |   checks                        |
++--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
+
+
+DR-16 stays open. The per-slot reuse that it needs is specified and is checked
+by ``+test=slot_reuse``, but sustained throughput with the full ring delay can
+only be shown with a model of a whole line of tiles, which is not built.
