@@ -1,0 +1,172 @@
+// ============================================================================
+// are_link_rx.sv
+// Link receive register, link-up and class buffers
+// ============================================================================
+
+module are_link_rx
+  import are_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  // Configuration
+  input  logic                    link_enable,
+  input  logic                    dimension,
+  input  logic [4:0]              position,
+
+  // Link
+  input  logic [FLIT_BITS-1:0]    rx_flit,
+  input  logic                    rx_valid,
+  output logic [1:0]              rx_credit,
+  output logic                    up_out,
+  input  logic                    up_in,
+  output logic                    link_up,
+  output logic                    link_up_level,
+
+  // Buffer heads
+  output logic [CONTEXT_BITS-1:0] arrival_context,
+  output logic                    phase1_valid,
+  output logic                    phase1_stored,
+  output logic [CONTEXT_BITS-1:0] phase1_stored_context,
+  output logic [FLIT_BITS-1:0]    phase1_flit,
+  output logic                    phase1_ends,
+  output logic                    phase1_error,
+  input  logic                    phase1_pop,
+  output logic                    phase2_valid,
+  output logic                    phase2_stored,
+  output logic [CONTEXT_BITS-1:0] phase2_stored_context,
+  output logic [FLIT_BITS-1:0]    phase2_flit,
+  output logic                    phase2_ends,
+  output logic                    phase2_error,
+  input  logic                    phase2_pop
+);
+
+  // ==========================================================================
+  // Boundary registers
+  // ==========================================================================
+
+  logic                 rx_valid_q;
+  logic [FLIT_BITS-1:0] rx_flit_q;
+  logic                 up_in_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_valid_q <= 1'b0;
+      up_in_q    <= 1'b0;
+    end else begin
+      rx_valid_q <= rx_valid;
+      up_in_q    <= up_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_flit_q <= rx_flit;
+  end
+
+  // A second copy of the context field serves only the lane's context
+  // lookups, away from the fanout of the flit register. keep stops
+  // synthesis from merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    arrival_context <= rx_flit[FLIT_BITS-1 -: CONTEXT_BITS];
+  end
+
+  // ==========================================================================
+  // Link-up
+  // ==========================================================================
+
+  // up_out stays low for the first eight cycles after reset is released at
+  // the port. One of them is spent in the reset register of the partition.
+  logic [2:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 3'd6;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= 3'd0;
+      up_out       <= 1'b0;
+    end else begin
+      if (!settled) begin
+        settle_count <= settle_count + 3'd1;
+      end
+      up_out <= settled && link_enable;
+    end
+  end
+
+  assign link_up = up_out && up_in_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_up_level <= 1'b0;
+    end else begin
+      link_up_level <= link_up;
+    end
+  end
+
+  // ==========================================================================
+  // Class buffers
+  // ==========================================================================
+
+  // Phase 1 when the context's set type matches the link dimension
+  logic accept;
+  logic phase2_flit_in;
+
+  assign accept         = rx_valid_q && link_up;
+  assign phase2_flit_in = rx_flit_q[FLIT_BITS-7] ^ dimension;
+
+  // A link that goes down empties both buffers without returning credits
+  are_rx_buffer #(
+    .DEPTH  (P1_CREDITS),
+    .PHASE2 (1'b0)
+  ) u_phase1_buffer (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (!link_up),
+    .position       (position),
+    .push           (accept && !phase2_flit_in),
+    .push_flit      (rx_flit_q),
+    .head_valid     (phase1_valid),
+    .head_stored    (phase1_stored),
+    .head_flit      (phase1_flit),
+    .stored_context (phase1_stored_context),
+    .head_ends      (phase1_ends),
+    .head_error     (phase1_error),
+    .pop            (phase1_pop)
+  );
+
+  are_rx_buffer #(
+    .DEPTH  (P2_CREDITS),
+    .PHASE2 (1'b1)
+  ) u_phase2_buffer (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (!link_up),
+    .position       (position),
+    .push           (accept && phase2_flit_in),
+    .push_flit      (rx_flit_q),
+    .head_valid     (phase2_valid),
+    .head_stored    (phase2_stored),
+    .head_flit      (phase2_flit),
+    .stored_context (phase2_stored_context),
+    .head_ends      (phase2_ends),
+    .head_error     (phase2_error),
+    .pop            (phase2_pop)
+  );
+
+  // ==========================================================================
+  // Credit return
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_credit <= 2'b00;
+    end else begin
+      rx_credit <= {phase2_pop, phase1_pop};
+    end
+  end
+
+endmodule
