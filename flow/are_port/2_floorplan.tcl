@@ -1,0 +1,174 @@
+# =============================================================================
+# 2_floorplan.tcl -- are_port outline, partial bank, pins and taps
+# =============================================================================
+
+source flow/common/platform.tcl
+source flow/$design/settings.tcl
+source flow/common/report.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs] {
+  read_lef $lef
+}
+source flow/common/libraries.tcl
+
+read_verilog $results/1_synth.v
+link_design $synth_top
+source flow/common/estimates.tcl
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Square core at the starting utilization, from the synthesized cells and the
+# macros, rounded up to a whole number of rows. A row height is five sites,
+# so the side is on both grids.
+set cell_area  0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+
+set core_side [expr {ceil(sqrt($cell_area / $core_utilization) / $row_height) * $row_height}]
+set die_side  [expr {$core_side + 2 * $core_margin_um}]
+set core_low  $core_margin_um
+set core_high [expr {$core_margin_um + $core_side}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_side $die_side] \
+  -core_area [list $core_low $core_low $core_high $core_high] \
+  -site      $site
+source $kit/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cell and macro area %.1f um2, core %.2f um, die %.2f um" $cell_area $core_side $die_side]
+
+# -----------------------------------------------------------------------------
+# Partial bank
+# -----------------------------------------------------------------------------
+
+# The two halves of the bank share one address. They stand one above the other
+# against the right core edge, u_sram_lo at the bottom next to the inner pins,
+# with their left-edge M4 pins toward the lane logic. The x position is on the
+# site grid and the y position on the M4 pitch, which puts the pins on tracks.
+set m4       [[ord::get_db_tech] findLayer M4]
+set m4_pitch [expr {[$m4 getPitch] / double($dbu)}]
+set stack_y  [expr {ceil($core_low / $m4_pitch) * $m4_pitch}]
+foreach name [lsort -decreasing [lmap inst $macros {$inst getName}]] {
+  set master [[$block findInst $name] getMaster]
+  set width  [expr {[$master getWidth]  / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set x      [expr {$core_high - ceil($width / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $stack_y] -orientation R0
+  set stack_y [expr {$stack_y + $height}]
+}
+
+# No rows within the halo, so the pin edge stays clear for access.
+cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Pin slots on the vertical layers along one edge, between two x positions,
+# every pin_spacing_tracks tracks, clear of the M5 supply straps.
+proc edge_slots {x_low x_high} {
+  global pin_layers_vertical pin_spacing_tracks strap_layer strap_offset_um
+  global strap_pitch_um strap_width_um strap_spacing_um core_low
+  set slots {}
+  foreach layer $pin_layers_vertical {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid       [[ord::get_db_block] findTrackGrid $tech_layer]
+    set dbu        [[ord::get_db_block] getDbUnitsPerMicron]
+    set pitch      [expr {[$tech_layer getPitchX] / double($dbu)}]
+    set offset     [expr {[lindex [$grid getGridX] 0] / double($dbu)}]
+    set step       [expr {$pitch * $pin_spacing_tracks}]
+    set x          [expr {$offset + ceil(($x_low - $offset) / $step) * $step}]
+    for {} {$x <= $x_high} {set x [expr {$x + $step}]} {
+      if {$layer eq $strap_layer} {
+        set phase [expr {fmod($x - $core_low - $strap_offset_um, $strap_pitch_um)}]
+        if {$phase < 0} {
+          set phase [expr {$phase + $strap_pitch_um}]
+        }
+        # The strap pair plus two tracks either side, since pdngen snaps
+        # the straps to the track grid.
+        set keep_out [expr {2 * $strap_width_um + $strap_spacing_um + 2 * $pitch}]
+        if {$phase < $keep_out || $phase > $strap_pitch_um - 2 * $pitch} {
+          continue
+        }
+      }
+      lappend slots [list $x $layer [expr {[$tech_layer getWidth] / double($dbu)}]]
+    }
+  }
+  return [lsort -real -index 0 $slots]
+}
+
+# Ports in pattern order, each bus in bit order, each port once.
+set placed {}
+proc ports_of {patterns} {
+  upvar placed placed
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+      if {$port ni $placed} {
+        lappend names $port
+        lappend placed $port
+      }
+    }
+  }
+  return $names
+}
+
+set link_pins  [ports_of $link_pin_patterns]
+set inner_pins [ports_of $inner_pin_patterns]
+
+foreach port [lmap port [get_ports *] {get_full_name $port}] {
+  if {$port ni $placed} {
+    error "port $port is in no pin group"
+  }
+}
+
+# Link group on the top edge, centred at three quarters of the width.
+set center   [expr {$link_pin_center * $die_side}]
+set slots    [edge_slots [expr {$die_side / 2}] [expr {$die_side - $core_margin_um}]]
+set nearest  [lsearch -real -sorted -bisect -index 0 $slots $center]
+set first    [expr {$nearest - [llength $link_pins] / 2}]
+if {$first < 0 || $first + [llength $link_pins] > [llength $slots]} {
+  error "link group of [llength $link_pins] pins does not fit the right half of the top edge"
+}
+foreach port $link_pins slot [lrange $slots $first [expr {$first + [llength $link_pins] - 1}]] {
+  lassign $slot x layer width
+  place_pin -pin_name $port -layer $layer -location [list $x [expr {$die_side - $pin_length_um / 2}]] -pin_size [list $width $pin_length_um] -force_to_die_boundary
+}
+
+# Inner group on the bottom edge, in the left half, first pattern next to the
+# middle of the edge where the channel to the centre opens.
+set slots    [edge_slots $core_margin_um [expr {$die_side / 2}]]
+set count    [llength $inner_pins]
+if {$count > [llength $slots]} {
+  error "inner group of $count pins does not fit the left half of the bottom edge ([llength $slots] slots)"
+}
+set slots    [lrange $slots end-[expr {$count - 1}] end]
+foreach port $inner_pins slot [lreverse $slots] {
+  lassign $slot x layer width
+  place_pin -pin_name $port -layer $layer -location [list $x [expr {$pin_length_um / 2}]] -pin_size [list $width $pin_length_um] -force_to_die_boundary
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+tapcell \
+  -distance       $tap_distance_um \
+  -tapcell_master $tap_cell \
+  -endcap_master  $tap_cell
+
+report_stage 2_floorplan
+write_db $results/2_floorplan.odb

@@ -1,0 +1,51 @@
+# =============================================================================
+# views.tcl -- are_port abstract and timing view, one corner
+# =============================================================================
+
+source flow/common/platform.tcl
+source flow/$design/settings.tcl
+
+# A session with several corners gives every view the slow clock-to-output,
+# so each corner's view is written in a run of its own.
+set corner $::env(CORNER)
+if {$corner ni $corners} {
+  error "corner $corner is not one of $corners"
+}
+set abstract_corner [lindex $corners 0]
+set corners [list $corner]
+
+source flow/common/libraries.tcl
+
+read_db $results/4_place.odb
+source flow/common/estimates.tcl
+
+# The SDC leaves out set_driving_cell while writing_views is set, because
+# write_timing_model would add the clock driver's delay to every arc.
+set ::writing_views 1
+read_sdc $::env(SDC)
+
+estimate_parasitics -placement
+
+# Before the clock tree is built, one clock gate drives a whole register bank
+# and the model would take that delay as the insertion of every register.
+# Under ideal clocks the top subtracts the insertion from every output arc,
+# so a placement view carries no clock gate delay and a zero insertion, as
+# the partition's own placement timing does.
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $gate]
+  sta::set_assigned_delay -cell -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0
+}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+set views $results/views
+file mkdir $views
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The abstract is the same at every corner and is written once.
+if {$corner eq $abstract_corner} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
