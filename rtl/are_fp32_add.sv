@@ -15,13 +15,6 @@ module are_fp32_add (
   // Stage 1: order, exponent difference, alignment
   // ==========================================================================
 
-  // A masked element adds -0 instead of b. That returns a bit for bit for
-  // every a, including -0, infinities and NaN payloads, because the NaN and
-  // infinity results below are raised only while adding.
-  logic [31:0] operand;
-
-  assign operand = add_enable ? b : 32'h8000_0000;
-
   // Unpack
   logic [7:0]  a_exponent;
   logic [7:0]  b_exponent;
@@ -35,19 +28,19 @@ module are_fp32_add (
   logic        b_inf;
 
   assign a_exponent = a[30:23];
-  assign b_exponent = operand[30:23];
+  assign b_exponent = b[30:23];
 
   // Subnormals share the scale of exponent 1 and have no hidden bit
   assign a_scale = {a_exponent[7:1], a_exponent[0] | (a_exponent == 8'd0)};
   assign b_scale = {b_exponent[7:1], b_exponent[0] | (b_exponent == 8'd0)};
 
   assign a_significand = {a_exponent != 8'd0, a[22:0]};
-  assign b_significand = {b_exponent != 8'd0, operand[22:0]};
+  assign b_significand = {b_exponent != 8'd0, b[22:0]};
 
   assign a_nan = (a_exponent == 8'hFF) && (a[22:0] != 23'd0);
-  assign b_nan = (b_exponent == 8'hFF) && (operand[22:0] != 23'd0);
+  assign b_nan = (b_exponent == 8'hFF) && (b[22:0] != 23'd0);
   assign a_inf = (a_exponent == 8'hFF) && (a[22:0] == 23'd0);
-  assign b_inf = (b_exponent == 8'hFF) && (operand[22:0] == 23'd0);
+  assign b_inf = (b_exponent == 8'hFF) && (b[22:0] == 23'd0);
 
   // Order by magnitude
   logic        a_larger;
@@ -57,11 +50,11 @@ module are_fp32_add (
   logic [7:0]  large_scale;
   logic [23:0] large_significand;
 
-  assign a_larger        = a[30:0] >= operand[30:0];
-  assign equal_magnitude = a[30:0] == operand[30:0];
-  assign subtract        = a[31] ^ operand[31];
+  assign a_larger        = a[30:0] >= b[30:0];
+  assign equal_magnitude = a[30:0] == b[30:0];
+  assign subtract        = a[31] ^ b[31];
 
-  assign large_sign        = a_larger ? a[31] : operand[31];
+  assign large_sign        = a_larger ? a[31] : b[31];
   assign large_scale       = a_larger ? a_scale : b_scale;
   assign large_significand = a_larger ? a_significand : b_significand;
 
@@ -130,15 +123,31 @@ module are_fp32_add (
   logic        stage1_inf;
   logic        stage1_cancel;
 
+  // A masked element loads the values that a + (-0) would give, so the
+  // mask stays out of the alignment path. The sum then returns a bit for
+  // bit for every a, including -0, infinities and NaN payloads, because the
+  // NaN and infinity results are raised only while adding.
   always_ff @(posedge clk) begin
-    stage1_sign     <= large_sign;
-    stage1_subtract <= subtract;
-    stage1_scale    <= large_scale;
-    stage1_large    <= large_significand;
-    stage1_small    <= small_aligned;
-    stage1_nan      <= nan_result;
-    stage1_inf      <= inf_result;
-    stage1_cancel   <= cancel_result;
+    if (add_enable) begin
+      stage1_sign     <= large_sign;
+      stage1_subtract <= subtract;
+      stage1_scale    <= large_scale;
+      stage1_large    <= large_significand;
+      stage1_small    <= small_aligned;
+      stage1_cancel   <= cancel_result;
+    end else begin
+      stage1_sign     <= a[31];
+      stage1_subtract <= !a[31];
+      stage1_scale    <= a_scale;
+      stage1_large    <= a_significand;
+      stage1_small    <= 27'd0;
+      stage1_cancel   <= !a[31] && (a[30:0] == 31'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_nan <= nan_result;
+    stage1_inf <= inf_result;
   end
 
   // ==========================================================================

@@ -68,8 +68,6 @@ module are_lane
 );
 
   localparam int CONTEXT_SPACE = 1 << CONTEXT_BITS;
-  localparam int SELECT_COPIES = 8;
-  localparam int SELECT_WIDTH  = DATA_BITS / SELECT_COPIES;
 
   // ==========================================================================
   // Boundary registers
@@ -452,9 +450,24 @@ module are_lane
     .q       (stage1_data)
   );
 
-  // Request fields come straight from the stage-1 tag register
-  assign opd_req_context   = stage1_tag[TAG_BITS-1 -: CONTEXT_BITS];
-  assign opd_req_word      = stage1_tag[WORD_BITS-1:0];
+  // The request port has its own copy of the stage-1 tag, so that its
+  // flops drive nothing but the port. The output budget leaves too little
+  // for a shared flop and its buffering.
+  logic [TAG_BITS-1:0] request_tag;
+
+  are_gated_register #(
+    .WIDTH (TAG_BITS)
+  ) u_request_tag (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (reset),
+    .enable  (select_any),
+    .d       (select_tag),
+    .q       (request_tag)
+  );
+
+  assign opd_req_context   = request_tag[TAG_BITS-1 -: CONTEXT_BITS];
+  assign opd_req_word      = request_tag[WORD_BITS-1:0];
   assign trk_event_context = stage1_tag[TAG_BITS-1 -: CONTEXT_BITS];
   assign bank_read_address = {1'b0, stage1_tag[WORD_BITS+3:WORD_BITS+1], stage1_tag[4:1]};
 
@@ -462,24 +475,22 @@ module are_lane
   // Stages 2 to 4: matched delay of the operand read
   // ==========================================================================
 
-  logic                     stage2_valid;
-  logic [1:0]               stage2_op;
-  logic                     stage2_class;
-  logic                     stage2_add;
-  logic                     stage2_origin;
-  logic [FLIT_BITS-1:0]     stage2_flit;
-  logic                     stage3_valid;
-  logic [1:0]               stage3_op;
-  logic                     stage3_class;
-  logic                     stage3_add;
-  logic                     stage3_origin;
-  logic [FLIT_BITS-1:0]     stage3_flit;
-  logic                     stage4_valid;
-  logic [1:0]               stage4_op;
-  logic                     stage4_class;
-  logic [TAG_BITS-1:0]      stage4_tag;
-  logic [3:0]               stage4_add_mask;
-  logic [SELECT_COPIES-1:0] stage4_take_staging;
+  logic                 stage2_valid;
+  logic [1:0]           stage2_op;
+  logic                 stage2_class;
+  logic                 stage2_add;
+  logic                 stage2_origin;
+  logic [FLIT_BITS-1:0] stage2_flit;
+  logic                 stage3_valid;
+  logic [1:0]           stage3_op;
+  logic                 stage3_class;
+  logic                 stage3_add;
+  logic [FLIT_BITS-1:0] stage3_flit;
+  logic                 stage4_valid;
+  logic [1:0]           stage4_op;
+  logic                 stage4_class;
+  logic [TAG_BITS-1:0]  stage4_tag;
+  logic [3:0]           stage4_add_mask;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -501,7 +512,6 @@ module are_lane
     stage3_op     <= stage2_op;
     stage3_class  <= stage2_class;
     stage3_add    <= stage2_add;
-    stage3_origin <= stage2_origin;
     stage4_op     <= stage3_op;
     stage4_class  <= stage3_class;
   end
@@ -539,20 +549,13 @@ module are_lane
     .q       (stage4_tag)
   );
 
-  // A phase-2 add covers elements 2k[0] and 2k[0]+1 of the word
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ELEMENTS; e++) begin
-      stage4_add_mask[e] <= stage3_add && (!stage3_class || (stage3_flit[DATA_BITS] == e[1]));
-    end
-  end
-
-  // The operand select is kept in eight copies of 16 loads each, so that
-  // it reaches the adders without a buffer tree. keep stops synthesis from
-  // merging the copies.
-  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_select
+  // Add mask, one flop per adder. A phase-2 add covers elements 2k[0] and
+  // 2k[0]+1 of the word. keep stops synthesis from merging the flops of two
+  // elements that always share a value.
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_mask
     (* keep *)
     always_ff @(posedge clk) begin
-      stage4_take_staging[g] <= !stage3_class && (stage3_add || stage3_origin);
+      stage4_add_mask[e] <= stage3_add && (!stage3_class || (stage3_flit[DATA_BITS] == 1'(e / 2)));
     end
   end
 
@@ -560,8 +563,8 @@ module are_lane
   // Adder operands
   // ==========================================================================
 
-  // Operands are set up in registers so that only one 2:1 mux, on input a,
-  // lies in front of the adders. Addition is commutative, so a phase-1 add
+  // Both operands are selected before their registers, so that the adders
+  // start straight from flops. Addition is commutative, so a phase-1 add
   // takes the staging operand on a and the flit on b. Elements that are not
   // added copy input a, which is the flit for a phase-2 add or a pass and
   // the operand for an origination.
@@ -572,21 +575,34 @@ module are_lane
   //   pass               flit                (unused)
   //   phase-1 origin     staging operand     (unused)
   //   phase-2 origin     bank operand        (unused)
-  logic [DATA_BITS-1:0] staging_operand;
+  logic [ELEMENTS-1:0]  stage3_take_staging;
+  logic [ELEMENTS-1:0]  stage3_take_bank;
+  logic [DATA_BITS-1:0] first_select;
   logic [DATA_BITS-1:0] stage4_first;
   logic [DATA_BITS-1:0] stage4_second;
 
-  // Staging operand, registered at the input in its arrival cycle
-  are_gated_register #(
-    .WIDTH (DATA_BITS)
-  ) u_staging_operand (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .clear   (1'b0),
-    .enable  (stage3_valid && !stage3_class && (stage3_add || stage3_origin)),
-    .d       (opd_data),
-    .q       (staging_operand)
-  );
+  // Input a select, one copy per adder to keep its fanout local. keep stops
+  // synthesis from merging the copies.
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage3_take_staging[e] <= !stage2_class && (stage2_add || stage2_origin);
+      stage3_take_bank[e]    <= stage2_class && stage2_origin;
+    end
+  end
+
+  // The staging operand is registered at the input in its arrival cycle
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_first
+    always_comb begin
+      if (stage3_take_staging[e]) begin
+        first_select[32*e +: 32] = opd_data[32*e +: 32];
+      end else if (stage3_take_bank[e]) begin
+        first_select[32*e +: 32] = bank_read_data[32*e +: 32];
+      end else begin
+        first_select[32*e +: 32] = stage3_flit[32*e +: 32];
+      end
+    end
+  end
 
   are_gated_register #(
     .WIDTH (DATA_BITS)
@@ -595,7 +611,7 @@ module are_lane
     .scan_en (scan_en),
     .clear   (1'b0),
     .enable  (stage3_valid),
-    .d       (stage3_origin ? bank_read_data : stage3_flit[DATA_BITS-1:0]),
+    .d       (first_select),
     .q       (stage4_first)
   );
 
@@ -614,18 +630,13 @@ module are_lane
   // Stages 5 to 7: adders
   // ==========================================================================
 
-  logic [DATA_BITS-1:0] addend;
   logic [DATA_BITS-1:0] sum;
-
-  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_addend
-    assign addend[SELECT_WIDTH*g +: SELECT_WIDTH] = stage4_take_staging[g] ? staging_operand[SELECT_WIDTH*g +: SELECT_WIDTH] : stage4_first[SELECT_WIDTH*g +: SELECT_WIDTH];
-  end
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_adder
     are_fp32_add u_add (
       .clk        (clk),
       .add_enable (stage4_add_mask[e]),
-      .a          (addend[32*e +: 32]),
+      .a          (stage4_first[32*e +: 32]),
       .b          (stage4_second[32*e +: 32]),
       .sum        (sum[32*e +: 32])
     );

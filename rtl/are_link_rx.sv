@@ -80,22 +80,39 @@ module are_link_rx
   // the port. One of them is spent in the reset register of the partition.
   logic [2:0] settle_count;
   logic       settled;
+  logic       up_out_internal;
 
   assign settled = settle_count == 3'd6;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       settle_count <= 3'd0;
-      up_out       <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  // The port flop drives only the long wire to the die edge, and a second
+  // copy feeds the link-up logic. keep stops synthesis from merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      up_out <= 1'b0;
     end else begin
-      if (!settled) begin
-        settle_count <= settle_count + 3'd1;
-      end
       up_out <= settled && link_enable;
     end
   end
 
-  assign link_up = up_out && up_in_q;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      up_out_internal <= 1'b0;
+    end else begin
+      up_out_internal <= settled && link_enable;
+    end
+  end
+
+  assign link_up = up_out_internal && up_in_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -5,7 +5,7 @@
 package are_pkg;
 
   // Sizing
-  localparam int TRACKER_CONTEXTS   = 64;
+  localparam int TRACKER_CONTEXTS   = 40;
   localparam int CONTEXT_BITS       = 7;
   localparam int WORD_BITS          = 9;
   localparam int DATA_BITS          = 128;

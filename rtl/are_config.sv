@@ -1,0 +1,94 @@
+// =============================================================================
+// are_config.sv -- core-side copy of the lane configuration
+// =============================================================================
+
+module are_config (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             ring_reset,
+
+  input  logic [3:0][13:0] lane_control,
+  input  logic [3:0][9:0]  lane_pass,
+  input  logic             load_request,
+  output logic             load_acknowledge,
+  input  logic             idle,
+
+  output logic [3:0]       link_enable,
+  output logic [3:0]       add_phase,
+  output logic [3:0][4:0]  position,
+  output logic [3:0][4:0]  origin,
+  output logic [3:0][1:0]  turn_target,
+  output logic [3:0][9:0]  pass_count
+);
+
+  // ---------------------------------------------------------------------------
+  // Synchronizers
+  // ---------------------------------------------------------------------------
+
+  // The ring reset is watched through a synchronizer that the core reset
+  // must not clear, or a power-on reset could never be seen.
+  logic request_seen;
+  logic ring_reset_seen;
+
+  are_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk   (clk),
+    .reset (reset),
+    .d     (load_request),
+    .q     (request_seen)
+  );
+
+  are_sync #(
+    .WIDTH (1)
+  ) u_ring_reset_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (ring_reset),
+    .q     (ring_reset_seen)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Copy
+  // ---------------------------------------------------------------------------
+
+  // Ring registers 0..7 hold still while the request is up, so they are
+  // sampled directly under the synchronized request.
+  logic             load;
+  logic             clear;
+  logic [3:0][13:0] control_copy;
+
+  assign load  = request_seen & ~load_acknowledge & idle & ~reset;
+  assign clear = reset & ring_reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_acknowledge <= 1'b0;
+    end else if (load) begin
+      load_acknowledge <= 1'b1;
+    end else if (~request_seen) begin
+      load_acknowledge <= 1'b0;
+    end
+  end
+
+  are_gated_register #(
+    .WIDTH (4 * 14 + 4 * 10)
+  ) u_copy (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .enable  (load),
+    .d       ({lane_control, lane_pass}),
+    .q       ({control_copy, pass_count})
+  );
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    assign link_enable[l] = control_copy[l][0];
+    assign add_phase[l]   = control_copy[l][1];
+    assign position[l]    = control_copy[l][6:2];
+    assign origin[l]      = control_copy[l][11:7];
+    assign turn_target[l] = control_copy[l][13:12];
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+// =============================================================================
+// are_tm_in.sv -- tile-memory ingest data and command channels
+// =============================================================================
+
+module are_tm_in
+  import are_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  input  logic                    tm_in_valid,
+  output logic                    tm_in_ready,
+  input  logic [CONTEXT_BITS-1:0] tm_in_context,
+  input  logic [7:0]              tm_in_beat,
+  input  logic [2*DATA_BITS-1:0]  tm_in_data,
+
+  input  logic                    tm_in_cmd_valid,
+  output logic                    tm_in_cmd_ready,
+  input  logic [1:0]              tm_in_cmd_op,
+  input  logic [CONTEXT_BITS-1:0] tm_in_cmd_context,
+
+  output logic                    beat_valid,
+  output logic [CONTEXT_BITS-1:0] beat_context,
+  output logic [4:0]              beat_pair,
+  output logic [1:0]              beat_bank_low,
+  output logic [1:0]              beat_bank_high,
+  output logic [7:0]              beat_row_low,
+  output logic [7:0]              beat_row_high,
+  output logic [2*DATA_BITS-1:0]  beat_data,
+  input  logic                    beat_take,
+
+  output logic                    command_valid,
+  output logic [1:0]              command_op,
+  output logic [CONTEXT_BITS-1:0] command_context
+);
+
+  // ---------------------------------------------------------------------------
+  // Slot map of the arriving beat
+  // ---------------------------------------------------------------------------
+
+  // The low word is slice 2m of the beat and always takes the even slot, so
+  // the high word sits in the next slot, which is worked out at the head.
+  logic [5:0] arrival_slot;
+  logic [1:0] arrival_bank_low;
+  logic [3:0] arrival_row_low;
+
+  are_slot_map u_slot_map (
+    .context_index (tm_in_context[CONTEXT_BITS-1:1]),
+    .slice         ({tm_in_beat[7:4], 1'b0}),
+    .slot          (arrival_slot),
+    .bank          (arrival_bank_low),
+    .row_high      (arrival_row_low)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Two-entry beat buffer
+  // ---------------------------------------------------------------------------
+
+  // Two entries keep the registered ready at one beat per cycle. The head's
+  // control fields are kept in their own register so that the dispatch
+  // logic starts from flops rather than from the read-pointer mux.
+  localparam int CONTROL_BITS = CONTEXT_BITS + 5 + 2 + 4 + 4;
+
+  logic [1:0]                   entry_valid;
+  logic [1:0][CONTROL_BITS-1:0] entry_control;
+  logic [1:0][2*DATA_BITS-1:0]  entry_data;
+  logic [CONTROL_BITS-1:0]      arrival_control;
+  logic [CONTROL_BITS-1:0]      head_control;
+  logic [CONTROL_BITS-1:0]      head_control_next;
+  logic                         head_valid;
+  logic                         write_pointer;
+  logic                         read_pointer;
+  logic                         read_pointer_next;
+  logic                         accept;
+  logic [1:0]                   entry_load;
+  logic [1:0]                   valid_next;
+
+  assign accept          = tm_in_valid & tm_in_ready;
+  assign arrival_control = {tm_in_context, arrival_slot[5:1], arrival_bank_low, arrival_row_low, tm_in_beat[3:0]};
+
+  always_comb begin
+    entry_load = 2'b00;
+    entry_load[write_pointer] = accept;
+  end
+
+  always_comb begin
+    valid_next = entry_valid;
+    if (beat_take) begin
+      valid_next[read_pointer] = 1'b0;
+    end
+    if (accept) begin
+      valid_next[write_pointer] = 1'b1;
+    end
+    read_pointer_next = read_pointer ^ beat_take;
+    if (accept & (write_pointer == read_pointer_next)) begin
+      head_control_next = arrival_control;
+    end else begin
+      head_control_next = entry_control[read_pointer_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid   <= 2'b00;
+      head_valid    <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      tm_in_ready   <= 1'b0;
+    end else begin
+      entry_valid   <= valid_next;
+      head_valid    <= valid_next[read_pointer_next];
+      write_pointer <= write_pointer ^ accept;
+      read_pointer  <= read_pointer_next;
+      tm_in_ready   <= ~&valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_control <= head_control_next;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    are_gated_register #(
+      .WIDTH (CONTROL_BITS + 2 * DATA_BITS)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .clear   (1'b0),
+      .enable  (entry_load[e]),
+      .d       ({arrival_control, tm_in_data}),
+      .q       ({entry_control[e], entry_data[e]})
+    );
+  end
+
+  logic [3:0] head_row_low;
+  logic [3:0] head_word;
+
+  // Head of the buffer
+  assign beat_valid = head_valid;
+  assign beat_data  = entry_data[read_pointer];
+  assign {beat_context, beat_pair, beat_bank_low, head_row_low, head_word} = head_control;
+  assign beat_row_low = {head_row_low, head_word};
+
+  always_comb begin
+    if (beat_bank_low == 2'd2) begin
+      beat_bank_high = 2'd0;
+      beat_row_high  = {head_row_low + 4'd1, head_word};
+    end else begin
+      beat_bank_high = beat_bank_low + 2'd1;
+      beat_row_high  = {head_row_low, head_word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && tm_in_valid) begin
+      assert (!arrival_slot[0]);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command channel
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tm_in_cmd_ready <= 1'b0;
+      command_valid   <= 1'b0;
+    end else begin
+      tm_in_cmd_ready <= 1'b1;
+      command_valid   <= tm_in_cmd_valid & tm_in_cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tm_in_cmd_valid & tm_in_cmd_ready) begin
+      command_op      <= tm_in_cmd_op;
+      command_context <= tm_in_cmd_context;
+    end
+  end
+
+endmodule
