@@ -1,0 +1,93 @@
+# ==============================================================================
+# are_port.func.sdc
+# Port partition constraints, functional mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 909 [get_ports clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Propagated once the tree is built (flow after CTS, sign-off)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Hold scan_en low so that the scan muxes select functional data and the clock
+# gates follow their enables. Shift paths are timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays carry 10% both ways and
+# its setup and hold checks grow by 10%.
+set sram [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late  1.10 -cell_delay $sram
+set_timing_derate -early 1.10 -cell_check $sram
+set_timing_derate -late  1.10 -cell_check $sram
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+# Views for the top are written with writing_views set: write_timing_model
+# would otherwise count the clock port's driver into every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets, counted from the mean clock arrival
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# Link, wired straight to the die edge
+set link_in  [get_ports -filter "direction == input"  {rx_* tx_* up_*}]
+set link_out [get_ports -filter "direction == output" {rx_* tx_* up_*}]
+set_input_delay  {*}$core -max 530 $link_in
+set_input_delay  {*}$core -min 0   $link_in
+set_output_delay {*}$core -max 530 $link_out
+set_output_delay {*}$core -min 0   $link_out
+
+# Operand request, through the slot translation to the staging macro pins
+set request [get_ports opd_req_*]
+set_output_delay {*}$core -max 750 $request
+set_output_delay {*}$core -min 0   $request
+
+# Stream, operand data, tracker, read-back and configuration
+set inner     {fwd_* turn_* result_* opd_data* pb_* trk_* cfg_* reset}
+set inner_in  [get_ports -filter "direction == input"  $inner]
+set inner_out [get_ports -filter "direction == output" $inner]
+set_input_delay  {*}$core -max 550 $inner_in
+set_input_delay  {*}$core -min 0   $inner_in
+set_output_delay {*}$core -max 550 $inner_out
+set_output_delay {*}$core -min 0   $inner_out
+
+# Scan ports carry no data in this mode. They take the inner budget, so every
+# endpoint stays timed and the chains end near their pins.
+set scan_in  [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay  {*}$core -max 550 $scan_in
+set_input_delay  {*}$core -min 0   $scan_in
+set_output_delay {*}$core -max 550 $scan_out
+set_output_delay {*}$core -min 0   $scan_out

@@ -1,0 +1,81 @@
+{
+  "top": "are_port",
+  "files": [
+    "rtl/are_pkg.sv",
+    "rtl/are_clock_gate.sv",
+    "rtl/are_fifo.sv",
+    "rtl/are_fp32_add.sv",
+    "rtl/are_gated_register.sv",
+    "rtl/are_lane.sv",
+    "rtl/are_link_rx.sv",
+    "rtl/are_link_tx.sv",
+    "rtl/are_partial_bank.sv",
+    "rtl/are_place_counter.sv",
+    "rtl/are_port.sv",
+    "rtl/are_rx_buffer.sv",
+    "rtl/are_sram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "are_tile_tb",
+    "files": [
+      "rtl/are_pkg.sv",
+      "rtl/are_config.sv",
+      "rtl/are_reset_sync.sv",
+      "rtl/are_ring.sv",
+      "rtl/are_slot_map.sv",
+      "rtl/are_staging.sv",
+      "rtl/are_switch.sv",
+      "rtl/are_sync.sv",
+      "rtl/are_tile.sv",
+      "rtl/are_tm_in.sv",
+      "rtl/are_tm_out.sv",
+      "rtl/are_tracker.sv",
+      "rtl/are_tracker_context.sv",
+      "rtl/are_write_queue.sv",
+      "rtl/are_xbar.sv",
+      "model/are_model_pkg.sv",
+      "tb/are_tb_pkg.sv",
+      "tb/are_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port_n",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/are_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/are_port/settings.tcl",
+    "sdc": [
+      "constraints/are_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

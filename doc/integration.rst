@@ -1,0 +1,301 @@
+=============================
+ARE Tile Integration Notes
+=============================
+
+1 Design
+========
+
+The tile ``are_tile`` is integrated as a top level that holds four copies of
+the hardened partition ``are_port`` (``u_port_n``, ``u_port_e``, ``u_port_s``,
+``u_port_w``) as macros, twelve staging ``fakeram_256x64`` macros and its own
+logic. Each partition is closed and signed off alone, against port budgets
+derived here from the top's floorplan, and the top is then timed with the
+partition's Liberty views. Both levels have the modes ``func`` and ``shift``,
+constrained in ``constraints/are_tile.MODE.sdc`` and
+``constraints/are_port.MODE.sdc``.
+
+The budgets rest on the first-estimate floorplan of the ARE Tile
+Specification (section 9) and on the cell and wire figures in section 3.1.
+They are estimates until the interface wires are measured at top placement.
+
+2 Clocks
+========
+
+2.1 Clocks and modes
+--------------------
+
+The clocks of each level and mode are listed below. The partition's clock port
+``clk`` carries the clock under the top's name, so the limits of both levels
+name ``clk_core``.
+
+=========== ============ ============== =========== ===========
+Clock       Top port     Partition port ``func``    ``shift``
+=========== ============ ============== =========== ===========
+clk_core    clk_core     clk            909 ps      10 ns
+clk_ring    clk_ring     (none)         10 ns       10 ns
+=========== ============ ============== =========== ===========
+
+The two clocks are asynchronous in both modes. Every clock has 30 ps of setup
+and 8 ps of hold uncertainty. Cells and nets carry a 5% derate, early and
+late. The staging and partial-bank SRAMs have a typical view only, so their
+delays and timing checks carry 10%. Every input, clock ports included, is
+driven by ``BUFx4_ASAP7_75t_R``. In ``func`` the top's link and tile-memory
+outputs are loaded with 5 fF and the others with 10 fF, and in ``shift`` every
+output with 10 fF. Every partition output is loaded with 10 fF, which stands
+for the top's first repeater and its stub.
+
+2.2 Clock arrival
+-----------------
+
+Every port budget counts from the mean arrival of its clock at the level's own
+registers, so a budget holds however long the tree becomes. Before the tree is
+built the budgets count from the ideal clock edge. The flow sets
+``clock_tree_built`` to 1 after clock tree synthesis and reads the SDC again
+ahead of timing repair. The clocks are then propagated, and each delay gets
+the register nearest the mean as its reference pin. The planned insertion
+delay is 250 ps in the top trunk and 250 ps in the partition tree, which
+leaves 100 ps of the 600 ps limit. The partition's port registers must lie
+within 30 ps of its mean arrival.
+
+3 Port budgets
+==============
+
+3.1 Method
+----------
+
+A budget is the time outside the level, from the mean clock edge to the
+partition pin for an input, and from the pin to the capturing register's
+clock edge for an output. The partition has the rest of the cycle, which is
+879 ps after the setup uncertainty. Each interface is worked out below from
+the time its outside and inside parts need. The margin left over is shared,
+so that both levels keep some.
+
+The figures below are used throughout. They are OpenSTA results at SS with the
+5% derate, on short test netlists of kit cells. The wire figure uses the
+platform's M4 and M5 resistance and capacitance per um on a chain of BUFx8
+repeaters every 100 um. These figures are estimates, not measured on the tile.
+
+======================================== ====================
+Item                                     Figure
+======================================== ====================
+register clock to output                 50 to 100 ps
+register setup                           20 ps
+SRAM clock to output, 10% derate         240 ps
+SRAM setup, 10% derate                   55 ps
+repeated wire on M4 and M5               0.86 ps/um + 20 ps
+slot translation (``are_slot_map``)      320 ps
+clock offset between the two ends        50 ps
+======================================== ====================
+
+The register figure spans a DFFHQNx1 LVT and an SDFHx2 RVT. The slot
+translation is ``are_slot_map`` alone, synthesized for delay with SLVT cells.
+The clock offset is half of the 100 ps skew target of the tile. It is charged
+to the outside part of every interface.
+
+3.2 Wire lengths
+----------------
+
+The wire lengths follow from the pin places of the ARE Tile Specification
+(section 9.2). The n and s inner pins reach the centre square within 40.5 um,
+and the e and w inner pins lie 40.5 um from it at the mouths of the n-e and
+s-w channels. A stream therefore runs 60 to 150 um from a partition pin to
+the switch register in the centre square. The corner pockets hold the
+staging macros, the tracker and the tile-memory logic. A lane that reads a
+staging group reaches its macros in two pockets, the far one up to 210 um
+away, and the tracker and read-back logic lie up to 200 um away. The n and s
+link pins lie on the die edge, and the e and w link wires run about 45 um over
+the partition on M6 and M7.
+
+3.3 Partition budgets in ``func``
+---------------------------------
+
+The budgets of the partition's interfaces in ``func`` are listed below. The
+outside and inside columns give the time each part needs, and the last column
+gives the time left to the partition. Every ``-min`` delay is 0.
+
+================= ======= ======= ========= ======== ======== =========
+Interface         Dir     Wire    Outside   Inside   Budget   Partition
+                          (um)    needs     needs             keeps
+================= ======= ======= ========= ======== ======== =========
+link              in/out  0-45    530       60-130   530 ps   349 ps
+stream            out     60-150  340       130      550 ps   329 ps
+stream            in      60-150  300       50       550 ps   329 ps
+operand data      in      60-150  300       50       550 ps   329 ps
+pocket logic      in      200     390       170      550 ps   329 ps
+pocket logic      out     200     410       130      550 ps   329 ps
+operand request   out     210     735       115      750 ps   129 ps
+================= ======= ======= ========= ======== ======== =========
+
+The interfaces group the partition's ports by prefix as follows.
+
+================= ===========================================================
+Interface         Ports
+================= ===========================================================
+link              ``rx_*``, ``tx_*``, ``up_*``
+stream            ``fwd_*``, ``turn_*``, ``result_credit_*``
+operand data      ``opd_data``
+pocket logic      ``trk_*``, ``pb_*``, ``cfg_*``, ``reset`` (tracker,
+                  read-back and configuration copy, in the corner pockets)
+operand request   ``opd_req_*``
+================= ===========================================================
+
+The link budget is the top's 450 ps at the die edge and 80 ps for the top's
+route to the partition pin. The stream outputs include 120 ps for the switch's
+decode and select, and the tracker outputs 150 ps for the tracker's event
+decode. The tracker inputs include 50 ps for the state decode behind
+``trk_staged`` and ``trk_release``, and the partition keeps 120 ps for its
+select by context. The inner ports share one budget of 550 ps, which leaves
+each side at least 140 ps of margin.
+
+3.4 Operand request
+-------------------
+
+The operand request has the least margin of any interface. It leaves the
+partition's output register in cycle 1 and must reach the staging macro pins
+in the same cycle (ARE Tile Specification, section 5). The steps of the
+outside part follow.
+
+=========================================== ==========
+Step                                        Time
+=========================================== ==========
+wire to the far pocket, 210 um              200 ps
+lane select by configuration                40 ps
+slot translation                            320 ps
+bank arbitration against ingest             30 ps
+address and enable fan-out to six macros    40 ps
+SRAM setup                                  55 ps
+clock offset                                50 ps
+total                                       735 ps
+=========================================== ==========
+
+Inside, an SDFHx4 LVT register and an INVx6 driving 10 fF take 84 ps, and the
+port register may lie 30 ps from the mean, so the partition needs 115 ps. The
+budget of 750 ps gives the partition 129 ps and the top 15 ps of margin. Only
+about 30 ps of the cycle is left unclaimed on these estimates. The slot
+translation mapped for area with LVT cells took 490 ps, which does not fit, so
+it must be synthesized for delay and placed beside the reading lane's pins.
+If the placed path still misses, the staging macros' clock can arrive up to
+50 ps later than the mean within the skew target, because the SRAM read cycle
+has more room. The placed timing of this path at SS decides.
+
+The first synthesized top, timed at SS with the partition's SS view and no
+wires, took about 820 ps from the partition's ``opd_req_`` pins to the macro
+address pins, against the 430 ps that the select, translation, arbitration and
+fan-out steps are given above. That logic must be restructured before the top
+is placed, since no division of the cycle between the levels can absorb it.
+
+3.5 ``shift`` and scan ports
+----------------------------
+
+In ``shift`` every port of the top has the specification's 4 ns, counted from
+``clk_core`` except the ring ports and chain 39, which count from
+``clk_ring``. Every port of the partition has 4.3 ns, which is the top's 4 ns
+and 0.3 ns for the route from the south edge to the farthest partition.
+
+In ``func`` the scan ports carry no data, but they are timed so that every
+endpoint stays constrained. The top's ``clk_core`` chains take the 320 ps of
+the tile-memory ports, which assumes that the scan pins sit beside them on the
+south edge, and chain 39 takes the ring's 4 ns. The partition's scan ports
+take the inner budget of 550 ps, which also keeps the chain ends near the
+partition's pins. The top's 320 ps then leaves about 230 ps, or 240 um, for
+the route from a partition's scan pin to the die edge.
+
+3.6 Exceptions at the top
+-------------------------
+
+Each exception of the top's SDC is listed below with its reason. No clock
+group and no full false path between the clocks is used, so every crossing
+keeps a bound.
+
+============================== ============== ===============================
+Exception                      Bound          Reason
+============================== ============== ===============================
+from ``rst_core_n``,           one core       assertion is asynchronous at
+``rst_ring_n``                 cycle          ``are_reset_sync``, release is
+                                              retimed by its two stages
+between ``clk_ring`` and       one core       load request and acknowledge
+``clk_core``, both ways        cycle          through ``are_sync``, held
+                                              configuration words
+hold from the resets and       none           a first synchronizer stage may
+between the clocks                            resolve a cycle later
+============================== ============== ===============================
+
+A core cycle is 909 ps in ``func`` and 10 ns in ``shift``. The bound is
+applied with ``-ignore_clock_latency``, so it covers the data path alone.
+
+4 Hand-off views
+================
+
+The partition hands the views below to the top. They are written from the
+routed database into ``build/are_port/``.
+
+========================== ===================================================
+View                       File
+========================== ===================================================
+abstract                   ``views/are_port.lef``
+layout                     ``8_final.gds``
+timing, SS                 ``views/are_port_SS.lib``
+timing, TT                 ``views/are_port_TT.lib``
+timing, FF                 ``views/are_port_FF.lib``
+========================== ===================================================
+
+The SS and FF views time the top, and the TT view is read where the top is
+analysed at the typical corner, as for power.
+Each Liberty view is written in a session with one corner loaded, because
+with several loaded every view gets the slow clock to output and the top's
+hold is hidden. The views are written from the ``func`` SDC with
+``writing_views`` set to 1, which leaves out the driving cells, because
+``write_timing_model`` would otherwise add the clock port's driver to every
+arc. The views are taken from the routed partition, not from one after clock
+tree synthesis, since an early abstract misstates the clock latency by about
+40 ps. The mirrored copies are placed on track with ``place_macro``.
+
+5 Power grid
+============
+
+The partition routes on M1 to M5 and brings its VDD and VSS pins out on M5.
+The top routes on M1 to M7, crosses each partition with M6 and M7 straps
+joined to its M5 pins, and carries M8 and M9 from the bump feed points. The
+static drop limit of 3% per rail is shared as 1% in the partition and 2% in
+the top, because the drops of the two levels add.
+
+The bump feed points are the top's power sources. The bumps of each rail form
+a 6 x 6 array at a 37 um pitch, which is within the 35 to 39 um that the
+tile's power density needs. The two arrays interleave and the pattern is
+centred on the 234 um die, as the following table shows.
+
+====== ===================================================================
+Rail   Bump centres, x and y (um)
+====== ===================================================================
+VDD    15.25, 52.25, 89.25, 126.25, 163.25, 200.25
+VSS    33.75, 70.75, 107.75, 144.75, 181.75, 218.75
+====== ===================================================================
+
+M9 runs vertically, so the top's grid must place a VDD M9 strap at every VDD
+x and a VSS strap at every VSS x, 18.5 um apart. Each feed point is taken at
+the bump centre on its strap.
+
+6 Reset and scan hook-up
+========================
+
+The top connects each partition's clock, reset, index and scan ports as
+listed below, where i is the partition index (N = 0, E = 1, S = 2, W = 3).
+
+================ ===================================================== ========
+Partition port   Top connection                                        Timing
+================ ===================================================== ========
+clk              ``clk_core``                                          clock
+reset            core reset from ``u_reset_sync_core``, active high    550 ps
+cfg_index        tied to i                                             550 ps
+scan_en          ``scan_en``                                           case
+scan_in[7:0]     ``scan_in[8i+7:8i]``                                  shift
+scan_out[7:0]    ``scan_out[8i+7:8i]``                                 shift
+================ ===================================================== ========
+
+The partition receives the core reset as a synchronous input and registers
+it before use. Only the top's two ``are_reset_sync`` instances see the
+asynchronous resets, and they have no scan twin, so they stay out of the
+chains. The tester holds both resets released during shift. ``scan_en`` is
+held at 0 by case analysis in ``func`` and at 1 in ``shift``. Chains never
+cross a clock domain. Chains 0 to 31 belong to the partitions, chains 32 to 38
+are the top's ``clk_core`` chains and chain 39 is its ``clk_ring`` chain.

@@ -1,0 +1,79 @@
+# ==============================================================================
+# are_port.toml
+# Sign-off configuration of the port partition
+# ==============================================================================
+
+include  = "signoff/are_port.limits.toml"
+design   = "designs/are_port.json"
+patience = 2
+
+[files]
+synth = "build/are_port/1_synth.v"
+odb   = "build/are_port/8_final.odb"
+gds   = "build/are_port/8_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/are_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/are_port.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Kit views; the model is read-first and replaces the kit's, which ORs writes
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan registers and chains are inserted in the flow after synthesis; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Derived from the top's floorplan in the integration notes (port budgets).
+[[timing.port]]
+name      = ["rx_*", "tx_*", "up_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name      = ["opd_req_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name      = ["fwd_*", "turn_*", "result_*", "opd_data*", "pb_*", "trk_*", "cfg_*", "reset", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
