@@ -11,6 +11,7 @@ package are_model_pkg;
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
 
+  localparam int CONTEXT_SPACE = 1 << CONTEXT_BITS;
   localparam int LANES       = 4;
   localparam int CLASSES     = 2;
   localparam int BANK_WORDS  = 256;
@@ -298,11 +299,12 @@ package are_model_pkg;
     ACTION_WAIT
   } action_t;
 
-  typedef struct {
+  // Phase-2 add waiting for its context's release
+  class pending_flit;
     int           lane;
     flit_t        flit;
     expected_flit entry;
-  } pending_t;
+  endclass
 
   // ===========================================================================
   // Tile model
@@ -328,7 +330,9 @@ package are_model_pkg;
     int    result_writes  [TRACKER_CONTEXTS];
     int    passes         [TRACKER_CONTEXTS];
     word_t result         [TRACKER_CONTEXTS];
-    pending_t waiting     [TRACKER_CONTEXTS][$];
+    // Sized to the whole context space: the simulator mishandles push_back on an
+    // array element whose index it must bounds-check
+    pending_flit waiting  [CONTEXT_SPACE][$];
 
     // Expected transmit traffic, index 2 * port + class
     expected_flit forwards [2*LANES][$];
@@ -474,13 +478,14 @@ package are_model_pkg;
     // -------------------------------------------------------------------------
 
     function action_t receive(input int lane, input flit_t flit, input longint cycle);
+      flit_t        forwarded;
       int           ctx;
       int           word;
       int           flit_class_index;
       int           port;
       word_t        sum;
       expected_flit entry;
-      pending_t     item;
+      pending_flit  item;
 
       ctx          = flit_context(flit);
       word             = flit_word(flit);
@@ -515,7 +520,9 @@ package are_model_pkg;
           end
           return ACTION_TURN;
         end
-        entry = new(make_flit(ctx, word, sum), 1'b1, lane, 1'b0, 1'b1, cycle);
+        // A constructor argument built by a function call arrives as zero in the simulator, so a variable is passed
+        forwarded = make_flit(ctx, word, sum);
+        entry     = new(forwarded, 1'b1, lane, 1'b0, 1'b1, cycle);
         forwards[2 * port + 0].push_back(entry);
         last_entry = entry;
         return ACTION_ADD;
@@ -529,6 +536,7 @@ package are_model_pkg;
         forwards[2 * port + 1].push_back(entry);
       end
       last_entry = entry;
+      item       = new();
       item.lane  = lane;
       item.flit  = flit;
       item.entry = entry;
@@ -542,6 +550,7 @@ package are_model_pkg;
 
     // Sixteen turned sums written: phase-2 origination and waiting flits
     function void release_context(input int ctx, input longint cycle);
+      pending_flit item;
       int    lane;
       int    origin;
       flit_t flit;
@@ -552,11 +561,13 @@ package are_model_pkg;
       add_origination(lane, flit, cycle);
       operand_reads[ctx]++;
       while (waiting[ctx].size() != 0) begin
-        resolve(waiting[ctx].pop_front());
+        item = waiting[ctx][0];
+        waiting[ctx].delete(0);
+        resolve(item);
       end
     endfunction
 
-    function void resolve(input pending_t item);
+    function void resolve(input pending_flit item);
       int    ctx;
       int    subslice;
       word_t operand;
@@ -637,7 +648,8 @@ package are_model_pkg;
       end
       entry = forwards[index][0];
       if (!entry.resolved) begin
-        message = $sformatf("flit %h sent before its context %0d was released", flit[143:128], ctx);
+        message = $sformatf("flit %h arrived while the next expected flit %h (context %0d) waits for its release",
+                            flit[143:128], entry.flit[143:128], entry.ctx);
         return null;
       end
       if (entry.flit !== flit) begin
@@ -650,17 +662,20 @@ package are_model_pkg;
     endfunction
 
     function int outstanding(input logic include_lossy);
-      int count;
+      int           count;
+      expected_flit entry;
       count = 0;
       for (int index = 0; index < 2 * LANES; index++) begin
         foreach (forwards[index][i]) begin
-          if (include_lossy || !lossy[forwards[index][i].ctx]) begin
+          entry = forwards[index][i];
+          if (include_lossy || !lossy[entry.ctx]) begin
             count++;
           end
         end
       end
       foreach (originations[key]) begin
-        if (include_lossy || !lossy[originations[key].ctx]) begin
+        entry = originations[key];
+        if (include_lossy || !lossy[entry.ctx]) begin
           count++;
         end
       end
@@ -669,16 +684,19 @@ package are_model_pkg;
 
     // Expectations of lost contexts are dropped once the tile is quiet
     function void purge_lossy();
-      int keys [$];
+      int           keys [$];
+      expected_flit entry;
       for (int index = 0; index < 2 * LANES; index++) begin
         for (int i = forwards[index].size() - 1; i >= 0; i--) begin
-          if (lossy[forwards[index][i].ctx]) begin
+          entry = forwards[index][i];
+          if (lossy[entry.ctx]) begin
             forwards[index].delete(i);
           end
         end
       end
       foreach (originations[key]) begin
-        if (lossy[originations[key].ctx]) begin
+        entry = originations[key];
+        if (lossy[entry.ctx]) begin
           keys.push_back(key);
         end
       end

@@ -1,0 +1,1975 @@
+// =============================================================================
+// are_tb_pkg.sv -- ARE tile testbench ports and bench class
+// =============================================================================
+
+interface are_tile_ports;
+
+  logic                  clk_core;
+  logic                  clk_ring;
+  logic                  rst_core_n;
+  logic                  rst_ring_n;
+  logic [3:0][143:0]     rx_flit;
+  logic [3:0]            rx_valid;
+  logic [3:0][1:0]       rx_credit;
+  logic [3:0][143:0]     tx_flit;
+  logic [3:0]            tx_valid;
+  logic [3:0][1:0]       tx_credit;
+  logic [3:0]            up_out;
+  logic [3:0]            up_in;
+  logic                  tm_in_valid;
+  logic                  tm_in_ready;
+  logic [6:0]            tm_in_context;
+  logic [7:0]            tm_in_beat;
+  logic [255:0]          tm_in_data;
+  logic                  tm_in_cmd_valid;
+  logic                  tm_in_cmd_ready;
+  logic [1:0]            tm_in_cmd_op;
+  logic [6:0]            tm_in_cmd_context;
+  logic                  tm_out_req_valid;
+  logic                  tm_out_req_ready;
+  logic                  tm_out_req_op;
+  logic [6:0]            tm_out_req_context;
+  logic                  tm_out_valid;
+  logic                  tm_out_ready;
+  logic [255:0]          tm_out_data;
+  logic                  ring_in_valid;
+  logic [31:0]           ring_in_data;
+  logic                  ring_out_valid;
+  logic [31:0]           ring_out_data;
+
+endinterface
+
+package are_tb_pkg;
+
+  import are_pkg::*;
+  import are_model_pkg::*;
+
+  localparam int SPECIAL_COUNT     = 16;
+  localparam int ALLOW_FREE_OPEN   = 'b000011;
+  localparam int ALLOW_OPEN_STAGED = 'b000110;
+
+  typedef struct {
+    int           ctx;
+    int           beat;
+    logic [255:0] data;
+    logic         store;
+  } beat_t;
+
+  typedef struct {
+    int   op;
+    int   ctx;
+    logic error;
+  } command_t;
+
+  typedef struct {
+    int op;
+    int ctx;
+    int id;
+  } request_t;
+
+  typedef struct {
+    logic        valid;
+    logic [31:0] data;
+    int          id;
+    logic        ignored;
+    logic [31:0] expected;
+    logic        defined;
+  } ring_input_t;
+
+  // ===========================================================================
+  // Bench
+  // ===========================================================================
+
+  // The bench is a class so that the simulator compiles each method once
+  // instead of inlining it at every call.
+  class are_tile_bench;
+
+    virtual are_tile_ports pins;
+
+    // Run options and state
+    string        test_name;
+    int           seed;
+    real          period_ns;
+    longint       cycle_limit;
+    longint       cycle;
+    int           errors;
+    logic         checks_on;
+    logic [63:0]  random_state;
+    logic         special_data;
+    are_model     model;
+    ring_model    ring;
+
+    // Link senders, bench to tile
+    flit_t        send_queue     [LANES][CLASSES][$];
+    flit_t        force_queue    [LANES][$];
+    int           send_credits   [LANES][CLASSES];
+    int           send_inflight  [LANES][CLASSES];
+    logic         credit_seen_1  [LANES][CLASSES];
+    logic         credit_seen_2  [LANES][CLASSES];
+    logic         sender_up      [LANES];
+    int           last_class     [LANES];
+    longint       send_cycles    [LANES][CLASSES][$];
+    int           loop_histogram [LANES][CLASSES][16];
+    int           unsent         [CONTEXT_SPACE];
+    logic         pause_lanes;
+
+    // Link receivers, tile to bench
+    longint       return_due     [LANES][CLASSES][$];
+    int           tx_outstanding [LANES][CLASSES];
+    logic         withhold       [LANES];
+    logic         bench_up       [LANES];
+    logic         bench_up_last  [LANES];
+    logic         up_out_last    [LANES];
+    logic         up_out_last2   [LANES];
+    logic         tile_link_up   [LANES];
+    logic         tile_link_last [LANES];
+
+    // Latency samples
+    logic         latency_sampling;
+    int           max_latency;
+    int           min_latency;
+    int           latency_samples;
+    logic         latency_seen   [LANES][2];
+    flit_t        held_queue     [LANES][CLASSES][$];
+
+    // Statistics, as running totals per cycle
+    longint       rx_total;
+    longint       tx_total;
+    longint       beats_total;
+    longint       ingest_stalls;
+    longint       credit_waits;
+    longint       occupancy_total;
+    longint       rx_history        [$];
+    longint       tx_history        [$];
+    longint       beat_history      [$];
+    longint       stall_history     [$];
+    longint       wait_history      [$];
+    longint       occupancy_history [$];
+    longint       lane_last_busy    [LANES];
+    longint       start_cycles      [$];
+
+    // Ingest, one queue per staging group; beats of the two groups alternate on the port
+    beat_t        ingest_queue   [2][$];
+    int           ingest_group;
+    int           beats_accepted [CONTEXT_SPACE];
+
+    // Commands and read-back
+    command_t     command_queue  [$];
+    int           commands_issued;
+    int           commands_accepted;
+    request_t     request_queue  [$];
+    int           requests_issued;
+    int           response_ids   [$];
+    logic [255:0] response_data  [int];
+    logic         out_ready_random;
+
+    // Core reset
+    logic         control_hold;
+    logic         in_core_reset;
+    longint       core_reset_cycle;
+    longint       core_release_cycle;
+    longint       first_after_release;
+
+    // Configuration ring
+    ring_input_t  ring_queue     [$];
+    ring_input_t  ring_previous;
+    logic [32:0]  ring_results   [int];
+    int           ring_issued;
+    int           ring_since_release;
+    int           ring_since_assert;
+    lane_config_t next_config    [LANES];
+    logic         config_settled;
+
+    // Contexts
+    int           batch          [$];
+    int           active_contexts;
+    int           contexts_done;
+    logic         abandon        [CONTEXT_SPACE];
+    logic         phase2_early;
+    logic         hold_starts;
+
+    function new(virtual are_tile_ports ports);
+      pins = ports;
+    endfunction
+
+    // ===========================================================================
+    // Reporting and stimulus data
+    // ===========================================================================
+
+    function void fail(input string message);
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors >= 20) begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    function string lane_name(input int lane);
+      case (lane)
+        0:       return "N";
+        1:       return "E";
+        2:       return "S";
+        default: return "W";
+      endcase
+    endfunction
+
+    // xorshift64, so that runs do not depend on the simulator's generator
+    function logic [31:0] random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[63:32] ^ random_state[31:0];
+    endfunction
+
+    function int random_below(input int limit);
+      return int'(random32() % 32'(limit));
+    endfunction
+
+    function logic [31:0] special_element();
+      logic [31:0] value;
+      value = random32();
+      case (random_below(SPECIAL_COUNT))
+        0:       return 32'h0000_0000;
+        1:       return 32'h8000_0000;
+        2:       return 32'h7F80_0000;
+        3:       return 32'hFF80_0000;
+        4:       return {value[31], 8'hFF, 1'b1, value[21:0]};
+        5:       return {value[31], 8'hFF, 1'b0, value[21:1], 1'b1};
+        6:       return {value[31], 8'h00, value[22:0]};
+        7:       return {value[31], 31'h0000_0001};
+        8:       return {value[31], 31'h007F_FFFF};
+        9:       return {value[31], 31'h0080_0000};
+        10:      return {value[31], 31'h7F7F_FFFF};
+        11:      return {value[31], 8'hFE, value[22:0]};
+        12:      return {value[31], 8'h01, value[22:0]};
+        13:      return {value[31], 8'(value[30:28]), value[22:0]};
+        default: return {value[31], 8'(110 + random_below(30)), value[22:0]};
+      endcase
+    endfunction
+
+    function logic [31:0] random_element();
+      logic [31:0] value;
+      if (special_data && random_below(2) == 0) begin
+        return special_element();
+      end
+      value = random32();
+      return {value[31], 8'(118 + random_below(16)), value[22:0]};
+    endfunction
+
+    function word_t random_word();
+      word_t word;
+      for (int e = 0; e < 4; e++) begin
+        word[32*e +: 32] = random_element();
+      end
+      return word;
+    endfunction
+
+    // Flit data for a phase-1 add; special runs often cancel or double the operand
+    function word_t add_data(input int ctx, input int word);
+      word_t data;
+      word_t operand;
+      data    = random_word();
+      operand = model.staging[ctx][word];
+      if (special_data) begin
+        for (int e = 0; e < 4; e++) begin
+          case (random_below(6))
+            0:       data[32*e +: 32] = operand[32*e +: 32] ^ 32'h8000_0000;
+            1:       data[32*e +: 32] = operand[32*e +: 32];
+            default: data[32*e +: 32] = data[32*e +: 32];
+          endcase
+        end
+      end
+      return data;
+    endfunction
+
+    // ===========================================================================
+    // Core cycle: drive at the falling edge, sample a quarter period later
+    // ===========================================================================
+
+    task core_cycles();
+      forever begin
+        @(negedge pins.clk_core);
+        cycle++;
+        drive_links();
+        drive_control();
+        #(period_ns / 4.0);
+        sample_links();
+        sample_control();
+        record_statistics();
+      end
+    endtask
+
+    task drive_links();
+      int    choice;
+      int    flit_class_index;
+      flit_t flit;
+      logic  up;
+      logic  busy;
+      for (int lane = 0; lane < LANES; lane++) begin
+
+        // Sender link state, one register stage behind both up signals
+        up = bench_up[lane] && bench_up_last[lane] && up_out_last[lane] && up_out_last2[lane];
+        if (up && !sender_up[lane]) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            send_credits[lane][c]  = class_credits(c);
+            send_inflight[lane][c] = 0;
+            send_cycles[lane][c].delete();
+            credit_seen_1[lane][c] = 1'b0;
+            credit_seen_2[lane][c] = 1'b0;
+          end
+        end
+        if (!up) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            send_credits[lane][c]  = 0;
+            send_inflight[lane][c] = 0;
+            send_cycles[lane][c].delete();
+          end
+        end
+        sender_up[lane] = up;
+        if (up) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            send_credits[lane][c] += int'(credit_seen_2[lane][c]);
+            if (send_credits[lane][c] + send_inflight[lane][c] > class_credits(c)) begin
+              fail($sformatf("lane %s class %0d: more credits returned than flits sent", lane_name(lane), c));
+            end
+          end
+        end
+
+        // Flit
+        pins.rx_valid[lane] = 1'b0;
+        pins.rx_flit[lane]  = '0;
+        busy = !pause_lanes && ((send_queue[lane][0].size() != 0) || (send_queue[lane][1].size() != 0));
+        if (busy) begin
+          lane_last_busy[lane] = cycle;
+        end
+        if (force_queue[lane].size() != 0) begin
+          pins.rx_flit[lane]  = force_queue[lane].pop_front();
+          pins.rx_valid[lane] = 1'b1;
+        end else if (up && busy) begin
+          choice = -1;
+          for (int k = 1; k <= CLASSES; k++) begin
+            flit_class_index = (last_class[lane] + k) % CLASSES;
+            if (choice < 0 && send_queue[lane][flit_class_index].size() != 0 && send_credits[lane][flit_class_index] > 0) begin
+              choice = flit_class_index;
+            end
+          end
+          if (choice >= 0) begin
+            flit           = send_queue[lane][choice].pop_front();
+            pins.rx_flit[lane]  = flit;
+            pins.rx_valid[lane] = 1'b1;
+            send_credits[lane][choice]--;
+            send_inflight[lane][choice]++;
+            send_cycles[lane][choice].push_back(cycle);
+            last_class[lane] = choice;
+            void'(model.receive(lane, flit, cycle));
+            if (model.last_entry != null) begin
+              model.last_entry.sample = latency_sampling;
+            end
+            unsent[flit_context(flit)]--;
+            rx_total++;
+          end else begin
+            credit_waits++;
+          end
+        end
+
+        // Credit returns to the tile's transmitter
+        for (int c = 0; c < CLASSES; c++) begin
+          pins.tx_credit[lane][c] = 1'b0;
+          if (!withhold[lane] && return_due[lane][c].size() != 0 && return_due[lane][c][0] <= cycle) begin
+            void'(return_due[lane][c].pop_front());
+            pins.tx_credit[lane][c] = 1'b1;
+            tx_outstanding[lane][c]--;
+          end
+        end
+        pins.up_in[lane] = bench_up[lane];
+      end
+    endtask
+
+    task sample_links();
+      int           loop;
+      int           ctx;
+      int           flit_class_index;
+      int           latency;
+      string        message;
+      expected_flit entry;
+      for (int lane = 0; lane < LANES; lane++) begin
+
+        // Receive credits
+        for (int c = 0; c < CLASSES; c++) begin
+          if (sender_up[lane] && pins.rx_credit[lane][c]) begin
+            if (send_inflight[lane][c] == 0) begin
+              fail($sformatf("lane %s rx_credit[%0d] with no flit outstanding", lane_name(lane), c));
+            end else begin
+              send_inflight[lane][c]--;
+              loop = int'(cycle - send_cycles[lane][c].pop_front());
+              loop_histogram[lane][c][(loop > 15) ? 15 : loop]++;
+            end
+          end
+          credit_seen_2[lane][c] = credit_seen_1[lane][c];
+          credit_seen_1[lane][c] = sender_up[lane] && pins.rx_credit[lane][c];
+        end
+        if (checks_on && !pins.up_out[lane] && pins.rx_credit[lane] != 2'b00) begin
+          fail($sformatf("lane %s rx_credit while up_out is low", lane_name(lane)));
+        end
+
+        // Transmit side link state as the tile sees it: while it is down the tile holds no credit
+        tile_link_up[lane] = pins.up_out[lane] && bench_up_last[lane];
+        if (!tile_link_up[lane]) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            return_due[lane][c].delete();
+            tx_outstanding[lane][c] = 0;
+          end
+        end
+
+        if (pins.tx_valid[lane]) begin
+          if (checks_on && !tile_link_last[lane]) begin
+            fail($sformatf("port %s tx_valid while the link was down", lane_name(lane)));
+          end
+          if (bench_up[lane]) begin
+            ctx              = flit_context(pins.tx_flit[lane]);
+            flit_class_index = flit_class(lane, ctx);
+            tx_outstanding[lane][flit_class_index]++;
+            if (tx_outstanding[lane][flit_class_index] > class_credits(flit_class_index)) begin
+              fail($sformatf("port %s class %0d flit sent without a credit", lane_name(lane), flit_class_index));
+            end
+            return_due[lane][flit_class_index].push_back(cycle + 2);
+            entry = model.match_transmit(lane, pins.tx_flit[lane], message);
+            if (entry == null) begin
+              fail($sformatf("port %s: %s", lane_name(lane), message));
+            end else if (!entry.origination && entry.sample) begin
+              latency = int'(cycle - entry.sent_cycle);
+              latency_samples++;
+              latency_seen[entry.lane][entry.added] = 1'b1;
+              if (latency > max_latency) begin
+                max_latency = latency;
+              end
+              if (latency < min_latency) begin
+                min_latency = latency;
+              end
+            end
+            tx_total++;
+          end
+        end
+
+        tile_link_last[lane] = tile_link_up[lane];
+        bench_up_last[lane]  = bench_up[lane];
+        up_out_last2[lane]   = up_out_last[lane];
+        up_out_last[lane]    = pins.up_out[lane];
+      end
+      check_up_out();
+    endtask
+
+    // up_out follows reset, the 8-cycle hold and link_enable
+    task check_up_out();
+      logic in_reset;
+      logic holding;
+      logic settled;
+      logic enabled;
+      if (!checks_on) begin
+        return;
+      end
+      in_reset = in_core_reset && cycle >= core_reset_cycle + 3;
+      holding  = !in_core_reset && cycle <= core_release_cycle + 8;
+      settled  = !in_core_reset && cycle > core_release_cycle + 16 && config_settled;
+      for (int lane = 0; lane < LANES; lane++) begin
+        enabled = model.lanes[lane].link_enable;
+        if ((in_reset || holding) && pins.up_out[lane]) begin
+          fail($sformatf("lane %s up_out high in core reset or within 8 cycles after it", lane_name(lane)));
+        end
+        if (settled && pins.up_out[lane] != enabled) begin
+          fail($sformatf("lane %s up_out %b with link_enable %b", lane_name(lane), pins.up_out[lane], enabled));
+        end
+      end
+    endtask
+
+    task drive_control();
+      beat_t    beat;
+      command_t command;
+      request_t request;
+
+      pins.tm_in_valid      = 1'b0;
+      pins.tm_in_cmd_valid  = 1'b0;
+      pins.tm_out_req_valid = 1'b0;
+      if (!control_hold && ingest_pending() != 0) begin
+        if (ingest_queue[ingest_group].size() == 0) begin
+          ingest_group = 1 - ingest_group;
+        end
+        beat          = ingest_queue[ingest_group][0];
+        pins.tm_in_valid   = 1'b1;
+        pins.tm_in_context = 7'(beat.ctx);
+        pins.tm_in_beat    = 8'(beat.beat);
+        pins.tm_in_data    = beat.data;
+      end
+      if (!control_hold && command_queue.size() != 0) begin
+        command           = command_queue[0];
+        pins.tm_in_cmd_valid   = 1'b1;
+        pins.tm_in_cmd_op      = 2'(command.op);
+        pins.tm_in_cmd_context = 7'(command.ctx);
+      end
+      if (!control_hold && request_queue.size() != 0) begin
+        request            = request_queue[0];
+        pins.tm_out_req_valid   = 1'b1;
+        pins.tm_out_req_op      = 1'(request.op);
+        pins.tm_out_req_context = 7'(request.ctx);
+      end
+      pins.tm_out_ready = out_ready_random ? (random_below(4) != 0) : 1'b1;
+    endtask
+
+    task sample_control();
+      beat_t    beat;
+      command_t command;
+      request_t request;
+      int       id;
+
+      // Reset refusal
+      if (checks_on && ((in_core_reset && cycle >= core_reset_cycle + 2) || cycle == first_after_release)) begin
+        if (pins.tm_in_ready || pins.tm_in_cmd_ready || pins.tm_out_req_ready) begin
+          fail($sformatf("ready in core reset (data %b, command %b, read-back %b)", pins.tm_in_ready, pins.tm_in_cmd_ready,
+                         pins.tm_out_req_ready));
+        end
+      end
+      if (checks_on && !in_core_reset && cycle > core_release_cycle + 16 && !pins.tm_in_cmd_ready) begin
+        fail("tm_in_cmd_ready low outside reset");
+      end
+
+      // Ingest beat
+      if (pins.tm_in_valid && pins.tm_in_ready) begin
+        beat         = ingest_queue[ingest_group].pop_front();
+        ingest_group = 1 - ingest_group;
+        if (beat.store) begin
+          model.write_beat(beat.ctx, beat.beat, beat.data);
+          beats_accepted[beat.ctx]++;
+        end else begin
+          model.ingest_errors++;
+        end
+        beats_total++;
+      end else if (pins.tm_in_valid) begin
+        ingest_stalls++;
+      end
+
+      // Command
+      if (pins.tm_in_cmd_valid && pins.tm_in_cmd_ready) begin
+        command = command_queue.pop_front();
+        commands_accepted++;
+        if (command.error) begin
+          model.command_errors++;
+        end else if (command.op == int'(COMMAND_START)) begin
+          model.start_context(command.ctx, cycle);
+          active_contexts++;
+          start_cycles.push_back(cycle);
+        end
+      end
+
+      // Read-back request and response
+      if (pins.tm_out_req_valid && pins.tm_out_req_ready) begin
+        request = request_queue.pop_front();
+        response_ids.push_back(request.id);
+      end
+      if (pins.tm_out_valid && pins.tm_out_ready) begin
+        if (response_ids.size() == 0) begin
+          fail("tm_out response without a request");
+        end else begin
+          id = response_ids.pop_front();
+          response_data[id] = pins.tm_out_data;
+        end
+      end
+    endtask
+
+    task record_statistics();
+      longint occupancy;
+      occupancy = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        occupancy += longint'(tx_outstanding[lane][0]) + longint'(tx_outstanding[lane][1]);
+      end
+      occupancy_total += occupancy;
+      rx_history.push_back(rx_total);
+      tx_history.push_back(tx_total);
+      beat_history.push_back(beats_total);
+      stall_history.push_back(ingest_stalls);
+      wait_history.push_back(credit_waits);
+      occupancy_history.push_back(occupancy_total);
+    endtask
+
+    // ===========================================================================
+    // Configuration ring: drive at the falling edge, check one cycle later
+    // ===========================================================================
+
+    task ring_cycles();
+      ring_input_t now;
+      forever begin
+        @(negedge pins.clk_ring);
+        if (pins.rst_ring_n) begin
+          ring_since_release++;
+          ring_since_assert = 0;
+        end else begin
+          ring_since_release = 0;
+          ring_since_assert++;
+        end
+
+        // The load may happen at any moment once no context is active
+        if (ring.pending && active_contexts == 0) begin
+          ring.pending_known = 1'b0;
+        end
+
+        now.valid   = 1'b0;
+        now.data    = '0;
+        now.id      = -1;
+        if (ring_queue.size() != 0) begin
+          now = ring_queue.pop_front();
+        end
+        // The first ring cycle after the release still finds the logic in reset
+        now.ignored = !pins.rst_ring_n || ring_since_release <= 1;
+
+        // The model steps when the message enters, because its write can take effect within this ring cycle
+        if (now.valid && !now.ignored) begin
+          now.expected = ring.step(now.data, now.defined);
+        end
+        pins.ring_in_valid = now.valid;
+        pins.ring_in_data  = now.data;
+        #1.0;
+        sample_ring();
+        ring_previous = now;
+      end
+    endtask
+
+    task sample_ring();
+      logic [31:0] expected;
+      logic        defined;
+      if (!pins.rst_ring_n) begin
+        ring.reset();
+        if (checks_on && ring_since_assert >= 2 && (pins.ring_out_valid || pins.ring_out_data != '0)) begin
+          fail($sformatf("ring output %b %h in ring reset", pins.ring_out_valid, pins.ring_out_data));
+        end
+        if (ring_previous.id >= 0) begin
+          ring_results[ring_previous.id] = {1'b0, 32'd0};
+        end
+        return;
+      end
+      if (!checks_on) begin
+        return;
+      end
+      if (!ring_previous.valid || ring_previous.ignored) begin
+        if (pins.ring_out_valid) begin
+          fail($sformatf("ring output %h with no message accepted a cycle before", pins.ring_out_data));
+        end
+        if (ring_previous.id >= 0) begin
+          ring_results[ring_previous.id] = {pins.ring_out_valid, pins.ring_out_data};
+        end
+        return;
+      end
+      expected = ring_previous.expected;
+      defined  = ring_previous.defined;
+      if (!pins.ring_out_valid) begin
+        fail($sformatf("ring message %h gave no output", ring_previous.data));
+      end else if (defined && pins.ring_out_data !== expected) begin
+        fail($sformatf("ring message %h gave %h, expected %h", ring_previous.data, pins.ring_out_data, expected));
+      end else if (!defined && pins.ring_out_data[31:16] !== expected[31:16]) begin
+        fail($sformatf("ring message %h gave %h, expected %h (value free)", ring_previous.data, pins.ring_out_data,
+                       expected));
+      end
+      if (!defined && ring_previous.data[19:16] == 4'(REGISTER_COMMIT) && ring_previous.data[31:30] == 2'(RING_READ)) begin
+        if (pins.ring_out_data[15:0] == 16'd0) begin
+          ring.pending       = 1'b0;
+          ring.pending_known = 1'b1;
+        end
+      end
+      if (ring_previous.id >= 0) begin
+        ring_results[ring_previous.id] = {pins.ring_out_valid, pins.ring_out_data};
+      end
+    endtask
+
+    task ring_transfer(input logic [31:0] message, output logic [32:0] result);
+      ring_input_t item;
+      int          id;
+      while (ring_since_release < 4) begin
+        @(posedge pins.clk_ring);
+      end
+      id         = ring_issued++;
+      item.valid = 1'b1;
+      item.data  = message;
+      item.id    = id;
+      ring_queue.push_back(item);
+      while (!ring_results.exists(id)) begin
+        @(posedge pins.clk_ring);
+      end
+      result = ring_results[id];
+      ring_results.delete(id);
+    endtask
+
+    task ring_write(input int address, input int value, output logic [15:0] response);
+      logic [32:0] result;
+      if (address == REGISTER_COMMIT) begin
+        config_settled = 1'b0;
+      end
+      ring_transfer(ring_message(RING_WRITE, 0, address, value), result);
+      response = result[15:0];
+    endtask
+
+    task ring_read(input int address, output logic [15:0] value);
+      logic [32:0] result;
+      ring_transfer(ring_message(RING_READ, 0, address, 0), result);
+      value = result[15:0];
+    endtask
+
+    // ===========================================================================
+    // Configuration
+    // ===========================================================================
+
+    // N adds C1 and turns into W, E adds R1 and turns into S, S adds R2, W adds C2
+    task default_config(input int phase1_pass, input int phase2_pass);
+      next_config[0] = {1'b1, 1'b0, 5'd25, 5'd26, 2'd3, 10'(phase2_pass)};
+      next_config[1] = {1'b1, 1'b0, 5'd20, 5'd21, 2'd2, 10'(phase2_pass)};
+      next_config[2] = {1'b1, 1'b1, 5'd5,  5'd6,  2'd0, 10'(phase1_pass)};
+      next_config[3] = {1'b1, 1'b1, 5'd17, 5'd18, 2'd1, 10'(phase1_pass)};
+    endtask
+
+    // Roles swapped: S adds C1 into E, W adds R1 into N, N adds R2, E adds C2
+    task swapped_config(input int phase1_pass, input int phase2_pass);
+      next_config[0] = {1'b1, 1'b1, 5'd12, 5'd13, 2'd2, 10'(phase1_pass)};
+      next_config[1] = {1'b1, 1'b1, 5'd3,  5'd4,  2'd3, 10'(phase1_pass)};
+      next_config[2] = {1'b1, 1'b0, 5'd28, 5'd29, 2'd1, 10'(phase2_pass)};
+      next_config[3] = {1'b1, 1'b0, 5'd22, 5'd23, 2'd0, 10'(phase2_pass)};
+    endtask
+
+    task write_config_registers();
+      logic [15:0] response;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ring_write(lane, int'(lane_control_value(next_config[lane])), response);
+        ring_write(lane + 4, int'(lane_pass_value(next_config[lane])), response);
+      end
+    endtask
+
+    task wait_commit();
+      logic [15:0] value;
+      int          polls;
+      polls = 0;
+      value = 16'd1;
+      while (value != 16'd0) begin
+        ring_read(REGISTER_COMMIT, value);
+        polls++;
+        if (polls > 200) begin
+          fail("configuration load never completed");
+          return;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        model.lanes[lane] = decode_lane(ring.registers[lane], ring.registers[lane + 4]);
+      end
+      config_settled = 1'b1;
+    endtask
+
+    task configure();
+      logic [15:0] response;
+      write_config_registers();
+      ring_write(REGISTER_COMMIT, 1, response);
+      wait_commit();
+      wait_links_up();
+    endtask
+
+    task wait_links_up();
+      int waited;
+      waited = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (model.lanes[lane].link_enable && bench_up[lane] && !sender_up[lane]) begin
+          @(posedge pins.clk_core);
+          waited++;
+          if (waited > 200) begin
+            fail($sformatf("lane %s never came up", lane_name(lane)));
+            return;
+          end
+        end
+      end
+    endtask
+
+    // ===========================================================================
+    // Tile-memory ports
+    // ===========================================================================
+
+    task wait_cycles(input int count);
+      repeat (count) @(posedge pins.clk_core);
+    endtask
+
+    task issue_command(input int op, input int ctx, input logic error, output int id);
+      command_t command;
+      command.op    = op;
+      command.ctx   = ctx;
+      command.error = error;
+      id            = commands_issued++;
+      command_queue.push_back(command);
+    endtask
+
+    task command(input int op, input int ctx, input logic error);
+      int id;
+      issue_command(op, ctx, error, id);
+      while (commands_accepted <= id) begin
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    task readback(input int op, input int ctx, output readback_t response);
+      request_t request;
+      request.op  = op;
+      request.ctx = ctx;
+      request.id  = requests_issued++;
+      request_queue.push_back(request);
+      while (!response_data.exists(request.id)) begin
+        @(posedge pins.clk_core);
+      end
+      response = decode_readback(response_data[request.id]);
+      response_data.delete(request.id);
+      if (response.op != op || response.ctx != ctx) begin
+        fail($sformatf("read-back for op %0d context %0d answered op %0d context %0d", op, ctx, response.op,
+                       response.ctx));
+      end
+    endtask
+
+    task read_status(input int ctx, output readback_t response);
+      readback(READBACK_STATUS, ctx, response);
+      if (response.status_zero != 32'd0) begin
+        fail($sformatf("STATUS bits 127:96 are %h", response.status_zero));
+      end
+    endtask
+
+    // Polls STATUS until the state is reached; every answer must be one of the allowed states
+    task wait_state(input int ctx, input int state, input int allowed_mask, input int failed);
+      readback_t response;
+      int        polls;
+      polls = 0;
+      forever begin
+        read_status(ctx, response);
+        if (((allowed_mask >> response.state) & 1) == 0) begin
+          fail($sformatf("context %0d in %s while waiting for %s", ctx, state_name(response.state),
+                         state_name(state)));
+          return;
+        end
+        if (failed >= 0 && int'(response.failed) != failed) begin
+          fail($sformatf("context %0d failed flag %b, expected %b", ctx, response.failed, failed));
+        end
+        if (response.state == state) begin
+          return;
+        end
+        polls++;
+        if (polls > 2000) begin
+          fail($sformatf("context %0d never reached %s", ctx, state_name(state)));
+          return;
+        end
+        wait_cycles(2);
+      end
+    endtask
+
+    // Counters in STATUS against the model, at a quiet moment
+    task check_counters(input string when);
+      readback_t response;
+      read_status(0, response);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (int'(response.drops[lane]) != model.drops[lane]) begin
+          fail($sformatf("%s: lane %s drop counter %0d, expected %0d", when, lane_name(lane), response.drops[lane],
+                         model.drops[lane]));
+        end
+      end
+      if (int'(response.command_errors) != model.command_errors) begin
+        fail($sformatf("%s: command errors %0d, expected %0d", when, response.command_errors, model.command_errors));
+      end
+      if (int'(response.ingest_errors) != model.ingest_errors) begin
+        fail($sformatf("%s: ingest errors %0d, expected %0d", when, response.ingest_errors, model.ingest_errors));
+      end
+    endtask
+
+    // ===========================================================================
+    // Context flow
+    // ===========================================================================
+
+    task open_context(input int ctx);
+      command(int'(COMMAND_OPEN), ctx, 1'b0);
+      wait_state(ctx, int'(STATE_OPEN), ALLOW_FREE_OPEN, 0);
+      model.free_context(ctx);
+      abandon[ctx]         = 1'b0;
+      beats_accepted[ctx]  = 0;
+      unsent[ctx]          = 0;
+    endtask
+
+    // Upper slices first, since they land in slots that the previous context of the group frees first. Within
+    // each half the word index is outer, so that consecutive beats write different banks.
+    task ingest_context(input int ctx);
+      beat_t beat;
+      for (int half = 1; half >= 0; half--) begin
+        for (int i = 0; i < 16; i++) begin
+          for (int m = 8 * half; m < 8 * half + 8; m++) begin
+            beat.ctx   = ctx;
+            beat.beat  = (m << 4) | i;
+            beat.data  = {random_word(), random_word()};
+            beat.store = 1'b1;
+            push_beat(beat);
+          end
+        end
+      end
+    endtask
+
+    task wait_staged(input int ctx);
+      while (beats_accepted[ctx] < CHUNK_BEATS && !abandon[ctx]) begin
+        @(posedge pins.clk_core);
+      end
+      if (abandon[ctx]) begin
+        return;
+      end
+      wait_state(ctx, int'(STATE_STAGED), ALLOW_OPEN_STAGED, 0);
+      model.staged[ctx] = 1'b1;
+    endtask
+
+    function void push_beat(input beat_t beat);
+      ingest_queue[beat.ctx & 1].push_back(beat);
+    endfunction
+
+    function int ingest_pending();
+      return ingest_queue[0].size() + ingest_queue[1].size();
+    endfunction
+
+    task enqueue(input int lane, input flit_t flit);
+      send_queue[lane][flit_class(lane, flit_context(flit))].push_back(flit);
+      unsent[flit_context(flit)]++;
+    endtask
+
+    // A chain's 16 words arrive back to back, as on a ring where every tile forwards whole chains.
+    // The plusarg +interleave=N mixes N slices word by word instead.
+    task send_phase1(input int ctx);
+      int lane;
+      int origin;
+      int slice;
+      int group;
+      lane   = model.phase1_adder(ctx & 1);
+      origin = int'(model.lanes[lane].origin);
+      if (!$value$plusargs("interleave=%d", group)) begin
+        group = 1;
+      end
+      for (int n = 0; n < SLICES; n += group) begin
+        for (int i = 0; i < SLICE_WORDS; i++) begin
+          for (int k = 0; k < group; k++) begin
+            slice = (n + k + 16) % SLICES;
+            if (slice != origin) begin
+              enqueue(lane, make_flit(ctx, slice * SLICE_WORDS + i, add_data(ctx, slice * SLICE_WORDS + i)));
+            end
+          end
+        end
+      end
+    endtask
+
+    task send_passes(input int ctx);
+      int lane;
+      lane = model.phase1_passer(ctx & 1);
+      for (int n = 0; n < int'(model.lanes[lane].pass_count); n++) begin
+        enqueue(lane, make_flit(ctx, random_below(CHUNK_WORDS), random_word()));
+      end
+      lane = model.phase2_passer(ctx & 1);
+      for (int n = 0; n < int'(model.lanes[lane].pass_count); n++) begin
+        enqueue(lane, make_flit(ctx, random_below(SLICES), random_word()));
+      end
+    endtask
+
+    task send_phase2(input int ctx);
+      int lane;
+      int origin;
+      int subslice;
+      lane   = model.phase2_adder(ctx & 1);
+      origin = int'(model.lanes[lane].origin);
+      for (int n = 1; n < SLICES; n++) begin
+        subslice = (origin + n) % SLICES;
+        enqueue(lane, make_flit(ctx, subslice, random_word()));
+      end
+    endtask
+
+    task start_context(input int ctx);
+      while (hold_starts) begin
+        @(posedge pins.clk_core);
+      end
+      command(int'(COMMAND_START), ctx, 1'b0);
+    endtask
+
+    task finish_context(input int ctx);
+      readback_t response;
+      while (unsent[ctx] != 0 && !abandon[ctx]) begin
+        @(posedge pins.clk_core);
+      end
+      forever begin
+        if (abandon[ctx]) begin
+          return;
+        end
+        readback(READBACK_RESULT, ctx, response);
+        if (response.result_valid) begin
+          check_result(ctx, response);
+          return;
+        end
+        if (response.data != '0 || response.failed || (response.state != int'(STATE_STARTED) && response.state != int'(STATE_RELEASED))) begin
+          fail($sformatf("RESULT of context %0d before completion: %s failed %b data %h", ctx,
+                         state_name(response.state), response.failed, response.data));
+        end
+        wait_cycles(12);
+      end
+    endtask
+
+    task check_result(input int ctx, input readback_t response);
+      if (!model.complete(ctx)) begin
+        fail($sformatf("context %0d complete early: staging %0d operand %0d result %0d pass %0d of %0d", ctx,
+                       model.staging_reads[ctx], model.operand_reads[ctx], model.result_writes[ctx],
+                       model.passes[ctx], model.pass_total(ctx & 1)));
+      end
+      if (response.data !== model.result[ctx]) begin
+        fail($sformatf("context %0d result %h, expected %h", ctx, response.data, model.result[ctx]));
+      end
+      if (response.state != int'(STATE_COMPLETE) && response.state != int'(STATE_FREE)) begin
+        fail($sformatf("context %0d result read in state %s", ctx, state_name(response.state)));
+      end
+      if (response.failed) begin
+        fail($sformatf("context %0d result with failed flag", ctx));
+      end
+      model.free_context(ctx);
+      active_contexts--;
+    endtask
+
+    // Staged, started, traffic sent, result read back
+    task run_context(input int ctx);
+      wait_staged(ctx);
+      if (!abandon[ctx]) begin
+        start_context(ctx);
+        send_phase1(ctx);
+        send_passes(ctx);
+        if (phase2_early) begin
+          send_phase2(ctx);
+        end else begin
+          while (!model.released[ctx] && !abandon[ctx]) begin
+            @(posedge pins.clk_core);
+          end
+          if (!abandon[ctx]) begin
+            send_phase2(ctx);
+          end
+        end
+        finish_context(ctx);
+      end
+      contexts_done++;
+    endtask
+
+    // Open and ingest in order, then run every context of the batch
+    task run_batch();
+      int done_target;
+      done_target = contexts_done + batch.size();
+      foreach (batch[i]) begin
+        open_context(batch[i]);
+        ingest_context(batch[i]);
+      end
+      foreach (batch[i]) begin
+        automatic int ctx = batch[i];
+        fork
+          run_context(ctx);
+        join_none
+      end
+      while (contexts_done < done_target) begin
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    // ===========================================================================
+    // Quiet tile and end of run
+    // ===========================================================================
+
+    function logic links_quiet();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          if (send_queue[lane][c].size() != 0 || return_due[lane][c].size() != 0) begin
+            return 1'b0;
+          end
+          if (sender_up[lane] && send_inflight[lane][c] != 0) begin
+            return 1'b0;
+          end
+        end
+      end
+      return ingest_pending() == 0 && command_queue.size() == 0 && request_queue.size() == 0
+          && model.outstanding(1'b0) == 0;
+    endfunction
+
+    task wait_quiet(input int limit);
+      int waited;
+      waited = 0;
+      while (!links_quiet()) begin
+        @(posedge pins.clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("tile not quiet after %0d cycles: %0d flits still expected", limit, model.outstanding(1'b0)));
+          report_expected();
+          return;
+        end
+      end
+      wait_cycles(40);
+    endtask
+
+    function void report_expected();
+      for (int index = 0; index < 2 * LANES; index++) begin
+        if (model.forwards[index].size() != 0) begin
+          $display("  port %s class %0d: %0d forwarded flits expected, first %h", lane_name(index / 2), index % 2,
+                   model.forwards[index].size(), model.forwards[index][0].flit[143:128]);
+        end
+      end
+      foreach (model.originations[key]) begin
+        $display("  origination %h expected on port %s", 16'(key), lane_name(key >> 17));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("  lane %s queued %0d/%0d credits %0d/%0d inflight %0d/%0d", lane_name(lane),
+                 send_queue[lane][0].size(), send_queue[lane][1].size(), send_credits[lane][0],
+                 send_credits[lane][1], send_inflight[lane][0], send_inflight[lane][1]);
+      end
+    endfunction
+
+    // Every context free, counters as expected, every credit back
+    task finish_run();
+      readback_t response;
+      wait_quiet(20000);
+      model.purge_lossy();
+      for (int ctx = 0; ctx < TRACKER_CONTEXTS; ctx++) begin
+        read_status(ctx, response);
+        if (response.state != int'(STATE_FREE)) begin
+          fail($sformatf("context %0d left in %s", ctx, state_name(response.state)));
+        end
+      end
+      check_counters("end of run");
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          if (sender_up[lane] && send_credits[lane][c] != class_credits(c)) begin
+            fail($sformatf("lane %s class %0d holds %0d credits at the end", lane_name(lane), c,
+                           send_credits[lane][c]));
+          end
+        end
+      end
+      $display("FIGURE cycles %0d", cycle);
+      if (errors != 0) begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    // ===========================================================================
+    // Resets
+    // ===========================================================================
+
+    task power_on();
+      pins.rst_core_n        = 1'b0;
+      pins.rst_ring_n        = 1'b0;
+      pins.ring_in_valid     = 1'b0;
+      pins.ring_in_data      = '0;
+      pins.tm_in_valid       = 1'b0;
+      pins.tm_in_context     = '0;
+      pins.tm_in_beat        = '0;
+      pins.tm_in_data        = '0;
+      pins.tm_in_cmd_valid   = 1'b0;
+      pins.tm_in_cmd_op      = '0;
+      pins.tm_in_cmd_context = '0;
+      pins.tm_out_req_valid  = 1'b0;
+      pins.tm_out_req_op     = '0;
+      pins.tm_out_req_context = '0;
+      pins.tm_out_ready      = 1'b1;
+      pins.rx_valid          = '0;
+      pins.rx_flit           = '0;
+      pins.tx_credit         = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pins.up_in[lane] = 1'b1;
+      end
+      wait_cycles(8);
+      checks_on = 1'b1;
+
+      // Resets change between the bench's own edge-aligned steps
+      @(negedge pins.clk_ring);
+      #0.2;
+      pins.rst_ring_n = 1'b1;
+      @(negedge pins.clk_core);
+      #(period_ns / 16.0);
+      pins.rst_core_n     = 1'b1;
+      in_core_reset       = 1'b0;
+      core_release_cycle  = cycle;
+      first_after_release = cycle + 1;
+      wait_cycles(20);
+    endtask
+
+    // ===========================================================================
+    // Tests
+    // ===========================================================================
+
+    task print_rate(input string name, input longint count, input longint span);
+      real gbps;
+      gbps = real'(count) * 128.0 / (real'(span) * period_ns);
+      $display("FIGURE %s %0.1f", name, gbps);
+    endtask
+
+    task test_workload();
+      longint window_start;
+      longint window_end;
+      longint span;
+      default_config(496, 31);
+      configure();
+      for (int ctx = 0; ctx < 12; ctx++) begin
+        batch.push_back(ctx);
+      end
+      run_batch();
+
+      // Window: both set types started, and no lane has run out of flits
+      window_start = start_cycles[1] + 32;
+      window_end   = cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_last_busy[lane] < window_end) begin
+          window_end = lane_last_busy[lane];
+        end
+      end
+      span = window_end - window_start;
+      if (span < 1000) begin
+        fail($sformatf("measuring window of %0d cycles is too short", span));
+        span = 1000;
+        window_end = window_start + span;
+      end
+      $display("workload window: cycles %0d to %0d", window_start, window_end);
+      print_rate("rx_payload_gbps", rx_history[window_end] - rx_history[window_start], span);
+      print_rate("tx_payload_gbps", tx_history[window_end] - tx_history[window_start], span);
+      $display("FIGURE ingest_beats_per_cycle %0.3f",
+               real'(beat_history[window_end] - beat_history[window_start]) / real'(span));
+      $display("FIGURE ingest_stall_cycles %0d", stall_history[window_end] - stall_history[window_start]);
+      $display("FIGURE rx_credit_wait_cycles %0d", wait_history[window_end] - wait_history[window_start]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          string line;
+          line = "";
+          for (int k = 2; k < 16; k++) begin
+            line = {line, $sformatf(" %0d", loop_histogram[lane][c][k])};
+          end
+          $display("lane %s class %0d credit loop cycles 2..15:%s", lane_name(lane), c, line);
+        end
+      end
+      $display("FIGURE tx_credits_in_use %0.2f",
+               real'(occupancy_history[window_end] - occupancy_history[window_start]) / real'(span));
+    endtask
+
+    // Isolated flits on every lane and class, then the rest at full rate
+    task test_latency();
+      int ctx;
+      default_config(6, 6);
+      configure();
+      phase2_early = 1'b0;
+      for (ctx = 0; ctx < 2; ctx++) begin
+        open_context(ctx);
+        ingest_context(ctx);
+      end
+      for (ctx = 0; ctx < 2; ctx++) begin
+        wait_staged(ctx);
+        start_context(ctx);
+      end
+      wait_quiet(2000);
+
+      // Phase 1: adds and passes, one flit in the tile at a time
+      for (ctx = 0; ctx < 2; ctx++) begin
+        send_phase1(ctx);
+        send_passes(ctx);
+      end
+      latency_sampling = 1'b1;
+      for (int round = 0; round < 4; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int c = 0; c < CLASSES; c++) begin
+            sample_one(lane, c);
+          end
+        end
+      end
+      latency_sampling = 1'b0;
+      release_all();
+      for (ctx = 0; ctx < 2; ctx++) begin
+        while (!model.released[ctx]) begin
+          @(posedge pins.clk_core);
+        end
+      end
+      wait_quiet(4000);
+
+      // Phase 2 adds
+      for (ctx = 0; ctx < 2; ctx++) begin
+        send_phase2(ctx);
+      end
+      latency_sampling = 1'b1;
+      for (int round = 0; round < 4; round++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          sample_one(lane, 1);
+        end
+      end
+      latency_sampling = 1'b0;
+      release_all();
+      for (ctx = 0; ctx < 2; ctx++) begin
+        finish_context(ctx);
+      end
+      $display("latency samples %0d, smallest %0d", latency_samples, min_latency);
+      $display("FIGURE forward_latency_cycles %0d", max_latency);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!latency_seen[lane][0] || !latency_seen[lane][1]) begin
+          fail($sformatf("lane %s has no latency sample of a pass (%b) or an add (%b)", lane_name(lane),
+                         latency_seen[lane][0], latency_seen[lane][1]));
+        end
+      end
+      if (max_latency != 12 || min_latency != 12) begin
+        fail($sformatf("forward latency %0d to %0d cycles, expected 12 for every add and pass", min_latency,
+                       max_latency));
+      end
+    endtask
+
+    task hold_all();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          while (send_queue[lane][c].size() != 0) begin
+            held_queue[lane][c].push_back(send_queue[lane][c].pop_front());
+          end
+        end
+      end
+    endtask
+
+    task release_all();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          while (held_queue[lane][c].size() != 0) begin
+            send_queue[lane][c].push_back(held_queue[lane][c].pop_front());
+          end
+        end
+      end
+    endtask
+
+    // One flit of the lane and class alone in the tile, if one is queued
+    task sample_one(input int lane, input int flit_class_index);
+      flit_t flit;
+      int    ctx;
+      logic  ends_here;
+      hold_all();
+      for (int i = 0; i < held_queue[lane][flit_class_index].size(); i++) begin
+        flit = held_queue[lane][flit_class_index][i];
+        ctx  = flit_context(flit);
+        ends_here = model.lane_adds(lane, flit_class_index)
+                 && ((flit_class_index == 0) ? ((flit_word(flit) >> 4) == int'(model.lanes[lane].position))
+                                             : ((flit_word(flit) & 31) == int'(model.lanes[lane].position)));
+        if (!ends_here) begin
+          held_queue[lane][flit_class_index].delete(i);
+          send_queue[lane][flit_class_index].push_back(flit);
+          wait_quiet(200);
+          return;
+        end
+      end
+    endtask
+
+    task core_reset_in_traffic();
+      int        id;
+      readback_t response;
+      // Contexts 0..3 in mid-traffic
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        open_context(ctx);
+        ingest_context(ctx);
+      end
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        wait_staged(ctx);
+        start_context(ctx);
+        send_phase1(ctx);
+        send_passes(ctx);
+      end
+      while (rx_total < 1200) begin
+        @(posedge pins.clk_core);
+      end
+
+      // Reset asserted between edges; the link, ingest and command state is lost
+      #(period_ns / 3.0);
+      pins.rst_core_n  = 1'b0;
+      in_core_reset    = 1'b1;
+      core_reset_cycle = cycle;
+      control_hold     = 1'b1;
+      for (int ctx = 0; ctx < TRACKER_CONTEXTS; ctx++) begin
+        model.lossy[ctx] = 1'b1;
+      end
+      wait_cycles(3);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          send_queue[lane][c].delete();
+        end
+      end
+      ingest_queue[0].delete();
+      ingest_queue[1].delete();
+      wait_cycles(6);
+      model.reset_core();
+      active_contexts = 0;
+      for (int ctx = 0; ctx < CONTEXT_SPACE; ctx++) begin
+        unsent[ctx] = 0;
+      end
+
+      // Release, and an access on every port in the first cycle after it
+      @(negedge pins.clk_core);
+      #(period_ns / 16.0);
+      pins.rst_core_n     = 1'b1;
+      in_core_reset       = 1'b0;
+      core_release_cycle  = cycle;
+      first_after_release = cycle + 1;
+      control_hold        = 1'b0;
+      begin
+        beat_t beat;
+        beat.ctx   = 40;
+        beat.beat  = 3;
+        beat.data  = {random_word(), random_word()};
+        beat.store = 1'b0;
+        push_beat(beat);
+      end
+      issue_command(int'(COMMAND_OPEN), 8, 1'b0, id);
+      for (int lane = 0; lane < LANES; lane++) begin
+        force_queue[lane].push_back(make_flit(1, 16 * 3 + 1, random_word()));
+      end
+      readback(READBACK_STATUS, 9, response);
+      if (response.state != int'(STATE_FREE) || response.failed) begin
+        fail($sformatf("context 9 after core reset: %s failed %b", state_name(response.state), response.failed));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (response.drops[lane] != 16'd0) begin
+          fail($sformatf("lane %s drop counter %0d after core reset", lane_name(lane), response.drops[lane]));
+        end
+      end
+      if (response.command_errors != 16'd0) begin
+        fail("command error counter not cleared by the core reset");
+      end
+      while (commands_accepted <= id) begin
+        @(posedge pins.clk_core);
+      end
+      while (ingest_pending() != 0) begin
+        @(posedge pins.clk_core);
+      end
+      wait_state(8, int'(STATE_OPEN), ALLOW_FREE_OPEN, 0);
+      model.free_context(8);
+      beats_accepted[8] = 0;
+      wait_links_up();
+    endtask
+
+    task test_core_reset();
+      logic [15:0] value;
+      default_config(40, 10);
+      configure();
+      phase2_early = 1'b0;
+      core_reset_in_traffic();
+
+      // Configuration kept: registers unchanged and the same roles carry new contexts
+      for (int address = 0; address < RING_LOADED; address++) begin
+        ring_read(address, value);
+      end
+      ingest_context(8);
+      batch.delete();
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        batch.push_back(ctx);
+      end
+      fork
+        run_context(8);
+      join_none
+      run_batch();
+      while (contexts_done < 5) begin
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    task test_ring_reset();
+      ring_input_t item;
+      logic [15:0] value;
+      default_config(40, 10);
+      configure();
+      phase2_early = 1'b0;
+      for (int ctx = 0; ctx < 6; ctx++) begin
+        batch.push_back(ctx);
+      end
+      fork
+        run_batch();
+      join_none
+      while (rx_total < 1500) begin
+        @(posedge pins.clk_core);
+      end
+
+      // A write during the reset and a read in its first cycle after are ignored
+      @(negedge pins.clk_ring);
+      #2.0;
+      pins.rst_ring_n = 1'b0;
+      item.valid = 1'b1;
+      item.data  = ring_message(RING_WRITE, 0, 0, 'h1234);
+      item.id    = -1;
+      ring_queue.push_back(item);
+      repeat (4) @(negedge pins.clk_ring);
+      #2.0;
+      pins.rst_ring_n = 1'b1;
+      item.data  = ring_message(RING_READ, 0, 1, 0);
+      ring_queue.push_back(item);
+
+      // Registers cleared, nothing pending
+      for (int address = 0; address <= REGISTER_COMMIT; address++) begin
+        ring_read(address, value);
+        if (value != 16'd0) begin
+          fail($sformatf("ring register %0d reads %h after the ring reset", address, value));
+        end
+      end
+      while (contexts_done < 6) begin
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    task test_link_flap();
+      readback_t response;
+      int        failed_set [$];
+      logic      ready;
+      default_config(60, 20);
+      configure();
+      phase2_early = 1'b1;
+      open_context(20);
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        batch.push_back(ctx);
+      end
+      fork
+        run_batch();
+      join_none
+
+      // Mid-traffic: every started context still has flits to send
+      ready = 1'b0;
+      while (!ready) begin
+        @(posedge pins.clk_core);
+        ready = active_contexts >= 1 && rx_total >= 600;
+        for (int ctx = 0; ctx < 4; ctx++) begin
+          if (model.started[ctx] && unsent[ctx] < 40) begin
+            ready = 1'b0;
+          end
+        end
+      end
+      hold_starts = 1'b1;
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        if (model.started[ctx]) begin
+          failed_set.push_back(ctx);
+        end
+      end
+
+      // West neighbour goes down, then sends anyway: the tile must discard it
+      @(posedge pins.clk_core);
+      bench_up[3] = 1'b0;
+      foreach (failed_set[i]) begin
+        model.lossy[failed_set[i]] = 1'b1;
+        abandon[failed_set[i]]     = 1'b1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          for (int i = send_queue[lane][c].size() - 1; i >= 0; i--) begin
+            if (abandon[flit_context(send_queue[lane][c][i])]) begin
+              send_queue[lane][c].delete(i);
+            end
+          end
+        end
+      end
+      wait_cycles(6);
+      force_queue[3].push_back(make_flit(2, 16 * 20 + 2, random_word()));
+      wait_cycles(24);
+      bench_up[3] = 1'b1;
+      wait_cycles(300);
+
+      // Started contexts failed, the open one not; the failed ones are aborted
+      foreach (failed_set[i]) begin
+        read_status(failed_set[i], response);
+        if (!response.failed || (response.state != int'(STATE_STARTED) && response.state != int'(STATE_RELEASED))) begin
+          fail($sformatf("context %0d after the link went down: %s failed %b", failed_set[i],
+                         state_name(response.state), response.failed));
+        end
+      end
+      read_status(20, response);
+      if (response.failed || response.state != int'(STATE_OPEN)) begin
+        fail($sformatf("open context 20 after the link went down: %s failed %b", state_name(response.state),
+                       response.failed));
+      end
+      command(int'(COMMAND_ABORT), 20, 1'b0);
+      foreach (failed_set[i]) begin
+        command(int'(COMMAND_ABORT), failed_set[i], 1'b0);
+        wait_state(failed_set[i], int'(STATE_FREE), 'b111111, -1);
+        active_contexts--;
+      end
+      hold_starts = 1'b0;
+      while (contexts_done < 4) begin
+        @(posedge pins.clk_core);
+      end
+      wait_quiet(4000);
+      model.purge_lossy();
+
+      // Drops of the aborted contexts' waiting flits are not predictable: the counters are taken as seen
+      read_status(0, response);
+      for (int lane = 0; lane < LANES; lane++) begin
+        model.drops[lane] = int'(response.drops[lane]);
+      end
+
+      // Every link carries traffic again, from full credits
+      foreach (failed_set[i]) begin
+        model.free_context(failed_set[i]);
+      end
+      batch.delete();
+      for (int ctx = 8; ctx < 12; ctx++) begin
+        batch.push_back(ctx);
+      end
+      run_batch();
+      foreach (failed_set[i]) begin
+        open_context(failed_set[i]);
+        command(int'(COMMAND_ABORT), failed_set[i], 1'b0);
+        wait_state(failed_set[i], int'(STATE_FREE), ALLOW_FREE_OPEN, 0);
+      end
+    endtask
+
+    task test_backpressure();
+      default_config(120, 40);
+      configure();
+      phase2_early = 1'b0;
+      out_ready_random = 1'b1;
+      for (int ctx = 0; ctx < 6; ctx++) begin
+        batch.push_back(ctx);
+      end
+      fork
+        run_batch();
+      join_none
+      while (contexts_done < 6) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          withhold[lane] = (random_below(3) == 0);
+        end
+        if (random_below(4) == 0) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            withhold[lane] = 1'b1;
+          end
+        end
+        wait_cycles(60 + random_below(240));
+        for (int lane = 0; lane < LANES; lane++) begin
+          withhold[lane] = 1'b0;
+        end
+        wait_cycles(20 + random_below(60));
+      end
+    endtask
+
+    task test_slot_reuse();
+      readback_t response;
+      beat_t     beat;
+      int        id;
+      default_config(30, 10);
+      configure();
+      phase2_early = 1'b0;
+
+      // Context 2 completes, is read back, and is reopened in the next cycle
+      open_context(2);
+      ingest_context(2);
+      fork
+        run_context(2);
+      join_none
+      while (contexts_done < 1) begin
+        @(posedge pins.clk_core);
+      end
+      command(int'(COMMAND_OPEN), 2, 1'b0);
+      wait_state(2, int'(STATE_OPEN), ALLOW_FREE_OPEN, 0);
+      model.free_context(2);
+      beats_accepted[2] = 0;
+      unsent[2] = 0;
+
+      // Stray flits: the reopened slot, a free slot, and phase-2 words out of range
+      open_context(5);
+      ingest_context(5);
+      wait_staged(5);
+      enqueue(1, make_flit(2, 16 * 3 + 4, random_word()));
+      enqueue(3, make_flit(2, 16 * 7 + 1, random_word()));
+      enqueue(0, make_flit(30, 9, random_word()));
+      enqueue(2, make_flit(30, 4, random_word()));
+      enqueue(3, make_flit(5, 'h0A3, random_word()));
+      enqueue(1, make_flit(5, 'h1E0, random_word()));
+      enqueue(0, make_flit(100, 16 * 2, random_word()));
+      wait_quiet(500);
+      check_counters("after stray flits");
+
+      // Command and ingest errors
+      command(int'(COMMAND_START), 2, 1'b1);
+      command(int'(COMMAND_OPEN), 2, 1'b1);
+      command(int'(COMMAND_OPEN), 18, 1'b1);
+      command(int'(COMMAND_OPEN), 100, 1'b1);
+      command(int'(COMMAND_START), 70, 1'b1);
+      beat.ctx   = 30;
+      beat.beat  = 17;
+      beat.data  = {random_word(), random_word()};
+      beat.store = 1'b0;
+      push_beat(beat);
+      beat.ctx   = 5;
+      push_beat(beat);
+      wait_quiet(500);
+      check_counters("after command and ingest errors");
+
+      // Aborted contexts free their slots: an open one, a staged one and a half-ingested one
+      command(int'(COMMAND_ABORT), 2, 1'b0);
+      wait_state(2, int'(STATE_FREE), 'b000011, 0);
+      open_context(4);
+      ingest_context(4);
+      wait_staged(4);
+      command(int'(COMMAND_ABORT), 4, 1'b0);
+      wait_state(4, int'(STATE_FREE), 'b000101, 0);
+      model.free_context(4);
+      open_context(2);
+      ingest_context(2);
+
+      // Repeated ABORTs of the freed context 4 while context 2 claims the slots it held
+      for (int i = 0; i < 24; i++) begin
+        command(int'(COMMAND_ABORT), 4, 1'b0);
+      end
+      open_context(6);
+      for (int i = 0; i < 100; i++) begin
+        beat.ctx   = 6;
+        beat.beat  = i;
+        beat.data  = {random_word(), random_word()};
+        beat.store = 1'b1;
+        push_beat(beat);
+      end
+      while (ingest_pending() != 0) begin
+        @(posedge pins.clk_core);
+      end
+      command(int'(COMMAND_ABORT), 6, 1'b0);
+      wait_state(6, int'(STATE_FREE), 'b000011, 0);
+      model.free_context(6);
+
+      // The freed slots take three more row-first contexts
+      batch.delete();
+      batch.push_back(8);
+      batch.push_back(10);
+      batch.push_back(12);
+      fork
+        run_context(2);
+        run_context(5);
+      join_none
+      run_batch();
+      while (contexts_done < 6) begin
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    task test_phase2_wait();
+      default_config(200, 80);
+      configure();
+      phase2_early = 1'b1;
+      for (int ctx = 0; ctx < 8; ctx++) begin
+        batch.push_back(ctx);
+      end
+      run_batch();
+    endtask
+
+    task test_fp_special();
+      default_config(40, 20);
+      configure();
+      special_data = 1'b1;
+      phase2_early = 1'b0;
+      for (int ctx = 0; ctx < 6; ctx++) begin
+        batch.push_back(ctx);
+      end
+      run_batch();
+    endtask
+
+    task test_ring_config();
+      ring_input_t item;
+      logic [32:0] result;
+      logic [15:0] value;
+      logic [15:0] response;
+
+      // Forwarding: a request for a tile further on loses one hop and changes nothing here
+      default_config(30, 10);
+      ring_transfer(ring_message(RING_WRITE, 3, 0, 'h0ABC), result);
+      ring_transfer(ring_message(RING_READ, 1, 5, 0), result);
+      ring_transfer(ring_message(RING_RESPONSE, 0, 2, 'h5555), result);
+      ring_transfer(ring_message(0, 7, 9, 'hAAAA), result);
+      ring_transfer(ring_message(RING_RESPONSE, 12, 1, 'h0001), result);
+      ring_read(0, value);
+      if (value != 16'd0) begin
+        fail("forwarded write changed register 0");
+      end
+
+      // Unused registers, then every register written and read back
+      ring_write(12, 'hFFFF, response);
+      ring_read(12, value);
+      ring_read(15, value);
+      ring_write(0, 'h3FFF, response);
+      ring_write(5, 'h03FF, response);
+      ring_read(0, value);
+      ring_read(5, value);
+      configure();
+      for (int address = 0; address < RING_LOADED; address++) begin
+        ring_read(address, value);
+      end
+
+      // Back-to-back messages with idle gaps between them
+      for (int i = 0; i < 6; i++) begin
+        item.valid = (i % 3) != 2;
+        item.data  = ring_message(RING_READ, i % 2, i % 8, 0);
+        item.id    = -1;
+        ring_queue.push_back(item);
+      end
+      repeat (10) @(posedge pins.clk_ring);
+
+      // Commit during traffic: pending while contexts are started, writes ignored meanwhile
+      phase2_early = 1'b0;
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        batch.push_back(ctx);
+      end
+      fork
+        run_batch();
+      join_none
+      while (active_contexts < 1 || rx_total < 300) begin
+        @(posedge pins.clk_core);
+      end
+      pause_lanes = 1'b1;
+      hold_starts = 1'b1;
+      swapped_config(30, 10);
+      write_config_registers();
+      ring_write(REGISTER_COMMIT, 1, response);
+      for (int i = 0; i < 3; i++) begin
+        ring_read(REGISTER_COMMIT, value);
+        if (value != 16'd1) begin
+          fail("load not pending while contexts are started");
+        end
+      end
+      ring_write(0, 0, response);
+      ring_read(0, value);
+
+      // No context starts while the load is pending; those staged meanwhile do not block it
+      pause_lanes = 1'b0;
+      wait_commit();
+      hold_starts = 1'b0;
+      wait_links_up();
+      open_context(6);
+      ingest_context(6);
+
+      // Swapped roles carry new traffic
+      batch.delete();
+      for (int ctx = 8; ctx < 11; ctx++) begin
+        batch.push_back(ctx);
+      end
+      fork
+        run_context(6);
+      join_none
+      run_batch();
+      while (contexts_done < 8) begin
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    // ===========================================================================
+    // Main
+    // ===========================================================================
+
+    task watchdog();
+      while (cycle < cycle_limit) begin
+        @(posedge pins.clk_core);
+      end
+      $display("ERROR watchdog: test %s still running after %0d cycles", test_name, cycle_limit);
+      report_expected();
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    endtask
+
+    // Every bench variable is set here: gate-level runs start them at random values
+    task init_bench();
+      model               = new();
+      ring                = new();
+      random_state        = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+      errors              = 0;
+      cycle               = 0;
+      checks_on           = 1'b0;
+      config_settled      = 1'b1;
+      control_hold        = 1'b0;
+      in_core_reset       = 1'b1;
+      core_reset_cycle    = 0;
+      core_release_cycle  = 0;
+      first_after_release = -1;
+      special_data        = 1'b0;
+      phase2_early        = 1'b0;
+      pause_lanes         = 1'b0;
+      hold_starts         = 1'b0;
+      latency_sampling    = 1'b0;
+      out_ready_random    = 1'b0;
+      max_latency         = 0;
+      min_latency         = 1000;
+      latency_samples     = 0;
+      active_contexts     = 0;
+      contexts_done       = 0;
+      ingest_group        = 0;
+      rx_total            = 0;
+      tx_total            = 0;
+      beats_total         = 0;
+      ingest_stalls       = 0;
+      credit_waits        = 0;
+      occupancy_total     = 0;
+      commands_issued     = 0;
+      commands_accepted   = 0;
+      requests_issued     = 0;
+      ring_issued         = 0;
+      ring_since_release  = 0;
+      ring_since_assert   = 0;
+      ring_previous.valid = 1'b0;
+      ring_previous.data  = '0;
+      ring_previous.id    = -1;
+      ring_previous.ignored = 1'b1;
+      ring_previous.expected = '0;
+      ring_previous.defined  = 1'b0;
+      for (int ctx = 0; ctx < CONTEXT_SPACE; ctx++) begin
+        unsent[ctx]          = 0;
+        beats_accepted[ctx]  = 0;
+        abandon[ctx]         = 1'b0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        bench_up[lane]       = 1'b1;
+        bench_up_last[lane]  = 1'b0;
+        up_out_last[lane]    = 1'b0;
+        up_out_last2[lane]   = 1'b0;
+        sender_up[lane]      = 1'b0;
+        tile_link_up[lane]   = 1'b0;
+        tile_link_last[lane] = 1'b0;
+        withhold[lane]       = 1'b0;
+        latency_seen[lane][0] = 1'b0;
+        latency_seen[lane][1] = 1'b0;
+        last_class[lane]     = 0;
+        lane_last_busy[lane] = 0;
+        for (int c = 0; c < CLASSES; c++) begin
+          for (int k = 0; k < 16; k++) begin
+            loop_histogram[lane][c][k] = 0;
+          end
+          send_credits[lane][c]   = 0;
+          send_inflight[lane][c]  = 0;
+          credit_seen_1[lane][c]  = 1'b0;
+          credit_seen_2[lane][c]  = 1'b0;
+          tx_outstanding[lane][c] = 0;
+        end
+      end
+    endtask
+
+    task run();
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 0.909;
+      end
+      if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
+        cycle_limit = 40000;
+      end
+      init_bench();
+      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      fork
+        core_cycles();
+        ring_cycles();
+        watchdog();
+      join_none
+      power_on();
+      case (test_name)
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "core_reset":   test_core_reset();
+        "ring_reset":   test_ring_reset();
+        "link_flap":    test_link_flap();
+        "backpressure": test_backpressure();
+        "slot_reuse":   test_slot_reuse();
+        "phase2_wait":  test_phase2_wait();
+        "fp_special":   test_fp_special();
+        "ring_config":  test_ring_config();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
