@@ -34,38 +34,31 @@ staging group 1 bank 2 high half        1     2    127:64
 1.2 Slots
 ---------
 
-A group is divided into 48 slots of 16 words. Slot q lies in bank q mod 3, in
-rows 16 (q div 3) to 16 (q div 3) + 15, so consecutive slots rotate over the
-banks. The slots of each row block are listed below.
+A group is divided into 48 slots of 16 words. Slot q takes row block
+q div 3, which is rows 16 (q div 3) to 16 (q div 3) + 15, and shares it with
+the two other slots of the block. Word i of slot q is held in row
+16 (q div 3) + i of bank (q + i) mod 3, so the words of a slot rotate over the
+three banks and every row of a block holds one word of each of its slots. The
+slot held by each bank in row 16 r + i of block r is given below.
 
-========== ====== ====== ======
-Rows       Bank 0 Bank 1 Bank 2
-========== ====== ====== ======
-0 to 15    0      1      2
-16 to 31   3      4      5
-32 to 47   6      7      8
-48 to 63   9      10     11
-64 to 79   12     13     14
-80 to 95   15     16     17
-96 to 111  18     19     20
-112 to 127 21     22     23
-128 to 143 24     25     26
-144 to 159 27     28     29
-160 to 175 30     31     32
-176 to 191 33     34     35
-192 to 207 36     37     38
-208 to 223 39     40     41
-224 to 239 42     43     44
-240 to 255 45     46     47
-========== ====== ====== ======
+============== ======= ======= =======
+Row 16 r + i   Bank 0  Bank 1  Bank 2
+============== ======= ======= =======
+i mod 3 = 0    3r      3r + 1  3r + 2
+i mod 3 = 1    3r + 2  3r      3r + 1
+i mod 3 = 2    3r + 1  3r + 2  3r
+============== ======= ======= =======
 
 1.3 Contexts and slices
 -----------------------
 
 Context c lies in group t = c[0] and uses third j = (c >> 1) mod 3 of it.
 Slice s (0 to 31) of the context goes into slot q = (16 j + s) mod 48, and
-word i of the slice into row 16 (q div 3) + i of bank q mod 3. Each slot
-therefore holds one whole slice. The slots of each third follow.
+word i of the slice into row 16 (q div 3) + i of bank (j + s + i) mod 3. The
+bank equals (q + i) mod 3 because 16 and 48 leave the residues 1 and 0 modulo
+3. A lane that reads the 16 words of a slice back to back, as a chain arrives
+on a ring, therefore reads the three banks in turn. The slots of each third
+follow.
 
 ======= ============================== ==============================
 Third j Slices 0 to 15 in slots        Slices 16 to 31 in slots
@@ -89,8 +82,8 @@ whole earlier context.
 
 Beat b of a context (m = b[7:4], i = b[3:0]) carries word i of slice 2m in
 ``tm_in_data[127:0]`` and word i of slice 2m + 1 in ``tm_in_data[255:128]``.
-The two slices fall in adjacent slots, q and q + 1 mod 48, and therefore in
-two different banks of the group.
+The two slices fall in adjacent slots, q and q + 1 with q even, and their
+words i lie in banks (q + i) mod 3 and (q + i + 1) mod 3, which always differ.
 
 1.5 Slot use
 ------------
@@ -98,8 +91,8 @@ two different banks of the group.
 A slot is free when it holds no unread word. A beat is written only into free
 slots or into slots that the same context is already filling, and it waits
 otherwise. Every staged word is read exactly once, and a slot is free again
-after its 16th read. ABORT frees every slot of the context. The order of
-access to a bank is given in the ARE Tile Specification, section 6.
+after its 16th read. ABORT frees every slot that the context still holds. The
+order of access to a bank is given in the ARE Tile Specification, section 6.
 
 2 Partial bank
 ==============
@@ -135,14 +128,15 @@ i is written at {0, c[3:1], i}, a phase-2 chain of sub-slice k reads
 Context 5 has c[0] = 1, so it is column-first and lies in staging group 1,
 which the column lane with ``add_phase`` 0 reads. Its third is
 j = (5 >> 1) mod 3 = 2. Slice 7 goes into slot q = (32 + 7) mod 48 = 39, which
-is bank 39 mod 3 = 0. Word 3 is in row 16 x 13 + 3 = 211. The word is
-therefore held in row 211 of staging group 1 bank 0, with bits 63:0 in the low
-half and bits 127:64 in the high half.
+takes rows 208 to 223. Word 3 is in bank (2 + 7 + 3) mod 3 = 0, row
+16 x 13 + 3 = 211. The word is therefore held in row 211 of staging group 1
+bank 0, with bits 63:0 in the low half and bits 127:64 in the high half. Words
+4 and 5 of the slice follow in row 212 of bank 1 and row 213 of bank 2.
 
 Its word index is 7 x 16 + 3 = 115. Slice 7 is 2m + 1 with m = 3, so the word
 arrives in ``tm_in_data[255:128]`` of beat 51 (m = 3, i = 3). The same beat
 carries word 3 of slice 6 in ``tm_in_data[127:0]``, which goes into slot 38,
-row 195 of bank 2. A phase-1 flit of this word carries tag 0x0A73 on a column
+row 195 of bank (2 + 6 + 3) mod 3 = 2. A phase-1 flit of this word carries tag 0x0A73 on a column
 link.
 
 In a tile that owns slice 7 on its column, the phase-1 sum of this word ends
@@ -169,4 +163,4 @@ the column lane with ``add_phase`` 1. For k = 9 they are elements 2 and 3, in
 bits 95:64 and 127:96.
 
 In staging, context 12 uses group 0 and third (12 >> 1) mod 3 = 0, so slice s
-lies in slot s.
+lies in slot s and its word i in bank (s + i) mod 3.

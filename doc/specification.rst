@@ -682,8 +682,15 @@ next context of a group can stage its slices 16 to 31 in the third that the
 context before last has left. It stages its slices 0 to 15 slot by slot as the
 current context's slices 16 to 31 are read, because a slot is free again after
 its 16th read. A group therefore holds one context in use and half of the
-next one. An ingest beat writes slices 2m and 2m + 1, which fall in adjacent
-slots and so in two different banks, since 48 is a multiple of 3.
+next one.
+
+Slot q = (16 j + s) mod 48 of slice s takes rows 16 (q div 3) to
+16 (q div 3) + 15, and word i of the slice lies in bank (j + s + i) mod 3,
+which is (q + i) mod 3. Consecutive words of a slice therefore rotate over the
+three banks, so a chain whose 16 words arrive back to back reads each bank one
+cycle in three and leaves the other two cycles to the write queue. An ingest
+beat writes word i of slices 2m and 2m + 1, which lie in adjacent slots and so
+in two different banks.
 
 10.7 Throughput and ingest
 --------------------------

@@ -20,8 +20,8 @@ module are_staging
   input  logic                                  beat_valid,
   input  logic [CONTEXT_BITS-1:0]               beat_context,
   input  logic [4:0]                            beat_pair,
-  input  logic [1:0]                            beat_bank_low,
-  input  logic [1:0]                            beat_bank_high,
+  input  logic [2:0]                            beat_bank_low,
+  input  logic [2:0]                            beat_bank_high,
   input  logic [7:0]                            beat_row_low,
   input  logic [7:0]                            beat_row_high,
   input  logic [2*DATA_BITS-1:0]                beat_data,
@@ -45,7 +45,6 @@ module are_staging
   // ===========================================================================
 
   logic [3:0][5:0]            request_slot;
-  logic [3:0][1:0]            request_bank;
   logic [3:0][3:0]            request_row_high;
   logic [3:0]                 request_group;
   logic [3:0][7:0]            request_row;
@@ -56,15 +55,15 @@ module are_staging
     are_slot_map u_slot_map (
       .context_index (request_context[p][CONTEXT_BITS-1:1]),
       .slice         (request_word[p][8:4]),
+      .word          (request_word[p][3:0]),
       .slot          (request_slot[p]),
-      .bank          (request_bank[p]),
+      .bank          (request_bank_select[p]),
       .row_high      (request_row_high[p])
     );
 
     assign request_group[p]       = request_context[p][0];
     assign request_row[p]         = {request_row_high[p], request_word[p][3:0]};
     assign request_pair[p]        = request_slot[p][5:1];
-    assign request_bank_select[p] = {request_bank[p] == 2'd2, request_bank[p] == 2'd1, request_bank[p] == 2'd0};
   end
 
   logic [1:0][3:0]            grant;
@@ -116,8 +115,8 @@ module are_staging
   logic                            check_enable;
 
   for (genvar b = 0; b < 3; b++) begin : g_push
-    assign push_row[b]  = (beat_bank_low == 2'(b)) ? beat_row_low : beat_row_high;
-    assign push_data[b] = (beat_bank_low == 2'(b)) ? beat_data[DATA_BITS-1:0] : beat_data[2*DATA_BITS-1:DATA_BITS];
+    assign push_row[b]  = beat_bank_low[b] ? beat_row_low : beat_row_high;
+    assign push_data[b] = beat_bank_low[b] ? beat_data[DATA_BITS-1:0] : beat_data[2*DATA_BITS-1:DATA_BITS];
   end
 
   for (genvar g = 0; g < 2; g++) begin : g_queue_group
@@ -282,6 +281,8 @@ module are_staging
   // A beat writes both slots of a pair, so a pair is claimed, filled and
   // freed as one: its count runs through the 16 beats that fill it, then
   // through the 32 reads of its two slices, and the last read frees it.
+  // The owner is kept after the pair is freed, so an ABORT frees only a
+  // held pair. A claim needs a free pair, so it never meets an ABORT hit.
   logic [1:0][PAIRS-1:0]                 pair_held;
   logic [1:0][PAIRS-1:0]                 pair_filled;
   logic [1:0][PAIRS-1:0][4:0]            pair_count;
@@ -318,7 +319,7 @@ module are_staging
     head_full      = queue_full[head_group];
     head_in_flight = update_valid & (update_group == head_group) & (update_pair == beat_pair);
     head_free      = ~(head_held[beat_pair] | head_in_flight) | ((~head_filled[beat_pair] | head_in_flight) & (head_owner == beat_context[CONTEXT_BITS-1:1]));
-    queue_space    = ~head_full[beat_bank_low] & ~head_full[beat_bank_high];
+    queue_space    = ~|(head_full & (beat_bank_low | beat_bank_high));
     abort_match    = abort_valid & (abort_context == beat_context);
     beat_accept    = beat_valid & beat_open & head_free & queue_space & ~abort_match;
     beat_drop      = beat_valid & ~beat_open;
@@ -348,7 +349,7 @@ module are_staging
     assign group_update = update_valid & (update_group == 1'(g)) & ~update_abort;
 
     for (genvar b = 0; b < 3; b++) begin : g_push_bank
-      assign queue_push[g][b] = group_accept & ((beat_bank_low == 2'(b)) | (beat_bank_high == 2'(b)));
+      assign queue_push[g][b] = group_accept & (beat_bank_low[b] | beat_bank_high[b]);
     end
 
     always_ff @(posedge clk) begin
@@ -366,7 +367,7 @@ module are_staging
 
       always_comb begin
         read_hit[g][k] = (|read_bank[g]) & (read_pair[g] == 5'(k)) & pair_held[g][k] & pair_filled[g][k];
-        abort_hit      = abort_valid & (abort_context[0] == 1'(g)) & (pair_owner[g][k] == abort_context[CONTEXT_BITS-1:1]);
+        abort_hit      = abort_valid & (abort_context[0] == 1'(g)) & pair_held[g][k] & (pair_owner[g][k] == abort_context[CONTEXT_BITS-1:1]);
         claim          = group_update & (update_pair == 5'(k)) & ~pair_held[g][k];
         fill           = group_update & (update_pair == 5'(k)) & pair_held[g][k] & ~pair_filled[g][k];
       end
@@ -383,11 +384,11 @@ module are_staging
       );
 
       always_ff @(posedge clk) begin
-        if (reset | abort_hit) begin
+        if (reset) begin
           pair_held[g][k] <= 1'b0;
         end else if (claim) begin
           pair_held[g][k] <= 1'b1;
-        end else if (read_hit[g][k] & (pair_count[g][k] == 5'd31)) begin
+        end else if (abort_hit | (read_hit[g][k] & (pair_count[g][k] == 5'd31))) begin
           pair_held[g][k] <= 1'b0;
         end
       end

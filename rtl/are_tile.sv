@@ -446,8 +446,8 @@ module are_tile
   logic                          beat_valid;
   logic [CONTEXT_BITS-1:0]       beat_context;
   logic [4:0]                    beat_pair;
-  logic [1:0]                    beat_bank_low;
-  logic [1:0]                    beat_bank_high;
+  logic [2:0]                    beat_bank_low;
+  logic [2:0]                    beat_bank_high;
   logic [7:0]                    beat_row_low;
   logic [7:0]                    beat_row_high;
   logic [2*DATA_BITS-1:0]        beat_data;

@@ -23,8 +23,8 @@ module are_tm_in
   output logic                    beat_valid,
   output logic [CONTEXT_BITS-1:0] beat_context,
   output logic [4:0]              beat_pair,
-  output logic [1:0]              beat_bank_low,
-  output logic [1:0]              beat_bank_high,
+  output logic [2:0]              beat_bank_low,
+  output logic [2:0]              beat_bank_high,
   output logic [7:0]              beat_row_low,
   output logic [7:0]              beat_row_high,
   output logic [2*DATA_BITS-1:0]  beat_data,
@@ -39,18 +39,31 @@ module are_tm_in
   // Slot map of the arriving beat
   // ---------------------------------------------------------------------------
 
-  // The low word is slice 2m of the beat and always takes the even slot, so
-  // the high word sits in the next slot, which is worked out at the head.
+  // The low word is slice 2m of the beat and always takes the even slot of
+  // a pair, and the high word the odd slot.
   logic [5:0] arrival_slot;
-  logic [1:0] arrival_bank_low;
+  logic [5:0] arrival_slot_high;
+  logic [2:0] arrival_bank_low;
+  logic [2:0] arrival_bank_high;
   logic [3:0] arrival_row_low;
+  logic [3:0] arrival_row_high;
 
-  are_slot_map u_slot_map (
+  are_slot_map u_slot_map_low (
     .context_index (tm_in_context[CONTEXT_BITS-1:1]),
     .slice         ({tm_in_beat[7:4], 1'b0}),
+    .word          (tm_in_beat[3:0]),
     .slot          (arrival_slot),
     .bank          (arrival_bank_low),
     .row_high      (arrival_row_low)
+  );
+
+  are_slot_map u_slot_map_high (
+    .context_index (tm_in_context[CONTEXT_BITS-1:1]),
+    .slice         ({tm_in_beat[7:4], 1'b1}),
+    .word          (tm_in_beat[3:0]),
+    .slot          (arrival_slot_high),
+    .bank          (arrival_bank_high),
+    .row_high      (arrival_row_high)
   );
 
   // ---------------------------------------------------------------------------
@@ -60,7 +73,7 @@ module are_tm_in
   // Two entries keep the registered ready at one beat per cycle. The head's
   // control fields are kept in their own register so that the dispatch
   // logic starts from flops rather than from the read-pointer mux.
-  localparam int CONTROL_BITS = CONTEXT_BITS + 5 + 2 + 4 + 4;
+  localparam int CONTROL_BITS = CONTEXT_BITS + 5 + 3 + 3 + 4 + 4 + 4;
 
   logic [1:0]                   entry_valid;
   logic [1:0][CONTROL_BITS-1:0] entry_control;
@@ -77,7 +90,8 @@ module are_tm_in
   logic [1:0]                   valid_next;
 
   assign accept          = tm_in_valid & tm_in_ready;
-  assign arrival_control = {tm_in_context, arrival_slot[5:1], arrival_bank_low, arrival_row_low, tm_in_beat[3:0]};
+  assign arrival_control = {tm_in_context, arrival_slot[5:1], arrival_bank_low, arrival_bank_high, arrival_row_low, arrival_row_high,
+                            tm_in_beat[3:0]};
 
   always_comb begin
     entry_load = 2'b00;
@@ -134,27 +148,19 @@ module are_tm_in
   end
 
   logic [3:0] head_row_low;
+  logic [3:0] head_row_high;
   logic [3:0] head_word;
 
   // Head of the buffer
-  assign beat_valid = head_valid;
-  assign beat_data  = entry_data[read_pointer];
-  assign {beat_context, beat_pair, beat_bank_low, head_row_low, head_word} = head_control;
-  assign beat_row_low = {head_row_low, head_word};
-
-  always_comb begin
-    if (beat_bank_low == 2'd2) begin
-      beat_bank_high = 2'd0;
-      beat_row_high  = {head_row_low + 4'd1, head_word};
-    end else begin
-      beat_bank_high = beat_bank_low + 2'd1;
-      beat_row_high  = {head_row_low, head_word};
-    end
-  end
+  assign beat_valid    = head_valid;
+  assign beat_data     = entry_data[read_pointer];
+  assign {beat_context, beat_pair, beat_bank_low, beat_bank_high, head_row_low, head_row_high, head_word} = head_control;
+  assign beat_row_low  = {head_row_low, head_word};
+  assign beat_row_high = {head_row_high, head_word};
 
   always_ff @(posedge clk) begin
     if (!reset && tm_in_valid) begin
-      assert (!arrival_slot[0]);
+      assert (!arrival_slot[0] && arrival_slot_high == arrival_slot + 6'd1);
     end
   end
 
