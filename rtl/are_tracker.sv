@@ -172,13 +172,11 @@ module are_tracker
   logic [CONTEXTS-1:0]   state_step;
   logic [CONTEXTS-1:0]   state_failed;
   logic [CONTEXTS-1:0]   occupied;
-  logic [CONTEXTS-1:0]   active;
 
   assign occupied = state_staged | state_step;
-  assign active   = state_staged & (state_released | state_step);
   assign staged   = state_staged;
   assign released = state_released;
-  assign idle     = ~|active;
+  assign idle     = ~|state_staged;
 
   // Lookups index the whole context space; contexts out of range read FREE
   logic [SPACE-1:0]      staged_space;

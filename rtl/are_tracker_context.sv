@@ -41,6 +41,7 @@ module are_tracker_context
   logic                 is_open;
   logic                 is_started;
   logic                 is_released;
+  logic                 is_complete;
   logic                 stage_now;
   logic                 release_now;
   logic                 complete_now;
@@ -61,6 +62,7 @@ module are_tracker_context
     is_open      = state == CODE_OPEN;
     is_started   = state == CODE_STARTED;
     is_released  = state == CODE_RELEASED;
+    is_complete  = state == CODE_COMPLETE;
     stage_now    = is_open & staging_done;
     increment    = 3'({2'b00, event_hit[0]} + {2'b00, event_hit[1]} + {2'b00, event_hit[2]} + {2'b00, event_hit[3]});
     turn_count   = turn_hit & state[2] & ~state[1];
@@ -128,7 +130,7 @@ module are_tracker_context
   always_ff @(posedge clk) begin
     if (reset | free_command | open_command) begin
       failed <= 1'b0;
-    end else if (link_down & (is_started | is_released)) begin
+    end else if (link_down & state[2] & ~is_complete) begin
       failed <= 1'b1;
     end
   end
