@@ -102,10 +102,12 @@ those of the ARE Tile Specification, section 11.2.
 |                    |                                                |          | over the partition, and their inner pins |                                 |
 |                    |                                                |          | sit 40.5 um from the centre square.      |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
-| DR-12 Operand      | Registering both sides of every boundary adds  | Minor    | Fixed. The request goes from the         | - Placed timing of the operand  |
-| request boundary   | a cycle to the operand path.                   |          | partition's output register through      |   request path at SS            |
-|                    |                                                |          | arbitration to the macro pins in one     |                                 |
-|                    |                                                |          | cycle, and that path is budgeted.        |                                 |
+| DR-12 Operand      | Registering both sides of every boundary adds  | Minor    | Fixed. The translated request is         | - Placed timing at SS of the    |
+| request boundary   | a cycle to the operand path. Without a         |          | registered at the centre and drives the  |   request path, from the        |
+|                    | register, the path from a partition through    |          | macro pins in the next cycle. The cycle  |   partition to the centre and   |
+|                    | the slot translation to a corner pocket up to  |          | is paid for by removing the switch's     |   from the centre to the        |
+|                    | 300 um away does not fit one cycle.            |          | stream register, so the forward latency  |   macro pins                    |
+|                    |                                                |          | stays 12 cycles.                         |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-13 Start before | A row-first context staged in every tile of    | Serious  | Fixed in this specification by a module  | - +test=phase2_wait (phase-2    |
 | the whole mesh     | row 0 is started there while row 1 still       |          | rule. A context is started only after    |   flits for a staged,           |

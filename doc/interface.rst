@@ -221,7 +221,7 @@ Name                Dir Width Description
 opd_req_valid       out 1     staging read request
 opd_req_context     out 7     context of the word
 opd_req_word        out 9     word index (slice and word)
-opd_data            in  128   the staging word, two cycles after the request
+opd_data            in  128   the staging word, three cycles after the request
 pb_rd_req_valid     in  1     read-back request valid
 pb_rd_req_ready     out 1     read-back request accepted when high with valid
 pb_rd_req_address   in  8     partial-bank address
@@ -520,18 +520,19 @@ clear the copy, so every link is disabled.
 -----------
 
 A request on ``opd_req_*`` in cycle t is answered by ``opd_data`` in cycle
-t + 2. Every request is served, because each staging group has one reader
+t + 3. Every request is served, because each staging group has one reader
 and its read wins over ingest writes. The top translates the context and word
-into group, bank and row by the staging map. The lane's own partial-bank
-operand read is delayed inside the partition to the same timing.
+into group, bank and row by the staging map and registers them at the centre
+before they reach the macros. The lane's own partial-bank operand read is
+delayed inside the partition to the same timing.
 
 8.2 Streams, turns and results
 ------------------------------
 
-The switch registers each stream word once at the centre. A TX or RESULT word
-on ``fwd_out_*`` in cycle t appears on ``fwd_in_*`` of the opposite partition
-in cycle t + 1. A TURN word appears on ``turn_in_*`` of partition
-``fwd_out_target`` in cycle t + 1. A turned sum carries the context from
+The switch routes each stream word without a register. A TX or RESULT word on
+``fwd_out_*`` in cycle t appears on ``fwd_in_*`` of the opposite partition in
+the same cycle. A TURN word appears on ``turn_in_*`` of partition
+``fwd_out_target`` in the same cycle. A turned sum carries the context from
 tag bits 15:9 and the word from tag bits 3:0. The streams have no ready,
 because every word holds a reserved place at its destination.
 

@@ -326,10 +326,9 @@ hold a flit. Within a class the order is kept.
 ======================
 
 A flit registered at one port must leave the opposite port within 13 cycles
-when there is no contention. Partition outputs are registered. Partition
-inputs are registered too, except on the operand path, where the request goes
-from the partition's output register through arbitration straight to the
-macro pins.
+when there is no contention. Partition outputs and inputs are registered. The
+operand request is registered once more at the centre, after its slot
+translation, and the stream crosses the centre without a register.
 
 The budget is given below. Cycle n means that the step is registered at the
 end of cycle n, and the flit is on ``rx_flit`` in cycle 0.
@@ -340,14 +339,15 @@ Cycle  Place                        Step
 0      receive register             flit loaded
 1      lane                         tag decode and issue, operand request
                                     registered at the partition output
-2      staging                      group select, slot translation, SRAM address
-                                    and enable captured at the macro
-3      staging, crossbar            SRAM read, bank mux, crossbar, registered
-4      lane                         operand registered at the partition input
-5 to 7 adders                       three adder stages
-8      lane                         stream registered at the partition output
-9      switch                       stream registered at the centre
-10     opposite partition           stream registered at the partition input
+2      centre                       slot translation and group select, request
+                                    registered
+3      staging                      SRAM address and enable captured at the macro
+4      staging, crossbar            SRAM read, bank mux, crossbar, registered
+5      lane                         operand registered at the partition input
+6 to 8 adders                       three adder stages
+9      lane                         stream registered at the partition output
+10     switch, opposite partition   stream routed, registered at the partition
+                                    input
 11     transmit                     transmit output register loaded
 ====== ============================ ===============================================
 
@@ -454,11 +454,14 @@ scan ports in ``shift``       4 ns
 SLVT cells                    at most 28%
 ============================= ==================================================
 
-The SRAM read cycle (cycle 3 in section 5) leaves about 550 ps after the
+The SRAM read cycle (cycle 4 in section 5) leaves about 550 ps after the
 derated clock to output for the bank mux, the crossbar and the wire to the
-read register. The operand request path (cycle 2) carries the group select and
-slot translation from the partition output register to the macro pins in one
-cycle, and its placed timing at SS is checked.
+read register. In cycle 2 the operand request runs from the partition's output
+register through the slot translation and group select to the request
+register at the centre. In cycle 3 that register drives the address and enable
+up to 300 um to the macros in the corner pockets. The placed timing of both
+paths at SS is checked. The stream runs from one partition's output register
+through the switch to another partition's input register in one cycle.
 
 7.4 Configuration
 -----------------
@@ -511,11 +514,12 @@ u_port_s   R180        94.5 to 184.5   0 to 90
 u_port_w   MY          0 to 90         49.5 to 139.5
 ========== =========== =============== ===============
 
-The centre square (x and y from 90 to 144 um) holds the switch, the crossbar
-and its read registers. The four corner pockets hold the
-staging macros, the tracker, the tile-memory ports and the ring logic. Each
-link's pins are centred on its own die edge. The tile-memory ports and the
-ring sit on the south edge beside the south link, in the two south pockets.
+The centre square (x and y from 90 to 144 um) holds the switch, the operand
+request registers, the crossbar and its read registers. The four corner
+pockets hold the staging macros, the tracker, the tile-memory ports and the
+ring logic. Each link's pins are centred on its own die edge. The tile-memory
+ports and the ring sit on the south edge beside the south link, in the two
+south pockets.
 
 9.2 Pins
 --------
@@ -608,8 +612,8 @@ Phase 2 has two credits, which allow half the line rate, and it needs 31 of
 
 A place in the opposite transmit queue is reserved at issue and returned by a
 one-cycle credit pulse when the flit leaves the queue. The pulse is registered
-at the partition output, at the centre and at the partition input, like the
-stream. The loop is traced below.
+at the partition output, at the centre and at the partition input. The loop is
+traced below.
 
 ====== ================================================================
 Cycle  Step

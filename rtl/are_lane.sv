@@ -397,14 +397,12 @@ module are_lane
     if (reset) begin
       stage1_valid    <= 1'b0;
       opd_req_valid   <= 1'b0;
-      bank_read_valid <= 1'b0;
       trk_event_valid <= 1'b0;
       trk_event_kind  <= EVENT_READ_STAGING;
       trk_drop        <= 1'b0;
     end else begin
       stage1_valid    <= issue;
       opd_req_valid   <= (issue_phase1 && phase1_adds) || (select_origin && !job_phase2);
-      bank_read_valid <= (issue_phase2 && phase2_adds) || (select_origin && job_phase2);
       trk_event_valid <= issue;
       trk_drop        <= drop;
       if (select_any) begin
@@ -469,10 +467,9 @@ module are_lane
   assign opd_req_context   = request_tag[TAG_BITS-1 -: CONTEXT_BITS];
   assign opd_req_word      = request_tag[WORD_BITS-1:0];
   assign trk_event_context = stage1_tag[TAG_BITS-1 -: CONTEXT_BITS];
-  assign bank_read_address = {1'b0, stage1_tag[WORD_BITS+3:WORD_BITS+1], stage1_tag[4:1]};
 
   // ==========================================================================
-  // Stages 2 to 4: matched delay of the operand read
+  // Stages 2 to 5: matched delay of the operand read
   // ==========================================================================
 
   logic                 stage2_valid;
@@ -485,22 +482,30 @@ module are_lane
   logic [1:0]           stage3_op;
   logic                 stage3_class;
   logic                 stage3_add;
+  logic                 stage3_origin;
   logic [FLIT_BITS-1:0] stage3_flit;
   logic                 stage4_valid;
   logic [1:0]           stage4_op;
   logic                 stage4_class;
-  logic [TAG_BITS-1:0]  stage4_tag;
-  logic [3:0]           stage4_add_mask;
+  logic                 stage4_add;
+  logic [FLIT_BITS-1:0] stage4_flit;
+  logic                 stage5_valid;
+  logic [1:0]           stage5_op;
+  logic                 stage5_class;
+  logic [TAG_BITS-1:0]  stage5_tag;
+  logic [3:0]           stage5_add_mask;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
     end
   end
 
@@ -512,8 +517,12 @@ module are_lane
     stage3_op     <= stage2_op;
     stage3_class  <= stage2_class;
     stage3_add    <= stage2_add;
+    stage3_origin <= stage2_origin;
     stage4_op     <= stage3_op;
     stage4_class  <= stage3_class;
+    stage4_add    <= stage3_add;
+    stage5_op     <= stage4_op;
+    stage5_class  <= stage4_class;
   end
 
   are_gated_register #(
@@ -539,14 +548,25 @@ module are_lane
   );
 
   are_gated_register #(
-    .WIDTH (TAG_BITS)
-  ) u_stage4_tag (
+    .WIDTH (FLIT_BITS)
+  ) u_stage4_flit (
     .clk     (clk),
     .scan_en (scan_en),
     .clear   (1'b0),
     .enable  (stage3_valid),
-    .d       (stage3_flit[FLIT_BITS-1:DATA_BITS]),
-    .q       (stage4_tag)
+    .d       (stage3_flit),
+    .q       (stage4_flit)
+  );
+
+  are_gated_register #(
+    .WIDTH (TAG_BITS)
+  ) u_stage5_tag (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (1'b0),
+    .enable  (stage4_valid),
+    .d       (stage4_flit[FLIT_BITS-1:DATA_BITS]),
+    .q       (stage5_tag)
   );
 
   // Add mask, one flop per adder. A phase-2 add covers elements 2k[0] and
@@ -555,9 +575,25 @@ module are_lane
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_mask
     (* keep *)
     always_ff @(posedge clk) begin
-      stage4_add_mask[e] <= stage3_add && (!stage3_class || (stage3_flit[DATA_BITS] == 1'(e / 2)));
+      stage5_add_mask[e] <= stage4_add && (!stage4_class || (stage4_flit[DATA_BITS] == 1'(e / 2)));
     end
   end
+
+  // ==========================================================================
+  // Partial-bank operand read
+  // ==========================================================================
+
+  // The read leaves from stage 2, so that the bank's data register is
+  // loaded in the same cycle as the staging crossbar register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_read_valid <= 1'b0;
+    end else begin
+      bank_read_valid <= stage1_valid && stage1_class && (stage1_add || stage1_origin);
+    end
+  end
+
+  assign bank_read_address = {1'b0, stage2_flit[DATA_BITS+WORD_BITS+3:DATA_BITS+WORD_BITS+1], stage2_flit[DATA_BITS+4:DATA_BITS+1]};
 
   // ==========================================================================
   // Adder operands
@@ -575,59 +611,59 @@ module are_lane
   //   pass               flit                (unused)
   //   phase-1 origin     staging operand     (unused)
   //   phase-2 origin     bank operand        (unused)
-  logic [ELEMENTS-1:0]  stage3_take_staging;
-  logic [ELEMENTS-1:0]  stage3_take_bank;
+  logic [ELEMENTS-1:0]  stage4_take_staging;
+  logic [ELEMENTS-1:0]  stage4_take_bank;
   logic [DATA_BITS-1:0] first_select;
-  logic [DATA_BITS-1:0] stage4_first;
-  logic [DATA_BITS-1:0] stage4_second;
+  logic [DATA_BITS-1:0] stage5_first;
+  logic [DATA_BITS-1:0] stage5_second;
 
   // Input a select, one copy per adder to keep its fanout local. keep stops
   // synthesis from merging the copies.
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      stage3_take_staging[e] <= !stage2_class && (stage2_add || stage2_origin);
-      stage3_take_bank[e]    <= stage2_class && stage2_origin;
+      stage4_take_staging[e] <= !stage3_class && (stage3_add || stage3_origin);
+      stage4_take_bank[e]    <= stage3_class && stage3_origin;
     end
   end
 
   // The staging operand is registered at the input in its arrival cycle
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_first
     always_comb begin
-      if (stage3_take_staging[e]) begin
+      if (stage4_take_staging[e]) begin
         first_select[32*e +: 32] = opd_data[32*e +: 32];
-      end else if (stage3_take_bank[e]) begin
+      end else if (stage4_take_bank[e]) begin
         first_select[32*e +: 32] = bank_read_data[32*e +: 32];
       end else begin
-        first_select[32*e +: 32] = stage3_flit[32*e +: 32];
+        first_select[32*e +: 32] = stage4_flit[32*e +: 32];
       end
     end
   end
 
   are_gated_register #(
     .WIDTH (DATA_BITS)
-  ) u_stage4_first (
+  ) u_stage5_first (
     .clk     (clk),
     .scan_en (scan_en),
     .clear   (1'b0),
-    .enable  (stage3_valid),
+    .enable  (stage4_valid),
     .d       (first_select),
-    .q       (stage4_first)
+    .q       (stage5_first)
   );
 
   are_gated_register #(
     .WIDTH (DATA_BITS)
-  ) u_stage4_second (
+  ) u_stage5_second (
     .clk     (clk),
     .scan_en (scan_en),
     .clear   (1'b0),
-    .enable  (stage3_valid && stage3_add),
-    .d       (stage3_class ? bank_read_data : stage3_flit[DATA_BITS-1:0]),
-    .q       (stage4_second)
+    .enable  (stage4_valid && stage4_add),
+    .d       (stage4_class ? bank_read_data : stage4_flit[DATA_BITS-1:0]),
+    .q       (stage5_second)
   );
 
   // ==========================================================================
-  // Stages 5 to 7: adders
+  // Stages 6 to 8: adders
   // ==========================================================================
 
   logic [DATA_BITS-1:0] sum;
@@ -635,17 +671,13 @@ module are_lane
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_adder
     are_fp32_add u_add (
       .clk        (clk),
-      .add_enable (stage4_add_mask[e]),
-      .a          (stage4_first[32*e +: 32]),
-      .b          (stage4_second[32*e +: 32]),
+      .add_enable (stage5_add_mask[e]),
+      .a          (stage5_first[32*e +: 32]),
+      .b          (stage5_second[32*e +: 32]),
       .sum        (sum[32*e +: 32])
     );
   end
 
-  logic                stage5_valid;
-  logic [1:0]          stage5_op;
-  logic                stage5_class;
-  logic [TAG_BITS-1:0] stage5_tag;
   logic                stage6_valid;
   logic [1:0]          stage6_op;
   logic                stage6_class;
@@ -654,38 +686,31 @@ module are_lane
   logic [1:0]          stage7_op;
   logic                stage7_class;
   logic [TAG_BITS-1:0] stage7_tag;
+  logic                stage8_valid;
+  logic [1:0]          stage8_op;
+  logic                stage8_class;
+  logic [TAG_BITS-1:0] stage8_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage5_valid <= 1'b0;
       stage6_valid <= 1'b0;
       stage7_valid <= 1'b0;
+      stage8_valid <= 1'b0;
     end else begin
-      stage5_valid <= stage4_valid;
       stage6_valid <= stage5_valid;
       stage7_valid <= stage6_valid;
+      stage8_valid <= stage7_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage5_op    <= stage4_op;
-    stage5_class <= stage4_class;
     stage6_op    <= stage5_op;
     stage6_class <= stage5_class;
     stage7_op    <= stage6_op;
     stage7_class <= stage6_class;
+    stage8_op    <= stage7_op;
+    stage8_class <= stage7_class;
   end
-
-  are_gated_register #(
-    .WIDTH (TAG_BITS)
-  ) u_stage5_tag (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .clear   (1'b0),
-    .enable  (stage4_valid),
-    .d       (stage4_tag),
-    .q       (stage5_tag)
-  );
 
   are_gated_register #(
     .WIDTH (TAG_BITS)
@@ -709,8 +734,19 @@ module are_lane
     .q       (stage7_tag)
   );
 
+  are_gated_register #(
+    .WIDTH (TAG_BITS)
+  ) u_stage8_tag (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (1'b0),
+    .enable  (stage7_valid),
+    .d       (stage7_tag),
+    .q       (stage8_tag)
+  );
+
   // ==========================================================================
-  // Stage 8: stream output register
+  // Stage 9: stream output register
   // ==========================================================================
 
   always_ff @(posedge clk) begin
@@ -720,11 +756,11 @@ module are_lane
       fwd_out_target <= 2'd0;
       fwd_out_class  <= 1'b0;
     end else begin
-      fwd_out_valid <= stage7_valid;
-      if (stage7_valid) begin
-        fwd_out_op     <= stage7_op;
-        fwd_out_target <= (stage7_op == OP_TURN) ? turn_target : 2'd0;
-        fwd_out_class  <= stage7_class;
+      fwd_out_valid <= stage8_valid;
+      if (stage8_valid) begin
+        fwd_out_op     <= stage8_op;
+        fwd_out_target <= (stage8_op == OP_TURN) ? turn_target : 2'd0;
+        fwd_out_class  <= stage8_class;
       end
     end
   end
@@ -735,8 +771,8 @@ module are_lane
     .clk     (clk),
     .scan_en (scan_en),
     .clear   (1'b0),
-    .enable  (stage7_valid),
-    .d       ({stage7_tag, sum}),
+    .enable  (stage8_valid),
+    .d       ({stage8_tag, sum}),
     .q       (fwd_out_flit)
   );
 

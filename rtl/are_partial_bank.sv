@@ -10,7 +10,7 @@ module are_partial_bank
   input  logic                    reset,
   input  logic                    scan_en,
 
-  // Lane operand read, from the lane's stage-1 register. The bank is read
+  // Lane operand read, from the lane's stage-2 register. The bank is read
   // in the same cycle as staging, and the data register serves the lane.
   input  logic                    operand_valid,
   input  logic [7:0]              operand_address,

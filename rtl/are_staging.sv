@@ -41,12 +41,11 @@ module are_staging
   localparam int PAIRS      = STAGING_SLOTS / 2;
 
   // ===========================================================================
-  // Cycle 2: slot translation, group select, macro address
+  // Cycle 2: slot translation, group select, request register
   // ===========================================================================
 
   logic [3:0][5:0]            request_slot;
   logic [3:0][3:0]            request_row_high;
-  logic [3:0]                 request_group;
   logic [3:0][7:0]            request_row;
   logic [3:0][4:0]            request_pair;
   logic [3:0][2:0]            request_bank_select;
@@ -61,27 +60,30 @@ module are_staging
       .row_high      (request_row_high[p])
     );
 
-    assign request_group[p]       = request_context[p][0];
-    assign request_row[p]         = {request_row_high[p], request_word[p][3:0]};
-    assign request_pair[p]        = request_slot[p][5:1];
+    assign request_row[p]  = {request_row_high[p], request_word[p][3:0]};
+    assign request_pair[p] = request_slot[p][5:1];
   end
 
   logic [1:0][3:0]            grant;
   logic [1:0][7:0]            group_row;
   logic [1:0][4:0]            group_pair;
-  logic [1:0][2:0]            read_enable;
+  logic [1:0][2:0]            group_banks;
 
-  // One lane reads a group, so the requests of a group are merged without
-  // priority. A second reader is a configuration fault that the assertion
-  // below reports.
+  // A phase-1 adder of dimension d reads only contexts with context[0] = d,
+  // so group 0 takes the E and W requests and group 1 the N and S requests,
+  // without decoding the context bit. No legal input behaves differently.
+  // One lane reads a group, so its requests are merged without priority. A
+  // second reader is a configuration fault that the assertions below report.
   for (genvar g = 0; g < 2; g++) begin : g_group
+    localparam logic [3:0] READERS = (g == 0) ? 4'b1010 : 4'b0101;
+
     logic [3:0] requests;
     logic [7:0] row;
     logic [4:0] pair;
     logic [2:0] banks;
 
     always_comb begin
-      requests = request_valid & (g == 0 ? ~request_group : request_group);
+      requests = request_valid & READERS;
       row      = '0;
       pair     = '0;
       banks    = '0;
@@ -95,11 +97,34 @@ module are_staging
     assign grant[g]       = requests;
     assign group_row[g]   = row;
     assign group_pair[g]  = pair;
-    assign read_enable[g] = banks;
+    assign group_banks[g] = banks;
+  end
+
+  // The macros of a group lie in two corner pockets, up to 300 um from the
+  // reading partition, so the translated request is registered at the
+  // centre and drives the macro pins in the next cycle.
+  logic [1:0][3:0]            access_port;
+  logic [1:0][2:0]            access_bank;
+  logic [1:0][7:0]            access_row;
+  logic [1:0][4:0]            access_pair;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_port <= '0;
+      access_bank <= '0;
+    end else begin
+      access_port <= grant;
+      access_bank <= group_banks;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_row  <= group_row;
+    access_pair <= group_pair;
   end
 
   // ===========================================================================
-  // Ingest write queues and macro pins
+  // Cycle 3: ingest write queues and macro pins
   // ===========================================================================
 
   // Both groups share one push bus per bank index, since a beat feeds one group
@@ -130,8 +155,8 @@ module are_staging
         .push_owner       (beat_context[CONTEXT_BITS-1:1]),
         .push_data        (push_data[b]),
         .full             (queue_full[g][b]),
-        .read_enable      (read_enable[g][b]),
-        .read_row         (group_row[g]),
+        .read_enable      (access_bank[g][b]),
+        .read_row         (access_row[g]),
         .check_enable     (check_enable),
         .query_owner      (query_context[g][CONTEXT_BITS-1:1]),
         .query_hit        (queue_query[g][b]),
@@ -255,7 +280,7 @@ module are_staging
   );
 
   // ===========================================================================
-  // Cycle 3: read registers for the crossbar and the slot counts
+  // Cycle 4: read registers for the crossbar and the slot counts
   // ===========================================================================
 
   logic [1:0][4:0]            read_pair;
@@ -265,13 +290,13 @@ module are_staging
       read_bank <= '0;
       read_port <= '0;
     end else begin
-      read_bank <= read_enable;
-      read_port <= grant;
+      read_bank <= access_bank;
+      read_port <= access_port;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_pair <= group_pair;
+    read_pair <= access_pair;
   end
 
   // ===========================================================================
@@ -430,6 +455,15 @@ module are_staging
   end
 
   assign check_enable = abort_quiet == 6'd0;
+
+  // A lane requests only its own dimension's group
+  for (genvar p = 0; p < 4; p++) begin : g_check_request
+    always_ff @(posedge clk) begin
+      if (!reset && request_valid[p]) begin
+        assert (request_context[p][0] == 1'((p + 1) % 2));
+      end
+    end
+  end
 
   for (genvar g = 0; g < 2; g++) begin : g_check
     logic [3:0] requests;

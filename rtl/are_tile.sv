@@ -417,7 +417,6 @@ module are_tile
   are_switch u_switch (
     .clk                (clk_core),
     .reset              (core_reset),
-    .scan_en            (scan_en),
     .stream_valid       (stream_valid),
     .stream_op          (stream_op),
     .stream_target      (stream_target),
