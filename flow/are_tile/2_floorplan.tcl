@@ -1,0 +1,693 @@
+# =============================================================================
+# 2_floorplan.tcl -- are_tile outline, pinwheel, staging macros and pins
+# =============================================================================
+
+source flow/common/platform.tcl
+source flow/$design/settings.tcl
+source flow/common/report.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs [list $partition_lef]] {
+  read_lef $lef
+}
+source flow/common/libraries.tcl
+foreach corner $corners {
+  read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
+}
+
+read_verilog $results/1_synth.v
+link_design $synth_top
+source flow/common/estimates.tcl
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+# -----------------------------------------------------------------------------
+# Partition outline
+# -----------------------------------------------------------------------------
+
+# The abstract gives the side. It must match the partition's own floorplan,
+# or the views are older than the partition.
+set partition_master [[ord::get_db] findMaster $synth_partition]
+set partition_side   [um [$partition_master getWidth]]
+if {[$partition_master getWidth] != [$partition_master getHeight]} {
+  error "partition $synth_partition is not square"
+}
+
+set partition_floorplan $partition_results/2_floorplan.odb
+if {[file exists $partition_floorplan]} {
+  set partition_db [odb::dbDatabase_create]
+  odb::read_db $partition_db $partition_floorplan
+  set partition_die [[[$partition_db getChip] getBlock] getDieArea]
+  set floorplan_side [um [$partition_die dx]]
+  odb::dbDatabase_destroy $partition_db
+  if {abs($floorplan_side - $partition_side) > 0.001} {
+    error "partition floorplan is $floorplan_side um, its abstract $partition_side um: write the views again"
+  }
+} else {
+  puts "floorplan: no partition floorplan, side $partition_side um from the abstract"
+}
+
+# -----------------------------------------------------------------------------
+# Die size
+# -----------------------------------------------------------------------------
+
+# The top's own area (outside the partitions) holds its cells and the staging
+# macros at the starting utilization. The pinwheel needs at least 2.5 sides
+# and two planned channels. The larger of the two sets the die, rounded up to
+# whole rows, and what is left over widens the channels.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $synth_partition} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set own_area     [expr {($cell_area + $macro_area) / $top_utilization}]
+set side_by_area [expr {sqrt(4 * $partition_side ** 2 + $own_area)}]
+set side_by_fit  [expr {2.5 * $partition_side + 2 * $channel_planned_um}]
+set core_side    [expr {ceil(max($side_by_area, $side_by_fit) / $row_height - 1e-6) * $row_height}]
+set die_side     [expr {$core_side + 2 * $core_margin_um}]
+set channel      [expr {($core_side - 2.5 * $partition_side) / 2}]
+
+if {$channel > $channel_max_um} {
+  error [format "channel %.2f um is wider than %.1f um" $channel $channel_max_um]
+}
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_side $die_side] \
+  -core_area [list $core_margin_um $core_margin_um [expr {$die_side - $core_margin_um}] [expr {$die_side - $core_margin_um}]] \
+  -site      $site
+source $kit/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.0f um2, staging macros %.0f um2, own area needed %.0f um2" $cell_area $macro_area $own_area]
+puts [format "floorplan: side by area %.2f um, by pinwheel %.2f um, die %.2f um, channel %.2f um" \
+  $side_by_area $side_by_fit $die_side $channel]
+
+# -----------------------------------------------------------------------------
+# Partitions
+# -----------------------------------------------------------------------------
+
+# Pinwheel: each partition sits on its own edge, shifted along it by a
+# quarter side plus a channel, so that it clears the next one clockwise. The
+# centre square between them is half a side plus two channels wide. The
+# partitions stand on the core boundary, so the core margin separates their
+# outer edge from the die edge, and the n and s link pins on that edge are
+# reached across it.
+set low     $core_margin_um
+set high    [expr {$die_side - $core_margin_um}]
+set side    $partition_side
+set origins [dict create \
+  u_port_n [list [expr {$low + $side / 2 + $channel}] [expr {$high - $side}]] \
+  u_port_e [list [expr {$high - $side}]               [expr {$low + $side + $channel}]] \
+  u_port_s [list [expr {$low + $side + $channel}]     $low] \
+  u_port_w [list $low                                 [expr {$low + $side / 2 + $channel}]]]
+
+set partitions {}
+foreach inst [get_cells -filter "ref_name == $synth_partition"] {
+  lappend partitions [get_full_name $inst]
+}
+if {[lsort $partitions] ne [lsort [dict keys $partition_places]]} {
+  error "partition instances [lsort $partitions] do not match the pinwheel"
+}
+
+# A copy mirrored in x cannot have both its M3 and M5 pins on the top's
+# tracks, because the two grids are offset by different fractions of their
+# pitch. Each copy is moved by less than 0.15 um so that its M5 pins lie on
+# the tracks and its M3 pins within 6 nm of one, inside the pin.
+proc pin_centre {master layer} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq $layer && [$mterm getSigType] eq "SIGNAL"} {
+          return [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no signal pin on $layer"
+}
+
+proc track_miss {layer x} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid       [[ord::get_db_block] findTrackGrid $tech_layer]
+  set pitch      [$tech_layer getPitchX]
+  set offset     [lindex [$grid getGridX] 0]
+  set miss       [expr {($x - $offset) % $pitch}]
+  return [expr {min($miss, $pitch - $miss)}]
+}
+
+proc aligned_x {master x orientation low high} {
+  set width   [$master getWidth]
+  set flipped [expr {$orientation in {MY R180}}]
+  set m5      [pin_centre $master M5]
+  set m3      [pin_centre $master M3]
+  set best    $x
+  set cost    1e9
+  for {set step -143} {$step < 144} {incr step} {
+    set origin [expr {$x + $step}]
+    if {$origin < $low || $origin + $width > $high} {
+      continue
+    }
+    set miss5  [track_miss M5 [expr {$flipped ? $origin + $width - $m5 : $origin + $m5}]]
+    set miss3  [track_miss M3 [expr {$flipped ? $origin + $width - $m3 : $origin + $m3}]]
+    set score  [expr {1000000 * $miss5 + 1000 * $miss3 + abs($step)}]
+    if {$score < $cost} {
+      set cost $score
+      set best $origin
+    }
+  }
+  if {$cost >= 1000000} {
+    error "no origin puts the M5 pins of a $orientation copy on track"
+  }
+  return $best
+}
+
+set boxes [dict create]
+foreach {name orientation} $partition_places {
+  lassign [dict get $origins $name] x y
+  set x [um [aligned_x $partition_master [dbu $x] $orientation [dbu $low] [dbu $high]]]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  dict set boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc box_of {name} {
+  global boxes
+  return [dict get $boxes $name]
+}
+
+lassign [box_of u_port_n] n_x0 n_y0 n_x1 n_y1
+lassign [box_of u_port_e] e_x0 e_y0 e_x1 e_y1
+lassign [box_of u_port_s] s_x0 s_y0 s_x1 s_y1
+lassign [box_of u_port_w] w_x0 w_y0 w_x1 w_y1
+set centre [list $w_x1 $s_y1 $e_x0 $n_y0]
+
+puts "floorplan: instance   orientation  x (um)             y (um)"
+foreach {name orientation} $partition_places {
+  lassign [box_of $name] x0 y0 x1 y1
+  puts [format "floorplan: %-10s %-12s %7.3f to %7.3f  %7.3f to %7.3f" $name $orientation $x0 $x1 $y0 $y1]
+}
+puts [format "floorplan: centre square %.2f to %.2f um in x, %.2f to %.2f um in y" {*}[lmap i {0 2 1 3} {lindex $centre $i}]]
+
+foreach {name channel_width} [list \
+    n-e [expr {$e_x0 - $n_x1}] e-s [expr {$e_y0 - $s_y1}] \
+    s-w [expr {$s_x0 - $w_x1}] w-n [expr {$n_y0 - $w_y1}]] {
+  if {$channel_width < $channel_planned_um - 0.01 || $channel_width > $channel_max_um} {
+    error [format "channel %s is %.3f um" $name $channel_width]
+  }
+  puts [format "floorplan: channel %s %.3f um" $name $channel_width]
+}
+
+# -----------------------------------------------------------------------------
+# Partition pin landing
+# -----------------------------------------------------------------------------
+
+# Extent of one partition's pins whose names match the patterns, on the top.
+proc pin_extent {name patterns} {
+  set inst [[ord::get_db_block] findInst $name]
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set hit 1
+      }
+    }
+    if {!$hit || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [um [$box xMin]])}]
+    set y0 [expr {min($y0, [um [$box yMin]])}]
+    set x1 [expr {max($x1, [um [$box xMax]])}]
+    set y1 [expr {max($y1, [um [$box yMax]])}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+set link_patterns  {rx_* tx_* up_*}
+set inner_patterns {fwd_* turn_* result_* opd_* pb_* trk_* cfg_* clk reset scan_*}
+
+# The n and s inner pins run along the n-w and s-e channels and must reach
+# the centre square. The e and w link pins lie on a horizontal edge, and their
+# wires run over the partition to the die edge.
+foreach name {u_port_n u_port_s} {
+  lassign [pin_extent $name $inner_patterns] x0 y0 x1 y1
+  lassign $centre cx0 cy0 cx1 cy1
+  set inside [expr {min($x1, $cx1) - max($x0, $cx0)}]
+  set far    [expr {max($cx0 - $x0, $x1 - $cx1)}]
+  if {$inside <= 0} {
+    error "inner pins of $name do not reach the centre square"
+  }
+  puts [format "floorplan: %s inner pins %.2f to %.2f um at y %.2f, %.2f um inside the centre square, farthest %.2f um from it" \
+    $name $x0 $x1 $y0 $inside $far]
+}
+foreach {name edge} {u_port_e east u_port_w west} {
+  lassign [pin_extent $name $link_patterns] x0 y0 x1 y1
+  if {$edge eq "east"} {
+    set near [expr {$die_side - $x1}]
+    set far  [expr {$die_side - $x0}]
+  } else {
+    set near $x0
+    set far  $x1
+  }
+  puts [format "floorplan: %s link pins %.2f to %.2f um from the %s die edge, at y %.2f um" $name $near $far $edge $y0]
+}
+
+# -----------------------------------------------------------------------------
+# Staging macros
+# -----------------------------------------------------------------------------
+
+# Corner pockets between the partitions and the die edge, less the partition
+# halo. The two vertical pockets (nw, se) each hold two banks in two columns
+# and the two horizontal pockets (ne, sw) one bank in a row. Every macro has
+# its M4 pins on the side that faces the centre square.
+set halo $partition_halo_um
+set pockets [dict create \
+  NW [list $low                        [expr {$w_y1 + $halo}] [expr {$n_x0 - $halo}] $high] \
+  NE [list [expr {$n_x1 + $halo}]      [expr {$e_y1 + $halo}] $high                  $high] \
+  SE [list [expr {$s_x1 + $halo}]      $low                   $high                  [expr {$e_y0 - $halo}]] \
+  SW [list $low                        $low                   [expr {$s_x0 - $halo}] [expr {$w_y0 - $halo}]]]
+
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set sram_width  [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set column_step [expr {$sram_width + $macro_channel_um}]
+
+# Macro orientations: pins west for R0 and MX, east for MY and R180. In a
+# column the low half is upright and the high half flipped, so that both
+# halves have their address, enable and clock pins at the join.
+proc place_staging {bank half x y orientation} {
+  global staging_pattern
+  set name [format $staging_pattern $bank $half]
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    error "staging macro $name not found"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+  return [um [[$inst getBBox] yMax]]
+}
+
+# place_macro moves each macro by up to half an M4 pitch to put its pins on
+# track, so a stack starts two pitches lower and its high half goes on top of
+# the low half as placed. An upright and a flipped macro cannot both be on
+# track when they abut, so the halves of a column stand 24 nm apart.
+set m4_pitch [um [[$tech findLayer M4] getPitch]]
+set placed_macros 0
+dict for {pocket banks} $staging_pockets {
+  lassign [dict get $pockets $pocket] px0 py0 px1 py1
+  switch $pocket {
+    NW {
+      # Columns from the die edge inward, the first bank nearest the centre,
+      # pins east, against the north edge.
+      set y [expr {$py1 - 2 * $sram_height - 2 * $m4_pitch}]
+      set x [expr {$px0 + ([llength $banks] - 1) * $column_step}]
+      foreach bank $banks {
+        set top [place_staging $bank lo $x $y MY]
+        place_staging $bank hi $x $top R180
+        set x [expr {$x - $column_step}]
+      }
+    }
+    SE {
+      # Mirror image of NW, pins west, under the e partition's link pins
+      # with a strip for their vias.
+      set y [expr {$py1 - $macro_halo_um - 2 * $sram_height - 2 * $m4_pitch}]
+      set x [expr {$px1 - $sram_width - ([llength $banks] - 1) * $column_step}]
+      foreach bank $banks {
+        set top [place_staging $bank lo $x $y R0]
+        place_staging $bank hi $x $top MX
+        set x [expr {$x + $column_step}]
+      }
+    }
+    NE {
+      # One bank in a row against the north-east corner, pins west, flipped
+      # so that the address pins face the pocket's logic below.
+      set bank [lindex $banks 0]
+      set y [expr {$py1 - $sram_height - 2 * $m4_pitch}]
+      place_staging $bank lo [expr {$px1 - $sram_width - $column_step}] $y MX
+      place_staging $bank hi [expr {$px1 - $sram_width}] $y MX
+    }
+    SW {
+      # Mirror image of NE in the south-west corner, pins east.
+      set bank [lindex $banks 0]
+      place_staging $bank lo $px0 $py0 MY
+      place_staging $bank hi [expr {$px0 + $column_step}] $py0 MY
+    }
+  }
+  incr placed_macros [expr {2 * [llength $banks]}]
+}
+
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $sram_master} {
+    incr sram_count
+    if {![$inst isPlaced]} {
+      error "staging macro [$inst getName] has no pocket"
+    }
+  }
+}
+if {$placed_macros != $sram_count} {
+  error "$placed_macros staging macros placed, $sram_count in the netlist"
+}
+
+# Every macro must lie inside its pocket.
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside ""
+  dict for {pocket area} $pockets {
+    lassign $area px0 py0 px1 py1
+    if {[um [$box xMin]] >= $px0 - 0.001 && [um [$box xMax]] <= $px1 + 0.001 &&
+        [um [$box yMin]] >= $py0 - 0.001 && [um [$box yMax]] <= $py1 + 0.001} {
+      set inside $pocket
+    }
+  }
+  if {$inside eq ""} {
+    error "staging macro [$inst getName] leaves its pocket"
+  }
+  puts [format "floorplan: %-34s %-4s %-4s %7.3f %7.3f" [$inst getName] $inside [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+
+# Rows are cut back around the partitions and macros by the halo. The
+# channels between partitions keep a sliver of row after that, which is
+# removed, so that they stay plain routing channels.
+cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um -row_min_width $row_min_width_um
+
+set channels [list \
+  [list $n_x0 $w_y1 $w_x1 $n_y0] \
+  [list $n_x1 $n_y0 $e_x0 $e_y1] \
+  [list $e_x0 $s_y1 $s_x1 $e_y0] \
+  [list $w_x1 $w_y0 $s_x0 $s_y1]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach area $channels {
+    lassign [lmap value $area {dbu $value}] x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "floorplan: $removed row pieces removed from the channels"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Slots for pins along one edge between two positions, on the given layers,
+# every pin_spacing_tracks tracks, clear of the power straps of that layer.
+proc edge_slots {edge low high layers} {
+  global pin_spacing_tracks core_margin_um m5_strap m6_strap
+  set block [ord::get_db_block]
+  set slots {}
+  foreach layer $layers {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid       [$block findTrackGrid $tech_layer]
+    if {$edge in {N S}} {
+      set offset [um [lindex [$grid getGridX] 0]]
+      set pitch  [um [$tech_layer getPitchX]]
+    } else {
+      set offset [um [lindex [$grid getGridY] 0]]
+      set pitch  [um [$tech_layer getPitchY]]
+    }
+    set strap  [dict create M5 $m5_strap M6 $m6_strap]
+    set step   [expr {$pitch * $pin_spacing_tracks}]
+    set first  [expr {$offset + ceil(($low - $offset) / $step) * $step}]
+    for {set position $first} {$position <= $high} {set position [expr {$position + $step}]} {
+      if {[dict exists $strap $layer]} {
+        set pair   [dict get $strap $layer]
+        set phase  [expr {fmod($position - $core_margin_um - [dict get $pair offset], [dict get $pair pitch])}]
+        if {$phase < 0} {
+          set phase [expr {$phase + [dict get $pair pitch]}]
+        }
+        set keep_out [expr {2 * [dict get $pair width] + [dict get $pair spacing] + $pitch}]
+        if {$phase < $keep_out || $phase > [dict get $pair pitch] - $pitch} {
+          continue
+        }
+      }
+      lappend slots [list $position $layer [um [$tech_layer getWidth]]]
+    }
+  }
+  return [lsort -real -index 0 $slots]
+}
+
+# Free slots of each edge. A group takes the run of free slots whose middle is
+# nearest its target, and the run's slots are then taken out.
+set free [dict create]
+
+proc take_slots {edge low high count target} {
+  global free
+  set slots {}
+  foreach slot [dict get $free $edge] {
+    if {[lindex $slot 0] >= $low && [lindex $slot 0] <= $high} {
+      lappend slots $slot
+    }
+  }
+  if {[llength $slots] < $count} {
+    error "edge $edge has [llength $slots] free slots from $low to $high um, $count needed"
+  }
+  set best     0
+  set distance 1e9
+  for {set i 0} {$i + $count <= [llength $slots]} {incr i} {
+    set middle [expr {([lindex $slots $i 0] + [lindex $slots [expr {$i + $count - 1}] 0]) / 2}]
+    if {abs($middle - $target) < $distance} {
+      set distance [expr {abs($middle - $target)}]
+      set best     $i
+    }
+  }
+  set run  [lrange $slots $best [expr {$best + $count - 1}]]
+  set rest {}
+  foreach slot [dict get $free $edge] {
+    if {$slot ni $run} {
+      lappend rest $slot
+    }
+  }
+  dict set free $edge $rest
+  return $run
+}
+
+proc put_pin {port edge slot} {
+  global die_side pin_length_um
+  lassign $slot position layer width
+  set half [expr {$pin_length_um / 2}]
+  switch [string index $edge 0] {
+    N { set location [list $position [expr {$die_side - $half}]]; set size [list $width $pin_length_um] }
+    S { set location [list $position $half];                       set size [list $width $pin_length_um] }
+    E { set location [list [expr {$die_side - $half}] $position];  set size [list $pin_length_um $width] }
+    W { set location [list $half $position];                       set size [list $pin_length_um $width] }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+
+# Ports in pattern order, each bus in bit order.
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap port [get_ports -quiet $pattern] {get_full_name $port}]] {
+      if {$port ni $names} {
+        lappend names $port
+      }
+    }
+  }
+  return $names
+}
+
+proc place_group {ports edge range target} {
+  set run [take_slots $edge {*}$range [llength $ports] $target]
+  foreach port $ports slot $run {
+    put_pin $port $edge $slot
+  }
+  puts [format "floorplan: %-24s %4d pins, edge %s, %.2f to %.2f um" \
+    "[lindex $ports 0] ..." [llength $ports] $edge [lindex $run 0 0] [lindex $run end 0]]
+}
+
+# Partition pins that a group of top ports is wired to, with the port names.
+proc partition_pins {name prefix {complete 1}} {
+  set pins {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    if {[string match ${prefix}* $port]} {
+      lappend pins [list $port $iterm]
+    }
+  }
+  if {$complete && [llength $pins] != [llength [get_ports ${prefix}*]]} {
+    error "[llength $pins] of [llength [get_ports ${prefix}*]] $prefix ports reach $name directly"
+  }
+  return $pins
+}
+
+# Stretches of each edge that border a corner pocket. Only the link pins lie
+# outside them.
+set pocket_ranges [dict create \
+  N [list [list $low [expr {$n_x0 - $halo}]] [list [expr {$n_x1 + $halo}] $high]] \
+  E [list [list $low [expr {$e_y0 - $halo}]] [list [expr {$e_y1 + $halo}] $high]] \
+  S [list [list $low [expr {$s_x0 - $halo}]] [list [expr {$s_x1 + $halo}] $high]] \
+  W [list [list $low [expr {$w_y0 - $halo}]] [list [expr {$w_y1 + $halo}] $high]]]
+
+dict for {edge ranges} $pocket_ranges {
+  set layers [expr {$edge in {N S} ? $pin_layers_vertical : $pin_layers_horizontal}]
+  dict set free $edge [edge_slots $edge $low $high $layers]
+}
+
+# North and south links: each top pin stands straight over the partition's
+# pin, on the same layer, across the margin between partition and die edge.
+# The M3 pins of the mirrored south copy are 6 nm off the track grid, so
+# place_pin moves their top pins onto it (PPL-0070).
+suppress_message PPL 70
+foreach {name edge prefix} {u_port_n N lnk_n_ u_port_s S lnk_s_} {
+  set xs {}
+  foreach pair [partition_pins $name $prefix] {
+    lassign $pair port iterm
+    set box   [$iterm getBBox]
+    set x     [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    put_pin $port $edge [list $x [$layer getName] [um [$layer getWidth]]]
+    lappend xs $x
+  }
+  set xs [lsort -real $xs]
+  puts [format "floorplan: %s pins %.2f to %.2f um, centred at %.2f um (die centre %.2f um)" \
+    $prefix [lindex $xs 0] [lindex $xs end] [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {$die_side / 2}]]
+}
+
+# East and west links, on M6 over the partition, centred on the die edge. The
+# partition pin nearest the die edge takes the slot farthest from the
+# partition's pin edge, so that the link wires have about the same length.
+foreach {name edge prefix} {u_port_e E lnk_e_ u_port_w W lnk_w_} {
+  lassign [box_of $name] x0 y0 x1 y1
+  dict set free ${edge}_over [edge_slots $edge [expr {$y0 + $halo}] [expr {$y1 - $halo}] $pin_layers_over]
+
+  set pins {}
+  foreach pair [partition_pins $name $prefix] {
+    lassign $pair port iterm
+    set box [$iterm getBBox]
+    set x   [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_edge [um [$box yMin]]
+    lappend pins [list $port [expr {$edge eq "E" ? $die_side - $x : $x}]]
+  }
+  set pins [lsort -real -index 1 $pins]
+
+  set run [take_slots ${edge}_over $y0 $y1 [llength $pins] [expr {$die_side / 2}]]
+  set ys  [lsort -real [lmap slot $run {lindex $slot 0}]]
+  set run [lsort -real -decreasing -index 3 [lmap slot $run {
+    linsert $slot end [expr {abs([lindex $slot 0] - $pin_edge)}]
+  }]]
+  foreach pin $pins slot $run {
+    put_pin [lindex $pin 0] $edge [lrange $slot 0 2]
+  }
+  puts [format "floorplan: %s pins %.2f to %.2f um, centred at %.2f um (die centre %.2f um)" \
+    $prefix [lindex $ys 0] [lindex $ys end] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] [expr {$die_side / 2}]]
+}
+
+# Clock, resets and the tile-memory ports beside the south link: the clock,
+# core reset and ingest in the south-west pocket, the read-back port and the
+# ring in the south-east pocket.
+set south_west [lindex [dict get $pocket_ranges S] 0]
+set south_east [lindex [dict get $pocket_ranges S] 1]
+place_group {clk_core rst_core_n scan_en} S $south_west [lindex $south_west 1]
+place_group [ports_of {tm_in_*}]         S $south_west [lindex $south_west 1]
+place_group [ports_of {tm_out_*}]        S $south_east [lindex $south_east 0]
+place_group [ports_of {ring_* clk_ring rst_ring_n}] S $south_east [lindex $south_east 0]
+
+# Scan chains of each partition on the pocket edge nearest its scan pins.
+foreach name {u_port_n u_port_e u_port_s u_port_w} {
+  lassign [pin_extent $name {scan_in* scan_out*}] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set best {}
+  set distance 1e9
+  dict for {edge ranges} $pocket_ranges {
+    foreach range $ranges {
+      lassign $range from to
+      set along [expr {$edge in {N S} ? $x : $y}]
+      set along [expr {min(max($along, $from), $to)}]
+      switch $edge {
+        N { set d [expr {abs($x - $along) + $die_side - $y}] }
+        S { set d [expr {abs($x - $along) + $y}] }
+        E { set d [expr {abs($y - $along) + $die_side - $x}] }
+        W { set d [expr {abs($y - $along) + $x}] }
+      }
+      if {$d < $distance} {
+        set distance $d
+        set best [list $edge $range $along]
+      }
+    }
+  }
+  set ports {}
+  foreach prefix {scan_in scan_out} {
+    foreach pair [partition_pins $name $prefix 0] {
+      lappend ports [lindex $pair 0]
+    }
+  }
+  set ports [lsort -dictionary $ports]
+  place_group $ports {*}$best
+}
+
+# The top's own chains beside the clock.
+set ports {}
+foreach port [ports_of {scan_in* scan_out*}] {
+  if {[llength [[$block findBTerm $port] getBPins]] == 0} {
+    lappend ports $port
+  }
+}
+place_group $ports S $south_west [lindex $south_west 1]
+
+foreach port [get_ports *] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+      error "port [get_full_name $port] has no pin"
+    }
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    error "port [get_full_name $port] has no pin"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+tapcell \
+  -distance       $tap_distance_um \
+  -tapcell_master $tap_cell \
+  -endcap_master  $tap_cell
+
+report_stage 2_floorplan
+write_db $results/2_floorplan.odb

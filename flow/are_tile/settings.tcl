@@ -1,0 +1,118 @@
+# =============================================================================
+# settings.tcl -- are_tile implementation settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+
+# The first threshold voltage gives the flops.
+set vt_list                {LVT RVT SLVT}
+set clock_period_ps        909
+
+# -----------------------------------------------------------------------------
+# 1 Synthesis
+# -----------------------------------------------------------------------------
+
+set synth_top              are_tile
+set synth_partition        are_port
+set synth_partition_count  4
+set synth_abc_target_ps    909
+set synth_abc_driver       BUFx2_ASAP7_75t_L
+set synth_abc_load_ff      3.9
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+
+# Written from the placed partition, one corner a session.
+set partition_results      build/$synth_partition
+set partition_views        $partition_results/views
+set partition_lef          $partition_views/$synth_partition.lef
+
+# -----------------------------------------------------------------------------
+# 2 Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline
+set top_utilization        0.53
+set channel_planned_um     4.5
+set channel_max_um         12.0
+set partition_side_est_um  90.0
+set core_margin_um         1.08
+
+# Partitions, pinwheel order with orientation
+set partition_places {
+  u_port_n  R0
+  u_port_e  MX
+  u_port_s  R180
+  u_port_w  MY
+}
+set partition_halo_um      2.16
+
+# Staging macros by corner pocket. A vertical pocket holds two columns, the
+# first bank nearer the centre. A horizontal pocket holds one bank in a row.
+# Group 0 is read by e or w, whose inner pins open toward the ne and sw
+# pockets, so its banks go to the other two corners, which both readers
+# reach over the same distance. Group 1 (read by n or s) takes ne, sw and
+# the remaining column in nw.
+set staging_pockets {
+  NW  {g0_b0 g1_b2}
+  SE  {g0_b1 g0_b2}
+  NE  {g1_b0}
+  SW  {g1_b1}
+}
+set staging_pattern        u_staging.u_bank_%s_%s.u_macro
+set macro_halo_um          2.16
+set macro_channel_um       4.32
+set row_min_width_um       2.16
+
+# Pins
+set pin_layers_vertical    {M3 M5}
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_over        {M6}
+set pin_spacing_tracks     2
+set pin_length_um          0.192
+set tap_distance_um        25
+
+# -----------------------------------------------------------------------------
+# 3 Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width_um          0.018
+
+# The core straps stop this far from a macro or partition, inside the row
+# halo, so that the first row beside it still reaches a strap.
+set pdn_halo_um            1.08
+set m5_strap               {width 0.12  spacing 0.072 pitch 5.4   offset 1.08}
+set m6_strap               {width 0.288 spacing 0.096 pitch 10.8  offset 2.7}
+set m7_strap               {width 0.544 spacing 0.544 pitch 10.8  offset 2.7}
+
+# Bump grid: each rail's bumps on a square pitch, VDD and VSS interleaved by
+# half a pitch, the whole pattern centred on the die. M8 and M9 straps run
+# through every bump row and column.
+set bump_pitch_um          37.0
+set bump_strap_width_um    1.6
+
+# Cut pitches that keep the via arrays of the upper grid legal: V6 and V7
+# need 45 nm between cuts, and the default V8 arrays break the GDS writer.
+set cut_pitch_m6_m7        0.078
+set cut_pitch_m7_m8        0.078
+set cut_pitch_m8_m9        0.114
+
+# The platform gives M8 and M9 no resistance, which stops power analysis.
+set upper_layer_rc         {M8 8.4e-3 M9 8.9e-3}
+
+# -----------------------------------------------------------------------------
+# 4 Placement
+# -----------------------------------------------------------------------------
+
+# The top owns M1 to M7 and routes over the partitions on M6 and M7.
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+set place_density          0.60
+set place_pad_left         1
+set place_pad_right        1
+set place_max_displacement {1000 200}
+set image_resolution_um    0.25
+set congestion_iterations  10
