@@ -69,13 +69,24 @@ set_input_delay  {*}$core -min 0   $link_in
 set_output_delay {*}$core -max 530 $link_out
 set_output_delay {*}$core -min 0   $link_out
 
-# Operand request, through the slot translation to the staging macro pins
+# Operand request, to the request register at the centre
 set request [get_ports opd_req_*]
-set_output_delay {*}$core -max 750 $request
+set_output_delay {*}$core -max 650 $request
 set_output_delay {*}$core -min 0   $request
 
-# Stream, operand data, tracker, read-back and configuration
-set inner     {fwd_* turn_* result_* opd_data* pb_* trk_* cfg_* reset}
+# Stream and queue credits, through the switch to another partition's input
+# register. The input and output budgets differ because they share one path,
+# on which the sending side keeps 209 ps and the receiving side 144 ps.
+set stream     {fwd_* turn_* result_*}
+set stream_in  [get_ports -filter "direction == input"  $stream]
+set stream_out [get_ports -filter "direction == output" $stream]
+set_input_delay  {*}$core -max 735 $stream_in
+set_input_delay  {*}$core -min 0   $stream_in
+set_output_delay {*}$core -max 670 $stream_out
+set_output_delay {*}$core -min 0   $stream_out
+
+# Operand data, tracker, read-back and configuration
+set inner     {opd_data* pb_* trk_* cfg_* reset}
 set inner_in  [get_ports -filter "direction == input"  $inner]
 set inner_out [get_ports -filter "direction == output" $inner]
 set_input_delay  {*}$core -max 550 $inner_in

@@ -15,7 +15,8 @@ constrained in ``constraints/are_tile.MODE.sdc`` and
 ``constraints/are_port.MODE.sdc``.
 
 The budgets rest on the first-estimate floorplan of the ARE Tile
-Specification (section 9) and on the cell and wire figures in section 3.1.
+Specification (section 9), on the cell and wire figures in section 3.1 and,
+for the stream and the operand request, on the timing of the synthesized top.
 They are estimates until the interface wires are measured at top placement.
 
 2 Clocks
@@ -66,9 +67,13 @@ within 30 ps of its mean arrival.
 A budget is the time outside the level, from the mean clock edge to the
 partition pin for an input, and from the pin to the capturing register's
 clock edge for an output. The partition has the rest of the cycle, which is
-879 ps after the setup uncertainty. Each interface is worked out below from
-the time its outside and inside parts need. The margin left over is shared,
-so that both levels keep some.
+879 ps after the setup uncertainty. Every interface is one path from a
+register to a register. The sending side's internal part, the top's part and
+the receiving side's internal part must together fit in the 879 ps, so an
+output budget holds the top's part and the receiving side's share, and an
+input budget the sending side's share and the top's part. Each interface is
+worked out below from the time its parts need. The margin left over is
+shared, so that both levels keep some.
 
 The figures below are used throughout. They are OpenSTA results at SS with the
 5% derate, on short test netlists of kit cells. The wire figure uses the
@@ -83,14 +88,28 @@ register setup                           20 ps
 SRAM clock to output, 10% derate         240 ps
 SRAM setup, 10% derate                   55 ps
 repeated wire on M4 and M5               0.86 ps/um + 20 ps
-slot translation (``are_slot_map``)      320 ps
 clock offset between the two ends        50 ps
 ======================================== ====================
 
-The register figure spans a DFFHQNx1 LVT and an SDFHx2 RVT. The slot
-translation is ``are_slot_map`` alone, synthesized for delay with SLVT cells.
-The clock offset is half of the 100 ps skew target of the tile. It is charged
-to the outside part of every interface.
+The register figure spans a DFFHQNx1 LVT and an SDFHx2 RVT. The clock offset
+is half of the 100 ps skew target of the tile. It is charged to the outside
+part of every interface.
+
+The partition's own parts of the stream, credit and request paths were timed
+on the placed partition at SS with an ideal clock, first on cells alone and
+then with the placement's wire estimates. That placement was made against
+earlier budgets of 550 ps, so its worst port paths still use SDFHx1 registers
+and BUFx2 port buffers. Each part needs 30 ps more in the budget, because a
+port register may lie 30 ps from the mean arrival.
+
+============================================ =============== ====== =======
+Ports                                        Path            Cells  Wires
+============================================ =============== ====== =======
+``opd_req_*``                                clock to pin    143 ps 197 ps
+``fwd_out_*``                                clock to pin    140 ps 237 ps
+``turn_credit_out``, ``result_credit_out``   clock to pin    121 ps 172 ps
+``fwd_in_*``, ``turn_in_*``, credit inputs   pin to register 76 ps  158 ps
+============================================ =============== ====== =======
 
 3.2 Wire lengths
 ----------------
@@ -98,8 +117,11 @@ to the outside part of every interface.
 The wire lengths follow from the pin places of the ARE Tile Specification
 (section 9.2). The n and s inner pins reach the centre square within 40.5 um,
 and the e and w inner pins lie 40.5 um from it at the mouths of the n-e and
-s-w channels. A stream therefore runs 60 to 150 um from a partition pin to
-the switch register in the centre square. The corner pockets hold the
+s-w channels. An operand request therefore runs 60 to 150 um from a
+partition pin to its request register in the centre square. A stream word or
+a credit runs from one partition's pin through the switch in the centre square
+to another partition's pin, up to 190 um between n and s or between
+neighbours, and 190 to 280 um between e and w. The corner pockets hold the
 staging macros, the tracker and the tile-memory logic. A lane that reads a
 staging group reaches its macros in two pockets, the far one up to 210 um
 away, and the tracker and read-back logic lie up to 200 um away. The n and s
@@ -118,12 +140,12 @@ Interface         Dir     Wire    Outside   Inside   Budget   Partition
                           (um)    needs     needs             keeps
 ================= ======= ======= ========= ======== ======== =========
 link              in/out  0-45    530       60-130   530 ps   349 ps
-stream            out     60-150  340       130      550 ps   329 ps
-stream            in      60-150  300       50       550 ps   329 ps
+stream, credits   out     90-280  609       170      670 ps   209 ps
+stream, credits   in      90-280  673       106      735 ps   144 ps
 operand data      in      60-150  300       50       550 ps   329 ps
 pocket logic      in      200     390       170      550 ps   329 ps
 pocket logic      out     200     410       130      550 ps   329 ps
-operand request   out     210     735       115      750 ps   129 ps
+operand request   out     60-150  650       173      650 ps   229 ps
 ================= ======= ======= ========= ======== ======== =========
 
 The interfaces group the partition's ports by prefix as follows.
@@ -132,7 +154,8 @@ The interfaces group the partition's ports by prefix as follows.
 Interface         Ports
 ================= ===========================================================
 link              ``rx_*``, ``tx_*``, ``up_*``
-stream            ``fwd_*``, ``turn_*``, ``result_credit_*``
+stream, credits   ``fwd_*``, ``turn_*``, ``result_credit_*`` (stream words,
+                  turned sums and queue credits)
 operand data      ``opd_data``
 pocket logic      ``trk_*``, ``pb_*``, ``cfg_*``, ``reset`` (tracker,
                   read-back and configuration copy, in the corner pockets)
@@ -140,49 +163,84 @@ operand request   ``opd_req_*``
 ================= ===========================================================
 
 The link budget is the top's 450 ps at the die edge and 80 ps for the top's
-route to the partition pin. The stream outputs include 120 ps for the switch's
-decode and select, and the tracker outputs 150 ps for the tracker's event
-decode. The tracker inputs include 50 ps for the state decode behind
-``trk_staged`` and ``trk_release``, and the partition keeps 120 ps for its
-select by context. The inner ports share one budget of 550 ps, which leaves
-each side at least 140 ps of margin.
+route to the partition pin. The tracker outputs include 150 ps for the
+tracker's event decode. The tracker inputs include 50 ps for the state decode
+behind ``trk_staged`` and ``trk_release``, and the partition keeps 120 ps for
+its select by context. The operand data, tracker, read-back and configuration
+ports share one budget of 550 ps, which leaves each side at least 140 ps of
+margin. The stream, credit and operand request budgets are derived in section
+3.4.
 
-3.4 Operand request
--------------------
+3.4 Stream, credits and operand request
+---------------------------------------
 
-The operand request has the least margin of any interface. It leaves the
-partition's output register in cycle 1 and must reach the staging macro pins
-in the same cycle (ARE Tile Specification, section 5). The steps of the
-outside part follow.
+A stream word leaves the sending partition's output register, passes the
+switch's routing logic in the centre square and is registered at the input of
+the opposite partition (``fwd_in_*``) or of the turn target (``turn_in_*``)
+in the same cycle (ARE Tile Specification, section 5). The queue credits take
+the same route with no logic, from ``fwd_out_credit``, ``turn_credit_out``
+and ``result_credit_out`` to the credit inputs of the reserving partition.
+Neither the stream nor a credit is registered at the centre. The parts of
+this path are listed below.
 
-=========================================== ==========
-Step                                        Time
-=========================================== ==========
-wire to the far pocket, 210 um              200 ps
-lane select by configuration                40 ps
-slot translation                            320 ps
-bank arbitration against ingest             30 ps
-address and enable fan-out to six macros    40 ps
-SRAM setup                                  55 ps
-clock offset                                50 ps
-total                                       735 ps
-=========================================== ==========
+============================================= ==========
+Part                                          Time
+============================================= ==========
+sending partition, clock to pin               140 ps
+sending port register offset                  30 ps
+top, sending clock pin to receiving pin       453 ps
+clock offset                                  50 ps
+receiving partition, pin to register          76 ps
+receiving port register offset                30 ps
+total                                         779 ps
+============================================= ==========
 
-Inside, an SDFHx4 LVT register and an INVx6 driving 10 fF take 84 ps, and the
-port register may lie 30 ps from the mean, so the partition needs 115 ps. The
-budget of 750 ps gives the partition 129 ps and the top 15 ps of margin. Only
-about 30 ps of the cycle is left unclaimed on these estimates. The slot
-translation mapped for area with LVT cells took 490 ps, which does not fit, so
-it must be synthesized for delay and placed beside the reading lane's pins.
-If the placed path still misses, the staging macros' clock can arrive up to
-50 ps later than the mean within the skew target, because the SRAM read cycle
-has more room. The placed timing of this path at SS decides.
+The top's 453 ps were timed on the synthesized top with ideal clocks, the
+partition's SS view and no wires. They are counted from the sending
+partition's clock pin, so they also hold the view's clock-to-pin time of
+174 ps, which is charged to the sending partition as well. That time and the
+top's 23 ps of margin leave about 200 um of repeated wire to the top. This
+covers every pair of partitions but e and w, whose stream pins lie 190 to
+280 um apart, so the placed timing of the e-w stream decides.
 
-The first synthesized top, timed at SS with the partition's SS view and no
-wires, took about 820 ps from the partition's ``opd_req_`` pins to the macro
-address pins, against the 430 ps that the select, translation, arbitration and
-fan-out steps are given above. That logic must be restructured before the top
-is placed, since no division of the cycle between the levels can absorb it.
+Of the 100 ps left, the sending partition keeps 39 ps, the receiving
+partition 38 ps and the top 23 ps. The output budget is therefore 670 ps,
+which leaves 209 ps to the sending partition, and the input budget 735 ps,
+which leaves 144 ps to the receiving one. The credits take the same budgets.
+Their paths have no logic in the top and end at the same pins, so the
+stream's part bounds theirs.
+
+With the placement's wire estimates the worst stream bits take 237 ps out and
+158 ps in, which is 58 ps and 44 ps more than these shares allow. The
+partition must close that gap in timing repair, by sizing its port registers
+and buffers and placing them at the pins. No split can absorb it, because the
+two ends and the top would then need 958 ps.
+
+The operand request leaves the partition's output register in cycle 1, passes
+the top's slot translation and group select, and is registered at the centre
+in cycle 2. The request register drives the staging macros in cycle 3, and
+the operand data reaches the partition's input register in cycle 5. Only the
+cycle-2 path crosses the partition boundary, and its parts are listed below.
+
+============================================= ==========
+Part                                          Time
+============================================= ==========
+partition, clock to pin                       143 ps
+port register offset                          30 ps
+wire to the centre square, up to 150 um       149 ps
+slot translation and group select             443 ps
+request register setup                        8 ps
+clock offset                                  50 ps
+total                                         823 ps
+============================================= ==========
+
+The 443 ps were timed as for the stream, from the partition pin to the
+request register. The budget of 650 ps covers the top's part with the longest
+wire and gives the partition 229 ps, so the 56 ps of margin stay in the
+partition. With the placement's wire estimates the request takes 197 ps,
+which fits with 2 ps to spare. The cycle-3 path from the request register to
+the macro pins lies inside the top and takes no partition budget. Timed the
+same way it has 552 ps of slack, which covers the 300 um to the far pocket.
 
 3.5 ``shift`` and scan ports
 ----------------------------

@@ -544,9 +544,9 @@ written at {0, context[3:1], word} through the turn pool.
 -----------------
 
 A place is reserved at issue and returned by a one-cycle pulse when it is
-freed. The switch registers each pulse once at the centre, so a pulse on
+freed. The switch routes each pulse without a register, so a pulse on
 ``fwd_out_credit``, ``turn_credit_out`` or ``result_credit_out`` in cycle t
-is on the matching input of the reserving partition in cycle t + 1. After
+is on the matching input of the reserving partition in the same cycle. After
 reset every partition counts full pools, as the table shows.
 
 =================================== ======= ==========================

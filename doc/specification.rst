@@ -612,8 +612,9 @@ Phase 2 has two credits, which allow half the line rate, and it needs 31 of
 
 A place in the opposite transmit queue is reserved at issue and returned by a
 one-cycle credit pulse when the flit leaves the queue. The pulse is registered
-at the partition output, at the centre and at the partition input. The loop is
-traced below.
+at the partition output, crosses the switch without a register, and is
+registered at the reserving partition's input and in the lane's place counter.
+The loop is traced below.
 
 ====== ================================================================
 Cycle  Step
@@ -621,8 +622,8 @@ Cycle  Step
 1      flit issued, place reserved
 11     flit leaves the queue into the transmit output register
 12     credit pulse at the opposite partition's output
-13     credit pulse at the centre
-14     credit pulse at the lane's partition input, place counted free
+13     credit pulse in the lane's partition input register
+14     place counter loaded, place counted free
 15     place reserved again
 ====== ================================================================
 

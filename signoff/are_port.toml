@@ -57,10 +57,16 @@ output_ns = [0.0, 0.53]
 [[timing.port]]
 name      = ["opd_req_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
-name      = ["fwd_*", "turn_*", "result_*", "opd_data*", "pb_*", "trk_*", "cfg_*", "reset", "scan_in*", "scan_out*"]
+name      = ["fwd_*", "turn_*", "result_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.735]
+output_ns = [0.0, 0.67]
+
+[[timing.port]]
+name      = ["opd_data*", "pb_*", "trk_*", "cfg_*", "reset", "scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
