@@ -123,9 +123,9 @@ ring_out_data      out 32    message to the next tile
 
 The partition ``are_port`` has no parameters. All its ports are on its clock
 ``clk``, which is ``clk_core`` in ``func``. Outputs are register outputs, and
-inputs are registered before use. The one exception is the operand request,
-whose output register drives the staging macros through the top's
-arbitration in the next cycle.
+inputs are registered before use. The operand request reaches a register at
+the centre of the top through the slot translation in the next cycle, and
+that register drives the staging macros one cycle later.
 
 3.1 Clock, reset, index and scan
 --------------------------------
