@@ -46,6 +46,9 @@ module are_tracker_context
   logic                 release_now;
   logic                 complete_now;
   logic [2:0]           increment;
+  logic [2:0]           increment_q;
+  logic                 event_count;
+  logic                 event_count_q;
   logic                 turn_count;
   logic                 result_count;
 
@@ -69,7 +72,22 @@ module are_tracker_context
     result_count = result_hit & is_released;
     release_now  = is_started & (turns == 5'(TURN_WRITES));
     complete_now = is_released & result_written & (work == '0);
-    count_enable = staged_last | ((|event_hit) & state[2]) | turn_count | result_count;
+    event_count  = (|event_hit) & state[2];
+    count_enable = staged_last | event_count_q | turn_count | result_count;
+  end
+
+  // The events are decoded and summed in one cycle and added in the next,
+  // because the event registers fan out to every context over the whole die.
+  // Completion is seen a cycle later. No event can arrive in the cycle that
+  // loads the counts, so a registered sum never meets the load.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_count_q <= 1'b0;
+      increment_q   <= '0;
+    end else begin
+      event_count_q <= event_count;
+      increment_q   <= event_count ? increment : 3'd0;
+    end
   end
 
   // The counts are loaded in the cycle after STAGED, before any partition
@@ -92,7 +110,7 @@ module are_tracker_context
     if (staged_last) begin
       count_next = {work_start, 5'd0, 1'b0};
     end else begin
-      count_next = {work + WORK_BITS'(increment), turns + 5'(turn_count), result_written | result_count};
+      count_next = {work + WORK_BITS'(increment_q), turns + 5'(turn_count), result_written | result_count};
     end
   end
 

@@ -3,7 +3,7 @@
 # Sign-off configuration of the tile top level
 # ==============================================================================
 
-include  = "signoff/are_tile.limits.toml"
+include  = ["signoff/are_tile.limits.toml", "signoff/are_tile.power.toml"]
 design   = "design.json"
 patience = 3
 
@@ -92,24 +92,6 @@ reason = "ring registers 0 to 7 hold still while the load request is up; the cop
 # Power
 # ------------------------------------------------------------------------------
 
-# Bump feed points on the M9 straps. Each rail's bumps form a 6 x 6 array at a
-# 37 um pitch, VDD from 15.25 um and VSS from 33.75 um in x and y, so the two
-# arrays interleave and the whole pattern is centred on the 234 um die. The
-# grid places a VDD M9 strap at every VDD x and a VSS strap at every VSS x.
-[power]
-sources.VDD = [
-  ["M9",  15.25,  15.25], ["M9",  52.25,  15.25], ["M9",  89.25,  15.25], ["M9", 126.25,  15.25], ["M9", 163.25,  15.25], ["M9", 200.25,  15.25],
-  ["M9",  15.25,  52.25], ["M9",  52.25,  52.25], ["M9",  89.25,  52.25], ["M9", 126.25,  52.25], ["M9", 163.25,  52.25], ["M9", 200.25,  52.25],
-  ["M9",  15.25,  89.25], ["M9",  52.25,  89.25], ["M9",  89.25,  89.25], ["M9", 126.25,  89.25], ["M9", 163.25,  89.25], ["M9", 200.25,  89.25],
-  ["M9",  15.25, 126.25], ["M9",  52.25, 126.25], ["M9",  89.25, 126.25], ["M9", 126.25, 126.25], ["M9", 163.25, 126.25], ["M9", 200.25, 126.25],
-  ["M9",  15.25, 163.25], ["M9",  52.25, 163.25], ["M9",  89.25, 163.25], ["M9", 126.25, 163.25], ["M9", 163.25, 163.25], ["M9", 200.25, 163.25],
-  ["M9",  15.25, 200.25], ["M9",  52.25, 200.25], ["M9",  89.25, 200.25], ["M9", 126.25, 200.25], ["M9", 163.25, 200.25], ["M9", 200.25, 200.25],
-]
-sources.VSS = [
-  ["M9",  33.75,  33.75], ["M9",  70.75,  33.75], ["M9", 107.75,  33.75], ["M9", 144.75,  33.75], ["M9", 181.75,  33.75], ["M9", 218.75,  33.75],
-  ["M9",  33.75,  70.75], ["M9",  70.75,  70.75], ["M9", 107.75,  70.75], ["M9", 144.75,  70.75], ["M9", 181.75,  70.75], ["M9", 218.75,  70.75],
-  ["M9",  33.75, 107.75], ["M9",  70.75, 107.75], ["M9", 107.75, 107.75], ["M9", 144.75, 107.75], ["M9", 181.75, 107.75], ["M9", 218.75, 107.75],
-  ["M9",  33.75, 144.75], ["M9",  70.75, 144.75], ["M9", 107.75, 144.75], ["M9", 144.75, 144.75], ["M9", 181.75, 144.75], ["M9", 218.75, 144.75],
-  ["M9",  33.75, 181.75], ["M9",  70.75, 181.75], ["M9", 107.75, 181.75], ["M9", 144.75, 181.75], ["M9", 181.75, 181.75], ["M9", 218.75, 181.75],
-  ["M9",  33.75, 218.75], ["M9",  70.75, 218.75], ["M9", 107.75, 218.75], ["M9", 144.75, 218.75], ["M9", 181.75, 218.75], ["M9", 218.75, 218.75],
-]
+# The power sources are the bump feed points on the M9 straps. They are
+# included from signoff/are_tile.power.toml, which `make power-sources` writes
+# from the bump array that the power grid is built on.

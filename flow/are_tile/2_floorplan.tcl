@@ -215,7 +215,7 @@ puts [format "floorplan: centre square %.2f to %.2f um in x, %.2f to %.2f um in 
 foreach {name channel_width} [list \
     n-e [expr {$e_x0 - $n_x1}] e-s [expr {$e_y0 - $s_y1}] \
     s-w [expr {$s_x0 - $w_x1}] w-n [expr {$n_y0 - $w_y1}]] {
-  if {$channel_width < $channel_planned_um - 0.01 || $channel_width > $channel_max_um} {
+  if {$channel_width < $channel - 0.15 || $channel_width > $channel_max_um} {
     error [format "channel %s is %.3f um" $name $channel_width]
   }
   puts [format "floorplan: channel %s %.3f um" $name $channel_width]
@@ -286,8 +286,8 @@ foreach {name edge} {u_port_e east u_port_w west} {
 # -----------------------------------------------------------------------------
 
 # Corner pockets between the partitions and the die edge, less the partition
-# halo. The two vertical pockets (nw, se) each hold two banks in two columns
-# and the two horizontal pockets (ne, sw) one bank in a row. Every macro has
+# halo. The vertical pockets (nw, se) are half a side plus a channel wide, the
+# horizontal ones (ne, sw) half a side plus a channel high. Every macro has
 # its M4 pins on the side that faces the centre square.
 set halo $partition_halo_um
 set pockets [dict create \
@@ -296,6 +296,28 @@ set pockets [dict create \
   SE [list [expr {$s_x1 + $halo}]      $low                   $high                  [expr {$e_y0 - $halo}]] \
   SW [list $low                        $low                   [expr {$s_x0 - $halo}] [expr {$w_y0 - $halo}]]]
 
+# The read data of a bank goes through the group's bank mux and the
+# crossbar into its read register in the read cycle, so a group's banks must
+# not stand in opposite pockets. Each group therefore takes two pockets on
+# one side of the die, and the hop from its read register to a far partition
+# has the whole next cycle.
+#
+# Group 0 is read by e and w. The e inner pins lie along the top of e, under
+# the west end of the ne pocket and at the top of the n-e channel, so ne takes
+# two of its banks (four macros) and se the third: the mux can then sit in
+# ne beside the e pins, and w is reached in the next cycle through the n-e
+# channel and the centre. Group 1 is read by n and s and takes the other
+# side, four macros in sw and two in nw, the pockets that pair with ne and se
+# under the pinwheel's half turn. The w inner pins lie along the bottom of w,
+# over the east end of the sw pocket at the bottom of the s-w channel, so
+# the sw row stands at the far end of its pocket and leaves that corner to
+# the logic of the w interface.
+#
+# In a horizontal pocket the banks stand in one row against the die edge,
+# from the die corner toward the centre, and the free end of the pocket faces
+# the channel and the reader's inner pins. In a vertical pocket each bank is
+# a column of its two halves against the die edge, at the end of the pocket
+# nearer the group's other banks.
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set sram_width  [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
@@ -324,45 +346,54 @@ set m4_pitch [um [[$tech findLayer M4] getPitch]]
 set placed_macros 0
 dict for {pocket banks} $staging_pockets {
   lassign [dict get $pockets $pocket] px0 py0 px1 py1
+  set halves {}
+  foreach bank $banks {
+    lappend halves $bank lo $bank hi
+  }
   switch $pocket {
     NW {
-      # Columns from the die edge inward, the first bank nearest the centre,
-      # pins east, against the north edge.
-      set y [expr {$py1 - 2 * $sram_height - 2 * $m4_pitch}]
-      set x [expr {$px0 + ([llength $banks] - 1) * $column_step}]
+      # Columns from the west die edge, pins east, at the foot of the pocket
+      # over w, nearest the group's banks in sw
+      set y [expr {$py0 + $m4_pitch}]
+      set x $px0
       foreach bank $banks {
         set top [place_staging $bank lo $x $y MY]
         place_staging $bank hi $x $top R180
-        set x [expr {$x - $column_step}]
-      }
-    }
-    SE {
-      # Mirror image of NW, pins west, under the e partition's link pins
-      # with a strip for their vias.
-      set y [expr {$py1 - $macro_halo_um - 2 * $sram_height - 2 * $m4_pitch}]
-      set x [expr {$px1 - $sram_width - ([llength $banks] - 1) * $column_step}]
-      foreach bank $banks {
-        set top [place_staging $bank lo $x $y R0]
-        place_staging $bank hi $x $top MX
         set x [expr {$x + $column_step}]
       }
     }
+    SE {
+      # Half-turn image of NW, pins west, at the head of the pocket under
+      # the e partition's link pins, with a strip for their vias
+      set y [expr {$py1 - $macro_halo_um - 2 * $sram_height - 2 * $m4_pitch}]
+      set x [expr {$px1 - $sram_width}]
+      foreach bank $banks {
+        set top [place_staging $bank lo $x $y R0]
+        place_staging $bank hi $x $top MX
+        set x [expr {$x - $column_step}]
+      }
+    }
     NE {
-      # One bank in a row against the north-east corner, pins west, flipped
-      # so that the address pins face the pocket's logic below.
-      set bank [lindex $banks 0]
+      # One row against the north edge from the east corner, pins west,
+      # flipped so that the address pins face the pocket's logic below
       set y [expr {$py1 - $sram_height - 2 * $m4_pitch}]
-      place_staging $bank lo [expr {$px1 - $sram_width - $column_step}] $y MX
-      place_staging $bank hi [expr {$px1 - $sram_width}] $y MX
+      set x [expr {$px1 - [llength $halves] / 2 * $column_step + $macro_channel_um}]
+      foreach {bank half} $halves {
+        place_staging $bank $half $x $y MX
+        set x [expr {$x + $column_step}]
+      }
     }
     SW {
-      # Mirror image of NE in the south-west corner, pins east.
-      set bank [lindex $banks 0]
-      place_staging $bank lo $px0 $py0 MY
-      place_staging $bank hi [expr {$px0 + $column_step}] $py0 MY
+      # Mirror image of NE against the south edge from the west corner,
+      # pins east
+      set x [expr {$px0 + ([llength $halves] / 2 - 1) * $column_step}]
+      foreach {bank half} $halves {
+        place_staging $bank $half $x $py0 MY
+        set x [expr {$x - $column_step}]
+      }
     }
   }
-  incr placed_macros [expr {2 * [llength $banks]}]
+  incr placed_macros [expr {[llength $halves] / 2}]
 }
 
 set sram_count 0
@@ -399,28 +430,43 @@ foreach inst [$block getInsts] {
 }
 
 # Rows are cut back around the partitions and macros by the halo. The
-# channels between partitions keep a sliver of row after that, which is
-# removed, so that they stay plain routing channels.
+# channels keep their rows for the repeaters of the wires that cross them, and
+# a density limit keeps global placement from filling them with logic.
 cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um -row_min_width $row_min_width_um
 
-set channels [list \
-  [list $n_x0 $w_y1 $w_x1 $n_y0] \
-  [list $n_x1 $n_y0 $e_x0 $e_y1] \
-  [list $e_x0 $s_y1 $s_x1 $e_y0] \
-  [list $w_x1 $w_y0 $s_x0 $s_y1]]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach area $channels {
-    lassign [lmap value $area {dbu $value}] x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      odb::dbRow_destroy $row
-      incr removed
-      break
+# Sites of the rows that lie inside an area
+proc row_sites {area} {
+  lassign [lmap value $area {dbu $value}] x0 y0 x1 y1
+  set sites 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box     [$row getBBox]
+    set overlap [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    if {$overlap > 0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      incr sites [expr {$overlap / [[$row getSite] getWidth]}]
     }
   }
+  return $sites
 }
-puts "floorplan: $removed row pieces removed from the channels"
+
+set channels [dict create \
+  w-n [list $n_x0 $w_y1 $w_x1 $n_y0] \
+  n-e [list $n_x1 $n_y0 $e_x0 $e_y1] \
+  e-s [list $e_x0 $s_y1 $s_x1 $e_y0] \
+  s-w [list $w_x1 $w_y0 $s_x0 $s_y1]]
+dict for {name area} $channels {
+  set sites [row_sites $area]
+  if {$sites == 0} {
+    error "channel $name has no row"
+  }
+  create_blockage -region $area -max_density $channel_max_density
+  puts [format "floorplan: channel %s %d sites, placement density at most %d %%" $name $sites $channel_max_density]
+}
+
+set sites [row_sites $centre]
+if {$sites == 0} {
+  error "the centre square has no row"
+}
+puts "floorplan: centre square $sites sites"
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -38,13 +38,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump grid
 # -----------------------------------------------------------------------------
 
-# Each rail has a square array of bumps at bump_pitch_um. VSS sits half a
-# pitch from VDD in both directions, and the whole pattern is centred on the
-# die. The M9 straps run through every bump column and the M8 straps through
-# every bump row.
-set bump_count [expr {int(($die_side - 2 * $core_low) / $bump_pitch_um)}]
-set bump_first [expr {$die_side / 2 - ($bump_count - 1) * $bump_pitch_um / 2 - $bump_pitch_um / 4}]
-set bump_offset [expr {$bump_first - $core_low}]
+# The bump array comes from the die size alone, and the sign-off power
+# sources are written from the same array. The M9 straps run through every
+# bump column and the M8 straps through every bump row.
+source flow/$design/bumps.tcl
+set bumps        [bump_array $die_side $core_low]
+set bump_count   [dict get $bumps count]
+set bump_offset  [expr {[lindex [dict get $bumps VDD] 0] - $core_low}]
 set bump_spacing [expr {$bump_pitch_um / 2 - $bump_strap_width_um}]
 
 # -----------------------------------------------------------------------------
@@ -106,8 +106,9 @@ file mkdir $results/reports
 # -----------------------------------------------------------------------------
 
 # The bump feed points are the crossings of a rail's M8 and M9 straps. Each
-# becomes a supply pin of the tile on M9, the size of the strap, and the list
-# is written in the form of the sign-off configuration's power sources.
+# becomes a supply pin of the tile on M9, the size of the strap. The straps
+# must lie where the bump array puts them, or the sign-off power sources
+# written from it miss the grid.
 proc strap_centres {net layer vertical} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set centres {}
@@ -126,15 +127,21 @@ proc strap_centres {net layer vertical} {
   return [lsort -real -unique $centres]
 }
 
-set m9      [[ord::get_db_tech] findLayer M9]
-set half    [expr {round($bump_strap_width_um * $dbu / 2)}]
-set channel [open $results/reports/3_pdn_bumps.toml w]
-puts $channel "\[power\]"
+set m9   [[ord::get_db_tech] findLayer M9]
+set half [expr {round($bump_strap_width_um * $dbu / 2)}]
 foreach {net type} {VDD POWER VSS GROUND} {
   set xs [strap_centres $net M9 1]
   set ys [strap_centres $net M8 0]
-  if {[llength $xs] != $bump_count || [llength $ys] != $bump_count} {
-    error "$net has [llength $xs] M9 and [llength $ys] M8 straps, $bump_count expected"
+  set expected [dict get $bumps $net]
+  foreach {layer centres} [list M9 $xs M8 $ys] {
+    if {[llength $centres] != $bump_count} {
+      error "$net has [llength $centres] $layer straps, $bump_count expected"
+    }
+    foreach centre $centres bump $expected {
+      if {abs($centre - $bump) > 0.0015} {
+        error [format "%s %s strap at %.3f um, the bump array has %.3f um" $net $layer $centre $bump]
+      }
+    }
   }
 
   set supply [$block findNet $net]
@@ -142,7 +149,6 @@ foreach {net type} {VDD POWER VSS GROUND} {
   $bterm setSigType $type
   $bterm setIoType INOUT
   $bterm setSpecial
-  set points {}
   foreach y $ys {
     foreach x $xs {
       set bpin [odb::dbBPin_create $bterm]
@@ -150,14 +156,11 @@ foreach {net type} {VDD POWER VSS GROUND} {
       set cy   [expr {round($y * $dbu)}]
       odb::dbBox_create $bpin $m9 [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]
       $bpin setPlacementStatus FIRM
-      lappend points [format {["M9", %7.3f, %7.3f]} $x $y]
     }
   }
-  puts $channel "sources.$net = \[\n  [join $points ",\n  "],\n\]"
   puts [format "pdn: %s bumps, %d x %d, x %.3f to %.3f um, y %.3f to %.3f um" \
     $net $bump_count $bump_count [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]]
 }
-close $channel
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -37,6 +37,23 @@ global_placement \
   -routability_driven \
   -density $place_density
 
+# The channel density limits only steer global placement. The detailed
+# placer treats every blockage that is not soft as full, so they are removed
+# before repair puts its repeaters into the channels.
+set channel_cells 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      incr channel_cells
+    }
+  }
+  odb::dbBlockage_destroy $blockage
+}
+puts "place: $channel_cells cells in the channels after global placement"
+
 # -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
@@ -177,3 +194,5 @@ save_image -resolution $image_resolution_um \
 # route.
 global_route -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $results/reports/4_place_congestion.rpt
+
+source flow/common/checks.tcl

@@ -34,9 +34,10 @@ set partition_lef          $partition_views/$synth_partition.lef
 # 2 Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline
+# Outline. The channels are planned close to their limit, so that each keeps
+# rows for repeaters after the partition halo on both sides.
 set top_utilization        0.53
-set channel_planned_um     4.5
+set channel_planned_um     11.7
 set channel_max_um         12.0
 set partition_side_est_um  90.0
 set core_margin_um         1.08
@@ -50,22 +51,22 @@ set partition_places {
 }
 set partition_halo_um      2.16
 
-# Staging macros by corner pocket. A vertical pocket holds two columns, the
-# first bank nearer the centre. A horizontal pocket holds one bank in a row.
-# Group 0 is read by e or w, whose inner pins open toward the ne and sw
-# pockets, so its banks go to the other two corners, which both readers
-# reach over the same distance. Group 1 (read by n or s) takes ne, sw and
-# the remaining column in nw.
+# Staging macros by corner pocket, each group in two pockets beside one
+# another, so that its bank mux stays on one side of the die.
 set staging_pockets {
-  NW  {g0_b0 g1_b2}
-  SE  {g0_b1 g0_b2}
-  NE  {g1_b0}
-  SW  {g1_b1}
+  NE  {g0_b0 g0_b1}
+  SE  {g0_b2}
+  SW  {g1_b0 g1_b1}
+  NW  {g1_b2}
 }
 set staging_pattern        u_staging.u_bank_%s_%s.u_macro
 set macro_halo_um          2.16
 set macro_channel_um       4.32
 set row_min_width_um       2.16
+
+# Channels keep rows, but global placement may fill them only to this per
+# cent, so that repair finds room for repeaters on the wires crossing them.
+set channel_max_density    40
 
 # Pins
 set pin_layers_vertical    {M3 M5}
