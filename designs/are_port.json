@@ -55,7 +55,16 @@
     "seconds": 40,
     "instance": "dut.u_port_n",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=4",
+      "+test=link_flap +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=slot_reuse +seed=7",
+      "+test=phase2_wait +seed=8",
+      "+test=fp_special +seed=9",
+      "+test=ring_config +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

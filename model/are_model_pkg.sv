@@ -324,6 +324,7 @@ package are_model_pkg;
     logic  started        [TRACKER_CONTEXTS];
     logic  released       [TRACKER_CONTEXTS];
     logic  lossy          [TRACKER_CONTEXTS];
+    logic  failed         [TRACKER_CONTEXTS];
     int    turns          [TRACKER_CONTEXTS];
     int    staging_reads  [TRACKER_CONTEXTS];
     int    operand_reads  [TRACKER_CONTEXTS];
@@ -377,6 +378,7 @@ package are_model_pkg;
       started[ctx]       = 1'b0;
       released[ctx]      = 1'b0;
       lossy[ctx]         = 1'b0;
+      failed[ctx]        = 1'b0;
       turns[ctx]         = 0;
       staging_reads[ctx] = 0;
       operand_reads[ctx] = 0;
@@ -454,6 +456,11 @@ package are_model_pkg;
         add_origination(lane, flit, cycle);
         staging_reads[ctx]++;
       end
+
+      // Turns count from STAGED on, so all sixteen may be in before START
+      if (turns[ctx] == TURN_WRITES) begin
+        release_context(ctx, cycle);
+      end
     endfunction
 
     function void add_origination(input int lane, input flit_t flit, input longint cycle);
@@ -515,7 +522,7 @@ package are_model_pkg;
         if ((word >> 4) == int'(lanes[lane].position)) begin
           bank[lanes[lane].turn_target][{1'b0, 3'(ctx >> 1), 4'(word)}] = sum;
           turns[ctx]++;
-          if (turns[ctx] == TURN_WRITES) begin
+          if (turns[ctx] == TURN_WRITES && started[ctx]) begin
             release_context(ctx, cycle);
           end
           return ACTION_TURN;
@@ -548,7 +555,7 @@ package are_model_pkg;
       return (entry == null) ? ACTION_RESULT : ACTION_WAIT;
     endfunction
 
-    // Sixteen turned sums written: phase-2 origination and waiting flits
+    // Sixteen turned sums written and the context started: phase-2 origination and waiting flits
     function void release_context(input int ctx, input longint cycle);
       pending_flit item;
       int    lane;
@@ -593,6 +600,30 @@ package are_model_pkg;
           && operand_reads[ctx] == OPERAND_READS
           && result_writes[ctx] == 1
           && passes[ctx] == pass_total(ctx & 1);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Link drop and configuration load
+    // -------------------------------------------------------------------------
+
+    // Every context from STAGED to RELEASED gets the failed flag
+    function void link_down();
+      for (int ctx = 0; ctx < TRACKER_CONTEXTS; ctx++) begin
+        if (staged[ctx] && !complete(ctx)) begin
+          failed[ctx] = 1'b1;
+        end
+      end
+    endfunction
+
+    // The copy may load once no context is known to be STAGED or later. A context whose events have all been
+    // sent may already be COMPLETE and freed by its read-back, so it no longer counts.
+    function logic idle();
+      for (int ctx = 0; ctx < TRACKER_CONTEXTS; ctx++) begin
+        if (staged[ctx] && !complete(ctx)) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -734,7 +765,7 @@ package are_model_pkg;
   class ring_model;
     logic [15:0] registers [RING_LOADED];
     logic        pending;
-    // The core can load the copy at any moment once no context is active
+    // The core can load the copy at any moment once every context is FREE or OPEN
     logic        pending_known;
 
     function new();

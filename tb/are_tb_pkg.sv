@@ -48,6 +48,12 @@ package are_tb_pkg;
   localparam int ALLOW_FREE_OPEN   = 'b000011;
   localparam int ALLOW_OPEN_STAGED = 'b000110;
 
+  // Planned traffic of a context, by kind
+  localparam int PLAN_PHASE1       = 0;
+  localparam int PLAN_PASSES       = 1;
+  localparam int PLAN_PHASE2       = 2;
+  localparam int PLAN_KINDS        = 3;
+
   typedef struct {
     int           ctx;
     int           beat;
@@ -60,6 +66,11 @@ package are_tb_pkg;
     int   ctx;
     logic error;
   } command_t;
+
+  typedef struct {
+    int    lane;
+    flit_t flit;
+  } planned_t;
 
   typedef struct {
     int op;
@@ -112,17 +123,29 @@ package are_tb_pkg;
     int           loop_histogram [LANES][CLASSES][16];
     int           unsent         [CONTEXT_SPACE];
     logic         pause_lanes;
+    logic         pause_lane     [LANES];
+    planned_t     plan           [CONTEXT_SPACE][PLAN_KINDS][$];
+    logic         planned        [CONTEXT_SPACE][PLAN_KINDS];
+    int           credit_count   [LANES][CLASSES];
+
+    // Flood of a neighbour that ignores the link state, one flit per cycle until up_out rises
+    logic         flood          [LANES];
+    logic         flood_low      [LANES];
+    int           flood_accepted [LANES];
+    longint       flood_cycle    [LANES];
 
     // Link receivers, tile to bench
     longint       return_due     [LANES][CLASSES][$];
     int           tx_outstanding [LANES][CLASSES];
     logic         withhold       [LANES];
+    logic         withhold_class [LANES][CLASSES];
     logic         bench_up       [LANES];
     logic         bench_up_last  [LANES];
     logic         up_out_last    [LANES];
     logic         up_out_last2   [LANES];
     logic         tile_link_up   [LANES];
     logic         tile_link_last [LANES];
+    flit_t        tx_flit_last   [LANES];
 
     // Latency samples
     logic         latency_sampling;
@@ -146,6 +169,11 @@ package are_tb_pkg;
     longint       wait_history      [$];
     longint       occupancy_history [$];
     longint       lane_last_busy    [LANES];
+    int           tx_run            [LANES];
+    int           origin_streak     [LANES];
+    int           origin_streak_ctx [LANES];
+    int           origin_longest    [CONTEXT_SPACE];
+    int           tx_run_longest    [LANES];
     longint       start_cycles      [$];
 
     // Ingest, one queue per staging group; beats of the two groups alternate on the port
@@ -187,6 +215,16 @@ package are_tb_pkg;
     logic         abandon        [CONTEXT_SPACE];
     logic         phase2_early;
     logic         hold_starts;
+    logic         start_held     [CONTEXT_SPACE];
+    logic         finished       [CONTEXT_SPACE];
+
+    // Bubble case: originations of one context must stay behind the forwarded flits that held the queue
+    logic         bubble_watch;
+    int           bubble_port;
+    int           bubble_context;
+    int           bubble_feeder;
+    int           bubble_forwarded;
+    int           bubble_expected;
 
     function new(virtual are_tile_ports ports);
       pins = ports;
@@ -254,6 +292,11 @@ package are_tb_pkg;
         return special_element();
       end
       value = random32();
+
+      // Special runs also clear a random number of low mantissa bits, which spreads the trailing zeros
+      if (special_data && random_below(2) == 0) begin
+        value[22:0] = value[22:0] & ~23'((64'd1 << random_below(24)) - 64'd1);
+      end
       return {value[31], 8'(118 + random_below(16)), value[22:0]};
     endfunction
 
@@ -265,22 +308,146 @@ package are_tb_pkg;
       return word;
     endfunction
 
-    // Flit data for a phase-1 add; special runs often cancel or double the operand
-    function word_t add_data(input int ctx, input int word);
-      word_t data;
-      word_t operand;
-      data    = random_word();
-      operand = model.staging[ctx][word];
-      if (special_data) begin
-        for (int e = 0; e < 4; e++) begin
-          case (random_below(6))
-            0:       data[32*e +: 32] = operand[32*e +: 32] ^ 32'h8000_0000;
-            1:       data[32*e +: 32] = operand[32*e +: 32];
-            default: data[32*e +: 32] = data[32*e +: 32];
-          endcase
+    // Element close to an operand element: a near cancellation that leaves a random number of leading zeros,
+    // or an exponent within the alignment range with a random number of trailing zeros
+    function logic [31:0] near_element(input logic [31:0] operand);
+      logic [31:0] value;
+      logic [22:0] low_bits;
+      int          exponent;
+      value    = random32();
+      low_bits = 23'((64'd1 << random_below(24)) - 64'd1);
+      if (random_below(2) == 0) begin
+        return {~operand[31], operand[30:23], operand[22:0] ^ (value[22:0] & low_bits)};
+      end
+      exponent = int'(operand[30:23]) + random_below(57) - 28;
+      if (exponent < 1) begin
+        exponent = 1;
+      end
+      if (exponent > 254) begin
+        exponent = 254;
+      end
+      return {value[31], 8'(exponent), value[22:0] & ~low_bits};
+    endfunction
+
+    // Element whose sum with the operand rounds on the sticky bit alone: it lies distance binades below, its
+    // bit at the guard position is set, the round bit is clear and one set bit lies further down
+    function logic [31:0] sticky_element(input logic [31:0] operand);
+      logic [31:0] value;
+      logic [23:0] significand;
+      int          distance;
+      int          position;
+      int          exponent;
+      value    = random32();
+      distance = 4 + random_below(21);
+      position = random_below(distance - 3);
+      exponent = int'(operand[30:23]) - distance;
+      if (operand[30:23] == 8'hFF || exponent < 1) begin
+        return near_element(operand);
+      end
+      significand = {1'b1, value[22:0]};
+      significand[distance - 1] = 1'b1;
+      significand[distance - 2] = 1'b0;
+      for (int k = 0; k <= distance - 3; k++) begin
+        significand[k] = (k == position);
+      end
+      return {operand[31], 8'(exponent), significand[22:0]};
+    endfunction
+
+    // Element that lies distance binades above the operand, with distance chosen so that the operand's own bits
+    // set the guard, clear the round and third bits and leave a set bit further down for the sticky bit
+    function logic [31:0] sticky_above(input logic [31:0] operand);
+      logic [31:0] value;
+      logic [23:0] significand;
+      int          lowest;
+      int          distances [$];
+      int          distance;
+      value       = random32();
+      significand = {1'b1, operand[22:0]};
+      lowest      = 23;
+      for (int k = 22; k >= 0; k--) begin
+        if (significand[k]) begin
+          lowest = k;
         end
       end
+      for (int d = 4; d <= 24; d++) begin
+        if (significand[d - 1] && !significand[d - 2] && !significand[d - 3] && lowest < d - 3
+            && int'(operand[30:23]) + d <= 254) begin
+          distances.push_back(d);
+        end
+      end
+      if (operand[30:23] == 8'h00 || operand[30:23] == 8'hFF || distances.size() == 0) begin
+        return near_element(operand);
+      end
+      distance = distances[random_below(distances.size())];
+      return {operand[31], 8'(int'(operand[30:23]) + distance), value[22:0]};
+    endfunction
+
+    // Element whose sum with the operand is an exact tie: the lowest set bit of the smaller one lands on the
+    // guard position of the larger one, so the result rounds to even
+    function logic [31:0] tie_element(input logic [31:0] operand);
+      logic [31:0] value;
+      logic [23:0] significand;
+      int          lowest;
+      int          exponent;
+      value = random32();
+      if (operand[30:23] == 8'h00 || operand[30:23] == 8'hFF) begin
+        return near_element(operand);
+      end
+
+      // Flit below the operand
+      if (random_below(2) == 0) begin
+        lowest      = random_below(24);
+        exponent    = int'(operand[30:23]) - lowest - 1;
+        significand = {1'b1, value[22:0]};
+        for (int k = 0; k < lowest; k++) begin
+          significand[k] = 1'b0;
+        end
+        significand[lowest] = 1'b1;
+        if (exponent < 1) begin
+          return near_element(operand);
+        end
+        return {operand[31], 8'(exponent), significand[22:0]};
+      end
+
+      // Flit above the operand
+      significand = {1'b1, operand[22:0]};
+      lowest      = 23;
+      for (int k = 22; k >= 0; k--) begin
+        if (significand[k]) begin
+          lowest = k;
+        end
+      end
+      exponent = int'(operand[30:23]) + lowest + 1;
+      if (exponent > 254) begin
+        return near_element(operand);
+      end
+      return {operand[31], 8'(exponent), value[22:0]};
+    endfunction
+
+    // Flit data against an operand; special runs often cancel, double or nearly cancel it
+    function word_t special_data_for(input word_t operand);
+      word_t data;
+      data = random_word();
+      for (int e = 0; e < 4; e++) begin
+        case (random_below(12))
+          0:       data[32*e +: 32] = operand[32*e +: 32] ^ 32'h8000_0000;
+          1:       data[32*e +: 32] = operand[32*e +: 32];
+          2, 3:    data[32*e +: 32] = near_element(operand[32*e +: 32]);
+          4, 5:    data[32*e +: 32] = sticky_element(operand[32*e +: 32]);
+          6, 7:    data[32*e +: 32] = sticky_above(operand[32*e +: 32]);
+          8, 9:    data[32*e +: 32] = tie_element(operand[32*e +: 32]);
+          default: data[32*e +: 32] = data[32*e +: 32];
+        endcase
+      end
       return data;
+    endfunction
+
+    // Flit data for a phase-1 add
+    function word_t add_data(input int ctx, input int word);
+      if (special_data) begin
+        return special_data_for(model.staging[ctx][word]);
+      end
+      return random_word();
     endfunction
 
     // ===========================================================================
@@ -318,6 +485,14 @@ package are_tb_pkg;
             credit_seen_1[lane][c] = 1'b0;
             credit_seen_2[lane][c] = 1'b0;
           end
+
+          // The flood's flit in the first up cycle holds a buffer entry, so it uses a credit
+          if (flood_accepted[lane] >= 0) begin
+            send_credits[lane][flood_accepted[lane]]--;
+            send_inflight[lane][flood_accepted[lane]]++;
+            send_cycles[lane][flood_accepted[lane]].push_back(flood_cycle[lane]);
+            flood_accepted[lane] = -1;
+          end
         end
         if (!up) begin
           for (int c = 0; c < CLASSES; c++) begin
@@ -339,11 +514,26 @@ package are_tb_pkg;
         // Flit
         pins.rx_valid[lane] = 1'b0;
         pins.rx_flit[lane]  = '0;
-        busy = !pause_lanes && ((send_queue[lane][0].size() != 0) || (send_queue[lane][1].size() != 0));
+        busy = !pause_lanes && !pause_lane[lane]
+            && ((send_queue[lane][0].size() != 0) || (send_queue[lane][1].size() != 0));
         if (busy) begin
           lane_last_busy[lane] = cycle;
         end
-        if (force_queue[lane].size() != 0) begin
+        if (flood[lane]) begin
+          flit                = make_flit(16 + int'(cycle % 2), 16 * 5 + int'(cycle % 16), random_word());
+          pins.rx_flit[lane]  = flit;
+          pins.rx_valid[lane] = 1'b1;
+          if (!pins.up_out[lane]) begin
+            flood_low[lane] = 1'b1;
+          end else if (flood_low[lane]) begin
+            flood[lane]          = 1'b0;
+            flood_low[lane]      = 1'b0;
+            flood_accepted[lane] = flit_class(lane, flit_context(flit));
+            flood_cycle[lane]    = cycle;
+            void'(model.receive(lane, flit, cycle));
+            rx_total++;
+          end
+        end else if (force_queue[lane].size() != 0) begin
           pins.rx_flit[lane]  = force_queue[lane].pop_front();
           pins.rx_valid[lane] = 1'b1;
         end else if (up && busy) begin
@@ -376,7 +566,8 @@ package are_tb_pkg;
         // Credit returns to the tile's transmitter
         for (int c = 0; c < CLASSES; c++) begin
           pins.tx_credit[lane][c] = 1'b0;
-          if (!withhold[lane] && return_due[lane][c].size() != 0 && return_due[lane][c][0] <= cycle) begin
+          if (!withhold[lane] && !withhold_class[lane][c] && return_due[lane][c].size() != 0
+              && return_due[lane][c][0] <= cycle) begin
             void'(return_due[lane][c].pop_front());
             pins.tx_credit[lane][c] = 1'b1;
             tx_outstanding[lane][c]--;
@@ -397,6 +588,9 @@ package are_tb_pkg;
 
         // Receive credits
         for (int c = 0; c < CLASSES; c++) begin
+          if (pins.rx_credit[lane][c]) begin
+            credit_count[lane][c]++;
+          end
           if (sender_up[lane] && pins.rx_credit[lane][c]) begin
             if (send_inflight[lane][c] == 0) begin
               fail($sformatf("lane %s rx_credit[%0d] with no flit outstanding", lane_name(lane), c));
@@ -422,6 +616,23 @@ package are_tb_pkg;
           end
         end
 
+        // The transmit register loads only with a flit, so an idle link holds its data lines outside reset
+        if (checks_on && !in_core_reset && cycle > core_release_cycle + 4 && cycle > core_reset_cycle + 4
+            && !pins.tx_valid[lane] && pins.tx_flit[lane] !== tx_flit_last[lane]) begin
+          fail($sformatf("port %s tx_flit changed from %h to %h with tx_valid low", lane_name(lane),
+                         tx_flit_last[lane][143:128], pins.tx_flit[lane][143:128]));
+        end
+        tx_flit_last[lane] = pins.tx_flit[lane];
+
+        // Longest run of back-to-back flits
+        tx_run[lane] = pins.tx_valid[lane] ? tx_run[lane] + 1 : 0;
+        if (!pins.tx_valid[lane]) begin
+          origin_streak[lane] = 0;
+        end
+        if (tx_run[lane] > tx_run_longest[lane]) begin
+          tx_run_longest[lane] = tx_run[lane];
+        end
+
         if (pins.tx_valid[lane]) begin
           if (checks_on && !tile_link_last[lane]) begin
             fail($sformatf("port %s tx_valid while the link was down", lane_name(lane)));
@@ -435,6 +646,29 @@ package are_tb_pkg;
             end
             return_due[lane][flit_class_index].push_back(cycle + 2);
             entry = model.match_transmit(lane, pins.tx_flit[lane], message);
+            if (bubble_watch && lane == bubble_port && entry != null) begin
+              if (entry.origination && entry.ctx == bubble_context && bubble_forwarded < bubble_expected) begin
+                fail($sformatf("port %s: origination of context %0d after %0d of the %0d forwarded flits ahead of it",
+                               lane_name(lane), bubble_context, bubble_forwarded, bubble_expected));
+              end
+              if (!entry.origination && entry.ctx == bubble_feeder) begin
+                bubble_forwarded++;
+              end
+            end
+            // Phase-1 originations of one context on consecutive cycles
+            if (entry != null && entry.origination && flit_class(lane, entry.ctx) == 0) begin
+              if (origin_streak[lane] != 0 && origin_streak_ctx[lane] == entry.ctx) begin
+                origin_streak[lane]++;
+              end else begin
+                origin_streak[lane] = 1;
+              end
+              origin_streak_ctx[lane] = entry.ctx;
+              if (origin_streak[lane] > origin_longest[entry.ctx]) begin
+                origin_longest[entry.ctx] = origin_streak[lane];
+              end
+            end else begin
+              origin_streak[lane] = 0;
+            end
             if (entry == null) begin
               fail($sformatf("port %s: %s", lane_name(lane), message));
             end else if (!entry.origination && entry.sample) begin
@@ -470,7 +704,7 @@ package are_tb_pkg;
         return;
       end
       in_reset = in_core_reset && cycle >= core_reset_cycle + 3;
-      holding  = !in_core_reset && cycle <= core_release_cycle + 8;
+      holding  = !in_core_reset && cycle <= core_release_cycle + 8 && cycle >= core_reset_cycle + 3;
       settled  = !in_core_reset && cycle > core_release_cycle + 16 && config_settled;
       for (int lane = 0; lane < LANES; lane++) begin
         enabled = model.lanes[lane].link_enable;
@@ -607,8 +841,8 @@ package are_tb_pkg;
           ring_since_assert++;
         end
 
-        // The load may happen at any moment once no context is active
-        if (ring.pending && active_contexts == 0) begin
+        // The load may happen at any moment once every context is FREE or OPEN
+        if (ring.pending && model.idle()) begin
           ring.pending_known = 1'b0;
         end
 
@@ -730,6 +964,22 @@ package are_tb_pkg;
       next_config[1] = {1'b1, 1'b1, 5'd3,  5'd4,  2'd3, 10'(phase1_pass)};
       next_config[2] = {1'b1, 1'b0, 5'd28, 5'd29, 2'd1, 10'(phase2_pass)};
       next_config[3] = {1'b1, 1'b0, 5'd22, 5'd23, 2'd0, 10'(phase2_pass)};
+    endtask
+
+    // E adds R1 and turns into N, S adds C1 and turns into W, N adds R2, W adds C2
+    task row_east_config(input int phase1_pass, input int phase2_pass);
+      next_config[0] = {1'b1, 1'b1, 5'd9,  5'd10, 2'd0, 10'(phase1_pass)};
+      next_config[1] = {1'b1, 1'b0, 5'd30, 5'd31, 2'd0, 10'(phase2_pass)};
+      next_config[2] = {1'b1, 1'b0, 5'd14, 5'd15, 2'd3, 10'(phase2_pass)};
+      next_config[3] = {1'b1, 1'b1, 5'd1,  5'd2,  2'd0, 10'(phase1_pass)};
+    endtask
+
+    // W adds R1 and turns into S, N adds C1 and turns into E, S adds R2, E adds C2
+    task row_west_config(input int phase1_pass, input int phase2_pass);
+      next_config[0] = {1'b1, 1'b0, 5'd7,  5'd8,  2'd1, 10'(phase2_pass)};
+      next_config[1] = {1'b1, 1'b1, 5'd26, 5'd27, 2'd0, 10'(phase1_pass)};
+      next_config[2] = {1'b1, 1'b1, 5'd19, 5'd20, 2'd0, 10'(phase1_pass)};
+      next_config[3] = {1'b1, 1'b0, 5'd11, 5'd12, 2'd2, 10'(phase2_pass)};
     endtask
 
     task write_config_registers();
@@ -884,7 +1134,9 @@ package are_tb_pkg;
       command(int'(COMMAND_OPEN), ctx, 1'b0);
       wait_state(ctx, int'(STATE_OPEN), ALLOW_FREE_OPEN, 0);
       model.free_context(ctx);
+      clear_plan(ctx);
       abandon[ctx]         = 1'b0;
+      finished[ctx]        = 1'b0;
       beats_accepted[ctx]  = 0;
       unsent[ctx]          = 0;
     endtask
@@ -932,13 +1184,14 @@ package are_tb_pkg;
 
     // A chain's 16 words arrive back to back, as on a ring where every tile forwards whole chains.
     // The plusarg +interleave=N mixes N slices word by word instead.
-    task send_phase1(input int ctx);
-      int lane;
-      int origin;
-      int slice;
-      int group;
-      lane   = model.phase1_adder(ctx & 1);
-      origin = int'(model.lanes[lane].origin);
+    task plan_phase1(input int ctx);
+      int       origin;
+      int       slice;
+      int       group;
+      planned_t item;
+      planned_t list [$];
+      item.lane = model.phase1_adder(ctx & 1);
+      origin    = int'(model.lanes[item.lane].origin);
       if (!$value$plusargs("interleave=%d", group)) begin
         group = 1;
       end
@@ -947,42 +1200,122 @@ package are_tb_pkg;
           for (int k = 0; k < group; k++) begin
             slice = (n + k + 16) % SLICES;
             if (slice != origin) begin
-              enqueue(lane, make_flit(ctx, slice * SLICE_WORDS + i, add_data(ctx, slice * SLICE_WORDS + i)));
+              item.flit = make_flit(ctx, slice * SLICE_WORDS + i, add_data(ctx, slice * SLICE_WORDS + i));
+              list.push_back(item);
             end
           end
         end
       end
+      plan[ctx][PLAN_PHASE1] = list;
+    endtask
+
+    task plan_passes(input int ctx);
+      planned_t item;
+      planned_t list [$];
+      item.lane = model.phase1_passer(ctx & 1);
+      for (int n = 0; n < int'(model.lanes[item.lane].pass_count); n++) begin
+        item.flit = make_flit(ctx, random_below(CHUNK_WORDS), random_word());
+        list.push_back(item);
+      end
+      item.lane = model.phase2_passer(ctx & 1);
+      for (int n = 0; n < int'(model.lanes[item.lane].pass_count); n++) begin
+        item.flit = make_flit(ctx, random_below(SLICES), random_word());
+        list.push_back(item);
+      end
+      plan[ctx][PLAN_PASSES] = list;
+    endtask
+
+    task plan_phase2(input int ctx);
+      int       origin;
+      int       subslice;
+      word_t    data;
+      planned_t item;
+      planned_t list [$];
+      item.lane = model.phase2_adder(ctx & 1);
+      origin    = int'(model.lanes[item.lane].origin);
+      // The operands are final once the context is released
+      for (int n = 1; n < SLICES; n++) begin
+        subslice = (origin + n) % SLICES;
+        if (special_data && model.released[ctx]) begin
+          data = special_data_for(model.bank[item.lane][{1'b0, 3'(ctx >> 1), 4'(subslice >> 1)}]);
+        end else begin
+          data = random_word();
+        end
+        item.flit = make_flit(ctx, subslice, data);
+        list.push_back(item);
+      end
+      plan[ctx][PLAN_PHASE2] = list;
+    endtask
+
+    task plan_traffic(input int ctx, input int kind);
+      if (planned[ctx][kind]) begin
+        return;
+      end
+      planned[ctx][kind] = 1'b1;
+      case (kind)
+        PLAN_PHASE1: plan_phase1(ctx);
+        PLAN_PASSES: plan_passes(ctx);
+        default:     plan_phase2(ctx);
+      endcase
+    endtask
+
+    function void clear_plan(input int ctx);
+      for (int kind = 0; kind < PLAN_KINDS; kind++) begin
+        plan[ctx][kind].delete();
+        planned[ctx][kind] = 1'b0;
+      end
+    endfunction
+
+    // The first count planned flits of a kind on one lane (any lane for -1) are sent ahead of the rest. The
+    // plan is copied out first, because the simulator loses a pop from a queue inside an array of queues.
+    task send_early(input int ctx, input int kind, input int lane, input int count);
+      int       sent;
+      planned_t list [$];
+      planned_t kept [$];
+      plan_traffic(ctx, kind);
+      list = plan[ctx][kind];
+      sent = 0;
+      foreach (list[i]) begin
+        if (sent < count && (lane < 0 || list[i].lane == lane)) begin
+          enqueue(list[i].lane, list[i].flit);
+          sent++;
+        end else begin
+          kept.push_back(list[i]);
+        end
+      end
+      plan[ctx][kind] = kept;
+    endtask
+
+    task send_planned(input int ctx, input int kind);
+      planned_t list [$];
+      plan_traffic(ctx, kind);
+      list = plan[ctx][kind];
+      foreach (list[i]) begin
+        enqueue(list[i].lane, list[i].flit);
+      end
+      plan[ctx][kind].delete();
+    endtask
+
+    task send_phase1(input int ctx);
+      send_planned(ctx, PLAN_PHASE1);
     endtask
 
     task send_passes(input int ctx);
-      int lane;
-      lane = model.phase1_passer(ctx & 1);
-      for (int n = 0; n < int'(model.lanes[lane].pass_count); n++) begin
-        enqueue(lane, make_flit(ctx, random_below(CHUNK_WORDS), random_word()));
-      end
-      lane = model.phase2_passer(ctx & 1);
-      for (int n = 0; n < int'(model.lanes[lane].pass_count); n++) begin
-        enqueue(lane, make_flit(ctx, random_below(SLICES), random_word()));
-      end
+      send_planned(ctx, PLAN_PASSES);
     endtask
 
     task send_phase2(input int ctx);
-      int lane;
-      int origin;
-      int subslice;
-      lane   = model.phase2_adder(ctx & 1);
-      origin = int'(model.lanes[lane].origin);
-      for (int n = 1; n < SLICES; n++) begin
-        subslice = (origin + n) % SLICES;
-        enqueue(lane, make_flit(ctx, subslice, random_word()));
-      end
+      send_planned(ctx, PLAN_PHASE2);
     endtask
 
+    // No START for a context that is aborted while it waits
     task start_context(input int ctx);
-      while (hold_starts) begin
+      while ((hold_starts || start_held[ctx]) && !abandon[ctx]) begin
         @(posedge pins.clk_core);
       end
-      command(int'(COMMAND_START), ctx, 1'b0);
+      if (!abandon[ctx]) begin
+        command(int'(COMMAND_START), ctx, 1'b0);
+      end
     endtask
 
     task finish_context(input int ctx);
@@ -1026,11 +1359,12 @@ package are_tb_pkg;
       active_contexts--;
     endtask
 
-    // Staged, started, traffic sent, result read back
-    task run_context(input int ctx);
-      wait_staged(ctx);
-      if (!abandon[ctx]) begin
+    // Started unless already, traffic sent, result read back
+    task complete_context(input int ctx);
+      if (!model.started[ctx]) begin
         start_context(ctx);
+      end
+      if (!abandon[ctx]) begin
         send_phase1(ctx);
         send_passes(ctx);
         if (phase2_early) begin
@@ -1045,7 +1379,13 @@ package are_tb_pkg;
         end
         finish_context(ctx);
       end
+      finished[ctx] = 1'b1;
       contexts_done++;
+    endtask
+
+    task run_context(input int ctx);
+      wait_staged(ctx);
+      complete_context(ctx);
     endtask
 
     // Open and ingest in order, then run every context of the batch
@@ -1125,8 +1465,8 @@ package are_tb_pkg;
       model.purge_lossy();
       for (int ctx = 0; ctx < TRACKER_CONTEXTS; ctx++) begin
         read_status(ctx, response);
-        if (response.state != int'(STATE_FREE)) begin
-          fail($sformatf("context %0d left in %s", ctx, state_name(response.state)));
+        if (response.state != int'(STATE_FREE) || response.failed) begin
+          fail($sformatf("context %0d left in %s, failed %b", ctx, state_name(response.state), response.failed));
         end
       end
       check_counters("end of run");
@@ -1243,26 +1583,44 @@ package are_tb_pkg;
       end
       $display("FIGURE tx_credits_in_use %0.2f",
                real'(occupancy_history[window_end] - occupancy_history[window_start]) / real'(span));
+
+      // Sustained rate: every port sends 16 or more flits back to back
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("port %s longest run of tx_valid: %0d cycles", lane_name(lane), tx_run_longest[lane]);
+        if (tx_run_longest[lane] < 16) begin
+          fail($sformatf("port %s never sent 16 flits back to back (longest run %0d)", lane_name(lane),
+                         tx_run_longest[lane]));
+        end
+      end
     endtask
 
     // Isolated flits on every lane and class, then the rest at full rate
     task test_latency();
       int ctx;
-      default_config(6, 6);
+      row_west_config(6, 6);
       configure();
       phase2_early = 1'b0;
-      for (ctx = 0; ctx < 2; ctx++) begin
+      for (ctx = 30; ctx < 32; ctx++) begin
         open_context(ctx);
         ingest_context(ctx);
       end
-      for (ctx = 0; ctx < 2; ctx++) begin
+      for (ctx = 30; ctx < 32; ctx++) begin
         wait_staged(ctx);
         start_context(ctx);
       end
       wait_quiet(2000);
 
+      // Started in a quiet tile, the 16 originations leave back to back
+      for (ctx = 30; ctx < 32; ctx++) begin
+        $display("context %0d: %0d originations back to back", ctx, origin_longest[ctx]);
+        if (origin_longest[ctx] != SLICE_WORDS) begin
+          fail($sformatf("context %0d: longest run of back-to-back originations %0d, expected %0d", ctx,
+                         origin_longest[ctx], SLICE_WORDS));
+        end
+      end
+
       // Phase 1: adds and passes, one flit in the tile at a time
-      for (ctx = 0; ctx < 2; ctx++) begin
+      for (ctx = 30; ctx < 32; ctx++) begin
         send_phase1(ctx);
         send_passes(ctx);
       end
@@ -1276,7 +1634,7 @@ package are_tb_pkg;
       end
       latency_sampling = 1'b0;
       release_all();
-      for (ctx = 0; ctx < 2; ctx++) begin
+      for (ctx = 30; ctx < 32; ctx++) begin
         while (!model.released[ctx]) begin
           @(posedge pins.clk_core);
         end
@@ -1284,7 +1642,7 @@ package are_tb_pkg;
       wait_quiet(4000);
 
       // Phase 2 adds
-      for (ctx = 0; ctx < 2; ctx++) begin
+      for (ctx = 30; ctx < 32; ctx++) begin
         send_phase2(ctx);
       end
       latency_sampling = 1'b1;
@@ -1295,7 +1653,7 @@ package are_tb_pkg;
       end
       latency_sampling = 1'b0;
       release_all();
-      for (ctx = 0; ctx < 2; ctx++) begin
+      for (ctx = 30; ctx < 32; ctx++) begin
         finish_context(ctx);
       end
       $display("latency samples %0d, smallest %0d", latency_samples, min_latency);
@@ -1462,15 +1820,110 @@ package are_tb_pkg;
       while (contexts_done < 5) begin
         @(posedge pins.clk_core);
       end
+      core_reset_pulse();
+
+      // The tile recovers with the same roles
+      batch.delete();
+      batch.push_back(20);
+      batch.push_back(21);
+      run_batch();
+    endtask
+
+    // One-cycle reset while every link carries traffic. Each neighbour drives a flit in every cycle until it
+    // sees up_out high: only the flit of that first up cycle is taken, dropped for its free slot and credited.
+    task core_reset_pulse();
+      int  credits_before [LANES][CLASSES];
+      int  credits_after;
+      for (int ctx = 16; ctx < 18; ctx++) begin
+        open_context(ctx);
+        ingest_context(ctx);
+      end
+      for (int ctx = 16; ctx < 18; ctx++) begin
+        wait_staged(ctx);
+      end
+      for (int ctx = 16; ctx < 18; ctx++) begin
+        start_context(ctx);
+        send_phase1(ctx);
+        send_passes(ctx);
+      end
+      wait_cycles(30);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_last_busy[lane] + 1 < cycle) begin
+          fail($sformatf("lane %s carries no traffic when the reset pulse starts", lane_name(lane)));
+        end
+      end
+
+      @(negedge pins.clk_core);
+      #(period_ns / 3.0);
+      pins.rst_core_n  = 1'b0;
+      in_core_reset    = 1'b1;
+      core_reset_cycle = cycle;
+      control_hold     = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        flood[lane] = 1'b1;
+      end
+      for (int ctx = 0; ctx < TRACKER_CONTEXTS; ctx++) begin
+        model.lossy[ctx] = 1'b1;
+      end
+      @(negedge pins.clk_core);
+      #(period_ns / 3.0);
+      pins.rst_core_n     = 1'b1;
+      in_core_reset       = 1'b0;
+      core_release_cycle  = cycle;
+      first_after_release = cycle + 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          send_queue[lane][c].delete();
+        end
+      end
+      wait_cycles(3);
+
+      // rx_credit is low from here on in reset, so every later pulse answers a flit of the flood
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          credits_before[lane][c] = credit_count[lane][c];
+        end
+      end
+      model.reset_core();
+      active_contexts = 0;
+      for (int ctx = 0; ctx < CONTEXT_SPACE; ctx++) begin
+        unsent[ctx] = 0;
+        clear_plan(ctx);
+      end
+      control_hold = 1'b0;
+
+      // The flood ends in the first cycle with up_out high
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (flood[lane]) begin
+          @(posedge pins.clk_core);
+          if (cycle > core_release_cycle + 40) begin
+            fail($sformatf("lane %s: up_out never rose after the reset pulse", lane_name(lane)));
+            flood[lane] = 1'b0;
+          end
+        end
+      end
+      wait_links_up();
+      wait_cycles(20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        credits_after = 0;
+        for (int c = 0; c < CLASSES; c++) begin
+          credits_after += credit_count[lane][c] - credits_before[lane][c];
+        end
+        if (credits_after != 1) begin
+          fail($sformatf("lane %s returned %0d rx_credit after the reset pulse, expected 1 (first up cycle)",
+                         lane_name(lane), credits_after));
+        end
+      end
+      check_counters("after the reset pulse");
     endtask
 
     task test_ring_reset();
       ring_input_t item;
       logic [15:0] value;
-      default_config(40, 10);
+      row_east_config(40, 10);
       configure();
       phase2_early = 1'b0;
-      for (int ctx = 0; ctx < 6; ctx++) begin
+      for (int ctx = 34; ctx < 40; ctx++) begin
         batch.push_back(ctx);
       end
       fork
@@ -1510,38 +1963,57 @@ package are_tb_pkg;
       readback_t response;
       int        failed_set [$];
       logic      ready;
+      int        adder;
+      int        port;
+      int        waiting;
       default_config(60, 20);
       configure();
       phase2_early = 1'b1;
+      adder   = model.phase1_adder(0);
+      port    = opposite_lane(adder);
+      waiting = model.phase2_adder(0);
+
+      // Context 3 is staged but kept from starting, context 20 stays OPEN
       open_context(20);
       for (int ctx = 0; ctx < 4; ctx++) begin
         batch.push_back(ctx);
       end
+      start_held[3] = 1'b1;
       fork
         run_batch();
       join_none
 
-      // Mid-traffic: every started context still has flits to send
+      // Mid-traffic: every started context still has flits to send, and the lane that feeds port W has a backlog
       ready = 1'b0;
       while (!ready) begin
         @(posedge pins.clk_core);
-        ready = active_contexts >= 1 && rx_total >= 600;
+        ready = active_contexts >= 1 && rx_total >= 600 && model.staged[3] && send_queue[adder][0].size() >= 40;
         for (int ctx = 0; ctx < 4; ctx++) begin
-          if (model.started[ctx] && unsent[ctx] < 40) begin
+          if (model.started[ctx] && !finished[ctx] && unsent[ctx] < 10) begin
+            ready = 1'b0;
+          end
+
+          // A context whose last beat is in must be seen STAGED first, so that its flag is known
+          if (!finished[ctx] && beats_accepted[ctx] == CHUNK_BEATS && !model.staged[ctx]) begin
             ready = 1'b0;
           end
         end
       end
       hold_starts = 1'b1;
       for (int ctx = 0; ctx < 4; ctx++) begin
-        if (model.started[ctx]) begin
+        if (model.staged[ctx] && !finished[ctx]) begin
           failed_set.push_back(ctx);
         end
       end
 
-      // West neighbour goes down, then sends anyway: the tile must discard it
+      // West neighbour goes down, then sends anyway: the tile must discard it. The lane that feeds port W
+      // keeps its backlog for the credit case below. The south link drops too, with early phase-2 flits
+      // waiting in its buffer, which must be discarded without a credit.
       @(posedge pins.clk_core);
-      bench_up[3] = 1'b0;
+      bench_up[port]    = 1'b0;
+      bench_up[waiting] = 1'b0;
+      pause_lane[adder] = 1'b1;
+      model.link_down();
       foreach (failed_set[i]) begin
         model.lossy[failed_set[i]] = 1'b1;
         abandon[failed_set[i]]     = 1'b1;
@@ -1549,25 +2021,47 @@ package are_tb_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int c = 0; c < CLASSES; c++) begin
           for (int i = send_queue[lane][c].size() - 1; i >= 0; i--) begin
-            if (abandon[flit_context(send_queue[lane][c][i])]) begin
+            if (lane != adder && abandon[flit_context(send_queue[lane][c][i])]) begin
               send_queue[lane][c].delete(i);
             end
           end
         end
       end
       wait_cycles(6);
-      force_queue[3].push_back(make_flit(2, 16 * 20 + 2, random_word()));
+      force_queue[port].push_back(make_flit(2, 16 * 20 + 2, random_word()));
       wait_cycles(24);
-      bench_up[3] = 1'b1;
-      wait_cycles(300);
 
-      // Started contexts failed, the open one not; the failed ones are aborted
+      // Credit overfill case: up again with no tx_credit returned, so the tile may use only its initial credits
+      withhold[port]    = 1'b1;
+      bench_up[port]    = 1'b1;
+      bench_up[waiting] = 1'b1;
+      pause_lane[adder] = 1'b0;
+      while (!tile_link_up[port]) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(120);
+      $display("link drop at port %s: %0d contexts failed, %0d and %0d flits sent after link-up without a credit",
+               lane_name(port), failed_set.size(), tx_outstanding[port][0], tx_outstanding[port][1]);
+      if (tx_outstanding[port][0] != P1_CREDITS || tx_outstanding[port][1] > P2_CREDITS) begin
+        fail($sformatf("port %s sent %0d and %0d flits after link-up before a credit returned, expected %0d and at most %0d",
+                       lane_name(port), tx_outstanding[port][0], tx_outstanding[port][1], P1_CREDITS, P2_CREDITS));
+      end
+      withhold[port] = 1'b0;
+      wait_cycles(200);
+
+      // Staged, started and released contexts failed, the open one not; then all are aborted
       foreach (failed_set[i]) begin
         read_status(failed_set[i], response);
-        if (!response.failed || (response.state != int'(STATE_STARTED) && response.state != int'(STATE_RELEASED))) begin
+        if (!model.failed[failed_set[i]] || !response.failed || response.state < int'(STATE_STAGED)
+            || response.state > int'(STATE_RELEASED)) begin
           fail($sformatf("context %0d after the link went down: %s failed %b", failed_set[i],
                          state_name(response.state), response.failed));
         end
+      end
+      read_status(3, response);
+      if (response.state != int'(STATE_STAGED) || !response.failed) begin
+        fail($sformatf("staged context 3 after the link went down: %s failed %b", state_name(response.state),
+                       response.failed));
       end
       read_status(20, response);
       if (response.failed || response.state != int'(STATE_OPEN)) begin
@@ -1578,9 +2072,12 @@ package are_tb_pkg;
       foreach (failed_set[i]) begin
         command(int'(COMMAND_ABORT), failed_set[i], 1'b0);
         wait_state(failed_set[i], int'(STATE_FREE), 'b111111, -1);
-        active_contexts--;
+        if (model.started[failed_set[i]]) begin
+          active_contexts--;
+        end
       end
-      hold_starts = 1'b0;
+      hold_starts   = 1'b0;
+      start_held[3] = 1'b0;
       while (contexts_done < 4) begin
         @(posedge pins.clk_core);
       end
@@ -1596,11 +2093,16 @@ package are_tb_pkg;
       // Every link carries traffic again, from full credits
       foreach (failed_set[i]) begin
         model.free_context(failed_set[i]);
+        read_status(failed_set[i], response);
+        if (response.failed) begin
+          fail($sformatf("context %0d keeps its failed flag after ABORT", failed_set[i]));
+        end
       end
       batch.delete();
-      for (int ctx = 8; ctx < 12; ctx++) begin
-        batch.push_back(ctx);
-      end
+      batch.push_back(18);
+      batch.push_back(19);
+      batch.push_back(22);
+      batch.push_back(23);
       run_batch();
       foreach (failed_set[i]) begin
         open_context(failed_set[i]);
@@ -1609,18 +2111,138 @@ package are_tb_pkg;
       end
     endtask
 
+    // Every flit of a lane's class issued and credited back, within a number of cycles
+    task wait_lane_drained(input int lane, input int flit_class_index, input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (send_queue[lane][flit_class_index].size() != 0 || send_inflight[lane][flit_class_index] != 0) begin
+        @(posedge pins.clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("lane %s: %s not taken within %0d cycles (%0d queued, %0d without rx_credit)", lane_name(lane),
+                         what, limit, send_queue[lane][flit_class_index].size(), send_inflight[lane][flit_class_index]));
+          return;
+        end
+      end
+    endtask
+
+    // Bubble case: phase-1 credits of the port withheld until one place of its transmit queue is left. The
+    // lane's origination needs two places and must wait, while one more forwarded flit still issues.
+    task bubble_case();
+      int ctx;
+      int lane;
+      int port;
+      int places;
+      ctx    = 0;
+      lane   = model.phase1_adder(ctx & 1);
+      port   = opposite_lane(lane);
+      places = P1_CREDITS + TXQ_P1_DEPTH - 1;
+      open_context(ctx);
+      ingest_context(ctx);
+      wait_staged(ctx);
+
+      withhold_class[port][0] = 1'b1;
+      bubble_watch     = 1'b1;
+      bubble_port      = port;
+      bubble_context   = ctx;
+      bubble_feeder    = ctx;
+      bubble_forwarded = 0;
+      bubble_expected  = places + 1;
+      send_early(ctx, PLAN_PHASE1, lane, places);
+      wait_lane_drained(lane, 0, 200, "the flits that fill the transmit queue");
+      wait_cycles(20);
+      if (tx_outstanding[port][0] != P1_CREDITS) begin
+        fail($sformatf("port %s sent %0d flits with its credits withheld, expected %0d", lane_name(port),
+                       tx_outstanding[port][0], P1_CREDITS));
+      end
+
+      // START with one place left, then one more flit to forward
+      start_context(ctx);
+      wait_cycles(40);
+      send_early(ctx, PLAN_PHASE1, lane, 1);
+      wait_lane_drained(lane, 0, 60, "the forwarded flit behind a waiting origination");
+      wait_cycles(20);
+      withhold_class[port][0] = 1'b0;
+      complete_context(ctx);
+      if (bubble_forwarded < bubble_expected) begin
+        fail($sformatf("port %s carried %0d of the %0d forwarded flits", lane_name(port), bubble_forwarded,
+                       bubble_expected));
+      end
+      bubble_watch = 1'b0;
+    endtask
+
+    // Queue capacity: with one class of the port's credits withheld, the lane takes exactly the link credits
+    // and the queue places of that class, and one flit more waits until the credits return. Three rounds,
+    // started after idle gaps of both parities, so that an idle place count is also tried.
+    task fill_queue(input int ctx, input int kind, input int lane, input int flit_class_index);
+      for (int round = 0; round < 3; round++) begin
+        fill_queue_once(ctx, kind, lane, flit_class_index);
+        wait_cycles(20 + round);
+      end
+    endtask
+
+    task fill_queue_once(input int ctx, input int kind, input int lane, input int flit_class_index);
+      int port;
+      int capacity;
+      port     = opposite_lane(lane);
+      capacity = class_credits(flit_class_index) + ((flit_class_index == 0) ? TXQ_P1_DEPTH : TXQ_P2_DEPTH);
+      withhold_class[port][flit_class_index] = 1'b1;
+      send_early(ctx, kind, lane, capacity);
+      wait_lane_drained(lane, flit_class_index, 200, $sformatf("the %0d flits that fill class %0d of port %s",
+                                                                capacity, flit_class_index, lane_name(port)));
+      wait_cycles(20);
+      if (tx_outstanding[port][flit_class_index] != class_credits(flit_class_index)) begin
+        fail($sformatf("port %s sent %0d class %0d flits with its credits withheld, expected %0d", lane_name(port),
+                       tx_outstanding[port][flit_class_index], flit_class_index, class_credits(flit_class_index)));
+      end
+      send_early(ctx, kind, lane, 1);
+      wait_cycles(40);
+      if (send_inflight[lane][flit_class_index] != 1) begin
+        fail($sformatf("lane %s took class %0d flits beyond the %0d places of port %s", lane_name(lane),
+                       flit_class_index, capacity, lane_name(port)));
+      end
+      withhold_class[port][flit_class_index] = 1'b0;
+      wait_lane_drained(lane, flit_class_index, 200, "the flit that waited for a place");
+    endtask
+
+    // Every forwarding lane and class of the default roles, by passes and by phase-1 adds
+    task fill_cases();
+      int column_first;
+      int row_first;
+      column_first = 1;
+      row_first    = 2;
+      for (int ctx = column_first; ctx <= row_first; ctx++) begin
+        open_context(ctx);
+        ingest_context(ctx);
+      end
+      for (int ctx = column_first; ctx <= row_first; ctx++) begin
+        wait_staged(ctx);
+      end
+      fill_queue(row_first, PLAN_PASSES, model.phase1_passer(0), 0);
+      fill_queue(row_first, PLAN_PASSES, model.phase2_passer(0), 1);
+      fill_queue(column_first, PLAN_PASSES, model.phase1_passer(1), 0);
+      fill_queue(column_first, PLAN_PASSES, model.phase2_passer(1), 1);
+      fill_queue(column_first, PLAN_PHASE1, model.phase1_adder(1), 0);
+      fork
+        complete_context(column_first);
+        complete_context(row_first);
+      join
+    endtask
+
     task test_backpressure();
       default_config(120, 40);
       configure();
       phase2_early = 1'b0;
+      bubble_case();
+      fill_cases();
       out_ready_random = 1'b1;
-      for (int ctx = 0; ctx < 6; ctx++) begin
+      for (int ctx = 12; ctx < 18; ctx++) begin
         batch.push_back(ctx);
       end
       fork
         run_batch();
       join_none
-      while (contexts_done < 6) begin
+      while (contexts_done < 9) begin
         for (int lane = 0; lane < LANES; lane++) begin
           withhold[lane] = (random_below(3) == 0);
         end
@@ -1657,6 +2279,8 @@ package are_tb_pkg;
       command(int'(COMMAND_OPEN), 2, 1'b0);
       wait_state(2, int'(STATE_OPEN), ALLOW_FREE_OPEN, 0);
       model.free_context(2);
+      clear_plan(2);
+      finished[2] = 1'b0;
       beats_accepted[2] = 0;
       unsent[2] = 0;
 
@@ -1734,13 +2358,90 @@ package are_tb_pkg;
       while (contexts_done < 6) begin
         @(posedge pins.clk_core);
       end
+      back_to_back_starts();
+    endtask
+
+    // Two origination jobs for one lane, started back to back: the second waits until the lane has sent all
+    // sixteen of the first. Context first has every phase-1 word but its origin slice read beforehand, so its
+    // one held slot lets context second stage too.
+    task back_to_back_starts();
+      int first;
+      int second;
+      int id;
+      first  = 14;
+      second = 18;
+      open_context(first);
+      ingest_context(first);
+      wait_staged(first);
+      send_phase1(first);
+      wait_quiet(2000);
+      open_context(second);
+      ingest_context(second);
+      wait_staged(second);
+      issue_command(int'(COMMAND_START), first, 1'b0, id);
+      issue_command(int'(COMMAND_START), second, 1'b0, id);
+      while (commands_accepted <= id) begin
+        @(posedge pins.clk_core);
+      end
+      wait_quiet(2000);
+      fork
+        complete_context(first);
+        complete_context(second);
+      join
+    endtask
+
+    // Early phase-2 flit of a staged context at the lane that adds phase 2. It waits without a credit while
+    // phase-1 passes stream through the same port at one flit per cycle.
+    task early_phase2_case();
+      int     waiting;
+      int     passing;
+      int     lane;
+      int     phase2_credits;
+      int     phase1_credits;
+      int     window;
+      waiting = 0;
+      passing = 1;
+      lane    = model.phase2_adder(waiting & 1);
+      window  = 150;
+      for (int ctx = waiting; ctx <= passing; ctx++) begin
+        open_context(ctx);
+        ingest_context(ctx);
+      end
+      for (int ctx = waiting; ctx <= passing; ctx++) begin
+        wait_staged(ctx);
+      end
+
+      phase2_credits = credit_count[lane][1];
+      send_early(waiting, PLAN_PHASE2, lane, 1);
+      send_early(passing, PLAN_PASSES, lane, int'(model.lanes[lane].pass_count));
+      wait_cycles(20);
+      phase1_credits = credit_count[lane][0];
+      wait_cycles(window);
+      if (credit_count[lane][0] - phase1_credits != window) begin
+        fail($sformatf("lane %s returned %0d phase-1 credits in %0d cycles while a phase-2 flit waits for release",
+                       lane_name(lane), credit_count[lane][0] - phase1_credits, window));
+      end
+      if (credit_count[lane][1] != phase2_credits || model.released[waiting]) begin
+        fail($sformatf("lane %s returned a phase-2 credit for context %0d before its release", lane_name(lane),
+                       waiting));
+      end
+
+      // After the release the flit is added and its credit returns
+      fork
+        complete_context(waiting);
+        complete_context(passing);
+      join
+      if (credit_count[lane][1] == phase2_credits) begin
+        fail($sformatf("lane %s never returned the phase-2 credit of context %0d", lane_name(lane), waiting));
+      end
     endtask
 
     task test_phase2_wait();
       default_config(200, 80);
       configure();
       phase2_early = 1'b1;
-      for (int ctx = 0; ctx < 8; ctx++) begin
+      early_phase2_case();
+      for (int ctx = 30; ctx < 38; ctx++) begin
         batch.push_back(ctx);
       end
       run_batch();
@@ -1751,7 +2452,7 @@ package are_tb_pkg;
       configure();
       special_data = 1'b1;
       phase2_early = 1'b0;
-      for (int ctx = 0; ctx < 6; ctx++) begin
+      for (int ctx = 24; ctx < 30; ctx++) begin
         batch.push_back(ctx);
       end
       run_batch();
@@ -1762,6 +2463,15 @@ package are_tb_pkg;
       logic [32:0] result;
       logic [15:0] value;
       logic [15:0] response;
+      readback_t   response_status;
+      int          held;
+
+      // Every link is disabled until the first load: flits sent anyway are discarded without a credit
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 6; i++) begin
+          force_queue[lane].push_back(make_flit(1, 16 * i, random_word()));
+        end
+      end
 
       // Forwarding: a request for a tile further on loses one hop and changes nothing here
       default_config(30, 10);
@@ -1783,6 +2493,17 @@ package are_tb_pkg;
       ring_write(5, 'h03FF, response);
       ring_read(0, value);
       ring_read(5, value);
+
+      // Link W disabled by its own lane: up_out stays low and its flits are discarded
+      default_config(30, 10);
+      next_config[3].link_enable = 1'b0;
+      configure();
+      for (int i = 0; i < 6; i++) begin
+        force_queue[3].push_back(make_flit(1, 16 * i, random_word()));
+      end
+      wait_cycles(30);
+      check_counters("after flits on disabled links");
+      default_config(30, 10);
       configure();
       for (int address = 0; address < RING_LOADED; address++) begin
         ring_read(address, value);
@@ -1819,27 +2540,70 @@ package are_tb_pkg;
           fail("load not pending while contexts are started");
         end
       end
-      ring_write(0, 0, response);
-      ring_read(0, value);
+      // Writes to every loaded register are ignored while the load is pending
+      default_config(60, 20);
+      write_config_registers();
+      for (int address = 0; address < RING_LOADED; address++) begin
+        ring_read(address, value);
+      end
+      swapped_config(30, 10);
 
-      // No context starts while the load is pending; those staged meanwhile do not block it
+      // The started contexts finish. Those kept from starting are STAGED and still hold the load off.
       pause_lanes = 1'b0;
-      wait_commit();
+      while (active_contexts != 0) begin
+        @(posedge pins.clk_core);
+      end
+      held = -1;
+      for (int ctx = 0; ctx < 4; ctx++) begin
+        if (!finished[ctx] && !model.started[ctx]) begin
+          wait_staged(ctx);
+          held = ctx;
+        end
+      end
+      if (held < 0) begin
+        open_context(6);
+        ingest_context(6);
+        wait_staged(6);
+        held = 6;
+        fork
+          run_context(6);
+        join_none
+      end
+      for (int i = 0; i < 3; i++) begin
+        ring_read(REGISTER_COMMIT, value);
+        if (value != 16'd1) begin
+          fail($sformatf("load not pending while context %0d is STAGED", held));
+        end
+      end
+      read_status(held, response_status);
+      if (response_status.state != int'(STATE_STAGED)) begin
+        fail($sformatf("context %0d in %s while held back from START", held, state_name(response_status.state)));
+      end
+
+      // An OPEN context does not hold the load off; the staged ones run on the old roles first
+      open_context(11);
       hold_starts = 1'b0;
+      while (contexts_done < 4 + int'(held == 6)) begin
+        @(posedge pins.clk_core);
+      end
+      wait_commit();
       wait_links_up();
-      open_context(6);
-      ingest_context(6);
+      read_status(11, response_status);
+      if (response_status.state != int'(STATE_OPEN)) begin
+        fail($sformatf("context 11 in %s after the load", state_name(response_status.state)));
+      end
 
       // Swapped roles carry new traffic
+      ingest_context(11);
       batch.delete();
       for (int ctx = 8; ctx < 11; ctx++) begin
         batch.push_back(ctx);
       end
       fork
-        run_context(6);
+        run_context(11);
       join_none
       run_batch();
-      while (contexts_done < 8) begin
+      while (contexts_done < 8 + int'(held == 6)) begin
         @(posedge pins.clk_core);
       end
     endtask
@@ -1902,10 +2666,22 @@ package are_tb_pkg;
       ring_previous.ignored = 1'b1;
       ring_previous.expected = '0;
       ring_previous.defined  = 1'b0;
+      bubble_watch        = 1'b0;
+      bubble_port         = 0;
+      bubble_context      = 0;
+      bubble_feeder       = 0;
+      bubble_forwarded    = 0;
+      bubble_expected     = 0;
       for (int ctx = 0; ctx < CONTEXT_SPACE; ctx++) begin
         unsent[ctx]          = 0;
         beats_accepted[ctx]  = 0;
         abandon[ctx]         = 1'b0;
+        start_held[ctx]      = 1'b0;
+        origin_longest[ctx]  = 0;
+        finished[ctx]        = 1'b0;
+        for (int kind = 0; kind < PLAN_KINDS; kind++) begin
+          planned[ctx][kind] = 1'b0;
+        end
       end
       for (int lane = 0; lane < LANES; lane++) begin
         bench_up[lane]       = 1'b1;
@@ -1916,6 +2692,15 @@ package are_tb_pkg;
         tile_link_up[lane]   = 1'b0;
         tile_link_last[lane] = 1'b0;
         withhold[lane]       = 1'b0;
+        pause_lane[lane]     = 1'b0;
+        flood[lane]          = 1'b0;
+        flood_low[lane]      = 1'b0;
+        flood_accepted[lane] = -1;
+        flood_cycle[lane]    = 0;
+        tx_run[lane]         = 0;
+        origin_streak[lane]  = 0;
+        origin_streak_ctx[lane] = 0;
+        tx_run_longest[lane] = 0;
         latency_seen[lane][0] = 1'b0;
         latency_seen[lane][1] = 1'b0;
         last_class[lane]     = 0;
@@ -1929,6 +2714,8 @@ package are_tb_pkg;
           credit_seen_1[lane][c]  = 1'b0;
           credit_seen_2[lane][c]  = 1'b0;
           tx_outstanding[lane][c] = 0;
+          withhold_class[lane][c] = 1'b0;
+          credit_count[lane][c]   = 0;
         end
       end
     endtask
