@@ -126,11 +126,15 @@ module are_link_rx
   // Class buffers
   // ==========================================================================
 
-  // Phase 1 when the context's set type matches the link dimension
+  // A flit is taken only if the link was up in the cycle it was on the port,
+  // which link_up_level holds, and is still up now. The flit sent in the cycle
+  // before up_out rises must be discarded without a credit.
   logic accept;
   logic phase2_flit_in;
 
-  assign accept         = rx_valid_q && link_up;
+  assign accept         = rx_valid_q && link_up_level && link_up;
+
+  // Phase 1 when the context's set type matches the link dimension
   assign phase2_flit_in = rx_flit_q[FLIT_BITS-7] ^ dimension;
 
   // A link that goes down empties both buffers without returning credits
