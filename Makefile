@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 BUILD    := build
 
 LEVELS   := are_port are_tile
-STAGES   := 1_synth 2_floorplan 3_pdn 4_place
+STAGES   := 1_synth 2_floorplan 3_pdn 4_place 5_cts 6_route 8_final
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must point at the flow installation that holds platforms/asap7)
@@ -16,10 +16,17 @@ endif
 
 .DELETE_ON_ERROR:
 .PHONY: port-place tile-place memories FORCE
+.PHONY: port-cts port-route port-final port-views power-sources
 
 port-place: $(BUILD)/are_port/4_place.odb
 
-tile-place: $(BUILD)/are_tile/4_place.odb
+port-cts: $(BUILD)/are_port/5_cts.odb
+
+port-route: $(BUILD)/are_port/6_route.odb
+
+port-final: $(BUILD)/are_port/8_final.odb
+
+tile-place: $(BUILD)/are_tile/4_place.odb signoff/are_tile.power.toml
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -92,7 +99,173 @@ $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
 $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call openroad_stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
 # -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+
+# Abstract and timing views, one corner a session. The SS session also
+# writes the abstract. They come from the routed partition, or from the
+# placed one while it has not been routed.
+VIEW_CORNERS    := SS TT FF
+PORT_VIEWS      := $(BUILD)/are_port/views
+PORT_VIEW_STAGE := $(if $(wildcard $(BUILD)/are_port/8_final.odb),8_final,4_place)
+
+port-views: $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/are_port_$(corner).lib)
+
+$(PORT_VIEWS)/views.hash: $(COMMON) flow/are_port/settings.tcl flow/are_port/views.tcl constraints/are_port.func.sdc $(BUILD)/are_port/$(PORT_VIEW_STAGE).odb FORCE
+	$(stamp)
+
+$(PORT_VIEWS)/are_port_%.lib: $(PORT_VIEWS)/views.hash
+	$(call run,are_port) CORNER=$* VIEW_STAGE=$(PORT_VIEW_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/are_port/views.tcl > $(BUILD)/are_port/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/are_port/logs/views_$*.log; exit 1; }
+
+$(PORT_VIEWS)/are_port.lef: $(PORT_VIEWS)/are_port_SS.lib ;
+
+# The top's stages read the partition's views and check its floorplan, so a
+# new partition redoes them.
+$(BUILD)/are_tile/2_floorplan.hash $(BUILD)/are_tile/3_pdn.hash $(BUILD)/are_tile/4_place.hash: \
+  $(PORT_VIEWS)/are_port.lef $(PORT_VIEWS)/are_port_SS.lib $(PORT_VIEWS)/are_port_FF.lib $(BUILD)/are_port/2_floorplan.odb
+
+$(BUILD)/are_tile/3_pdn.hash: flow/are_tile/bumps.tcl
+
+# -----------------------------------------------------------------------------
+# Power sources
+# -----------------------------------------------------------------------------
+
+# The sign-off power sources are written from the bump array that the grid
+# uses, for the die of the top's floorplan.
+POWER_SOURCES := signoff/are_tile.power.toml
+
+power-sources: $(POWER_SOURCES)
+
+$(POWER_SOURCES): $(BUILD)/are_tile/2_floorplan.odb flow/are_tile/bumps.tcl flow/are_tile/power_sources.tcl flow/are_tile/settings.tcl
+	$(call run,are_tile) POWER_SOURCES=$@ $(OPENROAD) -exit -no_init flow/are_tile/power_sources.tcl > $(BUILD)/are_tile/logs/power_sources.log 2>&1 || { tail -20 $(BUILD)/are_tile/logs/power_sources.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-test
+
+check-floorplan: $(BUILD)/are_port/4_place.odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# The copies carry one fault for each item, so every item checked must fail:
+# eight of the partition, and six of the top once its floorplan is built.
+FLOORPLAN_TEST := $(BUILD)/tests/check_floorplan
+
+check-floorplan-test: $(BUILD)/are_port/4_place.odb
+	@mkdir -p $(dir $(FLOORPLAN_TEST))
+	TEST_RESULTS=$(FLOORPLAN_TEST) $(OPENROAD) -exit -no_init \
+	  tests/check_floorplan/bad_floorplan.tcl > $(FLOORPLAN_TEST).log 2>&1 || { tail -20 $(FLOORPLAN_TEST).log; exit 1; }
+	@PORT_RESULTS=$(FLOORPLAN_TEST)/are_port TILE_RESULTS=$(FLOORPLAN_TEST)/are_tile \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_TEST)/check.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(PASS|FAIL|NOT RUN)" $(FLOORPLAN_TEST)/check.log; \
+	  expected=$$(if [ -f $(FLOORPLAN_TEST)/are_tile/2_floorplan.odb ]; then echo 14; else echo 8; fi); \
+	  failed=$$(grep -c "^FAIL" $(FLOORPLAN_TEST)/check.log); \
+	  if [ $$status -eq 0 ] || [ $$failed -ne $$expected ] || grep -q -e "^PASS" -e "cannot" $(FLOORPLAN_TEST)/check.log; then \
+	    echo "check-floorplan-test: $$failed of $$expected items failed on the bad copies (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "check-floorplan-test: all $$expected items failed on the bad copies, as they must"
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+.PHONY: ci ci-bench-tile ci-bench-port ci-place ci-floorplan ci-early-port ci-early-tile
+
+SIGNOFF := signoff
+comma   := ,
+
+# A sign-off step fails on a non-zero exit or a FAIL verdict. The best verdict
+# of --only and --early is PARTIAL. Arguments: configuration and options, and
+# the run's name under build/signoff.
+define signoff_step
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF) run $(1) --out $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).log 2>&1; \
+	  status=$$?; \
+	  cat $(BUILD)/signoff/$(2).log; \
+	  [ $$status -eq 0 ] && grep -q "^SIGNOFF " $(BUILD)/signoff/$(2).log && ! grep -q "^SIGNOFF FAIL" $(BUILD)/signoff/$(2).log
+endef
+
+ci-bench-tile:
+	$(call signoff_step,signoff/are_tile.toml --only lock$(comma)design$(comma)bench$(comma)mutants,ci_tile_bench)
+
+ci-bench-port:
+	$(call signoff_step,signoff/are_port.toml --only lock$(comma)design$(comma)bench$(comma)mutants,ci_port_bench)
+
+# The stage's own checks fail placement: unconstrained endpoints, constraints
+# that match nothing, illegal macros and unconnected supplies.
+ci-place: $(BUILD)/are_port/4_place.odb
+
+ci-floorplan: check-floorplan check-floorplan-test
+
+ci-early-port: $(BUILD)/are_port/4_place.odb
+	$(call signoff_step,signoff/are_port.toml --early $(BUILD)/are_port/4_place.odb,ci_port_early)
+
+ci-early-tile: $(BUILD)/are_tile/1_synth.v
+	$(call signoff_step,signoff/are_tile.toml --early $(BUILD)/are_tile/1_synth.v,ci_tile_early)
+
+CI_STEPS := ci-bench-tile ci-bench-port ci-place ci-floorplan ci-early-port ci-early-tile
+
+# Every step runs, so that one landing shows all its failures, and the target
+# fails when any step did.
+ci:
+	@failed=""; passed=0; failures=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
+	  echo "ci: $$step done in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; fi; \
+	echo "ci: $$passed passed, $$failures failed"; \
+	[ $$failures -eq 0 ]
+
+# -----------------------------------------------------------------------------
 # Protocol models
 # -----------------------------------------------------------------------------
 
 -include model/model.mk
+
+# -----------------------------------------------------------------------------
+# Reset, SLVT and scan checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-xprop check-xprop-test check-slvt check-slvt-test check-scan check-scan-test
+
+PYTHON ?= python3
+
+# Four-state reset simulation of the tile RTL.
+check-xprop:
+	tclsh scripts/check_xprop.tcl
+
+# The RTL copy without the tm_in_cmd_ready reset must fail.
+check-xprop-test:
+	WORK=$(BUILD)/tests/check_xprop tclsh tests/check_xprop/drop_reset.tcl
+
+# SLVT share of both placed levels. A missing database is built, never skipped.
+SLVT_DATABASES := $(BUILD)/are_port/4_place.odb $(BUILD)/are_tile/4_place.odb
+
+check-slvt: $(SLVT_DATABASES)
+	$(OPENROAD) -python -exit scripts/check_slvt.py $(SLVT_DATABASES)
+
+# The partition copy pushed to 30% SLVT must fail.
+check-slvt-test: $(BUILD)/are_port/4_place.odb
+	WORK=$(BUILD)/tests/check_slvt $(OPENROAD) -python -exit tests/check_slvt/swap_to_slvt.py $<
+
+# Scan shift through every chain of the stitched partition. SCAN_DB may name
+# a later stage of the partition.
+SCAN_DB      ?= $(BUILD)/are_port/4_place.odb
+SCAN_STAGE   := $(basename $(notdir $(SCAN_DB)))
+SCAN_NETLIST := $(BUILD)/checks/scan/are_port_$(SCAN_STAGE).v
+
+$(SCAN_NETLIST): $(SCAN_DB) scripts/write_scan_netlist.tcl
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$@ $(OPENROAD) -exit -no_init scripts/write_scan_netlist.tcl
+
+check-scan: $(SCAN_NETLIST)
+	WORK=$(BUILD)/checks/scan/$(SCAN_STAGE) $(PYTHON) scripts/check_scan.py $<
+
+# The netlist copy with one scan input opened must fail.
+check-scan-test: $(SCAN_NETLIST)
+	WORK=$(BUILD)/tests/check_scan $(PYTHON) tests/check_scan/break_chain.py $<

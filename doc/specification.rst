@@ -514,7 +514,28 @@ u_port_s   R180        94.5 to 184.5   0 to 90
 u_port_w   MY          0 to 90         49.5 to 139.5
 ========== =========== =============== ===============
 
-The centre square (x and y from 90 to 144 um) holds the switch, the operand
+The first synthesis replaced these estimates. A partition holds about 25,900
+placed cells and 7,374 flops (run record tile_place_operand_path), so its
+outline at 53% is 106.11 um square. With channels widened to 11.7 to 11.8 um,
+so that repeaters can be placed in them, the pinwheel needs a die of 288.67 um
+and the die is 291.06 um square, against 259.63 um by area alone. The top's
+own cells and macros then fill 32.7% of the area outside the partitions,
+below the 53% starting target, because the pinwheel and not the top's area
+sets the die. The placed outlines follow.
+
+========== =========== ================== ==================
+Instance   Orientation x (um)             y (um)
+========== =========== ================== ==================
+u_port_n   R0          65.952 to 172.062  183.870 to 289.980
+u_port_e   MX          183.744 to 289.854 119.003 to 225.113
+u_port_s   R180        118.986 to 225.096 1.080 to 107.190
+u_port_w   MY          1.146 to 107.256   65.948 to 172.058
+========== =========== ================== ==================
+
+In the placed top the n and s inner pins reach 11.7 um into the centre
+square, and the e and w link pins lie 21.4 to 34.1 um from their die edges.
+
+The centre square (x and y from 107.3 to 183.7 um as placed) holds the switch, the operand
 request registers, the crossbar and its read registers. The four corner
 pockets hold the staging macros, the tracker, the tile-memory ports and the
 ring logic. Each link's pins are centred on its own die edge. The tile-memory

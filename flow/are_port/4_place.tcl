@@ -23,10 +23,201 @@ remove_buffers
 
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 
+# -----------------------------------------------------------------------------
+# Stream input registers
+# -----------------------------------------------------------------------------
+
+# The stream inputs leave the partition 144 ps, and their hold and setup
+# windows close with the 5% derate on the tree. Placed by their fanout, their
+# registers sat a median 32 um from the pins. A fence at the pins, for global
+# placement only, puts them within a few um.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set pin_registers {}
+set pin_xs        {}
+foreach port [get_ports -filter "direction == input" $pin_register_patterns] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  lappend pin_xs [[$bterm getBBox] xCenter]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SI] ne "NULL"} {
+      lappend pin_registers [$iterm getInst]
+    }
+  }
+}
+set pin_registers [lsort -unique $pin_registers]
+
+# Fence height at the set fill over the pins' span, in whole rows
+set register_area 0.0
+foreach inst $pin_registers {
+  set master [$inst getMaster]
+  set register_area [expr {$register_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core      [$block getCoreArea]
+set x_low     [tcl::mathfunc::min {*}$pin_xs]
+set x_high    [tcl::mathfunc::max {*}$pin_xs]
+set rows      [expr {int(ceil($register_area / ($pin_register_fill * ($x_high - $x_low) / double($dbu)) / $row_height))}]
+set y_high    [expr {[$core yMin] + round($rows * $row_height * $dbu)}]
+
+set fence [odb::dbRegion_create $block pin_registers]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence $x_low [$core yMin] $x_high $y_high
+set fence_group [odb::dbGroup_create $fence pin_registers]
+foreach inst $pin_registers {
+  $fence_group addInst $inst
+}
+puts [format "place: %d stream input registers fenced in %.1f x %.1f um at their pins" \
+  [llength $pin_registers] [expr {($x_high - $x_low) / double($dbu)}] [expr {$rows * $row_height}]]
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
 global_placement \
   -timing_driven \
   -routability_driven \
   -density $place_density
+
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# One slice of a list cut into equal parts, for bands and lanes.
+proc slice {items parts index} {
+  set count [llength $items]
+  return [lrange $items [expr {$index * $count / $parts}] [expr {($index + 1) * $count / $parts - 1}]]
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    set box   [$inst getBBox]
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
+  }
+}
+set flops [lsort -integer -index 2 $flops]
+
+set summary [open $results/reports/scan_chains.rpt w]
+set orders  {}
+puts $summary [format "%-6s %-12s %-12s %6s %-9s %8s %13s" chain input output flops inverts wire_um clock_changes]
+
+set tied_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band  [slice $flops $scan_chains $chain]
+  set order {}
+
+  # Lanes run left to right and back. In a lane the flops of one clock net
+  # follow each other, in sweeps taken by the net's mean x. Neighbours in a
+  # chain then share the tree down to their clock gate, because a scan stage
+  # whose two clocks part at the root fails hold by up to 40 ps at FF.
+  for {set lane 0} {$lane < $scan_lanes} {incr lane} {
+    set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
+    set members   [dict create]
+    foreach entry [slice $band $scan_lanes $lane] {
+      dict lappend members [lindex $entry 3] $entry
+    }
+    set clocks {}
+    dict for {clock entries} $members {
+      set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / double([llength $entries])}]
+      lappend clocks [list $clock $mean]
+    }
+    set sweep 0
+    foreach clock [lsort -real $direction -index 1 $clocks] {
+      set row [lsort -integer $direction -index 1 [dict get $members [lindex $clock 0]]]
+      if {$sweep % 2} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      incr sweep
+    }
+  }
+
+  # The nearest flop that is no synchronizer's first stage goes last
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    set name     [[lindex $order $last 0] getName]
+    set excluded 0
+    foreach pattern $scan_end_excluded {
+      set excluded [expr {$excluded || [string match $pattern $name]}]
+    }
+    if {!$excluded} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "scan chain $chain holds only first synchronizer stages"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  # scan_in[i], SI to QN through the band, scan_out[i]
+  set input  [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set net    [$input getNet]
+  set wire   0
+  set x      [[$input getBBox] xCenter]
+  set y      [[$input getBBox] yCenter]
+  foreach entry $order {
+    lassign $entry inst flop_x flop_y clock
+    [$inst findITerm SI] connect $net
+    set wire [expr {$wire + abs($flop_x - $x) + abs($flop_y - $y)}]
+    set x    $flop_x
+    set y    $flop_y
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_[$inst getName]]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  set wire [expr {$wire + abs([[$output getBBox] xCenter] - $x) + abs([[$output getBBox] yCenter] - $y)}]
+  lappend tied_nets [$output getNet]
+  $output disconnect
+  $output connect $net
+
+  set length [llength $order]
+  set changes 0
+  foreach previous [lrange $order 0 end-1] entry [lrange $order 1 end] {
+    incr changes [expr {[lindex $previous 3] ne [lindex $entry 3]}]
+  }
+  puts $summary [format "%-6d %-12s %-12s %6d %-9s %8.0f %13d" $chain [$input getName] [$output getName] \
+    $length [expr {$length % 2 ? "yes" : "no"}] [um $wire] $changes]
+  lappend orders $order
+}
+
+# The RTL's tie on scan_out has no load left
+foreach net [lsort -unique $tied_nets] {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq [lindex $tie_low 0]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Order of each chain from its input. Every stage inverts, so a flop at an
+# odd position holds the inverse of the bit shifted in.
+puts $summary ""
+puts $summary [format "%-6s %8s %-9s %s" chain position inverted flop]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set position 0
+  foreach entry [lindex $orders $chain] {
+    incr position
+    puts $summary [format "%-6d %8d %-9s %s" $chain $position [expr {$position % 2 ? "yes" : "no"}] [[lindex $entry 0] getName]]
+  }
+}
+close $summary
+puts "scan: [llength $flops] flops in $scan_chains chains, see $results/reports/scan_chains.rpt"
 
 # -----------------------------------------------------------------------------
 # Electrical repair
@@ -35,9 +226,11 @@ global_placement \
 # The functional constraints hold scan_en at 0, and repair_design leaves a net
 # under case analysis alone. The flow frees it, so that its fanout to every
 # clock gate and scan mux is buffered and shift paths are repaired later.
+# buffer_ports skips an input under case analysis for the same reason.
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 
 # -----------------------------------------------------------------------------
@@ -66,3 +259,5 @@ save_image -resolution $image_resolution_um \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $results/reports/4_place.png
+
+source flow/common/checks.tcl

@@ -29,6 +29,10 @@ set synth_adder_map        0
 # 2 Floorplan
 # -----------------------------------------------------------------------------
 
+# Scan twins by master stem. SDFHx1 has QN only, as DFFHQNx1 has, so the
+# functional polarity holds and every scan stage inverts.
+set scan_twins             {DFFHQNx1 SDFHx1}
+
 # Margin and halo are whole rows (four and eight).
 set core_utilization       0.53
 set core_margin_um         1.08
@@ -66,6 +70,59 @@ set strap_offset_um        1.08
 set signal_layers          M2-M5
 set clock_layers           M4-M5
 set place_density          0.60
+set pin_register_patterns  {fwd_* turn_* result_*}
+set pin_register_fill      0.5
 set place_pad_left         1
 set place_pad_right        1
 set image_resolution_um    0.1
+
+# Chains are cut from the flops sorted by height, one band each, chain 0 at
+# the bottom next to the scan pins. A band is walked in an even number of
+# lanes, so that its chain starts and ends near the left edge. First stages
+# of a synchronizer never end a chain.
+set scan_chains            8
+set scan_lanes             2
+set scan_end_excluded      {*metastable*}
+
+# -----------------------------------------------------------------------------
+# 5 Clock tree
+# -----------------------------------------------------------------------------
+
+# LVT buffers, as the flops. The partition's share of the tile's insertion
+# delay is 250 ps.
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer        BUFx12f_ASAP7_75t_L
+set cts_clock_gate         ICGx2_ASAP7_75t_L
+set cts_macro_buffer       BUFx12f_ASAP7_75t_L
+set cts_macro_feed_level   2
+set cts_cluster_size       20
+set cts_cluster_diameter   20
+set cts_insertion_limit_ps 250
+set setup_margin_ps        0
+set hold_margin_ps         10
+set hold_cells             {*/HB1xp67_ASAP7_75t_R}
+set port_register_sizes    {SDFHx1 SDFHx4}
+set hold_buffer_percent    40
+
+# -----------------------------------------------------------------------------
+# 6 Routing
+# -----------------------------------------------------------------------------
+
+# No capacity is held back from the global router. The inner pin strip on
+# the bottom edge (878 pins in 40 um, their port buffers and the inputs'
+# hold cells) needs every track: with 15% held back on M2 and M3 and 10% on
+# M4 and M5, 89 of its cells overflowed, and none elsewhere.
+set route_adjustments {
+  M2 0.0
+  M3 0.0
+  M4 0.0
+  M5 0.0
+}
+set extraction_rules       rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# 8 Final
+# -----------------------------------------------------------------------------
+
+set fill_cells             {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+

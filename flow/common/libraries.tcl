@@ -18,7 +18,9 @@ define_corners {*}$corners
 # stands in the constraints.
 foreach corner $corners {
   foreach vt $vt_list {
-    read_liberty -corner $corner [dict get $liberty $corner $vt]
+    foreach file [dict get $liberty $corner $vt] {
+      read_liberty -corner $corner $file
+    }
   }
   foreach lib $memory_libs {
     read_liberty -corner $corner $lib

@@ -42,6 +42,15 @@ foreach corner $corners {
   }
 }
 
+# TT (0.7 V, 25 C) only for the typical view that a level hands on, read
+# from the kit's own files, one a family.
+set view_families {SEQ 220123 AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach {vt tag} $vt_tags {
+  dict set liberty TT $vt [lmap {family stamp} $view_families {
+    glob $kit/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_${stamp}.lib*
+  }]
+}
+
 # -----------------------------------------------------------------------------
 # Cell use
 # -----------------------------------------------------------------------------

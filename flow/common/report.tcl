@@ -50,3 +50,21 @@ proc report_stage {stage} {
   tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   tee -file $file -append -quiet {report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint -fields {fanout cap slew input_pins} -format full -digits 1}
 }
+
+# Insertion delay and skew of the built tree, each corner alone. The mean is
+# the one that the port budgets count from.
+proc report_tree {stage} {
+  global results corners
+  set file $results/reports/${stage}_clock.rpt
+  close [open $file w]
+  foreach corner $corners {
+    set channel [open $file a]
+    foreach clock [all_clocks] {
+      set name [get_full_name $clock]
+      puts $channel [format "%s %s mean register arrival %.1f" $name $corner [mean_clock_arrival $name $corner]]
+    }
+    close $channel
+    tee -file $file -append -quiet [list report_clock_latency -scenes $corner -digits 1]
+    tee -file $file -append -quiet [list report_clock_skew -scenes $corner -digits 1]
+  }
+}

@@ -1,0 +1,27 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed below with the last stage it
+reached. Slack is at SS for setup and at FF for hold, with ideal clocks at
+placement. Overflow is the global-route estimate at placement. No run has
+reached detailed routing yet, so no DRC count exists. Area is the placed
+standard-cell and macro area reported by the flow.
+
+========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
+Run                        Commit  Level     Stage     WNS (ps)   TNS (ps)  Hold (ps)    Ovfl.  Area (um2)       Record
+========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
+port, ABC at 909 ps        8d61f6e are_port  place     -118.7     -9,241.3  -16.3        n/r    5,209            port_place_abc_target
+port, ABC at 640 ps        8d61f6e are_port  place     -12.6      -18.1     -15.5        0      5,137            port_place_abc_target
+port, TXQ 15, old lane     5cbdc09 are_port  place     -35.3      -217.8    n/r          n/r    n/r              port_place_rtl_paths
+port, lane repaired        b63e72f are_port  place     +20.7      0.0       -15.9        0      n/r              port_place_rtl_paths
+port, new budgets          6f334ca are_port  place     -49.5      -174.8    n/r          n/r    5,865            (this table)
+tile, 64 contexts          64f531f are_tile  place     -626.6     -196,229  -28.4        high   54,448           tile_place_operand_path
+tile, 40 contexts          b63e72f are_tile  place     -568.9     -143,321  n/r          n/r    57,707           tile_place_operand_path
+tile, groups by pocket     b63e72f are_tile  place     -535.9     -184,700  -19.0        10,473 n/r              tile_place_operand_path
+tile, request register     4ee884a are_tile  place     -90.1      -2,160    -19.2        5      57,586           tile_place_operand_path
+========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
+
+The testbench runs are recorded in bench_workload_throughput. "n/r" marks a
+figure that the run did not report. The top's area includes the four
+partitions as macros.
