@@ -107,11 +107,25 @@ module are_tm_in
       valid_next[write_pointer] = 1'b1;
     end
     read_pointer_next = read_pointer ^ beat_take;
-    if (accept & (write_pointer == read_pointer_next)) begin
-      head_control_next = arrival_control;
+  end
+
+  // beat_take comes late from the staging buffer at the centre, so both
+  // possible heads are built first and the take only selects between them.
+  logic [CONTROL_BITS-1:0] head_held;
+  logic [CONTROL_BITS-1:0] head_taken;
+
+  always_comb begin
+    if (accept & (write_pointer == read_pointer)) begin
+      head_held = arrival_control;
     end else begin
-      head_control_next = entry_control[read_pointer_next];
+      head_held = entry_control[read_pointer];
     end
+    if (accept & (write_pointer != read_pointer)) begin
+      head_taken = arrival_control;
+    end else begin
+      head_taken = entry_control[~read_pointer];
+    end
+    head_control_next = beat_take ? head_taken : head_held;
   end
 
   always_ff @(posedge clk) begin

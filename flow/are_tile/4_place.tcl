@@ -23,6 +23,51 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
+# Operand registers
+# -----------------------------------------------------------------------------
+
+# A group's read data crosses its bank mux into the operand registers in the
+# read cycle. Left free, a register follows its partition's pins and the read
+# cycle runs across the die, so each group's registers and their clock gates
+# are spread over a box beside its mux, and the hop to the partition falls in
+# the next cycle. They are held in place through global placement, so that
+# the mux logic settles between them and the macros, and are legalized with
+# the rest. A fence group made global placement diverge (GPL-0305).
+set operand_registers {}
+foreach {name ports box} $read_boxes {
+  lassign $box x0 y0 x1 y1
+  set members {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[regexp {^operand_data\\\[(\d+)\\\]_reg$} $inst_name -> bit]} {
+      set port [expr {$bit / 128}]
+    } elseif {![regexp {^u_xbar\.g_port\\\[(\d)\\\]\.u_operand\.} $inst_name -> port]} {
+      continue
+    }
+    if {$port in $ports} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] != [llength $ports] * 130} {
+    error "$name has [llength $members] operand register cells"
+  }
+
+  set rows    [expr {int(($y1 - $y0) / $row_height)}]
+  set columns [expr {int(ceil([llength $members] / double($rows)))}]
+  set pitch   [expr {($x1 - $x0) / $columns}]
+  set index   0
+  foreach inst $members {
+    set x [expr {$x0 + ($index / $rows) * $pitch}]
+    set y [expr {$y0 + ($index % $rows) * $row_height}]
+    $inst setLocation [expr {round($x / $site_width) * round($site_width * $dbu)}] [expr {round($y / $row_height) * round($row_height * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend operand_registers $inst
+    incr index
+  }
+  puts "place: $name operand registers, [llength $members] cells in $columns columns of $rows"
+}
+
+# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
@@ -36,6 +81,10 @@ global_placement \
   -timing_driven \
   -routability_driven \
   -density $place_density
+
+foreach inst $operand_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # The channel density limits only steer global placement. The detailed
 # placer treats every blockage that is not soft as full, so they are removed
@@ -61,6 +110,15 @@ puts "place: $channel_cells cells in the channels after global placement"
 # scan_en is held low by case analysis in the functional constraints, and
 # repair_design leaves constant nets alone. It switches in shift mode and
 # fans out to every scan flop, so the case is lifted while nets are repaired.
+# Synthesis gives the top one tie cell of each kind, whose nets reach across
+# the die to the reset synchronizers and the macros. Those nets count as
+# constant and repair_design skips them, so each load gets its own tie cell.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell pin
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -115,5 +115,13 @@ set place_density          0.60
 set place_pad_left         1
 set place_pad_right        1
 set place_max_displacement {1000 200}
+
+# Operand register boxes (x0 y0 x1 y1 in um), one for each staging group
+# beside its bank mux, with the partitions that group reads.
+set read_boxes {
+  group0  {1 3}  {196.020 229.50 224.100 241.65}
+  group1  {0 2}  { 62.046  47.25  92.016  59.13}
+}
+
 set image_resolution_um    0.25
 set congestion_iterations  10
