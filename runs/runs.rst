@@ -20,6 +20,7 @@ tile, 64 contexts          64f531f are_tile  place     -626.6     -196,229  -28.
 tile, 40 contexts          b63e72f are_tile  place     -568.9     -143,321  n/r          n/r    57,707           tile_place_operand_path
 tile, groups by pocket     b63e72f are_tile  place     -535.9     -184,700  -19.0        10,473 n/r              tile_place_operand_path
 tile, request register     4ee884a are_tile  place     -90.1      -2,160    -19.2        5      57,586           tile_place_operand_path
+tile, ingest and read box  5cd2014 are_tile  place     -24.2      -56.1     -19.2        76     57,572           tile_place_ingest_read
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

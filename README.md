@@ -29,7 +29,7 @@ Each figure names the run record in `runs/` and the commit that made it.
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants` | e85319b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.6% / 99.2%; partition 99.2% / 98.5% | `signoff --only coverage` | e85319b |
 | Setup at SS, partition, placed | 0 ps (ideal clocks) | WNS -49.5 ps, TNS -174.8 ps | port, new budgets (runs table) | 6f334ca |
-| Setup at SS, top, placed | 0 ps (ideal clocks) | WNS -90.1 ps, TNS -2.16 ns | tile_place_operand_path | 4ee884a |
+| Setup at SS, top, placed | 0 ps (ideal clocks) | WNS -24.2 ps, TNS -56.1 ps, 8 endpoints | tile_place_ingest_read | 5cd2014 |
 | Hold at SS and FF | 0 ps | not measured after a clock tree; -19.2 ps before it | tile_place_operand_path | 4ee884a |
 | Insertion delay / skew | at most 600 ps / 100 ps | not measured: no clock tree at the top | | |
 | SLVT share of cells | at most 28% | partition 6.3%, top 3.2% | `make check-slvt` | 334cacb |
@@ -57,8 +57,9 @@ Open, each listed with its figure in `signoff/pending`:
 
 - Setup at placement misses by 49.5 ps in the partition (stream ports after
   their budgets were tightened for the one-cycle partition-to-partition
-  stream) and by 90.1 ps at the top (ingest head decode, the NW staging bank's
-  read cycle, the W operand request and read-back).
+  stream) and by 24.2 ps at the top (staging queue write data, the w-to-e
+  stream, an ingest register loop). The top's global-route estimate shows 76
+  overflowing gcells where the operand nets leave their register boxes.
 - The partition's clock tree, routing, GDS and views are being brought up
   (`make port-cts port-route port-final port-views`); the top has no clock
   tree, routing or scan stitching yet, so no full `signoff run` has been made
@@ -84,7 +85,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (about 7 minutes on 15 cores) |
+| `make ci` | the landing check that `.ci/run` calls (about 13 minutes on 15 cores) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-cts port-route port-final port-views` | the partition's back end and its views |
 | `make model` | the protocol models (rumur, outside CI) |
