@@ -64,8 +64,18 @@ set core [at_mean_arrival clk_core]
 # Link, wired straight to the die edge
 set link_in  [get_ports -filter "direction == input"  {rx_* tx_* up_*}]
 set link_out [get_ports -filter "direction == output" {rx_* tx_* up_*}]
-set_input_delay  {*}$core -max 530 $link_in
-set_input_delay  {*}$core -min 0   $link_in
+# The link inputs run straight from the die edge to these pins, so at the top
+# their data counts from the top's mean arrival and reaches the partition's
+# registers through the top's tree and this one. With the top's tree built
+# (tile_clock_tree run, after repair) they missed hold by up to 22.7 ps at SS
+# and 22.1 ps at FF against a minimum of 0 here. The minimum of -45 ps makes
+# the partition carry that delay, with room for routing and for the 4 to 6 ps
+# that flat timing reads worse than the partition alone. The maximum is the
+# top's 450 ps link budget with 50 ps for the wire from the die edge, since
+# the delay cells that the minimum brings take setup room at SS (-11.9 ps at
+# the clock tree with 530 ps). The top's link budget is unchanged.
+set_input_delay  {*}$core -max 500 $link_in
+set_input_delay  {*}$core -min -45 $link_in
 set_output_delay {*}$core -max 530 $link_out
 set_output_delay {*}$core -min 0   $link_out
 
@@ -82,6 +92,18 @@ set stream_in  [get_ports -filter "direction == input"  $stream]
 set stream_out [get_ports -filter "direction == output" $stream]
 set_input_delay  {*}$core -max 735 $stream_in
 set_input_delay  {*}$core -min 0   $stream_in
+
+# The forward stream enters straight into the ungated stream registers, whose
+# window between SS setup and FF hold was about 35 ps after 5% OCV on both
+# branches of the tree: the routed partition missed both sides (setup -9.6 ps
+# at SS, hold -5.7 ps at FF). On the top the forward path from the sending
+# partition through the switch had 262 ps of setup slack at SS and 55.7 ps of
+# hold slack at FF against this partition's view (tile_clock_tree run,
+# placement parasitics), so its window moves 35 ps toward the top on setup
+# and 30 ps on hold. The top's timing and flat timing check the whole path.
+set fwd_in [get_ports -filter "direction == input" fwd_*]
+set_input_delay  {*}$core -max 700 $fwd_in
+set_input_delay  {*}$core -min 30  $fwd_in
 set_output_delay {*}$core -max 670 $stream_out
 set_output_delay {*}$core -min 0   $stream_out
 

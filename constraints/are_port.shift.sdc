@@ -64,3 +64,8 @@ set_input_delay  {*}$core -max 4300 $inputs
 set_input_delay  {*}$core -min 0    $inputs
 set_output_delay {*}$core -max 4300 $outputs
 set_output_delay {*}$core -min 0    $outputs
+
+# The forward stream comes from another partition's output register through
+# the switch in this mode as in func, so it keeps the functional minimum of
+# 30 ps (see the functional constraints).
+set_input_delay  {*}$core -min 30   [get_ports -filter "direction == input" fwd_*]

@@ -63,10 +63,11 @@ from the tree level whose arrival puts the partition's registers at the
 top's mean arrival, with the partition's own insertion delay taken from its
 view. The link ports run straight to the partition pins, so the top's port
 budgets reach the partition registers through both trees. With 5% OCV on
-both, a link input needs 65 to 85 ps more hold delay inside the partition
-than the partition's own budget asks for. The partition's ``rx_*``,
-``up_in`` and ``tx_credit`` inputs therefore need a minimum input delay
-below zero, which the budget's bound allows (see the top's pending list).
+both, the link inputs missed hold by up to 22.7 ps at SS and 22.1 ps at FF on
+the top after its tree and repair, against a partition minimum of 0. The
+partition's link inputs (``rx_*``, ``up_in``, ``tx_credit``) therefore take
+a minimum input delay of -45 ps, which the budget's bound allows, so that
+the partition carries that hold delay with room for routing.
 
 3 Port budgets
 ==============
@@ -143,15 +144,18 @@ the partition on M6 and M7.
 
 The budgets of the partition's interfaces in ``func`` are listed below. The
 outside and inside columns give the time each part needs, and the last column
-gives the time left to the partition. Every ``-min`` delay is 0.
+gives the time left to the partition. Every ``-min`` delay is 0 but those of
+the link inputs (-45 ps) and the forward stream inputs (30 ps).
 
 ================= ======= ======= ========= ======== ======== =========
 Interface         Dir     Wire    Outside   Inside   Budget   Partition
                           (um)    needs     needs             keeps
 ================= ======= ======= ========= ======== ======== =========
-link              in/out  0-45    530       60-130   530 ps   349 ps
+link              in      0-45    500       60-130   500 ps   379 ps
+link              out     0-45    530       60-130   530 ps   349 ps
 stream, credits   out     90-280  609       170      670 ps   209 ps
 stream, credits   in      90-280  673       106      735 ps   144 ps
+forward stream    in      90-280  673       106      700 ps   179 ps
 operand data      in      60-150  300       50       550 ps   329 ps
 pocket logic      in      200     390       170      550 ps   329 ps
 pocket logic      out     200     410       130      550 ps   329 ps
@@ -173,7 +177,11 @@ operand request   ``opd_req_*``
 ================= ===========================================================
 
 The link budget is the top's 450 ps at the die edge and 80 ps for the top's
-route to the partition pin. The tracker outputs include 150 ps for the
+route to the partition pin. The link inputs keep 50 ps of it, since the hold
+delay that their -45 ps minimum brings takes setup room at SS: with 530 ps
+the partition missed setup by 11.9 ps at its clock tree. The forward stream
+inputs (``fwd_in_*``) are a subset of the stream inputs, with the window of
+section 3.4. The tracker outputs include 150 ps for the
 tracker's event decode. The tracker inputs include 50 ps for the state decode
 behind ``trk_staged`` and ``trk_release``, and the partition keeps 120 ps for
 its select by context. The operand data, tracker, read-back and configuration
@@ -217,6 +225,17 @@ Of the 100 ps left, the sending partition keeps 39 ps, the receiving
 partition 38 ps and the top 23 ps. The output budget is therefore 670 ps,
 which leaves 209 ps to the sending partition, and the input budget 735 ps,
 which leaves 144 ps to the receiving one. The credits take the same budgets.
+
+The forward stream enters straight into the ungated stream registers, whose
+window between SS setup and FF hold was about 35 ps after 5% OCV on both
+branches of the partition's tree, and the routed partition missed both sides
+(setup -9.6 ps at SS, hold -5.7 ps at FF). On the top, the forward path from
+the sending partition through the switch had 262 ps of setup slack at SS and
+55.7 ps of hold slack at FF against the partition's view, after the top's
+tree on placement parasitics. The forward inputs therefore take 700 ps as
+their maximum and 30 ps as their minimum, in ``shift`` as in ``func``, which
+moves the window 35 ps toward the top on setup and 30 ps on hold. The top's
+timing and the flat timing check the whole path.
 Their paths have no logic in the top and end at the same pins, so the
 stream's part bounds theirs.
 

@@ -7,15 +7,15 @@ are_port,bench_rx_credit_wait_cycles,264
 are_port,bench_rx_payload_gbps,543.6
 are_port,bench_tx_credits_in_use,7.71
 are_port,bench_tx_payload_gbps,542.7
-are_port,cell_area_um2,4819.84
+are_port,cell_area_um2,4853.73
 are_port,core_area_um2,10805.6
 are_port,die_area_um2,11259.3
 are_port,excepted_endpoints,0
 are_port,exceptions,2
-are_port,hold_slack_ns,-0.005658
+are_port,hold_slack_ns,-0.011697
 are_port,period_ns,0.909
-are_port,power_mw,28.5512
-are_port,setup_slack_ns,-0.009615
+are_port,power_mw,28.6729
+are_port,setup_slack_ns,-0.00228
 are_port,synth_cells,25209
 are_port,timed_endpoints,30842
-are_port,wire_length_um,216599
+are_port,wire_length_um,219051

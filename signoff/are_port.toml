@@ -60,8 +60,20 @@ reason = "the copy's index is strapped in full at the top; bit 0 sets the dimens
 [[timing.port]]
 name      = ["rx_*", "tx_*", "up_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.53]
+input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.53]
+
+# The forward stream inputs: the window moved toward the top (integration
+# notes, section 3.4), in both modes, since the path is the same in shift.
+[[timing.port]]
+name      = ["fwd_in_*"]
+modes     = ["func"]
+input_ns  = [0.03, 0.70]
+
+[[timing.port]]
+name      = ["fwd_in_*"]
+modes     = ["shift"]
+input_ns  = [0.03, 4.3]
 
 [[timing.port]]
 name      = ["opd_req_*"]

@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin_pct
 
 # The port buffers stood at their pins, so that legalization packed the pin
 # strips to 90% and detailed routing left most of its violations there. The

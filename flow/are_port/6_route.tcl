@@ -8,6 +8,7 @@ source flow/common/report.tcl
 source flow/common/libraries.tcl
 
 read_db $results/5_cts.odb
+set block [ord::get_db_block]
 source flow/common/estimates.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -42,7 +43,33 @@ unset_dont_use [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
 
 global_route -start_incremental
-repair_design
+
+# The clock gates are held with the tree, so repair could not buffer ahead of
+# their SE pins on the scan-enable net (RSZ-3006). For electrical repair the
+# gates are released and the clock nets held instead: repair then buffers
+# the scan-enable net but cannot touch a clock net or its drivers.
+set released_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend released_gates $inst
+  }
+}
+set held_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_clock_nets $net
+  }
+}
+repair_design -slew_margin $repair_slew_margin_pct
+foreach inst $released_gates {
+  $inst setDoNotTouch 1
+}
+foreach net $held_clock_nets {
+  $net setDoNotTouch 0
+}
+puts "route: [llength $released_gates] clock gates released and [llength $held_clock_nets] clock nets held for electrical repair"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement

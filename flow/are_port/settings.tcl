@@ -105,6 +105,11 @@ set hold_cells             {*/HB1xp67_ASAP7_75t_R}
 set port_register_sizes    {SDFHx1 SDFHx4}
 set hold_buffer_percent    40
 
+# Repair keeps slews this many per cent under the limits. Without it the
+# scan-enable loads (clock-gate and flop SE pins) left repair at the limit and
+# read 341 ps at SS against 320 after detailed routing (route 2).
+set repair_slew_margin_pct 15
+
 # -----------------------------------------------------------------------------
 # 6 Routing
 # -----------------------------------------------------------------------------

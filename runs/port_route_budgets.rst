@@ -1,0 +1,83 @@
+================================================================
+Run record: are_port route 3, link hold and forward stream window
+================================================================
+
+1 Runs
+======
+
+``make port-views THREADS=8`` from synthesis to the views, then
+``signoff run signoff/are_port.toml --record`` (``make signoff-port``).
+The run carries the constraint and flow changes of this record on the
+floorplan and scripts of route 2 (port_route_eco). A first attempt with a
+link minimum of -50 ps and the old 530 ps maximum was stopped after the
+clock tree, where the rx_flit inputs missed setup by 11.9 ps at SS behind
+their new delay cells. A second stopped in routing on RSZ-3006 (below).
+
+2 Cause
+=======
+
+Three misses of route 2 and one of the top were addressed.
+
+- The top's link inputs missed hold by up to 22.7 ps at SS and 22.1 ps at
+  FF after the top's tree and repair (tile_clock_tree run, measured again on
+  its database), because they run straight to the partition pins and the
+  top's budget reaches the partition registers through both trees. The
+  partition's own link minimum was 0 ps.
+- The forward stream inputs missed setup at SS (-9.6 ps) and hold at FF
+  (-5.7 ps) in the partition's roughly 35 ps window. On the top, the same
+  path had 262 ps of setup slack at SS and 55.7 ps of hold slack at FF
+  against the partition's view.
+- The scan-enable loads read 341 ps of slew at SS against 320 ps after
+  detailed routing, while repair on the global routes had seen them within
+  the limit.
+- Repair with a slew margin at the global routes stopped with RSZ-3006: the
+  clock gates, held with the tree, could not have a buffer put ahead of
+  their SE pins.
+
+3 Fix
+=====
+
+The partition's link inputs take a minimum input delay of -45 ps and a
+maximum of 500 ps (the top's 450 ps and 50 ps of wire); the forward stream
+inputs take 700 ps and 30 ps, in ``func`` and ``shift``. The integration
+notes (sections 2.2, 3.3 and 3.4) and the sign-off configuration's port
+entries state the same budgets. Repair at placement and on the global
+routes keeps slews 15% under the limits. For that repair on the global
+routes, the clock gates are released and every clock net is held instead,
+so that repair may buffer the scan-enable net but cannot touch a clock net
+or a tree driver.
+
+4 Result
+========
+
+The table compares sign-off of route 2 after its ECO with that of route 3
+after its ECO.
+
+=================================== =================== ====================
+Figure                              Route 2 with ECO    Route 3 with ECO
+=================================== =================== ====================
+Detailed-route passes, last count   4, 0 (29.6 min)     5, 0 (40.8 min)
+Cells after the ECO                 29,190              29,592
+Setup at SS (ps)                    -9.6 (130)          -2.3 (1)
+Hold at FF (ps)                     -5.7 (48)           -11.7 (124)
+Hold at TT (ps)                     -1.7 (5)            -8.5 (30)
+Hold at SS (ps)                     pass                -4.7 (6)
+Slew over 320 ps                    69 pins at SS       16 pins at FF
+Routing, DRC, LVS, gate-level runs  pass                pass
+Static IR drop                      0.311%              0.247%
+Power at TT (mW)                    28.6                28.7
+=================================== =================== ====================
+
+The forward stream and the scan-enable loads now pass. The setup miss
+moved to one turned-sum input (``turn_in_data[55]``, -2.3 ps) and the hold
+misses to the turned-sum and turn credit inputs (``turn_in_data``,
+``turn_credit_in``), whose window (735 ps, 0 ps) has the same shape as the
+forward stream's had; the hold repair inserted what setup allowed and
+stopped (RSZ-0064). On the top the turned-sum path had only 2.6 ps of setup
+slack at SS, so its window cannot move toward the top as the forward one
+did; only its minimum can rise, by the sending partition's clock-to-output,
+which needs a partition and a top run that did not fit. The slew misses sit
+on 16 loads of one 45-load data net at FF. Sign-off read setup in ``shift``
+at +5.3 ns, and hold in ``shift`` equal to ``func`` once the shift
+constraints took the forward minimum as well. Power is an estimate: the two
+SRAMs have a typical view only.
