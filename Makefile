@@ -279,6 +279,13 @@ check-xprop:
 check-xprop-test:
 	WORK=$(BUILD)/tests/check_xprop tclsh tests/check_xprop/drop_reset.tcl
 
+# The floorplan's pin-access check must pass the partition copies as the
+# top's floorplan places them and stop on mirrored copies moved 6 nm, with
+# their M3 pins off track.
+.PHONY: check-pin-access-test
+check-pin-access-test: $(BUILD)/are_tile/2_floorplan.odb
+	tclsh tests/pin_access/mirrored_off_track.tcl
+
 # SLVT share of both placed levels. A missing database is built, never skipped.
 SLVT_DATABASES := $(BUILD)/are_port/4_place.odb $(BUILD)/are_tile/4_place.odb
 

@@ -179,8 +179,11 @@ if {[lsort $partitions] ne [lsort [dict keys $partition_places]]} {
 
 # A copy mirrored in x cannot have both its M3 and M5 pins on the top's
 # tracks, because the two grids are offset by different fractions of their
-# pitch. Each copy is moved by less than 0.15 um so that its M5 pins lie on
-# the tracks and its M3 pins within 6 nm of one, inside the pin.
+# pitch. Each copy is moved by less than 0.15 um so that its M3 pins lie on
+# the tracks and its M5 pins within 6 nm of one, inside the pin. With the M5
+# pins on track instead, the M3 pins of the 18 nm width stood 6 nm off, and
+# the detailed router found no access point for one of them on each mirrored
+# copy (DRT-0073, tile_route run); the 24 nm M5 pins take the offset.
 proc pin_centre {master layer} {
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -217,14 +220,14 @@ proc aligned_x {master x orientation low high} {
     }
     set miss5  [track_miss M5 [expr {$flipped ? $origin + $width - $m5 : $origin + $m5}]]
     set miss3  [track_miss M3 [expr {$flipped ? $origin + $width - $m3 : $origin + $m3}]]
-    set score  [expr {1000000 * $miss5 + 1000 * $miss3 + abs($step)}]
+    set score  [expr {1000000 * $miss3 + 1000 * $miss5 + abs($step)}]
     if {$score < $cost} {
       set cost $score
       set best $origin
     }
   }
   if {$cost >= 1000000} {
-    error "no origin puts the M5 pins of a $orientation copy on track"
+    error "no origin puts the M3 pins of a $orientation copy on track"
   }
   return $best
 }
@@ -783,3 +786,21 @@ tapcell \
 
 report_stage 2_floorplan
 write_db $results/2_floorplan.odb
+
+# -----------------------------------------------------------------------------
+# Pin access of the partitions
+# -----------------------------------------------------------------------------
+
+# The detailed router must find an access point on every pin of every
+# partition copy in its orientation, which is decided here and not at
+# routing an hour later. The check runs on the partitions alone: the cells
+# are taken out of the session's copy after the database is written. A pin
+# without access stops the stage (DRT-0073).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+  }
+}
+set_routing_layers -signal $signal_layers
+pin_access -verbose 1
+puts "floorplan: every partition and macro pin has an access point"

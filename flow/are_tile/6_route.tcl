@@ -29,22 +29,82 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Overflow left after the rip-up rounds is reported and passed on to the
-# detailed router, which has the last word on it.
-tee -file $results/reports/6_global_route.log -quiet [list \
-  global_route \
-    -allow_congestion \
-    -congestion_iterations  $route_rip_up_rounds \
-    -congestion_report_file $results/reports/6_congestion_markers.rpt \
-    -verbose]
+# detailed router, which has the last word on it. Over the partitions the
+# global router counts half of M6, the only layer below M7 that it may use
+# there, so its overflow there is an upper bound.
+proc route_globally {label} {
+  global results route_rip_up_rounds
+  tee -file $results/reports/6_global_route_$label.log -quiet [list \
+    global_route \
+      -allow_congestion \
+      -congestion_iterations  $route_rip_up_rounds \
+      -congestion_report_file $results/reports/6_congestion_markers_$label.rpt \
+      -verbose]
+}
+route_globally first
 
 # -----------------------------------------------------------------------------
-# Timing on the routed wires
+# Repair on the global routes
 # -----------------------------------------------------------------------------
 
-# The partition repairs on its global routes. On the top, repair_design ran
-# single-threaded for 50 minutes in incremental global routing without
-# finishing its first pass, so the top goes to detailed routing as built, and
-# its ECO works on the extracted result.
+# Global routing's detours took the top from +1 ps after the tree to -88 ps,
+# with slews up to 656 ps on the detoured nets (trial run of tile_route 2).
+# Repair inside incremental global routing ran single-threaded for 50 minutes
+# without finishing its first pass (tile_route), so the top repairs on the
+# first routes' parasitics, legalizes, and routes again from scratch.
+# Slews are kept this many per cent under the limits, and setup repair is
+# bounded to this share of the failing endpoints.
+set repair_slew_margin_pct 15
+set route_repair_tns_pct   50
+
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+report_stage 6_global_route_before_repair
+
+unset_dont_use [get_lib_cells */SDFH*]
+unset_case_analysis [get_ports scan_en]
+
+# The clock gates are held with the tree, so repair could not buffer ahead of
+# their SE pins on the scan-enable net. For electrical repair the gates are
+# released and the clock nets held instead, so that no clock net or tree
+# driver changes.
+set released_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend released_gates $inst
+  }
+}
+set held_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_clock_nets $net
+  }
+}
+repair_design -slew_margin $repair_slew_margin_pct
+foreach inst $released_gates {
+  $inst setDoNotTouch 1
+}
+foreach net $held_clock_nets {
+  $net setDoNotTouch 0
+}
+puts "route: [llength $released_gates] clock gates released and [llength $held_clock_nets] clock nets held for electrical repair"
+
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $route_repair_tns_pct -verbose
+# The link inputs run straight to the partition pins on nets that the top
+# leaves untouched, so hold repair cannot mend them, and with them among its
+# endpoints it spent three seconds an iteration on 919 endpoints. They are
+# left out of this session's hold repair only.
+set link_inputs [get_ports -filter "direction == input" lnk_*]
+set_false_path -hold -from $link_inputs
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
+unset_path_exceptions -hold -from $link_inputs
+detailed_placement
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+route_globally second
 estimate_parasitics -global_routing
 report_stage 6_global_route
 

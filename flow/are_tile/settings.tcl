@@ -157,7 +157,10 @@ set cts_trim_rounds        4
 set cts_late_derate        1.05
 set cts_cluster_size       20
 set cts_cluster_diameter   20
-set setup_margin_ps        0
+# Setup is repaired 20 ps past zero at the clock tree: global routing's
+# detours took the top from -35 ps to -73 ps at SS, and repair on the global
+# routes of the top did not finish (tile_route run).
+set setup_margin_ps        20
 set hold_margin_ps         10
 set hold_cells             {*/HB1xp67_ASAP7_75t_R}
 set hold_buffer_percent    40
