@@ -249,7 +249,7 @@ ci:
 	@failed=""; passed=0; failures=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step SCAN_TILE_DB=$(BUILD)/are_tile/8_final.odb; then passed=$$((passed + 1)); \
 	  else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
 	  echo "ci: $$step done in $$(( $$(date +%s) - start )) s"; \
 	done; \
@@ -329,7 +329,8 @@ signoff-tile: $(BUILD)/are_tile/8_final.odb
 	$(call signoff_step,signoff/are_tile.toml --record,are_tile)
 
 # Both levels to GDS, both sign-off runs and the own checks on the final
-# databases. Every step runs, and the target fails when any step did.
+# databases (the tile's scan shift on the top's final database). Every step
+# runs, and the target fails when any step did.
 SIGNOFF_STEPS := signoff-port signoff-tile check-floorplan check-xprop check-slvt-final check-scan-final \
                  check-scan-tile flat-timing clock-tree-check check-ir-split
 
@@ -343,7 +344,7 @@ signoff:
 	@failed=""; passed=0; failures=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step SCAN_TILE_DB=$(BUILD)/are_tile/8_final.odb; then passed=$$((passed + 1)); \
 	  else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
 	  echo "signoff: $$step done in $$(( $$(date +%s) - start )) s"; \
 	done; \

@@ -31,6 +31,9 @@ tile, trims, middle        trial   are_tile  cts       +0.1       0.0       -83.
 tile, trims, mean          83006b5 are_tile  cts       -35.2      -70.1     -64.5        n/r    58,628           tile_clock_tree
 tile, route, 30 rounds     83006b5 are_tile  groute    -734.2     n/r       -423.6       3,521  58,628           tile_route
 tile, route, 8 rounds      b093194 are_tile  groute    -73.0      -3,799.9  -59.4        4,263  58,628           tile_route
+tile, route 2, trial       trial   are_tile  groute    -88.3      -2,932.2  -54.1        4,084  58,578           tile_route
+tile, route 2, tree        0963ff8 are_tile  cts       +12.2      0.0       -114.7       n/r    58,635           tile_route
+tile, route 2, 2nd groute  trial   are_tile  groute    -92.4      -566.4    -131.0       4,232  58,886           tile_route
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

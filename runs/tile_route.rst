@@ -5,15 +5,29 @@ Run record: are_tile global and detailed route
 1 Runs
 ======
 
-``make tile-final THREADS=8`` from the clock-tree database of
-tile_clock_tree (trims, partitions at the mean arrival). Two runs of the
-routing stage were made. The first kept the partition's recipe: global
-routing, then electrical and timing repair on the global routes. The second
-routed with fewer rip-up rounds, left out the repair and bounded the
-detailed router's passes. Neither reached a routed database.
+Route 1: ``make tile-final THREADS=8`` from the clock-tree database of
+tile_clock_tree (trims, partitions at the mean arrival), commit 83006b5 and
+b093194. Two runs of the routing stage were made. The first kept the
+partition's recipe: global routing, then electrical and timing repair on the
+global routes. The second routed with fewer rip-up rounds, left out the
+repair and bounded the detailed router's passes. Neither reached a routed
+database.
+
+Route 2: ``make tile-final THREADS=8`` from the top's floorplan, commit
+0963ff8, on the views of partition route 3 (port_route_budgets). A trial of
+the same floorplan and tree on the views of partition route 2 ran ahead of
+it on a copy of the checkout, and was stopped in the routing stage once it
+had shown the figures quoted from it below. Route 2's routing stage was
+restarted four times (section 4): after its hold repair on the first global
+routes had spent 12 minutes on link inputs that it cannot mend; after the
+detailed router had not converged in three passes; and twice more after
+hold repair, with those inputs left out, had still not ended.
 
 2 Cause
 =======
+
+2.1 Route 1
+-----------
 
 Global routing of the top ends with overflow on every run. The overflow sits
 on M6, which carries the top's horizontal wires over the partitions, whose
@@ -41,42 +55,124 @@ access.
    [ERROR DRT-0073] No access point for u_port_w/cfg_add_phase (are_port).
    [ERROR DRT-0073] No access point for u_port_s/cfg_add_phase (are_port).
 
-Both pins are the same M3 pin of the inner strip, 0.018 um wide, on the two
-copies that are mirrored about a vertical axis (R180 and MY). The other
-pins of those copies found access points, and the cause was not found in
-this run. The partition is 106.11 um wide, which is not a whole number of
-M3 pitches (2,947.5), so the floorplan's on-track placement of the mirrored
-copies is the first suspect.
+2.2 Pin access
+--------------
+
+The partition's pins lie on its own M3 (36 nm pitch, offset 9 nm) and M5
+(48 nm, offset 12 nm) tracks. A copy mirrored in x (MY, R180) puts a pin at
+origin + width - position, and no origin puts both grids on the top's tracks
+then, since the two offsets differ by a quarter of 12 nm. The floorplan had
+put the M5 pins on track, and the 18 nm M3 pins stood 6 nm off. The router's
+pin access, run alone on the floorplan with the cells taken out, reproduced
+DRT-0073 on the same two pins in a minute. Moving the two copies by +6 and
+-6 nm (their M3 phases differ by 12 nm) cleared it; moving both the same
+way cleared one copy and not the other.
+
+2.3 Global-route capacity over the partitions
+---------------------------------------------
+
+Resources reported by the global router on the top's floorplan with its
+grid, the cells taken out: M6 offers 2,172,029 gcell-edge tracks without
+the partitions and 1,526,892 with them, while M7 offers 2,064,235 either
+way. Over a partition, where M6 is the lowest layer left to the top, the
+router counts about half of M6's tracks (capacity 4 at a 0.57 um gcell,
+against 8 to 9 tracks). The cause inside the router was not traced; the
+figures fit its rule of halving a layer's resources in gcells that only fat
+vias reach, which arises over macros. Most overflowing edges are such M6
+edges over the partitions, so the overflow there is an upper bound for the
+detailed router. The
+M6 and M7 straps over the partitions cover 5.76 um and 10.88 um of a
+partition's 106.11 um.
+
+2.4 Partition feed and link inputs
+----------------------------------
+
+The partition registers are placed at the top's mean arrival by their feed
+buffers, with the partition's insertion taken from its view's clock-tree
+path (164.7 ps late at SS for route 3, which the partition's mean arrival
+without a driving cell, 155.0 ps, confirms). Hold at a link input compares
+the reference register's early arrival with the partition pin's late
+arrival and the view's hold time, so the 5% derate on the whole tree counts
+on both sides, with no common-path credit across the input delay's
+reference pin.
+
+.. code-block:: text
+
+   lnk_n_rx_flit[133] -> u_port_n/rx_flit[133], SS, after the tree
+     453.8  reference register, early      409.7  u_port_n/clk, late
+       4.4  port to pin                    154.5  view hold time
+   -114.0   slack (VIOLATED)
+
+The u_port_n feed landed 27 ps late (397.5 ps against 370.4 ps), and the
+view's hold time on some link bits rose from 127 ps (route 2) to 143 ps
+(route 3) where the partition's -45 ps minimum added no delay cell.
 
 3 Fix
 =====
 
-Not made in this run. The next runs need, in this order:
+Made for route 2:
 
-- the cause of the two pins without an access point, and a floorplan check
-  that every partition pin of every copy has one (pin_access at the top's
-  floorplan);
-- fewer wires over the partitions on M6, by capacity held back on M2 to M5
-  in the channels or a partition abstract that leaves M5 open where the
-  partition has no M5 wiring;
-- repair ahead of global routing at the top, since repair on congested
-  global routes does not finish.
+- The mirrored copies put their M3 pins on track and their 24 nm M5 pins
+  6 nm off. The floorplan stage runs the router's pin access on the
+  partitions and stops on a pin without access.
+  ``make check-pin-access-test`` sees it pass the copies as placed and stop
+  on copies moved back (PASS).
+- Setup is repaired 20 ps past zero at the clock tree.
+- The routing stage repairs slews (kept 15% under the limits) and setup (on
+  half of the failing endpoints) on the first global routes, with the clock
+  gates released and the clock nets held for electrical repair, then
+  legalizes and routes again from scratch, since repair inside incremental
+  global routing did not finish. Hold is not repaired there (section 4).
+- The detailed router is bounded to three passes.
+
+Not made: the global router's overflow is passed on to the detailed router;
+the link-input hold needs more than the partition's budget provides
+(section 2.4).
 
 4 Result
 ========
 
-The table gives the figures at SS for setup and FF for hold on global-route
-parasitics.
+The table gives the figures at SS for setup and FF for hold (SS where
+marked), on the parasitics of each step.
 
-================================ ================ ================
-Figure                           30 rounds        8 rounds
-================================ ================ ================
-Global-route time (min)          27.0             3.5
-Overflow, total                  3,521            4,263
-Setup WNS (ps)                   -734.2           -73.0
-Hold WNS (ps)                    -423.6           -59.4
-Detailed route                   not reached      DRT-0073 in pin access
-================================ ================ ================
+================================ ================ ================ ================
+Figure                           Route 1, 8 rnd.  Route 2 trial    Route 2
+================================ ================ ================ ================
+Pin access                       DRT-0073 (2)     clean            clean
+Setup after the tree (ps)        -35.2            +1.2             +12.2
+Hold after the tree (ps)         -64.5            -67.1            -114.7
+Overflow, first global route     4,263            4,084            3,982
+Setup on first global routes     -73.0            -88.3            -79.1
+Slew misses on first routes      n/r              374              287
+Overflow, second global route    n/r              n/r              4,232
+Setup on second global routes    n/r              n/r              -92.4
+Hold on second global routes     n/r              n/r              -131.0
+Detailed route                   not reached      stopped          see 4.1
+================================ ================ ================ ================
 
-No routed top, GDS, whole-tile timing, flat insertion and skew, or top IR
-drop exists yet, and the top's sign-off run was not made.
+Repair on the first global routes met setup on them, but the second global
+routing detoured other nets, and setup fell back to -92.4 ps. The worst hold
+misses are on the top's ports wired straight to partition pins (the link
+inputs, and ``scan_in`` into the partitions with ``scan_en`` free), which
+the top holds untouched.
+
+4.1 Restarts of the routing stage
+---------------------------------
+
+================================= =============================================
+Attempt                           Outcome
+================================= =============================================
+1, hold repair on every endpoint  919 endpoints at 3 s an iteration, worst on
+                                  the link inputs; stopped after 12 minutes
+2, link inputs left out           repair ended after 35 minutes (TNS -11,840
+                                  to -627 ps, worst -71.7 ps on scan_in of
+                                  u_port_n); the detailed router's passes
+                                  read 66,154, 43,411 and 43,223 violations
+                                  at 10 to 15 minutes each; stopped in pass 4
+3, all straight inputs left out   624 inputs left out, 647 misses remained at
+                                  5 s an iteration; stopped after 5 minutes
+4, repair bounded                 ``-max_iterations 100`` did not bound it:
+                                  220 iterations in 10 minutes; stopped
+5, no hold repair on the routes   this run, three detailed-routing passes
+================================= =============================================
+

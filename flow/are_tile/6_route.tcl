@@ -92,14 +92,13 @@ foreach net $held_clock_nets {
 puts "route: [llength $released_gates] clock gates released and [llength $held_clock_nets] clock nets held for electrical repair"
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $route_repair_tns_pct -verbose
-# The link inputs run straight to the partition pins on nets that the top
-# leaves untouched, so hold repair cannot mend them, and with them among its
-# endpoints it spent three seconds an iteration on 919 endpoints. They are
-# left out of this session's hold repair only.
-set link_inputs [get_ports -filter "direction == input" lnk_*]
-set_false_path -hold -from $link_inputs
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
-unset_path_exceptions -hold -from $link_inputs
+# Hold is not repaired on the first global routes. The inputs wired straight
+# to partition pins (the link inputs, and scan_in into the partitions' chains)
+# run on nets that the top leaves untouched, so repair cannot mend them; with
+# them left out, the other 647 misses still took about 5 seconds an iteration,
+# and the repair had not ended after 10 minutes and 220 iterations, bounded
+# or not (route 2). The clock-tree stage repaired hold on the placement's
+# wires, and the ECO swaps threshold voltages on the extracted result.
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]

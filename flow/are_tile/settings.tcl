@@ -178,7 +178,11 @@ set route_adjustments {
   M7 0.0
 }
 set route_rip_up_rounds    8
-set route_end_iterations   12
+
+# Detailed routing passes. Over the congested global routes the top's
+# violations went 66,154, 43,411 and 43,223 over the first three passes, at
+# 10 to 15 minutes each, and did not converge (tile_route, route 2).
+set route_end_iterations   3
 set extraction_rules       rcx_patterns.rules
 
 # -----------------------------------------------------------------------------

@@ -23,22 +23,22 @@ Status).
 
 Each figure names the run record in `runs/` and the commit that made it.
 The partition's routed figures come from its recorded sign-off run
-(`runs/signoff.csv`, record port_route_eco).
+(`runs/signoff.csv`, record port_route_budgets).
 
 | target | limit | measured | run (record) | commit |
 |---|---|---|---|---|
 | Sustained payload received, with ingest | at least 506.9 Gb/s | 543.6 Gb/s | `+test=workload` (bench_workload_throughput) | 58aad43 |
 | Sustained payload sent | at least 506.9 Gb/s | 542.7 Gb/s | `+test=workload` | 58aad43 |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 | `signoff` bench, gatesim (port_route_eco) | 808a6d6 |
+| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 | `signoff` bench, gatesim (port_route_budgets) | 3b5b06b |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants`, in CI | 808a6d6 |
 | Coverage (lines / branches) | 90% / 90% | tile 99.6% / 99.2%; partition 99.2% / 98.5% | `signoff --only coverage`, in CI | 808a6d6 |
-| Setup at SS, partition, routed | 0 ps | -9.6 ps on 130 stream inputs | port_route_eco | 808a6d6 |
-| Hold at FF and TT, partition, routed | 0 ps | -5.7 ps (48 endpoints) and -1.7 ps (5) | port_route_eco | 808a6d6 |
-| Slew, partition | at most 320 ps | 341 ps at SS on scan-enable loads | port_route_eco | 808a6d6 |
-| Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_eco | 808a6d6 |
-| Static IR drop, partition share | at most 1% | 0.311% | port_route_eco | 808a6d6 |
-| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 254 ps / 58 ps at SS, 155 ps / 38 ps at FF | `make clock-tree-check FLAT_DESIGN=are_port` | 808a6d6 |
+| Setup at SS, partition, routed | 0 ps | -2.3 ps on 1 turned-sum input | port_route_budgets | 3b5b06b |
+| Hold at FF, TT and SS, partition, routed | 0 ps | -11.7 ps (124 endpoints), -8.5 ps (30), -4.7 ps (6), on the turn inputs | port_route_budgets | 3b5b06b |
+| Slew, partition | at most 320 ps | 335 ps at FF on 16 loads of one data net; SS and TT pass | port_route_budgets | 3b5b06b |
+| Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets | 3b5b06b |
+| Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets | 3b5b06b |
+| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF | `make clock-tree-check FLAT_DESIGN=are_port` | 3b5b06b |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | not measured: the top is not routed; top registers within 60 ps at SS after the tree | tile_clock_tree | 83006b5 |
 | Static IR drop, top share | at most 2% | not measured on a routed top; 12% with estimated power on the placed top | `make check-ir-split` (estimate) | 28af168 |
 | SLVT share of cells | at most 28% | partition 6.1% routed; top 4.1% after its clock tree | stage reports | 808a6d6 |
@@ -64,27 +64,29 @@ and skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The partition misses setup by 9.6 ps and hold by 5.7 ps on its stream
-  inputs. The locked stream budgets (735 ps in, 0 ps hold) leave about
-  35 ps between SS setup and FF hold once 5% OCV applies to both branches of
-  the 220 ps tree. Slew on the scan-enable loads is 341 ps against 320. Both
-  need a change ahead of detailed routing, because a routed ECO that inserts
-  cells made the detailed router start over for every net, so the ECO stage
-  only swaps threshold voltages.
-- The top's link inputs run straight into the partitions, so the top's port
-  budgets reach the partition registers through both trees; with 5% OCV on
-  both, the placed and clock-tree top misses hold by about 65 to 85 ps at
-  every link input. The fix is a negative minimum input delay on the
-  partition's link inputs, which its budget allows, and a new partition run.
-- The top's clock tree lies within 60 ps at SS after its early branches are
-  trimmed, but one partition feed landed 45 ps early.
-- The top does not route yet. Global routing leaves 3,521 to 4,263
-  overflowing gcell edges, mostly on M6 over the partitions and at two
-  channel corners. Repair on the congested global routes did not finish in
-  50 minutes, and detailed routing stopped with no access point for
-  `cfg_add_phase` on the two copies mirrored about a vertical axis
-  (runs/tile_route.rst). Whole-tile insertion and skew, flat timing, the
-  top's IR drop, its GDS and its full sign-off run wait for a routed top.
+- The partition (route 3, runs/port_route_budgets.rst) misses setup by
+  2.3 ps on one turned-sum input and hold by up to 11.7 ps at FF on the turn
+  inputs (`turn_in_data`, `turn_credit_in`), whose window (735 ps, 0 ps) is
+  as narrow as the forward stream's was before its budget moved toward the
+  top; the turned-sum path has no setup room on the top to give. Slew reads
+  335 ps at FF against 320 on 16 loads of one data net. The routed ECO only
+  swaps threshold voltages, because an ECO that inserted cells made the
+  detailed router start over for every net.
+- The top's link inputs, wired straight to the partition pins, miss hold by
+  up to 114 ps at SS and 73.5 ps at FF after the top's tree, although the
+  partition now carries a -45 ps minimum on them: hold compares the top's
+  reference register early with the partition's pin late through both
+  trees, and one partition feed landed 27 ps late (runs/tile_route.rst,
+  section 2.4). The same holds for the top's `scan_in` ports into the
+  partitions' chains in shift.
+- The top routes with overflow. The global router reports about 4,000
+  overflowing gcell edges, mostly on M6 over the partitions, where it counts
+  half of M6's tracks; the detailed router's violations went 66,154, 43,411
+  and 43,223 over its first three passes, at 10 to 15 minutes each, and did
+  not converge. The routing stage is bounded to three passes and does not
+  repair hold on the global routes, whose repair did not end
+  (runs/tile_route.rst). Pin access is clean since the mirrored copies put
+  their M3 pins on track.
 - The design is larger than planned: about 29,200 routed cells per partition
   against 20,000 planned, and about 35,900 at the top against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
@@ -108,10 +110,11 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (about 10 minutes on 15 cores) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top does not route yet) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's routing is bounded to three detailed-routing passes and ends with violations) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make check-floorplan check-xprop check-slvt check-scan check-scan-tile` | the project's own checks, each with a `-test` target that must fail |
+| `make check-pin-access-test` | the floorplan's pin-access check on the top, seen to pass the placed partition copies and to stop on copies moved off track |
 | `make flat-timing clock-tree-check check-ir-split` | flat timing, flat insertion and skew, and the IR-drop split over both levels |
 
 Required tools: the installed `signoff` command (the project's sign-off,
