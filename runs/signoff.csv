@@ -19,3 +19,24 @@ are_port,setup_slack_ns,-0.00228
 are_port,synth_cells,25209
 are_port,timed_endpoints,30842
 are_port,wire_length_um,219051
+are_tile,bench_cycles,4367
+are_tile,bench_forward_latency_cycles,12
+are_tile,bench_ingest_beats_per_cycle,0.78
+are_tile,bench_ingest_stall_cycles,179
+are_tile,bench_rx_credit_wait_cycles,264
+are_tile,bench_rx_payload_gbps,543.6
+are_tile,bench_tx_credits_in_use,7.71
+are_tile,bench_tx_payload_gbps,542.7
+are_tile,cell_area_um2,5093.3
+are_tile,core_area_um2,83463.2
+are_tile,die_area_um2,84715.9
+are_tile,excepted_endpoints,412
+are_tile,exceptions,14
+are_tile,hold_slack_ns,-0.117104
+are_tile,max_delays_ns,10.909
+are_tile,period_ns,0.909
+are_tile,power_mw,220.424
+are_tile,setup_slack_ns,-0.111054
+are_tile,synth_cells,25179
+are_tile,timed_endpoints,30688
+are_tile,wire_length_um,1.04686e+06

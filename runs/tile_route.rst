@@ -123,7 +123,8 @@ Made for route 2:
   gates released and the clock nets held for electrical repair, then
   legalizes and routes again from scratch, since repair inside incremental
   global routing did not finish. Hold is not repaired there (section 4).
-- The detailed router is bounded to three passes.
+- The detailed router ends after its pass 3 (``-droute_end_iter 3``, four
+  passes counting pass 0).
 
 Not made: the global router's overflow is passed on to the detailed router;
 the link-input hold needs more than the partition's budget provides
@@ -144,14 +145,33 @@ Hold after the tree (ps)         -64.5            -67.1            -114.7
 Overflow, first global route     4,263            4,084            3,982
 Setup on first global routes     -73.0            -88.3            -79.1
 Slew misses on first routes      n/r              374              287
-Overflow, second global route    n/r              n/r              4,232
-Setup on second global routes    n/r              n/r              -92.4
-Hold on second global routes     n/r              n/r              -131.0
-Detailed route                   not reached      stopped          see 4.1
+Overflow, second global route    n/r              n/r              4,129
+Setup on second global routes    n/r              n/r              -48.5
+Hold on second global routes     n/r              n/r              -112.9
+Detailed route                   not reached      stopped          31,437 left
 ================================ ================ ================ ================
 
+The routed top (attempt 5 of section 4.1) then went through the ECO and the
+final stage to its database, GDS and SPEF. On the extracted result, read for
+each corner as sign-off does:
+
+=================================== =================== ====================
+Figure                              Before the ECO      After the ECO
+=================================== =================== ====================
+Setup at SS (ps)                    -213.5 (TNS -22,071) -111.1 (TNS -777.3)
+Hold (ps)                           -126.3              -126.6
+Threshold-voltage swaps             n/a                 1,249 hold, 506 setup, 244 slew
+Cells (fill aside), SLVT share      36,137, 4.1%        36,137, 5.1%
+Detailed-route violations           31,437              31,437
+=================================== =================== ====================
+
+The layout picture is ``are_tile_final.png``: the top's M6 (horizontal) and
+M7 (vertical) wires cover the partitions, most densely over u_port_w,
+u_port_s and u_port_e.
+
 Repair on the first global routes met setup on them, but the second global
-routing detoured other nets, and setup fell back to -92.4 ps. The worst hold
+routing detoured other nets, and setup fell back to -48.5 ps (-92.4 ps in
+attempt 2 of section 4.1, whose repair differed). The worst hold
 misses are on the top's ports wired straight to partition pins (the link
 inputs, and ``scan_in`` into the partitions with ``scan_en`` free), which
 the top holds untouched.
@@ -173,6 +193,79 @@ Attempt                           Outcome
                                   5 s an iteration; stopped after 5 minutes
 4, repair bounded                 ``-max_iterations 100`` did not bound it:
                                   220 iterations in 10 minutes; stopped
-5, no hold repair on the routes   this run, three detailed-routing passes
+5, no hold repair on the routes   this run: the router's passes 0 to 3 read
+                                  61,735, 41,241, 40,855 and 31,437
+                                  violations (about 50 minutes in all)
 ================================= =============================================
 
+
+5 Sign-off and own checks
+=========================
+
+``signoff run signoff/are_tile.toml --record`` on the final top of route 2,
+with the partition of route 3, then ``make flat-timing``,
+``make clock-tree-check``, ``make check-ir-split`` and
+``make check-pin-access-test``. The sign-off
+run's verdicts as the tool printed them:
+
+.. code-block:: text
+
+   PASS  lock, size, equiv, bench, design, coverage, placement, gatesim,
+         grid, parasitics, macros, corners, power, mutants, exceptions,
+         constrained, sdc
+   FAIL  structure    constant_output: 115 constant outputs not listed
+                      (tm_out_data[128] to [242])
+   FAIL  crossings    98 crossings with no [[crossing]] entry (lane_control,
+                      lane_pass, load_request, load_acknowledge registers)
+   FAIL  electrical   slew/func/SS: 295 pins over; worst
+                      clkbuf_feed_u_staging_u_bank_g1_b1_hi_u_macro/A 0.502 ns
+   FAIL  slack        setup/func/SS: -0.11105 ns, 25 endpoints;
+                      hold/func/SS: -0.1171 ns at lnk_n_rx_flit[133];
+                      hold/func/FF: -0.087328 ns, 749 endpoints
+   FAIL  ir           drop/VDD: 6.0689 % (at most 2); drop/VSS: 5.817 %
+   FAIL  lvs          shorts: 302 shorts
+   FAIL  rtl          macros: 4 of 3688 macro inputs differ from the RTL:
+                      pb_rd_req_address[7] of each copy
+   FAIL  clocks       slew/func/TT: 340.31 ps (at most 60), 419 of 5392 pins;
+                      port_skew/func/FF: 0.053915 ns (at most 0.04545)
+   FAIL  routing      4 of 42 items passed (end-of-line keep-out on M2 and
+                      M3, cut spacing and cut shorts on V2 to V6)
+   FAIL  drc          3 of 19 items passed (M4.AUX.3: 392, M4.S.1: 414, ...)
+   OPEN  levels       are_port: build/signoff/are_port/report.json says OPEN
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL are_tile (not signed off): 18 passed; failed: rtl, structure,
+         crossings, routing, ir, drc, lvs, slack, clocks, electrical; open: levels
+
+The structure and crossings failures were in the sign-off configuration:
+the response bits 242 to 128 read as zero by the interface (ARE Tile
+Interface, section 6.2) and were not listed, and the ring crossings were
+listed by signal names where the layout's netlist has register names. Both
+entries were corrected after the run, and
+``signoff run signoff/are_tile.toml --only structure,crossings`` then read
+``PASS structure 7 of 7`` and ``PASS crossings 6 of 6`` on the same final
+top.
+
+Own checks on the final databases:
+
+.. code-block:: text
+
+   FAIL flat_timing are_tile func  SS setup WNS -120.9 ps  TNS -28056.6 ps  707 endpoints
+   FAIL flat_timing are_tile func  SS hold  WNS  -26.7 ps  TNS   -197.8 ps   17 endpoints
+   PASS flat_timing are_tile func  FF setup WNS  108.0 ps
+   FAIL flat_timing are_tile func  FF hold  WNS  -87.3 ps  TNS -18289.1 ps  543 endpoints
+   PASS flat_timing are_tile shift SS setup, shift FF setup; hold as in func
+   FAIL clock_tree are_tile func SS clk_core insertion 720.6 ps  skew 186.1 ps  34774 sinks
+   FAIL clock_tree are_tile func TT clk_core insertion 553.2 ps  skew 142.0 ps
+   FAIL clock_tree are_tile func FF clk_core insertion 477.6 ps  skew 137.3 ps
+   PASS clock_tree are_tile clk_ring at SS, TT and FF (122.4 ps, 17.0 ps at SS)
+   PASS pin access test: the check passes the placed copies and stops on the off-track ones
+   FAIL sum  VDD 4.383 % of 0.70 V, limit 3.0 %   (top 4.383 %, partition fed as u_port_e 0.534 %)
+   FAIL sum  VSS 4.053 % of 0.70 V, limit 3.0 %   (top 4.053 %, partition 0.535 %)
+
+Flat timing reads hold at SS far better than the top's run on the partition
+views does (-26.7 ps against -117 ps at the link inputs), and finds more
+setup misses (707 endpoints at SS against 25). Neither difference was traced
+to its paths.
+
+The run recorded the tile's power as 220.4 mW at TT for the workload; it is
+an estimate, since the SRAMs have a typical view only.

@@ -39,12 +39,15 @@ The partition's routed figures come from its recorded sign-off run
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets | 3b5b06b |
 | Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets | 3b5b06b |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF | `make clock-tree-check FLAT_DESIGN=are_port` | 3b5b06b |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | not measured: the top is not routed; top registers within 60 ps at SS after the tree | tile_clock_tree | 83006b5 |
-| Static IR drop, top share | at most 2% | not measured on a routed top; 12% with estimated power on the placed top | `make check-ir-split` (estimate) | 28af168 |
-| SLVT share of cells | at most 28% | partition 6.1% routed; top 4.1% after its clock tree | stage reports | 808a6d6 |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | b57922d |
+| Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | b57922d |
+| Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | b57922d |
+| SLVT share of cells | at most 28% | partition 6.0% routed; top 5.1% after its ECO | stage reports (port_route_budgets, tile_route) | b57922d |
+| Setup / hold, top, routed | 0 ps | -111.1 ps (TNS -777.3 ps) at SS / -126.6 ps, on the extracted top with the partition views, after the ECO (the flow's report; no sign-off run yet) | tile_route | b57922d |
+| Routing, top | clean | 31,437 detailed-route violations after pass 3; 4,129 overflowing global-route edges | tile_route | b57922d |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
-| Placed instances | about 97,000 | about 152,700 cells after routing (4 x 29,190 + about 35,900) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | 808a6d6 |
+| Placed instances | about 97,000 | 154,505 cells after routing (4 x 29,592 + 36,137) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | b57922d |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist; tile 40 of 40 (34,884 flops) on the top after its clock tree with the routed partition | `make check-scan-final check-scan-tile` | 83006b5 |
 
@@ -58,7 +61,8 @@ table; the protocol models (`make model`); the full RTL at both levels and
 its testbench, with mutants and coverage above their bars and in CI; the
 memory release; constraints for `func` and `shift` at both levels; scan at
 both levels (40 chains); the partition through routing, ECO, GDS, views and
-a full sign-off run; the own checks (floorplan and scan targets, four-state
+a full sign-off run; the top through routing, ECO and GDS with a full
+sign-off run, which fails; the own checks (floorplan and scan targets, four-state
 reset, SLVT share, scan shift at both levels, flat timing, flat insertion
 and skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
@@ -79,14 +83,26 @@ Open, each listed with its figure in `signoff/pending`:
   trees, and one partition feed landed 27 ps late (runs/tile_route.rst,
   section 2.4). The same holds for the top's `scan_in` ports into the
   partitions' chains in shift.
-- The top routes with overflow. The global router reports about 4,000
-  overflowing gcell edges, mostly on M6 over the partitions, where it counts
-  half of M6's tracks; the detailed router's violations went 66,154, 43,411
-  and 43,223 over its first three passes, at 10 to 15 minutes each, and did
-  not converge. The routing stage is bounded to three passes and does not
-  repair hold on the global routes, whose repair did not end
-  (runs/tile_route.rst). Pin access is clean since the mirrored copies put
-  their M3 pins on track.
+- The top is routed to its final database, GDS and SPEF, but not clean.
+  The global router reports about 4,100 overflowing gcell edges, mostly on
+  M6 over the partitions, where it counts half of M6's tracks; the detailed
+  router's violations went 61,735, 41,241, 40,855 and 31,437 over passes 0
+  to 3, and the stage ends after pass 3. Hold is not repaired on the global
+  routes, whose repair did not end (runs/tile_route.rst). Pin access is
+  clean since the mirrored copies put their M3 pins on track.
+- The top's sign-off run (recorded, `runs/signoff.csv`) fails routing (38
+  of 42 rule items), LVS (302 shorts from the routing violations), slack
+  (setup -111 ps at SS; hold -117 ps at SS on the link inputs and -87 ps at
+  FF on 749 endpoints), electrical (slews up to 502 ps at the staging
+  macros' clock feeds), clocks (clock-pin slew 340 ps at TT, port skew
+  54 ps), IR drop (6.07% against 2%), DRC (16 of 19 judged rules) and rtl
+  (`pb_rd_req_address[7]` of each copy, not yet traced); its level check is
+  open with the partition's run. Its structure and crossings items failed on
+  names in the sign-off configuration (register names of the ring
+  crossings, and the response bits that read as zero), which were then
+  corrected and pass in a run of those checks alone.
+- Whole-tile insertion is 720.6 ps and skew 186.1 ps at SS against 600 and
+  100 ps; flat timing reads setup -120.9 ps at SS and hold -87.3 ps at FF.
 - The design is larger than planned: about 29,200 routed cells per partition
   against 20,000 planned, and about 35,900 at the top against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
@@ -110,7 +126,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (about 10 minutes on 15 cores) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's routing is bounded to three detailed-routing passes and ends with violations) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 3 with violations) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make check-floorplan check-xprop check-slvt check-scan check-scan-tile` | the project's own checks, each with a `-test` target that must fail |
