@@ -77,8 +77,10 @@ Open, each listed with its figure in `signoff/pending`:
   swaps threshold voltages, because an ECO that inserted cells made the
   detailed router start over for every net.
 - The top's link inputs, wired straight to the partition pins, miss hold by
-  up to 114 ps at SS and 73.5 ps at FF after the top's tree, although the
-  partition now carries a -45 ps minimum on them: hold compares the top's
+  up to 114 ps at SS and 73.5 ps at FF after the top's tree on the partition
+  views (117 ps at SS in the top's sign-off run; flat timing reads 26.7 ps
+  at SS), although the partition now carries a -45 ps minimum on them: hold
+  compares the top's
   reference register early with the partition's pin late through both
   trees, and one partition feed landed 27 ps late (runs/tile_route.rst,
   section 2.4). The same holds for the top's `scan_in` ports into the
@@ -103,8 +105,8 @@ Open, each listed with its figure in `signoff/pending`:
   corrected and pass in a run of those checks alone.
 - Whole-tile insertion is 720.6 ps and skew 186.1 ps at SS against 600 and
   100 ps; flat timing reads setup -120.9 ps at SS and hold -87.3 ps at FF.
-- The design is larger than planned: about 29,200 routed cells per partition
-  against 20,000 planned, and about 35,900 at the top against 17,000, with
+- The design is larger than planned: 29,592 routed cells per partition
+  against 20,000 planned, and 36,137 at the top against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 31.8%, because the pinwheel of 106.11 um
   partitions sets the 291.06 um die.
