@@ -34,8 +34,8 @@ tile, route, 8 rounds      b093194 are_tile  groute    -73.0      -3,799.9  -59.
 tile, route 2, trial       trial   are_tile  groute    -88.3      -2,932.2  -54.1        4,084  58,578           tile_route
 tile, route 2, tree        0963ff8 are_tile  cts       +12.2      0.0       -114.7       n/r    58,635           tile_route
 tile, route 2, 2nd groute  trial   are_tile  groute    -92.4      -566.4    -131.0       4,232  58,886           tile_route
-tile, route 2 with ECO     b57922d are_tile  eco       -111.1     -777.3    -126.6       31,437 58,706           tile_route
-tile, route 2 sign-off     b57922d are_tile  sign-off  -111.1     -788.6    -117.1       31,437 58,706           tile_route
+tile, route 2 with ECO     c071213 are_tile  eco       -111.1     -777.3    -126.6       31,437 58,706           tile_route
+tile, route 2 sign-off     c071213 are_tile  sign-off  -111.1     -788.6    -117.1       31,437 58,706           tile_route
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -39,15 +39,15 @@ The partition's routed figures come from its recorded sign-off run
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets | 3b5b06b |
 | Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets | 3b5b06b |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF | `make clock-tree-check FLAT_DESIGN=are_port` | 3b5b06b |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | b57922d |
-| Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | b57922d |
-| Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | b57922d |
-| SLVT share of cells | at most 28% | partition 6.0% routed; top 5.1% after its ECO | stage reports (port_route_budgets, tile_route) | b57922d |
-| Setup / hold, top, routed | 0 ps | -111.1 ps (TNS -777.3 ps) at SS / -126.6 ps, on the extracted top with the partition views, after the ECO (the flow's report; no sign-off run yet) | tile_route | b57922d |
-| Routing, top | clean | 31,437 detailed-route violations after pass 3; 4,129 overflowing global-route edges | tile_route | b57922d |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | c071213 |
+| Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | c071213 |
+| Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
+| SLVT share of cells | at most 28% | partition 6.0% routed; top 5.1% after its ECO | stage reports (port_route_budgets, tile_route) | c071213 |
+| Setup / hold, top, routed | 0 ps | -111.1 ps (TNS -777.3 ps) at SS / -126.6 ps, on the extracted top with the partition views, after the ECO (the flow's report; no sign-off run yet) | tile_route | c071213 |
+| Routing, top | clean | 31,437 detailed-route violations after pass 3; 4,129 overflowing global-route edges | tile_route | c071213 |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
-| Placed instances | about 97,000 | 154,505 cells after routing (4 x 29,592 + 36,137) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | b57922d |
+| Placed instances | about 97,000 | 154,505 cells after routing (4 x 29,592 + 36,137) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | c071213 |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist; tile 40 of 40 (34,884 flops) on the top after its clock tree with the routed partition | `make check-scan-final check-scan-tile` | 83006b5 |
 
