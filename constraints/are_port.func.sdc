@@ -104,6 +104,20 @@ set_input_delay  {*}$core -min 0   $stream_in
 set fwd_in [get_ports -filter "direction == input" fwd_*]
 set_input_delay  {*}$core -max 700 $fwd_in
 set_input_delay  {*}$core -min 30  $fwd_in
+
+# The turned sums and the stream credits enter the same way, from another
+# partition's output register through the switch straight into input
+# registers here. After route 3 they
+# missed hold by up to 11.7 ps at FF (124 endpoints, turn_in_data and
+# turn_credit_in), and turn_in_data setup by 2.3 ps at SS. On the top every
+# stream input had at least 57.7 ps of hold slack at FF against this
+# partition's view (turn_in_data and turn_credit_in, route 2's tree on
+# placement parasitics), while turn_in_data had only 23.0 ps of setup slack at
+# SS. Their minimum therefore moves 30 ps toward the top, as the forward
+# stream's did, and their maximum stays. The top's timing and flat timing
+# check the whole path.
+set stream_rest [get_ports -filter "direction == input" {turn_* result_*}]
+set_input_delay  {*}$core -min 30  $stream_rest
 set_output_delay {*}$core -max 670 $stream_out
 set_output_delay {*}$core -min 0   $stream_out
 

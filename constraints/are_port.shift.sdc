@@ -65,7 +65,7 @@ set_input_delay  {*}$core -min 0    $inputs
 set_output_delay {*}$core -max 4300 $outputs
 set_output_delay {*}$core -min 0    $outputs
 
-# The forward stream comes from another partition's output register through
-# the switch in this mode as in func, so it keeps the functional minimum of
-# 30 ps (see the functional constraints).
-set_input_delay  {*}$core -min 30   [get_ports -filter "direction == input" fwd_*]
+# The stream inputs come from another partition's output register through
+# the switch in this mode as in func, so they keep the functional minimum of 30 ps (see the functional
+# constraints).
+set_input_delay  {*}$core -min 30   [get_ports -filter "direction == input" {fwd_* turn_* result_*}]

@@ -236,6 +236,15 @@ tree on placement parasitics. The forward inputs therefore take 700 ps as
 their maximum and 30 ps as their minimum, in ``shift`` as in ``func``, which
 moves the window 35 ps toward the top on setup and 30 ps on hold. The top's
 timing and the flat timing check the whole path.
+
+The turned sums and the stream credits (``turn_in_*``, ``turn_credit_in``,
+``result_credit_in``) enter input registers the same way. After the
+partition's route 3 they missed hold by up to 11.7 ps at FF and
+``turn_in_data`` missed setup by 2.3 ps at SS. On the top, after route 2's
+tree on placement parasitics, every stream input had at least 57.7 ps of hold
+slack at FF against the partition's view, and ``turn_in_data`` had 23.0 ps of
+setup slack at SS. Their minimum is therefore 30 ps as well, in both modes,
+and their maximum stays at 735 ps.
 Their paths have no logic in the top and end at the same pins, so the
 stream's part bounds theirs.
 

@@ -127,9 +127,14 @@ module are_tm_out
     end
   end
 
+  // Results lie at 128 + context in each partial bank (ARE Tile Bank Map,
+  // section 2.1), so the address's top bit is a constant and only the context
+  // is registered.
+  assign pb_rd_req_address[7] = 1'b1;
+
   always_ff @(posedge clk) begin
     if (read_out_valid) begin
-      pb_rd_req_address <= {1'b1, request_context};
+      pb_rd_req_address[CONTEXT_BITS-1:0] <= request_context;
     end
   end
 

@@ -81,3 +81,44 @@ on 16 loads of one 45-load data net at FF. Sign-off read setup in ``shift``
 at +5.3 ns, and hold in ``shift`` equal to ``func`` once the shift
 constraints took the forward minimum as well. Power is an estimate: the two
 SRAMs have a typical view only.
+
+5 The turned sums' minimum
+==========================
+
+On the top, after route 2's tree on placement parasitics and against route
+3's views, every stream input of the partitions had at least 57.7 ps of hold
+slack at FF (``turn_in_data`` and ``turn_credit_in``), while ``turn_in_data``
+had 23.0 ps of setup slack at SS. The turned sums and the stream credits
+(``turn_in_*``, ``turn_credit_in``, ``result_credit_in``) therefore take a
+30 ps minimum in both modes, as the forward stream does, and keep their
+735 ps maximum (integration notes, section 3.4). The sign-off configuration
+states the same window.
+
+The ECO and final stages of route 3 then ran again on route 3's routed
+database, stages 1 to 6 held (``make -o`` for each), and sign-off ran on the
+result (not recorded; ``--out build/signoff/port_r3eco``):
+
+.. code-block:: text
+
+   eco: pass 1, 0 swaps for hold, 71 for setup
+   PASS  slack        setup/func/SS  +0.003659 ns, stream_op[0]_reg/QN to tx_flit[101]_reg/D
+                      hold/func/FF   +0.000857 ns, rx_flit[112] to u_rx.rx_flit_q[112]_reg/D
+                      hold/func/TT   +0.01069 ns;  hold/func/SS +0.009803 ns
+   OPEN  electrical   slew/func/FF: 15 pins over; worst _24725_/B 0.3344 ns (at most 0.32)
+   FAIL  sdc          input_delay/func: result_credit_in, turn_credit_in[0], ... [0.03, 0.735] ns
+                      against the mean clock arrival at SS (min at most 0, max at least 0.735)
+   SIGNOFF FAIL are_port (not signed off): 25 passed; failed: slack, sdc; open: electrical
+
+The slack item failed only on its pending row, which was removed. The sdc
+item read the new window against the configuration's older stream entry,
+which matched the same ports first; the new entries now stand ahead of it.
+
+The slew misses need buffers. A trial on the ECO's database repaired the net
+inside incremental global routing, with every existing cell locked, and
+routed the nets of the five new buffers again. The detailed router stopped
+in its first pass with DRT-1231 (no access point) on the scan-enable pins of
+two flops far from any change; with the 180 scan-enable nets routed again
+as well, it stopped in its third pass on the scan-input pins of two other
+flops (2,214, then 399 violations before the stop). The routed ECO was
+therefore not kept, and repair on the global routes keeps a wider slew
+margin instead (section 6).

@@ -36,6 +36,8 @@ tile, route 2, tree        0963ff8 are_tile  cts       +12.2      0.0       -114
 tile, route 2, 2nd groute  trial   are_tile  groute    -92.4      -566.4    -131.0       4,232  58,886           tile_route
 tile, route 2 with ECO     c071213 are_tile  eco       -111.1     -777.3    -126.6       31,437 58,706           tile_route
 tile, route 2 sign-off     c071213 are_tile  sign-off  -111.1     -788.6    -117.1       31,437 58,706           tile_route
+tile, pins spread A        trial   are_tile  place     -136.2     -9,260.3  -14.2        32     58,049           tile_pin_plan_trial
+tile, pins spread B        trial   are_tile  place     -70.2      -7,606.3  -14.0        14     58,038           tile_pin_plan_trial
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

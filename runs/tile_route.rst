@@ -269,3 +269,26 @@ to its paths.
 
 The run recorded the tile's power as 220.4 mW at TT for the workload; it is
 an estimate, since the SRAMs have a typical view only.
+
+6 The rtl item
+==============
+
+The rtl check found ``pb_rd_req_address[7]`` of each copy driven by a
+register in the RTL and by a constant in the layout. The top's read-back
+logic loaded ``{1'b1, request_context}`` into a register without a reset, so
+bit 7 is 1 from its first load on, and synthesis replaced that register with
+its constant. The RTL now drives the bit as the constant and registers only
+the context: results lie at 128 + c in each partial bank (ARE Tile Bank
+Map, section 2.1), so the top bit of a result read is always 1. The synthesized netlist of the final top already has the
+constant, so the layout was not rebuilt for this change.
+``signoff run signoff/are_tile.toml --only rtl,equiv`` on the same final
+top with the changed RTL then read:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  rtl          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row are_tile:rtl: remove the row
+
+and the pending row was removed. The proof still rests on random cycles for
+15 of 20,820 compare points (staging owner registers), as before.

@@ -75,6 +75,19 @@ name      = ["fwd_in_*"]
 modes     = ["shift"]
 input_ns  = [0.03, 4.3]
 
+# The turned sums and the stream credits: the minimum moves 30 ps toward the
+# top as the forward stream's did, since the top keeps at least 57.7 ps of
+# hold slack on them at FF (integration notes, section 3.4), in both modes.
+[[timing.port]]
+name      = ["turn_in_*", "turn_credit_in*", "result_credit_in*"]
+modes     = ["func"]
+input_ns  = [0.03, 0.735]
+
+[[timing.port]]
+name      = ["turn_in_*", "turn_credit_in*", "result_credit_in*"]
+modes     = ["shift"]
+input_ns  = [0.03, 4.3]
+
 [[timing.port]]
 name      = ["opd_req_*"]
 modes     = ["func"]

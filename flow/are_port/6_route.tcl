@@ -62,7 +62,7 @@ foreach net [$block getNets] {
     lappend held_clock_nets $net
   }
 }
-repair_design -slew_margin $repair_slew_margin_pct
+repair_design -slew_margin $route_slew_margin_pct
 foreach inst $released_gates {
   $inst setDoNotTouch 1
 }

@@ -110,6 +110,13 @@ set hold_buffer_percent    40
 # read 341 ps at SS against 320 after detailed routing (route 2).
 set repair_slew_margin_pct 15
 
+# On the global routes the margin is wider. Route 3 kept 15% there, and one
+# 45-load net then read 335 ps at FF against 320 after detailed routing, 23%
+# above its estimate, where the routed ECO cannot insert buffers: a trial
+# that buffered it on the routed database lost the pin access of untouched
+# scan pins in the detailed router (DRT-1231, port_route_budgets run).
+set route_slew_margin_pct  25
+
 # -----------------------------------------------------------------------------
 # 6 Routing
 # -----------------------------------------------------------------------------
