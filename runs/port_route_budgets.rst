@@ -122,3 +122,47 @@ as well, it stopped in its third pass on the scan-input pins of two other
 flops (2,214, then 399 violations before the stop). The routed ECO was
 therefore not kept, and repair on the global routes keeps a wider slew
 margin instead (section 6).
+
+6 Route 4
+=========
+
+Route 4 ran the partition's routing, ECO and final stages again on route 3's
+clock-tree database (stages 1 to 5 held with ``make -o``), with the stream
+minimum of section 5 and repair on the global routes keeping slews 25% under
+the limits (``route_slew_margin_pct``; placement keeps 15%), then wrote the
+views one corner a session and ran sign-off.
+
+================================== ===================== =====================
+Figure                             Route 3 with ECO      Route 4 with ECO
+================================== ===================== =====================
+Slew repair on the global routes   15% margin            25% margin, 114
+                                                         buffers on 86 nets
+Hold buffers on the global routes  n/r                   135
+Detailed-route passes, last count  5, 0 (40.8 min)       5, 0 (23.8 min, 12
+                                                         threads)
+ECO swaps                          82 hold, 61 setup     0 hold, 100 setup
+Cells after the ECO                29,592                29,658
+SLVT share                         6.0%                  6.2%
+Setup at SS (ps)                   -2.3 (1)              +2.1
+Hold at FF / TT / SS (ps)          -11.7 / -8.5 / -4.7   +1.7 / +12.2 / +9.0
+Slew over 320 ps                   16 pins at FF         none
+Static IR drop                     0.247%                0.247%
+Power at TT (mW, estimate)         28.7                  28.7
+================================== ===================== =====================
+
+The first sign-off run of route 4 (recorded) failed only on the pending row
+of the slew item, since nothing failed under it any more; the row was
+removed and sign-off ran again (recorded):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical, routing, drc, lvs, gatesim (20 of 20), equiv, rtl, sdc,
+         clocks, ir, power, crossings, structure, ... (27 checks)
+   SIGNOFF PASS are_port: 27 passed; not applicable: frozen, antenna, rebuilt,
+         levels, goals, faults, record
+
+The partition signs off. Its margins are thin: setup +2.1 ps at SS (turned
+sum pool read pointer to the bank's high half) and hold +1.7 ps at FF (link
+input ``rx_flit[112]``), and flat timing has read hold inside a block 4 to
+6 ps worse than the block alone.

@@ -26,6 +26,7 @@ tile, ingest and read box  5cd2014 are_tile  place     -24.2      -56.1     -19.
 port, route 1              3215df8 are_port  sign-off  -15.0      -223.0    -13.6        2      6,287            port_route_eco
 port, route 2 with ECO     808a6d6 are_port  sign-off  -9.6       -288.7    -5.7         0      6,224            port_route_eco
 port, route 3 with ECO     3b5b06b are_port  sign-off  -2.3       -2.3      -11.7        0      6,258            port_route_budgets
+port, route 4 with ECO     3bea532 are_port  sign-off  +2.1       0.0       +1.7         0      6,279            port_route_budgets
 tile, tree builder alone   trial   are_tile  cts       +0.1       0.0       +9.9         n/r    58,555           tile_clock_tree
 tile, trims, middle        trial   are_tile  cts       +0.1       0.0       -83.0        n/r    58,591           tile_clock_tree
 tile, trims, mean          83006b5 are_tile  cts       -35.2      -70.1     -64.5        n/r    58,628           tile_clock_tree

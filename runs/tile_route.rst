@@ -292,3 +292,43 @@ top with the changed RTL then read:
 
 and the pending row was removed. The proof still rests on random cycles for
 15 of 20,820 compare points (staging owner registers), as before.
+
+7 IR drop, read again
+=====================
+
+The voltages that the top's sign-off run wrote (``ir/VDD.voltage.csv`` of
+its output) hold one row for each partition copy and each staging macro, at
+the instance's centre: the four copies at 0.6575 to 0.6646 V (6.07% to
+5.06% of 0.7 V; u_port_e is the run's worst), the north-east staging macros
+down to 0.668 V (4.6%). Away from those
+rows the top's cells read at most 3.38% (a filler beside the north-east
+macros). Each block's current is thus
+drawn at one point of the grid in that analysis. Whether that point or the
+grid's resistance sets the figure was not traced; the grid above M7 and the
+bump feed are unchanged since.
+
+8 Sign-off with the partition of route 4
+========================================
+
+``signoff run signoff/are_tile.toml --record`` on the same final top of
+route 2, after the partition's route 4 had signed off and its views had been
+written again, with the RTL of section 6. The top's stages were not run
+again, and the own checks above (flat timing, insertion and skew, IR split)
+were not repeated with route 4's partition.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, crossings, bench, design, coverage,
+         placement, gatesim, grid, parasitics, corners, macros, power,
+         mutants, rtl (7 of 7), constrained, exceptions, sdc, levels, goals
+   OPEN  slack        setup/func/SS -0.11105 ns, 24 endpoints (staging queue
+                      to macro write data); hold/func/SS -0.1171 ns at
+                      lnk_n_rx_flit[133]; hold/func/FF -0.087328 ns, 746
+                      endpoints
+   OPEN  electrical, lvs, ir, clocks, routing (4 of 42), drc (2 of 19)
+   SIGNOFF OPEN are_tile (not signed off): 22 passed; open: routing, ir, drc,
+         lvs, slack, clocks, electrical
+
+Every failing item stands under its pending row; the level check passes
+now that the partition's run does. The figures of the failing items equal
+those of section 5 within a few endpoints.

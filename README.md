@@ -10,44 +10,44 @@ tracker, the 256-bit tile-memory ports and the configuration ring. The
 process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 `fakeram_256x64` macros: 12 in staging and two in each partition.
 
-The design is **not signed off**. The partition is routed to GDS and has a
-full sign-off run in which routing, DRC, LVS, IR drop and the gate-level
-runs pass, and setup, hold and slew miss by a few picoseconds. The top has
-scan and a clock tree; its global route overflows on M6 and its detailed
-route stopped in pin access, so it has no GDS and no sign-off run yet (see
-Status).
+The design is **not signed off**. The partition signs off: route 4
+reads SIGNOFF PASS in its recorded run (runs/port_route_budgets.rst). The top is routed to GDS with
+a recorded sign-off run that fails on routing, DRC, LVS, timing, clocks and
+IR drop. Its detailed routing does not converge around the partitions'
+inner pin strips, and a placement trial locates that cause in the
+partition's pin plan (runs/tile_pin_plan_trial.rst).
 
 ![Routed are_port](runs/are_port_final.png)
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit that made it.
-The partition's routed figures come from its recorded sign-off run
-(`runs/signoff.csv`, record port_route_budgets).
+The partition's routed figures come from its recorded sign-off run of
+route 4 (`runs/signoff.csv`, record port_route_budgets).
 
 | target | limit | measured | run (record) | commit |
 |---|---|---|---|---|
 | Sustained payload received, with ingest | at least 506.9 Gb/s | 543.6 Gb/s | `+test=workload` (bench_workload_throughput) | 58aad43 |
 | Sustained payload sent | at least 506.9 Gb/s | 542.7 Gb/s | `+test=workload` | 58aad43 |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 | `signoff` bench, gatesim (port_route_budgets) | 3b5b06b |
+| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 | `signoff` bench, gatesim (port_route_budgets) | 3bea532 |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants`, in CI | 808a6d6 |
 | Coverage (lines / branches) | 90% / 90% | tile 99.6% / 99.2%; partition 99.2% / 98.5% | `signoff --only coverage`, in CI | 808a6d6 |
-| Setup at SS, partition, routed | 0 ps | -2.3 ps on 1 turned-sum input | port_route_budgets | 3b5b06b |
-| Hold at FF, TT and SS, partition, routed | 0 ps | -11.7 ps (124 endpoints), -8.5 ps (30), -4.7 ps (6), on the turn inputs | port_route_budgets | 3b5b06b |
-| Slew, partition | at most 320 ps | 335 ps at FF on 16 loads of one data net; SS and TT pass | port_route_budgets | 3b5b06b |
-| Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets | 3b5b06b |
-| Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets | 3b5b06b |
+| Setup at SS, partition, routed | 0 ps | +2.1 ps | port_route_budgets, route 4 | 3bea532 |
+| Hold at FF, TT and SS, partition, routed | 0 ps | +1.7 ps, +12.2 ps, +9.0 ps | port_route_budgets, route 4 | 3bea532 |
+| Slew, partition | at most 320 ps | passes at every corner | port_route_budgets, route 4 | 3bea532 |
+| Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets, route 4 | 3bea532 |
+| Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets, route 4 | 3bea532 |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF | `make clock-tree-check FLAT_DESIGN=are_port` | 3b5b06b |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | c071213 |
 | Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | c071213 |
 | Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
-| SLVT share of cells | at most 28% | partition 6.0% routed; top 5.1% after its ECO | stage reports (port_route_budgets, tile_route) | c071213 |
+| SLVT share of cells | at most 28% | partition 6.2% routed (route 4); top 5.1% after its ECO | stage reports (port_route_budgets, tile_route) | 3bea532, c071213 |
 | Setup / hold, top, routed | 0 ps | -111.1 ps (TNS -777.3 ps) at SS / -126.6 ps, on the extracted top with the partition views, after the ECO (the flow's report; no sign-off run yet) | tile_route | c071213 |
 | Routing, top | clean | 31,437 detailed-route violations after pass 3; 4,129 overflowing global-route edges | tile_route | c071213 |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
-| Placed instances | about 97,000 | 154,505 cells after routing (4 x 29,592 + 36,137) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | c071213 |
+| Placed instances | about 97,000 | 154,769 cells after routing (4 x 29,658 + 36,137) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | 3bea532, c071213 |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist; tile 40 of 40 (34,884 flops) on the top after its clock tree with the routed partition | `make check-scan-final check-scan-tile` | 83006b5 |
 
@@ -61,21 +61,13 @@ table; the protocol models (`make model`); the full RTL at both levels and
 its testbench, with mutants and coverage above their bars and in CI; the
 memory release; constraints for `func` and `shift` at both levels; scan at
 both levels (40 chains); the partition through routing, ECO, GDS, views and
-a full sign-off run; the top through routing, ECO and GDS with a full
+a full sign-off run that passes (route 4, SIGNOFF PASS); the top through routing, ECO and GDS with a full
 sign-off run, which fails; the own checks (floorplan and scan targets, four-state
 reset, SLVT share, scan shift at both levels, flat timing, flat insertion
 and skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The partition (route 3, runs/port_route_budgets.rst) misses setup by
-  2.3 ps on one turned-sum input and hold by up to 11.7 ps at FF on the turn
-  inputs (`turn_in_data`, `turn_credit_in`), whose window (735 ps, 0 ps) is
-  as narrow as the forward stream's was before its budget moved toward the
-  top; the turned-sum path has no setup room on the top to give. Slew reads
-  335 ps at FF against 320 on 16 loads of one data net. The routed ECO only
-  swaps threshold voltages, because an ECO that inserted cells made the
-  detailed router start over for every net.
 - The top's link inputs, wired straight to the partition pins, miss hold by
   up to 114 ps at SS and 73.5 ps at FF after the top's tree on the partition
   views (117 ps at SS in the top's sign-off run; flat timing reads 26.7 ps
@@ -92,20 +84,29 @@ Open, each listed with its figure in `signoff/pending`:
   to 3, and the stage ends after pass 3. Hold is not repaired on the global
   routes, whose repair did not end (runs/tile_route.rst). Pin access is
   clean since the mirrored copies put their M3 pins on track.
-- The top's sign-off run (recorded, `runs/signoff.csv`) fails routing (38
-  of 42 rule items), LVS (302 shorts from the routing violations), slack
-  (setup -111 ps at SS; hold -117 ps at SS on the link inputs and -87 ps at
-  FF on 749 endpoints), electrical (slews up to 502 ps at the staging
-  macros' clock feeds), clocks (clock-pin slew 340 ps at TT, port skew
-  54 ps), IR drop (6.07% against 2%), DRC (16 of 19 judged rules) and rtl
-  (`pb_rd_req_address[7]` of each copy, not yet traced); its level check is
-  open with the partition's run. Its structure and crossings items failed on
-  names in the sign-off configuration (register names of the ring
-  crossings, and the response bits that read as zero), which were then
-  corrected and pass in a run of those checks alone.
+- The top's sign-off run of route 2 (recorded, `runs/signoff.csv`) fails
+  routing (38 of 42 rule items), LVS (302 shorts from the routing
+  violations), slack (setup -111 ps at SS; hold -117 ps at SS on the link
+  inputs and -87 ps at FF on 749 endpoints), electrical (slews up to 502 ps
+  at the staging macros' clock feeds), clocks (clock-pin slew 340 ps at TT,
+  port skew 54 ps), IR drop (6.07% against 2%) and DRC (16 of 19 judged
+  rules). Its rtl item (`pb_rd_req_address[7]`, a register that synthesis
+  had made a constant) passes since the RTL drives that bit as the constant
+  (runs/tile_route.rst, section 6). The top's worst IR figures are single
+  points at the centres of the partitions and staging macros (section 7
+  there). A second top sign-off run on the same top with the partition of
+  route 4 is recorded in runs/tile_route.rst, section 8.
+- The detailed-route violations of the top's route 2 gather in front of the
+  n and s copies' inner pin strips, which stand mostly in the dead-end
+  channels beside the centre square (878 pins in 37.5 um), and at the south
+  edge where the `tm_in_*` and scan pins stand at two tracks. Placed against
+  a partition abstract with the inner pins spread over its bottom edge, the
+  top's congestion markers fell from 90 to 14 (runs/tile_pin_plan_trial.rst);
+  that pin plan needs a new partition run and then a new top run, neither
+  made yet.
 - Whole-tile insertion is 720.6 ps and skew 186.1 ps at SS against 600 and
   100 ps; flat timing reads setup -120.9 ps at SS and hold -87.3 ps at FF.
-- The design is larger than planned: 29,592 routed cells per partition
+- The design is larger than planned: 29,658 routed cells per partition
   against 20,000 planned, and 36,137 at the top against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 31.8%, because the pinwheel of 106.11 um
