@@ -38,7 +38,7 @@ route 4 (`runs/signoff.csv`, record port_route_budgets).
 | Slew, partition | at most 320 ps | passes at every corner | port_route_budgets, route 4 | 3bea532 |
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets, route 4 | 3bea532 |
 | Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets, route 4 | 3bea532 |
-| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF | `make clock-tree-check FLAT_DESIGN=are_port` | 3b5b06b |
+| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 3: 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF (own check); route 4's sign-off: mean arrival 236.5 ps, skew 36.0 ps at SS (same tree) | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks | 3b5b06b, 3bea532 |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | c071213 |
 | Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | c071213 |
 | Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
@@ -155,4 +155,4 @@ builds the memory set under `build/` without the withdrawn
 | `signoff/` | sign-off configurations, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes, bank map, review table |
 | `runs/` | run table, run records and layout pictures |
-| `scripts/`, `tests/` | the project's own checks and their failing inputs |
+| `scripts/`, `tests/` | the project's own checks and their failing inputs; `scripts/trial_inner_pins.py` moves the partition abstract's inner pins for a placement trial of the top |
