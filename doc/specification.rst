@@ -576,6 +576,14 @@ would place the n and s pins directly on the centre square but move the e and
 w pins 45 um further out, to the outer corners. The wire length of each
 interface is measured at top placement.
 
+The table gives the planned half-edge strips. In the implementation the inner
+pins are spread over the whole bottom edge of the partition (about 8.5 pins a
+micron), and the partial bank stands off that edge. Packed into the left half
+at 23 pins a micron, about 600 wires of each n and s strip left through a
+12 um channel mouth, and the top's detailed router did not converge there. A
+placement of the top against spread pins had 14 congestion markers in place
+of 90 (run record of the pin plan trial).
+
 9.3 Macros
 ----------
 

@@ -98,15 +98,22 @@ puts [format "floorplan: cell and macro area %.1f um2, core %.2f um, die %.2f um
 # -----------------------------------------------------------------------------
 
 # The two halves of the bank share one address. They stand one above the other
-# against the right core edge, u_sram_lo at the bottom next to the inner pins,
-# with their left-edge M4 pins toward the lane logic. The x position is on the
-# site grid and the y position on the M4 pitch, which puts the pins on tracks.
+# against the right core edge, centred in its height, with their left-edge M4
+# pins toward the lane logic. The inner pins run the whole bottom edge, so the
+# stack stands off it and leaves room under it for the wires and cells of the
+# pins there. The x position is on the site grid and the y position on the M4
+# pitch, which puts the pins on tracks.
 # Abutted, the upper half's lowest pin was routed along the lower half's
 # obstruction, and detailed routing left two markers there after 64 passes,
 # so the halves stand a few M4 tracks apart.
 set m4       [[ord::get_db_tech] findLayer M4]
 set m4_pitch [expr {[$m4 getPitch] / double($dbu)}]
-set stack_y  [expr {ceil($core_low / $m4_pitch) * $m4_pitch}]
+set stack_height [expr {-$macro_stack_gap_um}]
+foreach inst $macros {
+  set stack_height [expr {$stack_height + [[$inst getMaster] getHeight] / double($dbu) + $macro_stack_gap_um}]
+}
+set stack_y  [expr {round(($core_low + ($core_side - $stack_height) / 2) / $m4_pitch) * $m4_pitch}]
+puts [format "floorplan: partial bank stack %.2f um high from y %.2f um" $stack_height $stack_y]
 foreach name [lsort -decreasing [lmap inst $macros {$inst getName}]] {
   set master [[$block findInst $name] getMaster]
   set width  [expr {[$master getWidth]  / double($dbu)}]
@@ -194,18 +201,26 @@ foreach port $link_pins slot [lrange $slots $first [expr {$first + [llength $lin
   place_pin -pin_name $port -layer $layer -location [list $x [expr {$die_side - $pin_length_um / 2}]] -pin_size [list $width $pin_length_um] -force_to_die_boundary
 }
 
-# Inner group on the bottom edge, in the left half, first pattern next to the
-# middle of the edge where the channel to the centre opens.
-set slots    [edge_slots $core_margin_um [expr {$die_side / 2}]]
+# Inner group over the whole bottom edge between the core corners, spread
+# evenly over the free slots, first pattern at the low end. Packed into 37.5 um
+# at the middle of the edge (route 3 and 4), the strip's wires left through the
+# top's channel mouths, where the top's detailed router failed; spread over the
+# edge, the top's placement estimate had 14 congestion markers in place of 90
+# (are_tile placement against moved inner pins, trial B).
+set slots    [edge_slots $core_margin_um [expr {$die_side - $core_margin_um}]]
 set count    [llength $inner_pins]
 if {$count > [llength $slots]} {
-  error "inner group of $count pins does not fit the left half of the bottom edge ([llength $slots] slots)"
+  error "inner group of $count pins does not fit the bottom edge ([llength $slots] slots)"
 }
-set slots    [lrange $slots end-[expr {$count - 1}] end]
-foreach port $inner_pins slot [lreverse $slots] {
+set chosen {}
+for {set i 0} {$i < $count} {incr i} {
+  lappend chosen [lindex $slots [expr {round($i * ([llength $slots] - 1) / double($count - 1))}]]
+}
+foreach port $inner_pins slot $chosen {
   lassign $slot x layer width
   place_pin -pin_name $port -layer $layer -location [list $x [expr {$pin_length_um / 2}]] -pin_size [list $width $pin_length_um] -force_to_die_boundary
 }
+puts [format "floorplan: %d inner pins from %.3f to %.3f um (%d slots)" $count [lindex $chosen 0 0] [lindex $chosen end 0] [llength $slots]]
 
 # -----------------------------------------------------------------------------
 # Pin keep-outs

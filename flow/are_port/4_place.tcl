@@ -60,6 +60,17 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 2 $flops]
 
+# The first lane starts at the side of the die where the scan pins stand.
+set scan_xs {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend scan_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set scan_start_right [expr {[tcl::mathop::+ {*}$scan_xs] / double([llength $scan_xs]) > [[$block getDieArea] xMax] / 2}]
+puts "scan: lanes start at the [expr {$scan_start_right ? {right} : {left}}] edge, where the scan pins stand"
+
 set summary [open $results/reports/scan_chains.rpt w]
 set orders  {}
 puts $summary [format "%-6s %-12s %-12s %6s %-9s %8s %13s" chain input output flops inverts wire_um clock_changes]
@@ -74,7 +85,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # chain then share the tree down to their clock gate, because a scan stage
   # whose two clocks part at the root fails hold by up to 40 ps at FF.
   for {set lane 0} {$lane < $scan_lanes} {incr lane} {
-    set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
+    set direction [expr {($lane + $scan_start_right) % 2 ? "-decreasing" : "-increasing"}]
     set members   [dict create]
     foreach entry [slice $band $scan_lanes $lane] {
       dict lappend members [lindex $entry 3] $entry

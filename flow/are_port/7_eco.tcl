@@ -8,8 +8,10 @@ source flow/common/report.tcl
 
 # Sign-off times hold at TT as well, so the ECO works at every corner.
 set corners                {SS TT FF}
+# Sign-off read setup on the link inputs' delay chains 5.7 ps worse than the
+# ECO did (route 5: +2.7 ps here, -3.0 ps there), so setup keeps 8 ps.
 set eco_hold_margin_ps     2
-set eco_setup_margin_ps    2
+set eco_setup_margin_ps    8
 set eco_passes             3
 source flow/common/libraries.tcl
 

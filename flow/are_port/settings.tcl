@@ -40,9 +40,8 @@ set core_margin_um         1.08
 set macro_halo_um          2.16
 set macro_stack_gap_um     0.576
 
-# Inner pins are listed from the middle of the bottom edge outward: the
-# streams and the operand face the centre, the tracker and configuration
-# face the corner.
+# Inner pins are listed from the low end of the bottom edge: the streams and
+# the operand first, the tracker, configuration and scan last.
 set link_pin_center        0.75
 set link_pin_patterns      {rx_* tx_* up_*}
 set inner_pin_patterns     {fwd_* turn_* *credit* opd_* clk reset pb_* trk_* cfg_* scan_*}
@@ -79,8 +78,8 @@ set image_resolution_um    0.1
 
 # Chains are cut from the flops sorted by height, one band each, chain 0 at
 # the bottom next to the scan pins. A band is walked in an even number of
-# lanes, so that its chain starts and ends near the left edge. First stages
-# of a synchronizer never end a chain.
+# lanes from the side of the scan pins, so that its chain starts and ends
+# there. First stages of a synchronizer never end a chain.
 set scan_chains            8
 set scan_lanes             2
 set scan_end_excluded      {*metastable*}

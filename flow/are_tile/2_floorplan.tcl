@@ -562,7 +562,9 @@ proc edge_slots {edge low high layers} {
 # nearest its target, and the run's slots are then taken out.
 set free [dict create]
 
-proc take_slots {edge low high count target} {
+# With a stride above 1 the group takes every stride-th slot of its run, and
+# the slots between stay empty.
+proc take_slots {edge low high count target {stride 1}} {
   global free
   set slots {}
   foreach slot [dict get $free $edge] {
@@ -570,22 +572,27 @@ proc take_slots {edge low high count target} {
       lappend slots $slot
     }
   }
-  if {[llength $slots] < $count} {
-    error "edge $edge has [llength $slots] free slots from $low to $high um, $count needed"
+  set span [expr {($count - 1) * $stride + 1}]
+  if {[llength $slots] < $span} {
+    error "edge $edge has [llength $slots] free slots from $low to $high um, $span needed"
   }
   set best     0
   set distance 1e9
-  for {set i 0} {$i + $count <= [llength $slots]} {incr i} {
-    set middle [expr {([lindex $slots $i 0] + [lindex $slots [expr {$i + $count - 1}] 0]) / 2}]
+  for {set i 0} {$i + $span <= [llength $slots]} {incr i} {
+    set middle [expr {([lindex $slots $i 0] + [lindex $slots [expr {$i + $span - 1}] 0]) / 2}]
     if {abs($middle - $target) < $distance} {
       set distance [expr {abs($middle - $target)}]
       set best     $i
     }
   }
-  set run  [lrange $slots $best [expr {$best + $count - 1}]]
+  set taken [lrange $slots $best [expr {$best + $span - 1}]]
+  set run   {}
+  for {set i 0} {$i < $span} {incr i $stride} {
+    lappend run [lindex $taken $i]
+  }
   set rest {}
   foreach slot [dict get $free $edge] {
-    if {$slot ni $run} {
+    if {$slot ni $taken} {
       lappend rest $slot
     }
   }
@@ -619,8 +626,8 @@ proc ports_of {patterns} {
   return $names
 }
 
-proc place_group {ports edge range target} {
-  set run [take_slots $edge {*}$range [llength $ports] $target]
+proc place_group {ports edge range target {stride 1}} {
+  set run [take_slots $edge {*}$range [llength $ports] $target $stride]
   foreach port $ports slot $run {
     put_pin $port $edge $slot
   }
@@ -716,7 +723,7 @@ foreach {name edge prefix} {u_port_e E lnk_e_ u_port_w W lnk_w_} {
 set south_west [lindex [dict get $pocket_ranges S] 0]
 set south_east [lindex [dict get $pocket_ranges S] 1]
 place_group {clk_core rst_core_n scan_en} S $south_west [lindex $south_west 1]
-place_group [ports_of {tm_in_*}]         S $south_west [lindex $south_west 1]
+place_group [ports_of {tm_in_*}]         S $south_west [lindex $south_west 1] $south_west_pin_stride
 place_group [ports_of {tm_out_*}]        S $south_east [lindex $south_east 0]
 place_group [ports_of {ring_* clk_ring rst_ring_n}] S $south_east [lindex $south_east 0]
 
@@ -751,7 +758,7 @@ foreach name {u_port_n u_port_e u_port_s u_port_w} {
     }
   }
   set ports [lsort -dictionary $ports]
-  place_group $ports {*}$best
+  place_group $ports {*}$best [expr {[lindex $best 0] eq "S" && [lindex $best 1] eq $south_west ? $south_west_pin_stride : 1}]
 }
 
 # The top's own chains beside the clock.
@@ -761,7 +768,7 @@ foreach port [ports_of {scan_in* scan_out*}] {
     lappend ports $port
   }
 }
-place_group $ports S $south_west [lindex $south_west 1]
+place_group $ports S $south_west [lindex $south_west 1] $south_west_pin_stride
 
 foreach port [get_ports *] {
   set bterm [$block findBTerm [get_full_name $port]]

@@ -126,12 +126,37 @@ proc nearest_net {level pin_x pin_y} {
   return $nearest
 }
 
-# Feed buffer beside the pin from a net; the pin's arrival with it in place
+# Feed buffer beside the pin from a net; the pin's arrival with it in place.
+# A net whose driver stands farther away gets a launch buffer beside the
+# driver, which takes the long wire. Hung on a leaf net, the long wire of
+# route 2 slowed the whole leaf, its routed delay to u_port_n came 73 ps over
+# the estimate, and the slews at the staging macros' feeds reached 502 ps.
 proc connect_feed {iterm net name} {
-  global block feed_master
+  global block feed_master cts_feed_buffer cts_launch_distance_um dbu
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $cts_launch_distance_um * $dbu} {
+      set launch [odb::dbInst_create $block [[ord::get_db] findMaster $cts_feed_buffer] clkbuf_launch_$name]
+      set long   [odb::dbNet_create $block ${name}_launch_net]
+      $launch setLocation $driver_x $driver_y
+      $launch setPlacementStatus PLACED
+      [$launch findITerm A] connect $net
+      [$launch findITerm Y] connect $long
+      $long setSigType CLOCK
+      set net $long
+    }
+  }
   set buffer [odb::dbInst_create $block $feed_master $name]
   set output [odb::dbNet_create $block ${name}_net]
-  $buffer setLocation [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -147,8 +172,16 @@ proc disconnect_feed {iterm} {
   foreach term [$output getITerms] {
     set buffer [$term getInst]
   }
+  set input [[$buffer findITerm A] getNet]
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
+  if {[string match *_launch_net [$input getName]]} {
+    foreach term [$input getITerms] {
+      set launch [$term getInst]
+    }
+    odb::dbInst_destroy $launch
+    odb::dbNet_destroy $input
+  }
 }
 
 # Arrival grows with the level, so the first level at or past the target

@@ -79,6 +79,12 @@ set pin_spacing_tracks     2
 set pin_length_um          0.192
 set tap_distance_um        25
 
+# The ingest port and the scan pins in the south-west pocket take every
+# second slot. At every slot, their 300 wires left a 12 um strip of the edge
+# between the staging macros and u_port_s, and the detailed router's report of
+# route 2 held 3,932 violations in the 10 um square there (tile_route).
+set south_west_pin_stride  2
+
 # -----------------------------------------------------------------------------
 # 3 Power grid
 # -----------------------------------------------------------------------------
@@ -147,6 +153,7 @@ set cts_root_buffer        BUFx12f_ASAP7_75t_L
 set cts_clock_gate         ICGx2_ASAP7_75t_L
 set cts_feed_buffer        BUFx12f_ASAP7_75t_L
 set cts_feed_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_launch_distance_um 30
 
 # Early leaf nets are delayed until the top's registers lie within the trim
 # window at SS, which leaves the rest of the 100 ps skew limit to the
@@ -179,10 +186,12 @@ set route_adjustments {
 }
 set route_rip_up_rounds    8
 
-# Detailed routing passes. Over the congested global routes the top's
-# violations went 66,154, 43,411 and 43,223 over the first three passes, at
-# 10 to 15 minutes each, and did not converge (tile_route, route 2).
-set route_end_iterations   3
+# Detailed routing passes. Over the congested global routes of route 2 the
+# top's violations went 61,735, 41,241, 40,855 and 31,437 over the first four
+# passes, at 10 to 15 minutes each, and the stage ended there. With the inner
+# pins spread, the later passes repair only what is left, and the bound keeps
+# a run that does not converge from running on.
+set route_end_iterations   20
 set extraction_rules       rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
