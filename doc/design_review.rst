@@ -98,8 +98,10 @@ those of the ARE Tile Specification, section 11.2.
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-11 Mirrored pin | Mirroring keeps the master's horizontal edges  | Minor    | Fixed in part. Link pins on the top edge | - Top placement, with the wire  |
 | groups             | horizontal, so the e and w instances had both  |          | in the right half, inner pins on the     |   length of each interface      |
-|                    | pin groups on the wrong edges, with about      |          | bottom edge in the left half, staging    |   measured                      |
-|                    | 1,100 wires each over the partition.           |          | macros 4, 4, 2 and 2 in the pockets. The |                                 |
+|                    | pin groups on the wrong edges, with about      |          | bottom edge, spread over all of it since |   measured                      |
+|                    | 1,100 wires each over the partition.           |          | partition route 5 (ARE Tile              |                                 |
+|                    |                                                |          | Specification, section 9.2), staging     |                                 |
+|                    |                                                |          | macros 4, 4, 2 and 2 in the pockets. The |                                 |
 |                    |                                                |          | e and w link wires still run about 45 um |                                 |
 |                    |                                                |          | over the partition, and their inner pins |                                 |
 |                    |                                                |          | sit 40.5 um from the centre square.      |                                 |

@@ -333,14 +333,14 @@ proc check_port {} {
       foreach box $boxes {
         set low  [expr {min($low, [$box xMin])}]
         set high [expr {max($high, [$box xMax])}]
-        if {[edge_of $die $box] ne "S" || [$box xMax] > $die_mid || [$box xMin] < [$die xMin]} {
+        if {[edge_of $die $box] ne "S" || [$box xMax] > [$die xMax] || [$box xMin] < [$die xMin]} {
           lappend stray $name
         }
       }
     }
     list [expr {$count > 0 && [llength $stray] == 0}] \
-      [format "%d pins, x %.2f to %.2f um, bottom edge left half to %.2f um, %d elsewhere%s" \
-        $count [um $low] [um $high] [um $die_mid] [llength $stray] \
+      [format "%d pins, x %.2f to %.2f um, bottom edge, %d elsewhere%s" \
+        $count [um $low] [um $high] [llength $stray] \
         [expr {[llength $stray] ? " ([lindex $stray 0])" : ""}]]
   }
 

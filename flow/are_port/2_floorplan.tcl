@@ -253,13 +253,32 @@ foreach {group edge} [list $link_pins top $inner_pins bottom] {
 # Taps
 # -----------------------------------------------------------------------------
 
+# A row that lies wholly under a pin keep-out holds no cell, and its taps
+# would stand in the blockage, so the row is removed. The inner pins'
+# keep-out spans the whole bottom edge: its rows, left in without taps, lay
+# over 30 um from any tap, and sign-off's early run failed 3.7% of the rows
+# (pin_plan_route).
+set removed_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach keepout $keepouts {
+    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] &&
+        [$box yMin] >= [$keepout yMin] && [$box yMax] <= [$keepout yMax]} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+      break
+    }
+  }
+}
+puts "floorplan: $removed_rows rows under the pin keep-outs removed"
+
 tapcell \
   -distance       $tap_distance_um \
   -tapcell_master $tap_cell \
   -endcap_master  $tap_cell
 
-# The rows run on under the keep-outs, and their taps there would stand in a
-# blockage. Every cell outside stays within reach of a tap further along.
+# The other rows run on under the keep-outs, and their taps there would stand
+# in a blockage. Every cell outside stays within reach of a tap further along.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tap_cell} {
     continue

@@ -39,8 +39,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # The bump array comes from the die size alone, and the sign-off power
-# sources are written from the same array. The M9 straps run through every
-# bump column and the M8 straps through every bump row.
+# sources are written from the same array. A bundle of M9 straps runs
+# through every bump column and a bundle of M8 straps through every bump row.
 source flow/$design/bumps.tcl
 set bumps        [bump_array $die_side $core_low]
 set bump_count   [dict get $bumps count]
@@ -66,13 +66,17 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     -offset  [dict get $strap offset] \
     -snap_to_grid
 }
+# One set of straps for each place in the bundle, each set one strap a rail
+# every bump pitch
 foreach layer {M8 M9} {
-  add_pdn_stripe -grid core -layer $layer \
-    -width       $bump_strap_width_um \
-    -spacing     $bump_spacing \
-    -pitch       $bump_pitch_um \
-    -offset      $bump_offset \
-    -starts_with POWER
+  foreach bundle_offset [bump_bundle_offsets] {
+    add_pdn_stripe -grid core -layer $layer \
+      -width       $bump_strap_width_um \
+      -spacing     $bump_spacing \
+      -pitch       $bump_pitch_um \
+      -offset      [expr {$bump_offset + $bundle_offset}] \
+      -starts_with POWER
+  }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -105,10 +109,11 @@ file mkdir $results/reports
 # Bumps
 # -----------------------------------------------------------------------------
 
-# The bump feed points are the crossings of a rail's M8 and M9 straps. Each
-# becomes a supply pin of the tile on M9, the size of the strap. The straps
-# must lie where the bump array puts them, or the sign-off power sources
-# written from it miss the grid.
+# The bump feed points are the crossings of a rail's M8 and M9 straps under
+# its bumps, the bundle's straps crossing each other. Each becomes a supply
+# pin of the tile on M9, the size of the crossing. The straps must lie where
+# the bump array puts them, or the sign-off power sources written from it
+# miss the grid.
 proc strap_centres {net layer vertical} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set centres {}
@@ -132,10 +137,10 @@ set half [expr {round($bump_strap_width_um * $dbu / 2)}]
 foreach {net type} {VDD POWER VSS GROUND} {
   set xs [strap_centres $net M9 1]
   set ys [strap_centres $net M8 0]
-  set expected [dict get $bumps $net]
+  set expected [bump_strap_centres $bumps $net]
   foreach {layer centres} [list M9 $xs M8 $ys] {
-    if {[llength $centres] != $bump_count} {
-      error "$net has [llength $centres] $layer straps, $bump_count expected"
+    if {[llength $centres] != [llength $expected]} {
+      error "$net has [llength $centres] $layer straps, [llength $expected] expected"
     }
     foreach centre $centres bump $expected {
       if {abs($centre - $bump) > 0.0015} {
@@ -158,8 +163,9 @@ foreach {net type} {VDD POWER VSS GROUND} {
       $bpin setPlacementStatus FIRM
     }
   }
-  puts [format "pdn: %s bumps, %d x %d, x %.3f to %.3f um, y %.3f to %.3f um" \
-    $net $bump_count $bump_count [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]]
+  puts [format "pdn: %s bumps, %d x %d, %d straps a bundle, %d pins, straps x %.3f to %.3f um, y %.3f to %.3f um" \
+    $net $bump_count $bump_count $bump_bundle_straps [expr {[llength $xs] * [llength $ys]}] \
+    [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]]
 }
 
 # -----------------------------------------------------------------------------

@@ -99,10 +99,21 @@ set m6_strap               {width 0.288 spacing 0.096 pitch 10.8  offset 2.7}
 set m7_strap               {width 0.544 spacing 0.544 pitch 10.8  offset 2.7}
 
 # Bump grid: each rail's bumps on a square pitch, VDD and VSS interleaved by
-# half a pitch, the whole pattern centred on the die. M8 and M9 straps run
-# through every bump row and column.
+# half a pitch, the whole pattern centred on the die. A bundle of M8 and M9
+# straps runs through every bump row and column, under the bump's pad, and
+# each crossing of the bundle's straps is a feed point of the bump. One strap
+# a bump read 3.4% of static drop at the top's cells and 6.1% at the
+# partitions (tile_route, section 7), the mesh of M8 and M9 straps carrying
+# the current from the bumps; three straps a bundle give that mesh three
+# times the metal, and feed it over the pad rather than at its centre. The
+# bundle spans 9.6 um, which the pattern of 8 bumps a rail leaves room for in
+# the 288.9 um core. Its straps stand 2.4 um apart: the grid generator left
+# out every second strap of a bundle at 1.6 and 1.8 um (pin_plan_route,
+# grid trial), although the deck asks 1 um beside wide edges.
 set bump_pitch_um          37.0
 set bump_strap_width_um    1.6
+set bump_bundle_straps     3
+set bump_bundle_pitch_um   4.0
 
 # Cut pitches that keep the via arrays of the upper grid legal: V6 and V7
 # need 45 nm between cuts, and the default V8 arrays break the GDS writer.
@@ -190,8 +201,9 @@ set route_rip_up_rounds    8
 # top's violations went 61,735, 41,241, 40,855 and 31,437 over the first four
 # passes, at 10 to 15 minutes each, and the stage ended there. With the inner
 # pins spread, the later passes repair only what is left, and the bound keeps
-# a run that does not converge from running on.
-set route_end_iterations   20
+# a run that does not converge from running on: seven passes, counting pass
+# 0, end within about one and a half hours at that pace.
+set route_end_iterations   6
 set extraction_rules       rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
