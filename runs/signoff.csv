@@ -7,18 +7,18 @@ are_port,bench_rx_credit_wait_cycles,264
 are_port,bench_rx_payload_gbps,543.6
 are_port,bench_tx_credits_in_use,7.71
 are_port,bench_tx_payload_gbps,542.7
-are_port,cell_area_um2,4887.39
+are_port,cell_area_um2,4892.45
 are_port,core_area_um2,10805.6
 are_port,die_area_um2,11259.3
 are_port,excepted_endpoints,0
 are_port,exceptions,2
-are_port,hold_slack_ns,0.00794
+are_port,hold_slack_ns,0.005138
 are_port,period_ns,0.909
-are_port,power_mw,28.8219
-are_port,setup_slack_ns,0.002633
+are_port,power_mw,28.8338
+are_port,setup_slack_ns,0.009879
 are_port,synth_cells,25209
 are_port,timed_endpoints,30842
-are_port,wire_length_um,218193
+are_port,wire_length_um,217876
 are_tile,bench_cycles,4367
 are_tile,bench_forward_latency_cycles,12
 are_tile,bench_ingest_beats_per_cycle,0.78
