@@ -325,7 +325,9 @@ check-scan-test: $(SCAN_NETLIST)
 signoff-port: $(BUILD)/are_port/8_final.odb port-views
 	$(call signoff_step,signoff/are_port.toml --record,are_port)
 
-signoff-tile: $(BUILD)/are_tile/8_final.odb
+# The power sources are written again from the floorplan first, so that a
+# changed bump array never meets sources written for the old one.
+signoff-tile: $(BUILD)/are_tile/8_final.odb $(POWER_SOURCES)
 	$(call signoff_step,signoff/are_tile.toml --record,are_tile)
 
 # Both levels to GDS, both sign-off runs and the own checks on the final

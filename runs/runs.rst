@@ -39,6 +39,11 @@ tile, route 2 with ECO     c071213 are_tile  eco       -111.1     -777.3    -126
 tile, route 2 sign-off     c071213 are_tile  sign-off  -111.1     -788.6    -117.1       31,437 58,706           tile_route
 tile, pins spread A        trial   are_tile  place     -136.2     -9,260.3  -14.2        32     58,049           tile_pin_plan_trial
 tile, pins spread B        trial   are_tile  place     -70.2      -7,606.3  -14.0        14     58,038           tile_pin_plan_trial
+port, route 5 with ECO     56243b0 are_port  sign-off  +2.6       0.0       +7.9         0      n/r              pin_plan_route
+port, route 6 with ECO     85403cb are_port  sign-off  +9.9       0.0       +5.1         0      6,336            pin_plan_route
+tile, route 3              85403cb are_tile  place     -104.1     -664.7    -4.7         39     58,046           pin_plan_route
+tile, route 3, tree        85403cb are_tile  cts       +20.1      0.0       -74.0        n/r    58,578           pin_plan_route
+tile, route 3, 2nd groute  85403cb are_tile  groute    -62.3      -649.7    -72.3        3,854  58,628           pin_plan_route
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -10,12 +10,13 @@ tracker, the 256-bit tile-memory ports and the configuration ring. The
 process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 `fakeram_256x64` macros: 12 in staging and two in each partition.
 
-The design is **not signed off**. The partition signs off: route 4
-reads SIGNOFF PASS in its recorded run (runs/port_route_budgets.rst). The top is routed to GDS with
-a recorded sign-off run that fails on routing, DRC, LVS, timing, clocks and
-IR drop. Its detailed routing does not converge around the partitions'
-inner pin strips, and a placement trial locates that cause in the
-partition's pin plan (runs/tile_pin_plan_trial.rst).
+The design is **not signed off**. The partition signs off: route 6, with
+its inner pins spread over its bottom edge, reads SIGNOFF PASS in its
+recorded run (runs/pin_plan_route.rst). The top's last recorded sign-off
+run is that of route 2 (runs/tile_route.rst), which fails on routing, DRC,
+LVS, timing, clocks and IR drop. Top route 3, on the new partition, reached
+detailed routing with about half of route 2's violations after each pass
+(runs/pin_plan_route.rst, section 5).
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -23,22 +24,22 @@ partition's pin plan (runs/tile_pin_plan_trial.rst).
 
 Each figure names the run record in `runs/` and the commit that made it.
 The partition's routed figures come from its recorded sign-off run of
-route 4 (`runs/signoff.csv`, record port_route_budgets).
+route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 
 | target | limit | measured | run (record) | commit |
 |---|---|---|---|---|
 | Sustained payload received, with ingest | at least 506.9 Gb/s | 543.6 Gb/s | `+test=workload` (bench_workload_throughput) | 58aad43 |
 | Sustained payload sent | at least 506.9 Gb/s | 542.7 Gb/s | `+test=workload` | 58aad43 |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 | `signoff` bench, gatesim (port_route_budgets) | 3bea532 |
+| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 6) | `signoff` bench, gatesim (pin_plan_route) | 85403cb |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants`, in CI | 808a6d6 |
 | Coverage (lines / branches) | 90% / 90% | tile 99.6% / 99.2%; partition 99.2% / 98.5% | `signoff --only coverage`, in CI | 808a6d6 |
-| Setup at SS, partition, routed | 0 ps | +2.1 ps | port_route_budgets, route 4 | 3bea532 |
-| Hold at FF, TT and SS, partition, routed | 0 ps | +1.7 ps, +12.2 ps, +9.0 ps | port_route_budgets, route 4 | 3bea532 |
-| Slew, partition | at most 320 ps | passes at every corner | port_route_budgets, route 4 | 3bea532 |
-| Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | port_route_budgets, route 4 | 3bea532 |
-| Static IR drop, partition share | at most 1% | 0.247% | port_route_budgets, route 4 | 3bea532 |
-| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 3: 273.6 ps / 45.6 ps at SS, 165.7 ps / 29.2 ps at FF (own check); route 4's sign-off: mean arrival 236.5 ps, skew 36.0 ps at SS (same tree) | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks | 3b5b06b, 3bea532 |
+| Setup at SS, partition, routed | 0 ps | +9.9 ps | pin_plan_route, route 6 | 85403cb |
+| Hold at FF, TT and SS, partition, routed | 0 ps | +5.1 ps, +10.3 ps, +11.8 ps | pin_plan_route, route 6 | 85403cb |
+| Slew, partition | at most 320 ps | passes at every corner | pin_plan_route, route 6 | 85403cb |
+| Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | pin_plan_route, route 6 | 85403cb |
+| Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
+| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | c071213 |
 | Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | c071213 |
 | Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
@@ -61,53 +62,48 @@ table; the protocol models (`make model`); the full RTL at both levels and
 its testbench, with mutants and coverage above their bars and in CI; the
 memory release; constraints for `func` and `shift` at both levels; scan at
 both levels (40 chains); the partition through routing, ECO, GDS, views and
-a full sign-off run that passes (route 4, SIGNOFF PASS); the top through routing, ECO and GDS with a full
-sign-off run, which fails; the own checks (floorplan and scan targets, four-state
-reset, SLVT share, scan shift at both levels, flat timing, flat insertion
-and skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
+a full sign-off run that passes (route 6, SIGNOFF PASS); the top through
+routing, ECO and GDS with a full sign-off run, which fails; the own checks
+(floorplan and scan targets, four-state reset, SLVT share, scan shift at
+both levels, flat timing, flat insertion and skew, IR-drop split), each seen
+to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's link inputs, wired straight to the partition pins, miss hold by
-  up to 114 ps at SS and 73.5 ps at FF after the top's tree on the partition
-  views (117 ps at SS in the top's sign-off run; flat timing reads 26.7 ps
-  at SS), although the partition now carries a -45 ps minimum on them: hold
-  compares the top's
+- The top's link inputs, wired straight to the partition pins, missed hold
+  by up to 117 ps at SS in route 2's sign-off run; the top's `scan_in`
+  ports and scan wires into the partitions' chains do the same in shift
+  (route 3 after its tree: -74.0 ps at `u_port_e/scan_in[6]`, which the
+  tree stage's hold repair did not mend). Hold compares the top's
   reference register early with the partition's pin late through both
-  trees, and one partition feed landed 27 ps late (runs/tile_route.rst,
-  section 2.4). The same holds for the top's `scan_in` ports into the
-  partitions' chains in shift.
-- The top is routed to its final database, GDS and SPEF, but not clean.
-  The global router reports about 4,100 overflowing gcell edges, mostly on
-  M6 over the partitions, where it counts half of M6's tracks; the detailed
-  router's violations went 61,735, 41,241, 40,855 and 31,437 over passes 0
-  to 3, and the stage ends after pass 3. Hold is not repaired on the global
-  routes, whose repair did not end (runs/tile_route.rst). Pin access is
-  clean since the mirrored copies put their M3 pins on track.
+  trees (runs/tile_route.rst, section 2.4).
+- The top is not routed clean. Route 2's detailed router left 31,437
+  violations after four passes over about 4,100 overflowing global-route
+  edges. Route 3, with the partition's inner pins spread over its bottom
+  edge, has 3,854 overflowing edges (3,029 on M6 over the partitions, where
+  the global router counts half of M6's tracks), its markers over u_port_s
+  and the south-west pocket, and its detailed router went 43,130, 21,917
+  and 20,630 over passes 0 to 2 (runs/pin_plan_route.rst, section 5).
 - The top's sign-off run of route 2 (recorded, `runs/signoff.csv`) fails
   routing (38 of 42 rule items), LVS (302 shorts from the routing
   violations), slack (setup -111 ps at SS; hold -117 ps at SS on the link
   inputs and -87 ps at FF on 749 endpoints), electrical (slews up to 502 ps
   at the staging macros' clock feeds), clocks (clock-pin slew 340 ps at TT,
   port skew 54 ps), IR drop (6.07% against 2%) and DRC (16 of 19 judged
-  rules). Its rtl item (`pb_rd_req_address[7]`, a register that synthesis
-  had made a constant) passes since the RTL drives that bit as the constant
-  (runs/tile_route.rst, section 6). The top's worst IR figures are single
-  points at the centres of the partitions and staging macros (section 7
-  there). A second top sign-off run on the same top with the partition of
-  route 4 is recorded in runs/tile_route.rst, section 8.
-- The detailed-route violations of the top's route 2 gather in front of the
-  n and s copies' inner pin strips, which stand mostly in the dead-end
-  channels beside the centre square (878 pins in 37.5 um), and at the south
-  edge where the `tm_in_*` and scan pins stand at two tracks. Placed against
-  a partition abstract with the inner pins spread over its bottom edge, the
-  top's congestion markers fell from 90 to 14 (runs/tile_pin_plan_trial.rst);
-  that pin plan needs a new partition run and then a new top run, neither
-  made yet.
-- Whole-tile insertion is 720.6 ps and skew 186.1 ps at SS against 600 and
-  100 ps; flat timing reads setup -120.9 ps at SS and hold -87.3 ps at FF.
-- The design is larger than planned: 29,658 routed cells per partition
-  against 20,000 planned, and 36,137 at the top against 17,000, with
+  rules) (runs/tile_route.rst, sections 5 to 8).
+- Route 2's IR figures are single points at the centres of the partitions
+  and staging macros; its top cells read up to 3.38%. The grid now has
+  three M8 and three M9 straps under each bump, fed at their nine crossings
+  (runs/pin_plan_route.rst, section 4); no IR figure of the new grid has
+  been read yet.
+- Whole-tile insertion was 720.6 ps and skew 186.1 ps at SS against 600 and
+  100 ps in route 2; flat timing read setup -120.9 ps at SS and hold
+  -87.3 ps at FF. Route 3's tree puts the top's registers at 481.8 to
+  541.8 ps and the partition clock pins at 330.7 to 367.2 ps at SS (its
+  stage log), not yet measured flat.
+- The design is larger than planned: 29,804 placed cells per partition
+  (route 6's sign-off) against 20,000 planned, and 36,137 at the top
+  (route 2) against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 31.8%, because the pinwheel of 106.11 um
   partitions sets the 291.06 um die.
@@ -129,7 +125,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (about 10 minutes on 15 cores) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 3 with violations) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, with violations left) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make check-floorplan check-xprop check-slvt check-scan check-scan-tile` | the project's own checks, each with a `-test` target that must fail |
