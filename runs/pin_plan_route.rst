@@ -175,6 +175,103 @@ section 2.3); its markers gather over u_port_s and the south-west pocket
 5.2 Detailed routing
 --------------------
 
-The detailed router read 43,130, 21,917 and 20,630 violations after passes
-0 to 2 (route 2: 61,735, 41,241 and 40,855), at 13 to 17 minutes a pass on
-12 threads. The stage bounds it at pass 6.
+The detailed router read 43,130, 21,917, 20,630, 11,753, 9,507, 8,445 and
+7,413 violations after passes 0 to 6 (route 2: 61,735, 41,241, 40,855 and
+31,437 after passes 0 to 3), at 10 to 25 minutes a pass on 12 threads, and
+the stage ended at its bound with 7,413. Of those, 3,022 are end-of-line
+keep-outs, 2,441 shorts, 697 metal spacing, 671 end-of-line spacing and 445
+cut spacing; 2,147 lie on M2, 1,994 on M3, 1,440 on M4, 619 on M5 and 498
+on M6. They gather at u_port_s's inner pin strip, in front of the centre
+square and where it runs on into the s-e channel, and at the s-w channel's
+mouth:
+
+.. code-block:: text
+
+   violations after pass 6 in 30 um squares (x across, y up)
+   y 270      0     0     0     0     0     0     0     0     0     0
+   y 240      0     0     0     0     0     0     0     0     0     0
+   y 210      0     0     0     0     0     0    66     0     0     0
+   y 180      0     0     0     0     0   499     0     0     0     0
+   y 150    327   118     0    45     0   107     0     0     0     0
+   y 120      0     0     0     0   271     4     0     0     0     0
+   y  90      0     0     0   527  1760   233  1884     1     0     0
+   y  60      1     1     8  1395     0     0     0     0     0     0
+   y  30      0     0    25    41     0     0     0     0     0     0
+   y   0      0     0     0    49    34    17     0     0     0     0
+
+The south-edge square of route 2 (3,932 there) is down to 49 with the
+wider ``tm_in_*`` pin spacing. The u_port_n strip, placed the same way on
+the centre square's top side, holds 499 at its east end (x 150 to 180 um,
+y 180 to 210 um) against about 3,600 at u_port_s, so the pins alone do not
+set the count: u_port_s's strip also meets the global router's M6
+overflow over that copy (section 5.1). That cause was not traced further in
+this record.
+
+5.3 ECO
+-------
+
+Extracted, before the ECO, the top read setup -102.7 ps (TNS -8,056.9 ps)
+and hold -81.4 ps. Three passes of threshold-voltage swaps (196 for hold,
+222 for setup) and 196 swaps for slew left setup at -16.2 ps (TNS -28.6 ps)
+and 113 hold misses, worst -81.4 ps at ``u_port_w/scan_in[6]``: 24 at the
+partitions' ``scan_in`` pins, 37 at the n and w copies' ``rx_flit`` link
+inputs, 39 at staging queue and macro write-data inputs, and the rest at
+the tracker and partition credit pins (route 2 after its ECO: -111.1 ps and -126.6 ps). Swaps cannot add
+the delay that these hold misses need.
+
+5.4 Sign-off and own checks
+---------------------------
+
+``signoff run signoff/are_tile.toml --record -j 6`` on the final top, with
+the partition's route 6 run in place, and the own checks on the same
+databases:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, equiv, crossings, placement, grid,
+         bench, coverage, parasitics, corners, macros, gatesim (20 of 20),
+         power, exceptions, constrained, sdc
+   OPEN  electrical   6 of 13: slew/func/SS 172 pins over, worst
+                      place16330/A 0.4865 ns; TT 82, FF 70; port_buffers:
+                      1248 ports meet logic with no buffer or pad between
+   OPEN  slack        35 of 42: setup/func/SS -0.016166 ns, 5 endpoints
+                      (core_reset_n_reg/QN to the configuration copy's clock
+                      gate ENA); hold/func/SS -0.076911 ns, 42 endpoints,
+                      scan_in[30] to u_port_w/scan_in[6]; TT -0.065794 ns
+                      (51); FF -0.055002 ns (108); shift the same
+   OPEN  lvs          6 of 7: 232 shorts
+   OPEN  ir           0 of 2: drop/VDD 5.1043 % at u_port_e, drop/VSS
+                      4.8339 % at u_port_w (576 source points a rail)
+   OPEN  clocks       14 of 16: slew/TT 328.01 ps at a staging queue
+                      register, 603 of 5392 pins over 60 ps
+   OPEN  routing      4 of 39 items passed
+
+   FAIL clock_tree are_tile func SS clk_core insertion 642.1 ps skew 167.7 ps
+   FAIL clock_tree are_tile func TT clk_core insertion 495.1 ps skew 127.7 ps
+   FAIL clock_tree are_tile func FF clk_core insertion 415.3 ps skew 112.3 ps
+   PASS clock_tree clk_ring 123.2 ps / 14.4 ps at SS
+   FAIL flat_timing func SS setup -139.7 ps (466), hold -30.7 ps (3)
+   PASS flat_timing func FF setup; FAIL hold -33.2 ps (55)
+   PASS flat_timing shift SS setup; FAIL hold -30.7 ps (3)
+
+Against route 2's run, setup went from -111 ps to -16 ps, SS hold from
+-117 ps to -77 ps, the IR drop from 6.07% to 5.10%, the router's
+violations from 31,437 to 7,413 and LVS shorts from 302 to 232, and the
+port-skew item of clocks now passes. The IR figure is still the point at
+which the analysis draws a partition copy's whole current. The hold misses
+sit on nets that run from top ports straight to partition pins, where
+neither the tree stage's repair nor the ECO adds delay.
+
+SIGNOFFREST
+
+6 Next
+======
+
+- The detailed-route violations at u_port_s's strip and the s-w channel
+  mouth, and the M6 overflow over that copy, which the n copy's strip does
+  not show to the same degree.
+- Hold buffers on the top's ``scan_in`` and link nets, in an ECO with
+  incremental global routing that destroys only the touched nets' wires.
+- A clock tree with non-default rules on its leaves, for the clock-pin slew
+  and the whole-tile skew.
+

@@ -12,11 +12,13 @@ process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 
 The design is **not signed off**. The partition signs off: route 6, with
 its inner pins spread over its bottom edge, reads SIGNOFF PASS in its
-recorded run (runs/pin_plan_route.rst). The top's last recorded sign-off
-run is that of route 2 (runs/tile_route.rst), which fails on routing, DRC,
-LVS, timing, clocks and IR drop. Top route 3, on the new partition, reached
-detailed routing with about half of route 2's violations after each pass
-(runs/pin_plan_route.rst, section 5).
+recorded run (runs/pin_plan_route.rst). The top (route 3, on that
+partition) is routed to GDS with a recorded sign-off run that fails on
+routing, DRC, LVS, timing, slew, clocks and IR drop: its detailed router
+left 7,413 violations after pass 6 (route 2: 31,437 after pass 3), most at
+u_port_s's inner pin strip, and hold misses by up to 76.9 ps at the
+partitions' `scan_in` pins and link inputs, which the top's ECO cannot add
+delay to (runs/pin_plan_route.rst, section 5).
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -40,17 +42,17 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | pin_plan_route, route 6 | 85403cb |
 | Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 720.6 ps / 186.1 ps at SS, 477.6 ps / 137.3 ps at FF over 34,774 sinks (fails); clk_ring 122.4 ps / 17.0 ps | `make clock-tree-check` on the final top (tile_route) | c071213 |
-| Flat timing over both levels | 0 ps | setup -120.9 ps at SS (707 endpoints); hold -26.7 ps at SS, -87.3 ps at FF (543) | `make flat-timing` on the final top (tile_route) | c071213 |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 642.1 ps / 167.7 ps at SS, 495.1 ps / 127.7 ps at TT, 415.3 ps / 112.3 ps at FF over 34,774 sinks (fails); clk_ring 123.2 ps / 14.4 ps | `make clock-tree-check` on the final top (pin_plan_route, top route 3) | 85403cb |
+| Flat timing over both levels | 0 ps | setup -139.7 ps at SS (466 endpoints); hold -30.7 ps at SS (3), -33.2 ps at FF (55); setup passes at FF and in shift | `make flat-timing` on the final top (pin_plan_route, top route 3) | 85403cb |
 | Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
-| SLVT share of cells | at most 28% | partition 6.2% routed (route 4); top 5.1% after its ECO | stage reports (port_route_budgets, tile_route) | 3bea532, c071213 |
-| Setup / hold, top, routed | 0 ps | -111.1 ps (TNS -777.3 ps) at SS / -126.6 ps, on the extracted top with the partition views, after the ECO (the flow's report; no sign-off run yet) | tile_route | c071213 |
-| Routing, top | clean | 31,437 detailed-route violations after pass 3; 4,129 overflowing global-route edges | tile_route | c071213 |
+| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
+| Setup / hold, top, routed | 0 ps | setup -16.2 ps at SS (5 endpoints); hold -76.9 ps at SS (42), -65.8 ps at TT (51), -55.0 ps at FF (108), worst at the partitions' `scan_in` pins (the top's sign-off run of route 3) | pin_plan_route, top route 3 | 85403cb |
+| Routing, top | clean | 7,413 detailed-route violations after pass 6; 3,854 overflowing global-route edges (route 2: 31,437 after pass 3) | pin_plan_route, top route 3 | 85403cb |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
-| Placed instances | about 97,000 | 154,769 cells after routing (4 x 29,658 + 36,137) and 20 macros, with `TRACKER_CONTEXTS` at 40 | runs table | 3bea532, c071213 |
+| Placed instances | about 97,000 | 149,654 cells without taps or fill (4 x 29,804 in the partition's sign-off, 30,438 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | pin_plan_route (partition route 6, top route 3) | 85403cb |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
-| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist; tile 40 of 40 (34,884 flops) on the top after its clock tree with the routed partition | `make check-scan-final check-scan-tile` | 83006b5 |
+| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist of route 6 (7,374 flops); tile 40 of 40 (34,884 flops) on the top after its clock tree with the routed partition (tile_clock_tree) | `make check-scan-final check-scan-tile` | 85403cb, 83006b5 |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
@@ -70,40 +72,35 @@ to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's link inputs, wired straight to the partition pins, missed hold
-  by up to 117 ps at SS in route 2's sign-off run; the top's `scan_in`
-  ports and scan wires into the partitions' chains do the same in shift
-  (route 3 after its tree: -74.0 ps at `u_port_e/scan_in[6]`, which the
-  tree stage's hold repair did not mend). Hold compares the top's
-  reference register early with the partition's pin late through both
-  trees (runs/tile_route.rst, section 2.4).
-- The top is not routed clean. Route 2's detailed router left 31,437
-  violations after four passes over about 4,100 overflowing global-route
-  edges. Route 3, with the partition's inner pins spread over its bottom
-  edge, has 3,854 overflowing edges (3,029 on M6 over the partitions, where
-  the global router counts half of M6's tracks), its markers over u_port_s
-  and the south-west pocket, and its detailed router went 43,130, 21,917
-  and 20,630 over passes 0 to 2 (runs/pin_plan_route.rst, section 5).
-- The top's sign-off run of route 2 (recorded, `runs/signoff.csv`) fails
-  routing (38 of 42 rule items), LVS (302 shorts from the routing
-  violations), slack (setup -111 ps at SS; hold -117 ps at SS on the link
-  inputs and -87 ps at FF on 749 endpoints), electrical (slews up to 502 ps
-  at the staging macros' clock feeds), clocks (clock-pin slew 340 ps at TT,
-  port skew 54 ps), IR drop (6.07% against 2%) and DRC (16 of 19 judged
-  rules) (runs/tile_route.rst, sections 5 to 8).
-- Route 2's IR figures are single points at the centres of the partitions
-  and staging macros; its top cells read up to 3.38%. The grid now has
-  three M8 and three M9 straps under each bump, fed at their nine crossings
-  (runs/pin_plan_route.rst, section 4); no IR figure of the new grid has
-  been read yet.
-- Whole-tile insertion was 720.6 ps and skew 186.1 ps at SS against 600 and
-  100 ps in route 2; flat timing read setup -120.9 ps at SS and hold
-  -87.3 ps at FF. Route 3's tree puts the top's registers at 481.8 to
-  541.8 ps and the partition clock pins at 330.7 to 367.2 ps at SS (its
-  stage log), not yet measured flat.
+- Top hold: the partitions' `scan_in` pins, fed from the top's `scan_in`
+  ports, and the n and w copies' `rx_flit` link inputs, both wired straight
+  to partition pins, miss hold by up to 76.9 ps at SS, 65.8 ps at TT and
+  55.0 ps at FF (42, 51 and 108 endpoints) in the top's sign-off run of
+  route 3; the tree stage's hold repair did not mend them (-74.0 ps after
+  the tree), and the ECO swaps threshold voltages only. Hold compares the
+  top's reference register early with the partition's pin late through
+  both trees (runs/tile_route.rst, section 2.4). Setup misses by 16.2 ps on
+  5 endpoints (reset to a clock gate's enable).
+- Top routing: route 3's global router reports 3,854 overflowing edges
+  (3,029 on M6 over the partitions, where it counts half of M6's tracks),
+  and its detailed router went 43,130, 21,917, 20,630, 11,753, 9,507, 8,445
+  and 7,413 over passes 0 to 6, about half of them at u_port_s's inner pin
+  strip and the s-w channel mouth. The routing, DRC and LVS items (232
+  shorts) fail from them (runs/pin_plan_route.rst, sections 5.2 and 5.4).
+- Top slew: 172 pins over 320 ps at SS (worst 487 ps); clock-pin slew up to
+  328 ps at TT on 603 of 5,392 pins against 60 ps. 1,248 link and scan
+  ports (4 x 296 link pins and 64 scan pins) meet partition pins with no
+  buffer between, as the link budgets plan; sign-off's port-buffer item
+  fails on it.
+- IR drop: 5.10% on VDD and 4.83% on VSS against 2%, at the points where
+  the analysis draws the partition copies' current, with three M8 and M9
+  straps under each bump (route 2: 6.07% and 5.82% with one).
+- Whole-tile insertion is 642.1 ps and skew 167.7 ps at SS against 600 and
+  100 ps (route 2: 720.6 ps and 186.1 ps); flat timing reads setup
+  -139.7 ps at SS and hold -33.2 ps at FF.
 - The design is larger than planned: 29,804 placed cells per partition
-  (route 6's sign-off) against 20,000 planned, and 36,137 at the top
-  (route 2) against 17,000, with
+  (route 6's sign-off) against 20,000 planned, and 30,438 at the top
+  (route 3, without taps) against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 31.8%, because the pinwheel of 106.11 um
   partitions sets the 291.06 um die.
