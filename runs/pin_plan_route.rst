@@ -262,7 +262,10 @@ which the analysis draws a partition copy's whole current. The hold misses
 sit on nets that run from top ports straight to partition pins, where
 neither the tree stage's repair nor the ECO adds delay.
 
-SIGNOFFREST
+Also passed: rtl (7 of 7) and mutants (2 of 2). The drc item, the last to
+run, had not ended 55 minutes into the run when this record was written, so
+the run's verdict line and its ``runs/signoff.csv`` figures were not read;
+check-ir-split, which reads the run's power table, was not run on route 3.
 
 6 Next
 ======
