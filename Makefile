@@ -138,10 +138,17 @@ $(PORT_VIEWS)/are_port_%.lib: $(PORT_VIEWS)/views.hash
 
 $(PORT_VIEWS)/are_port.lef: $(PORT_VIEWS)/are_port_SS.lib ;
 
+# Each session also writes the partition's clock insertion at its corner.
+$(PORT_VIEWS)/are_port_%.clock: $(PORT_VIEWS)/are_port_%.lib ;
+
 # The top's stages read the partition's views and check its floorplan, so a
 # new partition redoes them.
 $(foreach stage,$(filter-out 1_synth,$(STAGES)),$(BUILD)/are_tile/$(stage).hash): \
   $(PORT_VIEWS)/are_port.lef $(PORT_VIEWS)/are_port_SS.lib $(PORT_VIEWS)/are_port_FF.lib $(BUILD)/are_port/2_floorplan.odb
+
+# The top's tree reaches the partition pins ahead by the partition's own
+# insertion at SS.
+$(BUILD)/are_tile/5_cts.hash: $(PORT_VIEWS)/are_port_SS.clock
 
 # The ECO repairs at TT as well, and the GDS holds the partition's.
 $(BUILD)/are_tile/7_eco.hash: $(PORT_VIEWS)/are_port_TT.lib

@@ -58,6 +58,36 @@ file mkdir $views
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# Clock insertion of the partition's registers and macros from its clock
+# pin, for the top's tree, which reaches the pin that much ahead of the top's
+# mean register arrival. It is read here without the clock port's driving
+# cell, as the top's own feed buffer drives the pin: the partition's own
+# sign-off, whose SDC drives every input from a BUFx4, reads its insertion
+# about 70 ps later at SS. Arrivals carry the SDC's late derate, as the top's
+# own do. The placement view has ideal clocks and writes zeros.
+set clock_pins [all_registers -clock clk_core -clock_pins]
+if {[llength $clock_pins] == 0} {
+  error "no register clock pins on clk_core"
+}
+set arrivals {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no arrival at [get_full_name $pin]"
+  }
+  lappend arrivals $arrival
+}
+set insertion_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set channel [open $views/${design}_$corner.clock w]
+puts $channel "# Clock insertion of $design at $corner from its clk pin, late arrivals in ps (views.tcl)"
+puts $channel [format "sinks %d" [llength $arrivals]]
+puts $channel [format "min %.1f" [tcl::mathfunc::min {*}$arrivals]]
+puts $channel [format "mean %.1f" $insertion_mean]
+puts $channel [format "max %.1f" [tcl::mathfunc::max {*}$arrivals]]
+close $channel
+puts [format "views: %s insertion %.1f to %.1f ps, mean %.1f ps over %d sinks" $corner \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $insertion_mean [llength $arrivals]]
+
 # The abstract is the same at every corner and is written once.
 if {$corner eq $abstract_corner} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

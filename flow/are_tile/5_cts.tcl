@@ -329,10 +329,13 @@ foreach iterm $macro_pins {
 }
 trim_early_branches 2
 
-# The partition view's clock tree path gives the partition's own insertion
-# delay at SS. Its registers are centred on the top's mean arrival, which the
-# port budgets count from, because the link ports run straight to them.
-# Arrivals here carry the late derate, and so does the view's delay.
+# The partition's registers are centred on the top's mean arrival, which the
+# port budgets count from, because the link ports run straight to them. Its
+# own insertion at SS is the mean clock arrival of its registers and macros
+# from its clock pin, which the view session measures on the routed tree
+# (views.tcl); the mean of the view's min and max clock tree paths, which
+# this stage read before, is printed beside it. Both carry the late derate,
+# as the top's arrivals do.
 set view_file [open $partition_views/${synth_partition}_SS.lib]
 set view      [read $view_file]
 close $view_file
@@ -343,11 +346,178 @@ foreach type {min_clock_tree_path max_clock_tree_path} {
   }
   lappend tree_paths $value
 }
-set partition_insertion [expr {$cts_late_derate * ([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2}]
+set clock_file [open $partition_views/${synth_partition}_SS.clock]
+set insertion  [dict create]
+foreach line [split [read $clock_file] "\n"] {
+  if {[regexp {^(sinks|min|mean|max) ([0-9.]+)$} $line -> key value]} {
+    dict set insertion $key $value
+  } elseif {$line ne "" && ![string match "#*" $line]} {
+    error "unread line in the SS clock insertion of $synth_partition: $line"
+  }
+}
+close $clock_file
+foreach key {sinks min mean max} {
+  if {![dict exists $insertion $key]} {
+    error "no $key in the SS clock insertion of $synth_partition"
+  }
+}
+if {[dict get $insertion mean] <= 0} {
+  error "the SS clock insertion of $synth_partition is zero: its views come from the placed partition"
+}
+set partition_insertion [dict get $insertion mean]
+puts [format "cts: partition insertion at SS %.1f to %.1f ps, mean %.1f ps over %d sinks; view clock tree paths %.1f ps" \
+  [dict get $insertion min] [dict get $insertion max] $partition_insertion [dict get $insertion sinks] \
+  [expr {$cts_late_derate * ([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2}]]
 set top_mean [top_arrivals]
 puts [format "cts: partition insertion %.1f ps" $partition_insertion]
+
+# A partition pin must be reached that much ahead of the top's registers,
+# about 260 ps at SS. A feed from the tree hangs a long unbuffered wire on the
+# nearest net of a level, and route 3's feeds came 330.7 to 367.2 ps. Each
+# partition pin therefore gets a chain of its own from the clock port, a
+# buffer every cts_chain_spacing_um along a path through the s-w channel, the
+# centre square and the n-e channel, which have rows; then delay buffers
+# beside the pin while it is early, and the last buffer sized to the target.
+# With a buffer every 40 um, a trial on the placed top (tile_clock_feed)
+# reached the last buffer of the 155 um chains of u_port_s and u_port_w at
+# about 145 ps and of the 375 um chain of u_port_e at 307 ps.
+proc box_of_inst {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+lassign [box_of_inst u_port_n] n_x0 n_y0 n_x1 n_y1
+lassign [box_of_inst u_port_e] e_x0 e_y0 e_x1 e_y1
+lassign [box_of_inst u_port_s] s_x0 s_y0 s_x1 s_y1
+lassign [box_of_inst u_port_w] w_x0 w_y0 w_x1 w_y1
+set clock_port [[$block findBTerm clk_core] getBBox]
+set port_x [um [$clock_port xCenter]]
+set port_y [expr {[um [$clock_port yCenter]] + $cts_chain_offset_um}]
+set sw_x   [expr {($w_x1 + $s_x0) / 2}]
+set ne_x   [expr {($n_x1 + $e_x0) / 2}]
+
+# Path of a partition's chain, as corner points in um from the clock port
+proc chain_path {name pin_x pin_y} {
+  global port_x port_y sw_x ne_x cts_chain_offset_um n_y0 e_y1 s_y1 w_y0
+  set above_s [expr {$s_y1 + $cts_chain_offset_um}]
+  switch $name {
+    u_port_s { return [list $port_x $port_y $sw_x $port_y $sw_x $above_s $pin_x $above_s $pin_x $pin_y] }
+    u_port_n { return [list $port_x $port_y $sw_x $port_y $sw_x $above_s $pin_x $above_s $pin_x $pin_y] }
+    u_port_w {
+      set below_w [expr {$w_y0 - $cts_chain_offset_um}]
+      return [list $port_x $port_y $sw_x $port_y $sw_x $below_w $pin_x $below_w $pin_x $pin_y]
+    }
+    u_port_e {
+      set above_e [expr {$e_y1 + $cts_chain_offset_um}]
+      return [list $port_x $port_y $sw_x $port_y $sw_x $above_s $ne_x $above_s $ne_x $above_e $pin_x $above_e $pin_x $pin_y]
+    }
+  }
+  error "no chain path for $name"
+}
+
+# Points every spacing along a path, ending at its last corner
+proc chain_points {path spacing} {
+  set points {}
+  set left $spacing
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} {
+      break
+    }
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at 0.0
+    while {$at + $left <= $length} {
+      set at   [expr {$at + $left}]
+      set left $spacing
+      set f    [expr {$at / $length}]
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $f}] [expr {$y0 + ($y1 - $y0) * $f}]]
+    }
+    set left [expr {$left - ($length - $at)}]
+  }
+  lappend points [lrange $path end-1 end]
+  return $points
+}
+
+proc chain_buffer {name master x y input} {
+  global block dbu
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $output setSigType CLOCK
+  return [list $inst $output]
+}
+
+proc pin_arrival {iterm} {
+  estimate_parasitics -placement
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc feed_chain {iterm target} {
+  global clock_net cts_chain_buffer cts_chain_spacing_um cts_chain_delay_buffer cts_feed_sizes cts_chain_delay_limit
+  set name  [[$iterm getInst] getName]
+  set tag   clkbuf_chain_[regsub -all {[^A-Za-z0-9]} $name _]
+  set pin_x [[$iterm getBBox] xCenter]
+  set pin_y [[$iterm getBBox] yCenter]
+  set path  [chain_path $name [um $pin_x] [um $pin_y]]
+  set net   $clock_net
+  set count 0
+  foreach point [chain_points $path $cts_chain_spacing_um] {
+    lassign [chain_buffer ${tag}_$count $cts_chain_buffer {*}$point $net] last net
+    incr count
+  }
+  $iterm connect $net
+  set arrival [pin_arrival $iterm]
+
+  # Delay buffers beside the pin while the pin is early, and one fewer if
+  # that comes nearer
+  set delays 0
+  while {$arrival < $target && $delays < $cts_chain_delay_limit} {
+    $iterm disconnect
+    lassign [chain_buffer ${tag}_delay_$delays $cts_chain_delay_buffer [um $pin_x] [um $pin_y] $net] last net
+    $iterm connect $net
+    set previous $arrival
+    set arrival  [pin_arrival $iterm]
+    incr delays
+  }
+  if {$delays > 0 && abs($previous - $target) < abs($arrival - $target)} {
+    set input [[$last findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $net
+    set net $input
+    $iterm connect $net
+    incr delays -1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set last [$term getInst]
+      }
+    }
+  }
+
+  # The size of the buffer that drives the pin takes the rest
+  set best_size ""
+  foreach size $cts_feed_sizes {
+    $last swapMaster [[ord::get_db] findMaster $size]
+    set arrival [pin_arrival $iterm]
+    if {$best_size eq "" || abs($arrival - $target) < $best_miss} {
+      set best_size $size
+      set best_miss [expr {abs($arrival - $target)}]
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best_size]
+  set arrival [pin_arrival $iterm]
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  puts [format "cts: %s chain of %d buffers over %.0f um and %d delay buffers, last %s, pin arrival %.1f ps against %.1f ps" \
+    $name $count $length $delays $best_size $arrival $target]
+  return $arrival
+}
+
 foreach iterm $port_pins {
-  feed_pin $iterm [expr {$top_mean - $partition_insertion}] $cts_feed_sizes
+  feed_chain $iterm [expr {$top_mean - $partition_insertion}]
 }
 
 # Timing repair changed the threshold voltage of tree buffers in the

@@ -166,6 +166,15 @@ set cts_feed_buffer        BUFx12f_ASAP7_75t_L
 set cts_feed_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_launch_distance_um 30
 
+# Partition pins are fed by chains of their own from the clock port. The
+# longest, to u_port_e, runs about 375 um, so the buffers stand 60 um apart
+# (40 um brought it to 307 ps, against a target near 260 ps).
+set cts_chain_buffer       BUFx12f_ASAP7_75t_L
+set cts_chain_delay_buffer BUFx4_ASAP7_75t_L
+set cts_chain_spacing_um   60
+set cts_chain_offset_um    4
+set cts_chain_delay_limit  12
+
 # Early leaf nets are delayed until the top's registers lie within the trim
 # window at SS, which leaves the rest of the 100 ps skew limit to the
 # partitions' own spread around the window's middle.
