@@ -548,6 +548,22 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
 
+# The scan inputs wired straight to a partition's scan_in pins were held with
+# the link nets at placement. Their ports stand in the south-west pocket,
+# which has rows, and they missed hold by up to 74.0 ps after route 3's tree:
+# the port budget counts from the mean arrival with the early derate, the
+# partition's hold from its pin with the late one, over about 500 ps of tree
+# on each side (tile_clock_tree, section 2). Hold repair may delay them.
+set released_scan 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[string match scan_in* [$bterm getName]] && $net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released_scan
+  }
+}
+puts "cts: $released_scan scan input nets released for hold repair"
+
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 
 unset_dont_use [get_lib_cells $hold_cells]
