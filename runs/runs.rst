@@ -44,6 +44,10 @@ port, route 6 with ECO     85403cb are_port  sign-off  +9.9       0.0       +5.1
 tile, route 3              85403cb are_tile  place     -104.1     -664.7    -4.7         39     58,046           pin_plan_route
 tile, route 3, tree        85403cb are_tile  cts       +20.1      0.0       -74.0        n/r    58,578           pin_plan_route
 tile, route 3, 2nd groute  85403cb are_tile  groute    -62.3      -649.7    -72.3        3,854  58,628           pin_plan_route
+tile, placement views base trial   are_tile  place     -47.9      -368.3    -4.0         5      58,095           tile_clock_feed
+tile, density limits D     trial   are_tile  place     -109.1     -2,084.5  -8.0         319    58,154           tile_clock_feed
+tile, route 4              d116a7c are_tile  place     -118.0     -1,771.7  -4.1         10     58,079           tile_clock_feed
+tile, route 4, tree        d116a7c are_tile  cts       +22.1      0.0       +4.3         n/r    58,599           tile_clock_feed
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

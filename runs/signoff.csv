@@ -14,7 +14,7 @@ are_port,excepted_endpoints,0
 are_port,exceptions,2
 are_port,hold_slack_ns,0.005138
 are_port,period_ns,0.909
-are_port,power_mw,28.8338
+are_port,power_mw,28.834
 are_port,setup_slack_ns,0.009879
 are_port,synth_cells,25209
 are_port,timed_endpoints,30842
