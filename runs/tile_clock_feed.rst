@@ -210,3 +210,92 @@ route 3's feeds. Hold after the tree is positive but under the repair's 10 ps ma
 some endpoints (RSZ-0064). The routes'
 overflow is again mostly M6 over the partitions, where the global router
 counts about half of the layer's tracks (tile_route, section 2.3).
+
+4.2 Detailed routing
+--------------------
+
+The detailed router read 44,519, 22,179, 21,319, 12,277, 9,949, 9,038 and
+8,350 violations after passes 0 to 6 (route 3: 43,130 to 7,413), and the
+stage ended at its bound. The report's 8,350 lie on M2 (2,546), M3 (2,163),
+M4 (1,748), M5 (606) and M6 (522), in the same places as route 3's:
+
+.. code-block:: text
+
+   violations after pass 6 in 30 um squares (x across, y up)
+   y 210     0     0     0     0     0     0    10     0     0     0
+   y 180     0     0     0     0     0   787     8     0     0     0
+   y 150   283    96     0    39     0   392     0     0     0     0
+   y 120     0     0     0     0   175    41     0     0     0     0
+   y  90     0     0     0   254  1860   956  2001     1     0     0
+   y  60     1     1     0  1296     0     0     0     0     0     0
+   y  30     0     0     0   119     0     0     0     0     0     0
+   y   0     1     0     0     0    29     0     0     0     0     0
+
+The clock chains did not move the routing problem, which section 2 traces
+to the nets crossing the south half.
+
+4.3 ECO
+-------
+
+Three passes of threshold-voltage swaps (365 for hold, 174 for setup) and
+252 for slew left setup at -15.8 ps (TNS -37.5 ps) and 103 hold misses,
+worst -36.5 ps at ``u_port_e/rx_flit[138]`` (route 3: -81.4 ps): 17 at
+u_port_e's link inputs and 8 at its ``scan_in`` pins, from -26.6 to
+-36.5 ps, and one at its ``up_in`` input; 55 at the ingest entry registers
+of u_tm_in and 16 at the staging queues, 28 of them beyond -5 ps (worst
+-27.4 ps at ``u_tm_in.entry_control[6]_reg/SI``); 6 at the tracker's event
+registers (to -22.4 ps). Only u_port_e, whose chain is the longest (375 um, seven buffers), misses at its pins: its routed chain
+reaches the pin later than the tree stage's estimate did.
+
+4.4 Sign-off items and own checks
+---------------------------------
+
+``signoff run signoff/are_tile.toml --only slack,clocks,electrical --out
+build/signoff/are_tile_timing -j 4`` on the final top, with ``make
+clock-tree-check`` and ``make flat-timing`` beside it. A full sign-off run
+of route 4, and with it the routing, drc, lvs, ir and power items and
+check-ir-split, was not made.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 42: setup/func/SS -0.015793 ns, 16 endpoints
+                      (u_staging.head_group_reg to a staging queue entry's
+                      clock gate ENA); hold/func/SS -0.014591 ns, 5
+                      endpoints (scan_in[36] to
+                      u_tm_in.entry_control[6]_reg/SI); TT -0.023078 ns
+                      (25), FF -0.028869 ns (50), lnk_e_rx_flit[138] to
+                      u_port_e/rx_flit[138]; shift the same
+   OPEN  electrical   6 of 13: slew/func/SS 183 pins over, worst
+                      _32465_/B2 0.5907 ns; TT 83, FF 71; port_buffers:
+                      1231 ports meet logic with no buffer or pad between
+
+   FAIL clock_tree are_tile func SS clk_core insertion 613.7 ps skew 167.4 ps
+   FAIL clock_tree are_tile func TT clk_core insertion 479.1 ps skew 140.6 ps
+   FAIL clock_tree are_tile func FF clk_core insertion 405.8 ps skew 125.3 ps
+   PASS clock_tree clk_ring 124.4 ps / 11.1 ps at SS
+   FAIL flat_timing func SS setup -157.8 ps (517); PASS hold +6.5 ps
+   PASS flat_timing func FF setup +163.6 ps; FAIL hold -24.5 ps (20)
+   PASS flat_timing shift SS setup and hold (+6.5 ps)
+
+Against route 3's sign-off run, hold went from -76.9, -65.8 and -55.0 ps
+(SS, TT, FF; 42, 51 and 108 endpoints) to -14.6, -23.1 and -28.9 ps (5, 25
+and 50), and flat hold at SS now passes. Setup is unchanged at the top
+(-15.8 against -16.2 ps), and flat setup at SS is worse (-157.8 against
+-139.7 ps). Whole-tile insertion fell from 642.1 to 613.7 ps at SS but
+skew stays at 167.4 ps, and at TT it rose from 127.7 to 140.6 ps. The
+cause was not traced; the chains are balanced at SS only, and a chain of
+buffers may scale from SS to TT unlike the top's tree of buffers, clock
+gates and long leaves. The clocks item had not ended when this record was
+written.
+
+5 Next
+======
+
+- u_port_e's chain: route it on a path with fewer detours, or balance its
+  pin on the routed parasitics, and balance the chains at TT as well as SS.
+- The nets of section 2.1 that cross the south half: the partial-bank
+  read buses into u_tm_out's read-out register and the staging write data
+  between the south-west ingest port and staging group 0.
+- The top's own tree: 18 levels of buffers before the clock gates and the
+  trims, whose spread sets the whole-tile skew.
+- A full sign-off run of route 4, or of its successor.

@@ -12,13 +12,16 @@ process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 
 The design is **not signed off**. The partition signs off: route 6, with
 its inner pins spread over its bottom edge, reads SIGNOFF PASS in its
-recorded run (runs/pin_plan_route.rst). The top (route 3, on that
-partition) is routed to GDS with a recorded sign-off run that fails on
-routing, DRC, LVS, timing, slew, clocks and IR drop: its detailed router
-left 7,413 violations after pass 6 (route 2: 31,437 after pass 3), most at
-u_port_s's inner pin strip, and hold misses by up to 76.9 ps at the
-partitions' `scan_in` pins and link inputs, which the top's ECO cannot add
-delay to (runs/pin_plan_route.rst, section 5).
+recorded run (runs/pin_plan_route.rst), and again with the same figures
+when rebuilt from an empty build folder (runs/tile_clock_feed.rst). The
+top's route 4 (on that partition) feeds each partition clock pin by a
+buffered chain from the clock port and is routed to GDS; its detailed
+router left 8,350 violations after pass 6, most at u_port_s's inner pin
+strip and the s-w channel mouth, so routing, DRC and LVS stay open, and its
+ECO leaves hold misses of up to 36.5 ps (route 3: 81.4 ps), at u_port_e's
+link and scan inputs and the ingest registers (runs/tile_clock_feed.rst,
+section 4). Route 4's full sign-off run has not been made; its timing items
+and the own flat checks were run (section 4.4 of that record).
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -42,12 +45,12 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | pin_plan_route, route 6 | 85403cb |
 | Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 642.1 ps / 167.7 ps at SS, 495.1 ps / 127.7 ps at TT, 415.3 ps / 112.3 ps at FF over 34,774 sinks (fails); clk_ring 123.2 ps / 14.4 ps | `make clock-tree-check` on the final top (pin_plan_route, top route 3) | 85403cb |
-| Flat timing over both levels | 0 ps | setup -139.7 ps at SS (466 endpoints); hold -30.7 ps at SS (3), -33.2 ps at FF (55); setup passes at FF and in shift | `make flat-timing` on the final top (pin_plan_route, top route 3) | 85403cb |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 613.7 ps / 167.4 ps at SS, 479.1 ps / 140.6 ps at TT, 405.8 ps / 125.3 ps at FF over 34,774 sinks (fails); clk_ring 124.4 ps / 11.1 ps | `make clock-tree-check` on the final top (tile_clock_feed, top route 4) | d116a7c |
+| Flat timing over both levels | 0 ps | setup -157.8 ps at SS (517 endpoints); hold +6.5 ps at SS, -24.5 ps at FF (20); setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_clock_feed, top route 4) | d116a7c |
 | Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
 | SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
-| Setup / hold, top, routed | 0 ps | setup -16.2 ps at SS (5 endpoints); hold -76.9 ps at SS (42), -65.8 ps at TT (51), -55.0 ps at FF (108), worst at the partitions' `scan_in` pins (the top's sign-off run of route 3) | pin_plan_route, top route 3 | 85403cb |
-| Routing, top | clean | 7,413 detailed-route violations after pass 6; 3,854 overflowing global-route edges (route 2: 31,437 after pass 3) | pin_plan_route, top route 3 | 85403cb |
+| Setup / hold, top, routed | 0 ps | setup -15.8 ps at SS (16 endpoints); hold -14.6 ps at SS (5), -23.1 ps at TT (25), -28.9 ps at FF (50), worst at u_port_e's link inputs (sign-off items slack, clocks and electrical of route 4) | tile_clock_feed, top route 4 | d116a7c |
+| Routing, top | clean | 8,350 detailed-route violations after pass 6; 4,056 overflowing global-route edges (route 3: 7,413 and 3,854) | tile_clock_feed, top route 4 | d116a7c |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
 | Placed instances | about 97,000 | 149,654 cells without taps or fill (4 x 29,804 in the partition's sign-off, 30,438 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | pin_plan_route (partition route 6, top route 3) | 85403cb |
@@ -72,32 +75,32 @@ to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top hold: the partitions' `scan_in` pins, fed from the top's `scan_in`
-  ports, and the n and w copies' `rx_flit` link inputs, both wired straight
-  to partition pins, miss hold by up to 76.9 ps at SS, 65.8 ps at TT and
-  55.0 ps at FF (42, 51 and 108 endpoints) in the top's sign-off run of
-  route 3; the tree stage's hold repair did not mend them (-74.0 ps after
-  the tree), and the ECO swaps threshold voltages only. Hold compares the
-  top's reference register early with the partition's pin late through
-  both trees (runs/tile_route.rst, section 2.4). Setup misses by 16.2 ps on
-  5 endpoints (reset to a clock gate's enable).
-- Top routing: route 3's global router reports 3,854 overflowing edges
-  (3,029 on M6 over the partitions, where it counts half of M6's tracks),
-  and its detailed router went 43,130, 21,917, 20,630, 11,753, 9,507, 8,445
-  and 7,413 over passes 0 to 6, about half of them at u_port_s's inner pin
-  strip and the s-w channel mouth. The routing, DRC and LVS items (232
-  shorts) fail from them (runs/pin_plan_route.rst, sections 5.2 and 5.4).
-- Top slew: 172 pins over 320 ps at SS (worst 487 ps); clock-pin slew up to
-  328 ps at TT on 603 of 5,392 pins against 60 ps. 1,248 link and scan
-  ports (4 x 296 link pins and 64 scan pins) meet partition pins with no
-  buffer between, as the link budgets plan; sign-off's port-buffer item
-  fails on it.
+- Top hold: route 4 feeds each partition clock pin by a buffered chain
+  from the clock port and lets the tree stage repair hold on the scan
+  inputs; its sign-off timing items read hold -14.6 ps at SS, -23.1 ps at TT
+  and -28.9 ps at FF (5, 25 and 50 endpoints; route 3: -76.9, -65.8 and
+  -55.0 ps), worst at u_port_e's link inputs, whose chain is the longest,
+  and setup -15.8 ps at SS (16 endpoints). The ECO swaps threshold voltages
+  only (runs/tile_clock_feed.rst, section 4).
+- Top routing: route 4's global router reports 4,056 overflowing edges
+  (most on M6 over the partitions, where it counts half of M6's tracks),
+  and its detailed router went 44,519 to 8,350 over passes 0 to 6, most at
+  u_port_s's inner pin strip and the s-w channel mouth. Route 3's routing,
+  DRC and LVS items (232 shorts) failed from the same; route 4 was not run
+  through them. The nets that cross those places are traced in
+  runs/tile_clock_feed.rst, section 2.
+- Top slew: 183 pins over 320 ps at SS (worst 591 ps) in route 4; route
+  3's clock-pin slew reached 328 ps at TT on 603 of 5,392 pins against
+  60 ps. 1,231 link and scan ports meet partition pins with no buffer
+  between, as the link budgets plan; sign-off's port-buffer item fails on
+  it.
 - IR drop: 5.10% on VDD and 4.83% on VSS against 2%, at the points where
   the analysis draws the partition copies' current, with three M8 and M9
-  straps under each bump (route 2: 6.07% and 5.82% with one).
-- Whole-tile insertion is 642.1 ps and skew 167.7 ps at SS against 600 and
-  100 ps (route 2: 720.6 ps and 186.1 ps); flat timing reads setup
-  -139.7 ps at SS and hold -33.2 ps at FF.
+  straps under each bump, in route 3 (route 2: 6.07% and 5.82% with one);
+  route 4 was not run through the ir item.
+- Whole-tile insertion is 613.7 ps and skew 167.4 ps at SS against 600 and
+  100 ps in route 4 (route 3: 642.1 ps and 167.7 ps); flat timing reads
+  setup -157.8 ps at SS and hold -24.5 ps at FF.
 - The design is larger than planned: 29,804 placed cells per partition
   (route 6's sign-off) against 20,000 planned, and 30,438 at the top
   (route 3, without taps) against 17,000, with
@@ -120,7 +123,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (about 10 minutes on 15 cores) |
+| `make ci` | the landing check that `.ci/run` calls (21 minutes on 15 cores from a clean clone at d116a7c, beside a routing run) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, with violations left) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
