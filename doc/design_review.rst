@@ -132,11 +132,13 @@ those of the ARE Tile Specification, section 11.2.
 |                    | frees, and the line hangs.                     |          |                                          |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-16 Staging      | A tile uses a context's words over about 760   | Serious  | Open. Reuse per 16-word slot is          | - +test=slot_reuse (per-slot    |
-| reuse over the     | cycles of ring delay. Half of the next context |          | specified. The sustained run with the    |   reuse)                        |
-| real ring delay    | reuses the space of slices that some tiles     |          | full ring delay is not built, because a  | - the full-ring-delay run is    |
-|                    | read last, so it is staged only about 760      |          | one-tile bench with prompt neighbours    |   open                          |
-|                    | cycles later, and a link carries 527 flits in  |          | cannot show it.                          |                                 |
-|                    | that time, about 69% of line rate.             |          |                                          |                                 |
+| reuse over the     | cycles of ring delay. Half of the next context |          | specified. With the full ring delay of a |   reuse)                        |
+| real ring delay    | reuses the space of slices that some tiles     |          | 32-tile line (760 cycles),               | - +test=ring_delay, which fails |
+|                    | read last, so it is staged only about 760      |          | +test=ring_delay measures 369.2 Gb/s     |   at 369.2 Gb/s against         |
+|                    | cycles later, and a link carries 527 flits in  |          | received and sent, 65.5% of the line     |   506.9 Gb/s, run by make -C    |
+|                    | that time, about 69% of line rate.             |          | rate, against 506.9 Gb/s, because each   |   tests/ring_delay outside CI   |
+|                    |                                                |          | staging group starts a context only      |                                 |
+|                    |                                                |          | every 804 cycles.                        |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-17 Context lost | A core reset in one tile loses its part of a   | Serious  | Fixed. ABORT returns a context in any    | - +test=link_flap (failed       |
 | by one tile's      | context. A distant tile that saw no link drop  |          | state to FREE and frees its staging, and |   flag, ABORT, slots freed,     |
@@ -153,6 +155,16 @@ those of the ARE Tile Specification, section 11.2.
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 
 
-DR-16 stays open. The per-slot reuse that it needs is specified and is checked
-by ``+test=slot_reuse``, but sustained throughput with the full ring delay can
-only be shown with a model of a whole line of tiles, which is not built.
+DR-16 stays open. In ``+test=ring_delay`` the testbench's neighbours send each
+flit when its chain would reach the tile on a line of 32 tiles, so the last sum
+of the tile's own slice arrives 760 cycles after START (62 hops of 12 cycles
+and 16 words). The tile is configured as the one that reads slices 16 to 31
+last, whose staging the module waits for, and the beats of each context are
+sent in the order in which the tile frees their slots. Each staging group then
+starts a context every 804 cycles, and the tile receives and sends 369.2 Gb/s,
+65.5% of the line rate, against the specification's 506.9 Gb/s. With a ring
+delay of 16 cycles the same run reaches 510.0 Gb/s and passes, so the shortfall
+comes from the ring delay. The neighbours return every credit at once and START
+takes no time in the module, which both favour the design. The run takes about
+3 s of simulation. It is made with ``make -C tests/ring_delay``, outside CI,
+and it fails.

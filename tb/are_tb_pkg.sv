@@ -54,6 +54,15 @@ package are_tb_pkg;
   localparam int PLAN_PHASE2       = 2;
   localparam int PLAN_KINDS        = 3;
 
+  // Line of 32 tiles: a chain crosses 62 hops of 12 cycles, and its 16 words follow back to back
+  localparam int  RING_HOPS          = 62;
+  localparam int  HOP_CYCLES         = 12;
+  localparam int  RING_DELAY_CYCLES  = RING_HOPS * HOP_CYCLES + SLICE_WORDS;
+  localparam int  RING_CONTEXTS      = 32;
+  localparam int  LINK_FLITS         = 527;
+  localparam real LINE_RATE_GBPS     = 563.2;
+  localparam real SUSTAINED_GBPS     = 506.9;
+
   typedef struct {
     int           ctx;
     int           beat;
@@ -217,6 +226,8 @@ package are_tb_pkg;
     logic         hold_starts;
     logic         start_held     [CONTEXT_SPACE];
     logic         finished       [CONTEXT_SPACE];
+    int           ring_delay;
+    logic         read_order;
 
     // Bubble case: originations of one context must stay behind the forwarded flits that held the queue
     logic         bubble_watch;
@@ -983,6 +994,14 @@ package are_tb_pkg;
       next_config[3] = {1'b1, 1'b0, 5'd11, 5'd12, 2'd2, 10'(phase2_pass)};
     endtask
 
+    // Worst tile of a line for staging reuse: both phase-1 adders own slice 31, so slices 16 to 31 arrive last
+    task ring_line_config(input int phase1_pass, input int phase2_pass);
+      next_config[0] = {1'b1, 1'b0, 5'd31, 5'd0,  2'd3, 10'(phase2_pass)};
+      next_config[1] = {1'b1, 1'b0, 5'd31, 5'd0,  2'd2, 10'(phase2_pass)};
+      next_config[2] = {1'b1, 1'b1, 5'd5,  5'd6,  2'd0, 10'(phase1_pass)};
+      next_config[3] = {1'b1, 1'b1, 5'd17, 5'd18, 2'd1, 10'(phase1_pass)};
+    endtask
+
     task write_config_registers();
       logic [15:0] response;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1592,6 +1611,216 @@ package are_tb_pkg;
           fail($sformatf("port %s never sent 16 flits back to back (longest run %0d)", lane_name(lane),
                          tx_run_longest[lane]));
         end
+      end
+    endtask
+
+    // ===========================================================================
+    // Line of 32 tiles
+    // ===========================================================================
+
+    // Hops from the origin of a planned flit's chain to this tile. Chains start one adder step upstream of their
+    // owner and walk down the positions, two hops per adder. Passed flits are spread evenly over the line.
+    function int adder_steps(input int slice, input int position);
+      return (slice - 1 - position + 2 * SLICES) % SLICES;
+    endfunction
+
+    function int chain_hops(input int kind, input int lane, input flit_t flit, input int index);
+      int position;
+      position = int'(model.lanes[lane].position);
+      if (kind == PLAN_PHASE1) begin
+        return 2 * adder_steps(flit_word(flit) >> 4, position);
+      end
+      if (kind == PLAN_PHASE2) begin
+        return 2 * adder_steps(flit_word(flit) & 31, position);
+      end
+      if (flit_class(lane, flit_context(flit)) == 0) begin
+        return 2 * (index / SLICE_WORDS) + 1;
+      end
+      return 2 * index + 1;
+    endfunction
+
+    function longint arrival_cycles(input int hops);
+      return longint'(ring_delay - SLICE_WORDS) * longint'(hops) / longint'(RING_HOPS);
+    endfunction
+
+    // Planned flits of one lane, each sent when its chain reaches the tile after the event at cycle base
+    task send_timed(input int ctx, input int kind, input int lane, input longint base);
+      planned_t list [$];
+      int       hops [$];
+      int       index;
+      logic     waited;
+      plan_traffic(ctx, kind);
+      list  = plan[ctx][kind];
+      index = 0;
+      foreach (list[i]) begin
+        if (list[i].lane == lane) begin
+          hops.push_back(chain_hops(kind, lane, list[i].flit, index));
+          index++;
+        end else begin
+          hops.push_back(-1);
+        end
+      end
+      for (int h = 0; h <= RING_HOPS; h++) begin
+        waited = 1'b0;
+        foreach (list[i]) begin
+          if (hops[i] == h) begin
+            while (!waited && cycle < base + arrival_cycles(h)) begin
+              @(posedge pins.clk_core);
+            end
+            waited = 1'b1;
+            enqueue(list[i].lane, list[i].flit);
+          end
+        end
+      end
+    endtask
+
+    // The lower half lands in slots of the group's previous context, so its slice pairs are sent in the order in
+    // which this tile reads that context's slices 16 to 31. The upper half lands in a free third.
+    task ingest_in_read_order(input int ctx);
+      beat_t beat;
+      int    lane;
+      int    position;
+      int    freed [8];
+      lane     = model.phase1_adder(ctx & 1);
+      position = int'(model.lanes[lane].position);
+      for (int m = 0; m < 8; m++) begin
+        freed[m] = 0;
+        for (int s = SLICES / 2 + 2 * m; s < SLICES / 2 + 2 * m + 2; s++) begin
+          if (adder_steps(s, position) > freed[m]) begin
+            freed[m] = adder_steps(s, position);
+          end
+        end
+      end
+      beat.ctx   = ctx;
+      beat.store = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        for (int m = 8; m < 16; m++) begin
+          beat.beat = (m << 4) | i;
+          beat.data = {random_word(), random_word()};
+          push_beat(beat);
+        end
+      end
+      for (int steps = 0; steps < SLICES; steps++) begin
+        for (int m = 0; m < 8; m++) begin
+          if (freed[m] == steps) begin
+            for (int i = 0; i < 16; i++) begin
+              beat.beat = (m << 4) | i;
+              beat.data = {random_word(), random_word()};
+              push_beat(beat);
+            end
+          end
+        end
+      end
+    endtask
+
+    // The module starts a context once every tile has staged it, and this tile stages last
+    task run_ring_context(input int ctx);
+      longint started;
+      longint released;
+      wait_staged(ctx);
+      start_context(ctx);
+      started = cycle;
+      fork
+        send_timed(ctx, PLAN_PHASE1, model.phase1_adder(ctx & 1), started);
+        send_timed(ctx, PLAN_PASSES, model.phase1_passer(ctx & 1), started);
+        begin
+          while (!model.released[ctx]) begin
+            @(posedge pins.clk_core);
+          end
+          released = cycle;
+          fork
+            send_timed(ctx, PLAN_PHASE2, model.phase2_adder(ctx & 1), released);
+            send_timed(ctx, PLAN_PASSES, model.phase2_passer(ctx & 1), released);
+          join
+        end
+      join
+      finish_context(ctx);
+      finished[ctx] = 1'b1;
+      contexts_done++;
+    endtask
+
+    // Contexts opened and ingested in order as far ahead as the partial-bank regions allow
+    task open_ring_contexts(input int count);
+      for (int ctx = 0; ctx < count; ctx++) begin
+        automatic int next = ctx;
+        if (next >= 16) begin
+          while (!finished[next - 16]) begin
+            @(posedge pins.clk_core);
+          end
+        end
+        open_context(next);
+        if (read_order) begin
+          ingest_in_read_order(next);
+        end else begin
+          ingest_context(next);
+        end
+        fork
+          run_ring_context(next);
+        join_none
+      end
+    endtask
+
+    function real payload_gbps(input longint flits, input longint span);
+      return real'(flits) * 128.0 / (real'(span) * period_ns);
+    endfunction
+
+    task test_ring_delay();
+      int     count;
+      int     first;
+      int     last;
+      longint window_start;
+      longint window_end;
+      longint span;
+      real    period;
+      real    rx_gbps;
+      real    tx_gbps;
+      if (!$value$plusargs("ring_delay=%d", ring_delay)) begin
+        ring_delay = RING_DELAY_CYCLES;
+      end
+      read_order = !$test$plusargs("workload_order");
+      if (!$value$plusargs("ring_contexts=%d", count)) begin
+        count = RING_CONTEXTS;
+      end
+      if (!$test$plusargs("cycle_limit=")) begin
+        cycle_limit = 40000 + longint'(count) * longint'(ring_delay + 400);
+      end
+      if (ring_delay < SLICE_WORDS || count < 12 || count > TRACKER_CONTEXTS) begin
+        fail($sformatf("ring delay %0d or context count %0d out of range", ring_delay, count));
+        return;
+      end
+      ring_line_config(496, 31);
+      configure();
+      phase2_early = 1'b0;
+      fork
+        open_ring_contexts(count);
+      join_none
+      while (contexts_done < count) begin
+        @(posedge pins.clk_core);
+      end
+
+      // Window: whole start periods of both groups, after the first two contexts of each
+      first        = 4;
+      last         = first + 2 * ((count - 2 - first) / 2);
+      window_start = start_cycles[first];
+      window_end   = start_cycles[last];
+      span         = window_end - window_start;
+      period       = real'(span) / real'((last - first) / 2);
+      rx_gbps      = payload_gbps(rx_history[window_end] - rx_history[window_start], span);
+      tx_gbps      = payload_gbps(tx_history[window_end] - tx_history[window_start], span);
+      $display("ring delay %0d cycles, %0d contexts, window: starts %0d to %0d, cycles %0d to %0d", ring_delay, count,
+               first, last, window_start, window_end);
+      $display("FIGURE ring_rx_payload_gbps %0.1f", rx_gbps);
+      $display("FIGURE ring_tx_payload_gbps %0.1f", tx_gbps);
+      $display("FIGURE ring_context_period_cycles %0.1f", period);
+      $display("FIGURE ring_link_load_pct %0.1f", 100.0 * real'(LINK_FLITS) / period);
+      $display("FIGURE ring_ingest_beats_per_cycle %0.3f",
+               real'(beat_history[window_end] - beat_history[window_start]) / real'(span));
+      $display("FIGURE ring_ingest_stall_cycles %0d", stall_history[window_end] - stall_history[window_start]);
+      if (rx_gbps < SUSTAINED_GBPS || tx_gbps < SUSTAINED_GBPS) begin
+        fail($sformatf("sustained payload %0.1f Gb/s received and %0.1f Gb/s sent with a ring delay of %0d cycles, %s",
+                       rx_gbps, tx_gbps, ring_delay,
+                       $sformatf("below %0.1f Gb/s (%0.0f%% of the line rate)", SUSTAINED_GBPS,
+                                 100.0 * SUSTAINED_GBPS / LINE_RATE_GBPS)));
       end
     endtask
 
@@ -2638,6 +2867,8 @@ package are_tb_pkg;
       core_release_cycle  = 0;
       first_after_release = -1;
       special_data        = 1'b0;
+      ring_delay          = RING_DELAY_CYCLES;
+      read_order          = 1'b0;
       phase2_early        = 1'b0;
       pause_lanes         = 1'b0;
       hold_starts         = 1'b0;
@@ -2753,6 +2984,7 @@ package are_tb_pkg;
         "phase2_wait":  test_phase2_wait();
         "fp_special":   test_fp_special();
         "ring_config":  test_ring_config();
+        "ring_delay":   test_ring_delay();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

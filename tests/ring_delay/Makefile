@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile
+# Tile bench run over the full ring delay
+# ============================================================================
+
+ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD   ?= $(ROOT)/build/tests/ring_delay
+THREADS ?= 3
+SEED    ?= 1
+PERIOD  ?= 0.909
+ARGS    ?=
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at the flow installation that holds platforms/asap7)
+endif
+
+# The kit's sequential models hold the ICG cell behind are_clock_gate
+KIT_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL       := $(shell cd $(ROOT) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH     := model/are_model_pkg.sv tb/are_tb_pkg.sv tb/are_tile_tb.sv
+
+WARNINGS  := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+             -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN
+
+.PHONY: run build clean
+
+# The run fails unless the bench ends with BENCH PASS
+run: build
+	cd $(ROOT) && $(BUILD)/bench +test=ring_delay +seed=$(SEED) $(ARGS) +period_ns=$(PERIOD) \
+	  | tee $(BUILD)/ring_delay.log
+	grep -q '^BENCH PASS' $(BUILD)/ring_delay.log
+	! grep -q '^BENCH FAIL' $(BUILD)/ring_delay.log
+
+build: $(BUILD)/bench
+
+$(BUILD)/bench: $(addprefix $(ROOT)/,$(RTL) $(BENCH)) $(ROOT)/tb/fakeram_256x64.v
+	mkdir -p $(BUILD)
+	cd $(ROOT) && verilator --binary --timing --timescale 1ns/1ps $(WARNINGS) \
+	  --top-module are_tile_tb -o bench -j $(THREADS) -CFLAGS -O1 \
+	  --Mdir $(BUILD) -Itb -Irtl -Imodel \
+	  $(KIT_MODEL) tb/fakeram_256x64.v $(RTL) $(BENCH) > $(BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/build.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD)
