@@ -48,6 +48,7 @@ tile, placement views base trial   are_tile  place     -47.9      -368.3    -4.0
 tile, density limits D     trial   are_tile  place     -109.1     -2,084.5  -8.0         319    58,154           tile_clock_feed
 tile, route 4              d116a7c are_tile  place     -118.0     -1,771.7  -4.1         10     58,079           tile_clock_feed
 tile, route 4, tree        d116a7c are_tile  cts       +22.1      0.0       +4.3         n/r    58,599           tile_clock_feed
+tile, route 4, sign-off    d116a7c are_tile  sign-off  -15.8      -106.9    -28.9        8,511  n/r              tile_route4_signoff
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

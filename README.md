@@ -20,8 +20,10 @@ router left 8,350 violations after pass 6, most at u_port_s's inner pin
 strip and the s-w channel mouth, so routing, DRC and LVS stay open, and its
 ECO leaves hold misses of up to 36.5 ps (route 3: 81.4 ps), at u_port_e's
 link and scan inputs and the ingest registers (runs/tile_clock_feed.rst,
-section 4). Route 4's full sign-off run has not been made; its timing items
-and the own flat checks were run (section 4.4 of that record).
+section 4). Route 4's full sign-off run reads SIGNOFF FAIL, with routing,
+DRC, LVS (227 shorts), IR drop, slack, clock-pin slew and the electrical
+items open and its record item failed because it was not recorded
+(runs/tile_route4_signoff.rst).
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -35,6 +37,7 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 |---|---|---|---|---|
 | Sustained payload received, with ingest | at least 506.9 Gb/s | 543.6 Gb/s | `+test=workload` (bench_workload_throughput) | 58aad43 |
 | Sustained payload sent | at least 506.9 Gb/s | 542.7 Gb/s | `+test=workload` | 58aad43 |
+| Sustained payload with the ring delay of a 32-tile line (760 cycles) | at least 506.9 Gb/s | 369.2 Gb/s received and sent (fails) | `make -C tests/ring_delay`, outside CI (design review DR-16) | e08a291 |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
 | Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 6) | `signoff` bench, gatesim (pin_plan_route) | 85403cb |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants`, in CI | 808a6d6 |
@@ -47,10 +50,10 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 613.7 ps / 167.4 ps at SS, 479.1 ps / 140.6 ps at TT, 405.8 ps / 125.3 ps at FF over 34,774 sinks (fails); clk_ring 124.4 ps / 11.1 ps | `make clock-tree-check` on the final top (tile_clock_feed, top route 4) | d116a7c |
 | Flat timing over both levels | 0 ps | setup -157.8 ps at SS (517 endpoints); hold +6.5 ps at SS, -24.5 ps at FF (20); setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_clock_feed, top route 4) | d116a7c |
-| Static IR drop, top | at most 2% | 6.07% VDD, 5.82% VSS, worst over u_port_e and u_port_w (the top's sign-off run); the top's own share 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir, `make check-ir-split` (tile_route) | c071213 |
+| Static IR drop, top | at most 2% | 5.10% VDD, 4.83% VSS, at the centres of u_port_e and u_port_w (route 4's sign-off run); the top's own share on route 2 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir (tile_route4_signoff); `make check-ir-split` (tile_route, route 2) | d116a7c, c071213 |
 | SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
 | Setup / hold, top, routed | 0 ps | setup -15.8 ps at SS (16 endpoints); hold -14.6 ps at SS (5), -23.1 ps at TT (25), -28.9 ps at FF (50), worst at u_port_e's link inputs (sign-off items slack, clocks and electrical of route 4) | tile_clock_feed, top route 4 | d116a7c |
-| Routing, top | clean | 8,350 detailed-route violations after pass 6; 4,056 overflowing global-route edges (route 3: 7,413 and 3,854) | tile_clock_feed, top route 4 | d116a7c |
+| Routing, top | clean | 8,350 detailed-route violations after pass 6; 4,056 overflowing global-route edges (route 3: 7,413 and 3,854); sign-off: 8,511 router markers, 227 LVS shorts, 12 of 15 DRC rules fail | tile_clock_feed, tile_route4_signoff, top route 4 | d116a7c |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
 | Placed instances | about 97,000 | 149,654 cells without taps or fill (4 x 29,804 in the partition's sign-off, 30,438 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | pin_plan_route (partition route 6, top route 3) | 85403cb |
@@ -85,19 +88,19 @@ Open, each listed with its figure in `signoff/pending`:
 - Top routing: route 4's global router reports 4,056 overflowing edges
   (most on M6 over the partitions, where it counts half of M6's tracks),
   and its detailed router went 44,519 to 8,350 over passes 0 to 6, most at
-  u_port_s's inner pin strip and the s-w channel mouth. Route 3's routing,
-  DRC and LVS items (232 shorts) failed from the same; route 4 was not run
-  through them. The nets that cross those places are traced in
+  u_port_s's inner pin strip and the s-w channel mouth. Route 4's sign-off
+  run fails routing (8,511 markers), DRC (12 of 15 rules) and LVS (227
+  shorts) from the same. The nets that cross those places are traced in
   runs/tile_clock_feed.rst, section 2.
-- Top slew: 183 pins over 320 ps at SS (worst 591 ps) in route 4; route
-  3's clock-pin slew reached 328 ps at TT on 603 of 5,392 pins against
-  60 ps. 1,231 link and scan ports meet partition pins with no buffer
+- Top slew: 183 pins over 320 ps at SS (worst 591 ps) in route 4, whose
+  clock-pin slew reaches 325 ps at TT on 691 of 5,392 pins against 60 ps,
+  on trim buffers that drive leaf nets spread over up to 88 by 69 um. 1,231 link and scan ports meet partition pins with no buffer
   between, as the link budgets plan; sign-off's port-buffer item fails on
   it.
-- IR drop: 5.10% on VDD and 4.83% on VSS against 2%, at the points where
-  the analysis draws the partition copies' current, with three M8 and M9
-  straps under each bump, in route 3 (route 2: 6.07% and 5.82% with one);
-  route 4 was not run through the ir item.
+- IR drop: 5.10% on VDD and 4.83% on VSS against 2% in route 4's sign-off
+  run, at the centres of u_port_e and u_port_w, where the analysis draws
+  each partition copy's current, with three M8 and M9 straps under each
+  bump; the top's M6 and M7 straps over a partition are the candidate.
 - Whole-tile insertion is 613.7 ps and skew 167.4 ps at SS against 600 and
   100 ps in route 4 (route 3: 642.1 ps and 167.7 ps); flat timing reads
   setup -157.8 ps at SS and hold -24.5 ps at FF.
@@ -107,9 +110,13 @@ Open, each listed with its figure in `signoff/pending`:
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 31.8%, because the pinwheel of 106.11 um
   partitions sets the 291.06 um die.
-- The sustained run uses one tile with fast neighbours, so staging reuse over
-  the full ring delay of a 32-tile line is not exercised (design review
-  DR-16).
+- Sustained throughput on a line: with the neighbours of the testbench
+  sending each flit when its chain would reach the tile on a 32-tile line
+  (760 cycles of ring delay), `+test=ring_delay` measures 369.2 Gb/s received
+  and sent, 65.5% of the line rate, against 506.9 Gb/s, because each staging
+  group starts a context only every 804 cycles (design review DR-16). With a
+  ring delay of 16 cycles the same run passes at 510.0 Gb/s. The run fails
+  and is kept outside CI, since the sign-off bench needs every run to pass.
 - Surviving mutants, each without a reachable test: a tracker count enable
   that only reloads equal values, a slot-owner clock gate that loads half a
   cycle early, a turn from a partition that no consistent configuration
@@ -128,6 +135,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, with violations left) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
+| `make -C tests/ring_delay` | the tile testbench over the ring delay of a 32-tile line (outside CI; fails, design review DR-16) |
 | `make check-floorplan check-xprop check-slvt check-scan check-scan-tile` | the project's own checks, each with a `-test` target that must fail |
 | `make check-pin-access-test` | the floorplan's pin-access check on the top, seen to pass the placed partition copies and to stop on copies moved off track |
 | `make flat-timing clock-tree-check check-ir-split` | flat timing, flat insertion and skew, and the IR-drop split over both levels |
