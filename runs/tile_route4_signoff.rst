@@ -121,8 +121,23 @@ a time (``insert_buffer -load_pins`` with HB1xp67, while the endpoint's setup
 slack keeps 40 ps), was tried on three endpoints in a session of its own:
 each cell added about 11 ps of hold at FF and took about 28 ps of setup at
 SS, and four cells brought ``u_port_e/rx_flit[138]`` from -36.5 to -3.5 ps
-(setup 288.5 to 201.2 ps). Its full ECO run had not ended when this record
-was written.
+(setup 288.5 to 201.2 ps). As trial 4, the whole ECO then ran with these
+delay cells in place of repair_timing -hold, after the setup repair of trial
+3. Its own stage report, on the extracted result:
+
+.. code-block:: text
+
+   eco: 169 delay cells for hold
+   eco: 192 new or resized cells, 348 nets to route again
+   detailed router: 9,938, 8,519, 8,461 violations after passes 0 to 2
+   hold: 8 endpoints left, worst -4.7 ps at u_tm_in.entry_data[437]_reg/D
+         (the flow's ECO on route 4: 103, worst -36.5 ps)
+   setup at SS: -18.6 ps, TNS -320.5 ps (the flow's ECO: -15.8, -37.5 ps)
+
+Hold at u_port_e's link and scan inputs is mended, and routing is no worse
+than route 4's, but setup lost 2.8 ps at its worst and 283 ps in total; the
+paths that lost it were not read. The trial was not carried into the flow
+and has no sign-off run.
 
 4 Ring delay
 ============
@@ -153,8 +168,9 @@ with their figures unchanged.
 5 Next
 ======
 
-- The ECO with delay cells in front of the failing endpoints, then a full
-  sign-off run with ``--record``.
+- The ECO of trial 4 with the setup paths that it worsened read and
+  repaired, into the flow's ECO stage, then a full sign-off run with
+  ``--record``.
 - Port buffers: a row band between each partition's link edge and the die
   edge, so that every switching port meets a buffer; the n and s link pins
   lie within 1.08 um of the die edge today.
