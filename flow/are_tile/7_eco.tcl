@@ -1,5 +1,5 @@
 # =============================================================================
-# 7_eco.tcl -- are_tile threshold-voltage ECO on the routed database
+# 7_eco.tcl -- are_tile timing ECO on the routed database
 # =============================================================================
 
 source flow/common/platform.tcl
@@ -11,6 +11,9 @@ set corners                {SS TT FF}
 set eco_hold_margin_ps     2
 set eco_setup_margin_ps    2
 set eco_passes             3
+set eco_route_last_pass    2
+set eco_hold_cells_max     6
+set eco_hold_setup_room_ps 40
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
@@ -50,10 +53,8 @@ report_stage 7_eco_before
 # Threshold-voltage swaps
 # -----------------------------------------------------------------------------
 
-# An ECO that inserted cells had its detailed route start over from new
-# guides for every net (1.3 million violations in the first pass), so the
-# ECO keeps every cell's footprint and changes only threshold voltages, which
-# needs no routing. The flavours from fast to slow are SL, L and R.
+# Swaps keep every cell's footprint and need no routing, so they go first.
+# The flavours from fast to slow are SL, L and R.
 set flavours {SL L R}
 
 proc flavour_of {master} {
@@ -171,9 +172,122 @@ foreach name $slew_pins {
 }
 puts "eco: $slew_swaps drivers swapped for slew"
 
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-  puts [format "eco: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+# -----------------------------------------------------------------------------
+# Hold cells in incremental routing
+# -----------------------------------------------------------------------------
+
+# Hold misses that swaps cannot mend, such as the ports wired straight to
+# partition pins, get delay cells. Global routing runs incrementally around
+# the edits, so only the touched nets get new guides; an earlier ECO that
+# routed every net again from new guides met 1.3 million violations in its
+# first pass. Setup and slew repair by new cells is left out: sized on the
+# wire-load estimate of nets that have no parasitics yet, its repeaters and
+# clones looked good in the session and lost up to 1.3 ns once routed.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental -allow_congestion
+
+# Port nets into partition pins, held since placement
+set released_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend released_nets $net
+  }
+}
+puts "eco: [llength $released_nets] port nets released"
+
+# One delay cell at a time in front of each failing endpoint, placed at its
+# pin, while the endpoint keeps setup room for the cell and its new wire.
+# repair_timing -hold stalled at u_port_e's link inputs and took back all but
+# two of its buffers.
+set hold_master [lindex [get_lib_cells $hold_cells] 0]
+set hold_count  0
+foreach endpoint [failing min $eco_hold_margin_ps] {
+  set name     [get_full_name $endpoint]
+  set iterm    [sta::sta_to_db_pin [get_pins $name]]
+  set box      [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  for {set cell 0} {$cell < $eco_hold_cells_max} {incr cell} {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] >= $eco_hold_margin_ps || [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
+      break
+    }
+    insert_buffer -buffer_cell $hold_master -load_pins $pin -location $location \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    incr hold_count
+  }
+}
+puts "eco: $hold_count delay cells for hold"
+
+foreach net $released_nets {
+  $net setDoNotTouch 1
+}
+
+# Only new and resized cells are legalized. Every other cell is locked where
+# it was routed and gets its old status back afterwards.
+set locked {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are removed, so that the
+# detailed router routes them again on their new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed_insts] new or resized cells, [dict size $touched] nets to route again"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $results/reports/7_eco_congestion_markers.rpt
+
+detailed_route \
+  -output_drc      $results/reports/7_eco_drc.rpt \
+  -droute_end_iter $eco_route_last_pass \
+  -verbose         1
 
 write_db $results/7_eco.odb
 
@@ -181,5 +295,15 @@ write_db $results/7_eco.odb
 # Reports
 # -----------------------------------------------------------------------------
 
+exec openroad -no_init -exit -threads [thread_count] << [join [list \
+  "read_db $results/7_eco.odb" \
+  "extract_parasitics -ext_model_file $kit/$extraction_rules" \
+  "write_spef $results/7_eco.spef"] \n] >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $results/7_eco.spef
+}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  puts [format "eco: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
 set_case_analysis 0 [get_ports scan_en]
 report_stage 7_eco
