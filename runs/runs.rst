@@ -49,6 +49,7 @@ tile, density limits D     trial   are_tile  place     -109.1     -2,084.5  -8.0
 tile, route 4              d116a7c are_tile  place     -118.0     -1,771.7  -4.1         10     58,079           tile_clock_feed
 tile, route 4, tree        d116a7c are_tile  cts       +22.1      0.0       +4.3         n/r    58,599           tile_clock_feed
 tile, route 4, sign-off    d116a7c are_tile  sign-off  -15.8      -106.9    -28.9        8,511  n/r              tile_route4_signoff
+tile, route 4, delay ECO   263a2d8 are_tile  sign-off  -14.2      -86.3     +2.1         8,646  58,668           tile_route4_eco
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -17,13 +17,12 @@ when rebuilt from an empty build folder (runs/tile_clock_feed.rst). The
 top's route 4 (on that partition) feeds each partition clock pin by a
 buffered chain from the clock port and is routed to GDS; its detailed
 router left 8,350 violations after pass 6, most at u_port_s's inner pin
-strip and the s-w channel mouth, so routing, DRC and LVS stay open, and its
-ECO leaves hold misses of up to 36.5 ps (route 3: 81.4 ps), at u_port_e's
-link and scan inputs and the ingest registers (runs/tile_clock_feed.rst,
-section 4). Route 4's full sign-off run reads SIGNOFF FAIL, with routing,
-DRC, LVS (227 shorts), IR drop, slack, clock-pin slew and the electrical
-items open and its record item failed because it was not recorded
-(runs/tile_route4_signoff.rst).
+strip and the s-w channel mouth, so routing, DRC and LVS stay open. Its ECO
+adds delay cells at the last hold endpoints inside incremental routing, and
+the recorded sign-off run of the result reads SIGNOFF OPEN: hold passes at
+every corner, and setup (-14.2 ps), routing, DRC, LVS (242 shorts), IR
+drop, clock-pin slew and the electrical items stay open, each listed in
+`signoff/pending` (runs/tile_route4_eco.rst).
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -52,8 +51,8 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Flat timing over both levels | 0 ps | setup -157.8 ps at SS (517 endpoints); hold +6.5 ps at SS, -24.5 ps at FF (20); setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_clock_feed, top route 4) | d116a7c |
 | Static IR drop, top | at most 2% | 5.10% VDD, 4.83% VSS, at the centres of u_port_e and u_port_w (route 4's sign-off run); the top's own share on route 2 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir (tile_route4_signoff); `make check-ir-split` (tile_route, route 2) | d116a7c, c071213 |
 | SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
-| Setup / hold, top, routed | 0 ps | setup -15.8 ps at SS (16 endpoints); hold -14.6 ps at SS (5), -23.1 ps at TT (25), -28.9 ps at FF (50), worst at u_port_e's link inputs (sign-off items slack, clocks and electrical of route 4) | tile_clock_feed, top route 4 | d116a7c |
-| Routing, top | clean | 8,350 detailed-route violations after pass 6; 4,056 overflowing global-route edges (route 3: 7,413 and 3,854); sign-off: 8,511 router markers, 227 LVS shorts, 12 of 15 DRC rules fail | tile_clock_feed, tile_route4_signoff, top route 4 | d116a7c |
+| Setup / hold, top, routed | 0 ps | setup -14.2 ps at SS (10 endpoints, TNS -86.3 ps); hold +6.5 ps at SS, +5.2 ps at TT, +2.1 ps at FF, after the ECO's 217 delay cells | `signoff` slack, recorded (tile_route4_eco, top route 4) | 263a2d8 |
+| Routing, top | clean | 8,477 detailed-route violations after the ECO's passes; sign-off: 8,646 router markers, 242 LVS shorts, 12 of 15 DRC rules fail | tile_route4_eco, top route 4 | 263a2d8 |
 | Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
 | Placed instances | about 97,000 | 149,654 cells without taps or fill (4 x 29,804 in the partition's sign-off, 30,438 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | pin_plan_route (partition route 6, top route 3) | 85403cb |
@@ -78,19 +77,15 @@ to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top hold: route 4 feeds each partition clock pin by a buffered chain
-  from the clock port and lets the tree stage repair hold on the scan
-  inputs; its sign-off timing items read hold -14.6 ps at SS, -23.1 ps at TT
-  and -28.9 ps at FF (5, 25 and 50 endpoints; route 3: -76.9, -65.8 and
-  -55.0 ps), worst at u_port_e's link inputs, whose chain is the longest,
-  and setup -15.8 ps at SS (16 endpoints). The ECO swaps threshold voltages
-  only (runs/tile_clock_feed.rst, section 4).
+- Top setup: -14.2 ps at SS on 10 endpoints, the staging head register's
+  path through 13 logic levels to a queue entry's clock gate. Hold passes at
+  every corner once the ECO's delay cells are in (runs/tile_route4_eco.rst).
 - Top routing: route 4's global router reports 4,056 overflowing edges
   (most on M6 over the partitions, where it counts half of M6's tracks),
   and its detailed router went 44,519 to 8,350 over passes 0 to 6, most at
-  u_port_s's inner pin strip and the s-w channel mouth. Route 4's sign-off
-  run fails routing (8,511 markers), DRC (12 of 15 rules) and LVS (227
-  shorts) from the same. The nets that cross those places are traced in
+  u_port_s's inner pin strip and the s-w channel mouth. Its recorded
+  sign-off run with the ECO fails routing (8,646 markers), DRC (12 of 15
+  rules) and LVS (242 shorts) from the same. The nets that cross those places are traced in
   runs/tile_clock_feed.rst, section 2.
 - Top slew: 183 pins over 320 ps at SS (worst 591 ps) in route 4, whose
   clock-pin slew reaches 325 ps at TT on 691 of 5,392 pins against 60 ps,
