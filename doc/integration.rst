@@ -61,13 +61,14 @@ within 30 ps of its mean arrival.
 The top's tree feeds each partition clock pin through a buffer of its own,
 from the tree level whose arrival puts the partition's registers at the
 top's mean arrival, with the partition's own insertion delay taken from its
-view. The link ports run straight to the partition pins, so the top's port
-budgets reach the partition registers through both trees. With 5% OCV on
-both, the link inputs missed hold by up to 22.7 ps at SS and 22.1 ps at FF on
-the top after its tree and repair, against a partition minimum of 0. The
-partition's link inputs (``rx_*``, ``up_in``, ``tx_credit``) therefore take
-a minimum input delay of -45 ps, which the budget's bound allows, so that
-the partition carries that hold delay with room for routing.
+view. Each link port reaches its partition pin through one buffer in the
+port band, so the top's port budgets reach the partition registers through
+both trees. With 5% OCV on both, the link inputs missed hold by up to 22.7 ps
+at SS and 22.1 ps at FF on the top after its tree and repair, against a
+partition minimum of 0. The partition's link inputs (``rx_*``, ``up_in``,
+``tx_credit``) therefore take a minimum input delay of -45 ps, which the
+budget's bound allows, so that the partition carries that hold delay with
+room for routing.
 
 3 Port budgets
 ==============
@@ -135,9 +136,10 @@ to another partition's pin, up to 190 um between n and s or between
 neighbours, and 190 to 280 um between e and w. The corner pockets hold the
 staging macros, the tracker and the tile-memory logic. A lane that reads a
 staging group reaches its macros in two pockets, the far one up to 210 um
-away, and the tracker and read-back logic lie up to 200 um away. The n and s
-link pins lie on the die edge, and the e and w link wires run about 45 um over
-the partition on M6 and M7.
+away, and the tracker and read-back logic lie up to 200 um away. Every link
+port meets its buffer within 4 um in the port band at the die edge. The n and
+s buffers stand about 5 um from their partition pins, and the e and w link
+wires run about 45 um from the buffers over the partition on M6 and M7.
 
 3.3 Partition budgets in ``func``
 ---------------------------------
@@ -179,7 +181,11 @@ operand request   ``opd_req_*``
 The link budget is the top's 450 ps at the die edge and 80 ps for the top's
 route to the partition pin. The link inputs keep 50 ps of it, since the hold
 delay that their -45 ps minimum brings takes setup room at SS: with 530 ps
-the partition missed setup by 11.9 ps at its clock tree. The forward stream
+the partition missed setup by 11.9 ps at its clock tree. The port buffer and
+its wires take 34 ps of an n or s link input at SS on the placed top, and
+about 53 ps of an e or w input, whose buffer (LVT) drives the 45 um over the
+partition. The e and w inputs therefore exceed their 50 ps share by about
+3 ps, which flat timing covers but the partition's own budget does not. The forward stream
 inputs (``fwd_in_*``) are a subset of the stream inputs, with the window of
 section 3.4. The tracker outputs include 150 ps for the
 tracker's event decode. The tracker inputs include 50 ps for the state decode
@@ -358,13 +364,13 @@ the top, because the drops of the two levels add.
 The bump feed points are the top's power sources. The bumps of each rail form
 an 8 x 8 array at a 37 um pitch, which is within the 35 to 39 um that the
 tile's power density needs. The two arrays interleave by half a pitch and the
-pattern is centred on the 291.06 um die, as the following table shows.
+pattern is centred on the 300.24 um die, as the following table shows.
 
 ====== ===================================================================
 Rail   Bump centres, x and y (um)
 ====== ===================================================================
-VDD    6.78, 43.78, 80.78, 117.78, 154.78, 191.78, 228.78, 265.78
-VSS    25.28, 62.28, 99.28, 136.28, 173.28, 210.28, 247.28, 284.28
+VDD    11.37, 48.37, 85.37, 122.37, 159.37, 196.37, 233.37, 270.37
+VSS    29.87, 66.87, 103.87, 140.87, 177.87, 214.87, 251.87, 288.87
 ====== ===================================================================
 
 M9 runs vertically and M8 horizontally, and the grid places a strap of each

@@ -149,8 +149,8 @@ scan_out            out 8     chain outputs, tied low in RTL and stitched in
 3.2 Link
 --------
 
-The link ports are wired straight to the top's ``lnk_X_`` ports of the same
-name, and section 4 applies to them.
+The link ports are wired to the top's ``lnk_X_`` ports of the same name
+through one buffer each, and section 4 applies to them.
 
 =================== === ===== =================================================
 Name                Dir Width Description

@@ -516,26 +516,37 @@ u_port_w   MY          0 to 90         49.5 to 139.5
 
 The first synthesis replaced these estimates. A partition holds about 25,900
 placed cells and 7,374 flops (run record tile_place_operand_path), so its
-outline at 53% is 106.11 um square. With channels widened to 11.7 to 11.8 um,
-so that repeaters can be placed in them, the pinwheel needs a die of 288.67 um
-and the die is 291.06 um square, against 259.63 um by area alone. The top's
-own cells and macros then fill 32.7% of the area outside the partitions,
-below the 53% starting target, because the pinwheel and not the top's area
-sets the die. The placed outlines follow.
+outline at 53% is 106.11 um square. The channels are widened to 11.7 to
+11.8 um, so that repeaters can be placed in them, and each partition stands a
+port band of 4.59 um in from the core edge. The pinwheel then needs a core of
+297.85 um and the die is 300.24 um square, against 259.63 um by area alone.
+The top's own cells and macros fill 30.1% of the area outside the partitions
+at placement, below the 53% starting target, because the pinwheel and not the
+top's area sets the die.
+
+Every top-level port that switches must meet a buffer or a pad, and a link
+port would otherwise meet a partition pin. The port band holds these buffers
+between each partition's outer edge and the die edge. It is the partition
+halo of 2.16 um and nine rows of 0.27 um. The n and s links bring 296 pins out
+on 12.6 um of edge, and nine rows hold a BUFx2 with its placement padding
+(0.378 um) for each of them within 25 um at half density. In the e and w
+bands the rows run across the band and are about 2.5 um long, and each row
+holds the buffers of the two or three pins level with it. The bands add
+9.18 um to the die side. The placed outlines follow.
 
 ========== =========== ================== ==================
 Instance   Orientation x (um)             y (um)
 ========== =========== ================== ==================
-u_port_n   R0          65.952 to 172.062  183.870 to 289.980
-u_port_e   MX          183.744 to 289.854 119.003 to 225.113
-u_port_s   R180        118.986 to 225.096 1.080 to 107.190
-u_port_w   MY          1.146 to 107.256   65.948 to 172.058
+u_port_n   R0          70.560 to 176.670  188.460 to 294.570
+u_port_e   MX          188.352 to 294.462 123.592 to 229.702
+u_port_s   R180        123.588 to 229.698 5.670 to 111.780
+u_port_w   MY          5.760 to 111.870   70.537 to 176.647
 ========== =========== ================== ==================
 
 In the placed top the n and s inner pins reach 11.7 um into the centre
-square, and the e and w link pins lie 21.4 to 34.1 um from their die edges.
+square, and the e and w link pins lie 26.0 to 38.7 um from their die edges.
 
-The centre square (x and y from 107.3 to 183.7 um as placed) holds the switch, the operand
+The centre square (x and y from 111.8 to 188.4 um as placed) holds the switch, the operand
 request registers, the crossbar and its read registers. The four corner
 pockets hold the staging macros, the tracker, the tile-memory ports and the
 ring logic. Each link's pins are centred on its own die edge. The tile-memory

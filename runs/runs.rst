@@ -50,6 +50,10 @@ tile, route 4              d116a7c are_tile  place     -118.0     -1,771.7  -4.1
 tile, route 4, tree        d116a7c are_tile  cts       +22.1      0.0       +4.3         n/r    58,599           tile_clock_feed
 tile, route 4, sign-off    d116a7c are_tile  sign-off  -15.8      -106.9    -28.9        8,511  n/r              tile_route4_signoff
 tile, route 4, delay ECO   263a2d8 are_tile  sign-off  -14.2      -86.3     +2.1         8,646  58,668           tile_route4_eco
+tile, route 5              trial   are_tile  place     -77.1      -1,012.4  -4.0         270    58,221           tile_route5
+tile, route 5, tree        trial   are_tile  cts       +8.2       0.0       +10.0        n/r    58,763           tile_route5
+tile, route 5, groute      trial   are_tile  groute    -294.0     -6,049.0  -49.0        4,880  n/r              tile_route5
+tile, route 5, old grid    trial   are_tile  groute    -131.5     -1,285.8  -91.5        609    n/r              tile_route5
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -111,9 +111,10 @@ puts "scan: $scan_flops flops replaced by their scan twins"
 # -----------------------------------------------------------------------------
 
 # The top's own area (outside the partitions) holds its cells and the staging
-# macros at the starting utilization. The pinwheel needs at least 2.5 sides
-# and two planned channels. The larger of the two sets the die, rounded up to
-# whole rows, and what is left over widens the channels.
+# macros at the starting utilization. The pinwheel needs at least 2.5 sides,
+# two planned channels and a port band on either side. The larger of the two
+# sets the die, rounded up to whole rows, and what is left over widens the
+# channels.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -131,10 +132,11 @@ foreach inst [$block getInsts] {
 
 set own_area     [expr {($cell_area + $macro_area) / $top_utilization}]
 set side_by_area [expr {sqrt(4 * $partition_side ** 2 + $own_area)}]
-set side_by_fit  [expr {2.5 * $partition_side + 2 * $channel_planned_um}]
+set port_band    [expr {$partition_halo_um + $port_band_rows * $row_height}]
+set side_by_fit  [expr {2.5 * $partition_side + 2 * $channel_planned_um + 2 * $port_band}]
 set core_side    [expr {ceil(max($side_by_area, $side_by_fit) / $row_height - 1e-6) * $row_height}]
 set die_side     [expr {$core_side + 2 * $core_margin_um}]
-set channel      [expr {($core_side - 2.5 * $partition_side) / 2}]
+set channel      [expr {($core_side - 2.5 * $partition_side - 2 * $port_band) / 2}]
 
 if {$channel > $channel_max_um} {
   error [format "channel %.2f um is wider than %.1f um" $channel $channel_max_um]
@@ -147,8 +149,8 @@ initialize_floorplan \
 source $kit/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.0f um2, staging macros %.0f um2, own area needed %.0f um2" $cell_area $macro_area $own_area]
-puts [format "floorplan: side by area %.2f um, by pinwheel %.2f um, die %.2f um, channel %.2f um" \
-  $side_by_area $side_by_fit $die_side $channel]
+puts [format "floorplan: side by area %.2f um, by pinwheel %.2f um, die %.2f um, channel %.2f um, port band %.2f um" \
+  $side_by_area $side_by_fit $die_side $channel $port_band]
 
 # -----------------------------------------------------------------------------
 # Partitions
@@ -157,17 +159,18 @@ puts [format "floorplan: side by area %.2f um, by pinwheel %.2f um, die %.2f um,
 # Pinwheel: each partition sits on its own edge, shifted along it by a
 # quarter side plus a channel, so that it clears the next one clockwise. The
 # centre square between them is half a side plus two channels wide. The
-# partitions stand on the core boundary, so the core margin separates their
-# outer edge from the die edge, and the n and s link pins on that edge are
-# reached across it.
-set low     $core_margin_um
-set high    [expr {$die_side - $core_margin_um}]
-set side    $partition_side
+# partitions stand the port band in from the core boundary, and the band's
+# rows between their outer edge and the die edge hold the link port buffers.
+set low        $core_margin_um
+set high       [expr {$die_side - $core_margin_um}]
+set inner_low  [expr {$low + $port_band}]
+set inner_high [expr {$high - $port_band}]
+set side       $partition_side
 set origins [dict create \
-  u_port_n [list [expr {$low + $side / 2 + $channel}] [expr {$high - $side}]] \
-  u_port_e [list [expr {$high - $side}]               [expr {$low + $side + $channel}]] \
-  u_port_s [list [expr {$low + $side + $channel}]     $low] \
-  u_port_w [list $low                                 [expr {$low + $side / 2 + $channel}]]]
+  u_port_n [list [expr {$inner_low + $side / 2 + $channel}] [expr {$inner_high - $side}]] \
+  u_port_e [list [expr {$inner_high - $side}]               [expr {$inner_low + $side + $channel}]] \
+  u_port_s [list [expr {$inner_low + $side + $channel}]     $inner_low] \
+  u_port_w [list $inner_low                                 [expr {$inner_low + $side / 2 + $channel}]]]
 
 set partitions {}
 foreach inst [get_cells -filter "ref_name == $synth_partition"] {
@@ -235,7 +238,7 @@ proc aligned_x {master x orientation low high} {
 set boxes [dict create]
 foreach {name orientation} $partition_places {
   lassign [dict get $origins $name] x y
-  set x [um [aligned_x $partition_master [dbu $x] $orientation [dbu $low] [dbu $high]]]
+  set x [um [aligned_x $partition_master [dbu $x] $orientation [dbu $inner_low] [dbu $inner_high]]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
@@ -517,6 +520,24 @@ if {$sites == 0} {
 }
 puts "floorplan: centre square $sites sites"
 
+# Port bands are blocked for global placement, so that the port buffers
+# added after it find the rows beside their pins free. Placement removes
+# these blockages with those of the channels.
+set bands [dict create \
+  n [list $n_x0                  [expr {$n_y1 + $halo}] $n_x1                  $high] \
+  e [list [expr {$e_x1 + $halo}] $e_y0                  $high                  $e_y1] \
+  s [list $s_x0                  $low                   $s_x1                  [expr {$s_y0 - $halo}]] \
+  w [list $low                   $w_y0                  [expr {$w_x0 - $halo}] $w_y1]]
+dict for {name area} $bands {
+  set sites [row_sites $area]
+  if {$sites == 0} {
+    error "port band $name has no row"
+  }
+  create_blockage -region $area
+  puts [format "floorplan: port band %s %.2f to %.2f um in x, %.2f to %.2f um in y, %d sites" \
+    $name {*}[lmap i {0 2 1 3} {lindex $area $i}] $sites]
+}
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
@@ -668,7 +689,7 @@ dict for {edge ranges} $pocket_ranges {
 }
 
 # North and south links: each top pin stands straight over the partition's
-# pin, on the same layer, across the margin between partition and die edge.
+# pin, on the same layer, across the port band.
 # The M3 pins of the mirrored south copy are 6 nm off the track grid, so
 # place_pin moves their top pins onto it (PPL-0070).
 suppress_message PPL 70

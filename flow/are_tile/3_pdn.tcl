@@ -66,6 +66,37 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     -offset  [dict get $strap offset] \
     -snap_to_grid
 }
+
+# The port bands beside u_port_e and u_port_w hold short rows between the
+# partition halo and the core edge, whose rails reach no other strap. A band
+# that the M5 pitch leaves without a strap pair gets one of its own.
+set m5_pair  [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set m5_pitch [dict get $m5_strap pitch]
+foreach {name side} {u_port_e east u_port_w west} {
+  set box [[$block findInst $name] getBBox]
+  if {$side eq "east"} {
+    set x0 [expr {[$box xMax] / double($dbu) + $partition_halo_um}]
+    set x1 [expr {[$core xMax] / double($dbu)}]
+  } else {
+    set x0 $core_low
+    set x1 [expr {[$box xMin] / double($dbu) - $partition_halo_um}]
+  }
+  set first [expr {$core_low + [dict get $m5_strap offset] + ceil(($x0 - $core_low - [dict get $m5_strap offset]) / $m5_pitch) * $m5_pitch}]
+  if {$first + $m5_pair <= $x1} {
+    puts [format "pdn: %s port band %.2f to %.2f um, M5 straps at %.2f um" $name $x0 $x1 $first]
+    continue
+  }
+  set band_offset [expr {($x0 + $x1 - $m5_pair) / 2 - $core_low}]
+  add_pdn_stripe -grid core -layer M5 \
+    -width   [dict get $m5_strap width] \
+    -spacing [dict get $m5_strap spacing] \
+    -pitch   $m5_pitch \
+    -offset  $band_offset \
+    -number_of_straps 1 \
+    -snap_to_grid
+  puts [format "pdn: %s port band %.2f to %.2f um, own M5 straps at %.2f um" $name $x0 $x1 [expr {$core_low + $band_offset}]]
+}
+
 # One set of straps for each place in the bundle, each set one strap a rail
 # every bump pitch
 foreach layer {M8 M9} {

@@ -284,26 +284,55 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout $library/$cell/$pin
 }
 
-# A port wired straight to a partition pin is driven or received by the
-# partition's own port buffer, and the partition meets its own port budgets.
-# The link pins of n and s stand 1 um inside the die edge, so a second buffer
-# found no row there and was placed in the channels, and global routing then
-# overflowed around the link ports. Hold cells from the clock tree stage did
-# the same. These nets stay untouched through the rest of the flow.
-set held_nets {}
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every link port gets a buffer in the port band, level with its pin, and the
+# detailed placer spreads them over the band's rows. Both nets of each buffer
+# are held through the rest of the flow, because repeaters and hold cells on
+# the link nets were placed in the channels and overflowed global routing
+# around the link ports.
+set die        [$block getDieArea]
+set band_depth [expr {round(($core_margin_um + $port_band_rows * $row_height / 2) * $dbu)}]
+set link_buffers {}
 foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
+  set port [$bterm getName]
+  if {![string match lnk_* $port]} {
     continue
   }
+  set net   [$bterm getNet]
   set terms [$net getITerms]
-  if {[llength $terms] == 1 && [[[[lindex $terms 0] getInst] getMaster] getName] eq $synth_partition} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+  if {[llength $terms] != 1 || [[[[lindex $terms 0] getInst] getMaster] getName] ne $synth_partition} {
+    error "link port $port is not wired straight to a partition pin"
   }
-}
-puts "place: [llength $held_nets] ports wired straight to a partition pin keep no buffer"
 
+  set pin [$bterm getBBox]
+  set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y   [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set edges [list \
+    [expr {$y - [$die yMin]}] [list $x [expr {[$die yMin] + $band_depth}]] \
+    [expr {[$die yMax] - $y}] [list $x [expr {[$die yMax] - $band_depth}]] \
+    [expr {$x - [$die xMin]}] [list [expr {[$die xMin] + $band_depth}] $y] \
+    [expr {[$die xMax] - $x}] [list [expr {[$die xMax] - $band_depth}] $y]]
+  set place [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+
+  set name [regsub -all {[][]} $port _]
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -location [lmap value $place {expr {$value / double($dbu)}}] \
+    -buffer_name port_buffer_$name -net_name port_net_$name]
+  set buffer [sta::sta_to_db_inst $buffer]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  lappend link_buffers $buffer $bterm
+}
+puts "place: [expr {[llength $link_buffers] / 2}] link ports buffered in the port bands, their nets held"
+
+# The rest of the ports, the scan ports of the partitions among them, get
+# their buffers from buffer_ports, which passes over the held nets.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
@@ -319,6 +348,23 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose
+
+# Distance of each link port buffer from its pin, farthest for each link
+set distances [dict create]
+foreach {buffer bterm} $link_buffers {
+  set cell [$buffer getBBox]
+  set pin  [$bterm getBBox]
+  set dx   [expr {([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) / 2.0}]
+  set dy   [expr {([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax]) / 2.0}]
+  set distance [expr {(abs($dx) + abs($dy)) / $dbu}]
+  set link [string range [$bterm getName] 0 5]
+  if {![dict exists $distances $link] || $distance > [lindex [dict get $distances $link] 0]} {
+    dict set distances $link [list $distance [$bterm getName] [[$buffer getMaster] getName]]
+  }
+}
+dict for {link farthest} $distances {
+  puts [format "place: %s port buffers at most %.2f um from their pins (%s, %s)" $link {*}$farthest]
+}
 
 # -----------------------------------------------------------------------------
 # Reports

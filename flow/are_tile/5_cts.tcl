@@ -243,6 +243,120 @@ proc feed_pin {iterm target sizes} {
 }
 
 # -----------------------------------------------------------------------------
+# Leaf clusters
+# -----------------------------------------------------------------------------
+
+# Route 4's builder left the leaf buffers of the staging queues' gated trees
+# on the row above u_port_s's halo, up to 150 um from their registers. A trim
+# buffer at such a driver carried the whole group on one long wire, and the
+# clock-pin slew at TT reached 325 ps against 60 ps. A leaf net whose
+# registers and clock gates lie beyond the reach from its driver, or spread
+# wider than the cluster diameter, is therefore regrouped by location before
+# the trims, each group with a buffer of its own at its centre.
+set leaf_master  [[ord::get_db] findMaster $cts_leaf_buffer]
+set reach        [expr {round($cts_leaf_reach_um * $dbu)}]
+set span         [expr {round($cts_cluster_diameter * $dbu)}]
+set split_nets   0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks  {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[$inst getLocation]]
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set far [lmap x $xs y $ys {
+    expr {abs($x - $driver_x) + abs($y - $driver_y) > $reach ? 1 : [continue]}
+  }]
+  set compact [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span &&
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span}]
+  if {[llength $far] == 0 && $compact} {
+    continue
+  }
+
+  # A buffer that drives these sinks alone is copied, one copy at the centre
+  # of each group on the buffer's own input, so that no stage is added and
+  # the branch keeps its delay. Any other driver gets a new buffer a group.
+  if {$others == 0 && [string match BUF* [[$driver getMaster] getName]]} {
+    set input  [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+  } else {
+    set input  $net
+    set master $leaf_master
+  }
+
+  # Groups of at most the cluster size within a square of the cluster
+  # diameter, each started from the leftmost sink left over
+  set remaining [lsort -integer -index 1 $sinks]
+  set split     0
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] iterm seed_x seed_y
+    set members {}
+    set rest    {}
+    foreach sink $remaining {
+      lassign $sink iterm x y
+      if {$x - $seed_x <= $span && 2 * abs($y - $seed_y) <= $span && [llength $members] < $cts_cluster_size} {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set remaining $rest
+
+    set sum_x 0
+    set sum_y 0
+    foreach sink $members {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+    if {$input ne $net && $split == 0} {
+      $driver setLocation $center_x $center_y
+      $driver setPlacementStatus PLACED
+      set output $net
+    } else {
+      set name   leaf_${split_nets}_$split
+      set buffer [odb::dbInst_create $block $master clkbuf_$name]
+      set output [odb::dbNet_create $block clknet_$name]
+      $output setSigType CLOCK
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      incr leaf_buffers
+    }
+    foreach sink $members {
+      set iterm [lindex $sink 0]
+      if {[$iterm getNet] ne $output} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr split
+  }
+  incr split_nets
+}
+puts "cts: $split_nets spread leaf nets regrouped with $leaf_buffers new buffers"
+
+# -----------------------------------------------------------------------------
 # Early branches
 # -----------------------------------------------------------------------------
 
@@ -547,22 +661,6 @@ estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells */SDFH*]
 unset_case_analysis [get_ports scan_en]
-
-# The scan inputs wired straight to a partition's scan_in pins were held with
-# the link nets at placement. Their ports stand in the south-west pocket,
-# which has rows, and they missed hold by up to 74.0 ps after route 3's tree:
-# the port budget counts from the mean arrival with the early derate, the
-# partition's hold from its pin with the late one, over about 500 ps of tree
-# on each side (tile_clock_tree, section 2). Hold repair may delay them.
-set released_scan 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[string match scan_in* [$bterm getName]] && $net ne "NULL" && [$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    incr released_scan
-  }
-}
-puts "cts: $released_scan scan input nets released for hold repair"
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 

@@ -92,12 +92,11 @@ foreach net $held_clock_nets {
 puts "route: [llength $released_gates] clock gates released and [llength $held_clock_nets] clock nets held for electrical repair"
 
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $route_repair_tns_pct -verbose
-# Hold is not repaired on the first global routes. The inputs wired straight
-# to partition pins (the link inputs, and scan_in into the partitions' chains)
-# run on nets that the top leaves untouched, so repair cannot mend them; with
-# them left out, the other 647 misses still took about 5 seconds an iteration,
-# and the repair had not ended after 10 minutes and 220 iterations, bounded
-# or not (route 2). The clock-tree stage repaired hold on the placement's
+# Hold is not repaired on the first global routes. The link inputs run on
+# nets that the top holds on both sides of their port buffers, so repair
+# cannot mend them; with them left out, the other 647 misses still took
+# about 5 seconds an iteration, and the repair had not ended after 10 minutes
+# and 220 iterations, bounded or not (route 2). The clock-tree stage repaired hold on the placement's
 # wires, and the ECO swaps threshold voltages on the extracted result.
 detailed_placement
 check_placement -verbose

@@ -54,6 +54,14 @@ set partition_places {
 }
 set partition_halo_um      2.16
 
+# Each partition stands a band of rows in from the core edge, beyond its
+# halo, and the buffer of every link port is placed there beside its pin.
+# The n and s links bring 296 pins out on 12.6 um of edge, and nine rows
+# hold a BUFx2 with its padding for each of them over 25 um at half density.
+# The rows of the e and w bands run across the band and are only about
+# 2.5 um long. At eight rows the w band kept no row after the cut.
+set port_band_rows         9
+
 # Staging macros by corner pocket, each group in two pockets beside one
 # another, so that its bank mux stays on one side of the die.
 set staging_pockets {
@@ -136,6 +144,11 @@ set place_pad_left         1
 set place_pad_right        1
 set place_max_displacement {1000 200}
 
+# The e and w port buffers drive about 45 um over the partition. In RVT they
+# took 65 ps of an e or w link input at SS against the 50 ps that the
+# partition's budget leaves the top, and in LVT 53 ps.
+set port_buffer            BUFx2_ASAP7_75t_L
+
 # Operand register boxes (x0 y0 x1 y1 in um), one for each staging group
 # beside its bank mux, with the partitions that group reads.
 set read_boxes {
@@ -184,6 +197,13 @@ set cts_trim_rounds        4
 set cts_late_derate        1.05
 set cts_cluster_size       20
 set cts_cluster_diameter   20
+
+# A leaf net with a sink beyond the reach from its driver, or spread wider
+# than the cluster diameter, is regrouped into clusters of the size and
+# diameter above, each under a buffer of its own.
+set cts_leaf_buffer        BUFx4_ASAP7_75t_L
+set cts_leaf_reach_um      20
+
 # Setup is repaired 20 ps past zero at the clock tree: global routing's
 # detours took the top from -35 ps to -73 ps at SS, and repair on the global
 # routes of the top did not finish (tile_route run).
@@ -196,11 +216,19 @@ set hold_buffer_percent    40
 # 6 Routing
 # -----------------------------------------------------------------------------
 
+# Part of M2 to M5 is held back from the global router. With every track
+# counted, it filled M4 to M6 nearly to the last track at the channel mouths
+# and at the read-out mux beside u_port_s's inner pins, reported almost no
+# overflow there, and route 4 left most of its 8,350 violations in those
+# squares. With only the nets of those squares routed, pass 1 of the
+# detailed router ended at 1,387 violations with this setting and at 15,346
+# without it. M6 and M7 stay whole, because over the partitions the global
+# router already counts only about half of M6.
 set route_adjustments {
-  M2 0.0
-  M3 0.0
-  M4 0.0
-  M5 0.0
+  M2 0.3
+  M3 0.3
+  M4 0.2
+  M5 0.2
   M6 0.0
   M7 0.0
 }

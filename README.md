@@ -22,7 +22,13 @@ adds delay cells at the last hold endpoints inside incremental routing, and
 the recorded sign-off run of the result reads SIGNOFF OPEN: hold passes at
 every corner, and setup (-14.2 ps), routing, DRC, LVS (242 shorts), IR
 drop, clock-pin slew and the electrical items stay open, each listed in
-`signoff/pending` (runs/tile_route4_eco.rst).
+`signoff/pending` (runs/tile_route4_eco.rst). The flow now builds route 5:
+a band of rows between each partition and the die edge, where every link
+port meets a buffer (the die grows to 300.24 um), leaf clock nets regrouped
+by location after the tree (no clock pin over 60 ps at TT in its placement
+estimate), and part of M2 to M5 held back from the global router. Route 5
+has reached its first global route only (runs/tile_route5.rst), so the
+routed figures below are route 4's.
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -89,13 +95,17 @@ Open, each listed with its figure in `signoff/pending`:
   runs/tile_clock_feed.rst, section 2.
 - Top slew: 183 pins over 320 ps at SS (worst 591 ps) in route 4, whose
   clock-pin slew reaches 325 ps at TT on 691 of 5,392 pins against 60 ps,
-  on trim buffers that drive leaf nets spread over up to 88 by 69 um. 1,231 link and scan ports meet partition pins with no buffer
-  between, as the link budgets plan; sign-off's port-buffer item fails on
-  it.
+  on trim buffers that hang compact register groups on one long wire from
+  a far leaf buffer. 1,231 link and scan ports meet partition pins with no
+  buffer between, and sign-off's port-buffer item fails on it. Route 5's
+  port band and leaf clusters address both and are not yet routed.
 - IR drop: 5.10% on VDD and 4.83% on VSS against 2% in route 4's sign-off
-  run, at the centres of u_port_e and u_port_w, where the analysis draws
-  each partition copy's current, with three M8 and M9 straps under each
-  bump; the top's M6 and M7 straps over a partition are the candidate.
+  run, at the centres of u_port_e and u_port_w. The analysis feeds each
+  partition copy at the middles of its 0.12 um M5 straps, and most of the
+  drop is the run along them to the top's M6 straps. Top M6 and M7 straps
+  at 2.7 um over the partitions read 1.48% and 1.54% but took the first
+  global route from -131.5 ps to -294.0 ps, so they are not in the flow
+  (runs/tile_route5.rst); wider M5 straps in the partition are next.
 - Whole-tile insertion is 613.7 ps and skew 167.4 ps at SS against 600 and
   100 ps in route 4 (route 3: 642.1 ps and 167.7 ps); flat timing reads
   setup -157.8 ps at SS and hold -24.5 ps at FF.
@@ -103,8 +113,9 @@ Open, each listed with its figure in `signoff/pending`:
   (route 6's sign-off) against 20,000 planned, and 30,438 at the top
   (route 3, without taps) against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
-  top's own area is filled to 31.8%, because the pinwheel of 106.11 um
-  partitions sets the 291.06 um die.
+  top's own area is filled to 31.8% in route 4 (30.1% at route 5's
+  placement), because the pinwheel of 106.11 um partitions and, from route
+  5 on, the port bands set the die (291.06 um in route 4, 300.24 um now).
 - Sustained throughput on a line: with the neighbours of the testbench
   sending each flit when its chain would reach the tile on a 32-tile line
   (760 cycles of ring delay), `+test=ring_delay` measures 369.2 Gb/s received
