@@ -54,6 +54,7 @@ tile, route 5              trial   are_tile  place     -77.1      -1,012.4  -4.0
 tile, route 5, tree        trial   are_tile  cts       +8.2       0.0       +10.0        n/r    58,763           tile_route5
 tile, route 5, groute      trial   are_tile  groute    -294.0     -6,049.0  -49.0        4,880  n/r              tile_route5
 tile, route 5, old grid    trial   are_tile  groute    -131.5     -1,285.8  -91.5        609    n/r              tile_route5
+tile, route 5, committed   4bf84e3 are_tile  place     -111.9     -5,475.2  -4.5         n/r    n/r              tile_route5
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

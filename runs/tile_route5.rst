@@ -126,8 +126,13 @@ the centre square alone was stopped after its global route, since the
 global router underflowed the capacity of the gcells under the partitions
 (GRT-0113) and reported 44 million tracks on M2 to M5.
 
-The trial with route 4's grid and the adjustments is the nearest to the
-flow as committed: its overflow is 609 against route 4's 3,981, and its
+The flow as committed was started again from its grid stage. Its
+placement reads -111.9 ps of setup at SS (TNS -5,475.2 ps) and -4.5 ps of
+hold, against -77.1 ps and -1,012.4 ps with the denser grid; the port-band
+trial on route 4's grid read the same -111.9 ps and placed the extra
+failing endpoints in the tracker, which the tree stage's repair has not yet
+been seen to mend on this floorplan. The trial with route 4's grid and the
+adjustments is the nearest global route to the flow as committed: its overflow is 609 against route 4's 3,981, and its
 setup of -131.5 ps against -50.8 ps remains to be read path by path. Hold
 read -91.5 ps there, before the route stage's repair.
 
