@@ -28,10 +28,15 @@ read_db $results/$stage.odb
 # write_timing_model would add the clock driver's delay to every arc.
 set ::writing_views 1
 if {$stage eq "8_final"} {
-  # The clock is propagated through the routed tree
-  extract_parasitics -ext_model_file $kit/$extraction_rules
+  # The timer sees only parasitics read from SPEF: extract_parasitics alone
+  # leaves every wire at zero, and the views then carried pin loads only.
+  # The SDC times the registers' mean arrival, so the SPEF is read ahead of
+  # it, and again after it so that the wire models take the SDC's loads.
+  read_spef $results/8_final.spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+  read_spef $results/8_final.spef
+  report_parasitic_annotation
 } else {
   source flow/common/estimates.tcl
   read_sdc $::env(SDC)
@@ -63,7 +68,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # mean register arrival. It is read here without the clock port's driving
 # cell, as the top's own feed buffer drives the pin: the partition's own
 # sign-off, whose SDC drives every input from a BUFx4, reads its insertion
-# about 70 ps later at SS. Arrivals carry the SDC's late derate, as the top's
+# about 10 ps later at SS. Arrivals carry the SDC's late derate, as the top's
 # own do. The placement view has ideal clocks and writes zeros.
 set clock_pins [all_registers -clock clk_core -clock_pins]
 if {[llength $clock_pins] == 0} {
