@@ -53,7 +53,8 @@ set bump_spacing [expr {$bump_pitch_um / 2 - $bump_strap_width_um}]
 
 # Rails on M1 and M2 in the top's own rows, straps on M5 to M7, and the bump
 # grid on M8 and M9. The M5 straps stop at the partitions, whose own M5
-# straps take their place. M6 and M7 pass over the partitions and the macros.
+# straps take their place. M6 and M7 pass over the partitions and the
+# macros, whose grids below add M6 straps between the core ones.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width_um -followpins
@@ -110,6 +111,21 @@ foreach layer {M8 M9} {
   }
 }
 
+# Gap straps: each gap between two bundles holds one strap in its middle, VSS
+# in the gap after a VDD bundle and VDD in the gap after a VSS bundle, so each
+# rail gets one more M8 and M9 strap every bump pitch. They carry no bump and
+# shorten the run on M7 from the partitions to the mesh.
+set half_pitch [expr {$bump_pitch_um / 2}]
+set gap_centre [expr {$half_pitch / 2}]
+foreach layer {M8 M9} {
+  foreach {net centre} [list VSS $gap_centre VDD [expr {$half_pitch + $gap_centre}]] {
+    add_pdn_stripe -grid core -layer $layer -nets $net \
+      -width  $bump_strap_width_um \
+      -pitch  $bump_pitch_um \
+      -offset [expr {$bump_offset + $centre}]
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -121,19 +137,125 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # -----------------------------------------------------------------------------
 
+# Each staging macro and partition gets a grid of its own. Its straps lie on
+# the core straps' tracks at a finer pitch, so the core straps stay in place
+# and the new ones fall between them.
+proc track_offset {edge strap pitch} {
+  global core_low
+  set offset [expr {fmod($core_low + [dict get $strap offset] - $edge, $pitch)}]
+  return [expr {$offset < 0 ? $offset + $pitch : $offset}]
+}
+
+proc macro_grid {inst straps} {
+  global dbu pdn_halo_um m6_strap m7_strap cut_pitch_m6_m7 cut_pitch_m7_m8
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances "^$name\$" \
+    -halo [lrepeat 4 $pdn_halo_um]
+  foreach {layer strap} $straps {
+    if {$layer eq "M6"} {
+      set edge [expr {[$box yMin] / double($dbu)}]
+      set core $m6_strap
+    } else {
+      set edge [expr {[$box xMin] / double($dbu)}]
+      set core $m7_strap
+    }
+    set pitch [dict get $strap pitch]
+    add_pdn_stripe -grid $name -layer $layer \
+      -width   [dict get $strap width] \
+      -spacing [dict get $strap spacing] \
+      -pitch   $pitch \
+      -offset  [track_offset $edge $core $pitch] \
+      -snap_to_grid
+  }
+  add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  if {[dict exists $straps M7]} {
+    add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+  }
+  return $name
+}
+
 # The staging macros' supply pins are M4 bars across the macro. The core M5
 # straps pass over them and take vias down to every bar.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -halo [lrepeat 4 $pdn_halo_um]
-add_pdn_connect -grid sram -layers {M4 M5}
-
-# The partitions' supply pins are their M5 straps. The core M6 straps cross
-# them and take vias down.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $synth_partition \
-  -halo [lrepeat 4 $pdn_halo_um]
-add_pdn_connect -grid partition -layers {M5 M6}
+# The partitions' supply pins are their M5 straps, which take vias up to the
+# M6 straps crossing them.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    set grid [macro_grid $inst [list M6 $sram_m6_strap]]
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+  } elseif {$master eq $synth_partition} {
+    set grid [macro_grid $inst [list M6 $partition_m6_strap]]
+    add_pdn_connect -grid $grid -layers {M5 M6}
+  }
+}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Partition pin edges
+# -----------------------------------------------------------------------------
+
+# A supply strap on M6 along a partition's horizontal edge covers the ends of
+# its M5 pins there and left them without an escape: on route 5 a VSS strap
+# lay on u_port_s's inner edge and the detailed router stopped (DRT-0255).
+# Straps and their vias are cut back over each such edge.
+proc cut_strap_span {box x0 x1} {
+  set swire [$box getSWire]
+  set layer [$box getTechLayer]
+  set type  [$box getWireShapeType]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+  odb::dbSBox_destroy $box
+  if {$bx0 < $x0} {
+    odb::dbSBox_create $swire $layer $bx0 $by0 $x0 $by1 $type
+  }
+  if {$bx1 > $x1} {
+    odb::dbSBox_create $swire $layer $x1 $by0 $bx1 $by1 $type
+  }
+}
+
+set edge_keepout [expr {round($pin_edge_keepout_um * $dbu)}]
+set cut_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] - $edge_keepout}]
+  set x1  [expr {[$box xMax] + $edge_keepout}]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    set y0 [expr {$edge - $edge_keepout}]
+    set y1 [expr {$edge + $edge_keepout}]
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        set straps {}
+        set vias   {}
+        foreach wire [$swire getWires] {
+          if {[$wire yMax] <= $y0 || [$wire yMin] >= $y1 || [$wire xMax] <= $x0 || [$wire xMin] >= $x1} {
+            continue
+          }
+          if {[$wire isVia]} {
+            lappend vias $wire
+          } elseif {[[$wire getTechLayer] getName] eq "M6"} {
+            lappend straps [list $wire [$wire yMin] [$wire yMax]]
+          }
+        }
+        foreach strap $straps {
+          lassign $strap wire sy0 sy1
+          foreach via $vias {
+            if {[$via yMin] < $sy1 && [$via yMax] > $sy0 && [$via xMin] >= $x0 && [$via xMax] <= $x1} {
+              odb::dbSBox_destroy $via
+            }
+          }
+          cut_strap_span $wire $x0 $x1
+          incr cut_count
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cut_count M6 straps cut back over partition pin edges"
 file mkdir $results/reports
 
 # -----------------------------------------------------------------------------
@@ -144,7 +266,7 @@ file mkdir $results/reports
 # its bumps, the bundle's straps crossing each other. Each becomes a supply
 # pin of the tile on M9, the size of the crossing. The straps must lie where
 # the bump array puts them, or the sign-off power sources written from it
-# miss the grid.
+# miss the grid. The gap straps lie outside the bundles and are skipped.
 proc strap_centres {net layer vertical} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set centres {}
@@ -163,11 +285,26 @@ proc strap_centres {net layer vertical} {
   return [lsort -real -unique $centres]
 }
 
+# Strap centres that lie within a bump's bundle
+proc bundle_straps {centres bumps} {
+  set reach   [expr {[bump_bundle_span] / 2}]
+  set bundled {}
+  foreach centre $centres {
+    foreach bump $bumps {
+      if {abs($centre - $bump) <= $reach} {
+        lappend bundled $centre
+        break
+      }
+    }
+  }
+  return $bundled
+}
+
 set m9   [[ord::get_db_tech] findLayer M9]
 set half [expr {round($bump_strap_width_um * $dbu / 2)}]
 foreach {net type} {VDD POWER VSS GROUND} {
-  set xs [strap_centres $net M9 1]
-  set ys [strap_centres $net M8 0]
+  set xs [bundle_straps [strap_centres $net M9 1] [dict get $bumps $net]]
+  set ys [bundle_straps [strap_centres $net M8 0] [dict get $bumps $net]]
   set expected [bump_strap_centres $bumps $net]
   foreach {layer centres} [list M9 $xs M8 $ys] {
     if {[llength $centres] != [llength $expected]} {

@@ -49,6 +49,116 @@ foreach corner $corners {
 unset_case_analysis [get_ports scan_en]
 report_stage 7_eco_before
 
+# Every edit below runs inside incremental global routing, so that only the
+# touched nets get new guides.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental -allow_congestion
+
+# -----------------------------------------------------------------------------
+# Partition clock feeds
+# -----------------------------------------------------------------------------
+
+# Each partition's clock pin is set back on its target on the extracted
+# routes, by delay buffers taken from or added to the end of its chain. The
+# routed chain of u_port_e reached its pin later than the tree stage's
+# estimate (route 4), and a new partition view moves the target.
+set feed_tolerance_ps 5
+set feed_added_max    6
+
+set clock_file [open $partition_views/${synth_partition}_SS.clock]
+if {![regexp {mean ([0-9.]+)} [read $clock_file] -> partition_insertion]} {
+  error "no mean in the SS clock insertion of $synth_partition"
+}
+close $clock_file
+
+set top_arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+  if {[get_property [lindex [get_property $pin clocks] 0] full_name] eq "clk_core"} {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_mean    [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set feed_target [expr {$top_mean - $partition_insertion}]
+puts [format "eco: top registers mean %.1f ps at SS, partition insertion %.1f ps, feed target %.1f ps" \
+  $top_mean $partition_insertion $feed_target]
+
+proc pin_driver {iterm} {
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+set feed_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  set name    [$inst getName]
+  set iterm   [$inst findITerm clk]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set start   $arrival
+
+  # Late: the delay buffer at the pin goes while the pin comes nearer
+  set removed 0
+  while {$arrival > $feed_target + $feed_tolerance_ps} {
+    set driver [pin_driver $iterm]
+    if {$driver eq "" || ![string match clkbuf_chain_*_delay_* [$driver getName]]} {
+      break
+    }
+    set input_arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+    if {abs($input_arrival - $feed_target) >= abs($arrival - $feed_target)} {
+      break
+    }
+    set input  [[$driver findITerm A] getNet]
+    set output [$iterm getNet]
+    if {[llength [$output getITerms]] != 2} {
+      break
+    }
+    $iterm disconnect
+    $driver setDoNotTouch 0
+    $output setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    $iterm connect $input
+    dict set feed_nets [$input getName] $input
+    set arrival $input_arrival
+    incr removed
+  }
+
+  # Early: delay buffers at the pin, each worth what the last one of the
+  # chain takes
+  set added 0
+  set driver [pin_driver $iterm]
+  if {$driver ne "" && [string match clkbuf_chain_* [$driver getName]]} {
+    set step [expr {$arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+    set box  [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    while {$arrival + $step / 2 < $feed_target && $added < $feed_added_max} {
+      set tag clkbuf_eco_feed_[regsub -all {[^A-Za-z0-9]} $name _]_$added
+      insert_buffer -buffer_cell $cts_chain_delay_buffer -load_pins [get_pins $name/clk] \
+        -location $location -buffer_name $tag -net_name ${tag}_net
+      [$iterm getNet] setSigType CLOCK
+      set arrival [expr {$arrival + $step}]
+      incr added
+    }
+  }
+  puts [format "eco: %s clock pin %.1f ps against %.1f ps, %d delay buffers removed, %d added, %.1f ps expected" \
+    $name $start $feed_target $removed $added $arrival]
+}
+
 # -----------------------------------------------------------------------------
 # Threshold-voltage swaps
 # -----------------------------------------------------------------------------
@@ -183,17 +293,6 @@ puts "eco: $slew_swaps drivers swapped for slew"
 # first pass. Setup and slew repair by new cells is left out: sized on the
 # wire-load estimate of nets that have no parasitics yet, its repeaters and
 # clones looked good in the session and lost up to 1.3 ns once routed.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental -allow_congestion
 
 # Port nets into partition pins, held since placement
 set released_nets {}
@@ -272,6 +371,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $feed_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -106,6 +106,16 @@ set m5_strap               {width 0.12  spacing 0.072 pitch 5.4   offset 1.08}
 set m6_strap               {width 0.288 spacing 0.096 pitch 10.8  offset 2.7}
 set m7_strap               {width 0.544 spacing 0.544 pitch 10.8  offset 2.7}
 
+# Macro grids, on the core straps' tracks. Sign-off feeds a partition at the
+# middle of each of its M5 straps, so a copy's current enters along one line
+# across it and runs along the M5 straps to the nearest M6 strap. Route 4's
+# grid read up to 5.1% there and 2.6% at the staging macros.
+set partition_m6_strap     {width 0.288 spacing 0.096 pitch 5.4}
+set sram_m6_strap          {width 0.288 spacing 0.096 pitch 5.4}
+
+# No M6 supply within this distance of a partition's horizontal edge
+set pin_edge_keepout_um    1.0
+
 # Bump grid: each rail's bumps on a square pitch, VDD and VSS interleaved by
 # half a pitch, the whole pattern centred on the die. A bundle of M8 and M9
 # straps runs through every bump row and column, under the bump's pad, and
