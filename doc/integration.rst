@@ -357,20 +357,24 @@ tree synthesis, since an early abstract misstates the clock latency by about
 
 The partition routes on M1 to M5 and brings its VDD and VSS pins out on M5.
 The top routes on M1 to M7, crosses each partition with M6 and M7 straps
-joined to its M5 pins, and carries M8 and M9 from the bump feed points. The
+joined to its M5 pins, and carries M8 and M9 from the bump feed points. Over
+each partition and staging macro a grid of its own adds M6 straps between
+the core straps, every 5.4 um, and each gap between two bump bundles holds one
+more M8 and M9 strap. No M6 strap runs within 1 um of a partition's
+horizontal edge, where it would cover the ends of the M5 pins. The
 static drop limit of 3% per rail is shared as 1% in the partition and 2% in
 the top, because the drops of the two levels add.
 
 The bump feed points are the top's power sources. The bumps of each rail form
 an 8 x 8 array at a 37 um pitch, which is within the 35 to 39 um that the
 tile's power density needs. The two arrays interleave by half a pitch and the
-pattern is centred on the 300.24 um die, as the following table shows.
+pattern is centred on the 301.32 um die, as the following table shows.
 
 ====== ===================================================================
 Rail   Bump centres, x and y (um)
 ====== ===================================================================
-VDD    11.37, 48.37, 85.37, 122.37, 159.37, 196.37, 233.37, 270.37
-VSS    29.87, 66.87, 103.87, 140.87, 177.87, 214.87, 251.87, 288.87
+VDD    11.91, 48.91, 85.91, 122.91, 159.91, 196.91, 233.91, 270.91
+VSS    30.41, 67.41, 104.41, 141.41, 178.41, 215.41, 252.41, 289.41
 ====== ===================================================================
 
 M9 runs vertically and M8 horizontally, and the grid places a strap of each

@@ -518,8 +518,8 @@ The first synthesis replaced these estimates. A partition holds about 25,900
 placed cells and 7,374 flops (run record tile_place_operand_path), so its
 outline at 53% is 106.11 um square. The channels are widened to 11.7 to
 11.8 um, so that repeaters can be placed in them, and each partition stands a
-port band of 4.59 um in from the core edge. The pinwheel then needs a core of
-297.85 um and the die is 300.24 um square, against 259.63 um by area alone.
+port band of 5.13 um in from the core edge. The pinwheel then needs a core of
+298.93 um and the die is 301.32 um square, against 259.63 um by area alone.
 The top's own cells and macros fill 30.1% of the area outside the partitions
 at placement, below the 53% starting target, because the pinwheel and not the
 top's area sets the die.
@@ -527,26 +527,30 @@ top's area sets the die.
 Every top-level port that switches must meet a buffer or a pad, and a link
 port would otherwise meet a partition pin. The port band holds these buffers
 between each partition's outer edge and the die edge. It is the partition
-halo of 2.16 um and nine rows of 0.27 um. The n and s links bring 296 pins out
+halo of 2.16 um and eleven rows of 0.27 um. The n and s links bring 296 pins out
 on 12.6 um of edge, and nine rows hold a BUFx2 with its placement padding
 (0.378 um) for each of them within 25 um at half density. In the e and w
 bands the rows run across the band and are about 2.5 um long, and each row
 holds the buffers of the two or three pins level with it. The bands add
-9.18 um to the die side. The placed outlines follow.
+10.26 um to the die side. Nine rows would be enough for the buffers, but
+they left u_port_s's inner pins across the edge of one of the detailed
+router's boxes of seven gcells (3.99 um), where the router found no path to
+them. With eleven rows every partition pin lies at least 0.15 um inside a
+box, which the floorplan stage checks. The placed outlines follow.
 
 ========== =========== ================== ==================
 Instance   Orientation x (um)             y (um)
 ========== =========== ================== ==================
-u_port_n   R0          70.560 to 176.670  188.460 to 294.570
-u_port_e   MX          188.352 to 294.462 123.592 to 229.702
-u_port_s   R180        123.588 to 229.698 5.670 to 111.780
-u_port_w   MY          5.760 to 111.870   70.537 to 176.647
+u_port_n   R0          71.136 to 177.246  189.000 to 295.110
+u_port_e   MX          188.928 to 295.038 124.132 to 230.242
+u_port_s   R180        124.128 to 230.238 6.210 to 112.320
+u_port_w   MY          6.228 to 112.338   71.077 to 177.187
 ========== =========== ================== ==================
 
 In the placed top the n and s inner pins reach 11.7 um into the centre
-square, and the e and w link pins lie 26.0 to 38.7 um from their die edges.
+square, and the e and w link pins lie 26.5 to 39.2 um from their die edges.
 
-The centre square (x and y from 111.8 to 188.4 um as placed) holds the switch, the operand
+The centre square (x and y from 112.3 to 189.0 um as placed) holds the switch, the operand
 request registers, the crossbar and its read registers. The four corner
 pockets hold the staging macros, the tracker, the tile-memory ports and the
 ring logic. Each link's pins are centred on its own die edge. The tile-memory

@@ -812,6 +812,47 @@ tapcell \
   -tapcell_master $tap_cell \
   -endcap_master  $tap_cell
 
+# -----------------------------------------------------------------------------
+# Partition pins and route boxes
+# -----------------------------------------------------------------------------
+
+set box_side  [expr {round($route_box_gcells * $route_gcell_um * $dbu)}]
+set clearance [expr {round($route_box_clearance_um * $dbu)}]
+set crossed   {}
+set nearest   $box_side
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box dy] >= [$box dx]} {
+      set low [$box yMin]
+      set high [$box yMax]
+    } else {
+      set low [$box xMin]
+      set high [$box xMax]
+    }
+    if {$low / $box_side != ($high - 1) / $box_side} {
+      set distance 0
+    } else {
+      set distance [expr {min($low % $box_side, ($box_side - $high % $box_side) % $box_side)}]
+    }
+    set nearest [expr {min($nearest, $distance)}]
+    if {$distance < $clearance} {
+      lappend crossed [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $crossed]} {
+  error [format "%d partition pins within %.2f um of a detailed-route box edge, such as %s" \
+    [llength $crossed] $route_box_clearance_um [join [lrange $crossed 0 2] {, }]]
+}
+puts [format "floorplan: every partition pin at least %.3f um inside a detailed-route box" [expr {$nearest / double($dbu)}]]
+
 report_stage 2_floorplan
 write_db $results/2_floorplan.odb
 

@@ -43,6 +43,16 @@ proc route_globally {label} {
 }
 route_globally first
 
+# The floorplan kept the partition pins inside the detailed router's boxes
+# for this grid.
+set gcell_grid [[ord::get_db_block] getGCellGrid]
+foreach {axis lines} [list x [$gcell_grid getGridX] y [$gcell_grid getGridY]] {
+  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  if {[lindex $lines 0] != 0 || $step != round($route_gcell_um * [[ord::get_db_block] getDbUnitsPerMicron])} {
+    error "gcell grid in $axis starts at [lindex $lines 0] with a step of $step, not at 0 with $route_gcell_um um"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Repair on the global routes
 # -----------------------------------------------------------------------------

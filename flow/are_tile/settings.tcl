@@ -59,8 +59,18 @@ set partition_halo_um      2.16
 # The n and s links bring 296 pins out on 12.6 um of edge, and nine rows
 # hold a BUFx2 with its padding for each of them over 25 um at half density.
 # The rows of the e and w bands run across the band and are only about
-# 2.5 um long. At eight rows the w band kept no row after the cut.
-set port_band_rows         9
+# 2.5 um long. At eight rows the w band kept no row after the cut. Nine
+# rows put u_port_s's inner pins across the edge of a detailed-route box
+# (route 5), and eleven keep every partition pin inside one box.
+set port_band_rows         11
+
+# The global router's gcell side, and the detailed router's boxes of seven
+# gcells from the die origin. A partition pin that a box edge crosses along
+# its depth had no path in either box (route 5, DRT-0255), so the floorplan
+# keeps every partition pin this far from a box edge.
+set route_gcell_um         0.57
+set route_box_gcells       7
+set route_box_clearance_um 0.1
 
 # Staging macros by corner pocket, each group in two pockets beside one
 # another, so that its bank mux stays on one side of the die.
