@@ -55,6 +55,11 @@ tile, route 5, tree        trial   are_tile  cts       +8.2       0.0       +10.
 tile, route 5, groute      trial   are_tile  groute    -294.0     -6,049.0  -49.0        4,880  n/r              tile_route5
 tile, route 5, old grid    trial   are_tile  groute    -131.5     -1,285.8  -91.5        609    n/r              tile_route5
 tile, route 5, committed   4bf84e3 are_tile  place     -111.9     -5,475.2  -4.5         n/r    n/r              tile_route5
+tile, route 5, tree 2      4bf84e3 are_tile  cts       -17.1      -32.1     +7.2         n/r    58,847           tile_route5
+tile, route 5, 2nd groute  4bf84e3 are_tile  groute    -54.3      -412.6    -66.4        535    58,925           tile_route5
+tile, route 5B, 2nd groute trial   are_tile  groute    -31.0      -221.4    -66.2        663    58,943           tile_route5
+tile, route 5, grid x1     trial   are_tile  groute    -58.4      -1,608.2  -94.5        907    n/r              tile_grid_partition_straps
+port, straps 0.408 um      trial   are_port  cts       +0.4       0.0       +10.0        n/r    6,286            tile_grid_partition_straps
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

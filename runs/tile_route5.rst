@@ -150,3 +150,56 @@ read -91.5 ps there, before the route stage's repair.
   placed trial, against the 50 ps that the partition's budget leaves the
   top; flat timing has to show whether the partition's 10 ps of slack
   covers it.
+
+5 Route stage
+=============
+
+The route stage ran twice on the committed flow's tree (placement -111.9
+ps, tree -17.1 ps and hold +7.2 ps at SS), at eight and then ten threads,
+in a build folder of its own. Both runs stopped in the detailed router's
+first pass, at about 10%, with the same error on twelve of u_port_s's inner
+pins.
+
+.. code-block:: text
+
+   Failed to find a path between pin u_port_s/fwd_out_flit[10] and source aps:
+   ( 292 545 4 ) (Idx) / ( 209196 115710 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net forward_flit\[10\] in
+   worker of routeBox ( 207480 111720 ) ( 211470 115710 ).
+
+The first run read the partition views without wires (partition_views), the
+second the views with SPEF, and it also had the M6 straps cut back over the
+partition edges by a trial script on the tree's database, since a VSS strap
+lay exactly on u_port_s's inner edge. Their global routes are given below.
+
+============================== ====================== ======================
+Figure                         First run (old views)  Second run (new views,
+                                                      straps cut)
+============================== ====================== ======================
+First global route overflow    943                    535
+Setup at first global route    -118.5 ps (TNS -2,501) -158.8 ps (TNS -11,220)
+Hold at first global route     -58.4 ps               -52.9 ps
+Second global route overflow   535                    663
+Setup at second global route   -54.3 ps (TNS -412.6)  -31.0 ps (TNS -221.4)
+Hold at second global route    -66.4 ps               -66.2 ps
+============================== ====================== ======================
+
+The cause is the floorplan. The detailed router works in boxes of seven
+gcells (3.99 um) from the die origin, and with the nine-row band u_port_s's
+inner edge lies at 111.78 um, 0.06 um above the box edge at 111.72 um. Its
+0.192 um M5 pins therefore cross the box edge along their depth, and the
+router found no path to them in either box. Counted on the floorplans, 1,182
+partition pins cross a box edge this way in route 5 (u_port_s's inner edge
+and u_port_e's link edge) and none in route 4, whose nearest pin stood
+0.296 um inside a box. Band widths of 10 to 16 rows put the nearest pin
+0.138, 0.150, 0.010, 0.067, 0.097 and 0 um inside a box (16 rows: 887 pins
+across). The flow now takes eleven rows (die 301.32 um, 0.150 um), and the
+floorplan stage fails when a partition pin comes within 0.1 um of a box
+edge; on route 5's floorplan it fails with 1,174 pins. The route stage
+checks that the global router's gcells are 0.57 um from the origin, as the
+floorplan assumed. Global routing's ``-grid_origin`` does not move the
+database's gcell grid, which the detailed router reads, so the origin
+cannot be used instead.
+
+Route 5 was not routed, and its ECO, final stage and sign-off were not run.
+The routing, DRC and LVS figures in the README stay route 4's.

@@ -22,13 +22,21 @@ adds delay cells at the last hold endpoints inside incremental routing, and
 the recorded sign-off run of the result reads SIGNOFF OPEN: hold passes at
 every corner, and setup (-14.2 ps), routing, DRC, LVS (242 shorts), IR
 drop, clock-pin slew and the electrical items stay open, each listed in
-`signoff/pending` (runs/tile_route4_eco.rst). The flow now builds route 5:
-a band of rows between each partition and the die edge, where every link
-port meets a buffer (the die grows to 300.24 um), leaf clock nets regrouped
-by location after the tree (no clock pin over 60 ps at TT in its placement
-estimate), and part of M2 to M5 held back from the global router. Route 5
-has reached its first global route only (runs/tile_route5.rst), so the
-routed figures below are route 4's.
+`signoff/pending` (runs/tile_route4_eco.rst). That run read partition
+views written without wires: the view session extracted the partition but
+never gave the parasitics to the timer. The views now come from the
+partition's SPEF, its clock insertion reads 213.7 ps at SS instead of
+156.1 ps, and the same top layout reads -139.5 ps of setup with them
+(runs/partition_views.rst). Route 5 (a band of rows between each partition
+and the die edge where every link port meets a buffer, leaf clock nets
+regrouped by location, part of M2 to M5 held back from the global router)
+reached a second global route with 535 overflowing edges, but its detailed
+router stopped at u_port_s's inner pins, which stood across the edge of one
+of its routing boxes (runs/tile_route5.rst). The flow now keeps every
+partition pin inside one box (die 301.32 um), adds M6 straps over the
+partitions and macros for the drop, and sets each partition clock pin back
+on its target in the ECO. It has not been routed yet, so the routed figures
+below are route 4's.
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -54,7 +62,7 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 613.7 ps / 167.4 ps at SS, 479.1 ps / 140.6 ps at TT, 405.8 ps / 125.3 ps at FF over 34,774 sinks (fails); clk_ring 124.4 ps / 11.1 ps | `make clock-tree-check` on the final top (tile_clock_feed, top route 4) | d116a7c |
-| Flat timing over both levels | 0 ps | setup -157.8 ps at SS (517 endpoints); hold +6.5 ps at SS, -24.5 ps at FF (20); setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_clock_feed, top route 4) | d116a7c |
+| Flat timing over both levels | 0 ps | setup -228.7 ps at SS (519 endpoints); hold +6.5 ps at SS, +0.8 ps at FF; setup passes at FF and shift passes at SS | `make flat-timing` on the final top after its ECO (partition_views, top route 4) | 263a2d8 |
 | Static IR drop, top | at most 2% | 5.10% VDD, 4.83% VSS, at the centres of u_port_e and u_port_w (route 4's sign-off run); the top's own share on route 2 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir (tile_route4_signoff); `make check-ir-split` (tile_route, route 2) | d116a7c, c071213 |
 | SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
 | Setup / hold, top, routed | 0 ps | setup -14.2 ps at SS (10 endpoints, TNS -86.3 ps); hold +6.5 ps at SS, +5.2 ps at TT, +2.1 ps at FF, after the ECO's 217 delay cells | `signoff` slack, recorded (tile_route4_eco, top route 4) | 263a2d8 |
@@ -102,20 +110,25 @@ Open, each listed with its figure in `signoff/pending`:
 - IR drop: 5.10% on VDD and 4.83% on VSS against 2% in route 4's sign-off
   run, at the centres of u_port_e and u_port_w. The analysis feeds each
   partition copy at the middles of its 0.12 um M5 straps, and most of the
-  drop is the run along them to the top's M6 straps. Top M6 and M7 straps
-  at 2.7 um over the partitions read 1.48% and 1.54% but took the first
-  global route from -131.5 ps to -294.0 ps, so they are not in the flow
-  (runs/tile_route5.rst); wider M5 straps in the partition are next.
+  drop is the run along them to the top's M6 straps. The flow now adds M6
+  straps at 5.4 um over the partitions and staging macros and a gap strap
+  on M8 and M9, estimated at 2.93% and 3.15% on route 5's tree; with
+  0.408 um partition straps the estimate is 1.82% and 1.95%, and a
+  partition run with those straps had not finished routing
+  (runs/tile_grid_partition_straps.rst).
 - Whole-tile insertion is 613.7 ps and skew 167.4 ps at SS against 600 and
-  100 ps in route 4 (route 3: 642.1 ps and 167.7 ps); flat timing reads
-  setup -157.8 ps at SS and hold -24.5 ps at FF.
+  100 ps in route 4 (route 3: 642.1 ps and 167.7 ps). Flat timing reads
+  setup -228.7 ps at SS after the ECO, because the partition copies are
+  clocked 29 to 86 ps after the top's registers (the tree aimed at the
+  short insertion of the views without wires) and because the ECO placed
+  delay cells against those views (runs/partition_views.rst).
 - The design is larger than planned: 29,804 placed cells per partition
   (route 6's sign-off) against 20,000 planned, and 30,438 at the top
   (route 3, without taps) against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 31.8% in route 4 (30.1% at route 5's
   placement), because the pinwheel of 106.11 um partitions and, from route
-  5 on, the port bands set the die (291.06 um in route 4, 300.24 um now).
+  5 on, the port bands set the die (291.06 um in route 4, 301.32 um now).
 - Sustained throughput on a line: with the neighbours of the testbench
   sending each flit when its chain would reach the tile on a 32-tile line
   (760 cycles of ring delay), `+test=ring_delay` measures 369.2 Gb/s received
