@@ -77,7 +77,12 @@ Detailed-route violations   Route 6    0.408 um
 =========================== ========== ==========
 After pass 0                14,183     18,247
 After pass 1                1,993      4,721
+After pass 2                1,305      4,410
 =========================== ========== ==========
+
+The run was stopped after pass 2 to free the machine, so it was neither
+finished nor signed off. The wider straps take 16% of the partition's M5
+tracks against 6%, and the router converges more slowly with them.
 
 A second run added a step that draws every input buffer back to within
 12 um of its pin after placement (379 buffers moved), to keep the top's

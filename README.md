@@ -61,7 +61,7 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | pin_plan_route, route 6 | 85403cb |
 | Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 613.7 ps / 167.4 ps at SS, 479.1 ps / 140.6 ps at TT, 405.8 ps / 125.3 ps at FF over 34,774 sinks (fails); clk_ring 124.4 ps / 11.1 ps | `make clock-tree-check` on the final top (tile_clock_feed, top route 4) | d116a7c |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 612.4 ps / 166.1 ps at SS, 478.1 ps / 139.6 ps at TT, 404.9 ps / 124.4 ps at FF over 34,774 sinks (fails); clk_ring 124.4 ps / 11.1 ps | `make clock-tree-check` on the final top after its ECO (partition_views, top route 4) | 263a2d8 |
 | Flat timing over both levels | 0 ps | setup -228.7 ps at SS (519 endpoints); hold +6.5 ps at SS, +0.8 ps at FF; setup passes at FF and shift passes at SS | `make flat-timing` on the final top after its ECO (partition_views, top route 4) | 263a2d8 |
 | Static IR drop, top | at most 2% | 5.10% VDD, 4.83% VSS, at the centres of u_port_e and u_port_w (route 4's sign-off run); the top's own share on route 2 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir (tile_route4_signoff); `make check-ir-split` (tile_route, route 2) | d116a7c, c071213 |
 | SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
@@ -116,8 +116,8 @@ Open, each listed with its figure in `signoff/pending`:
   0.408 um partition straps the estimate is 1.82% and 1.95%, and a
   partition run with those straps had not finished routing
   (runs/tile_grid_partition_straps.rst).
-- Whole-tile insertion is 613.7 ps and skew 167.4 ps at SS against 600 and
-  100 ps in route 4 (route 3: 642.1 ps and 167.7 ps). Flat timing reads
+- Whole-tile insertion is 612.4 ps and skew 166.1 ps at SS against 600 and
+  100 ps in route 4 after its ECO (route 3: 642.1 ps and 167.7 ps). Flat timing reads
   setup -228.7 ps at SS after the ECO, because the partition copies are
   clocked 29 to 86 ps after the top's registers (the tree aimed at the
   short insertion of the views without wires) and because the ECO placed
