@@ -60,6 +60,9 @@ tile, route 5, 2nd groute  4bf84e3 are_tile  groute    -54.3      -412.6    -66.
 tile, route 5B, 2nd groute trial   are_tile  groute    -31.0      -221.4    -66.2        663    58,943           tile_route5
 tile, route 5, grid x1     trial   are_tile  groute    -58.4      -1,608.2  -94.5        907    n/r              tile_grid_partition_straps
 port, straps 0.408 um      trial   are_port  cts       +0.4       0.0       +10.0        n/r    6,286            tile_grid_partition_straps
+tile, route 6              bbed850 are_tile  place     -88.6      -3,541.8  -7.4         n/r    58,245           tile_route6
+tile, route 6, tree        bbed850 are_tile  cts       -48.4      -221.6    +10.0        n/r    58,903           tile_route6
+tile, route 6, 2nd groute  bbed850 are_tile  groute    -63.3      -972.5    -74.2        814    59,004           tile_route6
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

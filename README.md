@@ -35,8 +35,10 @@ router stopped at u_port_s's inner pins, which stood across the edge of one
 of its routing boxes (runs/tile_route5.rst). The flow now keeps every
 partition pin inside one box (die 301.32 um), adds M6 straps over the
 partitions and macros for the drop, and sets each partition clock pin back
-on its target in the ECO. It has not been routed yet, so the routed figures
-below are route 4's.
+on its target in the ECO. Its first run (route 6) passed the pins that
+stopped route 5 and left 16,606 violations after the detailed router's
+first pass, against route 4's 44,519 (runs/tile_route6.rst). It has not
+finished routing, so the routed figures below are route 4's.
 
 ![Routed are_port](runs/are_port_final.png)
 
