@@ -11,9 +11,10 @@ set corners                {SS TT FF}
 set eco_hold_margin_ps     2
 set eco_setup_margin_ps    2
 set eco_passes             3
-set eco_route_last_pass    2
+set eco_route_last_pass    6
 set eco_hold_cells_max     6
 set eco_hold_setup_room_ps 40
+set eco_hold_reach_um      4
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
@@ -311,6 +312,7 @@ puts "eco: [llength $released_nets] port nets released"
 # two of its buffers.
 set hold_master [lindex [get_lib_cells $hold_cells] 0]
 set hold_count  0
+set hold_targets [dict create]
 foreach endpoint [failing min $eco_hold_margin_ps] {
   set name     [get_full_name $endpoint]
   set iterm    [sta::sta_to_db_pin [get_pins $name]]
@@ -324,14 +326,15 @@ foreach endpoint [failing min $eco_hold_margin_ps] {
     }
     insert_buffer -buffer_cell $hold_master -load_pins $pin -location $location \
       -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set hold_targets [[$driver getInst] getName] $location
+      }
+    }
     incr hold_count
   }
 }
 puts "eco: $hold_count delay cells for hold"
-
-foreach net $released_nets {
-  $net setDoNotTouch 1
-}
 
 # Only new and resized cells are legalized. Every other cell is locked where
 # it was routed and gets its old status back afterwards.
@@ -354,6 +357,42 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# A delay cell that legalization took far from its endpoint drives a long
+# wire into it, which the setup room above never saw. In route 6 cells moved
+# 11 um in the crowded south pocket and cost 147 ps of setup at u_tm_in, so
+# each one beyond reach is taken out again and its hold miss is left.
+set far_cells {}
+set far_nets  {}
+dict for {name location} $hold_targets {
+  set inst [$block findInst $name]
+  set box  [$inst getBBox]
+  set dx [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - [lindex $location 0]}]
+  set dy [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - [lindex $location 1]}]
+  if {hypot($dx, $dy) > $eco_hold_reach_um} {
+    lappend far_cells $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend far_nets [$net getName]
+      }
+    }
+  }
+}
+if {[llength $far_cells] > 0} {
+  remove_buffers {*}$far_cells
+}
+set kept 0
+foreach name $far_cells {
+  if {[$block findInst $name] ne "NULL"} {
+    incr kept
+  }
+}
+puts "eco: [llength $far_cells] delay cells beyond $eco_hold_reach_um um of their endpoints, $kept of them kept"
+
+foreach net $released_nets {
+  $net setDoNotTouch 1
+}
+
 # Wires of every net on a new, resized or moved cell are removed, so that the
 # detailed router routes them again on their new guides.
 set touched [dict create]
@@ -374,6 +413,12 @@ foreach inst [$block getInsts] {
 }
 dict for {name net} $feed_nets {
   dict set touched $name $net
+}
+foreach name $far_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
 }
 dict for {name net} $touched {
   set wire [$net getWire]
