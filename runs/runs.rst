@@ -63,6 +63,9 @@ port, straps 0.408 um      trial   are_port  cts       +0.4       0.0       +10.
 tile, route 6              bbed850 are_tile  place     -88.6      -3,541.8  -7.4         n/r    58,245           tile_route6
 tile, route 6, tree        bbed850 are_tile  cts       -48.4      -221.6    +10.0        n/r    58,903           tile_route6
 tile, route 6, 2nd groute  bbed850 are_tile  groute    -63.3      -972.5    -74.2        814    59,004           tile_route6
+tile, route 6, ECO         bbed850 are_tile  eco       -147.2     -658.4    -1.0         1,179  59,121           tile_route6
+tile, route 6, ECO 2       9fb908a are_tile  eco       -85.4      -373.8    -35.3        560    59,108           tile_route6
+tile, route 6, sign-off    9fb908a are_tile  sign-off  -85.4      -853.3    -22.7        560    59,108           tile_route6
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -14,31 +14,23 @@ The design is **not signed off**. The partition signs off: route 6, with
 its inner pins spread over its bottom edge, reads SIGNOFF PASS in its
 recorded run (runs/pin_plan_route.rst), and again with the same figures
 when rebuilt from an empty build folder (runs/tile_clock_feed.rst). The
-top's route 4 (on that partition) feeds each partition clock pin by a
-buffered chain from the clock port and is routed to GDS; its detailed
-router left 8,350 violations after pass 6, most at u_port_s's inner pin
-strip and the s-w channel mouth, so routing, DRC and LVS stay open. Its ECO
-adds delay cells at the last hold endpoints inside incremental routing, and
-the recorded sign-off run of the result reads SIGNOFF OPEN: hold passes at
-every corner, and setup (-14.2 ps), routing, DRC, LVS (242 shorts), IR
-drop, clock-pin slew and the electrical items stay open, each listed in
-`signoff/pending` (runs/tile_route4_eco.rst). That run read partition
-views written without wires: the view session extracted the partition but
-never gave the parasitics to the timer. The views now come from the
-partition's SPEF, its clock insertion reads 213.7 ps at SS instead of
-156.1 ps, and the same top layout reads -139.5 ps of setup with them
-(runs/partition_views.rst). Route 5 (a band of rows between each partition
-and the die edge where every link port meets a buffer, leaf clock nets
-regrouped by location, part of M2 to M5 held back from the global router)
-reached a second global route with 535 overflowing edges, but its detailed
-router stopped at u_port_s's inner pins, which stood across the edge of one
-of its routing boxes (runs/tile_route5.rst). The flow now keeps every
-partition pin inside one box (die 301.32 um), adds M6 straps over the
-partitions and macros for the drop, and sets each partition clock pin back
-on its target in the ECO. Its first run (route 6) passed the pins that
-stopped route 5 and left 16,606 violations after the detailed router's
-first pass, against route 4's 44,519 (runs/tile_route6.rst). It has not
-finished routing, so the routed figures below are route 4's.
+top's route 6 is the committed flow run to GDS on that partition, with
+partition views written from SPEF, a band of rows between each partition
+and the die edge where every link port meets a buffer, every partition pin
+inside one detailed-route box (die 301.32 um), M6 straps over the
+partitions and macros, and an ECO that sets each partition clock pin back
+on its target and then adds delay cells for hold inside incremental
+routing. Its detailed router left 669 violations after pass 6, against
+route 4's 8,350, and the ECO's incremental route 560. The recorded sign-off
+run reads SIGNOFF OPEN: setup -85.4 ps at SS, hold -22.7 ps at FF at the
+tile-memory input registers, slew, routing (560 markers), DRC, LVS
+(48 shorts, against 242 in route 4), IR drop (3.08% / 3.31%) and port skew
+stay open, each listed in `signoff/pending` (runs/tile_route6.rst). Over
+the whole tile the insertion is 729.4 ps and the skew 198.8 ps at SS: the
+partition copies now lie within 27 ps of each other, and the spread is the
+top's staging queue registers behind their clock gates.
+
+![Routed are_tile, route 6](runs/are_tile_final.png)
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -63,15 +55,15 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | pin_plan_route, route 6 | 85403cb |
 | Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 612.4 ps / 166.1 ps at SS, 478.1 ps / 139.6 ps at TT, 404.9 ps / 124.4 ps at FF over 34,774 sinks (fails); clk_ring 124.4 ps / 11.1 ps | `make clock-tree-check` on the final top after its ECO (partition_views, top route 4) | 263a2d8 |
-| Flat timing over both levels | 0 ps | setup -228.7 ps at SS (519 endpoints); hold +6.5 ps at SS, +0.8 ps at FF; setup passes at FF and shift passes at SS | `make flat-timing` on the final top after its ECO (partition_views, top route 4) | 263a2d8 |
-| Static IR drop, top | at most 2% | 5.10% VDD, 4.83% VSS, at the centres of u_port_e and u_port_w (route 4's sign-off run); the top's own share on route 2 4.38% / 4.05%, sums 4.38% / 4.05% against 3% | `signoff` ir (tile_route4_signoff); `make check-ir-split` (tile_route, route 2) | d116a7c, c071213 |
-| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.5% after its ECO (route 3) | stage reports (pin_plan_route) | 85403cb |
-| Setup / hold, top, routed | 0 ps | setup -14.2 ps at SS (10 endpoints, TNS -86.3 ps); hold +6.5 ps at SS, +5.2 ps at TT, +2.1 ps at FF, after the ECO's 217 delay cells | `signoff` slack, recorded (tile_route4_eco, top route 4) | 263a2d8 |
-| Routing, top | clean | 8,477 detailed-route violations after the ECO's passes; sign-off: 8,646 router markers, 242 LVS shorts, 12 of 15 DRC rules fail | tile_route4_eco, top route 4 | 263a2d8 |
-| Starting utilization | 53% | partition 53%; top 31.8% of its own area | `make check-floorplan` | 28af168 |
-| Channels between partitions | at most 12 um | 11.68 to 11.81 um | `make check-floorplan` | 28af168 |
-| Placed instances | about 97,000 | 149,654 cells without taps or fill (4 x 29,804 in the partition's sign-off, 30,438 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | pin_plan_route (partition route 6, top route 3) | 85403cb |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 729.4 ps / 198.8 ps at SS, 575.0 ps / 176.1 ps at TT, 488.2 ps / 161.8 ps at FF over 34,774 sinks (fails); clk_ring 160.0 ps / 41.5 ps | `make clock-tree-check` on the final top (tile_route6, top route 6) | 9fb908a |
+| Flat timing over both levels | 0 ps | setup -114.4 ps at SS (306 endpoints); hold -34.2 ps at FF (88 endpoints, func and shift), +10.5 ps at SS; setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_route6, top route 6) | 9fb908a |
+| Static IR drop, top | at most 2% | 3.08% VDD at u_port_s, 3.31% VSS at u_port_w (route 6's sign-off run, fails); split check on route 6: the top's own share 1.893% / 1.871%, the partition fed as u_port_e 0.352% / 0.346%, sums 1.893% / 1.871% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route6, top route 6) | 9fb908a |
+| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 5.4% after its ECO (top route 6) | stage reports (pin_plan_route, tile_route6) | 85403cb, 9fb908a |
+| Setup / hold, top, routed | 0 ps | setup -85.4 ps at SS (66 endpoints, TNS -853.3 ps); hold -22.7 ps at FF (52 endpoints), -5.1 ps at TT (8), at the tile-memory input registers | `signoff` slack, recorded (tile_route6, top route 6) | 9fb908a |
+| Routing, top | clean | 669 detailed-route violations after pass 6, 560 after the ECO's incremental route; sign-off: 560 router markers, 48 LVS shorts, 4 of 7 DRC items fail (V6, M6, M7 and M5 spacing, 119 markers in 193 windows) | tile_route6, top route 6 | 9fb908a |
+| Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 6, die 301.32 um) | `make check-floorplan` | 9fb908a |
+| Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 6) | `make check-floorplan` | 9fb908a |
+| Placed instances | about 97,000 | 159,355 cells without taps or fill (4 x 29,804 in the partition's sign-off, 40,139 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | stage reports (pin_plan_route, tile_route6) | 85403cb, 9fb908a |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist of route 6 (7,374 flops); tile 40 of 40 (34,884 flops) on the top after its clock tree with the routed partition (tile_clock_tree) | `make check-scan-final check-scan-tile` | 85403cb, 83006b5 |
 
@@ -93,44 +85,43 @@ to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top setup: -14.2 ps at SS on 10 endpoints, the staging head register's
-  path through 13 logic levels to a queue entry's clock gate. Hold passes at
-  every corner once the ECO's delay cells are in (runs/tile_route4_eco.rst).
-- Top routing: route 4's global router reports 4,056 overflowing edges
-  (most on M6 over the partitions, where it counts half of M6's tracks),
-  and its detailed router went 44,519 to 8,350 over passes 0 to 6, most at
-  u_port_s's inner pin strip and the s-w channel mouth. Its recorded
-  sign-off run with the ECO fails routing (8,646 markers), DRC (12 of 15
-  rules) and LVS (242 shorts) from the same. The nets that cross those places are traced in
-  runs/tile_clock_feed.rst, section 2.
-- Top slew: 183 pins over 320 ps at SS (worst 591 ps) in route 4, whose
-  clock-pin slew reaches 325 ps at TT on 691 of 5,392 pins against 60 ps,
-  on trim buffers that hang compact register groups on one long wire from
-  a far leaf buffer. 1,231 link and scan ports meet partition pins with no
-  buffer between, and sign-off's port-buffer item fails on it. Route 5's
-  port band and leaf clusters address both and are not yet routed.
-- IR drop: 5.10% on VDD and 4.83% on VSS against 2% in route 4's sign-off
-  run, at the centres of u_port_e and u_port_w. The analysis feeds each
-  partition copy at the middles of its 0.12 um M5 straps, and most of the
-  drop is the run along them to the top's M6 straps. The flow now adds M6
-  straps at 5.4 um over the partitions and staging macros and a gap strap
-  on M8 and M9, estimated at 2.93% and 3.15% on route 5's tree; with
-  0.408 um partition straps the estimate is 1.82% and 1.95%, and a
-  partition run with those straps had not finished routing
+- Top setup and hold: -85.4 ps at SS on 66 endpoints, from the staging
+  head register to the staging queue entries' clock gates, and -22.7 ps of
+  hold at FF on 52 tile-memory input registers. The ECO takes out every
+  delay cell that legalization moved more than 4 um from its endpoint,
+  since such cells cost up to 147 ps of setup, and those registers keep
+  their hold misses (runs/tile_route6.rst).
+- Top routing: route 6's detailed router left 669 violations after pass 6
+  and the ECO's incremental route 560, at two places where the partition's
+  296 link pins stand within 12.6 um of an edge: u_port_w's top edge,
+  turned away from its link ports, and u_port_s's strip in the south port
+  band beside the tile-memory and ring ports. Sign-off fails routing, DRC
+  and LVS (48 shorts) from the same.
+- Top slew: 177 pins over 320 ps at SS (worst 596 ps), on long nets from
+  partition outputs and staging write data. Clock-pin slew passes in route
+  6. Port skew fails at 67.4 ps at SS against 45.45 ps, at the tile-memory
+  input registers.
+- IR drop: 3.08% on VDD and 3.31% on VSS against 2% in route 6's sign-off
+  run. The analysis feeds each partition copy at the middles of its 0.12 um
+  M5 straps, and most of the drop is the run along them to the top's M6
+  straps. With 0.408 um partition straps the estimate is 1.82% and 1.95%,
+  and a partition with those straps has not finished routing
   (runs/tile_grid_partition_straps.rst).
-- Whole-tile insertion is 612.4 ps and skew 166.1 ps at SS against 600 and
-  100 ps in route 4 after its ECO (route 3: 642.1 ps and 167.7 ps). Flat timing reads
-  setup -228.7 ps at SS after the ECO, because the partition copies are
-  clocked 29 to 86 ps after the top's registers (the tree aimed at the
-  short insertion of the views without wires) and because the ECO placed
-  delay cells against those views (runs/partition_views.rst).
+- Whole-tile insertion is 729.4 ps and skew 198.8 ps at SS against 600 and
+  100 ps in route 6. The ECO's feed step put the partition copies within
+  27 ps of each other, and the spread is the top's staging queue registers
+  (530.6 to 729.4 ps), clocked through the queue entries' clock gates, each
+  of which drives about 146 registers over 170 by 110 um. The tree stage's
+  estimate of the top's mean was 67.5 ps short of the extracted routes.
+  Flat timing reads setup -114.4 ps at SS and hold -34.2 ps at FF
+  (runs/tile_route6.rst).
 - The design is larger than planned: 29,804 placed cells per partition
-  (route 6's sign-off) against 20,000 planned, and 30,438 at the top
-  (route 3, without taps) against 17,000, with
+  (route 6's sign-off) against 20,000 planned, and 40,139 at the top
+  (route 6 after its ECO, without taps) against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
-  top's own area is filled to 31.8% in route 4 (30.1% at route 5's
-  placement), because the pinwheel of 106.11 um partitions and, from route
-  5 on, the port bands set the die (291.06 um in route 4, 301.32 um now).
+  top's own area is filled to 27.5% at route 6's floorplan (31.8% in
+  route 4), because the pinwheel of 106.11 um partitions and, from route 5
+  on, the port bands set the die (301.32 um).
 - Sustained throughput on a line: with the neighbours of the testbench
   sending each flit when its chain would reach the tile on a 32-tile line
   (760 cycles of ring delay), `+test=ring_delay` measures 369.2 Gb/s received
