@@ -53,6 +53,12 @@ almost no violations. The rest are scattered. By kind, M6
 end-of-line keep-out (282), M6 shorts (116), V6 cut spacing (82) and M7
 shorts (43) lead.
 
+M7 straps of the grid cross both strips, two VDD and two VSS between
+x 25.1 and 37.5 um over u_port_w's and two VDD at x 145.0 and 155.8 um
+over u_port_s's (read from the final database), and 12.6 um of M7 holds about 197 tracks at the
+64 nm pitch for the 296 pins. Neither the strap crossings nor the track
+count has been tried as a cause by a run.
+
 The extracted routes read -108.7 ps of setup at SS (TNS -1,907.1 ps) and
 -77.2 ps of hold, against -63.3 ps and -74.2 ps at the second global route.
 The worst path runs from u_port_e to u_port_w.
@@ -199,5 +205,13 @@ was 67.5 ps short of the extracted routes.
   1.95% rests on (tile_grid_partition_straps). A second trial with wider
   straps and input buffers drawn to within 12 um of their pins was stopped
   in the detailed router's pass 1 (18,685 violations after pass 0).
-- A tree that clones the queue entries' clock gates per register cluster,
-  and sign-off's pin access at u_port_w's top edge and the south port band.
+- A tree that clones the queue entries' clock gates per register cluster.
+  A trial of the tree stage alone that counts the plain reset-synchronizer
+  flops in the trims and holds the tree during repair estimated the whole
+  tile at 615.1 ps and 83.4 ps at SS on placement parasitics, and it is not
+  in the flow.
+- Pin access at the two link pin strips, for example by cutting the M7
+  straps back over them as the M6 straps are cut at the partition edges.
+- Delay cells for the u_tm_in registers placed nearer their drivers, where
+  the south pocket has room, so that the hold misses close without the
+  setup cost.
