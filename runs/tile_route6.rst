@@ -188,6 +188,13 @@ macros, against 2%, and the partition fed as u_port_e at 0.352% and 0.346%
 against 1%. Sign-off's whole-tile analysis, which draws each partition
 copy's current at the middles of its M5 straps, reads 3.08% and 3.31%.
 
+The scan shift check on the final top with the routed partition passes on
+40 of 40 chains and 34,884 scan flops, with the link outputs held low while
+scan_en is high. The three commands of make check-scan-tile with
+SCAN_TILE_DB=build/are_tile/8_final.odb were run outside make, because the
+build folder holds route 6's databases without make's stamps and make
+would have rebuilt them.
+
 The ECO's feed step put the four partition copies within 27 ps of each
 other at SS (register means 590.9 to 617.8 ps, each copy's own spread
 43.9 ps). The whole-tile spread now comes from the top's own registers,
