@@ -58,7 +58,7 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 729.4 ps / 198.8 ps at SS, 575.0 ps / 176.1 ps at TT, 488.2 ps / 161.8 ps at FF over 34,774 sinks (fails); clk_ring 160.0 ps / 41.5 ps | `make clock-tree-check` on the final top (tile_route6, top route 6) | 9fb908a |
 | Flat timing over both levels | 0 ps | setup -114.4 ps at SS (306 endpoints); hold -34.2 ps at FF (88 endpoints, func and shift), +10.5 ps at SS; setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_route6, top route 6) | 9fb908a |
 | Static IR drop, top | at most 2% | 3.08% VDD at u_port_s, 3.31% VSS at u_port_w (route 6's sign-off run, fails); split check on route 6: the top's own share 1.893% / 1.871%, the partition fed as u_port_e 0.352% / 0.346%, sums 1.893% / 1.871% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route6, top route 6) | 9fb908a |
-| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 5.4% after its ECO (top route 6), 2,177 of 40,139 cells | `make check-slvt-final` (tile_route6) | 85403cb, 9fb908a |
+| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 5.4% after its ECO (top route 6), 2,177 of 40,139 cells | `scripts/check_slvt.py` on both final databases, the command of `make check-slvt-final` (tile_route6) | 85403cb, 9fb908a |
 | Setup / hold, top, routed | 0 ps | setup -85.4 ps at SS (66 endpoints, TNS -853.3 ps); hold -22.7 ps at FF (52 endpoints), -5.1 ps at TT (8), at the tile-memory input registers | `signoff` slack, recorded (tile_route6, top route 6) | 9fb908a |
 | Routing, top | clean | 669 detailed-route violations after pass 6, 560 after the ECO's incremental route; sign-off: 560 router markers, 48 LVS shorts, 4 of 7 DRC items fail (V6, M6, M7 and M5 spacing, 119 markers in 193 windows) | tile_route6, top route 6 | 9fb908a |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 6, die 301.32 um) | `make check-floorplan` | 9fb908a |
