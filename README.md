@@ -65,7 +65,7 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 6) | `make check-floorplan` | 9fb908a |
 | Placed instances | about 97,000 | 159,355 cells without taps or fill (4 x 29,804 in the partition's sign-off, 40,139 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | stage reports (pin_plan_route, tile_route6) | 85403cb, 9fb908a |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
-| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist of route 6 (7,374 flops); tile 40 of 40 (34,884 flops) on the final top of route 6 with the routed partition | `make check-scan-final`; `make check-scan-tile SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route6) | 85403cb, 9fb908a |
+| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist of route 6 (7,374 flops); tile 40 of 40 (34,884 flops) on the final top of route 6 with the routed partition | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route6) | 85403cb, 9fb908a |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
