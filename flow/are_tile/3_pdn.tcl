@@ -256,6 +256,116 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pdn: $cut_count M6 straps cut back over partition pin edges"
+
+# Each partition has one strip on a horizontal edge that holds 296 link pins
+# on M5 within 12.6 um, about 23 pins a um against 8 on its other pin edge.
+# The top reaches them from M6 and M7, and 12.6 um holds about 197 M7 tracks,
+# of which the grid's M7 straps over the strip took about a fifth. On route 6
+# the detailed router left 337 and 295 of its 669 violations at the strips of
+# u_port_w and u_port_s. The M7 straps and their vias are cut back over each
+# strip, from pin_strip_inner_um inside the edge to pin_strip_outer_um
+# beyond it; the M6 and M8 straps join both ends of each cut strap.
+proc dense_pin_strips {inst} {
+  global dbu pin_strip_density pin_strip_bin_um
+  set box  [$inst getBBox]
+  set bin  [expr {round($pin_strip_bin_um * $dbu)}]
+  set reach [expr {round(2 * $dbu)}]
+  set strips {}
+  foreach edge [list [$box yMin] [$box yMax]] {
+    set bins [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {abs([$pin yMax] - $edge) > $reach && abs([$pin yMin] - $edge) > $reach} {
+        continue
+      }
+      dict incr bins [expr {[$pin xCenter] / $bin}]
+    }
+    set dense [lsort -integer [dict keys [dict filter $bins script {key count} {
+      expr {$count >= $pin_strip_density * $pin_strip_bin_um}
+    }]]]
+    if {[llength $dense] == 0} {
+      continue
+    }
+    set x0 [expr {[lindex $dense 0] * $bin}]
+    set x1 [expr {([lindex $dense end] + 1) * $bin}]
+    set pins 0
+    foreach key $dense {
+      incr pins [dict get $bins $key]
+    }
+    lappend strips [list $edge $x0 $x1 $pins]
+  }
+  return $strips
+}
+
+set m7_cut_count 0
+set m7_via_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach strip [dense_pin_strips $inst] {
+    lassign $strip edge sx0 sx1 pins
+    set x0 [expr {$sx0 - round($pin_strip_margin_um * $dbu)}]
+    set x1 [expr {$sx1 + round($pin_strip_margin_um * $dbu)}]
+    set inner [expr {round($pin_strip_inner_um * $dbu)}]
+    set outer [expr {round($pin_strip_outer_um * $dbu)}]
+    if {$edge == [$box yMax]} {
+      set y0 [expr {$edge - $inner}]
+      set y1 [expr {$edge + $outer}]
+    } else {
+      set y0 [expr {$edge - $outer}]
+      set y1 [expr {$edge + $inner}]
+    }
+    set cuts 0
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        set straps {}
+        set vias   {}
+        foreach wire [$swire getWires] {
+          if {[$wire yMax] <= $y0 || [$wire yMin] >= $y1 || [$wire xMax] <= $x0 || [$wire xMin] >= $x1} {
+            continue
+          }
+          if {[$wire isVia]} {
+            lappend vias $wire
+          } elseif {[[$wire getTechLayer] getName] eq "M7"} {
+            lappend straps $wire
+          }
+        }
+        foreach wire $straps {
+          lassign [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] bx0 by0 bx1 by1
+          set layer [$wire getTechLayer]
+          set type  [$wire getWireShapeType]
+          foreach via $vias {
+            if {[$via xMin] >= $bx0 && [$via xMax] <= $bx1 && [$via yMin] >= $y0 && [$via yMax] <= $y1} {
+              odb::dbSBox_destroy $via
+              incr m7_via_count
+            }
+          }
+          odb::dbSBox_destroy $wire
+          if {$by0 < $y0} {
+            odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 $y0 $type
+          }
+          if {$by1 > $y1} {
+            odb::dbSBox_create $swire $layer $bx0 $y1 $bx1 $by1 $type
+          }
+          incr cuts
+        }
+      }
+    }
+    incr m7_cut_count $cuts
+    puts [format "pdn: %s pin strip of %d pins at x %.2f to %.2f um on edge y %.2f um, %d M7 straps cut over y %.2f to %.2f um" \
+      [$inst getName] $pins [expr {$sx0 / double($dbu)}] [expr {$sx1 / double($dbu)}] [expr {$edge / double($dbu)}] \
+      $cuts [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
+}
+if {$m7_cut_count == 0} {
+  error "no M7 strap cut over a partition pin strip"
+}
+puts "pdn: $m7_cut_count M7 straps and $m7_via_count vias cut over partition pin strips"
 file mkdir $results/reports
 
 # -----------------------------------------------------------------------------

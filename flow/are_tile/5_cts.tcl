@@ -61,6 +61,92 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   replace_cell $gate $cts_clock_gate
 }
 
+# Each staging queue entry's clock gate drove about 146 registers spread over
+# 170 x 110 um of the south half in route 6. The builder clocked the gates
+# early on its macro tree and gave each gate an H-tree of its own, 230 to
+# 340 ps from gate to register at SS: the longest branch, which set the top's
+# latest register, and which the ungated registers were delayed to match
+# (192 ps of balancing buffers). The gates' enables were timed against that
+# early gate clock, and the worst setup paths ended there. A gate whose
+# registers spread wider than the gate group diameter is therefore copied
+# before the tree is built, one copy beside each group of its registers on
+# the gate's own clock, enable and test enable, so that each group hangs one
+# short leaf behind its own gate. Sign-off's equivalence proves clock gates
+# as enables, so a copy is one more gate on the same enable.
+set gate_span    [expr {round($cts_gate_group_diameter * $dbu)}]
+set gates_copied 0
+set gate_copies  0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $gate_span &&
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $gate_span &&
+      [llength $sinks] <= $cts_gate_group_size} {
+    continue
+  }
+
+  # Groups of at most the gate group size within a square of the gate group
+  # diameter, each started from the leftmost register left over; the gate
+  # itself moves to the first group.
+  set remaining [lsort -integer -index 1 $sinks]
+  set group     0
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] iterm seed_x seed_y
+    set members {}
+    set rest    {}
+    foreach sink $remaining {
+      lassign $sink iterm x y
+      if {$x - $seed_x <= $gate_span && 2 * abs($y - $seed_y) <= $gate_span && [llength $members] < $cts_gate_group_size} {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set remaining $rest
+    set center_x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / [llength $members]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] / [llength $members]}]
+    if {$group == 0} {
+      $gate setLocation $center_x $center_y
+      $gate setPlacementStatus PLACED
+    } else {
+      set copy   [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$group]
+      set output [odb::dbNet_create $block [$gated getName]_copy$group]
+      $output setSigType [$gated getSigType]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $output
+      $copy setLocation $center_x $center_y
+      $copy setPlacementStatus PLACED
+      foreach sink $members {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr gate_copies
+    }
+    incr group
+  }
+  incr gates_copied
+}
+puts "cts: $gates_copied spread clock gates copied, $gate_copies copies"
+
 # The default double spacing on each branch's root net made global routing
 # drop the rule net by net (GRT-0273), five rip-up rounds each, and it had not
 # finished after an hour. The clock nets route at the default rule.
@@ -71,6 +157,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size         $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size         $cts_gate_cluster_size \
+  -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -repair_clock_nets
 
 # Ungated tree of the core clock, level by level from the port
@@ -356,24 +444,34 @@ foreach net [$block getNets] {
 }
 puts "cts: $split_nets spread leaf nets regrouped with $leaf_buffers new buffers"
 
+# The builder, the regrouping and the trims below place their buffers on top
+# of other cells. Each step is legalized before its arrivals are read, so
+# that the trims, feeds and chains are tuned where their cells will stay.
+detailed_placement -max_displacement $place_max_displacement
+
 # -----------------------------------------------------------------------------
 # Early branches
 # -----------------------------------------------------------------------------
 
 # The tree builder balances the gated branches against the free ones only
-# coarsely, and left the top's core registers spread over 150 ps at SS. A
-# leaf net whose earliest register comes more than the trim window ahead of
-# the latest register gets a buffer at its driver, which moves its registers
-# later as a group, round by round.
+# coarsely, and left the top's core registers spread over 150 ps at SS. The
+# registers of a leaf net that come more than the trim window ahead of the
+# latest register get a buffer at its driver, which moves them later as a
+# group, round by round. The other registers of the net stay on it, so that
+# no register is moved later than the window needs.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# Core clock pins of the top's registers by clock net, with their arrivals
+# Core clock pins of the top's registers by clock net, with their arrivals.
+# The non-scan flops count too: left out, the reset synchronizers stayed 50 ps
+# ahead of the other registers in route 6.
 proc register_clocks {} {
   set nets [dict create]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
-    if {[get_property [lindex [get_property $pin clocks] 0] full_name] ne "clk_core"} {
+  set flops [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -filter "ref_name =~ DFF*"]]
+  foreach pin [get_pins -of_objects $flops -filter "name == CLK"] {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_property [lindex $clocks 0] full_name] ne "clk_core"} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -384,15 +482,16 @@ proc register_clocks {} {
 
 set trim_master [[ord::get_db] findMaster $cts_trim_buffer]
 
-proc trim_early_branches {pass} {
-  global block trim_master cts_trim_rounds cts_trim_window_ps
+proc trim_early_branches {pass {least 0}} {
+  global block trim_master cts_trim_rounds cts_trim_window_ps place_max_displacement
   for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
     set nets   [register_clocks]
     set latest [tcl::mathfunc::max {*}[concat {*}[lmap {net sinks} $nets {lmap sink $sinks {lindex $sink 1}}]]]
-    set floor  [expr {$latest - $cts_trim_window_ps}]
+    set floor  [expr {max($latest - $cts_trim_window_ps, $least)}]
     set early  0
     dict for {net sinks} $nets {
-      if {[tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]] >= $floor} {
+      set sinks [lmap sink $sinks {expr {[lindex $sink 1] < $floor ? $sink : [continue]}}]
+      if {[llength $sinks] == 0} {
         continue
       }
       set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
@@ -412,6 +511,7 @@ proc trim_early_branches {pass} {
       }
       incr early
     }
+    detailed_placement -max_displacement $place_max_displacement
     estimate_parasitics -placement
     puts [format "cts: trim pass %d round %d, latest register %.1f ps, %d early leaf nets delayed" $pass $round $latest $early]
     if {$early == 0} {
@@ -426,9 +526,7 @@ trim_early_branches 1
 # Feed targets
 # -----------------------------------------------------------------------------
 
-# The SRAMs are clocked at the mean register arrival. Their feeds load the
-# tree and move some registers later, so the early branches are trimmed once
-# more before the partitions are fed.
+# The top's register arrivals at SS, and their mean
 proc top_arrivals {} {
   set arrivals [concat {*}[lmap {net sinks} [register_clocks] {lmap sink $sinks {lindex $sink 1}}]]
   set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -437,11 +535,6 @@ proc top_arrivals {} {
   return $mean
 }
 
-set top_mean [top_arrivals]
-foreach iterm $macro_pins {
-  feed_pin $iterm $top_mean $cts_feed_buffer
-}
-trim_early_branches 2
 
 # The partition's registers are centred on the top's mean arrival, which the
 # port budgets count from, because the link ports run straight to them. Its
@@ -567,14 +660,25 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# The chains hang on one buffer beside the clock port. Hung on the port net
+# itself, their first wires took it from about 30 ps to 54 ps at SS, and
+# every register of the top with it.
+set chain_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_chain_buffer] clkbuf_chain_root]
+set chain_net  [odb::dbNet_create $block clkbuf_chain_root_net]
+$chain_net setSigType CLOCK
+$chain_root setLocation [expr {round($port_x * $dbu)}] [expr {round($port_y * $dbu)}]
+$chain_root setPlacementStatus PLACED
+[$chain_root findITerm A] connect $clock_net
+[$chain_root findITerm Y] connect $chain_net
+
 proc feed_chain {iterm target} {
-  global clock_net cts_chain_buffer cts_chain_spacing_um cts_chain_delay_buffer cts_feed_sizes cts_chain_delay_limit
+  global chain_net cts_chain_buffer cts_chain_spacing_um cts_chain_delay_buffer cts_feed_sizes cts_chain_delay_limit
   set name  [[$iterm getInst] getName]
   set tag   clkbuf_chain_[regsub -all {[^A-Za-z0-9]} $name _]
   set pin_x [[$iterm getBBox] xCenter]
   set pin_y [[$iterm getBBox] yCenter]
   set path  [chain_path $name [um $pin_x] [um $pin_y]]
-  set net   $clock_net
+  set net   $chain_net
   set count 0
   foreach point [chain_points $path $cts_chain_spacing_um] {
     lassign [chain_buffer ${tag}_$count $cts_chain_buffer {*}$point $net] last net
@@ -630,13 +734,79 @@ proc feed_chain {iterm target} {
   return $arrival
 }
 
+# Chain of one partition pin, removed
+proc remove_chain {iterm} {
+  global block
+  set tag clkbuf_chain_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+  $iterm disconnect
+  foreach inst [$block getInsts] {
+    if {[string match ${tag}_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# The top's registers must not come earlier than the latest partition pin
+# can be reached plus the partition's insertion, or that partition's
+# registers come late against the top's and the other copies. With the
+# queue gates copied, the top's registers came at about 390 to 450 ps at SS
+# in a trial on route 6's placement, and the partition target fell to about
+# 190 ps, below the chain of u_port_e (about 295 ps over 380 um). Each chain
+# is therefore built once without delay buffers to find its floor, and the
+# top's early branches are delayed up to the latest floor plus the partition
+# insertion, less the trim allowance, before the macros and pins are fed.
+set floors {}
+foreach iterm $port_pins {
+  lappend floors [feed_chain $iterm 0]
+  remove_chain $iterm
+}
+set chain_floor [tcl::mathfunc::max {*}$floors]
+set top_floor   [expr {$chain_floor + $partition_insertion - $cts_top_floor_allowance_ps}]
+set top_mean    [top_arrivals]
+puts [format "cts: partition pins reached no earlier than %s ps, top registers held at %.1f ps or later" \
+  [join [lmap floor $floors {format %.1f $floor}] ", "] $top_floor]
+trim_early_branches 2 $top_floor
+
+# The SRAMs are clocked at the top's mean register arrival. Their feeds load
+# the tree and move some registers later, so the early branches are trimmed
+# once more before the partitions are fed.
+set top_mean [top_arrivals]
+foreach iterm $macro_pins {
+  feed_pin $iterm $top_mean $cts_feed_buffer
+}
+detailed_placement -max_displacement $place_max_displacement
+trim_early_branches 3 $top_floor
+set top_mean [top_arrivals]
+
+# Each chain loads the chains built before it, and the top's mean moves as
+# the chains and their legalization go in. Route 6's pins came 321.0 to
+# 342.3 ps against 332.8 ps for that reason, so every chain is built a second
+# time with the others in place and the top's mean read again.
 foreach iterm $port_pins {
   feed_chain $iterm [expr {$top_mean - $partition_insertion}]
+}
+detailed_placement -max_displacement $place_max_displacement
+set top_mean [top_arrivals]
+foreach iterm $port_pins {
+  remove_chain $iterm
+  feed_chain $iterm [expr {$top_mean - $partition_insertion}]
+}
+detailed_placement -max_displacement $place_max_displacement
+estimate_parasitics -placement
+set top_mean [top_arrivals]
+foreach iterm $port_pins {
+  puts [format "cts: %s pin arrival %.1f ps legalized, target %.1f ps" \
+    [[$iterm getInst] getName] [pin_arrival $iterm] [expr {$top_mean - $partition_insertion}]]
 }
 
 # Timing repair changed the threshold voltage of tree buffers in the
 # partition, which moved the gated registers against the free ones. The tree
-# is held as built.
+# is held as built, and its cells stay where they were legalized while this
+# stage repairs. The later stages resize clock gates and buffers and must be
+# free to legalize them, so the cells are placed again at the end.
+set tree_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -644,6 +814,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       [$iterm getInst] setDoNotTouch 1
+      [$iterm getInst] setPlacementStatus FIRM
+      lappend tree_cells [$iterm getInst]
     }
   }
 }
@@ -675,6 +847,9 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffe
 
 detailed_placement -max_displacement $place_max_displacement
 check_placement -verbose
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # -----------------------------------------------------------------------------
 # Reports

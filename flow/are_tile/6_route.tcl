@@ -21,6 +21,76 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # -----------------------------------------------------------------------------
+# Partition output buffers
+# -----------------------------------------------------------------------------
+
+# A partition output has no row beside its pin inside the partition, and its
+# net crosses or skirts the partition to its loads. Repair buffered such nets
+# only at the far end: on route 6 the worst slew at SS, 596 ps, was at a
+# buffer 110 um from u_port_w's output that drove it. Each output whose
+# loads stand farther than the reach gets a buffer of its own on the row
+# beside its pin, which takes the long wire, before the nets are routed and
+# repaired. Link nets, held on both sides of their port buffers, stay as
+# they are.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round($partition_output_reach_um * $dbu)}]
+set step  [expr {round(($partition_halo_um + $partition_output_offset_um) * $dbu)}]
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin   [$iterm getBBox]
+    set pin_x [$pin xCenter]
+    set pin_y [$pin yCenter]
+    set far   0
+    foreach term [$net getITerms] {
+      if {$term eq $iterm} {
+        continue
+      }
+      lassign [[$term getInst] getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        set far 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getBBox]
+      if {abs([$port xCenter] - $pin_x) + abs([$port yCenter] - $pin_y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    # Beside the pin, outside the partition's nearest edge
+    set edges [list \
+      [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $step}]] \
+      [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $step}]] \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $pin_y] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $step}] $pin_y]]
+    set place [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    insert_buffer -buffer_cell $partition_output_buffer -net [get_nets [$net getName]] \
+      -location [lmap value $place {expr {$value / double($dbu)}}] \
+      -buffer_name partition_output_buffer_$output_buffers \
+      -net_name partition_output_net_$output_buffers
+    incr output_buffers
+  }
+}
+detailed_placement -max_displacement $place_max_displacement
+check_placement -verbose
+puts "route: $output_buffers partition outputs with loads beyond $partition_output_reach_um um buffered beside their pins"
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 

@@ -125,6 +125,19 @@ set sram_m6_strap          {width 0.288 spacing 0.096 pitch 5.4}
 
 # No M6 supply within this distance of a partition's horizontal edge
 set pin_edge_keepout_um    1.0
+# Dense partition pin strips (3_pdn.tcl): a 1 um bin holding this many pins
+# or more on a horizontal edge belongs to a strip, whose M7 straps are cut
+# back from the inner reach inside the edge to the outer reach beyond it.
+set pin_strip_density      15
+set pin_strip_bin_um       1.0
+set pin_strip_margin_um    1.0
+set pin_strip_inner_um     2.0
+set pin_strip_outer_um     8.0
+# Partition outputs whose loads stand farther than the reach get a buffer
+# on the row beside the pin, this far beyond the partition halo (6_route.tcl).
+set partition_output_reach_um  40
+set partition_output_offset_um 0.5
+set partition_output_buffer    BUFx6f_ASAP7_75t_L
 
 # Bump grid: each rail's bumps on a square pitch, VDD and VSS interleaved by
 # half a pitch, the whole pattern centred on the die. A bundle of M8 and M9
@@ -195,16 +208,30 @@ set congestion_iterations  10
 set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer        BUFx12f_ASAP7_75t_L
 set cts_clock_gate         ICGx2_ASAP7_75t_L
+# A clock gate whose registers spread wider than this square is copied, one
+# copy for each group of at most the group size within it (5_cts.tcl).
+set cts_gate_group_size     32
+set cts_gate_group_diameter 40
+# The builder's tree over the clock gates: with its default clusters of 4
+# within about 212 um, the gates' average sink wire was 254.6 um in route 6.
+set cts_gate_cluster_size     10
+set cts_gate_cluster_diameter 50
+# The top's registers are held at or after the latest partition pin's floor
+# plus the partition insertion, less this allowance for the trim step.
+set cts_top_floor_allowance_ps 10
 set cts_feed_buffer        BUFx12f_ASAP7_75t_L
 set cts_feed_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_launch_distance_um 30
 
 # Partition pins are fed by chains of their own from the clock port. The
-# longest, to u_port_e, runs about 375 um, so the buffers stand 60 um apart
-# (40 um brought it to 307 ps, against a target near 260 ps).
+# longest, to u_port_e, runs about 380 um and sets the floor of the
+# partitions' arrival once the queue gates are copied. In a trial of the
+# tree stage on route 6's placement it reached its pin at 290.0 ps with a
+# buffer every 60 um and at 258.2 ps with one every 100 um (40 um had given
+# 307 ps on route 3), so the buffers stand 100 um apart.
 set cts_chain_buffer       BUFx12f_ASAP7_75t_L
 set cts_chain_delay_buffer BUFx4_ASAP7_75t_L
-set cts_chain_spacing_um   60
+set cts_chain_spacing_um   100
 set cts_chain_offset_um    4
 set cts_chain_delay_limit  12
 
@@ -213,7 +240,7 @@ set cts_chain_delay_limit  12
 # partitions' own spread around the window's middle.
 set cts_trim_buffer        BUFx4_ASAP7_75t_L
 set cts_trim_window_ps     60
-set cts_trim_rounds        4
+set cts_trim_rounds        8
 set cts_late_derate        1.05
 set cts_cluster_size       20
 set cts_cluster_diameter   20
