@@ -805,7 +805,10 @@ foreach iterm $port_pins {
 # partition, which moved the gated registers against the free ones. The tree
 # is held as built, and its cells stay where they were legalized while this
 # stage repairs. The later stages resize clock gates and buffers and must be
-# free to legalize them, so the cells are placed again at the end.
+# free to legalize them, so the cells are placed again at the end. The clock
+# gates stay in place but are not held: with the gates copied, an enable net
+# reaches up to a dozen gates, and setup repair buffers ahead of their enable
+# pins, which it cannot do on a held cell (RSZ-3006).
 set tree_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -813,9 +816,12 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-      [$iterm getInst] setPlacementStatus FIRM
-      lappend tree_cells [$iterm getInst]
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+      }
+      $inst setPlacementStatus FIRM
+      lappend tree_cells $inst
     }
   }
 }
