@@ -431,10 +431,38 @@ puts "eco: [llength $changed_insts] new or resized cells, [dict size $touched] n
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $results/reports/7_eco_congestion_markers.rpt
 
-detailed_route \
-  -output_drc      $results/reports/7_eco_drc.rpt \
-  -droute_end_iter $eco_route_last_pass \
-  -verbose         1
+# The incremental detailed route on route 7's database stopped a minute into
+# its first pass with DRT-1231 (a pin without access point) on a scan
+# enable pin whose net the ECO had not touched. The net of such a pin loses
+# its wires too, and the route runs again, a bounded number of times.
+set eco_route_attempts 5
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {
+    tee -variable route_log {detailed_route \
+      -output_drc      $results/reports/7_eco_drc.rpt \
+      -droute_end_iter $eco_route_last_pass \
+      -verbose         1}
+  } message]} {
+    break
+  }
+  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the pin without access point $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin_name has no access point (attempt $attempt), wires of [$net getName] removed, detailed route again"
+}
 
 write_db $results/7_eco.odb
 
