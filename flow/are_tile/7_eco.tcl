@@ -439,10 +439,10 @@ set eco_route_attempts 5
 for {set attempt 1} {1} {incr attempt} {
   set route_log ""
   if {![catch {
-    tee -variable route_log {detailed_route \
+    tee -variable route_log [list detailed_route \
       -output_drc      $results/reports/7_eco_drc.rpt \
       -droute_end_iter $eco_route_last_pass \
-      -verbose         1}
+      -verbose         1]
   } message]} {
     break
   }
