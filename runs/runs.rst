@@ -66,6 +66,10 @@ tile, route 6, 2nd groute  bbed850 are_tile  groute    -63.3      -972.5    -74.
 tile, route 6, ECO         bbed850 are_tile  eco       -147.2     -658.4    -1.0         1,179  59,121           tile_route6
 tile, route 6, ECO 2       9fb908a are_tile  eco       -85.4      -373.8    -35.3        560    59,108           tile_route6
 tile, route 6, sign-off    9fb908a are_tile  sign-off  -85.4      -853.3    -22.7        560    59,108           tile_route6
+tile, route 7, tree        71bc7b7 are_tile  cts       +20.0      0.0       +10.0        n/r    59,026           tile_route7
+tile, route 7, 2nd groute  71bc7b7 are_tile  groute    -42.9      -637.8    -6.9         636    59,236           tile_route7
+tile, route 7, ECO         c76f8e5 are_tile  eco       -33.1      -315.1    -19.3        345    59,241           tile_route7
+tile, route 7, sign-off    c76f8e5 are_tile  sign-off  -10.7      -18.7     -19.3        349    59,241           tile_route7
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

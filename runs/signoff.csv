@@ -27,16 +27,16 @@ are_tile,bench_rx_credit_wait_cycles,264
 are_tile,bench_rx_payload_gbps,543.6
 are_tile,bench_tx_credits_in_use,7.71
 are_tile,bench_tx_payload_gbps,542.7
-are_tile,cell_area_um2,5440.09
+are_tile,cell_area_um2,5572.52
 are_tile,core_area_um2,89496.7
 are_tile,die_area_um2,90793.7
 are_tile,excepted_endpoints,412
 are_tile,exceptions,14
-are_tile,hold_slack_ns,-0.022741
+are_tile,hold_slack_ns,-0.019309
 are_tile,max_delays_ns,10.909
 are_tile,period_ns,0.909
-are_tile,power_mw,223.69
-are_tile,setup_slack_ns,-0.085351
+are_tile,power_mw,225.301
+are_tile,setup_slack_ns,-0.010681
 are_tile,synth_cells,25339
-are_tile,timed_endpoints,30688
-are_tile,wire_length_um,1.11466e+06
+are_tile,timed_endpoints,30924
+are_tile,wire_length_um,1.09423e+06

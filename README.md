@@ -14,23 +14,23 @@ The design is **not signed off**. The partition signs off: route 6, with
 its inner pins spread over its bottom edge, reads SIGNOFF PASS in its
 recorded run (runs/pin_plan_route.rst), and again with the same figures
 when rebuilt from an empty build folder (runs/tile_clock_feed.rst). The
-top's route 6 is the committed flow run to GDS on that partition, with
-partition views written from SPEF, a band of rows between each partition
-and the die edge where every link port meets a buffer, every partition pin
-inside one detailed-route box (die 301.32 um), M6 straps over the
-partitions and macros, and an ECO that sets each partition clock pin back
-on its target and then adds delay cells for hold inside incremental
-routing. Its detailed router left 669 violations after pass 6, against
-route 4's 8,350, and the ECO's incremental route 560. The recorded sign-off
-run reads SIGNOFF OPEN: setup -85.4 ps at SS, hold -22.7 ps at FF at the
-tile-memory input registers, slew, routing (560 markers), DRC, LVS
-(48 shorts, against 242 in route 4), IR drop (3.08% / 3.31%) and port skew
-stay open, each listed in `signoff/pending` (runs/tile_route6.rst). Over
-the whole tile the insertion is 729.4 ps and the skew 198.8 ps at SS: the
-partition copies now lie within 27 ps of each other, and the spread is the
-top's staging queue registers behind their clock gates.
+top's route 7 is the committed flow run to GDS on that partition. Against
+route 6 it copies each clock gate whose registers spread wider than 40 um
+(one copy per group of at most 32 registers), holds the top's registers
+no earlier than the partition chains can reach their pins, cuts the grid's
+M7 straps back over the partitions' link pin strips, buffers far-driving
+partition outputs beside their pins, and lets the ECO route again past a
+pin without access point. Its recorded sign-off run reads setup -10.7 ps at
+SS on 3 endpoints (route 6: -85.4 ps on 66), hold -19.3 ps at FF on 11,
+slew on 155 pins, 349 router markers (560), 43 LVS shorts (48) and the
+same IR drop (3.08% / 3.31%); the clocks item, port skew included, now
+passes. Over the whole tile the insertion is 558.1 ps and the skew
+103.7 ps at SS (route 6: 729.4 and 198.8 ps), and 438.5 and 95.9 ps at TT
+(runs/tile_route7.rst). The remaining router markers sit at the link pin
+strips of the two copies mirrored in x, whose M5 pins stand 6 nm off the
+top's tracks, and in the south port band.
 
-![Routed are_tile, route 6](runs/are_tile_final.png)
+![Routed are_tile, route 7](runs/are_tile_final.png)
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -55,15 +55,15 @@ route 6 (`runs/signoff.csv`, record pin_plan_route, commit 85403cb).
 | Routing, DRC, LVS, partition | clean | clean (0 router and 0 DRC violations) | pin_plan_route, route 6 | 85403cb |
 | Static IR drop, partition share | at most 1% | 0.247% | pin_plan_route, route 6 | 85403cb |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 6: 258.8 ps / 44.0 ps at SS, 194.9 ps / 32.7 ps at TT, 160.7 ps / 31.2 ps at FF over 7,376 sinks (own check); route 6's sign-off: clock latency 223.2 ps, skew 32.2 ps | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (pin_plan_route) | 85403cb |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 729.4 ps / 198.8 ps at SS, 575.0 ps / 176.1 ps at TT, 488.2 ps / 161.8 ps at FF over 34,774 sinks (fails); clk_ring 160.0 ps / 41.5 ps | `make clock-tree-check` on the final top (tile_route6, top route 6) | 9fb908a |
-| Flat timing over both levels | 0 ps | setup -114.4 ps at SS (306 endpoints); hold -34.2 ps at FF (88 endpoints, func and shift), +10.5 ps at SS; setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_route6, top route 6) | 9fb908a |
-| Static IR drop, top | at most 2% | 3.08% VDD at u_port_s, 3.31% VSS at u_port_w (route 6's sign-off run, fails); split check on route 6: the top's own share 1.893% / 1.871%, the partition fed as u_port_e 0.352% / 0.346%, sums 1.893% / 1.871% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route6, top route 6) | 9fb908a |
-| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 5.4% after its ECO (top route 6), 2,177 of 40,139 cells | `scripts/check_slvt.py` on both final databases, the command of `make check-slvt-final` (tile_route6) | 85403cb, 9fb908a |
-| Setup / hold, top, routed | 0 ps | setup -85.4 ps at SS (66 endpoints, TNS -853.3 ps); hold -22.7 ps at FF (52 endpoints), -5.1 ps at TT (8), at the tile-memory input registers | `signoff` slack, recorded (tile_route6, top route 6) | 9fb908a |
-| Routing, top | clean | 669 detailed-route violations after pass 6, 560 after the ECO's incremental route; sign-off: 560 router markers, 48 LVS shorts, 4 of 7 DRC items fail (V6, M6, M7 and M5 spacing, 119 markers in 193 windows) | tile_route6, top route 6 | 9fb908a |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 558.1 ps / 103.7 ps at SS (fails on skew), 438.5 ps / 95.9 ps at TT, 372.8 ps / 91.9 ps at FF over 34,774 sinks; clk_ring 174.8 ps / 46.1 ps at SS | `make clock-tree-check` on the final top (tile_route7, top route 7) | c76f8e5 |
+| Flat timing over both levels | 0 ps | setup -70.1 ps at SS (220 endpoints); hold -19.3 ps at FF (24 endpoints, func and shift), +8.9 ps at SS; setup passes at FF and shift passes at SS | `make flat-timing` on the final top (tile_route7, top route 7) | c76f8e5 |
+| Static IR drop, top | at most 2% | 3.08% VDD at u_port_s, 3.31% VSS at u_port_w (route 7's sign-off run, fails, as route 6); split check on route 7: the top's own share 1.893% / 1.870%, the partition fed as u_port_e 0.352% / 0.346%, sums 1.893% / 1.870% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route7, top route 7) | c76f8e5 |
+| SLVT share of cells | at most 28% | partition 5.9% after its ECO (route 6); top 4.9% after its ECO (top route 7), 1,942 of 40,001 cells, from the ECO stage's report; `scripts/check_slvt.py` read 5.4% on route 6's top | stage report (tile_route7); `scripts/check_slvt.py` (tile_route6) | 85403cb, c76f8e5 |
+| Setup / hold, top, routed | 0 ps | setup -10.7 ps at SS (3 endpoints, TNS -18.7 ps), the west link inputs into u_port_w; hold -19.3 ps at FF (11 endpoints), -1.5 ps at TT (2), at tile-memory registers | `signoff` slack, recorded (tile_route7, top route 7) | c76f8e5 |
+| Routing, top | clean | 549 detailed-route violations after pass 6, 345 after the ECO's incremental route; sign-off: 349 router markers, 43 LVS shorts, 6 of 9 DRC items fail (M4, M5, M6, M7 and V6 spacing, 64 markers in 193 windows) | tile_route7, top route 7 | c76f8e5 |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 6, die 301.32 um) | `make check-floorplan` | 9fb908a |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 6) | `make check-floorplan` | 9fb908a |
-| Placed instances | about 97,000 | 159,355 cells without taps or fill (4 x 29,804 in the partition's sign-off, 40,139 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | stage reports (pin_plan_route, tile_route6) | 85403cb, 9fb908a |
+| Placed instances | about 97,000 | 159,217 cells without taps or fill (4 x 29,804 in the partition's sign-off, 40,001 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | stage reports (pin_plan_route, tile_route7) | 85403cb, c76f8e5 |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist of route 6 (7,374 flops); tile 40 of 40 (34,884 flops) on the final top of route 6 with the routed partition | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route6) | 85403cb, 9fb908a |
 
@@ -85,39 +85,37 @@ to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Top setup and hold: -85.4 ps at SS on 66 endpoints, from the staging
-  head register to the staging queue entries' clock gates, and -22.7 ps of
-  hold at FF on 52 tile-memory input registers. The ECO takes out every
-  delay cell that legalization moved more than 4 um from its endpoint,
-  since such cells cost up to 147 ps of setup, and those registers keep
-  their hold misses (runs/tile_route6.rst).
-- Top routing: route 6's detailed router left 669 violations after pass 6
-  and the ECO's incremental route 560, at two places where the partition's
-  296 link pins stand within 12.6 um of an edge: u_port_w's top edge,
-  turned away from its link ports, and u_port_s's strip in the south port
-  band beside the tile-memory and ring ports. Sign-off fails routing, DRC
-  and LVS (48 shorts) from the same.
-- Top slew: 177 pins over 320 ps at SS (worst 596 ps), on long nets from
-  partition outputs and staging write data. Clock-pin slew passes in route
-  6. Port skew fails at 67.4 ps at SS against 45.45 ps, at the tile-memory
-  input registers.
-- IR drop: 3.08% on VDD and 3.31% on VSS against 2% in route 6's sign-off
+- Top setup and hold: -10.7 ps at SS on 3 endpoints, the west link inputs
+  into u_port_w, whose receive pins stand on the partition's edge away from
+  the west ports, and -19.3 ps of hold at FF on 11 tile-memory registers
+  (runs/tile_route7.rst).
+- Top routing: route 7's detailed router left 549 violations after pass 6
+  and the ECO's incremental route 345. Most lie on the 296-pin link strips
+  of u_port_w and u_port_s, the two copies mirrored in x: both levels use
+  the kit's track grids, and a mirrored copy can put only its M3 or its M5
+  pins on the top's tracks, so their M5 pins stand 6 nm off. The fix lies
+  in the partition's pin plan or both levels' track offsets, and has not
+  been run. Another cluster lies in the south port band among the
+  tile-memory input nets. Sign-off fails routing, DRC and LVS (43 shorts)
+  from the same.
+- Top slew: 155 pins over 320 ps at SS (worst 440.6 ps, at staging queue
+  entry data inputs), on long nets from partition outputs and staging
+  write data. Clock-pin slew and port skew pass in route 7.
+- IR drop: 3.08% on VDD and 3.31% on VSS against 2% in route 6's and route 7's sign-off
   run. The analysis feeds each partition copy at the middles of its 0.12 um
   M5 straps, and most of the drop is the run along them to the top's M6
   straps. With 0.408 um partition straps the estimate is 1.82% and 1.95%,
   and a partition with those straps has not finished routing
   (runs/tile_grid_partition_straps.rst).
-- Whole-tile insertion is 729.4 ps and skew 198.8 ps at SS against 600 and
-  100 ps in route 6. The ECO's feed step put the partition copies within
-  27 ps of each other, and the spread is the top's staging queue registers
-  (530.6 to 729.4 ps), clocked through the queue entries' clock gates, each
-  of which drives about 146 registers over 170 by 110 um. The tree stage's
-  estimate of the top's mean was 67.5 ps short of the extracted routes.
-  Flat timing reads setup -114.4 ps at SS and hold -34.2 ps at FF
-  (runs/tile_route6.rst).
+- Whole-tile skew is 103.7 ps at SS against 100 ps in route 7 (insertion
+  558.1 ps); TT and FF pass. The partition copy u_port_e comes 38.8 ps
+  after u_port_w: its chain is the longest, and the tree stage read its
+  floor before the other chains loaded the port buffer, so its pin came
+  22 ps after the target. Flat timing reads setup -70.1 ps at SS and hold
+  -19.3 ps at FF (runs/tile_route7.rst).
 - The design is larger than planned: 29,804 placed cells per partition
-  (route 6's sign-off) against 20,000 planned, and 40,139 at the top
-  (route 6 after its ECO, without taps) against 17,000, with
+  (route 6's sign-off) against 20,000 planned, and 40,001 at the top
+  (route 7 after its ECO, without taps) against 17,000, with
   `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
   top's own area is filled to 27.5% at route 6's floorplan (31.8% in
   route 4), because the pinwheel of 106.11 um partitions and, from route 5
