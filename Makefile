@@ -293,6 +293,12 @@ check-xprop-test:
 check-pin-access-test: $(BUILD)/are_tile/2_floorplan.odb
 	tclsh tests/pin_access/mirrored_off_track.tcl
 
+# The floorplan's track alignment must stop the stage on the kit's own grid,
+# where a partition copy cannot have both its M3 and M5 pins on track.
+.PHONY: check-track-grid-test
+check-track-grid-test: $(BUILD)/are_tile/1_synth.v $(PORT_VIEWS)/are_port.lef
+	tclsh tests/pin_access/kit_grid.tcl
+
 # SLVT share of both placed levels. A missing database is built, never skipped.
 SLVT_DATABASES := $(BUILD)/are_port/4_place.odb $(BUILD)/are_tile/4_place.odb
 

@@ -89,7 +89,7 @@ initialize_floorplan \
   -die_area  [list 0 0 $die_side $die_side] \
   -core_area [list $core_low $core_low $core_high $core_high] \
   -site      $site
-source $kit/openRoad/make_tracks.tcl
+make_level_tracks
 
 puts [format "floorplan: cell and macro area %.1f um2, core %.2f um, die %.2f um" $cell_area $core_side $die_side]
 

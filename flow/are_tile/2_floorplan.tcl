@@ -146,7 +146,7 @@ initialize_floorplan \
   -die_area  [list 0 0 $die_side $die_side] \
   -core_area [list $core_margin_um $core_margin_um [expr {$die_side - $core_margin_um}] [expr {$die_side - $core_margin_um}]] \
   -site      $site
-source $kit/openRoad/make_tracks.tcl
+make_level_tracks
 
 puts [format "floorplan: cells %.0f um2, staging macros %.0f um2, own area needed %.0f um2" $cell_area $macro_area $own_area]
 puts [format "floorplan: side by area %.2f um, by pinwheel %.2f um, die %.2f um, channel %.2f um, port band %.2f um" \
@@ -180,13 +180,16 @@ if {[lsort $partitions] ne [lsort [dict keys $partition_places]]} {
   error "partition instances [lsort $partitions] do not match the pinwheel"
 }
 
-# A copy mirrored in x cannot have both its M3 and M5 pins on the top's
-# tracks, because the two grids are offset by different fractions of their
-# pitch. Each copy is moved by less than 0.15 um so that its M3 pins lie on
-# the tracks and its M5 pins within 6 nm of one, inside the pin. With the M5
-# pins on track instead, the M3 pins of the 18 nm width stood 6 nm off, and
-# the detailed router found no access point for one of them on each mirrored
-# copy (DRT-0073, tile_route run); the 24 nm M5 pins take the offset.
+# A copy mirrored in x puts a pin at x of the partition on x0 + w - x of the
+# top. With the level track grid (platform.tcl), whose M3 and M5 offsets
+# differ by 6 nm, one origin in every 144 nm (the two pitches' common
+# multiple) puts both layers' pins of a copy on the top's tracks, mirrored or
+# not. Each copy is moved by less than 0.15 um to that origin, and the stage
+# stops if a pin of either layer would stand off track. With the kit's grid
+# one layer's pins stood 6 nm off on the mirrored copies: with the M5 pins
+# on track, the detailed router found no access point for an 18 nm M3 pin of
+# each (DRT-0073, tile_route run); with the M3 pins on track, the M5 link
+# pins caused most of route 7's router markers and shorts.
 proc pin_centre {master layer} {
   foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
@@ -229,8 +232,8 @@ proc aligned_x {master x orientation low high} {
       set best $origin
     }
   }
-  if {$cost >= 1000000} {
-    error "no origin puts the M3 pins of a $orientation copy on track"
+  if {$cost >= 1000} {
+    error "no origin puts the M3 and M5 pins of a $orientation copy on track"
   }
   return $best
 }
@@ -690,9 +693,6 @@ dict for {edge ranges} $pocket_ranges {
 
 # North and south links: each top pin stands straight over the partition's
 # pin, on the same layer, across the port band.
-# The M3 pins of the mirrored south copy are 6 nm off the track grid, so
-# place_pin moves their top pins onto it (PPL-0070).
-suppress_message PPL 70
 foreach {name edge prefix} {u_port_n N lnk_n_ u_port_s S lnk_s_} {
   set xs {}
   foreach pair [partition_pins $name $prefix] {

@@ -29,6 +29,56 @@ if {[llength $memory_lefs] == 0 || [llength $memory_libs] == 0} {
 }
 
 # -----------------------------------------------------------------------------
+# Routing tracks
+# -----------------------------------------------------------------------------
+
+# The kit's track grid, read from its track file at run time, with the M5
+# grid and M6's grid across it moved from 12 nm to 15 nm. A partition copy
+# mirrored in x (u_port_w MY, u_port_s R180) puts a pin at x of the
+# partition on x0 + w - x of the top. Its M3 and M5 pins can then stand on
+# the top's tracks together only if the two layers' offsets differ by a
+# multiple of 6 nm (half the 12 nm that divides both pitches); the kit's
+# 9 nm and 12 nm differ by 3, so one layer's pins stood 6 nm off. Both
+# levels use this grid. KIT_TRACKS=1 builds the kit's grid unchanged, for
+# the test of the top floorplan's alignment check.
+set track_offsets [dict create M5 {-x_offset 0.015} M6 {-x_offset 0.015}]
+if {[info exists ::env(KIT_TRACKS)] && $::env(KIT_TRACKS) eq "1"} {
+  set track_offsets [dict create]
+}
+
+proc make_level_tracks {} {
+  global kit track_offsets
+  set channel [open $kit/openRoad/make_tracks.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  set changed {}
+  foreach line $lines {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[lindex $line 0] ne "make_tracks"} {
+      error "kit track file: unexpected line '$line'"
+    }
+    set layer   [lindex $line 1]
+    set options [lrange $line 2 end]
+    if {[dict exists $track_offsets $layer]} {
+      dict for {option value} [dict get $track_offsets $layer] {
+        set index [lsearch -exact $options $option]
+        if {$index < 0} {
+          error "kit track file: $layer has no $option"
+        }
+        lset options [expr {$index + 1}] $value
+      }
+      lappend changed $layer
+    }
+    make_tracks $layer {*}$options
+  }
+  if {[lsort -unique $changed] ne [lsort [dict keys $track_offsets]]} {
+    error "kit track file: layers [dict keys $track_offsets] expected, [lsort -unique $changed] found"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Timing views
 # -----------------------------------------------------------------------------
 

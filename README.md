@@ -148,6 +148,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 | `make -C tests/ring_delay` | the tile testbench over the ring delay of a 32-tile line (outside CI; fails, design review DR-16) |
 | `make check-floorplan check-xprop check-slvt check-scan check-scan-tile` | the project's own checks, each with a `-test` target that must fail |
 | `make check-pin-access-test` | the floorplan's pin-access check on the top, seen to pass the placed partition copies and to stop on copies moved off track |
+| `make check-track-grid-test` | the top floorplan's track alignment, seen to stop the stage on the kit's own track grid, where a partition copy cannot have its M3 and M5 pins on track together |
 | `make flat-timing clock-tree-check check-ir-split` | flat timing, flat insertion and skew, and the IR-drop split over both levels |
 
 Required tools: the installed `signoff` command (the project's sign-off,
