@@ -219,6 +219,38 @@ global_placement \
   -routability_driven \
   -density $place_density
 
+# Input buffers that the placer took far from their pins left the top's
+# drivers with up to 77 um of partition wire, and slews over 400 ps at the
+# pins (route 6). Each is drawn back along the line to its pin to within
+# port_buffer_reach_um, and legalized with the rest.
+set drawn 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match input* [$inst getName]]} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set box     [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2 - $pin_x}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2 - $pin_y}]
+  set distance [expr {hypot($dx, $dy)}]
+  set reach    [expr {$port_buffer_reach_um * [$block getDbUnitsPerMicron]}]
+  if {$distance <= $reach} {
+    continue
+  }
+  set scale [expr {$reach / $distance}]
+  $inst setLocation [expr {round($pin_x + $dx * $scale - [$box getDX] / 2)}] \
+                    [expr {round($pin_y + $dy * $scale - [$box getDY] / 2)}]
+  incr drawn
+}
+puts "place: $drawn input buffers drawn to within $port_buffer_reach_um um of their pins"
+
 # -----------------------------------------------------------------------------
 # Detailed placement
 # -----------------------------------------------------------------------------

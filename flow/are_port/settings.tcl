@@ -76,6 +76,9 @@ set place_pad_left         1
 set place_pad_right        1
 set image_resolution_um    0.1
 
+# Input buffers are drawn back to within this distance of their pins
+set port_buffer_reach_um   12
+
 # Chains are cut from the flops sorted by height, one band each, chain 0 at
 # the bottom next to the scan pins. A band is walked in an even number of
 # lanes from the side of the scan pins, so that its chain starts and ends
