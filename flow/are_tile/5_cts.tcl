@@ -757,9 +757,19 @@ proc remove_chain {iterm} {
 # is therefore built once without delay buffers to find its floor, and the
 # top's early branches are delayed up to the latest floor plus the partition
 # insertion, less the trim allowance, before the macros and pins are fed.
+# The chains hang on one root buffer and load one another, so the floors are
+# read with all four built and legalized: read one at a time, u_port_e's
+# floor was 258.2 ps in route 7, and its pin came at 280.6 ps once the other
+# chains were in, 19 ps after its target.
+foreach iterm $port_pins {
+  feed_chain $iterm 0
+}
+detailed_placement -max_displacement $place_max_displacement
 set floors {}
 foreach iterm $port_pins {
-  lappend floors [feed_chain $iterm 0]
+  lappend floors [pin_arrival $iterm]
+}
+foreach iterm $port_pins {
   remove_chain $iterm
 }
 set chain_floor [tcl::mathfunc::max {*}$floors]
