@@ -15,6 +15,7 @@ set eco_route_last_pass    6
 set eco_hold_cells_max     6
 set eco_hold_setup_room_ps 40
 set eco_hold_reach_um      4
+set eco_slew_margin_pct    5
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
@@ -283,6 +284,15 @@ foreach name $slew_pins {
 }
 puts "eco: $slew_swaps drivers swapped for slew"
 
+# The nets still over the limit are buffered on their extracted parasitics.
+# Route 7's sign-off found 156 pins over 320 ps at SS after the swaps, the
+# worst (441 ps) at staging queue entries whose shared write data runs to
+# four entries from one placement buffer. The new buffers are legalized and
+# routed with the delay cells below.
+set design_before [llength [$block getInsts]]
+repair_design -slew_margin $eco_slew_margin_pct
+puts "eco: [expr {[llength [$block getInsts]] - $design_before}] cells added for slew and capacitance"
+
 # -----------------------------------------------------------------------------
 # Hold cells in incremental routing
 # -----------------------------------------------------------------------------
@@ -291,9 +301,9 @@ puts "eco: $slew_swaps drivers swapped for slew"
 # partition pins, get delay cells. Global routing runs incrementally around
 # the edits, so only the touched nets get new guides; an earlier ECO that
 # routed every net again from new guides met 1.3 million violations in its
-# first pass. Setup and slew repair by new cells is left out: sized on the
-# wire-load estimate of nets that have no parasitics yet, its repeaters and
-# clones looked good in the session and lost up to 1.3 ns once routed.
+# first pass. Setup repair by new cells is left out: sized on the wire-load
+# estimate of nets that have no parasitics yet, its repeaters and clones
+# looked good in the session and lost up to 1.3 ns once routed.
 
 # Port nets into partition pins, held since placement
 set released_nets {}
