@@ -17,10 +17,13 @@ set corners [list $corner]
 source flow/common/libraries.tcl
 
 # Views come from the routed partition, or from the placed one until it is
-# routed, so that the top can be placed early.
+# routed, so that the top can be placed early. A view from the partition's
+# tree stage (VIEW_STAGE=5_cts, by hand only) lets the top's tree start
+# while the partition routes; it times the built tree on placement
+# parasitics.
 set stage $::env(VIEW_STAGE)
-if {$stage ni {8_final 4_place}} {
-  error "view stage $stage is neither 8_final nor 4_place"
+if {$stage ni {8_final 5_cts 4_place}} {
+  error "view stage $stage is neither 8_final, 5_cts nor 4_place"
 }
 read_db $results/$stage.odb
 
@@ -37,6 +40,13 @@ if {$stage eq "8_final"} {
   read_sdc $::env(SDC)
   read_spef $results/8_final.spef
   report_parasitic_annotation
+} elseif {$stage eq "5_cts"} {
+  # As from SPEF, the wires are estimated ahead of the SDC's mean arrival.
+  source flow/common/estimates.tcl
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
 } else {
   source flow/common/estimates.tcl
   read_sdc $::env(SDC)
