@@ -121,11 +121,13 @@ $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call openroad_s
 # -----------------------------------------------------------------------------
 
 # Abstract and timing views, one corner a session. The SS session also
-# writes the abstract. They come from the routed partition, or from the
-# placed one while it has not been routed.
+# writes the abstract. They come from the routed partition, so that a clean
+# build times the top on the partition it hands off. Views of the placed
+# partition (PORT_VIEW_STAGE=4_place) let the top be placed early; a top
+# built on them is built again once the routed views are written.
 VIEW_CORNERS    := SS TT FF
 PORT_VIEWS      := $(BUILD)/are_port/views
-PORT_VIEW_STAGE := $(if $(wildcard $(BUILD)/are_port/8_final.odb),8_final,4_place)
+PORT_VIEW_STAGE ?= 8_final
 
 port-views: $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/are_port_$(corner).lib)
 

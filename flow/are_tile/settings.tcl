@@ -28,7 +28,8 @@ set synth_abc_load_ff      3.9
 # Partition views
 # -----------------------------------------------------------------------------
 
-# Written from the placed partition, one corner a session.
+# Written from the routed partition (from the placed one on request, for
+# early placement), one corner a session.
 set partition_results      build/$synth_partition
 set partition_views        $partition_results/views
 set partition_lef          $partition_views/$synth_partition.lef
