@@ -15,7 +15,7 @@ set eco_route_last_pass    6
 set eco_hold_cells_max     6
 set eco_hold_setup_room_ps 40
 set eco_hold_reach_um      4
-set eco_slew_margin_pct    5
+set eco_upsize_rounds      2
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
@@ -284,14 +284,86 @@ foreach name $slew_pins {
 }
 puts "eco: $slew_swaps drivers swapped for slew"
 
-# The nets still over the limit are buffered on their extracted parasitics.
-# Route 7's sign-off found 156 pins over 320 ps at SS after the swaps, the
-# worst (441 ps) at staging queue entries whose shared write data runs to
-# four entries from one placement buffer. The new buffers are legalized and
-# routed with the delay cells below.
-set design_before [llength [$block getInsts]]
-repair_design -slew_margin $eco_slew_margin_pct
-puts "eco: [expr {[llength [$block getInsts]] - $design_before}] cells added for slew and capacitance"
+# Drivers of nets still over the limit go one drive strength up, for up to
+# eco_upsize_rounds rounds, on the extracted parasitics; the resized cells
+# are legalized and their nets routed again with the delay cells below.
+# Route 7's sign-off found 155 pins over 320 ps at SS after the swaps.
+# repair_design, tried here in route 8, sized its buffers without the
+# parasitics (EST-0027, wire load models) and left a BUFx2 driving 47 fF
+# from a u_port_w output, 606 ps of slew and the worst setup path
+# (-139.4 ps). On route 8's routed database before the ECO, two rounds of
+# upsizing took 283 pins over the limit to 79.
+# The next stronger cell of a driver: the same stem before its drive field,
+# the same flavour and the same pins, the smallest larger area; or "".
+proc stronger_master {inst} {
+  global db
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$inst isDoNotTouch] || ![regexp {^([A-Z0-9]+)x[0-9p]+f?(_ASAP7_75t_(?:SL|L|R))$} $name -> stem flavour]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set best ""
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {$candidate_name eq $name || ![regexp "^${stem}x\[0-9p\]+f?${flavour}\$" $candidate_name]} {
+        continue
+      }
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+        set best      $candidate
+        set best_area $candidate_area
+      }
+    }
+  }
+  return $best
+}
+
+# Pins over their slew limit, from the timer's violator report
+proc slew_violators {} {
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+set upsized [dict create]
+for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
+  set violators [slew_violators]
+  set count 0
+  foreach name $violators {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[dict exists $upsized [$inst getName] $round]} {
+        continue
+      }
+      set master [stronger_master $inst]
+      if {$master ne ""} {
+        $inst swapMaster $master
+        dict set upsized [$inst getName] $round 1
+        incr count
+      }
+    }
+  }
+  puts "eco: upsize round $round, [llength $violators] pins over the slew limit, $count drivers one size up"
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit after the upsizing"
 
 # -----------------------------------------------------------------------------
 # Hold cells in incremental routing
