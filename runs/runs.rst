@@ -70,6 +70,13 @@ tile, route 7, tree        71bc7b7 are_tile  cts       +20.0      0.0       +10.
 tile, route 7, 2nd groute  71bc7b7 are_tile  groute    -42.9      -637.8    -6.9         636    59,236           tile_route7
 tile, route 7, ECO         c76f8e5 are_tile  eco       -33.1      -315.1    -19.3        345    59,241           tile_route7
 tile, route 7, sign-off    c76f8e5 are_tile  sign-off  -10.7      -18.7     -19.3        349    59,241           tile_route7
+port, route 8 with ECO     7677d2f are_port  sign-off  +8.1       0.0       +3.3         0      6,337            tile_route8
+tile, route 8              7677d2f are_tile  place     -170.7     -3,722.9  -3.4         n/r    58,266           tile_route8
+tile, route 8, tree        7677d2f are_tile  cts       -58.7      -152.6    +10.0        n/r    59,247           tile_route8
+tile, route 8, 2nd groute  7677d2f are_tile  groute    -47.8      -2,518.2  -42.9        632    59,498           tile_route8
+tile, route 8, ECO 1       7677d2f are_tile  eco       -139.4     -2,321.1  -40.0        12     59,511           tile_route8
+tile, route 8, ECO 2       9c7b0f5 are_tile  eco       -80.8      -1,368.4  -39.4        17     59,506           tile_route8
+tile, route 8, sign-off    9c7b0f5 are_tile  sign-off  -80.8      -1,351.0  -39.4        0      59,506           tile_route8
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -7,18 +7,18 @@ are_port,bench_rx_credit_wait_cycles,264
 are_port,bench_rx_payload_gbps,543.6
 are_port,bench_tx_credits_in_use,7.71
 are_port,bench_tx_payload_gbps,542.7
-are_port,cell_area_um2,4892.45
+are_port,cell_area_um2,4894.01
 are_port,core_area_um2,10805.6
 are_port,die_area_um2,11259.3
 are_port,excepted_endpoints,0
 are_port,exceptions,2
-are_port,hold_slack_ns,0.005138
+are_port,hold_slack_ns,0.003286
 are_port,period_ns,0.909
-are_port,power_mw,28.834
-are_port,setup_slack_ns,0.009879
+are_port,power_mw,28.9448
+are_port,setup_slack_ns,0.008056
 are_port,synth_cells,25209
 are_port,timed_endpoints,30842
-are_port,wire_length_um,217876
+are_port,wire_length_um,218160
 are_tile,bench_cycles,4367
 are_tile,bench_forward_latency_cycles,12
 are_tile,bench_ingest_beats_per_cycle,0.78
@@ -27,16 +27,16 @@ are_tile,bench_rx_credit_wait_cycles,264
 are_tile,bench_rx_payload_gbps,543.6
 are_tile,bench_tx_credits_in_use,7.71
 are_tile,bench_tx_payload_gbps,542.7
-are_tile,cell_area_um2,5572.52
+are_tile,cell_area_um2,5837.76
 are_tile,core_area_um2,89496.7
 are_tile,die_area_um2,90793.7
 are_tile,excepted_endpoints,412
 are_tile,exceptions,14
-are_tile,hold_slack_ns,-0.019309
+are_tile,hold_slack_ns,-0.039438
 are_tile,max_delays_ns,10.909
 are_tile,period_ns,0.909
-are_tile,power_mw,225.301
-are_tile,setup_slack_ns,-0.010681
+are_tile,power_mw,226.899
+are_tile,setup_slack_ns,-0.08084
 are_tile,synth_cells,25339
-are_tile,timed_endpoints,30924
-are_tile,wire_length_um,1.09423e+06
+are_tile,timed_endpoints,30936
+are_tile,wire_length_um,1.10602e+06
