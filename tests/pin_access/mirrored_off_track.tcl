@@ -3,10 +3,10 @@
 # =============================================================================
 #
 # Reads the top's floorplan and moves each copy mirrored in x (MY, R180) by
-# the 6 nm that puts its M5 pins on track and its M3 pins off, as the
-# floorplan placed them before. The floorplan stage's pin-access check must
-# then stop with DRT-0073; the copies as placed must pass it. The test exits
-# non-zero unless both hold.
+# 6 nm, which puts its M3 pins off track (with the kit's track grid, the
+# floorplan once placed them so to put their M5 pins on track). The
+# floorplan stage's pin-access check must then stop with DRT-0073; the
+# copies as placed must pass it. The test exits non-zero unless both hold.
 
 set results   build/are_tile
 set odb       $results/2_floorplan.odb
@@ -46,9 +46,8 @@ proc access_check {label moves} {
   return [list $status $misses $complete]
 }
 
-# The M3 grid (pitch 36 nm) puts the two mirrored copies 12 nm apart in
-# phase: the floorplan moved u_port_w by +6 nm and u_port_s by -6 nm to put
-# their M3 pins on track, so the bad copy moves them back.
+# The bad copies stand 6 nm off the M3 grid (pitch 36 nm), in opposite
+# directions for the two mirrored copies.
 lassign [access_check placed {}] good_status good_misses good_complete
 lassign [access_check bad {u_port_w -6 u_port_s 6}] bad_status bad_misses bad_complete
 
