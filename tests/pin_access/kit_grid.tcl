@@ -21,7 +21,7 @@ puts $f {source flow/are_tile/2_floorplan.tcl}
 close $f
 
 set status [catch {exec env KIT_TRACKS=1 DESIGN=are_tile SDC=constraints/are_tile.func.sdc \
-  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $wrapper > $log 2>&1}]
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $wrapper >& $log}]
 set g [open $log]
 set text [read $g]
 close $g

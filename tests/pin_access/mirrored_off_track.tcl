@@ -36,7 +36,7 @@ proc access_check {label moves} {
   puts $f {pin_access -verbose 1}
   close $f
   set log [file rootname $script].log
-  set status [catch {exec openroad -exit -no_init -threads 4 $script > $log 2>&1}]
+  set status [catch {exec openroad -exit -no_init -threads 4 $script >& $log}]
   set text [read [set g [open $log]]]
   close $g
   set misses [regexp -all {No access point for} $text]
