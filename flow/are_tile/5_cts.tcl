@@ -214,11 +214,146 @@ proc nearest_net {level pin_x pin_y} {
   return $nearest
 }
 
+# Free ground for the launch chains: a grid of squares of the feed grid
+# side, a square blocked where a partition (with its halo) or a staging
+# macro covers its centre.
+set feed_grid [expr {round($cts_feed_grid_um * $dbu)}]
+set die_box   [$block getDieArea]
+set feed_cols [expr {[$die_box xMax] / $feed_grid}]
+set feed_rows [expr {[$die_box yMax] / $feed_grid}]
+set feed_blocked [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set halo [expr {round(([[$inst getMaster] getName] eq $synth_partition ? $partition_halo_um : $cts_feed_macro_clearance_um) * $dbu)}]
+  for {set col [expr {max(0, ([$box xMin] - $halo) / $feed_grid)}]} {$col <= min($feed_cols - 1, ([$box xMax] + $halo) / $feed_grid)} {incr col} {
+    for {set row [expr {max(0, ([$box yMin] - $halo) / $feed_grid)}]} {$row <= min($feed_rows - 1, ([$box yMax] + $halo) / $feed_grid)} {incr row} {
+      set x [expr {$col * $feed_grid + $feed_grid / 2}]
+      set y [expr {$row * $feed_grid + $feed_grid / 2}]
+      if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+        dict set feed_blocked $col,$row 1
+      }
+    }
+  }
+}
+
+# Distances over free ground from a macro clock pin to every free square, by
+# a breadth-first walk, kept for the pin.
+set feed_distances [dict create]
+proc pin_distances {pin_x pin_y} {
+  global feed_grid feed_cols feed_rows feed_blocked feed_distances
+  set key $pin_x,$pin_y
+  if {[dict exists $feed_distances $key]} {
+    return [dict get $feed_distances $key]
+  }
+  set start [list [expr {min($feed_cols - 1, $pin_x / $feed_grid)}] [expr {min($feed_rows - 1, $pin_y / $feed_grid)}]]
+  # The pin lies on the macro's edge: the walk starts from the nearest free
+  # square.
+  set best ""
+  for {set col [expr {[lindex $start 0] - 3}]} {$col <= [lindex $start 0] + 3} {incr col} {
+    for {set row [expr {[lindex $start 1] - 3}]} {$row <= [lindex $start 1] + 3} {incr row} {
+      if {$col < 0 || $row < 0 || $col >= $feed_cols || $row >= $feed_rows || [dict exists $feed_blocked $col,$row]} {
+        continue
+      }
+      set d [expr {abs($col - [lindex $start 0]) + abs($row - [lindex $start 1])}]
+      if {$best eq "" || $d < $best_d} {
+        set best "$col,$row"
+        set best_d $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free ground beside the clock pin at [um $pin_x] [um $pin_y]"
+  }
+  set distance [dict create $best 0]
+  set front [list $best]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      lassign [split $cell ,] col row
+      set d [expr {[dict get $distance $cell] + 1}]
+      foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+        set c [expr {$col + $dc}]
+        set r [expr {$row + $dr}]
+        if {$c < 0 || $r < 0 || $c >= $feed_cols || $r >= $feed_rows} {
+          continue
+        }
+        if {[dict exists $feed_blocked $c,$r] || [dict exists $distance $c,$r]} {
+          continue
+        }
+        dict set distance $c,$r $d
+        lappend next $c,$r
+      }
+    }
+    set front $next
+  }
+  dict set feed_distances $key $distance
+  return $distance
+}
+
+# Points every feed spacing along a shortest path over free ground from a
+# tree driver to a macro clock pin, in database units, the driver's own
+# point first and the pin's square last left out. The path keeps its
+# direction while it can, so that it turns as seldom as a route would.
+proc launch_points {driver_x driver_y pin_x pin_y} {
+  global feed_grid feed_cols feed_rows cts_feed_spacing_um dbu
+  set distance [pin_distances $pin_x $pin_y]
+  set cell "[expr {min($feed_cols - 1, $driver_x / $feed_grid)}],[expr {min($feed_rows - 1, $driver_y / $feed_grid)}]"
+  if {![dict exists $distance $cell]} {
+    # A driver on blocked ground starts from the nearest free square
+    set best ""
+    lassign [split $cell ,] col row
+    dict for {free d} $distance {
+      lassign [split $free ,] c r
+      set gap [expr {abs($c - $col) + abs($r - $row)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $free
+        set best_gap $gap
+      }
+    }
+    set cell $best
+  }
+  set step  [expr {max(1, round($cts_feed_spacing_um * $dbu / $feed_grid))}]
+  set points {}
+  set walked 0
+  set heading {}
+  while {[dict get $distance $cell] > 0} {
+    lassign [split $cell ,] col row
+    set d [dict get $distance $cell]
+    set moves {}
+    foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+      set c [expr {$col + $dc}]
+      set r [expr {$row + $dr}]
+      if {[dict exists $distance $c,$r] && [dict get $distance $c,$r] == $d - 1} {
+        lappend moves [list $dc $dr]
+      }
+    }
+    set move [lindex $moves 0]
+    if {$heading in $moves} {
+      set move $heading
+    }
+    set heading $move
+    set cell "[expr {$col + [lindex $move 0]}],[expr {$row + [lindex $move 1]}]"
+    incr walked
+    if {$walked % $step == 0 && [dict get $distance $cell] > $step / 2} {
+      lassign [split $cell ,] c r
+      lappend points [list [expr {$c * $feed_grid + $feed_grid / 2}] [expr {$r * $feed_grid + $feed_grid / 2}]]
+    }
+  }
+  return $points
+}
+
 # Feed buffer beside the pin from a net; the pin's arrival with it in place.
 # A net whose driver stands farther away gets a launch buffer beside the
-# driver, which takes the long wire. Hung on a leaf net, the long wire of
-# route 2 slowed the whole leaf, its routed delay to u_port_n came 73 ps over
-# the estimate, and the slews at the staging macros' feeds reached 502 ps.
+# driver and a repeater every feed spacing along a path over free ground,
+# which take the long wire. Hung on a leaf net, the long wire of route 2
+# slowed the whole leaf, its routed delay to u_port_n came 73 ps over the
+# estimate, and the slews at the staging macros' feeds reached 502 ps. In
+# route 8 one launch buffer in the centre drove the whole wire, 100 to
+# 245 um to each macro, and u_bank_g1_b0_lo's clock came 134 ps after the
+# tree stage's estimate at sign-off (tile_route8, section 6).
 proc connect_feed {iterm net name} {
   global block feed_master cts_feed_buffer cts_launch_distance_um dbu
   set pin_x [[$iterm getBBox] xCenter]
@@ -232,14 +367,18 @@ proc connect_feed {iterm net name} {
   if {$driver ne ""} {
     lassign [$driver getLocation] driver_x driver_y
     if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $cts_launch_distance_um * $dbu} {
-      set launch [odb::dbInst_create $block [[ord::get_db] findMaster $cts_feed_buffer] clkbuf_launch_$name]
-      set long   [odb::dbNet_create $block ${name}_launch_net]
-      $launch setLocation $driver_x $driver_y
-      $launch setPlacementStatus PLACED
-      [$launch findITerm A] connect $net
-      [$launch findITerm Y] connect $long
-      $long setSigType CLOCK
-      set net $long
+      set count 0
+      foreach point [list [list $driver_x $driver_y] {*}[launch_points $driver_x $driver_y $pin_x $pin_y]] {
+        set launch [odb::dbInst_create $block [[ord::get_db] findMaster $cts_feed_buffer] clkbuf_launch_${name}_$count]
+        set long   [odb::dbNet_create $block ${name}_launch_net_$count]
+        $launch setLocation {*}$point
+        $launch setPlacementStatus PLACED
+        [$launch findITerm A] connect $net
+        [$launch findITerm Y] connect $long
+        $long setSigType CLOCK
+        set net $long
+        incr count
+      }
     }
   }
   set buffer [odb::dbInst_create $block $feed_master $name]
@@ -263,19 +402,23 @@ proc disconnect_feed {iterm} {
   set input [[$buffer findITerm A] getNet]
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-  if {[string match *_launch_net [$input getName]]} {
+  while {[string match *_launch_net_* [$input getName]]} {
     foreach term [$input getITerms] {
-      set launch [$term getInst]
+      if {[$term isOutputSignal]} {
+        set launch [$term getInst]
+      }
     }
+    set upper [[$launch findITerm A] getNet]
     odb::dbInst_destroy $launch
     odb::dbNet_destroy $input
+    set input $upper
   }
 }
 
 # Arrival grows with the level, so the first level at or past the target
 # is found by bisection, and the nearer of it and the level above is kept.
 proc feed_pin {iterm target sizes} {
-  global levels feed_master cts_feed_buffer
+  global block levels feed_master cts_feed_buffer cts_feed_tolerance_ps cts_chain_delay_buffer cts_chain_delay_limit
   set name  [[$iterm getInst] getName]
   set feed  clkbuf_feed_[regsub -all {[^A-Za-z0-9]} $name _]
   set pin_x [[$iterm getBBox] xCenter]
@@ -295,24 +438,23 @@ proc feed_pin {iterm target sizes} {
       set low [expr {$middle + 1}]
     }
   }
-  set best ""
+  # The level at or past the target is kept if it comes within the feed
+  # tolerance, else the level above it, which delay buffers then bring up to
+  # the target. With repeaters on the launch path, neighbouring levels came
+  # 20 to 60 ps apart, and the nearer of the two left a macro 56 ps late.
   foreach level [list [expr {$low - 1}] $low] {
-    if {$level < 0} {
-      continue
-    }
-    if {![dict exists $arrivals $level]} {
+    if {$level >= 0 && ![dict exists $arrivals $level]} {
       dict set arrivals $level [connect_feed $iterm [nearest_net [lindex $levels $level] $pin_x $pin_y] $feed]
       disconnect_feed $iterm
     }
-    set miss [expr {abs([dict get $arrivals $level] - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best      $level
-      set best_miss $miss
-    }
+  }
+  if {[dict get $arrivals $low] <= $target + $cts_feed_tolerance_ps || $low == 0} {
+    set best $low
+  } else {
+    set best [expr {$low - 1}]
   }
 
-  # The level steps by 15 to 40 ps, so the buffer size can take the rest
-  set net       [nearest_net [lindex $levels $best] $pin_x $pin_y]
+  set net [nearest_net [lindex $levels $best] $pin_x $pin_y]
   set best_miss ""
   foreach size $sizes {
     set feed_master [[ord::get_db] findMaster $size]
@@ -326,8 +468,41 @@ proc feed_pin {iterm target sizes} {
   set feed_master [[ord::get_db] findMaster $best_size]
   set arrival [connect_feed $iterm $net $feed]
   set feed_master [[ord::get_db] findMaster $cts_feed_buffer]
-  puts [format "cts: %s fed from %s at level %d by %s, pin arrival %.1f ps against %.1f ps" \
-    $name [$net getName] $best $best_size $arrival $target]
+
+  # Delay buffers beside the pin, ahead of the feed buffer, while the pin is
+  # early, and one fewer if that comes nearer
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [$term getInst]
+    }
+  }
+  set delays  0
+  while {$arrival < $target - $cts_feed_tolerance_ps && $delays < $cts_chain_delay_limit} {
+    set input [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cts_chain_delay_buffer] ${feed}_delay_$delays]
+    set delay_net [odb::dbNet_create $block ${feed}_delay_net_$delays]
+    $delay_net setSigType CLOCK
+    $delay setLocation $pin_x $pin_y
+    $delay setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $delay_net
+    [$buffer findITerm A] connect $delay_net
+    set previous $arrival
+    set arrival  [pin_arrival $iterm]
+    incr delays
+  }
+  if {$delays > 0 && abs($previous - $target) < abs($arrival - $target)} {
+    set input [[$delay findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    [$buffer findITerm A] connect $input
+    set arrival [pin_arrival $iterm]
+    incr delays -1
+  }
+  puts [format "cts: %s fed from %s at level %d by %s and %d delay buffers, pin arrival %.1f ps against %.1f ps" \
+    $name [$net getName] $best $best_size $delays $arrival $target]
 }
 
 # -----------------------------------------------------------------------------
@@ -482,38 +657,130 @@ proc register_clocks {} {
 
 set trim_master [[ord::get_db] findMaster $cts_trim_buffer]
 
+# Cells that the trims never move: the partition chains, the macro feeds and
+# their launch buffers hang on tree nets but are tuned on their own.
+proc fixed_tree_load {inst} {
+  return [regexp {^clkbuf_(chain|feed|launch)} [$inst getName]]
+}
+
+# Registers below one load pin of a tree net, through buffers and clock
+# gates, by a walk of the tree; cached per net for one round. An empty list
+# means that the load leads to no register that the trims time.
+proc registers_below {iterm} {
+  global below_cache
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
+    return [list $inst]
+  }
+  if {[fixed_tree_load $inst] || ![regexp {^(BUF|ICG)} $master]} {
+    return {}
+  }
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[dict exists $below_cache $net]} {
+    return [dict get $below_cache $net]
+  }
+  set registers {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend registers {*}[registers_below $load]
+    }
+  }
+  dict set below_cache $net $registers
+  return $registers
+}
+
+# Loads of a tree net whose registers all come before the floor are moved
+# together behind one trim buffer at the net's driver, so that a whole branch
+# moves where the branch starts: ahead of a clock gate rather than behind it,
+# and once at the root rather than once on every leaf net. Route 8 trimmed
+# only leaf nets, 3,500 buffers in its second pass, and left the copied queue
+# gates 302 ps ahead of their registers at sign-off, which cost the gates'
+# enable paths that much (tile_route8, section 5). Other loads are walked
+# down into. Returns the number of trim buffers added.
+proc trim_net {net pass round floor} {
+  global block trim_master arrival_of trims
+  set early {}
+  set later {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set registers [registers_below $load]
+    if {![llength $registers]} {
+      continue
+    }
+    set all_early 1
+    foreach register $registers {
+      if {![dict exists $arrival_of $register] || [dict get $arrival_of $register] >= $floor} {
+        set all_early 0
+        break
+      }
+    }
+    if {$all_early} {
+      lappend early $load
+    } else {
+      lappend later $load
+    }
+  }
+  set added 0
+  if {[llength $early]} {
+    set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+    if {$driver ne ""} {
+      lassign [$driver getLocation] x y
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set x [$box xCenter]
+      set y [$box yMax]
+    }
+    set name   trim_${pass}_${round}_$trims
+    set buffer [odb::dbInst_create $block $trim_master clkbuf_$name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach load $early {
+      $load disconnect
+      $load connect $output
+    }
+    incr trims
+    incr added
+  }
+  foreach load $later {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      incr added [trim_net $output $pass $round $floor]
+    }
+  }
+  return $added
+}
+
 proc trim_early_branches {pass {least 0}} {
-  global block trim_master cts_trim_rounds cts_trim_window_ps place_max_displacement
+  global block clock_net cts_trim_rounds cts_trim_window_ps place_max_displacement arrival_of below_cache trims
   for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
     set nets   [register_clocks]
-    set latest [tcl::mathfunc::max {*}[concat {*}[lmap {net sinks} $nets {lmap sink $sinks {lindex $sink 1}}]]]
-    set floor  [expr {max($latest - $cts_trim_window_ps, $least)}]
-    set early  0
+    set arrival_of [dict create]
     dict for {net sinks} $nets {
-      set sinks [lmap sink $sinks {expr {[lindex $sink 1] < $floor ? $sink : [continue]}}]
-      if {[llength $sinks] == 0} {
-        continue
-      }
-      set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
-      set name   trim_${pass}_${round}_$early
-      set buffer [odb::dbInst_create $block $trim_master clkbuf_$name]
-      set output [odb::dbNet_create $block clknet_$name]
-      $output setSigType CLOCK
-      lassign [$driver getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
       foreach sink $sinks {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $output
+        dict set arrival_of [[lindex $sink 0] getInst] [lindex $sink 1]
       }
-      incr early
     }
+    set latest [tcl::mathfunc::max {*}[dict values $arrival_of]]
+    set floor  [expr {max($latest - $cts_trim_window_ps, $least)}]
+    set below_cache [dict create]
+    set trims 0
+    set early [trim_net $clock_net $pass $round $floor]
     detailed_placement -max_displacement $place_max_displacement
     estimate_parasitics -placement
-    puts [format "cts: trim pass %d round %d, latest register %.1f ps, %d early leaf nets delayed" $pass $round $latest $early]
+    puts [format "cts: trim pass %d round %d, latest register %.1f ps, %d early branches delayed" $pass $round $latest $early]
     if {$early == 0} {
       break
     }
@@ -713,9 +980,11 @@ proc feed_chain {iterm target} {
     }
   }
 
-  # The size of the buffer that drives the pin takes the rest
+  # The size of the buffer that drives the pin takes the rest; the chain's
+  # own buffer is among the sizes, so that a chain without delay buffers keeps
+  # its speed to the pin.
   set best_size ""
-  foreach size $cts_feed_sizes {
+  foreach size [lsort -unique [concat $cts_feed_sizes $cts_chain_buffer]] {
     $last swapMaster [[ord::get_db] findMaster $size]
     set arrival [pin_arrival $iterm]
     if {$best_size eq "" || abs($arrival - $target) < $best_miss} {

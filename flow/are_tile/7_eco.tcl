@@ -15,7 +15,7 @@ set eco_route_last_pass    6
 set eco_hold_cells_max     6
 set eco_hold_setup_room_ps 40
 set eco_hold_reach_um      4
-set eco_upsize_rounds      2
+set eco_upsize_rounds      4
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
@@ -161,6 +161,79 @@ foreach inst [$block getInsts] {
     $name $start $feed_target $removed $added $arrival]
 }
 
+# Each staging macro's clock pin is set back on the top's mean register
+# arrival in the same way: delay buffers that the tree stage put ahead of
+# its feed buffer come out while the pin is late and that brings it nearer,
+# and delay buffers go in at the pin while it is early. In route 8 one macro's
+# clock came 134 ps after the tree stage's estimate on the routed wires, and
+# its inputs missed hold by 39.4 ps at FF (tile_route8, section 6).
+set macro_tolerance_ps 8
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $synth_partition} {
+    continue
+  }
+  set name    [$inst getName]
+  set iterm   [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "staging macro $name has no clock net"
+  }
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set start   $arrival
+  set feed    [pin_driver $iterm]
+
+  set removed 0
+  while {$feed ne "" && $arrival > $top_mean + $macro_tolerance_ps} {
+    set feed_input [[$feed findITerm A] getNet]
+    set delay      ""
+    foreach term [$feed_input getITerms] {
+      if {[$term isOutputSignal]} {
+        set delay [$term getInst]
+      }
+    }
+    if {$delay eq "" || ![string match clkbuf_feed_*_delay_* [$delay getName]] || [llength [$feed_input getITerms]] != 2} {
+      break
+    }
+    set step [expr {[get_property [get_pins [$feed getName]/A] arrival_max_rise] - \
+                    [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
+    if {abs($arrival - $step - $top_mean) >= abs($arrival - $top_mean)} {
+      break
+    }
+    set input [[$delay findITerm A] getNet]
+    set held  [list [$feed isDoNotTouch] [$input isDoNotTouch]]
+    $feed setDoNotTouch 0
+    $input setDoNotTouch 0
+    [$feed findITerm A] disconnect
+    $delay setDoNotTouch 0
+    $feed_input setDoNotTouch 0
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $feed_input
+    [$feed findITerm A] connect $input
+    $feed setDoNotTouch [lindex $held 0]
+    $input setDoNotTouch [lindex $held 1]
+    dict set feed_nets [$input getName] $input
+    set arrival [expr {$arrival - $step}]
+    incr removed
+  }
+
+  set added 0
+  if {$feed ne "" && $arrival < $top_mean - $macro_tolerance_ps} {
+    set step [expr {$arrival - [get_property [get_pins [$feed getName]/A] arrival_max_rise]}]
+    set box  [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    while {$arrival + $step / 2 < $top_mean && $added < $feed_added_max} {
+      set tag clkbuf_eco_feed_[regsub -all {[^A-Za-z0-9]} $name _]_$added
+      insert_buffer -buffer_cell $cts_chain_delay_buffer -load_pins [get_pins $name/clk] \
+        -location $location -buffer_name $tag -net_name ${tag}_net
+      [$iterm getNet] setSigType CLOCK
+      set arrival [expr {$arrival + $step}]
+      incr added
+    }
+  }
+  puts [format "eco: %s clock pin %.1f ps against %.1f ps, %d delay buffers removed, %d added, %.1f ps expected" \
+    $name $start $top_mean $removed $added $arrival]
+}
+
 # -----------------------------------------------------------------------------
 # Threshold-voltage swaps
 # -----------------------------------------------------------------------------
@@ -292,7 +365,8 @@ puts "eco: $slew_swaps drivers swapped for slew"
 # parasitics (EST-0027, wire load models) and left a BUFx2 driving 47 fF
 # from a u_port_w output, 606 ps of slew and the worst setup path
 # (-139.4 ps). On route 8's routed database before the ECO, two rounds of
-# upsizing took 283 pins over the limit to 79.
+# upsizing took 283 pins over the limit to 79, and sign-off still found 61
+# (worst 555.1 ps, a BUFx4f two sizes short), so the rounds are four.
 # The next stronger cell of a driver: the same stem before its drive field,
 # the same flavour and the same pins, the smallest larger area; or "".
 proc stronger_master {inst} {

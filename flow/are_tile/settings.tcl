@@ -223,16 +223,32 @@ set cts_top_floor_allowance_ps 10
 set cts_feed_buffer        BUFx12f_ASAP7_75t_L
 set cts_feed_sizes         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_launch_distance_um 30
+# A feed whose tree driver stands farther than the launch distance from its
+# macro runs along a shortest path over free ground, found on a grid of
+# squares of this side, with a repeater every feed spacing. Squares within
+# the clearance of a staging macro, or the halo of a partition, are blocked.
+set cts_feed_grid_um            4.0
+set cts_feed_macro_clearance_um 1.0
+set cts_feed_spacing_um         100
+# A macro's feed takes the tree level whose arrival comes at most this much
+# past its target, and delay buffers beside the pin while it is earlier.
+set cts_feed_tolerance_ps       8
 
 # Partition pins are fed by chains of their own from the clock port. The
 # longest, to u_port_e, runs about 380 um and sets the floor of the
 # partitions' arrival once the queue gates are copied. In a trial of the
 # tree stage on route 6's placement it reached its pin at 290.0 ps with a
 # buffer every 60 um and at 258.2 ps with one every 100 um (40 um had given
-# 307 ps on route 3), so the buffers stand 100 um apart.
-set cts_chain_buffer       BUFx12f_ASAP7_75t_L
+# 307 ps on route 3), so the buffers stood 100 um apart up to route 8. On
+# route 8's placement (placement estimates, u_port_e's chain alone, from its
+# first buffer to the pin) the chain read 223.7 ps with LVT buffers every
+# 100 um, 203.4 ps every 130 um, and 187.4 and 170.4 ps with SLVT buffers;
+# the slew at the pin stayed at 18 to 20 ps. The chain buffers are therefore
+# SLVT, 130 um apart: the chains' floor sets the whole tile's insertion
+# (route 8: 618.7 ps against 600 ps). The delay buffers stay LVT.
+set cts_chain_buffer       BUFx12f_ASAP7_75t_SL
 set cts_chain_delay_buffer BUFx4_ASAP7_75t_L
-set cts_chain_spacing_um   100
+set cts_chain_spacing_um   130
 set cts_chain_offset_um    4
 set cts_chain_delay_limit  12
 
