@@ -69,6 +69,71 @@ global_route -start_incremental -allow_congestion
 # Partition clock feeds
 # -----------------------------------------------------------------------------
 
+# The next stronger cell of a driver: the same stem before its drive field,
+# the same flavour and the same pins, the smallest larger area; or "".
+proc stronger_master {inst} {
+  global db
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$inst isDoNotTouch] || ![regexp {^([A-Z0-9]+)x[0-9p]+f?(_ASAP7_75t_(?:SL|L|R))$} $name -> stem flavour]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set best ""
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {$candidate_name eq $name || ![regexp "^${stem}x\[0-9p\]+f?${flavour}\$" $candidate_name]} {
+        continue
+      }
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
+        set best      $candidate
+        set best_area $candidate_area
+      }
+    }
+  }
+  return $best
+}
+
+# Trim buffers of the tree stage that drive long routed nets with a slew over
+# eco_clock_slew_ps at SS go one drive strength up, in up to two rounds,
+# before the feeds are set on the top's mean. In route 9 six BUFx4 trims
+# high in the tree drove 38 to 56 fF with 134 to 194 ps of slew, the leaf
+# buffers behind them took up to 170 ps, and the latest staging queue
+# registers came at 613.9 ps at SS against 534.0 ps for the mean
+# (tile_route9, section 4).
+set eco_clock_slew_ps 100
+set clock_upsized 0
+for {set round 1} {$round <= 2} {incr round} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_trim_* [$inst getName]]} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/Y] slew_max_rise] <= $eco_clock_slew_ps} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set master [stronger_master $inst]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr count
+    }
+    $inst setDoNotTouch $held
+  }
+  incr clock_upsized $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: $clock_upsized clock trim buffers one or two sizes up for slew"
+
 # Each partition's clock pin is set back on its target on the extracted
 # routes, by delay buffers taken from or added to the end of its chain. The
 # routed chain of u_port_e reached its pin later than the tree stage's
@@ -153,7 +218,9 @@ foreach inst [$block getInsts] {
       insert_buffer -buffer_cell $cts_chain_delay_buffer -load_pins [get_pins $name/clk] \
         -location $location -buffer_name $tag -net_name ${tag}_net
       [$iterm getNet] setSigType CLOCK
-      set arrival [expr {$arrival + $step}]
+      set previous $arrival
+      set arrival  [get_property [get_pins $name/clk] arrival_max_rise]
+      set step     [expr {$arrival - $previous}]
       incr added
     }
   }
@@ -226,7 +293,9 @@ foreach inst [$block getInsts] {
       insert_buffer -buffer_cell $cts_chain_delay_buffer -load_pins [get_pins $name/clk] \
         -location $location -buffer_name $tag -net_name ${tag}_net
       [$iterm getNet] setSigType CLOCK
-      set arrival [expr {$arrival + $step}]
+      set previous $arrival
+      set arrival  [get_property [get_pins $name/clk] arrival_max_rise]
+      set step     [expr {$arrival - $previous}]
       incr added
     }
   }
@@ -367,36 +436,6 @@ puts "eco: $slew_swaps drivers swapped for slew"
 # (-139.4 ps). On route 8's routed database before the ECO, two rounds of
 # upsizing took 283 pins over the limit to 79, and sign-off still found 61
 # (worst 555.1 ps, a BUFx4f two sizes short), so the rounds are four.
-# The next stronger cell of a driver: the same stem before its drive field,
-# the same flavour and the same pins, the smallest larger area; or "".
-proc stronger_master {inst} {
-  global db
-  set master [$inst getMaster]
-  set name   [$master getName]
-  if {[$inst isDoNotTouch] || ![regexp {^([A-Z0-9]+)x[0-9p]+f?(_ASAP7_75t_(?:SL|L|R))$} $name -> stem flavour]} {
-    return ""
-  }
-  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  set best ""
-  foreach lib [$db getLibs] {
-    foreach candidate [$lib getMasters] {
-      set candidate_name [$candidate getName]
-      if {$candidate_name eq $name || ![regexp "^${stem}x\[0-9p\]+f?${flavour}\$" $candidate_name]} {
-        continue
-      }
-      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
-        continue
-      }
-      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
-      if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
-        set best      $candidate
-        set best_area $candidate_area
-      }
-    }
-  }
-  return $best
-}
 
 # Pins over their slew limit, from the timer's violator report
 proc slew_violators {} {
