@@ -77,6 +77,14 @@ tile, route 8, 2nd groute  7677d2f are_tile  groute    -47.8      -2,518.2  -42.
 tile, route 8, ECO 1       7677d2f are_tile  eco       -139.4     -2,321.1  -40.0        12     59,511           tile_route8
 tile, route 8, ECO 2       9c7b0f5 are_tile  eco       -80.8      -1,368.4  -39.4        17     59,506           tile_route8
 tile, route 8, sign-off    9c7b0f5 are_tile  sign-off  -80.8      -1,351.0  -39.4        0      59,506           tile_route8
+port, straps 0.408 um (2)  trial   are_port  route     -1.9       -1.9      +10.0        11     6,276            tile_route9
+tile, route 9              e1bf39a are_tile  place     -84.5      -5,208.4  -4.7         n/r    58,218           tile_route9
+tile, route 9, tree        e1bf39a are_tile  cts       +20.1      0.0       +10.1        n/r    58,763           tile_route9
+tile, route 9, 2nd groute  e1bf39a are_tile  groute    -61.2      -1,693.5  -56.6        628    59,006           tile_route9
+tile, route 9, ECO 1       e1bf39a are_tile  eco       -34.7      -347.3    -8.0         0      59,035           tile_route9
+tile, route 9, sign-off 1  e1bf39a are_tile  sign-off  -28.1      -189.4    -16.2        0      59,035           tile_route9
+tile, route 9, ECO 2       4237601 are_tile  eco       -55.4      -229.3    -8.6         0      59,015           tile_route9
+tile, route 9, sign-off    4237601 are_tile  sign-off  -50.7      -196.1    -21.1        0      59,015           tile_route9
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -12,25 +12,23 @@ process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 
 The design is **not signed off**. The partition signs off: route 8,
 rebuilt from an empty build folder on the level track grid, reads SIGNOFF
-PASS in its recorded run (runs/tile_route8.rst), as route 6 did
-(runs/pin_plan_route.rst). The top's route 8 is the committed flow run to
-GDS on that partition. Against route 7 both levels put their M5 and M6
-tracks 15 nm from the origin, so that the two copies mirrored in x have
-their M3 and M5 pins on the top's tracks together; the top's tree reads
-the partition chains' floors with all four chains built; and the ECO
-upsizes the drivers of nets over the slew limit. Its recorded sign-off run
-reads 0 router violations (route 7: 349 markers), judged DRC rules clean
-(6 of 9 items failed), 3 LVS shorts (43) and slew on 61 pins (155), but
-setup -80.8 ps at SS on 61 endpoints (-10.7 ps on 3) and hold -39.4 ps at
-FF on 109 (-19.3 ps on 11), the same IR drop (3.09% / 3.31%), a port skew
-0.1 ps over its limit, and a macros item that fails because the top was
-placed on the placed partition's abstract. Over the whole tile the
-insertion is 618.7 ps and the skew 110.0 ps at SS (route 7: 558.1 and
-103.7 ps): the tree now holds the top to the latest partition chain's
-floor, and two staging macros' clock feeds came late and early on the
-routes (runs/tile_route8.rst).
+PASS in its recorded run (runs/tile_route8.rst). The top's route 9 is the
+committed flow run to GDS on that partition's routed views
+(runs/tile_route9.rst). Against route 8 its tree trims whole branches
+ahead of the clock gates, its partition chains are faster, the staging
+macros' clock feeds are repeated along free ground, and its ECO sets the
+macros' clocks on target and upsizes slow trim buffers. Its recorded
+sign-off run reads SIGNOFF OPEN with 25 items passed (route 8: FAIL, 21),
+every miss on the pending list. The macros item, LVS (route 8: 3 shorts),
+routing and DRC pass; setup reads -50.7 ps at SS on 10 endpoints (route 8:
+-80.8 ps on 61) and hold -21.1 ps at FF on 103 (-39.4 ps on 109), with
+hold at TT passing; slew is over on 58 pins (61); the IR drop is
+unchanged (3.09% / 3.31%); and the clocks item fails on port skew at SS
+(48.4 ps against 45.45 ps). Over the whole tile the insertion is 568.8 ps
+and the skew 107.6 ps at SS (route 8: 618.7 and 110.0 ps): insertion now
+passes at every corner, skew at none.
 
-![Routed are_tile, route 8](runs/are_tile_final.png)
+![Routed are_tile, route 9](runs/are_tile_final.png)
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -46,7 +44,7 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Sustained payload sent | at least 506.9 Gb/s | 542.7 Gb/s | `+test=workload` | 58aad43 |
 | Sustained payload with the ring delay of a 32-tile line (760 cycles) | at least 506.9 Gb/s | 369.2 Gb/s received and sent (fails) | `make -C tests/ring_delay`, outside CI (design review DR-16) | e08a291 |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20, top netlists 20 of 20 (route 8) | `signoff` bench, gatesim (tile_route8) | 7677d2f, 9c7b0f5 |
+| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 8), top netlists 20 of 20 (route 9) | `signoff` bench, gatesim (tile_route8, tile_route9) | 7677d2f, 4237601 |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants`, in CI | 808a6d6 |
 | Coverage (lines / branches) | 90% / 90% | tile 99.6% / 99.2%; partition 99.2% / 98.5% | `signoff --only coverage`, in CI | 808a6d6 |
 | Setup at SS, partition, routed | 0 ps | +8.1 ps | tile_route8, route 8 | 7677d2f |
@@ -55,17 +53,17 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Routing, DRC, LVS, partition | clean | clean (0 router violations, 0 shorts, DRC passes) | tile_route8, route 8 | 7677d2f |
 | Static IR drop, partition share | at most 1% | 0.267% VDD, 0.302% VSS | tile_route8, route 8 | 7677d2f |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 8: 262.4 ps / 47.9 ps at SS, 195.8 ps / 36.5 ps at TT, 158.7 ps / 31.1 ps at FF over 7,376 sinks (own check); route 8's sign-off: port skew 18.7 ps at SS | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route8) | 7677d2f |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 618.7 ps / 110.0 ps at SS, 488.5 ps / 102.4 ps at TT, 416.3 ps / 103.6 ps at FF over 34,774 sinks (fails at every corner; route 7: 558.1 ps / 103.7 ps at SS); clk_ring 176.8 ps / 54.2 ps at SS | `make clock-tree-check` on the final top (tile_route8, top route 8) | 9c7b0f5 |
-| Flat timing over both levels | 0 ps | setup -88.9 ps at SS (245 endpoints); hold -39.4 ps at FF (191 endpoints, func and shift), -8.6 ps at SS (1); setup passes at FF and in shift | `make flat-timing` on the final top (tile_route8, top route 8) | 9c7b0f5 |
-| Static IR drop, top | at most 2% | 3.09% VDD at u_port_s, 3.31% VSS at u_port_w (route 8's sign-off run, fails, as routes 6 and 7); split check on route 8: the top's own share 1.892% / 1.871%, the partition fed as u_port_e 0.352% and as u_port_s 0.348%, sums 1.892% / 1.871% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route8, top route 8) | 9c7b0f5 |
-| SLVT share of cells | at most 28% | partition 6.1% (1,810 of 29,823 cells), top 5.4% (2,278 of 42,571) on the final databases of route 8 | `scripts/check_slvt.py` (tile_route8) | 7677d2f, 9c7b0f5 |
-| Setup / hold, top, routed | 0 ps | setup -80.8 ps at SS (61 endpoints, TNS -1,351 ps), at the enables of copied staging clock gates; hold -39.4 ps at FF (109 endpoints), -10.8 ps at TT (11), at the inputs of staging macro u_bank_g1_b0_lo | `signoff` slack, recorded (tile_route8, top route 8) | 9c7b0f5 |
-| Routing, top | clean | 11 detailed-route violations after pass 6 and 17 after the ECO's incremental route; sign-off: 0 router violations, 0 opens, judged DRC rules pass in 193 windows, 3 LVS shorts (route 7: 349 markers, 43 shorts) | tile_route8, top route 8 | 9c7b0f5 |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 568.8 ps / 107.6 ps at SS, 464.1 ps / 116.0 ps at TT, 408.7 ps / 125.9 ps at FF over 34,774 sinks (insertion passes at every corner, skew fails at every corner; route 8: 618.7 ps / 110.0 ps at SS); clk_ring 177.2 ps / 58.0 ps at SS | `make clock-tree-check` on the final top (tile_route9, top route 9, ECO 2) | 4237601 |
+| Flat timing over both levels | 0 ps | setup -80.6 ps at SS (234 endpoints); hold -21.1 ps at FF (93 endpoints, func); hold at SS, setup at FF and shift pass (route 8: setup -88.9 ps, hold -39.4 ps) | `make flat-timing` on the final top (tile_route9, top route 9, ECO 2) | 4237601 |
+| Static IR drop, top | at most 2% | 3.09% VDD at u_port_s, 3.31% VSS at u_port_w (route 9's sign-off run, fails, as routes 6 to 8); split check: on route 9 the top's own share 1.892% / 1.871%, the partition fed as u_port_e 0.352% and as u_port_s 0.348%, sums 1.892% / 1.871% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route9, top route 9) | 4237601 |
+| SLVT share of cells | at most 28% | partition 6.1% (1,810 of 29,823 cells, route 8), top 5.2% (1,924 of 37,336, route 9) on the final databases | `scripts/check_slvt.py` (tile_route9) | 7677d2f, 4237601 |
+| Setup / hold, top, routed | 0 ps | setup -50.7 ps at SS (10 endpoints, TNS -196.1 ps), at the enables of copied staging clock gates; hold -21.1 ps at FF (103 endpoints), at the write-data inputs of staging macros u_bank_g1_b1_hi and _lo; hold at TT and SS passes (route 8: -80.8 ps / -39.4 ps) | `signoff` slack, recorded (tile_route9, top route 9, ECO 2) | 4237601 |
+| Routing, top | clean | 0 detailed-route violations after pass 6 and after the ECO's incremental route; sign-off: 0 router violations, 0 shorts and 0 opens among 40,618 signal nets, judged DRC rules pass in 193 windows, LVS 0 shorts and 0 opens (route 8: 3 shorts) | tile_route9, top route 9 | 4237601 |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8) | `make check-floorplan` | 7677d2f |
-| Placed instances | about 97,000 | 161,863 cells without taps or fill (4 x 29,823 in the partition, 42,571 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | stage reports (tile_route8) | 7677d2f, 9c7b0f5 |
+| Placed instances | about 97,000 | 156,628 cells without taps or fill (4 x 29,823 in the partition, 37,336 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route9) | 7677d2f, 4237601 |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
-| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist (7,374 flops); tile 40 of 40 (34,884 flops) on the final top with the routed partition (route 8) | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8) | 7677d2f, 9c7b0f5 |
+| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops) on the final top with the routed partition (route 9) | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route9) | 7677d2f, 4237601 |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
@@ -79,53 +77,47 @@ memory release; constraints for `func` and `shift` at both levels; scan at
 both levels (40 chains); the partition through routing, ECO, GDS, views and
 a full sign-off run that passes (route 8, SIGNOFF PASS); the top through
 routing, ECO and GDS with a full sign-off run, which fails, but whose
-routing and DRC items now pass; the own checks (floorplan and scan targets,
+routing, DRC, LVS and macros items pass (route 9); the own checks (floorplan and scan targets,
 four-state reset, SLVT share, scan shift at both levels, flat timing, flat
 insertion and skew, IR-drop split), each seen to fail on a bad input; CI
 (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`
-(runs/tile_route8.rst):
+(runs/tile_route9.rst):
 
-- Top setup and hold: -80.8 ps at SS on 61 endpoints, at the enables of
-  clock gates high in the tree (copied staging gates, the tile-memory
-  output gate), whose clocks come about 300 ps before the launching
-  registers'; and staging write paths whose placement buffers were
-  legalized far off their line. Hold misses -39.4 ps at FF on 109
-  endpoints, the inputs of staging macro u_bank_g1_b0_lo, whose clock
-  came 134 ps later on the routes than the tree stage put it, and whose
-  delay cells the ECO placed beyond 4 um and took out.
-- Whole-tile clock: insertion 618.7 ps and skew 110.0 ps at SS, skew
-  102.4 ps at TT and 103.6 ps at FF. The tree holds the top to the
-  partition chains' latest floor (u_port_e's, 380 um from the south clock
-  port) plus the partition's insertion, and the routes add about 50 ps;
-  the two staging macros at the extremes are fed by single buffers whose
-  routed delay the tree stage did not see. The sign-off port skew fails
-  by 0.1 ps (45.6 ps). Flat timing reads setup -88.9 ps at SS and hold
-  -39.4 ps at FF.
-- Top slew: 61 pins over 320 ps at SS (worst 555.1 ps), on long nets of
-  placement buffers; the ECO's upsizing steps one drive strength a round.
-- Partition abstract: route 8's top was placed on the placed partition's
-  abstract, whose obstructions stop 0.44 um short of the routed one's, and
-  sign-off fails its macros item. The build now makes the routed
-  partition's views the default; a top placed on them has not been run.
-- LVS: 3 shorts (route 7: 43), among partition output nets and a staging
-  macro pin, not yet located. The level track grid (M5 and M6 tracks at
-  15 nm) put the mirrored copies' pins on track and removed route 7's
-  strip markers.
-- IR drop: 3.09% on VDD and 3.31% on VSS against 2% (routes 6 to 8). The
+- Top setup and hold: -50.7 ps at SS on 10 endpoints, at the enables of
+  copied staging clock gates, whose clocks come about 210 ps before the
+  launching register's and whose enable net (an AND3x4 driving 60 fF)
+  reaches them with 367 ps of slew. Hold misses -21.1 ps at FF on 103
+  endpoints, the write-data inputs of two staging macros in the
+  south-west pocket, whose delay cells the ECO did not place; hold at TT
+  and SS passes.
+- Whole-tile clock: skew 107.6 ps at SS, 116.0 ps at TT and 125.9 ps at
+  FF; insertion passes (568.8 ps at SS). u_port_e's chain, 380 um round
+  to its clock pin, comes late on the routes and the ECO can take only one
+  delay buffer from it; the ECO's trim upsizing moved the staging queue
+  registers of group 1 bank 1 from the latest (613.9 ps) to the earliest
+  (461.2 ps); and at FF the partition fed through five delay buffers
+  (u_port_w) comes 70 ps before the one fed by wire (u_port_e). The
+  sign-off port skew fails at SS (48.4 ps against 45.45 ps). Flat timing
+  reads setup -80.6 ps at SS and hold -21.1 ps at FF.
+- Top slew: 58 pins over 320 ps at SS (worst 462.0 ps), on nets whose
+  driver has no larger size or needs a repeater; the ECO only upsizes.
+- IR drop: 3.09% on VDD and 3.31% on VSS against 2% (routes 6 to 9). The
   analysis feeds each partition copy at the middles of its 0.12 um M5
   straps, and most of the drop is the run along them to the top's M6
-  straps. With 0.408 um partition straps the estimate is 1.82% and 1.95%,
-  and a partition with those straps has not finished routing
-  (runs/tile_grid_partition_straps.rst).
+  straps. With 0.408 um partition straps the estimate is 1.82% and 1.95%;
+  a partition with those straps reached 11 violations after
+  25 detailed-route passes in route 9's session (route 8's
+  partition: 0 after 8), and was not finished or signed off
+  (runs/tile_route9.rst, runs/tile_grid_partition_straps.rst).
 - The design is larger than planned: 29,823 placed cells per partition
-  (route 8, without taps) against 20,000 planned, and 42,571 at the top
-  (route 8 after its ECO, without taps) against 17,000, with
-  `TRACKER_CONTEXTS` at 40, the accepted value nearest the planned size. The
-  top's own area is filled to 27.5% at route 8's floorplan (31.8% in
-  route 4), because the pinwheel of 106.11 um partitions and, from route 5
-  on, the port bands set the die (301.32 um).
+  (route 8, without taps) against 20,000 planned, and 37,336 at the top
+  (route 9 after its ECO, without taps or fill; route 8: 42,571) against
+  17,000, with `TRACKER_CONTEXTS` at 40, the accepted value nearest the
+  planned size. The top's own area is filled to 27.5% at the floorplan
+  (31.8% in route 4), because the pinwheel of 106.11 um partitions and,
+  from route 5 on, the port bands set the die (301.32 um).
 - Sustained throughput on a line: with the neighbours of the testbench
   sending each flit when its chain would reach the tile on a 32-tile line
   (760 cycles of ring delay), `+test=ring_delay` measures 369.2 Gb/s received
@@ -148,7 +140,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (21 minutes on 15 cores from a clean clone at d116a7c, beside a routing run) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, with violations left) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6; route 9 left none) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make -C tests/ring_delay` | the tile testbench over the ring delay of a 32-tile line (outside CI; fails, design review DR-16) |
