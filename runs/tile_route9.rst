@@ -13,7 +13,9 @@ and the route, ECO and final stages with ``make tile-final THREADS=10``,
 all on the flow of commit e1bf39a, in a checkout of its own. That build
 is called ECO 1 below. The ECO stage was then run again on the same
 routed database with the ECO of commit 4237601, by its script (eight
-threads), and the final stage after it (ECO 2).
+threads, as make's default), and the final stage after it (twelve
+threads); that build is called ECO 2. A clean ``make tile-final`` runs
+the same ECO on the same routed database.
 
 Changes against route 8 (commit e1bf39a):
 
