@@ -138,7 +138,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (21 minutes on 15 cores from a clean clone at d116a7c, beside a routing run) |
+| `make ci` | the landing check that `.ci/run` calls (13 minutes on 15 cores from a clean clone at d1ee30b, with an empty HOME, beside a partition routing run) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6; route 9 left none) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
