@@ -334,8 +334,9 @@ its detailed router converges. Its tree stage read setup -1.9 ps and hold
 +10.0 ps at SS (route 8's partition: -5.0 / +10.0 ps). Its detailed
 router's passes left 19,577, 5,882, 5,433, 1,181, 720, 540 and 452
 violations (route 8's partition: 14,481, 2,208, 1,572, 239), and 11 after
-25 passes, when this record was written; the run had not ended, and the
-partition was neither finished, given views nor signed off. The straps
+25 passes; it was stopped in its 26th pass, after four hours and twenty
+minutes, to free the machine, and the partition was neither finished,
+given views nor signed off. The straps
 stay at 0.12 um in the committed flow.
 
 8 Causes and not done
@@ -359,10 +360,9 @@ stay at 0.12 um in the committed flow.
 - The ECO's slew step only upsizes: nets whose driver is at its largest
   size, or that need a repeater, stay over the limit.
 - Not done: the partition with 0.408 um straps ran in a build folder of
-  its own in this session; its detailed router stood at 11 violations
-  after 25 passes (route 8's partition: 0 after 8) when the session's
-  records were written, and it was not finished, given views or signed
-  off. The drop item waits for it. The top's floorplan check, the xprop
+  its own in this session; its detailed router was stopped at 11
+  violations after 25 passes (route 8's partition: 0 after 8), and it was
+  not finished, given views or signed off. The drop item waits for it. The top's floorplan check, the xprop
   check and the partition's checks were not run again, as neither the
   floorplan nor the partition changed.
 

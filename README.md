@@ -107,7 +107,7 @@ Open, each listed with its figure in `signoff/pending`
   analysis feeds each partition copy at the middles of its 0.12 um M5
   straps, and most of the drop is the run along them to the top's M6
   straps. With 0.408 um partition straps the estimate is 1.82% and 1.95%;
-  a partition with those straps reached 11 violations after
+  a partition with those straps was stopped at 11 violations after
   25 detailed-route passes in route 9's session (route 8's
   partition: 0 after 8), and was not finished or signed off
   (runs/tile_route9.rst, runs/tile_grid_partition_straps.rst).
