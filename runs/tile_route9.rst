@@ -324,6 +324,14 @@ change only flavours. The scan shift ran with the commands of
 commands.
 
 
+A third ECO was tried on the same routed database in a scratch folder,
+with the partition chains' buffers (clkbuf_chain_*) upsized as well when
+the slew at their loads was over 100 ps (32 buffers upsized in all). It
+moved u_port_e's pin from 352.9 to 376.5 ps at SS before the feeds, since
+the larger buffers load the long wires of the stages before them, and
+was stopped after its swap passes; the committed ECO upsizes trim buffers
+only.
+
 7 Partition with 0.408 um straps
 ================================
 
