@@ -237,6 +237,14 @@ u_port_e's through 380 um of wire and three buffers, and cell delays
 shrink more from SS to FF than wire delays.
 
 
+A third ECO was tried on the same routed database in a scratch folder,
+with the partition chains' buffers (clkbuf_chain_*) upsized as well when
+the slew at their loads was over 100 ps (32 buffers upsized in all). It
+moved u_port_e's pin from 352.9 to 376.5 ps at SS before the feeds, since
+the larger buffers load the long wires of the stages before them, and
+was stopped after its swap passes; the committed ECO upsizes trim buffers
+only.
+
 6 Sign-off of ECO 2
 ===================
 
@@ -323,14 +331,6 @@ change only flavours. The scan shift ran with the commands of
 0 wrong bits), and the SLVT script and drop split with their make
 commands.
 
-
-A third ECO was tried on the same routed database in a scratch folder,
-with the partition chains' buffers (clkbuf_chain_*) upsized as well when
-the slew at their loads was over 100 ps (32 buffers upsized in all). It
-moved u_port_e's pin from 352.9 to 376.5 ps at SS before the feeds, since
-the larger buffers load the long wires of the stages before them, and
-was stopped after its swap passes; the committed ECO upsizes trim buffers
-only.
 
 7 Partition with 0.408 um straps
 ================================
