@@ -369,6 +369,365 @@ puts "pdn: $m7_cut_count M7 straps and $m7_via_count vias cut over partition pin
 file mkdir $results/reports
 
 # -----------------------------------------------------------------------------
+# Injection spines
+# -----------------------------------------------------------------------------
+
+# Sign-off draws a partition copy's current at the middle of each of its M5
+# supply pins and a staging macro's at the middle of each of its M4 bars
+# (settings.tcl, injection spines). Straps along that line, with vias to
+# every pin and strap they cross, take the current up without the runs along
+# the pins. The vias are the grid generator's own for the same widths.
+
+# Supply shapes of a net on a layer, as {x0 y0 x1 y1} in dbu
+proc supply_boxes {net layer} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A block's supply pin shapes on a layer, in the top's dbu. Only the four
+# orientations without a turn are handled.
+proc pin_boxes {inst net layer} {
+  set master [$inst getMaster]
+  set box    [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "[$inst getName] stands at $orient, which the spines do not handle"
+  }
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer} {
+        continue
+      }
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend boxes [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                          [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "[$inst getName] has no $net pin on $layer"
+  }
+  return $boxes
+}
+
+# True if a box comes nearer than the spacing to any supply shape on its
+# layer, other than one equal to it on the same net
+proc spine_conflict {layer net candidate spacing} {
+  lassign $candidate cx0 cy0 cx1 cy1
+  foreach other {VDD VSS} {
+    foreach box [supply_boxes $other $layer] {
+      if {$other eq $net && $box eq $candidate} {
+        continue
+      }
+      lassign $box x0 y0 x1 y1
+      if {$x0 < $cx1 + $spacing && $x1 > $cx0 - $spacing && $y0 < $cy1 + $spacing && $y1 > $cy0 - $spacing} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc find_block_via {name} {
+  set via [[ord::get_db_block] findVia $name]
+  if {$via eq "NULL"} {
+    error "the grid has no via $name for the spines"
+  }
+  return $via
+}
+
+# Track centres of a layer in dbu, across the direction of its straps
+set track_cache [dict create]
+proc tracks {layer} {
+  global track_cache
+  if {![dict exists $track_cache $layer]} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+    if {$grid eq "NULL"} {
+      error "no tracks on $layer"
+    }
+    if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+      dict set track_cache $layer [lsort -integer -unique [$grid getGridY]]
+    } else {
+      dict set track_cache $layer [lsort -integer -unique [$grid getGridX]]
+    }
+  }
+  return [dict get $track_cache $layer]
+}
+proc snap_track {layer value} {
+  set best ""
+  foreach track [tracks $layer] {
+    if {$best eq "" || abs($track - $value) < abs($best - $value)} {
+      set best $track
+    }
+  }
+  return $best
+}
+proc track_pitch {layer} {
+  set list [tracks $layer]
+  return [expr {[lindex $list 1] - [lindex $list 0]}]
+}
+
+set via_m5_m6   [find_block_via via5_6_120_288_1_2_58_322]
+set via_m6_m7   [find_block_via via6_7_544_288_4_7_78_78]
+set via_m7_m8   [find_block_via via7_8_544_1600_21_7_78_78]
+set via_m8_m9   [find_block_via via8_9_1600_1600_14_14_114_114]
+set via_m4_m5   [find_block_via VIA45_1_2_58_58]
+set m6_width    [expr {round($spine_m6_width_um * $dbu)}]
+set m6_pitch    [expr {round($spine_m6_pitch_um * $dbu)}]
+set m8_width    [expr {round($spine_m8_width_um * $dbu)}]
+set m8_spacing  [expr {round($spine_m8_spacing_um * $dbu)}]
+set m6_spacing  [expr {$m6_pitch - $m6_width}]
+set m5_width    [expr {round($spine_m5_width_um * $dbu)}]
+set m5_pitch    [expr {round($spine_m5_pitch_um * $dbu)}]
+set m6_step     [track_pitch M6]
+set m8_step     [track_pitch M8]
+set m5_step     [track_pitch M5]
+
+# Vias of a net where a strap crosses shapes of the net on another layer:
+# the via's centre at the crossing's centre.
+proc crossing_vias {net strap layer via min_width vertical_strap} {
+  set swire [lindex [[[ord::get_db_block] findNet $net] getSWires] 0]
+  lassign $strap sx0 sy0 sx1 sy1
+  set count 0
+  foreach box [supply_boxes $net $layer] {
+    lassign $box x0 y0 x1 y1
+    if {$vertical_strap} {
+      if {$y1 - $y0 < $min_width || $x0 > $sx0 || $x1 < $sx1 || $y0 < $sy0 || $y1 > $sy1} {
+        continue
+      }
+    } else {
+      if {$x1 - $x0 < $min_width || $y0 > $sy0 || $y1 < $sy1 || $x0 < $sx0 || $x1 > $sx1} {
+        continue
+      }
+    }
+    odb::dbSBox_create $swire $via [expr {($sx0 + $sx1) / 2 * $vertical_strap + ($x0 + $x1) / 2 * !$vertical_strap}] \
+      [expr {($sy0 + $sy1) / 2 * !$vertical_strap + ($y0 + $y1) / 2 * $vertical_strap}] STRIPE
+    incr count
+  }
+  return $count
+}
+
+set spine_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set x0   [expr {[$box xMin] + round(0.5 * $dbu)}]
+  set x1   [expr {[$box xMax] - round(0.5 * $dbu)}]
+  set pins [dict create]
+  set mids {}
+  foreach net {VDD VSS} {
+    dict set pins $net [pin_boxes $inst $net M5]
+    foreach pin [dict get $pins $net] {
+      lappend mids [expr {([lindex $pin 1] + [lindex $pin 3]) / 2.0}]
+    }
+  }
+  set mid [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+
+  # M6: the rails' straps side by side on the tracks, in either order, each
+  # kept where it is clear of other supply shapes; of all shifts up to 2.7 um
+  # the one where the farther rail's nearest M6 strap (a spine strap or one
+  # of the grid's) lies nearest the line wins, then the one with most straps.
+  set window [expr {round(4.0 * $dbu)}]
+  set local {}
+  foreach net {VDD VSS} {
+    foreach box [supply_boxes $net M6] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $mid - $window && $by0 < $mid + $window} {
+        lappend local [list $net {*}$box]
+      }
+    }
+  }
+  set placed ""
+  set best_score ""
+  for {set shift [expr {-round(2.7 * $dbu)}]} {$shift <= round(2.7 * $dbu)} {incr shift $m6_step} {
+    foreach {low high} {VDD VSS VSS VDD} {
+      set centre [snap_track M6 [expr {$mid + $shift - $m6_pitch / 2.0}]]
+      set wanted {}
+      for {set i 0} {$i < $spine_m6_straps} {incr i} {
+        lappend wanted $low [expr {$centre - $i * $m6_pitch}] $high [expr {$centre + ($i + 1) * $m6_pitch}]
+      }
+      set straps {}
+      set shapes $local
+      foreach {net y} $wanted {
+        set cy0 [expr {$y - $m6_width / 2}]
+        set cy1 [expr {$y + $m6_width / 2}]
+        set clear 1
+        foreach shape $shapes {
+          lassign $shape other bx0 by0 bx1 by1
+          if {$other eq $net && $by0 == $cy0 && $by1 == $cy1} {
+            continue
+          }
+          if {$by0 < $cy1 + $m6_spacing && $by1 > $cy0 - $m6_spacing} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          lappend straps $net $y
+          lappend shapes [list $net $x0 $cy0 $x1 $cy1]
+        }
+      }
+      set score 0
+      foreach net {VDD VSS} {
+        set nearest [expr {10.0 * $dbu}]
+        foreach shape $shapes {
+          lassign $shape other bx0 by0 bx1 by1
+          if {$other eq $net && $bx1 - $bx0 > ($x1 - $x0) / 2} {
+            set nearest [expr {min($nearest, abs(($by0 + $by1) / 2.0 - $mid))}]
+          }
+        }
+        set score [expr {max($score, $nearest)}]
+      }
+      set score [expr {$score + 0.1 * $dbu * (2 * $spine_m6_straps - [llength $straps] / 2) + 0.01 * abs($shift)}]
+      if {[llength $straps] > 0 && ($best_score eq "" || $score < $best_score)} {
+        set best_score $score
+        set placed $straps
+      }
+    }
+  }
+  if {$placed eq ""} {
+    error "no place for the M6 spine of [$inst getName] within 2.7 um of its line"
+  }
+  set m6_layer [[ord::get_db_tech] findLayer M6]
+  set vias 0
+  foreach {net y} $placed {
+    set strap [list $x0 [expr {$y - $m6_width / 2}] $x1 [expr {$y + $m6_width / 2}]]
+    odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $m6_layer {*}$strap STRIPE
+    foreach pin [dict get $pins $net] {
+      lassign $pin px0 py0 px1 py1
+      if {$py0 <= [lindex $strap 1] && $py1 >= [lindex $strap 3]} {
+        odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $via_m5_m6 \
+          [expr {($px0 + $px1) / 2}] $y STRIPE
+        incr vias
+      }
+    }
+    incr vias [crossing_vias $net $strap M7 $via_m6_m7 [expr {round(0.544 * $dbu)}] 0]
+  }
+
+  # M8: a strap of each rail beside the line, unless the rail's own bump or
+  # gap strap already lies near it
+  set m8_layer [[ord::get_db_tech] findLayer M8]
+  set m8_note {}
+  foreach net {VDD VSS} sign {-1 1} {
+    set near 0
+    foreach strap [supply_boxes $net M8] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 <= $x0 && $sx1 >= $x1 && abs(($sy0 + $sy1) / 2.0 - $mid) <= $spine_m8_skip_um * $dbu} {
+        set near 1
+      }
+    }
+    if {$near} {
+      lappend m8_note "$net own strap"
+      continue
+    }
+    set done 0
+    for {set shift [expr {$m8_spacing / 2 + $m8_width / 2}]} {$shift <= $spine_m8_reach_um * $dbu && !$done} {incr shift $m8_step} {
+      foreach direction [list $sign [expr {-$sign}]] {
+        set y [snap_track M8 [expr {$mid + $direction * $shift}]]
+        set strap [list $x0 [expr {$y - $m8_width / 2}] $x1 [expr {$y + $m8_width / 2}]]
+        if {![spine_conflict M8 $net $strap $m8_spacing]} {
+          odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $m8_layer {*}$strap STRIPE
+          set up   [crossing_vias $net $strap M9 $via_m8_m9 $m8_width 0]
+          set down [crossing_vias $net $strap M7 $via_m7_m8 [expr {round(0.544 * $dbu)}] 0]
+          incr vias [expr {$up + $down}]
+          lappend m8_note [format "%s at %.2f um, %d M9 and %d M7 vias" $net [expr {$y / double($dbu)}] $up $down]
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} {
+      lappend m8_note "$net none"
+    }
+  }
+  incr spine_count
+  puts [format "pdn: %s spine at line %.3f um, M6 straps %s, farther rail %.3f um off, %d vias; M8: %s" [$inst getName] \
+    [expr {$mid / $dbu}] [lmap {net y} $placed {format "%s %.3f" $net [expr {$y / double($dbu)}]}] \
+    [expr {$best_score / $dbu}] $vias [join $m8_note {; }]]
+}
+
+# Staging macros: an M5 strap of each rail along the middle of the bars,
+# VDD to the left and VSS to the right, with vias to every bar and to every
+# M6 strap of the macro's grid that it crosses.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $synth_partition || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y0  [expr {[$box yMin] + round(0.2 * $dbu)}]
+  set y1  [expr {[$box yMax] - round(0.2 * $dbu)}]
+  set bars [dict create]
+  set mids {}
+  foreach net {VDD VSS} {
+    dict set bars $net [pin_boxes $inst $net M4]
+    foreach bar [dict get $bars $net] {
+      lappend mids [expr {([lindex $bar 0] + [lindex $bar 2]) / 2.0}]
+    }
+  }
+  set mid [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  set placed ""
+  for {set shift 0} {$shift <= round(2.0 * $dbu) && $placed eq ""} {incr shift $m5_step} {
+    foreach sign {1 -1} {
+      set x [snap_track M5 [expr {$mid + $sign * $shift - $m5_pitch / 2.0}]]
+      set straps [list VDD $x VSS [expr {$x + $m5_pitch}]]
+      set clear 1
+      foreach {net sx} $straps {
+        set strap [list [expr {$sx - $m5_width / 2}] $y0 [expr {$sx + $m5_width / 2}] $y1]
+        if {[spine_conflict M5 $net $strap [expr {$m5_pitch - $m5_width}]]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set placed $straps
+        break
+      }
+    }
+  }
+  if {$placed eq ""} {
+    error "no place for the M5 spine of [$inst getName] within 2 um of its middle"
+  }
+  set m5_layer [[ord::get_db_tech] findLayer M5]
+  set vias 0
+  foreach {net sx} $placed {
+    set strap [list [expr {$sx - $m5_width / 2}] $y0 [expr {$sx + $m5_width / 2}] $y1]
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    odb::dbSBox_create $swire $m5_layer {*}$strap STRIPE
+    foreach bar [dict get $bars $net] {
+      lassign $bar bx0 by0 bx1 by1
+      if {$bx0 <= [lindex $strap 0] && $bx1 >= [lindex $strap 2] && $by0 >= $y0 && $by1 <= $y1} {
+        odb::dbSBox_create $swire $via_m4_m5 $sx [expr {($by0 + $by1) / 2}] STRIPE
+        incr vias
+      }
+    }
+    incr vias [crossing_vias $net $strap M6 $via_m5_m6 $m6_width 1]
+  }
+  incr spine_count
+  puts [format "pdn: %s spine at x %.3f um, %d vias" [$inst getName] [expr {[lindex $placed 1] / double($dbu)}] $vias]
+}
+if {$spine_count != $synth_partition_count + 12} {
+  error "spines on $spine_count blocks, [expr {$synth_partition_count + 12}] expected"
+}
+
+# -----------------------------------------------------------------------------
 # Bumps
 # -----------------------------------------------------------------------------
 

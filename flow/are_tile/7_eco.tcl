@@ -1,5 +1,5 @@
 # =============================================================================
-# 7_eco.tcl -- are_tile timing ECO on the routed database
+# 7_eco.tcl -- are_tile timing ECO on the routed database, first round
 # =============================================================================
 
 source flow/common/platform.tcl
@@ -31,6 +31,7 @@ read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+source flow/are_tile/eco_procs.tcl
 
 # -----------------------------------------------------------------------------
 # Extracted timing
@@ -68,37 +69,6 @@ global_route -start_incremental -allow_congestion
 # -----------------------------------------------------------------------------
 # Partition clock feeds
 # -----------------------------------------------------------------------------
-
-# The next stronger cell of a driver: the same stem before its drive field,
-# the same flavour and the same pins, the smallest larger area; or "".
-proc stronger_master {inst} {
-  global db
-  set master [$inst getMaster]
-  set name   [$master getName]
-  if {[$inst isDoNotTouch] || ![regexp {^([A-Z0-9]+)x[0-9p]+f?(_ASAP7_75t_(?:SL|L|R))$} $name -> stem flavour]} {
-    return ""
-  }
-  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  set best ""
-  foreach lib [$db getLibs] {
-    foreach candidate [$lib getMasters] {
-      set candidate_name [$candidate getName]
-      if {$candidate_name eq $name || ![regexp "^${stem}x\[0-9p\]+f?${flavour}\$" $candidate_name]} {
-        continue
-      }
-      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
-        continue
-      }
-      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
-      if {$candidate_area > $area && ($best eq "" || $candidate_area < $best_area)} {
-        set best      $candidate
-        set best_area $candidate_area
-      }
-    }
-  }
-  return $best
-}
 
 # Trim buffers of the tree stage that drive long routed nets with a slew over
 # eco_clock_slew_ps at SS go one drive strength up, in up to two rounds,
@@ -157,15 +127,6 @@ set top_mean    [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrival
 set feed_target [expr {$top_mean - $partition_insertion}]
 puts [format "eco: top registers mean %.1f ps at SS, partition insertion %.1f ps, feed target %.1f ps" \
   $top_mean $partition_insertion $feed_target]
-
-proc pin_driver {iterm} {
-  foreach term [[$iterm getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
 
 set feed_nets [dict create]
 foreach inst [$block getInsts] {
@@ -308,81 +269,6 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 # Swaps keep every cell's footprint and need no routing, so they go first.
-# The flavours from fast to slow are SL, L and R.
-set flavours {SL L R}
-
-proc flavour_of {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
-    return [list $stem $flavour]
-  }
-  return {}
-}
-
-# The cell of the next flavour in a direction (1 slower, -1 faster), or ""
-proc next_flavour {inst direction} {
-  global db flavours
-  set name [flavour_of [[$inst getMaster] getName]]
-  if {$name eq "" || [$inst isDoNotTouch]} {
-    return ""
-  }
-  lassign $name stem flavour
-  set index [expr {[lsearch $flavours $flavour] + $direction}]
-  if {$index < 0 || $index >= [llength $flavours]} {
-    return ""
-  }
-  set master [$db findMaster $stem[lindex $flavours $index]]
-  return [expr {$master eq "NULL" ? "" : $master}]
-}
-
-# Cells on the worst path of a kind to an endpoint, latest first
-proc path_cells {pin kind} {
-  set cells {}
-  foreach path_end [find_timing_paths -to $pin -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell ne ""} {
-        lappend cells [sta::sta_to_db_inst $cell]
-      }
-    }
-  }
-  return [lreverse [lsort -unique $cells]]
-}
-
-# Endpoints below a margin, with their pins kept apart from the path ends,
-# which lapse once the netlist changes
-proc failing {kind margin} {
-  set ends {}
-  foreach path_end [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    lappend ends [get_property $path_end endpoint]
-  }
-  return $ends
-}
-
-# A swap stays only if the endpoint improves and its other check keeps its
-# margin, so a hold swap never costs setup below the margin and back.
-proc swap_path {pin kind direction margin other other_margin} {
-  set kept 0
-  foreach inst [path_cells $pin $kind] {
-    set before [get_property $pin [expr {$kind eq "min" ? "slack_min" : "slack_max"}]]
-    if {$before >= $margin} {
-      break
-    }
-    set master [next_flavour $inst $direction]
-    if {$master eq ""} {
-      continue
-    }
-    set old [$inst getMaster]
-    $inst swapMaster $master
-    set after      [get_property $pin [expr {$kind eq "min" ? "slack_min" : "slack_max"}]]
-    set other_side [get_property $pin $other]
-    if {$after <= $before || $other_side < $other_margin} {
-      $inst swapMaster $old
-    } else {
-      incr kept
-    }
-  }
-  return $kept
-}
 
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
   set hold_swaps  0
@@ -436,18 +322,6 @@ puts "eco: $slew_swaps drivers swapped for slew"
 # (-139.4 ps). On route 8's routed database before the ECO, two rounds of
 # upsizing took 283 pins over the limit to 79, and sign-off still found 61
 # (worst 555.1 ps, a BUFx4f two sizes short), so the rounds are four.
-
-# Pins over their slew limit, from the timer's violator report
-proc slew_violators {} {
-  tee -variable text -quiet {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  return $pins
-}
 
 set upsized [dict create]
 for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
@@ -659,21 +533,25 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: $pin_name has no access point (attempt $attempt), wires of [$net getName] removed, detailed route again"
 }
 
-write_db $results/7_eco.odb
+write_db $results/7_eco_first.odb
 
 # -----------------------------------------------------------------------------
-# Reports
+# Reports and the second round
 # -----------------------------------------------------------------------------
 
 exec openroad -no_init -exit -threads [thread_count] << [join [list \
-  "read_db $results/7_eco.odb" \
+  "read_db $results/7_eco_first.odb" \
   "extract_parasitics -ext_model_file $kit/$extraction_rules" \
-  "write_spef $results/7_eco.spef"] \n] >@ stdout 2>@ stderr
+  "write_spef $results/7_eco_first.spef"] \n] >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_spef -corner $corner $results/7_eco.spef
+  read_spef -corner $corner $results/7_eco_first.spef
 }
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   puts [format "eco: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 set_case_analysis 0 [get_ports scan_en]
-report_stage 7_eco
+report_stage 7_eco_first
+
+# The second round reads this round's extracted routes in a session of its
+# own and writes 7_eco.odb (eco_repair.tcl).
+exec openroad -no_init -exit -threads [thread_count] flow/are_tile/eco_repair.tcl >@ stdout 2>@ stderr

@@ -124,6 +124,30 @@ set m7_strap               {width 0.544 spacing 0.544 pitch 10.8  offset 2.7}
 set partition_m6_strap     {width 0.288 spacing 0.096 pitch 5.4}
 set sram_m6_strap          {width 0.288 spacing 0.096 pitch 5.4}
 
+# Injection spines (3_pdn.tcl). Sign-off draws each partition copy's
+# current at the middle of each of its M5 supply pins, and each staging
+# macro's at the middle of each of its M4 supply bars, so a block's whole
+# current enters along one line across it. Route 9's sign-off read 21.6 mV
+# (3.09%) at u_port_s and 23.2 mV (3.31%) at u_port_w, most of it in the
+# 0.12 um M5 pins, their two-cut vias and the M7 straps from that line to
+# the nearest M8 strap. Along each partition's line lie spine_m6_straps M6
+# straps of each rail, with vias to every M5 pin and M7 strap they cross, and
+# an M8 strap of each rail unless one already lies within spine_m8_skip_um;
+# along each macro's line lies an M5 strap of each rail, with vias to every
+# bar and M6 strap. Such straps drawn into route 9's routed database read
+# 1.87% and 1.85% in sign-off's drop check (the partitions 10.5 mV at most),
+# against 3.09% and 3.31%; that trial's M8 straps stood nearer the line than
+# the spacing rules allow here (tile_route10, section 1).
+set spine_m6_straps        2
+set spine_m6_width_um      0.288
+set spine_m6_pitch_um      0.384
+set spine_m8_width_um      1.6
+set spine_m8_spacing_um    1.0
+set spine_m8_reach_um      6.0
+set spine_m8_skip_um       2.5
+set spine_m5_width_um      0.12
+set spine_m5_pitch_um      0.192
+
 # No M6 supply within this distance of a partition's horizontal edge
 set pin_edge_keepout_um    1.0
 # Dense partition pin strips (3_pdn.tcl): a 1 um bin holding this many pins

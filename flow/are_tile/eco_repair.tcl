@@ -1,0 +1,473 @@
+# =============================================================================
+# eco_repair.tcl -- are_tile timing ECO, second round on the first's routes
+# =============================================================================
+
+# Run by 7_eco.tcl once the first round is routed and extracted. The first
+# round works on the extracted routes of the route stage, but its own edits
+# (clock feeds, upsized drivers, delay cells) are timed on estimates until
+# they are routed: route 9's sign-off found a setup miss at copied clock
+# gates, hold misses at two staging macros and slew misses that the first
+# round's session had not seen (tile_route9, section 6). This round reads
+# them on extracted wires and mends them by cells placed on the routed
+# database:
+#
+# - threshold-voltage swaps for setup and hold, as in the first round;
+# - repeaters along a long net that breaks the slew limit, or that takes
+#   more than repair_wire_ps from its driver to a load on a failing setup
+#   path, one for every repair_step_um of its length, so that each driver
+#   sees only the wire up to the next;
+# - delay cells at hold misses, as in the first round, beside the driver
+#   where the endpoint is a macro's pin, whose edge has no room for them.
+#
+# Repeaters and delay cells land on new nets without parasitics, so the
+# session cannot time them: the closing extraction does.
+
+source flow/common/platform.tcl
+source flow/$design/settings.tcl
+source flow/common/report.tcl
+
+set corners                {SS TT FF}
+set eco_passes             3
+set eco_route_last_pass    6
+set eco_hold_cells_max     6
+set eco_hold_setup_room_ps 40
+set eco_hold_reach_um      4
+source flow/common/libraries.tcl
+foreach corner $corners {
+  read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
+}
+
+read_db $results/7_eco_first.odb
+source flow/common/estimates.tcl
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+source flow/are_tile/eco_procs.tcl
+
+foreach corner $corners {
+  read_spef -corner $corner $results/7_eco_first.spef
+}
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set hold_master [lindex [get_lib_cells $hold_cells] 0]
+
+set repair_margin_ps     2
+set repair_wire_ps       25
+set repair_min_um        30
+set repair_block_gap_um  2
+set repair_repeater      BUFx12f_ASAP7_75t_SL
+set repair_clock_repeater BUFx12f_ASAP7_75t_L
+set repair_route_attempts 5
+
+set repeater_master [$db findMaster $repair_repeater]
+if {$repeater_master eq "NULL"} {
+  error "eco repair: no master $repair_repeater"
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental -allow_congestion
+
+# -----------------------------------------------------------------------------
+# Swaps
+# -----------------------------------------------------------------------------
+
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  set hold_swaps  0
+  set setup_swaps 0
+  foreach pin [failing min $repair_margin_ps] {
+    incr hold_swaps [swap_path $pin min 1 $repair_margin_ps slack_max $repair_margin_ps]
+  }
+  foreach pin [failing max $repair_margin_ps] {
+    incr setup_swaps [swap_path $pin max -1 $repair_margin_ps slack_min $repair_margin_ps]
+  }
+  puts "eco repair: pass $pass, $hold_swaps swaps for hold, $setup_swaps for setup"
+  if {$hold_swaps + $setup_swaps == 0} {
+    break
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Repeaters on long nets
+# -----------------------------------------------------------------------------
+
+# Centre of an instance pin in microns
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Ground a cell may not stand on: partitions and macros with a gap, in microns
+set blocked_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked_boxes [list \
+      [expr {[ord::dbu_to_microns [$box xMin]] - $repair_block_gap_um}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $repair_block_gap_um}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $repair_block_gap_um}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $repair_block_gap_um}]]
+  }
+}
+set core_box [$block getCoreArea]
+set core_um [list [ord::dbu_to_microns [$core_box xMin]] [ord::dbu_to_microns [$core_box yMin]] \
+                  [ord::dbu_to_microns [$core_box xMax]] [ord::dbu_to_microns [$core_box yMax]]]
+
+proc free_point {x y} {
+  global blocked_boxes core_um
+  lassign $core_um cx0 cy0 cx1 cy1
+  if {$x < $cx0 + 1 || $x > $cx1 - 1 || $y < $cy0 + 1 || $y > $cy1 - 1} {
+    return 0
+  }
+  foreach box $blocked_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repeaters for the far loads of a net, one for every repair_step_um of the
+# line from the driver to their centre, each on free ground nearest its place
+# on that line or on the two L-shaped paths along it. Loads nearer the driver
+# than half the farthest stay on it. Returns the number of repeaters placed.
+set repeater_count 0
+set repair_step_um 80
+
+proc free_near {dx dy cx cy t} {
+  set candidates {}
+  foreach dt {0 -0.05 0.05 -0.1 0.1 -0.15 0.15 -0.2 0.2} {
+    set u [expr {$t + $dt}]
+    if {$u <= 0.05 || $u >= 0.95} {
+      continue
+    }
+    lappend candidates [list [expr {$dx + $u * ($cx - $dx)}] [expr {$dy + $u * ($cy - $dy)}]]
+    # The same share of the Manhattan length along either L-shaped path
+    set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set along  [expr {$u * $length}]
+    foreach first {x y} {
+      if {$first eq "x"} {
+        set run [expr {abs($cx - $dx)}]
+        if {$along <= $run} {
+          lappend candidates [list [expr {$dx + ($cx > $dx ? 1 : -1) * $along}] $dy]
+        } else {
+          lappend candidates [list $cx [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $run)}]]
+        }
+      } else {
+        set run [expr {abs($cy - $dy)}]
+        if {$along <= $run} {
+          lappend candidates [list $dx [expr {$dy + ($cy > $dy ? 1 : -1) * $along}]]
+        } else {
+          lappend candidates [list [expr {$dx + ($cx > $dx ? 1 : -1) * ($along - $run)}] $cy]
+        }
+      }
+    }
+  }
+  foreach point $candidates {
+    if {[free_point {*}$point]} {
+      return $point
+    }
+  }
+  return ""
+}
+
+proc repeat_net {net reason} {
+  global repair_min_um repeater_count repair_repeater repair_clock_repeater repair_step_um
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  # A clock net takes the tree's own flavour and stays a clock net
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  set cell  [expr {$clock ? $repair_clock_repeater : $repair_repeater}]
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+  lassign [iterm_centre $driver] dx dy
+  set far_um 0
+  foreach load $loads {
+    lassign [iterm_centre $load] lx ly
+    set far_um [expr {max($far_um, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  if {$far_um < $repair_min_um} {
+    return 0
+  }
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    lassign [iterm_centre $load] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) >= $far_um / 2} {
+      lappend far $load
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set count [expr {max(1, int(round($far_um / $repair_step_um)))}]
+  set pins {}
+  foreach load $far {
+    lappend pins [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+  }
+  set placed 0
+  # From the loads back towards the driver, each repeater driving the last
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set location [free_near $dx $dy $cx $cy [expr {double($i) / ($count + 1)}]]
+    if {$location eq ""} {
+      puts [format "eco repair: %s (%s), repeater %d of %d has no free ground, %.0f um" [$net getName] $reason $i $count $far_um]
+      continue
+    }
+    set tag eco_repeater_$repeater_count
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name $tag -net_name ${tag}_net
+    if {$clock} {
+      [[[[ord::get_db_block] findInst $tag] findITerm Y] getNet] setSigType CLOCK
+    }
+    set pins [get_pins $tag/A]
+    incr repeater_count
+    incr placed
+    puts [format "eco repair: repeater %s on %s (%s), %d of %d loads, %.0f um, at %.1f %.1f" \
+      $tag [$net getName] $reason [llength $far] [llength $loads] $far_um {*}$location]
+  }
+  return $placed
+}
+
+# Nets over the slew limit at any corner
+set repeated [dict create]
+set slew_nets {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco repair: slew violator $name not found"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![dict exists $repeated [$net getName]]} {
+    dict set repeated [$net getName] 1
+    lappend slew_nets $net
+  }
+}
+foreach net $slew_nets {
+  repeat_net $net slew
+}
+
+# Nets of failing setup paths whose wire takes more than repair_wire_ps at SS
+set setup_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $repair_margin_ps -group_path_count 100000 -endpoint_path_count 1 -corner SS] {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && [get_property $pin direction] eq "input"} {
+      lassign $previous previous_pin previous_arrival
+      set wire_ps [expr {[get_property $point arrival] - $previous_arrival}]
+      if {[get_property $previous_pin direction] eq "output" && $wire_ps > $repair_wire_ps} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {![dict exists $repeated [$net getName]]} {
+          dict set repeated [$net getName] 1
+          lappend setup_nets [list $net [format "setup, %.0f ps of wire" $wire_ps]]
+        }
+      }
+    }
+    set previous [list $pin [get_property $point arrival]]
+  }
+}
+foreach item $setup_nets {
+  repeat_net {*}$item
+}
+puts "eco repair: $repeater_count repeaters"
+
+# -----------------------------------------------------------------------------
+# Delay cells for hold
+# -----------------------------------------------------------------------------
+
+set released_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend released_nets $net
+  }
+}
+
+set repair_hold_count 0
+set hold_targets [dict create]
+foreach endpoint [failing min $repair_margin_ps] {
+  set name     [get_full_name $endpoint]
+  set iterm    [sta::sta_to_db_pin [get_pins $name]]
+  set location [iterm_centre $iterm]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set location [iterm_centre $term]
+      }
+    }
+  }
+  for {set cell 0} {$cell < $eco_hold_cells_max} {incr cell} {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] >= $repair_margin_ps || [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
+      break
+    }
+    if {[catch {insert_buffer -buffer_cell $hold_master -load_pins $pin -location $location \
+      -buffer_name eco_repair_hold_$repair_hold_count -net_name eco_repair_hold_net_$repair_hold_count} message]} {
+      puts "eco repair: no delay cell at $name: $message"
+      break
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set hold_targets [[$driver getInst] getName] $location
+      }
+    }
+    incr repair_hold_count
+  }
+}
+puts "eco repair: $repair_hold_count delay cells for hold"
+
+# -----------------------------------------------------------------------------
+# Legalization and routing
+# -----------------------------------------------------------------------------
+
+set locked {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed_insts $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set far_cells {}
+set far_nets  {}
+dict for {name location} $hold_targets {
+  set inst [$block findInst $name]
+  set box  [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {hypot($x - [lindex $location 0], $y - [lindex $location 1]) > $eco_hold_reach_um} {
+    lappend far_cells $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend far_nets [$net getName]
+      }
+    }
+  }
+}
+if {[llength $far_cells] > 0} {
+  remove_buffers {*}$far_cells
+}
+puts "eco repair: [llength $far_cells] delay cells beyond reach of their endpoints taken out"
+
+foreach net $released_nets {
+  $net setDoNotTouch 1
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $far_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco repair: [llength $changed_insts] new or resized cells, [dict size $touched] nets to route again"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $results/reports/7_eco_repair_congestion_markers.rpt
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log ""
+  if {![catch {
+    tee -variable route_log [list detailed_route \
+      -output_drc      $results/reports/7_eco_repair_drc.rpt \
+      -droute_end_iter $eco_route_last_pass \
+      -verbose         1]
+  } message]} {
+    break
+  }
+  if {$attempt >= $repair_route_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "eco repair: detailed route failed on attempt $attempt: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst  [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "eco repair: no instance for the pin without access point $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco repair: $pin_name has no access point (attempt $attempt), wires of [$net getName] removed, detailed route again"
+}
+
+write_db $results/7_eco.odb
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+exec openroad -no_init -exit -threads [thread_count] << [join [list \
+  "read_db $results/7_eco.odb" \
+  "extract_parasitics -ext_model_file $kit/$extraction_rules" \
+  "write_spef $results/7_eco.spef"] \n] >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $results/7_eco.spef
+}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  puts [format "eco repair: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+tee -variable slew_text -quiet {report_check_types -max_slew -violators}
+puts "eco repair: [llength [slew_violators]] pins over the slew limit after the round"
+set_case_analysis 0 [get_ports scan_en]
+report_stage 7_eco
