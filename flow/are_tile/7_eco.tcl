@@ -76,8 +76,11 @@ global_route -start_incremental -allow_congestion
 # high in the tree drove 38 to 56 fF with 134 to 194 ps of slew, the leaf
 # buffers behind them took up to 170 ps, and the latest staging queue
 # registers came at 613.9 ps at SS against 534.0 ps for the mean
-# (tile_route9, section 4).
-set eco_clock_slew_ps 100
+# (tile_route9, section 4). After ECO 2 of route 9, which upsized those
+# above 100 ps, a BUFx4 trim still drove 27 fF with 96 ps of slew, the leaf
+# buffer behind it took 98 ps, and the tile-memory output registers under it
+# came 48 ps after the port registers' mean at sign-off, against 45.45 ps.
+set eco_clock_slew_ps 80
 set clock_upsized 0
 for {set round 1} {$round <= 2} {incr round} {
   set count 0
