@@ -227,13 +227,30 @@ proc repeat_net {net reason} {
   }
   set cx [expr {$sx / [llength $far]}]
   set cy [expr {$sy / [llength $far]}]
-  set count [expr {max(1, int(round($far_um / $repair_step_um)))}]
+  # A clock net takes one repeater for twice the length, as each adds a
+  # buffer's delay to every register below it
+  set step  [expr {$clock ? 2 * $repair_step_um : $repair_step_um}]
+  set count [expr {max(1, int(round($far_um / $step)))}]
   set pins {}
   foreach load $far {
     lappend pins [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
   }
   set placed 0
+  # Cells and nets held since the tree stage or placement are released for
+  # the insertion and held again after it; the repeater of a held net is
+  # held too.
+  set held {}
+  foreach iterm [concat [list $driver] $far] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend held [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   # From the loads back towards the driver, each repeater driving the last
+  set first [lindex $far 0]
+  set repeaters {}
   for {set i $count} {$i >= 1} {incr i -1} {
     set location [free_near $dx $dy $cx $cy [expr {double($i) / ($count + 1)}]]
     if {$location eq ""} {
@@ -241,16 +258,42 @@ proc repeat_net {net reason} {
       continue
     }
     set tag eco_repeater_$repeater_count
-    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-      -buffer_name $tag -net_name ${tag}_net
-    if {$clock} {
-      [[[[ord::get_db_block] findInst $tag] findITerm Y] getNet] setSigType CLOCK
+    if {[catch {insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                  -buffer_name $tag -net_name ${tag}_net} message]} {
+      puts "eco repair: no repeater on [$net getName] ($reason): $message"
+      break
     }
-    set pins [get_pins $tag/A]
+    # The new repeater drives the first far load; it takes a number after
+    # the name given.
+    set repeater ""
+    foreach term [[$first getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set repeater [$term getInst]
+      }
+    }
+    if {$repeater eq "" || ![string match ${tag}* [$repeater getName]]} {
+      error "eco repair: the repeater $tag on [$net getName] is not found"
+    }
+    if {$clock} {
+      [[$repeater findITerm Y] getNet] setSigType CLOCK
+    }
+    lappend repeaters $repeater
+    set pins  [get_pins [$repeater getName]/A]
+    set first [$repeater findITerm A]
     incr repeater_count
     incr placed
     puts [format "eco repair: repeater %s on %s (%s), %d of %d loads, %.0f um, at %.1f %.1f" \
-      $tag [$net getName] $reason [llength $far] [llength $loads] $far_um {*}$location]
+      [$repeater getName] [$net getName] $reason [llength $far] [llength $loads] $far_um {*}$location]
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  $net setDoNotTouch $net_held
+  if {$net_held} {
+    foreach repeater $repeaters {
+      $repeater setDoNotTouch 1
+      [[$repeater findITerm Y] getNet] setDoNotTouch 1
+    }
   }
   return $placed
 }
