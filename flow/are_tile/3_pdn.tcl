@@ -658,6 +658,53 @@ foreach inst [$block getInsts] {
       lappend m8_note "$net none"
     }
   }
+  # M7: where a rail's nearest M8 strap lies farther than spine_m8_skip_um
+  # from the line, its current climbs the M7 straps all the way to it. Short
+  # M7 straps every spine_m7_pitch_um between the grid's own join that
+  # rail's M6 straps near the line to that M8 strap.
+  set m7_layer [[ord::get_db_tech] findLayer M7]
+  set m7_width [expr {round(0.544 * $dbu)}]
+  foreach net {VDD VSS} {
+    set nearest_m8 ""
+    foreach strap [supply_boxes $net M8] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 <= $x0 && $sx1 >= $x1 && ($nearest_m8 eq "" || abs(($sy0 + $sy1) / 2.0 - $mid) < abs(([lindex $nearest_m8 1] + [lindex $nearest_m8 3]) / 2.0 - $mid))} {
+        set nearest_m8 $strap
+      }
+    }
+    if {$nearest_m8 eq "" || abs(([lindex $nearest_m8 1] + [lindex $nearest_m8 3]) / 2.0 - $mid) <= $spine_m8_skip_um * $dbu} {
+      continue
+    }
+    # The stub spans the rail's M6 straps within 1.5 um of the line and the
+    # M8 strap.
+    set sy0 [lindex $nearest_m8 1]
+    set sy1 [lindex $nearest_m8 3]
+    foreach strap [supply_boxes $net M6] {
+      lassign $strap bx0 by0 bx1 by1
+      if {$bx0 <= $x0 + ($x1 - $x0) / 4 && $bx1 >= $x1 - ($x1 - $x0) / 4 && abs(($by0 + $by1) / 2.0 - $mid) <= 1.5 * $dbu} {
+        set sy0 [expr {min($sy0, $by0)}]
+        set sy1 [expr {max($sy1, $by1)}]
+      }
+    }
+    set sy0 [expr {$sy0 - round(0.1 * $dbu)}]
+    set sy1 [expr {$sy1 + round(0.1 * $dbu)}]
+    set stubs 0
+    set stub_vias 0
+    for {set x [expr {$x0 + $m7_width}]} {$x <= $x1 - $m7_width} {incr x [expr {round($spine_m7_pitch_um * $dbu)}]} {
+      set cx [snap_track M7 $x]
+      set stub [list [expr {$cx - $m7_width / 2}] $sy0 [expr {$cx + $m7_width / 2}] $sy1]
+      if {[spine_conflict M7 $net $stub $m7_width]} {
+        continue
+      }
+      odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $m7_layer {*}$stub STRIPE
+      incr stub_vias [crossing_vias $net $stub M6 $via_m6_m7 $m6_width 1]
+      incr stub_vias [crossing_vias $net $stub M8 $via_m7_m8 $m8_width 1]
+      incr stubs
+    }
+    incr vias $stub_vias
+    lappend m8_note [format "%s M7 stubs to %.2f um: %d, %d vias" $net [expr {($sy0 + $sy1) / 2.0 / $dbu}] $stubs $stub_vias]
+  }
+
   incr spine_count
   puts [format "pdn: %s spine at line %.3f um, M6 straps %s, farther rail %.3f um off, %d vias; M8: %s" [$inst getName] \
     [expr {$mid / $dbu}] [lmap {net y} $placed {format "%s %.3f" $net [expr {$y / double($dbu)}]}] \

@@ -132,9 +132,11 @@ set sram_m6_strap          {width 0.288 spacing 0.096 pitch 5.4}
 # 0.12 um M5 pins, their two-cut vias and the M7 straps from that line to
 # the nearest M8 strap. Along each partition's line lie spine_m6_straps M6
 # straps of each rail, with vias to every M5 pin and M7 strap they cross, and
-# an M8 strap of each rail unless one already lies within spine_m8_skip_um;
-# along each macro's line lies an M5 strap of each rail, with vias to every
-# bar and M6 strap. Such straps drawn into route 9's routed database read
+# an M8 strap of each rail unless one already lies within spine_m8_skip_um.
+# Where the bump straps leave no room for that M8 strap near the line, short
+# M7 straps every spine_m7_pitch_um join the rail's M6 straps at the line to
+# its nearest M8 strap. Along each macro's line lies an M5 strap of each
+# rail, with vias to every bar and M6 strap. Such straps drawn into route 9's routed database read
 # 1.87% and 1.85% in sign-off's drop check (the partitions 10.5 mV at most),
 # against 3.09% and 3.31%; that trial's M8 straps stood nearer the line than
 # the spacing rules allow here (tile_route10, section 1).
@@ -145,6 +147,7 @@ set spine_m8_width_um      1.6
 set spine_m8_spacing_um    1.0
 set spine_m8_reach_um      6.0
 set spine_m8_skip_um       2.5
+set spine_m7_pitch_um      2.7
 set spine_m5_width_um      0.12
 set spine_m5_pitch_um      0.192
 
