@@ -107,6 +107,33 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 puts "eco: $clock_upsized clock trim buffers one or two sizes up for slew"
 
+# The partition chains hang on one buffer beside the clock port, whose net
+# runs about 130 um to the four chains' first buffers. On route 9 it reached
+# them with 336 ps of slew at SS, over the 320 ps limit. A repeater of the
+# chains' own cell goes half-way on free ground when the slew there is over
+# eco_chain_root_slew_ps, before the feeds are set, so that they take its
+# delay in. Put in by the second round instead, after the feeds, it moved
+# u_port_e's pin 85 ps earlier than u_port_w's on route 9 and cost 60 ps of
+# setup between them.
+set eco_chain_root_slew_ps 150
+init_free_ground
+set chain_root_net [$block findNet clkbuf_chain_root_net]
+if {$chain_root_net eq "NULL"} {
+  error "no net clkbuf_chain_root_net from the tree stage"
+}
+set chain_root_slew 0
+foreach iterm [$chain_root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set chain_root_slew [expr {max($chain_root_slew, [get_property $pin slew_max_rise])}]
+  }
+}
+set chain_root_repeaters 0
+if {$chain_root_slew > $eco_chain_root_slew_ps} {
+  set chain_root_repeaters [repeat_net $chain_root_net [format "clock, %.0f ps of slew" $chain_root_slew] $cts_chain_buffer]
+}
+puts [format "eco: chain root net slew %.1f ps at SS, %d repeaters" $chain_root_slew $chain_root_repeaters]
+
 # Each partition's clock pin is set back on its target on the extracted
 # routes, by delay buffers taken from or added to the end of its chain. The
 # routed chain of u_port_e reached its pin later than the tree stage's

@@ -12,12 +12,13 @@
 # database:
 #
 # - threshold-voltage swaps for setup and hold, as in the first round;
-# - repeaters along a long net that breaks the slew limit, or that takes
-#   more than repair_wire_ps from its driver to a load on a failing setup
-#   path, one for every repair_step_um of its length, so that each driver
-#   sees only the wire up to the next;
-# - delay cells at hold misses, as in the first round, beside the driver
-#   where the endpoint is a macro's pin, whose edge has no room for them.
+# - repeaters along a long signal net that breaks the slew limit, or that
+#   takes more than repair_wire_ps from its driver to a load on a failing
+#   setup path, one for every repair_step_um of its length, so that each
+#   driver sees only the wire up to the next; clock nets are left to the
+#   first round, which sets the clock feeds after its own repeater;
+# - delay cells at hold misses, as in the first round, kept within
+#   eco_hold_block_reach_um of a macro's pin, whose edge has little room.
 #
 # Repeaters and delay cells land on new nets without parasitics, so the
 # session cannot time them: the closing extraction does.
@@ -32,6 +33,10 @@ set eco_route_last_pass    6
 set eco_hold_cells_max     6
 set eco_hold_setup_room_ps 40
 set eco_hold_reach_um      4
+# The staging macros' pins crowd one edge: a delay cell placed beside the
+# driver instead broke the slew limit on the wire to the pin (654 ps), and
+# 41 of 59 at the pin moved more than 4 um (route 9's database).
+set eco_hold_block_reach_um 12
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
@@ -62,10 +67,6 @@ set hold_master [lindex [get_lib_cells $hold_cells] 0]
 
 set repair_margin_ps     2
 set repair_wire_ps       25
-set repair_min_um        30
-set repair_block_gap_um  2
-set repair_repeater      BUFx12f_ASAP7_75t_SL
-set repair_clock_repeater BUFx12f_ASAP7_75t_L
 set repair_route_attempts 5
 
 set repeater_master [$db findMaster $repair_repeater]
@@ -103,200 +104,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 # Repeaters on long nets
 # -----------------------------------------------------------------------------
 
-# Centre of an instance pin in microns
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Ground a cell may not stand on: partitions and macros with a gap, in microns
-set blocked_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked_boxes [list \
-      [expr {[ord::dbu_to_microns [$box xMin]] - $repair_block_gap_um}] \
-      [expr {[ord::dbu_to_microns [$box yMin]] - $repair_block_gap_um}] \
-      [expr {[ord::dbu_to_microns [$box xMax]] + $repair_block_gap_um}] \
-      [expr {[ord::dbu_to_microns [$box yMax]] + $repair_block_gap_um}]]
-  }
-}
-set core_box [$block getCoreArea]
-set core_um [list [ord::dbu_to_microns [$core_box xMin]] [ord::dbu_to_microns [$core_box yMin]] \
-                  [ord::dbu_to_microns [$core_box xMax]] [ord::dbu_to_microns [$core_box yMax]]]
-
-proc free_point {x y} {
-  global blocked_boxes core_um
-  lassign $core_um cx0 cy0 cx1 cy1
-  if {$x < $cx0 + 1 || $x > $cx1 - 1 || $y < $cy0 + 1 || $y > $cy1 - 1} {
-    return 0
-  }
-  foreach box $blocked_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Repeaters for the far loads of a net, one for every repair_step_um of the
-# line from the driver to their centre, each on free ground nearest its place
-# on that line or on the two L-shaped paths along it. Loads nearer the driver
-# than half the farthest stay on it. Returns the number of repeaters placed.
-set repeater_count 0
-set repair_step_um 80
-
-proc free_near {dx dy cx cy t} {
-  set candidates {}
-  foreach dt {0 -0.05 0.05 -0.1 0.1 -0.15 0.15 -0.2 0.2} {
-    set u [expr {$t + $dt}]
-    if {$u <= 0.05 || $u >= 0.95} {
-      continue
-    }
-    lappend candidates [list [expr {$dx + $u * ($cx - $dx)}] [expr {$dy + $u * ($cy - $dy)}]]
-    # The same share of the Manhattan length along either L-shaped path
-    set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    set along  [expr {$u * $length}]
-    foreach first {x y} {
-      if {$first eq "x"} {
-        set run [expr {abs($cx - $dx)}]
-        if {$along <= $run} {
-          lappend candidates [list [expr {$dx + ($cx > $dx ? 1 : -1) * $along}] $dy]
-        } else {
-          lappend candidates [list $cx [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $run)}]]
-        }
-      } else {
-        set run [expr {abs($cy - $dy)}]
-        if {$along <= $run} {
-          lappend candidates [list $dx [expr {$dy + ($cy > $dy ? 1 : -1) * $along}]]
-        } else {
-          lappend candidates [list [expr {$dx + ($cx > $dx ? 1 : -1) * ($along - $run)}] $cy]
-        }
-      }
-    }
-  }
-  foreach point $candidates {
-    if {[free_point {*}$point]} {
-      return $point
-    }
-  }
-  return ""
-}
-
-proc repeat_net {net reason} {
-  global repair_min_um repeater_count repair_repeater repair_clock_repeater repair_step_um
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
-    return 0
-  }
-  # A clock net takes the tree's own flavour and stays a clock net
-  set clock [expr {[$net getSigType] eq "CLOCK"}]
-  set cell  [expr {$clock ? $repair_clock_repeater : $repair_repeater}]
-  set driver ""
-  set loads  {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    return 0
-  }
-  lassign [iterm_centre $driver] dx dy
-  set far_um 0
-  foreach load $loads {
-    lassign [iterm_centre $load] lx ly
-    set far_um [expr {max($far_um, abs($lx - $dx) + abs($ly - $dy))}]
-  }
-  if {$far_um < $repair_min_um} {
-    return 0
-  }
-  set far {}
-  set sx 0.0
-  set sy 0.0
-  foreach load $loads {
-    lassign [iterm_centre $load] lx ly
-    if {abs($lx - $dx) + abs($ly - $dy) >= $far_um / 2} {
-      lappend far $load
-      set sx [expr {$sx + $lx}]
-      set sy [expr {$sy + $ly}]
-    }
-  }
-  set cx [expr {$sx / [llength $far]}]
-  set cy [expr {$sy / [llength $far]}]
-  # A clock net takes one repeater for twice the length, as each adds a
-  # buffer's delay to every register below it
-  set step  [expr {$clock ? 2 * $repair_step_um : $repair_step_um}]
-  set count [expr {max(1, int(round($far_um / $step)))}]
-  set pins {}
-  foreach load $far {
-    lappend pins [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
-  }
-  set placed 0
-  # Cells and nets held since the tree stage or placement are released for
-  # the insertion and held again after it; the repeater of a held net is
-  # held too.
-  set held {}
-  foreach iterm [concat [list $driver] $far] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      lappend held [$iterm getInst]
-      [$iterm getInst] setDoNotTouch 0
-    }
-  }
-  set net_held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  # From the loads back towards the driver, each repeater driving the last
-  set first [lindex $far 0]
-  set repeaters {}
-  for {set i $count} {$i >= 1} {incr i -1} {
-    set location [free_near $dx $dy $cx $cy [expr {double($i) / ($count + 1)}]]
-    if {$location eq ""} {
-      puts [format "eco repair: %s (%s), repeater %d of %d has no free ground, %.0f um" [$net getName] $reason $i $count $far_um]
-      continue
-    }
-    set tag eco_repeater_$repeater_count
-    if {[catch {insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-                  -buffer_name $tag -net_name ${tag}_net} message]} {
-      puts "eco repair: no repeater on [$net getName] ($reason): $message"
-      break
-    }
-    # The new repeater drives the first far load; it takes a number after
-    # the name given.
-    set repeater ""
-    foreach term [[$first getNet] getITerms] {
-      if {[$term isOutputSignal]} {
-        set repeater [$term getInst]
-      }
-    }
-    if {$repeater eq "" || ![string match ${tag}* [$repeater getName]]} {
-      error "eco repair: the repeater $tag on [$net getName] is not found"
-    }
-    if {$clock} {
-      [[$repeater findITerm Y] getNet] setSigType CLOCK
-    }
-    lappend repeaters $repeater
-    set pins  [get_pins [$repeater getName]/A]
-    set first [$repeater findITerm A]
-    incr repeater_count
-    incr placed
-    puts [format "eco repair: repeater %s on %s (%s), %d of %d loads, %.0f um, at %.1f %.1f" \
-      [$repeater getName] [$net getName] $reason [llength $far] [llength $loads] $far_um {*}$location]
-  }
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-  $net setDoNotTouch $net_held
-  if {$net_held} {
-    foreach repeater $repeaters {
-      $repeater setDoNotTouch 1
-      [[$repeater findITerm Y] getNet] setDoNotTouch 1
-    }
-  }
-  return $placed
-}
+init_free_ground
 
 # Nets over the slew limit at any corner
 set repeated [dict create]
@@ -313,6 +121,10 @@ foreach name [slew_violators] {
   }
 }
 foreach net $slew_nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco repair: clock net [$net getName] over the slew limit is left to the first round"
+    continue
+  }
   repeat_net $net slew
 }
 
@@ -360,13 +172,7 @@ foreach endpoint [failing min $repair_margin_ps] {
   set name     [get_full_name $endpoint]
   set iterm    [sta::sta_to_db_pin [get_pins $name]]
   set location [iterm_centre $iterm]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    foreach term [[$iterm getNet] getITerms] {
-      if {[$term isOutputSignal]} {
-        set location [iterm_centre $term]
-      }
-    }
-  }
+  set reach    [expr {[[[$iterm getInst] getMaster] isBlock] ? $eco_hold_block_reach_um : $eco_hold_reach_um}]
   for {set cell 0} {$cell < $eco_hold_cells_max} {incr cell} {
     set pin [get_pins $name]
     if {[get_property $pin slack_min] >= $repair_margin_ps || [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
@@ -379,7 +185,7 @@ foreach endpoint [failing min $repair_margin_ps] {
     }
     foreach driver [[$iterm getNet] getITerms] {
       if {[$driver isOutputSignal]} {
-        dict set hold_targets [[$driver getInst] getName] $location
+        dict set hold_targets [[$driver getInst] getName] [list {*}$location $reach]
       }
     }
     incr repair_hold_count
@@ -412,12 +218,14 @@ check_placement -verbose
 
 set far_cells {}
 set far_nets  {}
-dict for {name location} $hold_targets {
+dict for {name target} $hold_targets {
+  lassign $target target_x target_y reach
+  set location [list $target_x $target_y]
   set inst [$block findInst $name]
   set box  [$inst getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {hypot($x - [lindex $location 0], $y - [lindex $location 1]) > $eco_hold_reach_um} {
+  if {hypot($x - [lindex $location 0], $y - [lindex $location 1]) > $reach} {
     lappend far_cells $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
