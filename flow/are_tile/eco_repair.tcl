@@ -291,7 +291,10 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco repair: detailed route failed on attempt $attempt: $message"
   }
   set slash [string last / $pin_name]
-  set inst  [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
   if {$inst eq "NULL"} {
     error "eco repair: no instance for the pin without access point $pin_name"
   }
