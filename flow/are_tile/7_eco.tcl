@@ -113,7 +113,7 @@ puts "eco: $clock_upsized clock trim buffers one or two sizes up for slew"
 # chains' own cell goes half-way on free ground when the slew there is over
 # eco_chain_root_slew_ps, before the feeds are set, so that they take its
 # delay in. Put in by the second round instead, after the feeds, it moved
-# u_port_e's pin 85 ps earlier than u_port_w's on route 9 and cost 60 ps of
+# u_port_e's pin 82 ps earlier than u_port_w's on route 9 and cost 60 ps of
 # setup between them.
 set eco_chain_root_slew_ps 150
 init_free_ground
@@ -582,6 +582,12 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 set_case_analysis 0 [get_ports scan_en]
 report_stage 7_eco_first
 
-# The second round reads this round's extracted routes in a session of its
-# own and writes 7_eco.odb (eco_repair.tcl).
-exec openroad -no_init -exit -threads [thread_count] flow/are_tile/eco_repair.tcl >@ stdout 2>@ stderr
+# Two repair rounds (eco_repair.tcl) follow, each reading the last round's
+# extracted routes in a session of its own; the second writes 7_eco.odb. On
+# route 10 one repair round left setup at -56.7 ps at SS at a net whose
+# second repeater had found no free ground on its line.
+foreach {from to} {7_eco_first 7_eco_second 7_eco_second 7_eco} {
+  set ::env(ECO_REPAIR_FROM) $from
+  set ::env(ECO_REPAIR_TO)   $to
+  exec openroad -no_init -exit -threads [thread_count] flow/are_tile/eco_repair.tcl >@ stdout 2>@ stderr
+}

@@ -141,6 +141,7 @@ proc slew_violators {} {
 set repair_min_um        30
 set repair_block_gap_um  2
 set repair_step_um       80
+set repair_search_um     30
 set repair_repeater      BUFx12f_ASAP7_75t_SL
 set repeater_count       0
 
@@ -224,6 +225,24 @@ proc free_near {dx dy cx cy t} {
   foreach point $candidates {
     if {[free_point {*}$point]} {
       return $point
+    }
+  }
+  # Farther afield: rings every 2 um around the place on the line, out to
+  # repair_search_um. On route 10 the second repeater of the net to the
+  # enables of copied clock gates found no free ground near its line, and
+  # the net kept 140 ps of wire.
+  global repair_search_um
+  set px [expr {$dx + $t * ($cx - $dx)}]
+  set py [expr {$dy + $t * ($cy - $dy)}]
+  for {set r 2.0} {$r <= $repair_search_um} {set r [expr {$r + 2.0}]} {
+    set steps [expr {max(8, int(3.14159265 * $r))}]
+    for {set k 0} {$k < $steps} {incr k} {
+      set angle [expr {2 * 3.14159265 * $k / $steps}]
+      set x [expr {$px + $r * cos($angle)}]
+      set y [expr {$py + $r * sin($angle)}]
+      if {[free_point $x $y]} {
+        return [list $x $y]
+      }
     }
   }
   return ""

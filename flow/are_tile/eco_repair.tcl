@@ -42,7 +42,11 @@ foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
 }
 
-read_db $results/7_eco_first.odb
+# The round reads the database and extraction named by ECO_REPAIR_FROM and
+# writes the one named by ECO_REPAIR_TO (7_eco_first and 7_eco by default).
+set repair_from [expr {[info exists ::env(ECO_REPAIR_FROM)] ? $::env(ECO_REPAIR_FROM) : "7_eco_first"}]
+set repair_to   [expr {[info exists ::env(ECO_REPAIR_TO)] ? $::env(ECO_REPAIR_TO) : "7_eco"}]
+read_db $results/$repair_from.odb
 source flow/common/estimates.tcl
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
@@ -55,7 +59,7 @@ set db    [ord::get_db]
 source flow/are_tile/eco_procs.tcl
 
 foreach corner $corners {
-  read_spef -corner $corner $results/7_eco_first.spef
+  read_spef -corner $corner $results/$repair_from.spef
 }
 unset_case_analysis [get_ports scan_en]
 
@@ -80,6 +84,68 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental -allow_congestion
+
+# -----------------------------------------------------------------------------
+# Partition clock feeds
+# -----------------------------------------------------------------------------
+
+# The first round sets the partition pins on target with the repeater of the
+# chains' root net still without parasitics; on route 10 the partitions'
+# registers then came 52 to 76 ps after the top's mean at SS. Each round
+# takes delay buffers from the end of a partition's chain again while its
+# pin is later than the target by more than the tolerance and the buffer's
+# input lies nearer the target, on the extracted routes.
+set clock_file [open $partition_views/${synth_partition}_SS.clock]
+if {![regexp {mean ([0-9.]+)} [read $clock_file] -> partition_insertion]} {
+  error "no mean in the SS clock insertion of $synth_partition"
+}
+close $clock_file
+set top_arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+  if {[get_property [lindex [get_property $pin clocks] 0] full_name] eq "clk_core"} {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set top_mean    [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set feed_target [expr {$top_mean - $partition_insertion}]
+set feed_tolerance_ps 5
+set feed_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $synth_partition} {
+    continue
+  }
+  set name    [$inst getName]
+  set iterm   [$inst findITerm clk]
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set start   $arrival
+  set removed 0
+  while {$arrival > $feed_target + $feed_tolerance_ps} {
+    set driver [pin_driver $iterm]
+    if {$driver eq "" || !([string match clkbuf_chain_*_delay_* [$driver getName]] || [string match clkbuf_eco_feed_* [$driver getName]])} {
+      break
+    }
+    set input_arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+    if {abs($input_arrival - $feed_target) >= abs($arrival - $feed_target)} {
+      break
+    }
+    set input  [[$driver findITerm A] getNet]
+    set output [$iterm getNet]
+    if {[llength [$output getITerms]] != 2} {
+      break
+    }
+    $iterm disconnect
+    $driver setDoNotTouch 0
+    $output setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    $iterm connect $input
+    dict set feed_nets [$input getName] $input
+    set arrival $input_arrival
+    incr removed
+  }
+  puts [format "eco repair: %s clock pin %.1f ps against %.1f ps (top mean %.1f ps), %d delay buffers removed, %.1f ps expected" \
+    $name $start $feed_target $top_mean $removed $arrival]
+}
 
 # -----------------------------------------------------------------------------
 # Swaps
@@ -166,9 +232,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The nets from the port buffers to the partition pins are held since
+# placement as well; a delay cell needs them released (RSZ-3017 at 35 of
+# u_port_n's link inputs on route 10).
+set hold_endpoints [failing min $repair_margin_ps]
+foreach endpoint $hold_endpoints {
+  set net [[sta::sta_to_db_pin [get_pins [get_full_name $endpoint]]] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend released_nets $net
+  }
+}
+
 set repair_hold_count 0
 set hold_targets [dict create]
-foreach endpoint [failing min $repair_margin_ps] {
+foreach endpoint $hold_endpoints {
   set name     [get_full_name $endpoint]
   set iterm    [sta::sta_to_db_pin [get_pins $name]]
   set location [iterm_centre $iterm]
@@ -266,6 +344,9 @@ foreach name $far_nets {
     dict set touched $name $net
   }
 }
+dict for {name net} $feed_nets {
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -275,13 +356,13 @@ dict for {name net} $touched {
 puts "eco repair: [llength $changed_insts] new or resized cells, [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $results/reports/7_eco_repair_congestion_markers.rpt
+  -congestion_report_file $results/reports/${repair_to}_congestion_markers.rpt
 
 for {set attempt 1} {1} {incr attempt} {
   set route_log ""
   if {![catch {
     tee -variable route_log [list detailed_route \
-      -output_drc      $results/reports/7_eco_repair_drc.rpt \
+      -output_drc      $results/reports/${repair_to}_drc.rpt \
       -droute_end_iter $eco_route_last_pass \
       -verbose         1]
   } message]} {
@@ -305,18 +386,18 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco repair: $pin_name has no access point (attempt $attempt), wires of [$net getName] removed, detailed route again"
 }
 
-write_db $results/7_eco.odb
+write_db $results/$repair_to.odb
 
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 
 exec openroad -no_init -exit -threads [thread_count] << [join [list \
-  "read_db $results/7_eco.odb" \
+  "read_db $results/$repair_to.odb" \
   "extract_parasitics -ext_model_file $kit/$extraction_rules" \
-  "write_spef $results/7_eco.spef"] \n] >@ stdout 2>@ stderr
+  "write_spef $results/$repair_to.spef"] \n] >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_spef -corner $corner $results/7_eco.spef
+  read_spef -corner $corner $results/$repair_to.spef
 }
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   puts [format "eco repair: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
@@ -324,4 +405,4 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 tee -variable slew_text -quiet {report_check_types -max_slew -violators}
 puts "eco repair: [llength [slew_violators]] pins over the slew limit after the round"
 set_case_analysis 0 [get_ports scan_en]
-report_stage 7_eco
+report_stage $repair_to
