@@ -85,6 +85,13 @@ tile, route 9, ECO 1       e1bf39a are_tile  eco       -34.7      -347.3    -8.0
 tile, route 9, sign-off 1  e1bf39a are_tile  sign-off  -28.1      -189.4    -16.2        0      59,035           tile_route9
 tile, route 9, ECO 2       4237601 are_tile  eco       -55.4      -229.3    -8.6         0      59,015           tile_route9
 tile, route 9, sign-off    4237601 are_tile  sign-off  -50.7      -196.1    -21.1        0      59,015           tile_route9
+tile, route 10             cfbd8fc are_tile  place     -97.7      -5,963.8  -3.2         n/r    58,223           tile_route10
+tile, route 10, tree       cfbd8fc are_tile  cts       +20.0      0.0       +10.0        n/r    58,765           tile_route10
+tile, route 10, 2nd groute cfbd8fc are_tile  groute    -42.0      -1,186.4  -4.2         836    59,007           tile_route10
+tile, route 10, ECO        bb41d4f are_tile  eco       -56.7      -86.5     -8.2         0      59,027           tile_route10
+tile, route 10, sign-off 1 bb41d4f are_tile  sign-off  -56.7      -86.5     +0.5         0      59,027           tile_route10
+tile, route 10, repair     b899b0c are_tile  eco       -28.1      -28.1     -0.8         0      59,028           tile_route10
+tile, route 10, sign-off   b899b0c are_tile  sign-off  -28.1      -28.1     +2.0         0      59,028           tile_route10
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -27,16 +27,16 @@ are_tile,bench_rx_credit_wait_cycles,264
 are_tile,bench_rx_payload_gbps,543.6
 are_tile,bench_tx_credits_in_use,7.71
 are_tile,bench_tx_payload_gbps,542.7
-are_tile,cell_area_um2,5346.89
+are_tile,cell_area_um2,5360.19
 are_tile,core_area_um2,89496.7
 are_tile,die_area_um2,90793.7
 are_tile,excepted_endpoints,412
 are_tile,exceptions,14
-are_tile,hold_slack_ns,-0.02112
+are_tile,hold_slack_ns,0.002041
 are_tile,max_delays_ns,10.909
 are_tile,period_ns,0.909
-are_tile,power_mw,224.67
-are_tile,setup_slack_ns,-0.050674
+are_tile,power_mw,224.783
+are_tile,setup_slack_ns,-0.028113
 are_tile,synth_cells,25339
-are_tile,timed_endpoints,30940
-are_tile,wire_length_um,1.09551e+06
+are_tile,timed_endpoints,30930
+are_tile,wire_length_um,1.09034e+06

@@ -12,23 +12,24 @@ process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 
 The design is **not signed off**. The partition signs off: route 8,
 rebuilt from an empty build folder on the level track grid, reads SIGNOFF
-PASS in its recorded run (runs/tile_route8.rst). The top's route 9 is the
-committed flow run to GDS on that partition's routed views
-(runs/tile_route9.rst). Against route 8 its tree trims whole branches
-ahead of the clock gates, its partition chains are faster, the staging
-macros' clock feeds are repeated along free ground, and its ECO sets the
-macros' clocks on target and upsizes slow trim buffers. Its recorded
-sign-off run reads SIGNOFF OPEN with 25 items passed (route 8: FAIL, 21),
-every miss on the pending list. The macros item, LVS (route 8: 3 shorts),
-routing and DRC pass; setup reads -50.7 ps at SS on 10 endpoints (route 8:
--80.8 ps on 61) and hold -21.1 ps at FF on 103 (-39.4 ps on 109), with
-hold at TT passing; slew is over on 58 pins (61); the IR drop is
-unchanged (3.09% / 3.31%); and the clocks item fails on port skew at SS
-(48.4 ps against 45.45 ps). Over the whole tile the insertion is 568.8 ps
-and the skew 107.6 ps at SS (route 8: 618.7 and 110.0 ps): insertion now
-passes at every corner, skew at none.
+PASS in its recorded run (runs/tile_route8.rst). The top's route 10 is the
+top run again to GDS on that partition's routed views (runs/tile_route10.rst).
+Against route 9 its grid adds supply spines along the line where sign-off
+feeds each partition copy and staging macro, and its ECO adds repair rounds
+on the extracted routes (repeaters, delay cells, the partition clock feeds
+set again). Its recorded sign-off run reads SIGNOFF OPEN with 27
+items passed (route 9: 25), every miss on the pending list. The IR drop now
+passes (1.87% / 1.85% against 2%; route 9: 3.09% / 3.31%), and so do the
+clocks item, hold at every corner, routing, DRC, LVS and the macros item.
+Open: setup misses by 28.1 ps at SS on one endpoint, the enable of a copied
+staging clock gate (route 9: -50.7 ps on 10), and 2 pins are over the slew
+limit (route 9: 58). Over the whole tile the insertion is 551.4 ps and the
+skew 84.7 ps at SS, and both pass at every corner (route 9: 568.8 and
+107.6 ps). Route 10's final database comes from the ECO of commit bb41d4f
+and one more repair round with the script of commit b899b0c, whose clean
+rerun has not been run end to end (runs/tile_route10.rst, section 6).
 
-![Routed are_tile, route 9](runs/are_tile_final.png)
+![Routed are_tile, route 10](runs/are_tile_final.png)
 
 ![Routed are_port](runs/are_port_final.png)
 
@@ -44,7 +45,7 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Sustained payload sent | at least 506.9 Gb/s | 542.7 Gb/s | `+test=workload` | 58aad43 |
 | Sustained payload with the ring delay of a 32-tile line (760 cycles) | at least 506.9 Gb/s | 369.2 Gb/s received and sent (fails) | `make -C tests/ring_delay`, outside CI (design review DR-16) | e08a291 |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 8), top netlists 20 of 20 (route 9) | `signoff` bench, gatesim (tile_route8, tile_route9) | 7677d2f, 4237601 |
+| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 8), top netlists 20 of 20 (route 10) | `signoff` bench, gatesim (tile_route8, tile_route10) | 7677d2f, b899b0c |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 26/30, 18/20; partition 26/30, 16/20 | `signoff --only mutants`, in CI | 808a6d6 |
 | Coverage (lines / branches) | 90% / 90% | tile 99.6% / 99.2%; partition 99.2% / 98.5% | `signoff --only coverage`, in CI | 808a6d6 |
 | Setup at SS, partition, routed | 0 ps | +8.1 ps | tile_route8, route 8 | 7677d2f |
@@ -53,15 +54,15 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Routing, DRC, LVS, partition | clean | clean (0 router violations, 0 shorts, DRC passes) | tile_route8, route 8 | 7677d2f |
 | Static IR drop, partition share | at most 1% | 0.267% VDD, 0.302% VSS | tile_route8, route 8 | 7677d2f |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 8: 262.4 ps / 47.9 ps at SS, 195.8 ps / 36.5 ps at TT, 158.7 ps / 31.1 ps at FF over 7,376 sinks (own check); route 8's sign-off: port skew 18.7 ps at SS | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route8) | 7677d2f |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 568.8 ps / 107.6 ps at SS, 464.1 ps / 116.0 ps at TT, 408.7 ps / 125.9 ps at FF over 34,774 sinks (insertion passes at every corner, skew fails at every corner; route 8: 618.7 ps / 110.0 ps at SS); clk_ring 177.2 ps / 58.0 ps at SS | `make clock-tree-check` on the final top (tile_route9, top route 9, ECO 2) | 4237601 |
-| Flat timing over both levels | 0 ps | setup -80.6 ps at SS (234 endpoints); hold -21.1 ps at FF (93 endpoints, func); hold at SS, setup at FF and shift pass (route 8: setup -88.9 ps, hold -39.4 ps) | `make flat-timing` on the final top (tile_route9, top route 9, ECO 2) | 4237601 |
-| Static IR drop, top | at most 2% | 3.09% VDD at u_port_s, 3.31% VSS at u_port_w (route 9's sign-off run, fails, as routes 6 to 8); split check: on route 9 the top's own share 1.892% / 1.871%, the partition fed as u_port_e 0.352% and as u_port_s 0.348%, sums 1.892% / 1.871% against 3% (passes) | `signoff` ir; `make check-ir-split` (tile_route9, top route 9) | 4237601 |
-| SLVT share of cells | at most 28% | partition 6.1% (1,810 of 29,823 cells, route 8), top 5.2% (1,924 of 37,336, route 9) on the final databases | `scripts/check_slvt.py` (tile_route9) | 7677d2f, 4237601 |
-| Setup / hold, top, routed | 0 ps | setup -50.7 ps at SS (10 endpoints, TNS -196.1 ps), at the enables of copied staging clock gates; hold -21.1 ps at FF (103 endpoints), at the write-data inputs of staging macros u_bank_g1_b1_hi and _lo; hold at TT and SS passes (route 8: -80.8 ps / -39.4 ps) | `signoff` slack, recorded (tile_route9, top route 9, ECO 2) | 4237601 |
-| Routing, top | clean | 0 detailed-route violations after pass 6 and after the ECO's incremental route; sign-off: 0 router violations, 0 shorts and 0 opens among 40,618 signal nets, judged DRC rules pass in 193 windows, LVS 0 shorts and 0 opens (route 8: 3 shorts) | tile_route9, top route 9 | 4237601 |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 551.4 ps / 84.7 ps at SS, 435.8 ps / 89.5 ps at TT, 374.5 ps / 93.5 ps at FF over 34,774 sinks (passes at every corner; route 9: 568.8 ps / 107.6 ps at SS); clk_ring 185.8 ps / 55.6 ps at SS | `make clock-tree-check` on the final top (tile_route10, top route 10) | b899b0c |
+| Flat timing over both levels | 0 ps | setup -58.7 ps at SS (187 endpoints, func); hold at SS and FF, setup at FF and shift pass (route 9: setup -80.6 ps, hold -21.1 ps at FF) | `make flat-timing` on the final top (tile_route10, top route 10) | b899b0c |
+| Static IR drop, top | at most 2% | 1.87% VDD (13.1 mV at the staging macro u_bank_g0_b1_hi), 1.85% VSS (13.0 mV at u_bank_g1_b1_hi), the partitions at most 10.6 mV (route 9: 3.09% / 3.31%, at the partitions); split check: the top's own share 1.747% / 1.721%, the partition fed as u_port_e 0.352% and as u_port_s 0.348%, sums 1.747% / 1.721% against 3% | `signoff` ir; `make check-ir-split` (tile_route10, top route 10) | b899b0c |
+| SLVT share of cells | at most 28% | partition 6.1% (1,810 of 29,823 cells, route 8), top 5.5% (2,050 of 37,538, route 10) on the final databases | `scripts/check_slvt.py` (tile_route10) | 7677d2f, b899b0c |
+| Setup / hold, top, routed | 0 ps | setup -28.1 ps at SS on 1 endpoint (TNS -28.1 ps), the enable of a copied staging clock gate; hold passes at every corner (route 9: -50.7 ps on 10 endpoints / -21.1 ps at FF) | `signoff` slack, recorded (tile_route10, top route 10) | b899b0c |
+| Routing, top | clean | 0 detailed-route violations after pass 6 and after each ECO round's incremental route; sign-off: routing, judged DRC rules (193 windows) and LVS (0 shorts, 0 opens) pass | tile_route10, top route 10 | b899b0c |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8) | `make check-floorplan` | 7677d2f |
-| Placed instances | about 97,000 | 156,628 cells without taps or fill (4 x 29,823 in the partition, 37,336 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route9) | 7677d2f, 4237601 |
+| Placed instances | about 97,000 | 156,830 cells without taps or fill (4 x 29,823 in the partition, 37,538 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route10) | 7677d2f, b899b0c |
 | No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops) on the final top with the routed partition (route 9) | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route9) | 7677d2f, 4237601 |
 
@@ -76,44 +77,35 @@ its testbench, with mutants and coverage above their bars and in CI; the
 memory release; constraints for `func` and `shift` at both levels; scan at
 both levels (40 chains); the partition through routing, ECO, GDS, views and
 a full sign-off run that passes (route 8, SIGNOFF PASS); the top through
-routing, ECO and GDS with a full sign-off run, which fails, but whose
-routing, DRC, LVS and macros items pass (route 9); the own checks (floorplan and scan targets,
+routing, ECO and GDS with a full sign-off run, which is open on setup and
+slew only (route 10); the top's IR drop and clocks items and the whole-tile
+insertion and skew; the own checks (floorplan and scan targets,
 four-state reset, SLVT share, scan shift at both levels, flat timing, flat
 insertion and skew, IR-drop split), each seen to fail on a bad input; CI
 (`make ci`).
 
 Open, each listed with its figure in `signoff/pending`
-(runs/tile_route9.rst):
+(runs/tile_route10.rst):
 
-- Top setup and hold: -50.7 ps at SS on 10 endpoints, at the enables of
-  copied staging clock gates, whose clocks come about 210 ps before the
-  launching register's and whose enable net (an AND3x4 driving 60 fF)
-  reaches them with 367 ps of slew. Hold misses -21.1 ps at FF on 103
-  endpoints, the write-data inputs of two staging macros in the
-  south-west pocket, whose delay cells the ECO did not place; hold at TT
-  and SS passes.
-- Whole-tile clock: skew 107.6 ps at SS, 116.0 ps at TT and 125.9 ps at
-  FF; insertion passes (568.8 ps at SS). u_port_e's chain, 380 um round
-  to its clock pin, comes late on the routes and the ECO can take only one
-  delay buffer from it; the ECO's trim upsizing moved the staging queue
-  registers of group 1 bank 1 from the latest (613.9 ps) to the earliest
-  (461.2 ps); and at FF the partition fed through five delay buffers
-  (u_port_w) comes 70 ps before the one fed by wire (u_port_e). The
-  sign-off port skew fails at SS (48.4 ps against 45.45 ps). Flat timing
-  reads setup -80.6 ps at SS and hold -21.1 ps at FF.
-- Top slew: 58 pins over 320 ps at SS (worst 462.0 ps), on nets whose
-  driver has no larger size or needs a repeater; the ECO only upsizes.
-- IR drop: 3.09% on VDD and 3.31% on VSS against 2% (routes 6 to 9). The
-  analysis feeds each partition copy at the middles of its 0.12 um M5
-  straps, and most of the drop is the run along them to the top's M6
-  straps. With 0.408 um partition straps the estimate is 1.82% and 1.95%;
-  a partition with those straps was stopped at 11 violations after
-  25 detailed-route passes in route 9's session (route 8's
-  partition: 0 after 8), and was not finished or signed off
-  (runs/tile_route9.rst, runs/tile_grid_partition_straps.rst).
+- Top setup: -28.1 ps at SS on one endpoint, the enable of a copied
+  staging clock gate of queue group 0 bank 1, whose enable net took 103 ps
+  of wire until the last repair round gave it two repeaters. Hold passes at
+  every corner.
+- Top slew: 2 pins over 320 ps (worst 350.3 ps at SS), the loads of a
+  129 um net whose straight and L-shaped paths lie over u_port_s; the ECO
+  places repeaters only on free ground within 30 um of their place on the
+  line, and found none.
+- Flat timing: setup -58.7 ps at SS on 187 endpoints, from u_port_w's
+  outputs through the centre to u_port_n's turn registers, where an AO21x1
+  drives the partition's 19.3 fF input wire with 302.9 ps of slew, which
+  the partition's timing view does not show. Hold passes.
+- Route 10's final database comes from the ECO of commit bb41d4f and one
+  more repair round run by hand with the repair script of commit b899b0c;
+  a clean `make tile-final` runs that script for both repair rounds, which
+  has not been run end to end.
 - The design is larger than planned: 29,823 placed cells per partition
-  (route 8, without taps) against 20,000 planned, and 37,336 at the top
-  (route 9 after its ECO, without taps or fill; route 8: 42,571) against
+  (route 8, without taps) against 20,000 planned, and 37,538 at the top
+  (route 10 after its ECO, without taps or fill; route 8: 42,571) against
   17,000, with `TRACKER_CONTEXTS` at 40, the accepted value nearest the
   planned size. The top's own area is filled to 27.5% at the floorplan
   (31.8% in route 4), because the pinwheel of 106.11 um partitions and,
@@ -138,7 +130,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (13 minutes on 15 cores from a clean clone at d1ee30b, with an empty HOME, beside a partition routing run) |
+| `make ci` | the landing check that `.ci/run` calls (21 minutes on 15 cores from a clean clone at b899b0c, with an empty HOME, beside a top sign-off run; 13 minutes at d1ee30b) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6; route 9 left none) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
