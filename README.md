@@ -132,7 +132,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (21 minutes on 15 cores from a clean clone at b899b0c, with an empty HOME, beside a top sign-off run; 13 minutes at d1ee30b) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6; route 9 left none) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, and route 10 left none; the top's ECO runs a first round and two repair rounds on the extracted routes) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make -C tests/ring_delay` | the tile testbench over the ring delay of a 32-tile line (outside CI; fails, design review DR-16) |
