@@ -310,8 +310,10 @@ flat-timing``) fails on setup at SS only: the worst path runs from
 u_port_w's outputs through the centre to u_port_n's turn registers, where
 an AO21x1 drives the partition's 19.3 fF input wire with 302.9 ps of slew,
 which the partition's view does not show. The drop split (``make
-check-ir-split``) and SLVT (``scripts/check_slvt.py`` on both final
-databases) pass. The landing check (``.ci/run``) passed 6 of 6 from a clean
+check-ir-split``), SLVT (``scripts/check_slvt.py`` on both final
+databases) and the tile's scan shift (the commands of ``make
+check-scan-tile`` on the final databases: 40 of 40 chains, 34,884 flops,
+0 wrong bits, link outputs low with scan_en high) pass. The landing check (``.ci/run``) passed 6 of 6 from a clean
 clone at commit b899b0c with an empty HOME in 21 minutes, beside this
 sign-off run.
 
