@@ -7,19 +7,29 @@
 // that cycle takes it through. Every push is written into the entry array
 // all the same. The caller guarantees that a push never finds the queue
 // full (credits or reservations).
+//
+// Each entry carries a stale bit. It is loaded with push_stale and is set
+// one cycle after a cancel whose key equals the entry's key field, so the
+// caller must judge a word pushed in the cancel cycle itself.
 module are_fifo #(
-  parameter int WIDTH = 144,
-  parameter int DEPTH = 4
+  parameter int WIDTH    = 144,
+  parameter int DEPTH    = 4,
+  parameter int KEY_LSB  = 137,
+  parameter int KEY_BITS = 7
 ) (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             scan_en,
-  input  logic             flush,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic             occupied,
-  output logic [WIDTH-1:0] head_data
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic                flush,
+  input  logic                push,
+  input  logic [WIDTH-1:0]    push_data,
+  input  logic                push_stale,
+  input  logic                pop,
+  input  logic                cancel_valid,
+  input  logic [KEY_BITS-1:0] cancel_key,
+  output logic                occupied,
+  output logic [WIDTH-1:0]    head_data,
+  output logic                head_stale
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -80,11 +90,13 @@ module are_fifo #(
   // ==========================================================================
 
   logic [WIDTH-1:0] entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_stale;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             write_enable;
     logic             entry_clock;
     logic [WIDTH-1:0] value;
+    logic             cancel_hit;
 
     assign write_enable = push && (write_pointer == POINTER_BITS'(i));
 
@@ -100,8 +112,22 @@ module are_fifo #(
     end
 
     assign entry_data[i] = value;
+
+    // Stale mark
+    assign cancel_hit = cancel_valid && (value[KEY_LSB +: KEY_BITS] == cancel_key);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_stale[i] <= 1'b0;
+      end else if (write_enable) begin
+        entry_stale[i] <= push_stale;
+      end else if (cancel_hit) begin
+        entry_stale[i] <= 1'b1;
+      end
+    end
   end
 
-  assign head_data = occupied ? entry_data[read_pointer] : push_data;
+  assign head_data  = occupied ? entry_data[read_pointer] : push_data;
+  assign head_stale = occupied ? entry_stale[read_pointer] : push_stale;
 
 endmodule

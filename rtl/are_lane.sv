@@ -17,12 +17,14 @@ module are_lane
 
   // Receive buffer heads
   input  logic [CONTEXT_BITS-1:0]     arrival_context,
+  output logic                        arrival_staged,
   input  logic                        phase1_valid,
   input  logic                        phase1_stored,
   input  logic [CONTEXT_BITS-1:0]     phase1_stored_context,
   input  logic [FLIT_BITS-1:0]        phase1_flit,
   input  logic                        phase1_ends,
   input  logic                        phase1_error,
+  input  logic                        phase1_stale,
   output logic                        phase1_pop,
   input  logic                        phase2_valid,
   input  logic                        phase2_stored,
@@ -30,6 +32,7 @@ module are_lane
   input  logic [FLIT_BITS-1:0]        phase2_flit,
   input  logic                        phase2_ends,
   input  logic                        phase2_error,
+  input  logic                        phase2_stale,
   output logic                        phase2_pop,
 
   // Tracker
@@ -42,6 +45,16 @@ module are_lane
   output logic [1:0]                  trk_event_kind,
   output logic [CONTEXT_BITS-1:0]     trk_event_context,
   output logic                        trk_drop,
+
+  // ABORT strobe, registered at the partition boundary, and its copy one
+  // cycle later
+  input  logic                        abort_valid,
+  input  logic [CONTEXT_BITS-1:0]     abort_context,
+  input  logic                        abort_late_valid,
+  input  logic [CONTEXT_BITS-1:0]     abort_late_context,
+
+  // Stale flits discarded by the transmit queues and the partial bank
+  input  logic [2:0]                  discard,
 
   // Reservation credits
   input  logic [1:0]                  fwd_in_credit,
@@ -194,7 +207,6 @@ module are_lane
 
   // The stored head and the receive register are looked up in parallel,
   // and the head select comes last.
-  logic arrival_staged;
   logic arrival_released;
 
   assign arrival_staged   = context_bit(staged_space, arrival_context);
@@ -209,7 +221,7 @@ module are_lane
 
   assign phase1_staged = phase1_stored ? context_bit(staged_space, phase1_stored_context) : arrival_staged;
   assign phase1_adds   = !add_phase;
-  assign phase1_drop   = !phase1_staged || phase1_error;
+  assign phase1_drop   = !phase1_staged || phase1_error || phase1_stale;
   assign phase1_turn   = phase1_adds && phase1_ends;
   assign phase1_ready  = phase1_valid && (phase1_turn ? turn_available : transmit_available[0]);
 
@@ -226,7 +238,7 @@ module are_lane
   assign phase2_staged   = phase2_stored ? context_bit(staged_space, phase2_stored_context) : arrival_staged;
   assign phase2_released = phase2_stored ? context_bit(release_space, phase2_stored_context) : arrival_released;
   assign phase2_adds     = add_phase;
-  assign phase2_drop     = !phase2_staged || phase2_error;
+  assign phase2_drop     = !phase2_staged || phase2_error || phase2_stale;
   assign phase2_result   = phase2_adds && phase2_ends;
   assign phase2_waits    = phase2_adds && !phase2_released && !phase2_drop;
   assign phase2_ready    = phase2_valid && (phase2_result ? result_available : transmit_available[1]) && !phase2_known_waiting;
@@ -245,25 +257,42 @@ module are_lane
   // Origination jobs
   // ==========================================================================
 
-  logic                origin_take;
-  logic                job_active;
-  logic                job_phase2;
-  logic [3:0]          job_index;
-  logic [TAG_BITS-1:0] job_tag;
-  logic                job_ready;
-  logic                grant_origin;
+  logic                    origin_take;
+  logic                    job_active;
+  logic                    job_phase2;
+  logic [3:0]              job_index;
+  logic [TAG_BITS-1:0]     job_tag;
+  logic [CONTEXT_BITS-1:0] job_context;
+  logic                    job_abort;
+  logic                    job_cancel;
+  logic                    job_ready;
+  logic                    grant_origin;
 
   assign origin_take = origin_valid_q && origin_offered_q;
+  assign job_context = job_tag[TAG_BITS-1 -: CONTEXT_BITS];
+
+  // An ABORT cancels the job of its context, one just taken included. The
+  // compare is registered, and an origination issued in the strobe cycle is
+  // discarded in the pipeline.
+  assign job_abort = abort_valid && ((origin_take && (origin_context_q == abort_context)) || (job_active && (job_context == abort_context)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_cancel <= 1'b0;
+    end else begin
+      job_cancel <= job_abort;
+    end
+  end
 
   // An origination needs two free places of its class (bubble rule)
-  assign job_ready = job_active && (job_phase2 ? transmit_spare[1] : transmit_spare[0]);
+  assign job_ready = job_active && !job_cancel && (job_phase2 ? transmit_spare[1] : transmit_spare[0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       job_active <= 1'b0;
     end else if (origin_take) begin
       job_active <= 1'b1;
-    end else if (grant_origin && (job_phase2 || (job_index == 4'd15))) begin
+    end else if (job_cancel || (grant_origin && (job_phase2 || (job_index == 4'd15)))) begin
       job_active <= 1'b0;
     end
   end
@@ -355,6 +384,35 @@ module are_lane
   assign result_take      = issue_phase2 && phase2_result;
 
   // ==========================================================================
+  // Drop pulses
+  // ==========================================================================
+
+  // The tracker counts one drop per cycle and partition, so discards that
+  // meet in one cycle wait in a count. The head drop is the late input and
+  // only selects between two sums formed ahead of it.
+  localparam int BACKLOG_BITS = 8;
+
+  logic [BACKLOG_BITS-1:0] drop_backlog;
+  logic [BACKLOG_BITS-1:0] backlog_base;
+  logic [BACKLOG_BITS-1:0] backlog_more;
+  logic [BACKLOG_BITS+1:0] backlog_sum;
+  logic                    drop_busy;
+
+  assign drop_busy    = (drop_backlog != '0) || (discard != 3'b000);
+  assign backlog_sum  = (BACKLOG_BITS+2)'(drop_backlog) + (BACKLOG_BITS+2)'(discard[0]) + (BACKLOG_BITS+2)'(discard[1])
+                      + (BACKLOG_BITS+2)'(discard[2]) - (BACKLOG_BITS+2)'(drop_busy);
+  assign backlog_base = (backlog_sum > (BACKLOG_BITS+2)'({BACKLOG_BITS{1'b1}})) ? '1 : backlog_sum[BACKLOG_BITS-1:0];
+  assign backlog_more = (backlog_base == '1) ? backlog_base : backlog_base + BACKLOG_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_backlog <= '0;
+    end else begin
+      drop_backlog <= (drop && drop_busy) ? backlog_more : backlog_base;
+    end
+  end
+
+  // ==========================================================================
   // Stage 1: request and event registers
   // ==========================================================================
 
@@ -404,7 +462,7 @@ module are_lane
       stage1_valid    <= issue;
       opd_req_valid   <= (issue_phase1 && phase1_adds) || (select_origin && !job_phase2);
       trk_event_valid <= issue;
-      trk_drop        <= drop;
+      trk_drop        <= drop || drop_busy;
       if (select_any) begin
         if (select_pass) begin
           trk_event_kind <= EVENT_PASS;
@@ -746,6 +804,64 @@ module are_lane
   );
 
   // ==========================================================================
+  // Stale flits in the pipeline
+  // ==========================================================================
+
+  // A flit in the pipeline when the strobe comes, or issued in the strobe
+  // cycle, still reaches its destination, because its place there is
+  // reserved. It goes out with CONTEXT_DISCARD, and the destination returns
+  // the place without a write or a launch.
+  logic [CONTEXT_BITS-1:0] stage1_context;
+  logic [CONTEXT_BITS-1:0] stage2_context;
+  logic [CONTEXT_BITS-1:0] stage3_context;
+  logic [CONTEXT_BITS-1:0] stage4_context;
+  logic [CONTEXT_BITS-1:0] stage5_context;
+  logic [CONTEXT_BITS-1:0] stage6_context;
+  logic [CONTEXT_BITS-1:0] stage7_context;
+  logic [CONTEXT_BITS-1:0] stage8_context;
+  logic                    stage2_discard;
+  logic                    stage3_discard;
+  logic                    stage4_discard;
+  logic                    stage5_discard;
+  logic                    stage6_discard;
+  logic                    stage7_discard;
+  logic                    stage8_discard;
+  logic                    stream_discard;
+
+  assign stage1_context = stage1_tag[TAG_BITS-1 -: CONTEXT_BITS];
+  assign stage2_context = stage2_flit[FLIT_BITS-1 -: CONTEXT_BITS];
+  assign stage3_context = stage3_flit[FLIT_BITS-1 -: CONTEXT_BITS];
+  assign stage4_context = stage4_flit[FLIT_BITS-1 -: CONTEXT_BITS];
+  assign stage5_context = stage5_tag[TAG_BITS-1 -: CONTEXT_BITS];
+  assign stage6_context = stage6_tag[TAG_BITS-1 -: CONTEXT_BITS];
+  assign stage7_context = stage7_tag[TAG_BITS-1 -: CONTEXT_BITS];
+  assign stage8_context = stage8_tag[TAG_BITS-1 -: CONTEXT_BITS];
+
+  // Stage 1 holds the flit issued in the strobe cycle one cycle later, so it
+  // is also judged against the late copy
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage2_discard <= 1'b0;
+      stage3_discard <= 1'b0;
+      stage4_discard <= 1'b0;
+      stage5_discard <= 1'b0;
+      stage6_discard <= 1'b0;
+      stage7_discard <= 1'b0;
+      stage8_discard <= 1'b0;
+    end else begin
+      stage2_discard <= (abort_valid && (stage1_context == abort_context)) || (abort_late_valid && (stage1_context == abort_late_context));
+      stage3_discard <= stage2_discard || (abort_valid && (stage2_context == abort_context));
+      stage4_discard <= stage3_discard || (abort_valid && (stage3_context == abort_context));
+      stage5_discard <= stage4_discard || (abort_valid && (stage4_context == abort_context));
+      stage6_discard <= stage5_discard || (abort_valid && (stage5_context == abort_context));
+      stage7_discard <= stage6_discard || (abort_valid && (stage6_context == abort_context));
+      stage8_discard <= stage7_discard || (abort_valid && (stage7_context == abort_context));
+    end
+  end
+
+  assign stream_discard = stage8_discard || (abort_valid && (stage8_context == abort_context));
+
+  // ==========================================================================
   // Stage 9: stream output register
   // ==========================================================================
 
@@ -772,7 +888,7 @@ module are_lane
     .scan_en (scan_en),
     .clear   (1'b0),
     .enable  (stage8_valid),
-    .d       ({stage8_tag, sum}),
+    .d       ({stream_discard ? CONTEXT_DISCARD : stage8_context, stage8_tag[TAG_BITS-CONTEXT_BITS-1:0], sum}),
     .q       (fwd_out_flit)
   );
 

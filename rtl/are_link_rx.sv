@@ -15,6 +15,11 @@ module are_link_rx
   input  logic                    dimension,
   input  logic [4:0]              position,
 
+  // Stale marks
+  input  logic                    arrival_staged,
+  input  logic                    abort_valid,
+  input  logic [CONTEXT_BITS-1:0] abort_context,
+
   // Link
   input  logic [FLIT_BITS-1:0]    rx_flit,
   input  logic                    rx_valid,
@@ -32,6 +37,7 @@ module are_link_rx
   output logic [FLIT_BITS-1:0]    phase1_flit,
   output logic                    phase1_ends,
   output logic                    phase1_error,
+  output logic                    phase1_stale,
   input  logic                    phase1_pop,
   output logic                    phase2_valid,
   output logic                    phase2_stored,
@@ -39,6 +45,7 @@ module are_link_rx
   output logic [FLIT_BITS-1:0]    phase2_flit,
   output logic                    phase2_ends,
   output logic                    phase2_error,
+  output logic                    phase2_stale,
   input  logic                    phase2_pop
 );
 
@@ -131,11 +138,16 @@ module are_link_rx
   // before up_out rises must be discarded without a credit.
   logic accept;
   logic phase2_flit_in;
+  logic arrival_stale;
 
   assign accept         = rx_valid_q && link_up_level && link_up;
 
   // Phase 1 when the context's set type matches the link dimension
   assign phase2_flit_in = rx_flit_q[FLIT_BITS-7] ^ dimension;
+
+  // A flit is stale from arrival when its context is not staged, or is
+  // aborted in the cycle in which the lanes still see it staged
+  assign arrival_stale  = !arrival_staged || (abort_valid && (rx_flit_q[FLIT_BITS-1 -: CONTEXT_BITS] == abort_context));
 
   // A link that goes down empties both buffers without returning credits
   are_rx_buffer #(
@@ -149,12 +161,16 @@ module are_link_rx
     .position       (position),
     .push           (accept && !phase2_flit_in),
     .push_flit      (rx_flit_q),
+    .push_stale     (arrival_stale),
+    .abort_valid    (abort_valid),
+    .abort_context  (abort_context),
     .head_valid     (phase1_valid),
     .head_stored    (phase1_stored),
     .head_flit      (phase1_flit),
     .stored_context (phase1_stored_context),
     .head_ends      (phase1_ends),
     .head_error     (phase1_error),
+    .head_stale     (phase1_stale),
     .pop            (phase1_pop)
   );
 
@@ -169,12 +185,16 @@ module are_link_rx
     .position       (position),
     .push           (accept && phase2_flit_in),
     .push_flit      (rx_flit_q),
+    .push_stale     (arrival_stale),
+    .abort_valid    (abort_valid),
+    .abort_context  (abort_context),
     .head_valid     (phase2_valid),
     .head_stored    (phase2_stored),
     .head_flit      (phase2_flit),
     .stored_context (phase2_stored_context),
     .head_ends      (phase2_ends),
     .head_error     (phase2_error),
+    .head_stale     (phase2_stale),
     .pop            (phase2_pop)
   );
 

@@ -6,24 +6,32 @@
 module are_link_tx
   import are_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 scan_en,
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
 
   // Stream from the switch, registered at the boundary
-  input  logic                 stream_valid,
-  input  logic [1:0]           stream_op,
-  input  logic                 stream_class,
-  input  logic [FLIT_BITS-1:0] stream_flit,
+  input  logic                    stream_valid,
+  input  logic [1:0]              stream_op,
+  input  logic                    stream_class,
+  input  logic [FLIT_BITS-1:0]    stream_flit,
+  input  logic                    stream_stale,
+
+  // ABORT strobe, registered at the partition boundary
+  input  logic                    abort_valid,
+  input  logic [CONTEXT_BITS-1:0] abort_context,
 
   // Link
-  input  logic                 link_up,
-  output logic [FLIT_BITS-1:0] tx_flit,
-  output logic                 tx_valid,
-  input  logic [1:0]           tx_credit,
+  input  logic                    link_up,
+  output logic [FLIT_BITS-1:0]    tx_flit,
+  output logic                    tx_valid,
+  input  logic [1:0]              tx_credit,
 
   // Queue places returned to the opposite lane
-  output logic [1:0]           fwd_out_credit
+  output logic [1:0]              fwd_out_credit,
+
+  // Stale flits discarded, one pulse per class
+  output logic [1:0]              discard
 );
 
   // ==========================================================================
@@ -54,6 +62,8 @@ module are_link_tx
   logic [FLIT_BITS-1:0] phase2_flit;
   logic                 phase1_pop;
   logic                 phase2_pop;
+  logic                 phase1_stale;
+  logic                 phase2_stale;
 
   assign phase1_push = stream_valid && (stream_op == OP_TX) && !stream_class;
   assign phase2_push = stream_valid && (stream_op == OP_TX) && stream_class;
@@ -65,30 +75,38 @@ module are_link_tx
     .WIDTH (FLIT_BITS),
     .DEPTH (TXQ_P1_DEPTH)
   ) u_phase1_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .flush     (1'b0),
-    .push      (phase1_push),
-    .push_data (stream_flit),
-    .pop       (phase1_pop),
-    .occupied  (phase1_occupied),
-    .head_data (phase1_flit)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .flush        (1'b0),
+    .push         (phase1_push),
+    .push_data    (stream_flit),
+    .push_stale   (stream_stale),
+    .pop          (phase1_pop),
+    .cancel_valid (abort_valid),
+    .cancel_key   (abort_context),
+    .occupied     (phase1_occupied),
+    .head_data    (phase1_flit),
+    .head_stale   (phase1_stale)
   );
 
   are_fifo #(
     .WIDTH (FLIT_BITS),
     .DEPTH (TXQ_P2_DEPTH)
   ) u_phase2_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .flush     (1'b0),
-    .push      (phase2_push),
-    .push_data (stream_flit),
-    .pop       (phase2_pop),
-    .occupied  (phase2_occupied),
-    .head_data (phase2_flit)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .flush        (1'b0),
+    .push         (phase2_push),
+    .push_data    (stream_flit),
+    .push_stale   (stream_stale),
+    .pop          (phase2_pop),
+    .cancel_valid (abort_valid),
+    .cancel_key   (abort_context),
+    .occupied     (phase2_occupied),
+    .head_data    (phase2_flit),
+    .head_stale   (phase2_stale)
   );
 
   // ==========================================================================
@@ -138,8 +156,8 @@ module are_link_tx
   logic phase2_ready;
   logic last_phase2;
 
-  assign phase1_ready = phase1_valid && link_settled && ((phase1_credits != '0) || tx_credit_q[0]);
-  assign phase2_ready = phase2_valid && link_settled && ((phase2_credits != '0) || tx_credit_q[1]);
+  assign phase1_ready = phase1_valid && !phase1_stale && link_settled && ((phase1_credits != '0) || tx_credit_q[0]);
+  assign phase2_ready = phase2_valid && !phase2_stale && link_settled && ((phase2_credits != '0) || tx_credit_q[1]);
 
   assign phase1_launch = phase1_ready && (!phase2_ready || last_phase2);
   assign phase2_launch = phase2_ready && (!phase1_ready || !last_phase2);
@@ -152,10 +170,17 @@ module are_link_tx
     end
   end
 
-  // While the link is down both queues drain one flit per cycle each, and
-  // every discarded flit returns its place to the lane.
-  assign phase1_pop = link_up ? phase1_launch : phase1_valid;
-  assign phase2_pop = link_up ? phase2_launch : phase2_valid;
+  // A stale head leaves its queue without a link credit and returns its
+  // place like a launched flit. While the link is down both queues drain one
+  // flit per cycle each, and every discarded flit returns its place.
+  logic phase1_discard;
+  logic phase2_discard;
+
+  assign phase1_discard = phase1_valid && phase1_stale;
+  assign phase2_discard = phase2_valid && phase2_stale;
+
+  assign phase1_pop = link_up ? (phase1_launch || phase1_discard) : phase1_valid;
+  assign phase2_pop = link_up ? (phase2_launch || phase2_discard) : phase2_valid;
 
   // ==========================================================================
   // Output registers
@@ -165,9 +190,11 @@ module are_link_tx
     if (reset) begin
       tx_valid       <= 1'b0;
       fwd_out_credit <= 2'b00;
+      discard        <= 2'b00;
     end else begin
       tx_valid       <= phase1_launch || phase2_launch;
       fwd_out_credit <= {phase2_pop, phase1_pop};
+      discard        <= {phase2_discard, phase1_discard} & {2{link_up}};
     end
   end
 

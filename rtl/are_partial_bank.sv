@@ -26,6 +26,14 @@ module are_partial_bank
   input  logic                    result_valid,
   input  logic [CONTEXT_BITS-1:0] result_context,
   input  logic [DATA_BITS-1:0]    result_data,
+  input  logic                    result_stale,
+
+  // ABORT strobe, registered at the partition boundary, and its copy one
+  // cycle later
+  input  logic                    abort_valid,
+  input  logic [CONTEXT_BITS-1:0] abort_context,
+  input  logic                    abort_late_valid,
+  input  logic [CONTEXT_BITS-1:0] abort_late_context,
 
   // Write-queue places
   output logic                    turn_credit_out,
@@ -40,7 +48,10 @@ module are_partial_bank
   // Tracker
   output logic                    trk_write_valid,
   output logic                    trk_write_kind,
-  output logic [CONTEXT_BITS-1:0] trk_write_context
+  output logic [CONTEXT_BITS-1:0] trk_write_context,
+
+  // Stale write discarded
+  output logic                    discard
 );
 
   localparam int TURN_WIDTH   = CONTEXT_BITS + 4 + DATA_BITS;
@@ -89,38 +100,60 @@ module are_partial_bank
   logic                    turn_occupied;
   logic [TURN_WIDTH-1:0]   turn_head;
   logic                    turn_pop;
+  logic                    turn_stale;
+  logic                    turn_head_stale;
   logic                    result_occupied;
   logic [RESULT_WIDTH-1:0] result_head;
   logic                    result_pop;
+  logic                    result_head_stale;
+
+  // The sums in the boundary register and on the switch when the strobe
+  // comes left the lane unmarked, so they are judged against both copies of
+  // the strobe. The lane marks later ones with CONTEXT_DISCARD.
+  assign turn_stale = (turn_context_q == CONTEXT_DISCARD)
+                   || (abort_valid && (turn_context_q == abort_context))
+                   || (abort_late_valid && (turn_context_q == abort_late_context));
 
   are_fifo #(
-    .WIDTH (TURN_WIDTH),
-    .DEPTH (TURN_QUEUE_DEPTH)
+    .WIDTH    (TURN_WIDTH),
+    .DEPTH    (TURN_QUEUE_DEPTH),
+    .KEY_LSB  (TURN_WIDTH - CONTEXT_BITS),
+    .KEY_BITS (CONTEXT_BITS)
   ) u_turn_pool (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .flush     (1'b0),
-    .push      (turn_valid_q),
-    .push_data ({turn_context_q, turn_word_q, turn_data_q}),
-    .pop       (turn_pop),
-    .occupied  (turn_occupied),
-    .head_data (turn_head)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .flush        (1'b0),
+    .push         (turn_valid_q),
+    .push_data    ({turn_context_q, turn_word_q, turn_data_q}),
+    .push_stale   (turn_stale),
+    .pop          (turn_pop),
+    .cancel_valid (abort_valid),
+    .cancel_key   (abort_context),
+    .occupied     (turn_occupied),
+    .head_data    (turn_head),
+    .head_stale   (turn_head_stale)
   );
 
   are_fifo #(
-    .WIDTH (RESULT_WIDTH),
-    .DEPTH (RESULT_QUEUE_DEPTH)
+    .WIDTH    (RESULT_WIDTH),
+    .DEPTH    (RESULT_QUEUE_DEPTH),
+    .KEY_LSB  (RESULT_WIDTH - CONTEXT_BITS),
+    .KEY_BITS (CONTEXT_BITS)
   ) u_result_pool (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .flush     (1'b0),
-    .push      (result_valid),
-    .push_data ({result_context, result_data}),
-    .pop       (result_pop),
-    .occupied  (result_occupied),
-    .head_data (result_head)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .flush        (1'b0),
+    .push         (result_valid),
+    .push_data    ({result_context, result_data}),
+    .push_stale   (result_stale),
+    .pop          (result_pop),
+    .cancel_valid (abort_valid),
+    .cancel_key   (abort_context),
+    .occupied     (result_occupied),
+    .head_data    (result_head),
+    .head_stale   (result_head_stale)
   );
 
   // Arrival order of the two pools. A turned sum and a result that arrive
@@ -178,11 +211,14 @@ module are_partial_bank
   logic [CONTEXT_BITS-1:0] write_context;
   logic [3:0]              write_word;
   logic [DATA_BITS-1:0]    write_data;
+  logic                    write_stale;
 
-  assign queue_pop  = queue_valid && !operand_valid;
-  assign turn_pop   = queue_pop && !queue_result;
-  assign result_pop = queue_pop && queue_result;
-  assign read_back  = pending_valid && !operand_valid && !queue_valid;
+  // A stale head leaves its pool and returns its place without a write
+  assign queue_pop   = queue_valid && !operand_valid;
+  assign turn_pop    = queue_pop && !queue_result;
+  assign result_pop  = queue_pop && queue_result;
+  assign read_back   = pending_valid && !operand_valid && !queue_valid;
+  assign write_stale = queue_result ? result_head_stale : turn_head_stale;
 
   assign write_context = queue_result ? result_head[RESULT_WIDTH-1 -: CONTEXT_BITS] : turn_head[TURN_WIDTH-1 -: CONTEXT_BITS];
   assign write_word    = turn_head[DATA_BITS +: 4];
@@ -199,7 +235,7 @@ module are_partial_bank
   end
 
   assign bank_enable = operand_valid || queue_valid || pending_valid;
-  assign bank_write  = queue_pop;
+  assign bank_write  = queue_pop && !write_stale;
 
   logic [DATA_BITS-1:0] macro_data;
 
@@ -293,10 +329,12 @@ module are_partial_bank
       trk_write_context <= '0;
       turn_credit_out   <= 1'b0;
       result_credit_out <= 1'b0;
+      discard           <= 1'b0;
     end else begin
-      trk_write_valid   <= queue_pop;
+      trk_write_valid   <= bank_write;
       turn_credit_out   <= turn_pop;
       result_credit_out <= result_pop;
+      discard           <= queue_pop && write_stale;
       if (queue_pop) begin
         trk_write_kind    <= queue_result;
         trk_write_context <= write_context;

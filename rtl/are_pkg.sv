@@ -41,6 +41,10 @@ package are_pkg;
   localparam logic [1:0] PORT_S = 2'd2;
   localparam logic [1:0] PORT_W = 2'd3;
 
+  // Context of a flit discarded on its way through the partitions, never
+  // below TRACKER_CONTEXTS
+  localparam logic [CONTEXT_BITS-1:0] CONTEXT_DISCARD = '1;
+
   // Stream operations
   localparam logic [1:0] OP_TX     = 2'd0;
   localparam logic [1:0] OP_TURN   = 2'd1;

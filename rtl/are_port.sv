@@ -82,6 +82,8 @@ module are_port
   input  logic                        trk_origin_valid,
   input  logic [CONTEXT_BITS-1:0]     trk_origin_context,
   output logic                        trk_origin_ready,
+  input  logic                        trk_abort_valid,
+  input  logic [CONTEXT_BITS-1:0]     trk_abort_context,
 
   // Configuration
   input  logic                        cfg_link_enable,
@@ -146,6 +148,38 @@ module are_port
     stream_flit  <= fwd_in_flit;
   end
 
+  // ABORT strobe, and its copy one cycle later for flits that were on the
+  // stream when it came
+  logic                    abort_valid;
+  logic [CONTEXT_BITS-1:0] abort_context;
+  logic                    abort_late_valid;
+  logic [CONTEXT_BITS-1:0] abort_late_context;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      abort_valid      <= 1'b0;
+      abort_late_valid <= 1'b0;
+    end else begin
+      abort_valid      <= trk_abort_valid;
+      abort_late_valid <= abort_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abort_context      <= trk_abort_context;
+    abort_late_context <= abort_context;
+  end
+
+  // The word in the stream register and the word on the switch when the
+  // strobe comes left the opposite lane unmarked, so both copies judge it
+  logic [CONTEXT_BITS-1:0] stream_context;
+  logic                    stream_stale;
+
+  assign stream_context = stream_flit[FLIT_BITS-1 -: CONTEXT_BITS];
+  assign stream_stale   = (stream_context == CONTEXT_DISCARD)
+                       || (abort_valid && (stream_context == abort_context))
+                       || (abort_late_valid && (stream_context == abort_late_context));
+
   // ==========================================================================
   // Link receive
   // ==========================================================================
@@ -160,6 +194,7 @@ module are_port
   logic [FLIT_BITS-1:0]    phase1_flit;
   logic                    phase1_ends;
   logic                    phase1_error;
+  logic                    phase1_stale;
   logic                    phase1_pop;
   logic                    phase2_valid;
   logic                    phase2_stored;
@@ -167,7 +202,9 @@ module are_port
   logic [FLIT_BITS-1:0]    phase2_flit;
   logic                    phase2_ends;
   logic                    phase2_error;
+  logic                    phase2_stale;
   logic                    phase2_pop;
+  logic                    arrival_staged;
 
   are_link_rx u_rx (
     .clk                   (clk),
@@ -176,6 +213,9 @@ module are_port
     .link_enable           (link_enable),
     .dimension             (dimension),
     .position              (position),
+    .arrival_staged        (arrival_staged),
+    .abort_valid           (abort_valid),
+    .abort_context         (abort_context),
     .rx_flit               (rx_flit),
     .rx_valid              (rx_valid),
     .rx_credit             (rx_credit_q),
@@ -190,6 +230,7 @@ module are_port
     .phase1_flit           (phase1_flit),
     .phase1_ends           (phase1_ends),
     .phase1_error          (phase1_error),
+    .phase1_stale          (phase1_stale),
     .phase1_pop            (phase1_pop),
     .phase2_valid          (phase2_valid),
     .phase2_stored         (phase2_stored),
@@ -197,6 +238,7 @@ module are_port
     .phase2_flit           (phase2_flit),
     .phase2_ends           (phase2_ends),
     .phase2_error          (phase2_error),
+    .phase2_stale          (phase2_stale),
     .phase2_pop            (phase2_pop)
   );
 
@@ -207,6 +249,8 @@ module are_port
   logic                 bank_read_valid;
   logic [7:0]           bank_read_address;
   logic [DATA_BITS-1:0] bank_read_data;
+  logic [1:0]           transmit_discard;
+  logic                 bank_discard;
 
   are_lane u_lane (
     .clk                   (clk),
@@ -216,12 +260,14 @@ module are_port
     .origin                (origin),
     .turn_target           (turn_target),
     .arrival_context       (arrival_context),
+    .arrival_staged        (arrival_staged),
     .phase1_valid          (phase1_valid),
     .phase1_stored         (phase1_stored),
     .phase1_stored_context (phase1_stored_context),
     .phase1_flit           (phase1_flit),
     .phase1_ends           (phase1_ends),
     .phase1_error          (phase1_error),
+    .phase1_stale          (phase1_stale),
     .phase1_pop            (phase1_pop),
     .phase2_valid          (phase2_valid),
     .phase2_stored         (phase2_stored),
@@ -229,6 +275,7 @@ module are_port
     .phase2_flit           (phase2_flit),
     .phase2_ends           (phase2_ends),
     .phase2_error          (phase2_error),
+    .phase2_stale          (phase2_stale),
     .phase2_pop            (phase2_pop),
     .trk_staged            (trk_staged),
     .trk_release           (trk_release),
@@ -239,6 +286,11 @@ module are_port
     .trk_event_kind        (trk_event_kind),
     .trk_event_context     (trk_event_context),
     .trk_drop              (trk_drop),
+    .abort_valid           (abort_valid),
+    .abort_context         (abort_context),
+    .abort_late_valid      (abort_late_valid),
+    .abort_late_context    (abort_late_context),
+    .discard               ({bank_discard, transmit_discard}),
     .fwd_in_credit         (fwd_in_credit),
     .turn_credit_in        (turn_credit_in),
     .result_credit_in      (result_credit_in),
@@ -270,11 +322,15 @@ module are_port
     .stream_op      (stream_op),
     .stream_class   (stream_class),
     .stream_flit    (stream_flit),
+    .stream_stale   (stream_stale),
+    .abort_valid    (abort_valid),
+    .abort_context  (abort_context),
     .link_up        (link_up),
     .tx_flit        (tx_flit),
     .tx_valid       (tx_valid_q),
     .tx_credit      (tx_credit),
-    .fwd_out_credit (fwd_out_credit)
+    .fwd_out_credit (fwd_out_credit),
+    .discard        (transmit_discard)
   );
 
   // ==========================================================================
@@ -282,28 +338,34 @@ module are_port
   // ==========================================================================
 
   are_partial_bank u_pb (
-    .clk               (clk),
-    .reset             (reset_q),
-    .scan_en           (scan_en),
-    .operand_valid     (bank_read_valid),
-    .operand_address   (bank_read_address),
-    .read_data         (bank_read_data),
-    .turn_in_valid     (turn_in_valid),
-    .turn_in_context   (turn_in_context),
-    .turn_in_word      (turn_in_word),
-    .turn_in_data      (turn_in_data),
-    .result_valid      (stream_valid && (stream_op == OP_RESULT)),
-    .result_context    (stream_flit[FLIT_BITS-1 -: CONTEXT_BITS]),
-    .result_data       (stream_flit[DATA_BITS-1:0]),
-    .turn_credit_out   (turn_credit_out),
-    .result_credit_out (result_credit_out),
-    .pb_rd_req_valid   (pb_rd_req_valid),
-    .pb_rd_req_ready   (pb_rd_req_ready),
-    .pb_rd_req_address (pb_rd_req_address),
-    .pb_rd_data_valid  (pb_rd_data_valid),
-    .trk_write_valid   (trk_write_valid),
-    .trk_write_kind    (trk_write_kind),
-    .trk_write_context (trk_write_context)
+    .clk                (clk),
+    .reset              (reset_q),
+    .scan_en            (scan_en),
+    .operand_valid      (bank_read_valid),
+    .operand_address    (bank_read_address),
+    .read_data          (bank_read_data),
+    .turn_in_valid      (turn_in_valid),
+    .turn_in_context    (turn_in_context),
+    .turn_in_word       (turn_in_word),
+    .turn_in_data       (turn_in_data),
+    .result_valid       (stream_valid && (stream_op == OP_RESULT)),
+    .result_context     (stream_context),
+    .result_data        (stream_flit[DATA_BITS-1:0]),
+    .result_stale       (stream_stale),
+    .abort_valid        (abort_valid),
+    .abort_context      (abort_context),
+    .abort_late_valid   (abort_late_valid),
+    .abort_late_context (abort_late_context),
+    .turn_credit_out    (turn_credit_out),
+    .result_credit_out  (result_credit_out),
+    .pb_rd_req_valid    (pb_rd_req_valid),
+    .pb_rd_req_ready    (pb_rd_req_ready),
+    .pb_rd_req_address  (pb_rd_req_address),
+    .pb_rd_data_valid   (pb_rd_data_valid),
+    .trk_write_valid    (trk_write_valid),
+    .trk_write_kind     (trk_write_kind),
+    .trk_write_context  (trk_write_context),
+    .discard            (bank_discard)
   );
 
   assign pb_rd_data = bank_read_data;

@@ -8,6 +8,10 @@
 // The issue grant reaches the head register only through its clock gate.
 // The stored context is also given out alone, so that the lane can look up
 // both contexts in parallel and select afterwards.
+//
+// A stored flit is stale when its context was not staged at arrival or was
+// aborted while the flit waited. The lane drops a stale head, so that a
+// context reopened and staged again never takes flits of its old incarnation.
 module are_rx_buffer
   import are_pkg::*;
 #(
@@ -23,6 +27,11 @@ module are_rx_buffer
   // Flit of this class in the receive register
   input  logic                    push,
   input  logic [FLIT_BITS-1:0]    push_flit,
+  input  logic                    push_stale,
+
+  // ABORT strobe, registered at the partition boundary
+  input  logic                    abort_valid,
+  input  logic [CONTEXT_BITS-1:0] abort_context,
 
   // Head
   output logic                    head_valid,
@@ -31,6 +40,7 @@ module are_rx_buffer
   output logic [CONTEXT_BITS-1:0] stored_context,
   output logic                    head_ends,
   output logic                    head_error,
+  output logic                    head_stale,
   input  logic                    pop
 );
 
@@ -61,6 +71,7 @@ module are_rx_buffer
   logic rest_occupied;
   logic rest_push;
   logic rest_pop;
+  logic rest_stored_stale;
 
   assign rest_push = push && first_valid && (rest_occupied || !pop);
   assign rest_pop  = first_valid && pop && rest_occupied;
@@ -69,15 +80,19 @@ module are_rx_buffer
     .WIDTH (FLIT_BITS),
     .DEPTH (DEPTH - 1)
   ) u_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .flush     (flush),
-    .push      (rest_push),
-    .push_data (push_flit),
-    .pop       (rest_pop),
-    .occupied  (rest_occupied),
-    .head_data (rest_head)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .flush        (flush),
+    .push         (rest_push),
+    .push_data    (push_flit),
+    .push_stale   (push_stale),
+    .pop          (rest_pop),
+    .cancel_valid (abort_valid),
+    .cancel_key   (abort_context),
+    .occupied     (rest_occupied),
+    .head_data    (rest_head),
+    .head_stale   (rest_stored_stale)
   );
 
   // ==========================================================================
@@ -89,6 +104,9 @@ module are_rx_buffer
   logic [FLIT_BITS-1:0] first_flit;
   logic                 first_ends;
   logic                 first_error;
+  logic                 first_stale;
+  logic                 rest_stale;
+  logic                 first_abort;
 
   assign first_load = first_valid ? pop : push;
 
@@ -113,6 +131,21 @@ module are_rx_buffer
     .q       ({first_error, first_ends, first_flit})
   );
 
+  // The queue marks its entries a cycle after the strobe, so the entry that
+  // moves into the head register in the strobe cycle is judged here.
+  assign rest_stale  = rest_stored_stale || (abort_valid && (rest_head[FLIT_BITS-1 -: CONTEXT_BITS] == abort_context));
+  assign first_abort = abort_valid && (first_flit[FLIT_BITS-1 -: CONTEXT_BITS] == abort_context);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stale <= 1'b0;
+    end else if (first_load) begin
+      first_stale <= rest_stale;
+    end else if (first_abort) begin
+      first_stale <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Head select
   // ==========================================================================
@@ -122,6 +155,7 @@ module are_rx_buffer
   assign head_flit      = first_valid ? first_flit : push_flit;
   assign head_ends      = first_valid ? first_ends : push_ends;
   assign head_error     = first_valid ? first_error : push_error;
+  assign head_stale     = first_valid && first_stale;
   assign stored_context = first_flit[FLIT_BITS-1 -: CONTEXT_BITS];
 
 endmodule

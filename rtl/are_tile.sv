@@ -151,6 +151,8 @@ module are_tile
   logic [3:0]                          origin_valid;
   logic [3:0][CONTEXT_BITS-1:0]        origin_context;
   logic [3:0]                          origin_ready;
+  logic                                partition_abort_valid;
+  logic [CONTEXT_BITS-1:0]             partition_abort_context;
 
   logic [3:0]                          link_enable;
   logic [3:0]                          add_phase;
@@ -215,6 +217,8 @@ module are_tile
     .trk_origin_valid   (origin_valid[0]),
     .trk_origin_context (origin_context[0]),
     .trk_origin_ready   (origin_ready[0]),
+    .trk_abort_valid    (partition_abort_valid),
+    .trk_abort_context  (partition_abort_context),
     .cfg_link_enable    (link_enable[0]),
     .cfg_add_phase      (add_phase[0]),
     .cfg_position       (position[0]),
@@ -278,6 +282,8 @@ module are_tile
     .trk_origin_valid   (origin_valid[1]),
     .trk_origin_context (origin_context[1]),
     .trk_origin_ready   (origin_ready[1]),
+    .trk_abort_valid    (partition_abort_valid),
+    .trk_abort_context  (partition_abort_context),
     .cfg_link_enable    (link_enable[1]),
     .cfg_add_phase      (add_phase[1]),
     .cfg_position       (position[1]),
@@ -341,6 +347,8 @@ module are_tile
     .trk_origin_valid   (origin_valid[2]),
     .trk_origin_context (origin_context[2]),
     .trk_origin_ready   (origin_ready[2]),
+    .trk_abort_valid    (partition_abort_valid),
+    .trk_abort_context  (partition_abort_context),
     .cfg_link_enable    (link_enable[2]),
     .cfg_add_phase      (add_phase[2]),
     .cfg_position       (position[2]),
@@ -404,6 +412,8 @@ module are_tile
     .trk_origin_valid   (origin_valid[3]),
     .trk_origin_context (origin_context[3]),
     .trk_origin_ready   (origin_ready[3]),
+    .trk_abort_valid    (partition_abort_valid),
+    .trk_abort_context  (partition_abort_context),
     .cfg_link_enable    (link_enable[3]),
     .cfg_add_phase      (add_phase[3]),
     .cfg_position       (position[3]),
@@ -618,6 +628,10 @@ module are_tile
     .pass_count       (pass_count),
     .idle             (idle)
   );
+
+  // ABORT strobe to the partitions
+  assign partition_abort_valid   = abort_valid;
+  assign partition_abort_context = abort_context;
 
   // ===========================================================================
   // Configuration ring and core-side copy
