@@ -82,8 +82,12 @@ those of the ARE Tile Specification, section 11.2.
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-8 Configuration | A ring write or ring reset changes the lane    | Serious  | Fixed. The lanes use a core-side copy,   | - +test=ring_reset              |
 | under traffic      | roles while flits are in flight, a phase-1 sum |          | loaded only while every context is FREE  | - +test=ring_config (a write    |
-|                    | is forwarded instead of turned, and its        |          | or OPEN. A ring reset leaves the copy.   |   during traffic takes effect   |
-|                    | context never completes.                       |          |                                          |   only when idle)               |
+|                    | is forwarded instead of turned, and its        |          | or OPEN. A ring reset clears ring        |   during traffic takes effect   |
+|                    | context never completes.                       |          | registers 0 to 7 one ring cycle after    |   only when idle)               |
+|                    |                                                |          | the load request, so the copy is kept or |                                 |
+|                    |                                                |          | at worst takes the whole committed       |                                 |
+|                    |                                                |          | configuration, never cleared or mixed    |                                 |
+|                    |                                                |          | registers.                               |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-9 Scan and link | In shift, tx_valid and rx_credit come from     | Minor    | Fixed. The link outputs are held low     | - Scan shift simulation         |
 | outputs            | scan flops, and a neighbour in func counts     |          | while scan_en or reset is active.        |   through every chain, with     |

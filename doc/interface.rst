@@ -510,8 +510,10 @@ first cycle in which every context is FREE or OPEN, and acknowledges through
 registers 0 to 7 and to COMMIT are ignored while a load is pending, and their
 responses show the unchanged value. A core reset alone keeps the copy and lets
 a pending load complete after the reset. A ring reset alone clears the
-registers and the pending request and leaves the copy. Both resets together
-clear the copy, so every link is disabled.
+registers and the pending request. The copy keeps its configuration, or, in
+the worst case, the core completes the pending load with the whole committed
+configuration. The copy never takes cleared or partly cleared registers. Both
+resets together clear the copy, so every link is disabled.
 
 8 Partition handshakes
 ======================

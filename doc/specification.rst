@@ -297,8 +297,6 @@ The tile relies on the module to keep these rules:
 7. After any tile reports a context failed, ABORT is sent for it to every
    tile, and the context number is reopened only after every tile has taken
    the ABORT.
-8. The ring is not reset while a configuration load is pending (COMMIT reads
-   1), because the core-side copy is taken from the ring registers.
 
 4 Flow control
 ==============
@@ -424,10 +422,20 @@ Reset          Effect
 ============== =================================================================
 core alone     ``up_out`` low, lanes, switch, queues, tracker, counters and
                credits flushed, every context FREE, configuration copy kept
-ring alone     ring registers and a pending load cleared, core-side copy and
-               traffic unaffected
+ring alone     ring registers and a pending load cleared, traffic unaffected,
+               core-side copy kept or at worst loaded with the whole committed
+               configuration
 both together  also clears the core-side copy, so every link is disabled
 ============== =================================================================
+
+A ring reset clears the load request at its first ``clk_ring`` edge, and ring
+registers 0 to 7 once the request has been low for one ``clk_ring`` cycle.
+The core can still see the request for up to three ``clk_core`` cycles after
+it falls (two synchronizer stages and the load decision, about 2.7 ns against
+the 10 ns ring cycle), and a load in that time copies registers 0 to 7 while
+they still hold the committed configuration. The worst case of a ring reset during a pending load is
+therefore a load of the whole committed configuration, and the copy never
+takes cleared or partly cleared registers.
 
 No port accepts a transfer while the logic behind it is in reset. The link
 outputs ``tx_valid``, ``rx_credit`` and ``up_out`` are held low in reset and

@@ -53,7 +53,8 @@ module are_config (
   // Copy
   // ---------------------------------------------------------------------------
 
-  // Ring registers 0..7 hold still while the request is up, so they are
+  // Ring registers 0..7 hold still while the request is up and for one ring
+  // cycle after it falls, which outlasts the synchronizer, so they are
   // sampled directly under the synchronized request.
   logic             load;
   logic             clear;

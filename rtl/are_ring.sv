@@ -118,11 +118,17 @@ module are_ring (
     end
   end
 
+  // A ring reset drops the load request first and clears registers 0 to 7
+  // one cycle later. The core can still see the request for up to three core
+  // cycles after it falls and loads straight from these registers, so they
+  // must not change within that time.
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_control <= '0;
-      lane_pass    <= '0;
       load_request <= 1'b0;
+      if (~load_request) begin
+        lane_control <= '0;
+        lane_pass    <= '0;
+      end
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (control_write[l]) begin

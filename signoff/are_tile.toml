@@ -95,7 +95,7 @@ reason = "four-phase load handshake, each direction through are_sync; the synchr
 [[crossing]]
 scheme = "qualified"
 from   = ["lane_control[*]_reg", "lane_pass[*]_reg"]
-reason = "ring registers 0 to 7 hold still while the load request is up; the copy's clock gate opens only on the synchronized request or the synchronized ring reset"
+reason = "ring registers 0 to 7 are written only while no load is pending, and a ring reset clears them one clk_ring cycle after it drops the load request, later than the three clk_core cycles in which the synchronized request can still load the copy; the copy's clock gate opens only on the synchronized request or the synchronized ring reset"
 
 # ------------------------------------------------------------------------------
 # Power
