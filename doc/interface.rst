@@ -309,27 +309,32 @@ returned in the same way.
 -----------
 
 ``up_out`` is low in core reset, while ``scan_en`` is high, while
-``link_enable`` of the lane is 0, and for 8 cycles after the core reset ends.
-The link is up when ``up_out`` and the registered ``up_in`` are both high. The
-``up_in`` register resets to 0. A transmitter launches only while the link is
-up, and a receiver accepts flits only while it is up.
+``link_enable`` of the lane is 0, and in the hold-down after a core reset
+(section 9). When a load sets ``link_enable``, ``up_out`` rises before COMMIT
+reads 0 again. The link is up when ``up_out`` and the registered ``up_in`` are
+both high. The ``up_in`` register resets to 0. A transmitter launches only
+while the link is up, and a receiver accepts flits only while it is up. A flit
+is launched in the cycle before it is on ``tx_valid``, so ``tx_valid`` can be
+high in the first cycle in which the registered ``up_in`` is low. The
+neighbour is down then and discards it.
 
 The credit counters are zero unless the link is up, and they load 4 and 2 at
 the end of the first cycle in which it is up. While the registered ``up_in``
 is low, the transmitter empties its transmit queues. Their flits are
 discarded, and their places are returned to the lane. The receiver discards
-arriving flits and empties its buffers, without returning credits for them. A
-credit that arrives while the registered ``up_in`` is low is a protocol error,
-which the equal pipeline depth of both tiles rules out. A link going down sets
-the failed flag of the contexts in flight (ARE Tile Specification, section
-3.1).
+arriving flits and empties its buffers, without returning credits for them.
+They are not counted as drops. A credit that arrives while the registered
+``up_in`` is low is a protocol error, which the equal pipeline depth of both
+tiles rules out. A link going down sets the failed flag of the contexts in
+flight (ARE Tile Specification, section 3.1).
 
 In the partition, ``tx_valid``, ``rx_credit`` and ``up_out`` are each a
 register ANDed with the inverse of ``scan_en``, so they fall in the first
 cycle in which ``scan_en`` is high. In reset they go low one cycle after the
-partition's internal reset register is set, and ``scan_en`` acts on the link
-like a reset. After ``reset`` is released, ``up_out`` rises in the ninth cycle
-when ``link_enable`` is 1.
+partition's internal reset register is set. ``scan_en`` holds the link outputs
+low while it is high and does not restart the link. A core reset follows scan
+shift before functional use. After ``reset`` is released, ``up_out`` rises in
+the ninth cycle when ``link_enable`` is 1.
 
 4.4 Order
 ---------
@@ -353,11 +358,12 @@ Map.
 
 A beat for a context that is not OPEN is accepted, dropped and counted as an
 ingest error. A beat for an OPEN context is written through the per-bank write
-queues. ``tm_in_ready`` falls after a beat is taken whose slots are still held
-by unread words of an older context, or when a write queue that the beat needs
-is full, and rises again when the beat can be written. It is low in core
-reset. The context becomes STAGED when 256 beats have been accepted for it and
-written into staging.
+queues. The port holds two beats that have been taken and not yet written, and
+``tm_in_ready`` is low while both places are full. A beat waits while its
+slots are held by unread words of an older context, while a write queue that
+it needs is full, and for one cycle when an ABORT of its context takes effect.
+``tm_in_ready`` is low in core reset. The context becomes STAGED when 256
+beats have been accepted for it and written into staging.
 
 5.2 Commands
 ------------
@@ -384,7 +390,8 @@ errors.
 
 A command transferred in cycle t applies to the beats transferred in cycle
 t + 1 and later. A beat transferred in the same cycle as the OPEN of its
-context is dropped and counted.
+context is dropped and counted. Beats of the context taken before the ABORT
+and not yet written are discarded and counted as ingest errors.
 
 6 Read-back
 ===========
@@ -419,7 +426,7 @@ Bits       Field
 247:245    state code before the request took effect (section 3.1 of the
            ARE Tile Specification)
 244        failed flag
-243        result valid
+243        result valid, set only in a RESULT response that returns the result
 127:0      RESULT: result word. STATUS: counters.
 ========== ==================================================================
 
@@ -512,8 +519,9 @@ responses show the unchanged value. A core reset alone keeps the copy and lets
 a pending load complete after the reset. A ring reset alone clears the
 registers and the pending request. The copy keeps its configuration, or, in
 the worst case, the core completes the pending load with the whole committed
-configuration. The copy never takes cleared or partly cleared registers. Both
-resets together clear the copy, so every link is disabled.
+configuration. The copy never takes cleared or partly cleared registers. A
+core reset and a ring reset that overlap by at least two ``clk_core`` cycles
+clear the copy, so every link is disabled.
 
 8 Partition handshakes
 ======================
@@ -597,9 +605,10 @@ while the logic behind it is in reset.
 +----------------------------------+--------------------------------+----------------------------------------------+
 | Ports                            | In reset                       | After reset                                  |
 +==================================+================================+==============================================+
-| lnk_X_tx_valid, lnk_X_rx_credit, | Low in core reset and while    | up_out stays low for 8 cycles after the core |
-| lnk_X_up_out                     | scan_en is high (section 4.3)  | reset ends and then rises if link_enable is  |
-|                                  |                                | set, and the link comes up with full credits |
+| lnk_X_tx_valid, lnk_X_rx_credit, | Low in core reset and while    | up_out stays low in the first 7 cycles in    |
+| lnk_X_up_out                     | scan_en is high (section 4.3)  | which the readies are high and rises in the  |
+|                                  |                                | eighth if link_enable is set, and the link   |
+|                                  |                                | comes up with full credits                   |
 +----------------------------------+--------------------------------+----------------------------------------------+
 | lnk_X_rx_flit, lnk_X_rx_valid    | Flits discarded in core reset  | Flits accepted once the link is up           |
 +----------------------------------+--------------------------------+----------------------------------------------+
@@ -614,8 +623,11 @@ while the logic behind it is in reset.
 | tm_out_valid                     | Low in core reset, pending     | Responses only to requests taken after the   |
 |                                  | responses discarded            | reset                                        |
 +----------------------------------+--------------------------------+----------------------------------------------+
-| ring_out_valid, ring_out_data    | Low in ring reset, ring input  | The first message after the ring reset ends  |
-|                                  | ignored                        | is handled normally                          |
+| ring_out_valid, ring_out_data    | Low in ring reset, ring input  | The ring logic leaves reset at the second    |
+|                                  | ignored                        | clk_ring edge after rst_ring_n rises,        |
+|                                  |                                | through its synchronizer. Messages up to     |
+|                                  |                                | that edge are ignored, and the first message |
+|                                  |                                | after it is handled normally                 |
 +----------------------------------+--------------------------------+----------------------------------------------+
 | scan_out                         | Not reset                      | Shifts in mode shift                         |
 +----------------------------------+--------------------------------+----------------------------------------------+
@@ -633,7 +645,8 @@ table shows.
 | Requests                           | Outcome                                                            |
 +====================================+====================================================================+
 | Ingest write and lane read on one  | The lane read is served. The word waits in the bank's write queue, |
-| staging bank                       | and tm_in_ready falls when that queue is full.                     |
+| staging bank                       | and a beat that needs a full queue waits in the ingest port        |
+|                                    | (section 5.1).                                                     |
 +------------------------------------+--------------------------------------------------------------------+
 | Turned sum, result and read-back   | The lane's operand read goes first, then the write queue (turn and |
 | on one partial bank                | result pools in arrival order, a turn first when both arrive in    |
@@ -662,8 +675,8 @@ table shows.
 | Command and beat of one context in | The command applies to beats from the next cycle, so the beat sees |
 | one cycle                          | the state before the command.                                      |
 +------------------------------------+--------------------------------------------------------------------+
-| Beat whose slots an older context  | The beat waits with tm_in_ready low until the older context's      |
-| holds                              | words in those slots have been read.                               |
+| Beat whose slots an older context  | The beat waits in the ingest port until the older context's words  |
+| holds                              | in those slots have been read.                                     |
 +------------------------------------+--------------------------------------------------------------------+
 | ABORT and RESULT request of one    | The order is free. The response shows either the result, or a FREE |
 | context                            | context with result valid clear.                                   |
@@ -673,6 +686,10 @@ table shows.
 +------------------------------------+--------------------------------------------------------------------+
 | Load and START                     | They never meet. START needs a STAGED context, and no load takes   |
 |                                    | place while any context is STAGED or later.                        |
++------------------------------------+--------------------------------------------------------------------+
+| Load and the 256th beat of a       | Either order. A load taken while the context is OPEN can disable a |
+| context                            | link after it is STAGED, and the context then gets the failed      |
+|                                    | flag.                                                              |
 +------------------------------------+--------------------------------------------------------------------+
 | Link down with flits in a transmit | The flits are discarded and their places returned. The contexts    |
 | queue                              | that were STAGED, STARTED or RELEASED get the failed flag.         |

@@ -35,7 +35,7 @@ Core clock         ``clk_core``, 0.909 ns (1.1 GHz)
 Ring clock         ``clk_ring``, 10 ns, asynchronous to ``clk_core``
 Resets             ``rst_core_n``, ``rst_ring_n``, active low, one per domain
 Modes              ``func`` and ``shift``
-Sizing parameter   ``TRACKER_CONTEXTS`` in ``are_pkg``, 64 (40 to 80 accepted)
+Sizing parameter   ``TRACKER_CONTEXTS`` in ``are_pkg``, 40 (40 to 80 accepted)
 ================== ===========================================================
 
 The partitions are indexed N = 0, E = 1, S = 2 and W = 3, and the partition
@@ -247,8 +247,9 @@ context as staged in every state from STAGED to COMPLETE, and as released in
 RELEASED and COMPLETE.
 
 When a link goes down, every context that is STAGED, STARTED or RELEASED gets
-its failed flag. The flag is reported in the read-back header and is cleared
-when the context becomes FREE.
+its failed flag. A context that becomes STAGED within three cycles after a
+link goes down can also get the flag. The flag is reported in the read-back
+header and is cleared when the context becomes FREE.
 
 3.2 Completion and pass counting
 --------------------------------
@@ -412,10 +413,10 @@ enable on ``scan_en``.
 ----------
 
 Each reset asserts asynchronously at its pin, is synchronized into its own
-domain by ``are_reset_sync`` and is applied synchronously. ASAP7 scan flops
-have no asynchronous reset. The partition receives the core reset as a
-synchronous input and registers it before use. A reset of one domain alone
-does what the table shows.
+domain by ``are_reset_sync`` and is applied synchronously. A pulse of any
+length resets its whole domain. ASAP7 scan flops have no asynchronous reset.
+The partition receives the core reset as a synchronous input and registers it
+before use. A reset of one domain alone does what the table shows.
 
 ============== =================================================================
 Reset          Effect
@@ -426,6 +427,7 @@ ring alone     ring registers and a pending load cleared, traffic unaffected,
                core-side copy kept or at worst loaded with the whole committed
                configuration
 both together  also clears the core-side copy, so every link is disabled
+               (overlap as in the ARE Tile Interface, section 7.3)
 ============== =================================================================
 
 A ring reset clears the load request at its first ``clk_ring`` edge, and ring
@@ -439,9 +441,9 @@ takes cleared or partly cleared registers.
 
 No port accepts a transfer while the logic behind it is in reset. The link
 outputs ``tx_valid``, ``rx_credit`` and ``up_out`` are held low in reset and
-while ``scan_en`` is high, and ``up_out`` stays low for 8 cycles after the
-core reset ends. The behaviour of each port is given in the ARE Tile Interface
-document.
+while ``scan_en`` is high. After a core reset ``up_out`` is held low for the
+hold-down given in the ARE Tile Interface, section 9. The behaviour of each
+port is given in that document.
 
 7.3 Timing targets
 ------------------
@@ -836,8 +838,9 @@ The models settled the following rules, which the design follows:
    are high. The registered ``up_in`` resets to 0.
 2. A credit that arrives while the registered ``up_in`` is low is a protocol
    error. The pipelines of the two tiles have equal depth, which rules it out.
-3. The hold-down of ``up_out`` after reset must be at least 3 cycles, and the
-   design uses 8. ``scan_en`` acts on the link like a reset.
+3. The hold-down of ``up_out`` after reset must be at least 3 cycles. The
+   design's hold-down, and what ``scan_en`` does to the link, are given in the
+   ARE Tile Interface, sections 9 and 4.3.
 4. The receive input register bypasses the buffer only when the buffer of its
    class is empty.
 5. A flit that turns or ends reserves only a write-queue place.
