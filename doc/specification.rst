@@ -35,7 +35,7 @@ Core clock         ``clk_core``, 0.909 ns (1.1 GHz)
 Ring clock         ``clk_ring``, 10 ns, asynchronous to ``clk_core``
 Resets             ``rst_core_n``, ``rst_ring_n``, active low, one per domain
 Modes              ``func`` and ``shift``
-Sizing parameter   ``TRACKER_CONTEXTS`` in ``are_pkg``, 64 (40 to 80 accepted)
+Sizing parameter   ``TRACKER_CONTEXTS`` in ``are_pkg``, 40 (40 to 80 accepted)
 ================== ===========================================================
 
 The partitions are indexed N = 0, E = 1, S = 2 and W = 3, and the partition
@@ -247,8 +247,9 @@ context as staged in every state from STAGED to COMPLETE, and as released in
 RELEASED and COMPLETE.
 
 When a link goes down, every context that is STAGED, STARTED or RELEASED gets
-its failed flag. The flag is reported in the read-back header and is cleared
-when the context becomes FREE.
+its failed flag. A context that becomes STAGED within three cycles after a
+link goes down can also get the flag. The flag is reported in the read-back
+header and is cleared when the context becomes FREE.
 
 3.2 Completion and pass counting
 --------------------------------
@@ -297,8 +298,6 @@ The tile relies on the module to keep these rules:
 7. After any tile reports a context failed, ABORT is sent for it to every
    tile, and the context number is reopened only after every tile has taken
    the ABORT.
-8. The ring is not reset while a configuration load is pending (COMMIT reads
-   1), because the core-side copy is taken from the ring registers.
 
 4 Flow control
 ==============
@@ -414,26 +413,37 @@ enable on ``scan_en``.
 ----------
 
 Each reset asserts asynchronously at its pin, is synchronized into its own
-domain by ``are_reset_sync`` and is applied synchronously. ASAP7 scan flops
-have no asynchronous reset. The partition receives the core reset as a
-synchronous input and registers it before use. A reset of one domain alone
-does what the table shows.
+domain by ``are_reset_sync`` and is applied synchronously. A pulse of any
+length resets its whole domain. ASAP7 scan flops have no asynchronous reset.
+The partition receives the core reset as a synchronous input and registers it
+before use. A reset of one domain alone does what the table shows.
 
 ============== =================================================================
 Reset          Effect
 ============== =================================================================
 core alone     ``up_out`` low, lanes, switch, queues, tracker, counters and
                credits flushed, every context FREE, configuration copy kept
-ring alone     ring registers and a pending load cleared, core-side copy and
-               traffic unaffected
+ring alone     ring registers and a pending load cleared, traffic unaffected,
+               core-side copy kept or at worst loaded with the whole committed
+               configuration
 both together  also clears the core-side copy, so every link is disabled
+               (overlap as in the ARE Tile Interface, section 7.3)
 ============== =================================================================
+
+A ring reset clears the load request at its first ``clk_ring`` edge, and ring
+registers 0 to 7 once the request has been low for one ``clk_ring`` cycle.
+The core can still see the request for up to three ``clk_core`` cycles after
+it falls (two synchronizer stages and the load decision, about 2.7 ns against
+the 10 ns ring cycle), and a load in that time copies registers 0 to 7 while
+they still hold the committed configuration. The worst case of a ring reset during a pending load is
+therefore a load of the whole committed configuration, and the copy never
+takes cleared or partly cleared registers.
 
 No port accepts a transfer while the logic behind it is in reset. The link
 outputs ``tx_valid``, ``rx_credit`` and ``up_out`` are held low in reset and
-while ``scan_en`` is high, and ``up_out`` stays low for 8 cycles after the
-core reset ends. The behaviour of each port is given in the ARE Tile Interface
-document.
+while ``scan_en`` is high. After a core reset ``up_out`` is held low for the
+hold-down given in the ARE Tile Interface, section 9. The behaviour of each
+port is given in that document.
 
 7.3 Timing targets
 ------------------
@@ -828,8 +838,9 @@ The models settled the following rules, which the design follows:
    are high. The registered ``up_in`` resets to 0.
 2. A credit that arrives while the registered ``up_in`` is low is a protocol
    error. The pipelines of the two tiles have equal depth, which rules it out.
-3. The hold-down of ``up_out`` after reset must be at least 3 cycles, and the
-   design uses 8. ``scan_en`` acts on the link like a reset.
+3. The hold-down of ``up_out`` after reset must be at least 3 cycles. The
+   design's hold-down, and what ``scan_en`` does to the link, are given in the
+   ARE Tile Interface, sections 9 and 4.3.
 4. The receive input register bypasses the buffer only when the buffer of its
    class is empty.
 5. A flit that turns or ends reserves only a write-queue place.
