@@ -167,8 +167,15 @@ module are_staging
       );
     end
 
-    // Origination gate: a context is read only after its last queued word
-    assign query_pending[g] = |queue_query[g];
+  end
+
+  // Staging gate, registered toward the tracker
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_pending <= 2'b00;
+    end else begin
+      query_pending <= {|queue_query[1], |queue_query[0]};
+    end
   end
 
   are_sram u_bank_g0_b0_lo (

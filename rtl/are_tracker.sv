@@ -224,25 +224,58 @@ module are_tracker
   // ===========================================================================
 
   // A group's contexts are ingested one after another, so one count per
-  // group follows the context being filled.
+  // group follows the context being filled. After its last beat the context
+  // drains: it stays OPEN until the write queues hold none of its words. The
+  // queue check is registered in staging, so the drain waits one cycle for a
+  // check that already sees the last beat's words.
   logic [1:0]                   fill_active;
   logic [1:0][CONTEXT_BITS-1:0] fill_context;
   logic [1:0][7:0]              fill_beats;
   logic [1:0]                   fill_match;
   logic [1:0]                   fill_last;
+  logic [1:0]                   fill_done;
   logic                         fill_group;
-  logic                         fill_done;
+  logic [1:0]                   drain_valid;
+  logic [1:0]                   drain_checked;
+  logic [1:0][CONTEXT_BITS-1:0] drain_context;
+  logic [1:0]                   drain_stage;
 
   assign ingest_open = ~staged_space[ingest_context] & step_space[ingest_context];
   assign fill_group  = ingest_context[0];
-  assign fill_done   = beat_accept & fill_match[fill_group] & fill_last[fill_group];
 
   for (genvar g = 0; g < 2; g++) begin : g_fill
     logic group_accept;
+    logic drain_abort;
 
-    assign fill_match[g] = fill_active[g] & (fill_context[g] == ingest_context);
-    assign fill_last[g]  = fill_beats[g] == 8'(CHUNK_BEATS - 1);
-    assign group_accept  = beat_accept & (fill_group == 1'(g));
+    assign fill_match[g]  = fill_active[g] & (fill_context[g] == ingest_context);
+    assign fill_last[g]   = fill_beats[g] == 8'(CHUNK_BEATS - 1);
+    assign group_accept   = beat_accept & (fill_group == 1'(g));
+    assign fill_done[g]   = group_accept & fill_match[g] & fill_last[g];
+    assign drain_abort    = abort_valid & (abort_context == drain_context[g]);
+    assign drain_stage[g] = drain_valid[g] & drain_checked[g] & ~gate_pending[g];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        drain_valid[g]   <= 1'b0;
+        drain_checked[g] <= 1'b0;
+      end else if (fill_done[g]) begin
+        drain_valid[g]   <= 1'b1;
+        drain_checked[g] <= 1'b0;
+      end else if (drain_stage[g] | drain_abort) begin
+        drain_valid[g]   <= 1'b0;
+        drain_checked[g] <= 1'b0;
+      end else begin
+        drain_checked[g] <= drain_valid[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_done[g]) begin
+        drain_context[g] <= ingest_context;
+      end
+    end
+
+    assign gate_context[g] = drain_context[g];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -327,15 +360,10 @@ module are_tracker
 
     assign class_pick[k]    = pick;
 
-    // Phase-1 jobs wait until the context's last words have left the write queues
     always_comb begin
-      if (k < 2) begin
-        class_offer[k] = hold_valid[k] & ~gate_pending[k % 2];
-      end else begin
-        class_offer[k] = hold_valid[k];
-      end
-      abort_hold    = abort_valid & (abort_context == {hold_index[k], 1'(k % 2)});
-      class_load[k] = (~hold_valid[k] | (class_offer[k] & class_ready[k])) & (|pending) & ~abort_valid;
+      class_offer[k] = hold_valid[k];
+      abort_hold     = abort_valid & (abort_context == {hold_index[k], 1'(k % 2)});
+      class_load[k]  = (~hold_valid[k] | (class_offer[k] & class_ready[k])) & (|pending) & ~abort_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -362,10 +390,6 @@ module are_tracker
         end
       end
     end
-  end
-
-  for (genvar t = 0; t < 2; t++) begin : g_gate
-    assign gate_context[t] = {hold_index[t], 1'(t)};
   end
 
   // Lane hand-off
@@ -414,7 +438,7 @@ module are_tracker
       .event_hit      (event_hit),
       .turn_hit       (turn_valid[c % 2] & (turn_context[c % 2] == CONTEXT_BITS'(c))),
       .result_hit     (result_valid[c % 2] & (result_context[c % 2] == CONTEXT_BITS'(c))),
-      .staging_done   (fill_done & (ingest_context == CONTEXT_BITS'(c))),
+      .staging_done   (drain_stage[c % 2] & (drain_context[c % 2] == CONTEXT_BITS'(c))),
       .open_command   (command_hit & open_ok),
       .start_command  (command_hit & start_ok),
       .free_command   ((command_hit & abort_ok) | (read_out_valid & (read_out_context == CONTEXT_BITS'(c)))),
