@@ -29,6 +29,7 @@ module are_staging
   output logic                                  beat_take,
   output logic                                  beat_accept,
   output logic                                  beat_drop,
+  output logic [2:0]                            beat_discard,
 
   input  logic                                  abort_valid,
   input  logic [CONTEXT_BITS-1:0]               abort_context,
@@ -132,6 +133,12 @@ module are_staging
   logic [2:0][DATA_BITS-1:0]       push_data;
   logic [1:0][2:0]                 queue_push;
   logic [1:0][2:0]                 queue_full;
+  logic [1:0][2:0]                 queue_entry;
+  logic [1:0][2:0]                 queue_partner;
+  logic [1:0][2:0][1:0]            low_written;
+  logic [1:0][2:0][1:0]            high_written;
+  logic [1:0][2:0][1:0]            partner_written;
+  logic [1:0][2:0][1:0]            discarded;
   logic [1:0][2:0]                 queue_query;
   logic [1:0][2:0]                 macro_enable;
   logic [1:0][2:0]                 macro_write;
@@ -144,8 +151,15 @@ module are_staging
     assign push_data[b] = beat_bank_low[b] ? beat_data[DATA_BITS-1:0] : beat_data[2*DATA_BITS-1:DATA_BITS];
   end
 
+  // A beat's low word lies in bank b and its high word in bank b + 1 mod 3
   for (genvar g = 0; g < 2; g++) begin : g_queue_group
     for (genvar b = 0; b < 3; b++) begin : g_queue_bank
+      localparam int UPPER = (b + 1) % 3;
+      localparam int LOWER = (b + 2) % 3;
+
+      assign queue_partner[g][b]   = beat_bank_low[b] ? queue_entry[g][UPPER] : queue_entry[g][LOWER];
+      assign partner_written[g][b] = low_written[g][LOWER] | high_written[g][UPPER];
+
       are_write_queue u_queue (
         .clk              (clk),
         .reset            (reset),
@@ -154,7 +168,16 @@ module are_staging
         .push_row         (push_row[b]),
         .push_owner       (beat_context[CONTEXT_BITS-1:1]),
         .push_data        (push_data[b]),
+        .push_low         (beat_bank_low[b]),
+        .push_partner     (queue_partner[g][b]),
+        .push_entry       (queue_entry[g][b]),
         .full             (queue_full[g][b]),
+        .low_written      (low_written[g][b]),
+        .high_written     (high_written[g][b]),
+        .partner_written  (partner_written[g][b]),
+        .discard          (abort_valid & (abort_context[0] == 1'(g))),
+        .discard_owner    (abort_context[CONTEXT_BITS-1:1]),
+        .discarded        (discarded[g][b]),
         .read_enable      (access_bank[g][b]),
         .read_row         (access_row[g]),
         .check_enable     (check_enable),
@@ -166,15 +189,17 @@ module are_staging
         .macro_write_data (macro_write_data[g][b])
       );
     end
-
   end
 
-  // Staging gate, registered toward the tracker
+  // Staging gate and discard count, registered toward the tracker
   always_ff @(posedge clk) begin
     if (reset) begin
       query_pending <= 2'b00;
+      beat_discard  <= 3'd0;
     end else begin
       query_pending <= {|queue_query[1], |queue_query[0]};
+      beat_discard  <= 3'(discarded[0][0]) + 3'(discarded[0][1]) + 3'(discarded[0][2])
+                     + 3'(discarded[1][0]) + 3'(discarded[1][1]) + 3'(discarded[1][2]);
     end
   end
 
@@ -336,7 +361,6 @@ module are_staging
   logic                  head_in_flight;
   logic                  head_free;
   logic                  queue_space;
-  logic                  abort_match;
   logic                  update_valid;
   logic                  update_group;
   logic [4:0]            update_pair;
@@ -352,8 +376,7 @@ module are_staging
     head_in_flight = update_valid & (update_group == head_group) & (update_pair == beat_pair);
     head_free      = ~(head_held[beat_pair] | head_in_flight) | ((~head_filled[beat_pair] | head_in_flight) & (head_owner == beat_context[CONTEXT_BITS-1:1]));
     queue_space    = ~|(head_full & (beat_bank_low | beat_bank_high));
-    abort_match    = abort_valid & (abort_context == beat_context);
-    beat_accept    = beat_valid & beat_open & head_free & queue_space & ~abort_match;
+    beat_accept    = beat_valid & beat_open & head_free & queue_space;
     beat_drop      = beat_valid & ~beat_open;
     beat_take      = beat_accept | beat_drop;
     update_abort   = abort_valid & (abort_context == {update_owner, update_group});

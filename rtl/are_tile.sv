@@ -454,6 +454,9 @@ module are_tile
   logic                          beat_take;
   logic                          beat_accept;
   logic                          beat_drop;
+  logic [2:0]                    beat_discard;
+  logic [CONTEXT_BITS-1:0]       arrival_context;
+  logic                          arrival_open;
   logic                          abort_valid;
   logic [CONTEXT_BITS-1:0]       abort_context;
   logic [1:0][CONTEXT_BITS-1:0]  gate_context;
@@ -484,6 +487,7 @@ module are_tile
     .beat_take       (beat_take),
     .beat_accept     (beat_accept),
     .beat_drop       (beat_drop),
+    .beat_discard    (beat_discard),
     .abort_valid     (abort_valid),
     .abort_context   (abort_context),
     .query_context   (gate_context),
@@ -537,7 +541,12 @@ module are_tile
     .beat_row_low      (beat_row_low),
     .beat_row_high     (beat_row_high),
     .beat_data         (beat_data),
+    .beat_open         (beat_open),
     .beat_take         (beat_take),
+    .arrival_context   (arrival_context),
+    .arrival_open      (arrival_open),
+    .abort_valid       (abort_valid),
+    .abort_context     (abort_context),
     .command_valid     (command_valid),
     .command_op        (command_op),
     .command_context   (command_context)
@@ -600,10 +609,12 @@ module are_tile
     .command_context  (command_context),
     .abort_valid      (abort_valid),
     .abort_context    (abort_context),
+    .arrival_context  (arrival_context),
+    .arrival_open     (arrival_open),
     .ingest_context   (beat_context),
-    .ingest_open      (beat_open),
     .beat_accept      (beat_accept),
     .beat_drop        (beat_drop),
+    .beat_discard     (beat_discard),
     .query_context    (query_context),
     .query_state      (query_state),
     .query_failed     (query_failed),

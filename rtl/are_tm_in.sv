@@ -28,7 +28,13 @@ module are_tm_in
   output logic [7:0]              beat_row_low,
   output logic [7:0]              beat_row_high,
   output logic [2*DATA_BITS-1:0]  beat_data,
+  output logic                    beat_open,
   input  logic                    beat_take,
+
+  output logic [CONTEXT_BITS-1:0] arrival_context,
+  input  logic                    arrival_open,
+  input  logic                    abort_valid,
+  input  logic [CONTEXT_BITS-1:0] abort_context,
 
   output logic                    command_valid,
   output logic [1:0]              command_op,
@@ -171,6 +177,56 @@ module are_tm_in
   assign {beat_context, beat_pair, beat_bank_low, beat_bank_high, head_row_low, head_row_high, head_word} = head_control;
   assign beat_row_low  = {head_row_low, head_word};
   assign beat_row_high = {head_row_high, head_word};
+
+  // ---------------------------------------------------------------------------
+  // Beat verdict
+  // ---------------------------------------------------------------------------
+
+  // A beat is judged by its context's state in the cycle after its transfer.
+  // That state includes every command transferred before the beat and none
+  // transferred with it or later. The verdict is kept with the entry, and an
+  // ABORT of the context clears it while the beat waits.
+  logic                         arrival_valid;
+  logic                         arrival_entry;
+  logic [1:0]                   entry_open;
+  logic [1:0]                   entry_abort;
+  logic                         head_fresh;
+  logic                         head_abort;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_entry   <= write_pointer;
+    arrival_context <= tm_in_context;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_verdict
+    assign entry_abort[e] = abort_valid & (abort_context == entry_control[e][CONTROL_BITS-1 -: CONTEXT_BITS]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_open[e] <= 1'b0;
+      end else if (arrival_valid & (arrival_entry == 1'(e))) begin
+        entry_open[e] <= arrival_open & ~entry_abort[e];
+      end else begin
+        entry_open[e] <= entry_open[e] & ~entry_abort[e];
+      end
+    end
+  end
+
+  assign head_fresh = arrival_valid & (arrival_entry == read_pointer);
+  assign head_abort = abort_valid & (abort_context == beat_context);
+  assign beat_open  = (head_fresh ? arrival_open : entry_open[read_pointer]) & ~head_abort;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
 
   // The checks wait for the first reset, because a simulation may start
   // every register at a random value.

@@ -33,10 +33,12 @@ module are_tracker
   output logic                              abort_valid,
   output logic [CONTEXT_BITS-1:0]           abort_context,
 
+  input  logic [CONTEXT_BITS-1:0]           arrival_context,
+  output logic                              arrival_open,
   input  logic [CONTEXT_BITS-1:0]           ingest_context,
-  output logic                              ingest_open,
   input  logic                              beat_accept,
   input  logic                              beat_drop,
+  input  logic [2:0]                        beat_discard,
 
   input  logic [CONTEXT_BITS-1:0]           query_context,
   output logic [2:0]                        query_state,
@@ -240,8 +242,8 @@ module are_tracker
   logic [1:0][CONTEXT_BITS-1:0] drain_context;
   logic [1:0]                   drain_stage;
 
-  assign ingest_open = ~staged_space[ingest_context] & step_space[ingest_context];
-  assign fill_group  = ingest_context[0];
+  assign arrival_open = ~staged_space[arrival_context] & step_space[arrival_context];
+  assign fill_group   = ingest_context[0];
 
   for (genvar g = 0; g < 2; g++) begin : g_fill
     logic group_accept;
@@ -461,9 +463,11 @@ module are_tracker
   // Error and drop counters, saturating
   // ===========================================================================
 
-  // Counted a cycle late, off the command and ingest paths
-  logic command_error_q;
-  logic beat_drop_q;
+  // Counted a cycle late, off the command and ingest paths. Beats discarded
+  // from the write queues by an ABORT arrive as a registered count.
+  logic        command_error_q;
+  logic        beat_drop_q;
+  logic [16:0] ingest_sum;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -474,6 +478,8 @@ module are_tracker
       beat_drop_q     <= beat_drop;
     end
   end
+
+  assign ingest_sum = 17'(ingest_errors) + 17'(beat_drop_q) + 17'(beat_discard);
 
   for (genvar p = 0; p < 4; p++) begin : g_drop
     always_ff @(posedge clk) begin
@@ -493,8 +499,8 @@ module are_tracker
       if (command_error_q & ~&command_errors) begin
         command_errors <= command_errors + 16'd1;
       end
-      if (beat_drop_q & ~&ingest_errors) begin
-        ingest_errors <= ingest_errors + 16'd1;
+      if (beat_drop_q | (|beat_discard)) begin
+        ingest_errors <= ingest_sum[16] ? 16'hFFFF : ingest_sum[15:0];
       end
     end
   end
