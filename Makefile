@@ -163,6 +163,41 @@ $(BUILD)/are_port/8_final.gds: $(BUILD)/are_port/8_final.odb ;
 $(BUILD)/are_tile/3_pdn.hash: flow/are_tile/bumps.tcl
 
 # -----------------------------------------------------------------------------
+# Tile views
+# -----------------------------------------------------------------------------
+
+# Abstract and timing views of the tile for chip integration, one corner a
+# session as for the partition, from the routed tile and its final SPEF.
+# Views of the placed tile (TILE_VIEW_STAGE=4_place) carry placement
+# estimates and ideal clocks.
+TILE_VIEWS      := $(BUILD)/are_tile/views
+TILE_VIEW_STAGE ?= 8_final
+TILE_VIEW_FILES := $(BUILD)/are_tile/$(TILE_VIEW_STAGE).odb $(if $(filter 8_final,$(TILE_VIEW_STAGE)),$(BUILD)/are_tile/8_final.spef)
+
+.PHONY: tile-views
+
+tile-views: $(TILE_VIEWS)/are_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/are_tile_$(corner).lib)
+
+# A missing database or SPEF stops the target rather than starting the
+# tile's flow, which takes hours. An existing tile is brought up to date first.
+ifeq ($(wildcard $(TILE_VIEW_FILES)),$(strip $(TILE_VIEW_FILES)))
+$(TILE_VIEWS)/views.hash: $(COMMON) flow/are_tile/settings.tcl flow/are_tile/views.tcl constraints/are_tile.func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(PORT_VIEWS)/are_port_$(corner).lib) $(TILE_VIEW_FILES) FORCE
+	$(stamp)
+else
+$(TILE_VIEWS)/views.hash: FORCE
+	@echo "tile-views: $(filter-out $(wildcard $(TILE_VIEW_FILES)),$(TILE_VIEW_FILES)) missing; build the tile to $(TILE_VIEW_STAGE) first" >&2; exit 1
+endif
+
+$(TILE_VIEWS)/are_tile_%.lib: $(TILE_VIEWS)/views.hash
+	$(call run,are_tile) CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/are_tile/views.tcl > $(BUILD)/are_tile/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/are_tile/logs/views_$*.log; exit 1; }
+
+$(TILE_VIEWS)/are_tile.lef: $(TILE_VIEWS)/are_tile_SS.lib ;
+
+$(BUILD)/are_tile/8_final.spef: $(BUILD)/are_tile/8_final.odb ;
+
+# -----------------------------------------------------------------------------
 # Power sources
 # -----------------------------------------------------------------------------
 

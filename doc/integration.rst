@@ -352,6 +352,37 @@ arc. The views are taken from the routed partition, not from one after clock
 tree synthesis, since an early abstract misstates the clock latency by about
 40 ps. The mirrored copies are placed on track with ``place_macro``.
 
+The tile hands the views below to chip integration, in ``build/are_tile/``.
+The final stage writes the layout, netlist and parasitics, and
+``make tile-views`` writes the abstract and the timing views from the routed
+tile and that stage's SPEF. The constraints are the tile's ``func`` and
+``shift`` SDC files.
+
+========================== ========================= ===========================================
+View                       File                      Contents
+========================== ========================= ===========================================
+abstract                   ``views/are_tile.lef``    outline, signal and supply pins, and
+                                                     blockages of every occupied layer
+layout                     ``8_final.gds``           the tile with the partition's layout in
+                                                     each copy (staging macros as empty cells)
+netlist                    ``8_final.v``             the top's cells, with the partition copies
+                                                     and staging macros as instances
+parasitics                 ``8_final.spef``          the top's extracted wires
+timing, SS                 ``views/are_tile_SS.lib`` port arcs at SS: clock to output, setup
+                                                     and hold of inputs, pin capacitance
+timing, TT                 ``views/are_tile_TT.lib`` the same arcs at TT
+timing, FF                 ``views/are_tile_FF.lib`` the same arcs at FF
+========================== ========================= ===========================================
+
+The tile's timing views are written as the partition's are, one corner a
+session from the ``func`` SDC with ``writing_views`` set. Each session reads
+the partition's view and the staging macros' typical view at its corner, so
+the port arcs through the partition copies and the staging macros carry the
+derates of section 2.1. The target stops when the routed database or its
+SPEF is missing, and does not start the tile's flow. Views of the placed
+tile (``TILE_VIEW_STAGE=4_place``) time placement estimates under ideal
+clocks and serve early integration only.
+
 5 Power grid
 ============
 
