@@ -74,7 +74,10 @@
       "+test=slot_reuse +seed=7",
       "+test=phase2_wait +seed=8",
       "+test=fp_special +seed=9",
-      "+test=ring_config +seed=10"
+      "+test=ring_config +seed=10",
+      "+test=staged_write +seed=21",
+      "+test=ingest_abort +seed=22",
+      "+test=ingest_held +seed=23"
     ]
   },
   "spec": "doc/specification.rst",

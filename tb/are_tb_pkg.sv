@@ -2839,6 +2839,348 @@ package are_tb_pkg;
     endtask
 
     // ===========================================================================
+    // Staging writes and ingest judged at transfer
+    // ===========================================================================
+
+    // Staging bank of a word (ARE Tile Bank Map, section 1.3)
+    function int staging_bank(input int ctx, input int word);
+      return ((ctx >> 1) % 3 + (word >> 4) + (word & 15)) % 3;
+    endfunction
+
+    // Beat number at place n of the order that ingest_context uses
+    function int ingest_beat(input int n);
+      int half;
+      int rest;
+      half = 1 - n / 128;
+      rest = n % 128;
+      return ((8 * half + rest % 8) << 4) | (rest / 8);
+    endfunction
+
+    function beat_t new_beat(input int ctx, input int number, input logic store);
+      beat_t beat;
+      beat.ctx   = ctx;
+      beat.beat  = number;
+      beat.data  = {random_word(), random_word()};
+      beat.store = store;
+      return beat;
+    endfunction
+
+    // Places first to last of the ingest order, without the beats numbered skip_a and skip_b
+    task push_ordered(input int ctx, input int first, input int last, input int skip_a, input int skip_b);
+      int number;
+      for (int n = first; n <= last; n++) begin
+        number = ingest_beat(n);
+        if (number != skip_a && number != skip_b) begin
+          push_beat(new_beat(ctx, number, 1'b1));
+        end
+      end
+    endtask
+
+    task wait_ingest_taken(input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (ingest_pending() != 0) begin
+        @(posedge pins.clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d beats not taken within %0d cycles", what, ingest_pending(), limit));
+          return;
+        end
+      end
+    endtask
+
+    // The later steps build on the state just checked, so a failure there ends the run
+    task stop_if_failed(input string what);
+      if (errors != 0) begin
+        $display("BENCH FAIL: %0d errors in test %s, stopped after %s", errors, test_name, what);
+        $finish;
+      end
+    endtask
+
+    task expect_state(input int ctx, input int state, input string what);
+      readback_t response;
+      read_status(ctx, response);
+      if (response.state != state) begin
+        fail($sformatf("context %0d reads %s %s, expected %s", ctx, state_name(response.state), what,
+                       state_name(state)));
+      end
+    endtask
+
+    // Bookkeeping of an OPEN that the test has sent itself
+    function void note_open(input int ctx);
+      model.free_context(ctx);
+      clear_plan(ctx);
+      abandon[ctx]        = 1'b0;
+      finished[ctx]       = 1'b0;
+      beats_accepted[ctx] = 0;
+      unsent[ctx]         = 0;
+    endfunction
+
+    // Planned phase-1 flits of one lane whose slice lies in slice_low to slice_high and whose word lies in the
+    // given staging bank (any bank for -1), at most count of them, are sent ahead of the rest
+    task send_selected(input int ctx, input int lane, input int slice_low, input int slice_high, input int bank,
+                       input int count, output int sent);
+      planned_t list [$];
+      planned_t kept [$];
+      int       word;
+      plan_traffic(ctx, PLAN_PHASE1);
+      list = plan[ctx][PLAN_PHASE1];
+      sent = 0;
+      foreach (list[i]) begin
+        word = flit_word(list[i].flit);
+        if (sent < count && list[i].lane == lane && (word >> 4) >= slice_low && (word >> 4) <= slice_high
+            && (bank < 0 || staging_bank(ctx, word) == bank)) begin
+          enqueue(list[i].lane, list[i].flit);
+          sent++;
+        end else begin
+          kept.push_back(list[i]);
+        end
+      end
+      plan[ctx][PLAN_PHASE1] = kept;
+    endtask
+
+    // Context held is STAGED and STARTED with its slices 16 to 31 read, and context later (held + 2) is OPEN
+    // with 255 beats written. A burst of phase-1 flits of held that all read one bank X keeps X's write queue
+    // from draining, and the last beat of later, with one word for X, is taken during the burst. later must
+    // stay OPEN until that word is written, and its two flits right behind the burst are dropped and counted.
+    task test_staged_write();
+      int        held;
+      int        later;
+      int        lane;
+      int        last_beat;
+      int        bank_word;
+      int        bank;
+      int        burst;
+      int        sent;
+      int        polls;
+      int        remaining;
+      int        id;
+      longint    first_sent;
+      longint    last_sent;
+      int        previous;
+      logic      early;
+      request_t  request;
+      readback_t response;
+      default_config(30, 10);
+      configure();
+      phase2_early = 1'b0;
+      held      = 0;
+      later     = held + 2;
+      lane      = model.phase1_adder(held & 1);
+      last_beat = ingest_beat(CHUNK_BEATS - 1);
+      bank_word = ((last_beat >> 4) << 5) | (last_beat & 15);
+      bank      = staging_bank(later, bank_word);
+      burst     = 72;
+
+      // held staged, started, slices 16 to 31 read
+      open_context(held);
+      ingest_context(held);
+      wait_staged(held);
+      start_context(held);
+      send_selected(held, lane, SLICES / 2, SLICES - 1, -1, CHUNK_WORDS, sent);
+      wait_quiet(3000);
+
+      // later open with every beat but the last written
+      open_context(later);
+      push_ordered(later, 0, CHUNK_BEATS - 1, last_beat, -1);
+      wait_ingest_taken(2000, $sformatf("255 beats of context %0d", later));
+      wait_cycles(40);
+      expect_state(later, int'(STATE_OPEN), "with 255 of its beats written");
+      stop_if_failed("the setup");
+
+      // Burst on bank X, then two flits of later for the words of its last beat
+      send_selected(held, lane, 0, SLICES / 2 - 1, bank, burst, sent);
+      if (sent != burst) begin
+        fail($sformatf("only %0d planned flits of context %0d read bank %0d", sent, held, bank));
+      end
+      enqueue(lane, make_flit(later, bank_word, random_word()));
+      enqueue(lane, make_flit(later, bank_word + SLICE_WORDS, random_word()));
+      $display("burst of %0d flits of context %0d on bank %0d, last beat %0d of context %0d", burst, held, bank,
+               last_beat, later);
+
+      // The last beat goes in once the burst has begun. STATUS is polled while the burst still has 4 or more
+      // flits to send, since every one of them keeps bank X from taking the queued word.
+      first_sent = -1;
+      last_sent  = -1;
+      previous   = unsent[held];
+      polls      = 0;
+      id         = -1;
+      early      = 1'b0;
+      while (unsent[held] != 0) begin
+        @(posedge pins.clk_core);
+        if (unsent[held] < previous) begin
+          if (first_sent < 0) begin
+            first_sent = cycle;
+          end
+          last_sent = cycle;
+        end
+        previous  = unsent[held];
+        remaining = unsent[held];
+        if (remaining == burst - 8) begin
+          push_beat(new_beat(later, last_beat, 1'b1));
+        end
+        if (id >= 0 && response_data.exists(id)) begin
+          response = decode_readback(response_data[id]);
+          response_data.delete(id);
+          polls++;
+          if (response.state == int'(STATE_STAGED) && remaining >= 4 && !early) begin
+            early = 1'b1;
+            fail($sformatf("context %0d reads STAGED while %0d flits of the burst on bank %0d, which holds a word of its beat %0d in the write queue, are still to come",
+                           later, remaining, bank, last_beat));
+          end else if (response.state != int'(STATE_OPEN) && response.state != int'(STATE_STAGED)) begin
+            fail($sformatf("context %0d reads %s during the burst", later, state_name(response.state)));
+          end
+          id = -1;
+        end
+        if (id < 0 && remaining < burst - 8 && ingest_pending() == 0 && remaining >= 12) begin
+          request.op  = READBACK_STATUS;
+          request.ctx = later;
+          request.id  = requests_issued++;
+          id          = request.id;
+          request_queue.push_back(request);
+        end
+      end
+      while (id >= 0 && !response_data.exists(id)) begin
+        @(posedge pins.clk_core);
+      end
+      if (id >= 0) begin
+        response_data.delete(id);
+      end
+      if (last_sent - first_sent != burst - 1 || polls < 4) begin
+        fail($sformatf("the burst took cycles %0d to %0d for %0d flits, with %0d STATUS answers during it", first_sent,
+                       last_sent, burst, polls));
+      end
+
+      // Both flits of later dropped and counted, then later staged
+      wait_quiet(2000);
+      check_counters($sformatf("after the flits of the OPEN context %0d", later));
+      wait_state(later, int'(STATE_STAGED), ALLOW_OPEN_STAGED, 0);
+      model.staged[later] = 1'b1;
+
+      // Both run to the end on the staged words
+      fork
+        complete_context(held);
+        complete_context(later);
+      join
+    endtask
+
+    // ABORT of an OPEN context and a beat of it in cycle t, OPEN of it and another beat in cycle t + 1. The
+    // first beat is discarded, the second dropped and counted, and the new incarnation stages exactly its own
+    // 256 beats.
+    task test_ingest_abort();
+      int    ctx;
+      int    last_beat;
+      int    id;
+      default_config(30, 10);
+      configure();
+      phase2_early = 1'b0;
+      ctx       = 4;
+      last_beat = ingest_beat(CHUNK_BEATS - 1);
+      open_context(ctx);
+      push_ordered(ctx, 0, 99, -1, -1);
+      wait_ingest_taken(500, $sformatf("100 beats of context %0d", ctx));
+      wait_cycles(20);
+
+      // Cycle t, then t + 1. The discarded beat is stored in the model only, where the new beats overwrite it.
+      @(posedge pins.clk_core);
+      issue_command(int'(COMMAND_ABORT), ctx, 1'b0, id);
+      push_beat(new_beat(ctx, ingest_beat(100), 1'b1));
+      @(posedge pins.clk_core);
+      if (commands_accepted <= id || ingest_pending() != 0) begin
+        fail("ABORT and its beat not taken in one cycle");
+      end
+      issue_command(int'(COMMAND_OPEN), ctx, 1'b0, id);
+      push_beat(new_beat(ctx, last_beat, 1'b0));
+      @(posedge pins.clk_core);
+      if (commands_accepted <= id || ingest_pending() != 0) begin
+        fail("OPEN and its beat not taken in the cycle after the ABORT");
+      end
+      note_open(ctx);
+      wait_state(ctx, int'(STATE_OPEN), ALLOW_FREE_OPEN, 0);
+
+      // OPEN after 255 of the new beats, STAGED after the 256th
+      push_ordered(ctx, 0, CHUNK_BEATS - 1, last_beat, -1);
+      wait_ingest_taken(2000, $sformatf("255 beats of the new context %0d", ctx));
+      wait_cycles(40);
+      expect_state(ctx, int'(STATE_OPEN), "with 255 beats of the new incarnation written");
+      check_counters("with the beat taken with the ABORT discarded and the one taken with the OPEN counted");
+      stop_if_failed($sformatf("the new context %0d was ingested", ctx));
+      push_beat(new_beat(ctx, last_beat, 1'b1));
+      run_context(ctx);
+    endtask
+
+    // A beat of h + 2 waits for the slots of h's slices 16 and 17 (later 18 and 19), and a beat of the other
+    // group is taken behind it. Case FREE: the other context is FREE when its beat is taken and OPEN when it
+    // goes on, so the beat is dropped and counted. Case ABORT: the other context is OPEN, then aborted and
+    // reopened while its beat waits, so the beat is discarded.
+    task hold_behind(input int held, input int waiting, input int number, input int other, input int other_number,
+                     input logic store);
+      push_beat(new_beat(waiting, number, 1'b1));
+      wait_ingest_taken(20, $sformatf("beat %0d of context %0d", number, waiting));
+      push_beat(new_beat(other, other_number, store));
+      wait_ingest_taken(20, $sformatf("beat of context %0d behind the waiting beat", other));
+      wait_cycles(8);
+      if (pins.tm_in_ready) begin
+        fail($sformatf("tm_in_ready high with beat %0d of context %0d waiting for the slots of context %0d", number,
+                       waiting, held));
+      end
+    endtask
+
+    task release_slices(input int held, input int slice);
+      int sent;
+      send_selected(held, model.phase1_adder(held & 1), slice, slice + 1, -1, 2 * SLICE_WORDS, sent);
+      wait_quiet(1000);
+      wait_cycles(20);
+    endtask
+
+    task test_ingest_held();
+      int held;
+      int waiting;
+      int other;
+      int last_beat;
+      default_config(30, 10);
+      configure();
+      phase2_early = 1'b0;
+      held      = 0;
+      waiting   = held + 2;
+      other     = 1;
+      last_beat = ingest_beat(CHUNK_BEATS - 1);
+      open_context(held);
+      ingest_context(held);
+      wait_staged(held);
+      open_context(waiting);
+
+      // FREE when taken, OPEN when it goes on
+      hold_behind(held, waiting, 0, other, last_beat, 1'b0);
+      open_context(other);
+      release_slices(held, SLICES / 2);
+      check_counters($sformatf("with the beat taken while context %0d was FREE counted", other));
+
+      // Taken while OPEN, then ABORT and OPEN while it waits
+      hold_behind(held, waiting, 16, other, last_beat, 1'b1);
+      command(int'(COMMAND_ABORT), other, 1'b0);
+      wait_state(other, int'(STATE_FREE), ALLOW_FREE_OPEN, 0);
+      open_context(other);
+      release_slices(held, SLICES / 2 + 2);
+      push_ordered(other, 0, CHUNK_BEATS - 1, last_beat, -1);
+      wait_ingest_taken(2000, $sformatf("255 beats of the reopened context %0d", other));
+      wait_cycles(40);
+      expect_state(other, int'(STATE_OPEN), "with 255 beats of the new incarnation written");
+      check_counters($sformatf("with the waiting beat of the aborted context %0d discarded", other));
+      stop_if_failed($sformatf("context %0d was reopened", other));
+
+      // Every context runs to the end
+      push_beat(new_beat(other, last_beat, 1'b1));
+      wait_staged(other);
+      push_ordered(waiting, 0, CHUNK_BEATS - 1, 0, 16);
+      fork
+        complete_context(held);
+        run_context(waiting);
+        complete_context(other);
+      join
+    endtask
+
+    // ===========================================================================
     // Main
     // ===========================================================================
 
@@ -2985,6 +3327,9 @@ package are_tb_pkg;
         "fp_special":   test_fp_special();
         "ring_config":  test_ring_config();
         "ring_delay":   test_ring_delay();
+        "staged_write": test_staged_write();
+        "ingest_abort": test_ingest_abort();
+        "ingest_held":  test_ingest_held();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
