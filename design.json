@@ -74,7 +74,10 @@
       "+test=slot_reuse +seed=7",
       "+test=phase2_wait +seed=8",
       "+test=fp_special +seed=9",
-      "+test=ring_config +seed=10"
+      "+test=ring_config +seed=10",
+      "+test=abort_origination +seed=21",
+      "+test=abort_stale +seed=22",
+      "+test=ring_reset_load +seed=23"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2839,6 +2839,514 @@ package are_tb_pkg;
     endtask
 
     // ===========================================================================
+    // ABORT and ring reset cases
+    // ===========================================================================
+
+    // The ABORT is registered at the tile input (cycle t + 1), the tracker state falls at the end of t + 1 and
+    // the lane's trk_staged register at the end of t + 2. An origination issued in t + 2 is the last one, and it
+    // leaves the opposite port 11 cycles after its issue.
+    localparam int ABORT_TX_CYCLES = 13;
+
+    logic         stale_watch;
+    int           stale_seen;
+    int           stale_wrong;
+    int           stale_foreign;
+    logic [15:0]  stale_wrong_tag;
+    longint       stale_first_cycle;
+    logic [15:0]  stale_first_tag;
+    lane_config_t reload_config [2][LANES];
+    logic [31:0]  burst_messages [$];
+    logic [32:0]  burst_results  [$];
+
+    // Flits of one context (and one slice, unless -1) on one port after a given cycle. With owner set, the
+    // slice's originations are also checked against the staged words of ctx and of owner, the context that
+    // takes the slot after ctx.
+    task watch_stale(input int port, input int ctx, input int slice, input longint after, input int owner);
+      flit_t flit;
+      int    word;
+      stale_seen    = 0;
+      stale_wrong   = 0;
+      stale_foreign = 0;
+      stale_watch   = 1'b1;
+      while (stale_watch) begin
+        @(negedge pins.clk_core);
+        #(period_ns * 3.0 / 8.0);
+        flit = pins.tx_flit[port];
+        word = flit_word(flit);
+        if (pins.tx_valid[port] && flit_context(flit) == ctx && (slice < 0 || (word >> 4) == slice)) begin
+          if (cycle > after) begin
+            if (stale_seen == 0) begin
+              stale_first_cycle = cycle;
+              stale_first_tag   = flit[143:128];
+            end
+            stale_seen++;
+          end
+          if (owner >= 0 && flit[127:0] !== model.staging[ctx][word]) begin
+            if (stale_wrong == 0) begin
+              stale_wrong_tag = flit[143:128];
+            end
+            stale_wrong++;
+            if (flit[127:0] === model.staging[owner][word - 16 * SLICE_WORDS]) begin
+              stale_foreign++;
+            end
+          end
+        end
+      end
+    endtask
+
+    // Beats of the given beat groups m (word i outer), so that consecutive beats write different banks
+    task ingest_groups(input int ctx, input int first_group, input int last_group, input int skip_group);
+      beat_t beat;
+      for (int i = 0; i < 16; i++) begin
+        for (int m = first_group; m <= last_group; m++) begin
+          if (m != skip_group) begin
+            beat.ctx   = ctx;
+            beat.beat  = (m << 4) | i;
+            beat.data  = {random_word(), random_word()};
+            beat.store = 1'b1;
+            push_beat(beat);
+          end
+        end
+      end
+    endtask
+
+    task wait_ingest_done(input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (ingest_pending() != 0) begin
+        @(posedge pins.clk_core);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: %0d beats still not taken after %0d cycles", what, ingest_pending(), limit));
+          return;
+        end
+      end
+    endtask
+
+    // Context first is STAGED with its origin slice o in 16 to 31. Context next = first + 2 is OPEN, and its
+    // beats for slice o - 16 wait for the slot of slice o, which only the originations of first read. START
+    // first, then ABORT it delay cycles later. With hold set, the opposite port's phase-1 credits are held
+    // and forwarded flits fill its transmit queue, so that no origination can issue before the ABORT.
+    task abort_origination_case(input int delay, input logic hold, input logic finish);
+      int     first;
+      int     next;
+      int     lane;
+      int     port;
+      int     origin;
+      int     group;
+      longint start_cycle;
+      longint abort_cycle;
+      string  held_note;
+      first  = 0;
+      next   = 2;
+      lane   = model.phase1_adder(0);
+      port   = opposite_lane(lane);
+      origin = int'(model.lanes[lane].origin);
+      group  = (origin - 16) / 2;
+
+      open_context(first);
+      ingest_context(first);
+      wait_staged(first);
+      open_context(next);
+      ingest_groups(next, 8, 15, -1);
+      ingest_groups(next, group, group, -1);
+      while (beats_accepted[next] < CHUNK_BEATS / 2) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(30);
+
+      if (hold) begin
+        withhold_class[port][0] = 1'b1;
+        for (int word = 0; word < P1_CREDITS + TXQ_P1_DEPTH; word++) begin
+          enqueue(lane, make_flit(first, word, add_data(first, word)));
+        end
+        wait_lane_drained(lane, 0, 300, "the forwarded flits that fill the transmit queue");
+        wait_cycles(20);
+      end
+
+      command(int'(COMMAND_START), first, 1'b0);
+      start_cycle = cycle;
+      if (delay > 1) begin
+        wait_cycles(delay - 1);
+      end
+      command(int'(COMMAND_ABORT), first, 1'b0);
+      abort_cycle = cycle;
+      model.lossy[first]  = 1'b1;
+      model.staged[first] = 1'b0;
+      active_contexts--;
+      fork
+        watch_stale(port, first, origin, abort_cycle + ABORT_TX_CYCLES, next);
+      join_none
+
+      // The freed slot takes the waiting beats of next
+      if (hold) begin
+        wait_cycles(200);
+        withhold_class[port][0] = 1'b0;
+        wait_cycles(100);
+      end else begin
+        wait_cycles(80);
+      end
+      stale_watch = 1'b0;
+      held_note   = hold ? ", credits held" : "";
+      $display("ABORT %0d cycles after START (cycles %0d and %0d)%s: %0d originations of context %0d later than %0d cycles, %0d with other words (%0d of context %0d)",
+               abort_cycle - start_cycle, start_cycle, abort_cycle, held_note, stale_seen, first, ABORT_TX_CYCLES,
+               stale_wrong, stale_foreign, next);
+      if (stale_seen != 0) begin
+        fail($sformatf("port %s: %0d originations of context %0d left more than %0d cycles after its ABORT in cycle %0d (START in cycle %0d%s), the first %h in cycle %0d",
+                       lane_name(port), stale_seen, first, ABORT_TX_CYCLES, abort_cycle, start_cycle, held_note,
+                       stale_first_tag, stale_first_cycle));
+      end
+      if (stale_wrong != 0) begin
+        fail($sformatf("port %s: %0d originations of context %0d carry words that are not its own, %0d of them those of context %0d: their staging reads landed after the ABORT in cycle %0d freed the slot (first %h)",
+                       lane_name(port), stale_wrong, first, stale_foreign, next, abort_cycle, stale_wrong_tag));
+      end
+      wait_ingest_done(200, $sformatf("context %0d after the ABORT of context %0d", next, first));
+      wait_state(first, int'(STATE_FREE), 'b000001, -1);
+      model.purge_lossy();
+      model.free_context(first);
+
+      // Context next stages in full and runs on its own words
+      if (finish) begin
+        ingest_groups(next, 0, 7, group);
+        wait_staged(next);
+        complete_context(next);
+      end else begin
+        command(int'(COMMAND_ABORT), next, 1'b0);
+        wait_state(next, int'(STATE_FREE), 'b000011, 0);
+        model.free_context(next);
+      end
+    endtask
+
+    task test_abort_origination();
+      readback_t response;
+      default_config(30, 10);
+      configure();
+      phase2_early = 1'b0;
+      abort_origination_case(0, 1'b0, 1'b0);
+      abort_origination_case(4, 1'b0, 1'b0);
+      abort_origination_case(8, 1'b0, 1'b0);
+      abort_origination_case(12, 1'b0, 1'b0);
+      abort_origination_case(4, 1'b1, 1'b1);
+
+      // Flits of the aborted context held in the transmit queue may go or be discarded
+      wait_quiet(2000);
+      read_status(0, response);
+      for (int lane = 0; lane < LANES; lane++) begin
+        model.drops[lane] = int'(response.drops[lane]);
+      end
+    endtask
+
+    // Contexts y and x of group 0 are STAGED, and the lane that adds R1 has origin 0 and position 1. Its
+    // opposite port returns no phase-1 credit: 20 flits of y fill the port, its queue and the head of the
+    // receive buffer, and three flits of x wait behind them. x is aborted, reopened and staged again before
+    // the credits return, so the three old flits reach the head in the new incarnation.
+    task test_abort_stale();
+      readback_t response;
+      int        y;
+      int        x;
+      int        lane;
+      int        port;
+      int        drops_before;
+      longint    abort_cycle;
+      y = 0;
+      x = 2;
+      default_config(30, 10);
+      next_config[1].position = 5'd1;
+      next_config[1].origin   = 5'd0;
+      configure();
+      phase2_early = 1'b0;
+      lane = model.phase1_adder(0);
+      port = opposite_lane(lane);
+
+      // Slices 16 to 31 of y and its own slice 1 are added first, which frees the slots of x's slices 0 to 15
+      open_context(y);
+      ingest_context(y);
+      wait_staged(y);
+      send_early(y, PLAN_PHASE1, lane, 17 * SLICE_WORDS);
+      open_context(x);
+      ingest_context(x);
+      wait_staged(x);
+      wait_lane_drained(lane, 0, 1000, $sformatf("the first flits of context %0d", y));
+      wait_quiet(200);
+
+      // 4 flits on the link, 15 in the queue, one at the head
+      withhold_class[port][0] = 1'b1;
+      send_early(y, PLAN_PHASE1, lane, P1_CREDITS + TXQ_P1_DEPTH + 1);
+      while (send_queue[lane][0].size() != 0) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(40);
+      if (send_inflight[lane][0] != 1 || tx_outstanding[port][0] != P1_CREDITS) begin
+        fail($sformatf("lane %s holds %0d flits of context %0d and port %s sent %0d, expected 1 and %0d",
+                       lane_name(lane), send_inflight[lane][0], y, lane_name(port), tx_outstanding[port][0],
+                       P1_CREDITS));
+      end
+
+      // The model takes the three flits of x as dropped, since they reach the head after the ABORT
+      model.staged[x] = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        enqueue(lane, make_flit(x, 16 * SLICE_WORDS + i, random_word()));
+      end
+      while (send_queue[lane][0].size() != 0) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(10);
+      if (send_inflight[lane][0] != P1_CREDITS) begin
+        fail($sformatf("lane %s holds %0d flits, expected %0d", lane_name(lane), send_inflight[lane][0], P1_CREDITS));
+      end
+      read_status(0, response);
+      drops_before = int'(response.drops[lane]);
+
+      // ABORT x, OPEN x 10 cycles later, and the new x is staged
+      command(int'(COMMAND_ABORT), x, 1'b0);
+      abort_cycle = cycle;
+      fork
+        watch_stale(port, x, -1, abort_cycle + ABORT_TX_CYCLES, -1);
+      join_none
+      wait_cycles(9);
+      open_context(x);
+      ingest_context(x);
+      wait_staged(x);
+
+      // The credits return and the held flits drain
+      withhold_class[port][0] = 1'b0;
+      wait_quiet(1000);
+      stale_watch = 1'b0;
+      read_status(0, response);
+      $display("stale flits of context %0d: %0d dropped by lane %s, %0d left port %s", x,
+               int'(response.drops[lane]) - drops_before, lane_name(lane), stale_seen, lane_name(port));
+      if (int'(response.drops[lane]) != drops_before + 3) begin
+        fail($sformatf("lane %s dropped %0d flits after the ABORT of context %0d, expected its 3 old flits",
+                       lane_name(lane), int'(response.drops[lane]) - drops_before, x));
+      end
+      if (stale_seen != 0) begin
+        fail($sformatf("port %s: %0d flits of context %0d left after its ABORT in cycle %0d and before its new flits, the first %h in cycle %0d",
+                       lane_name(port), stale_seen, x, abort_cycle, stale_first_tag, stale_first_cycle));
+      end
+      check_counters("after the stale flits");
+
+      // Both contexts complete, the new x on its own words
+      fork
+        complete_context(x);
+        complete_context(y);
+      join
+    endtask
+
+    // Lane that originates the phase-1 chains of a set type in a configuration
+    function int config_adder(input int index, input int set_type);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_dimension(lane) == set_type && !reload_config[index][lane].add_phase) begin
+          return lane;
+        end
+      end
+      return -1;
+    endfunction
+
+    function int origination_left(input int index, input int ctx);
+      int lane;
+      int port;
+      int origin;
+      int count;
+      lane   = config_adder(index, ctx & 1);
+      port   = opposite_lane(lane);
+      origin = int'(reload_config[index][lane].origin);
+      count  = 0;
+      for (int i = 0; i < SLICE_WORDS; i++) begin
+        if (model.originations.exists(model.origination_key(port, 0, {7'(ctx), 5'(origin), 4'(i)}))) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function void drop_originations(input int index, input int ctx);
+      int lane;
+      int port;
+      int origin;
+      lane   = config_adder(index, ctx & 1);
+      port   = opposite_lane(lane);
+      origin = int'(reload_config[index][lane].origin);
+      for (int i = 0; i < SLICE_WORDS; i++) begin
+        model.originations.delete(model.origination_key(port, 0, {7'(ctx), 5'(origin), 4'(i)}));
+      end
+    endfunction
+
+    // Ring messages back to back, one per ring cycle
+    task ring_burst();
+      ring_input_t item;
+      int          ids [$];
+      while (ring_since_release < 4) begin
+        @(posedge pins.clk_ring);
+      end
+      foreach (burst_messages[i]) begin
+        item.valid = 1'b1;
+        item.data  = burst_messages[i];
+        item.id    = ring_issued++;
+        ids.push_back(item.id);
+        ring_queue.push_back(item);
+      end
+      burst_results.delete();
+      foreach (ids[i]) begin
+        while (!ring_results.exists(ids[i])) begin
+          @(posedge pins.clk_ring);
+        end
+        burst_results.push_back(ring_results[ids[i]]);
+        ring_results.delete(ids[i]);
+      end
+      burst_messages.delete();
+    endtask
+
+    // START of a staged context shows which configuration the copy holds, by the port and tags of its
+    // originations. Returns the index of that configuration, or -1.
+    task probe_config(input int ctx, input int current, input int offset, output int found);
+      int other;
+      int lane;
+      int origin;
+      int waited;
+      other = 1 - current;
+      model.lanes = reload_config[current];
+      command(int'(COMMAND_START), ctx, 1'b0);
+      lane   = config_adder(other, ctx & 1);
+      origin = int'(reload_config[other][lane].origin);
+      for (int i = 0; i < SLICE_WORDS; i++) begin
+        model.add_origination(lane, make_flit(ctx, origin * SLICE_WORDS + i, model.staging[ctx][origin * SLICE_WORDS + i]),
+                              cycle);
+      end
+      model.lossy[ctx] = 1'b1;
+      waited = 0;
+      while (origination_left(current, ctx) != 0 && origination_left(other, ctx) != 0 && waited < 200) begin
+        @(posedge pins.clk_core);
+        waited++;
+      end
+      wait_cycles(20);
+      found = -1;
+      if (origination_left(current, ctx) == 0 && origination_left(other, ctx) == SLICE_WORDS) begin
+        found = current;
+      end else if (origination_left(other, ctx) == 0 && origination_left(current, ctx) == SLICE_WORDS) begin
+        found = other;
+      end else begin
+        fail($sformatf("ABORT at offset %0d: context %0d sent %0d originations of configuration A and %0d of B, expected 16 of one",
+                       offset, ctx, SLICE_WORDS - origination_left(0, ctx), SLICE_WORDS - origination_left(1, ctx)));
+      end
+      drop_originations(0, ctx);
+      drop_originations(1, ctx);
+      for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+        if (!pins.up_out[lane_index]) begin
+          fail($sformatf("ABORT at offset %0d: up_out of lane %s is low after the ring reset", offset,
+                         lane_name(lane_index)));
+        end
+      end
+    endtask
+
+    // Configuration A is loaded and B is committed while a context is STARTED, so the load waits. The ring
+    // reset falls, and the ABORT that would let the load go comes offset core cycles later. The copy must
+    // keep A or take B, and the ring registers read zero with nothing pending.
+    task test_ring_reset_load();
+      logic [15:0] value;
+      logic [15:0] response;
+      int          blocking;
+      int          probe;
+      int          current;
+      int          found;
+      int          fall_cycle;
+      int          abort_cycle;
+      string       held_name;
+      realtime     fall_time;
+      default_config(30, 10);
+      reload_config[0] = next_config;
+      swapped_config(30, 10);
+      reload_config[1] = next_config;
+      next_config = reload_config[0];
+      configure();
+      phase2_early = 1'b0;
+      current  = 0;
+      blocking = 0;
+      open_context(blocking);
+      ingest_context(blocking);
+      wait_staged(blocking);
+
+      for (int offset = 1; offset <= 12; offset++) begin
+
+        // The other configuration, committed while the load cannot complete
+        for (int lane = 0; lane < LANES; lane++) begin
+          burst_messages.push_back(ring_message(RING_WRITE, 0, lane, int'(lane_control_value(reload_config[1 - current][lane]))));
+          burst_messages.push_back(ring_message(RING_WRITE, 0, lane + 4, int'(lane_pass_value(reload_config[1 - current][lane]))));
+        end
+        ring_burst();
+        ring_write(REGISTER_COMMIT, 1, response);
+        ring_read(REGISTER_COMMIT, value);
+        if (value != 16'd1) begin
+          fail($sformatf("load not pending while context %0d is staged", blocking));
+        end
+
+        // Ring reset from just after a falling clk_ring edge, ABORT offset core cycles later
+        @(negedge pins.clk_ring);
+        #0.2;
+        pins.rst_ring_n = 1'b0;
+        fall_time = $realtime + 0.3;
+        while ($realtime < fall_time) begin
+          @(posedge pins.clk_core);
+        end
+        fall_cycle = int'(cycle);
+        if (offset > 1) begin
+          wait_cycles(offset - 1);
+        end
+        command(int'(COMMAND_ABORT), blocking, 1'b0);
+        abort_cycle = int'(cycle);
+        if (model.started[blocking]) begin
+          active_contexts--;
+        end
+        model.free_context(blocking);
+        repeat (3) @(negedge pins.clk_ring);
+        #0.2;
+        pins.rst_ring_n = 1'b1;
+
+        // Registers cleared and nothing pending, read while the next context is ingested
+        probe = 2 * offset;
+        fork
+          begin
+            for (int address = 0; address <= REGISTER_COMMIT; address++) begin
+              burst_messages.push_back(ring_message(RING_READ, 0, address, 0));
+            end
+            ring_burst();
+            foreach (burst_results[address]) begin
+              if (burst_results[address][15:0] != 16'd0) begin
+                fail($sformatf("ABORT at offset %0d: ring register %0d reads %h after the ring reset", offset,
+                               address, burst_results[address][15:0]));
+              end
+            end
+          end
+          begin
+            open_context(probe);
+            ingest_context(probe);
+            wait_staged(probe);
+          end
+        join
+        probe_config(probe, current, offset, found);
+        held_name = (found < 0) ? "neither" : (found == 0) ? "A" : "B";
+        $display("ABORT %0d cycles after rst_ring_n fell (cycle %0d): copy holds configuration %s", abort_cycle - fall_cycle,
+                 fall_cycle, held_name);
+        if (found < 0) begin
+          return;
+        end
+        config_settled = 1'b1;
+        current        = found;
+        model.lanes = reload_config[current];
+        blocking    = probe;
+      end
+
+      // The copy carries a whole context of each set type
+      command(int'(COMMAND_ABORT), blocking, 1'b0);
+      wait_state(blocking, int'(STATE_FREE), 'b111111, -1);
+      active_contexts--;
+      model.free_context(blocking);
+      batch.delete();
+      batch.push_back(30);
+      batch.push_back(31);
+      run_batch();
+    endtask
+
+    // ===========================================================================
     // Main
     // ===========================================================================
 
@@ -2985,6 +3493,9 @@ package are_tb_pkg;
         "fp_special":   test_fp_special();
         "ring_config":  test_ring_config();
         "ring_delay":   test_ring_delay();
+        "abort_origination": test_abort_origination();
+        "abort_stale":       test_abort_stale();
+        "ring_reset_load":   test_ring_reset_load();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
