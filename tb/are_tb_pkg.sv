@@ -54,14 +54,16 @@ package are_tb_pkg;
   localparam int PLAN_PHASE2       = 2;
   localparam int PLAN_KINDS        = 3;
 
-  // Line of 32 tiles: a chain crosses 62 hops of 12 cycles, and its 16 words follow back to back
-  localparam int  RING_HOPS          = 62;
-  localparam int  HOP_CYCLES         = 12;
-  localparam int  RING_DELAY_CYCLES  = RING_HOPS * HOP_CYCLES + SLICE_WORDS;
-  localparam int  RING_CONTEXTS      = 32;
-  localparam int  LINK_FLITS         = 527;
-  localparam real LINE_RATE_GBPS     = 563.2;
-  localparam real SUSTAINED_GBPS     = 506.9;
+  // Line of 32 tiles: a chain crosses 62 hops of 12 cycles and brings 16 words
+  localparam int  RING_HOPS           = 62;
+  localparam int  HOP_CYCLES          = 12;
+  localparam int  RING_DELAY_CYCLES   = RING_HOPS * HOP_CYCLES + SLICE_WORDS;
+  localparam int  RING_CONTEXTS       = 32;
+  localparam int  LINE_GROUP_CONTEXTS = 3;
+  localparam int  LINE_ORIGIN         = 20;
+  localparam int  LINK_FLITS          = 527;
+  localparam real LINE_RATE_GBPS      = 563.2;
+  localparam real SUSTAINED_GBPS      = 506.9;
 
   typedef struct {
     int           ctx;
@@ -994,10 +996,11 @@ package are_tb_pkg;
       next_config[3] = {1'b1, 1'b0, 5'd11, 5'd12, 2'd2, 10'(phase2_pass)};
     endtask
 
-    // Worst tile of a line for staging reuse: both phase-1 adders own slice 31, so slices 16 to 31 arrive last
-    task ring_line_config(input int phase1_pass, input int phase2_pass);
-      next_config[0] = {1'b1, 1'b0, 5'd31, 5'd0,  2'd3, 10'(phase2_pass)};
-      next_config[1] = {1'b1, 1'b0, 5'd31, 5'd0,  2'd2, 10'(phase2_pass)};
+    // Tile of a line whose two phase-1 adders originate slice origin and own slice origin + 1, so that the chain
+    // of the own slice starts farthest upstream and its slot is freed last
+    task ring_line_config(input int origin, input int phase1_pass, input int phase2_pass);
+      next_config[0] = {1'b1, 1'b0, 5'(origin + 1), 5'(origin), 2'd3, 10'(phase2_pass)};
+      next_config[1] = {1'b1, 1'b0, 5'(origin + 1), 5'(origin), 2'd2, 10'(phase2_pass)};
       next_config[2] = {1'b1, 1'b1, 5'd5,  5'd6,  2'd0, 10'(phase1_pass)};
       next_config[3] = {1'b1, 1'b1, 5'd17, 5'd18, 2'd1, 10'(phase1_pass)};
     endtask
@@ -1559,10 +1562,15 @@ package are_tb_pkg;
       $display("FIGURE %s %0.1f", name, gbps);
     endtask
 
+    // Fast neighbours by default. With +line_origin=N the run is that of a line tile without line delay.
     task test_workload();
       longint window_start;
       longint window_end;
       longint span;
+      if ($test$plusargs("line_origin=")) begin
+        test_line("", SLICE_WORDS);
+        return;
+      end
       default_config(496, 31);
       configure();
       for (int ctx = 0; ctx < 12; ctx++) begin
@@ -1603,6 +1611,8 @@ package are_tb_pkg;
       end
       $display("FIGURE tx_credits_in_use %0.2f",
                real'(occupancy_history[window_end] - occupancy_history[window_start]) / real'(span));
+      check_sustained(payload_gbps(rx_history[window_end] - rx_history[window_start], span),
+                      payload_gbps(tx_history[window_end] - tx_history[window_start], span), "fast neighbours");
 
       // Sustained rate: every port sends 16 or more flits back to back
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1614,24 +1624,42 @@ package are_tb_pkg;
       end
     endtask
 
+    function real payload_gbps(input longint flits, input longint span);
+      return real'(flits) * 128.0 / (real'(span) * period_ns);
+    endfunction
+
+    task check_sustained(input real rx_gbps, input real tx_gbps, input string setting);
+      if (rx_gbps < SUSTAINED_GBPS || tx_gbps < SUSTAINED_GBPS) begin
+        fail($sformatf("sustained payload %0.1f Gb/s received and %0.1f Gb/s sent with %s, below %0.1f Gb/s (%0.0f%% of the line rate)",
+                       rx_gbps, tx_gbps, setting, SUSTAINED_GBPS, 100.0 * SUSTAINED_GBPS / LINE_RATE_GBPS));
+      end
+    endtask
+
     // ===========================================================================
     // Line of 32 tiles
     // ===========================================================================
 
-    // Hops from the origin of a planned flit's chain to this tile. Chains start one adder step upstream of their
-    // owner and walk down the positions, two hops per adder. Passed flits are spread evenly over the line.
-    function int adder_steps(input int slice, input int position);
-      return (slice - 1 - position + 2 * SLICES) % SLICES;
+    // Adder steps from the originator of a slice's chain to this lane. The chain of the own slice starts farthest
+    // upstream, 31 steps away, and the configuration may place the own position on either side of the origin.
+    function int adder_steps(input int lane, input int slice);
+      int origin;
+      int position;
+      origin   = int'(model.lanes[lane].origin);
+      position = int'(model.lanes[lane].position);
+      if (position == (origin + 1) % SLICES) begin
+        return (origin - slice + SLICES) % SLICES;
+      end
+      return (slice - origin + SLICES) % SLICES;
     endfunction
 
+    // Hops from the origin of a planned flit's chain to this tile, two per adder. Passed flits are spread evenly
+    // over the line.
     function int chain_hops(input int kind, input int lane, input flit_t flit, input int index);
-      int position;
-      position = int'(model.lanes[lane].position);
       if (kind == PLAN_PHASE1) begin
-        return 2 * adder_steps(flit_word(flit) >> 4, position);
+        return 2 * adder_steps(lane, flit_word(flit) >> 4);
       end
       if (kind == PLAN_PHASE2) begin
-        return 2 * adder_steps(flit_word(flit) & 31, position);
+        return 2 * adder_steps(lane, flit_word(flit) & 31);
       end
       if (flit_class(lane, flit_context(flit)) == 0) begin
         return 2 * (index / SLICE_WORDS) + 1;
@@ -1643,34 +1671,48 @@ package are_tb_pkg;
       return longint'(ring_delay - SLICE_WORDS) * longint'(hops) / longint'(RING_HOPS);
     endfunction
 
-    // Planned flits of one lane, each sent when its chain reaches the tile after the event at cycle base
+    // Each upstream adder originates its chain between forwarded flits, so a phase-1 chain at k adder steps
+    // brings its 16 words one every second cycle, offset by a cycle from the chain before it. It cannot start
+    // before the chains ahead of it have had their link time of 16 cycles each.
+    function longint arrival_offset(input int kind, input int lane, input flit_t flit, input int index);
+      int     steps;
+      longint offset;
+      offset = arrival_cycles(chain_hops(kind, lane, flit, index));
+      if (kind != PLAN_PHASE1) begin
+        return offset;
+      end
+      steps = adder_steps(lane, flit_word(flit) >> 4);
+      if (offset < longint'(SLICE_WORDS * (steps - 1))) begin
+        offset = longint'(SLICE_WORDS * (steps - 1));
+      end
+      return offset + longint'(2 * (flit_word(flit) & 15) + (steps - 1) % 2);
+    endfunction
+
+    // Planned flits of one lane, each sent when it reaches the tile after the event at cycle base. The sort key
+    // holds the arrival, the hops and the plan index, so flits due in one cycle keep line order.
     task send_timed(input int ctx, input int kind, input int lane, input longint base);
       planned_t list [$];
-      int       hops [$];
+      longint   order [$];
+      longint   key;
       int       index;
-      logic     waited;
+      int       item;
       plan_traffic(ctx, kind);
       list  = plan[ctx][kind];
       index = 0;
       foreach (list[i]) begin
         if (list[i].lane == lane) begin
-          hops.push_back(chain_hops(kind, lane, list[i].flit, index));
+          key = arrival_offset(kind, lane, list[i].flit, index) * 64 + longint'(chain_hops(kind, lane, list[i].flit, index));
+          order.push_back(key * 1024 + longint'(i));
           index++;
-        end else begin
-          hops.push_back(-1);
         end
       end
-      for (int h = 0; h <= RING_HOPS; h++) begin
-        waited = 1'b0;
-        foreach (list[i]) begin
-          if (hops[i] == h) begin
-            while (!waited && cycle < base + arrival_cycles(h)) begin
-              @(posedge pins.clk_core);
-            end
-            waited = 1'b1;
-            enqueue(list[i].lane, list[i].flit);
-          end
+      order.sort();
+      foreach (order[n]) begin
+        while (cycle < base + order[n] / (64 * 1024)) begin
+          @(posedge pins.clk_core);
         end
+        item = int'(order[n] % 1024);
+        enqueue(list[item].lane, list[item].flit);
       end
     endtask
 
@@ -1679,15 +1721,13 @@ package are_tb_pkg;
     task ingest_in_read_order(input int ctx);
       beat_t beat;
       int    lane;
-      int    position;
       int    freed [8];
-      lane     = model.phase1_adder(ctx & 1);
-      position = int'(model.lanes[lane].position);
+      lane = model.phase1_adder(ctx & 1);
       for (int m = 0; m < 8; m++) begin
         freed[m] = 0;
         for (int s = SLICES / 2 + 2 * m; s < SLICES / 2 + 2 * m + 2; s++) begin
-          if (adder_steps(s, position) > freed[m]) begin
-            freed[m] = adder_steps(s, position);
+          if (adder_steps(lane, s) > freed[m]) begin
+            freed[m] = adder_steps(lane, s);
           end
         end
       end
@@ -1739,12 +1779,12 @@ package are_tb_pkg;
       contexts_done++;
     endtask
 
-    // Contexts opened and ingested in order as far ahead as the partial-bank regions allow
+    // Contexts opened and ingested in order, three of each group in flight
     task open_ring_contexts(input int count);
       for (int ctx = 0; ctx < count; ctx++) begin
         automatic int next = ctx;
-        if (next >= 16) begin
-          while (!finished[next - 16]) begin
+        if (next >= 2 * LINE_GROUP_CONTEXTS) begin
+          while (!finished[next - 2 * LINE_GROUP_CONTEXTS]) begin
             @(posedge pins.clk_core);
           end
         end
@@ -1760,11 +1800,13 @@ package are_tb_pkg;
       end
     endtask
 
-    function real payload_gbps(input longint flits, input longint span);
-      return real'(flits) * 128.0 / (real'(span) * period_ns);
-    endfunction
-
     task test_ring_delay();
+      test_line("ring_", RING_DELAY_CYCLES);
+    endtask
+
+    // Line tile at +line_origin=N (20 unless given), fed as its neighbours on the line would feed it
+    task test_line(input string prefix, input int default_delay);
+      int     origin;
       int     count;
       int     first;
       int     last;
@@ -1775,7 +1817,10 @@ package are_tb_pkg;
       real    rx_gbps;
       real    tx_gbps;
       if (!$value$plusargs("ring_delay=%d", ring_delay)) begin
-        ring_delay = RING_DELAY_CYCLES;
+        ring_delay = default_delay;
+      end
+      if (!$value$plusargs("line_origin=%d", origin)) begin
+        origin = LINE_ORIGIN;
       end
       read_order = !$test$plusargs("workload_order");
       if (!$value$plusargs("ring_contexts=%d", count)) begin
@@ -1784,11 +1829,11 @@ package are_tb_pkg;
       if (!$test$plusargs("cycle_limit=")) begin
         cycle_limit = 40000 + longint'(count) * longint'(ring_delay + 400);
       end
-      if (ring_delay < SLICE_WORDS || count < 12 || count > TRACKER_CONTEXTS) begin
-        fail($sformatf("ring delay %0d or context count %0d out of range", ring_delay, count));
+      if (ring_delay < SLICE_WORDS || count < 12 || count > TRACKER_CONTEXTS || origin < 0 || origin >= SLICES) begin
+        fail($sformatf("ring delay %0d, context count %0d or origin %0d out of range", ring_delay, count, origin));
         return;
       end
-      ring_line_config(496, 31);
+      ring_line_config(origin, 496, 31);
       configure();
       phase2_early = 1'b0;
       fork
@@ -1807,21 +1852,16 @@ package are_tb_pkg;
       period       = real'(span) / real'((last - first) / 2);
       rx_gbps      = payload_gbps(rx_history[window_end] - rx_history[window_start], span);
       tx_gbps      = payload_gbps(tx_history[window_end] - tx_history[window_start], span);
-      $display("ring delay %0d cycles, %0d contexts, window: starts %0d to %0d, cycles %0d to %0d", ring_delay, count,
-               first, last, window_start, window_end);
-      $display("FIGURE ring_rx_payload_gbps %0.1f", rx_gbps);
-      $display("FIGURE ring_tx_payload_gbps %0.1f", tx_gbps);
-      $display("FIGURE ring_context_period_cycles %0.1f", period);
-      $display("FIGURE ring_link_load_pct %0.1f", 100.0 * real'(LINK_FLITS) / period);
-      $display("FIGURE ring_ingest_beats_per_cycle %0.3f",
+      $display("line origin %0d, ring delay %0d cycles, %0d contexts, window: starts %0d to %0d, cycles %0d to %0d",
+               origin, ring_delay, count, first, last, window_start, window_end);
+      $display("FIGURE %srx_payload_gbps %0.1f", prefix, rx_gbps);
+      $display("FIGURE %stx_payload_gbps %0.1f", prefix, tx_gbps);
+      $display("FIGURE %scontext_period_cycles %0.1f", prefix, period);
+      $display("FIGURE %slink_load_pct %0.1f", prefix, 100.0 * real'(LINK_FLITS) / period);
+      $display("FIGURE %singest_beats_per_cycle %0.3f", prefix,
                real'(beat_history[window_end] - beat_history[window_start]) / real'(span));
-      $display("FIGURE ring_ingest_stall_cycles %0d", stall_history[window_end] - stall_history[window_start]);
-      if (rx_gbps < SUSTAINED_GBPS || tx_gbps < SUSTAINED_GBPS) begin
-        fail($sformatf("sustained payload %0.1f Gb/s received and %0.1f Gb/s sent with a ring delay of %0d cycles, %s",
-                       rx_gbps, tx_gbps, ring_delay,
-                       $sformatf("below %0.1f Gb/s (%0.0f%% of the line rate)", SUSTAINED_GBPS,
-                                 100.0 * SUSTAINED_GBPS / LINE_RATE_GBPS)));
-      end
+      $display("FIGURE %singest_stall_cycles %0d", prefix, stall_history[window_end] - stall_history[window_start]);
+      check_sustained(rx_gbps, tx_gbps, $sformatf("line origin %0d and a ring delay of %0d cycles", origin, ring_delay));
     endtask
 
     // Isolated flits on every lane and class, then the rest at full rate

@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Tile bench run over the full ring delay
+# Tile bench runs at the worst position of a line
 # ============================================================================
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -8,6 +8,7 @@ BUILD   ?= $(ROOT)/build/tests/ring_delay
 THREADS ?= 3
 SEED    ?= 1
 PERIOD  ?= 0.909
+ORIGIN  ?= 20
 ARGS    ?=
 
 ifndef FLOW_HOME
@@ -22,14 +23,21 @@ BENCH     := model/are_model_pkg.sv tb/are_tb_pkg.sv tb/are_tile_tb.sv
 WARNINGS  := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
              -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN
 
-.PHONY: run build clean
+.PHONY: run workload build clean
 
-# The run fails unless the bench ends with BENCH PASS
+# Each run fails unless the bench ends with BENCH PASS. run takes the ring
+# delay of a 32-tile line, workload the same tile without line delay.
 run: build
-	cd $(ROOT) && $(BUILD)/bench +test=ring_delay +seed=$(SEED) $(ARGS) +period_ns=$(PERIOD) \
+	cd $(ROOT) && $(BUILD)/bench +test=ring_delay +line_origin=$(ORIGIN) +seed=$(SEED) $(ARGS) +period_ns=$(PERIOD) \
 	  | tee $(BUILD)/ring_delay.log
 	grep -q '^BENCH PASS' $(BUILD)/ring_delay.log
 	! grep -q '^BENCH FAIL' $(BUILD)/ring_delay.log
+
+workload: build
+	cd $(ROOT) && $(BUILD)/bench +test=workload +line_origin=$(ORIGIN) +seed=$(SEED) $(ARGS) +period_ns=$(PERIOD) \
+	  | tee $(BUILD)/workload_position.log
+	grep -q '^BENCH PASS' $(BUILD)/workload_position.log
+	! grep -q '^BENCH FAIL' $(BUILD)/workload_position.log
 
 build: $(BUILD)/bench
 
