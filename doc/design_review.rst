@@ -51,13 +51,18 @@ those of the ARE Tile Specification, section 11.2.
 | reuse              | reopen a slot while a late phase-2 flit of the |          | read-back, a slot is reopened only after |   (back-to-back reuse, a stray  |
 |                    | old context was still on its way, and the flit |          | every tile freed it, and a flit for a    |   flit for a free slot, drop    |
 |                    | added into the new context. Read-back had no   |          | free slot is dropped and counted with    |   counter)                      |
-|                    | sign that a result was final.                  |          | its credit returned.                     |                                 |
+|                    | sign that a result was final.                  |          | its credit returned.                     | - +test=abort_stale (old flits  |
+|                    |                                                |          |                                          |   of an aborted and reopened    |
+|                    |                                                |          |                                          |   context dropped and counted)  |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
-| DR-5 Phase 1       | A chain reaches a tile that is still ingesting | Serious  | Fixed. START is taken only in STAGED     | - are_staging assertion (no     |
-| before staging     | the context, so the lane reads an unwritten    |          | (every word written), and originations   |   read of an unwritten word)    |
-|                    | word or holds the flit and blocks other        |          | start only then.                         | - +test=workload starts         |
-|                    | contexts.                                      |          |                                          |   contexts as early as the      |
+| DR-5 Phase 1       | A chain reaches a tile that is still ingesting | Serious  | Fixed. A context becomes STAGED only     | - are_staging assertion (no     |
+| before staging     | the context, so the lane reads an unwritten    |          | once every word is written into staging. |   read of an unwritten word)    |
+|                    | word or holds the flit and blocks other        |          | START is taken only in STAGED, and       | - +test=workload starts         |
+|                    | contexts.                                      |          | originations start only then.            |   contexts as early as the      |
 |                    |                                                |          |                                          |   rules allow                   |
+|                    |                                                |          |                                          | - +test=staged_write (not       |
+|                    |                                                |          |                                          |   STAGED while its last word    |
+|                    |                                                |          |                                          |   waits behind lane reads)      |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-6 Tag and bank  | Class, 64 to 80 contexts, chain owner and word | Serious  | Fixed. The class follows from the set    | - +test=workload checks every   |
 | use                | index do not fit a 16-bit tag, and two of the  |          | type and the link. The tag is a 7-bit    |   owned element against the     |
@@ -84,8 +89,8 @@ those of the ARE Tile Specification, section 11.2.
 | under traffic      | roles while flits are in flight, a phase-1 sum |          | loaded only while every context is FREE  | - +test=ring_config (a write    |
 |                    | is forwarded instead of turned, and its        |          | or OPEN. A ring reset clears ring        |   during traffic takes effect   |
 |                    | context never completes.                       |          | registers 0 to 7 one ring cycle after    |   only when idle)               |
-|                    |                                                |          | the load request, so the copy is kept or |                                 |
-|                    |                                                |          | at worst takes the whole committed       |                                 |
+|                    |                                                |          | the load request, so the copy is kept or | - +test=ring_reset_load (ring   |
+|                    |                                                |          | at worst takes the whole committed       |   reset during a pending load)  |
 |                    |                                                |          | configuration, never cleared or mixed    |                                 |
 |                    |                                                |          | registers.                               |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
@@ -147,8 +152,17 @@ those of the ARE Tile Specification, section 11.2.
 | DR-17 Context lost | A core reset in one tile loses its part of a   | Serious  | Fixed. ABORT returns a context in any    | - +test=link_flap (failed       |
 | by one tile's      | context. A distant tile that saw no link drop  |          | state to FREE and frees its staging, and |   flag, ABORT, slots freed,     |
 | reset              | keeps about 300 staged words of that context   |          | the module sends it to every tile after  |   the context reopened and      |
-|                    | for good, and its staging for the set type     |          | a failure.                               |   staged again)                 |
-|                    | stops.                                         |          |                                          |                                 |
+|                    | for good, and its staging for the set type     |          | a failure. It also discards the          |   staged again)                 |
+|                    | stops.                                         |          | unwritten beats of the context, ends its | - +test=ingest_abort and        |
+|                    |                                                |          | origination jobs and makes its flits in  |   +test=ingest_held (beats      |
+|                    |                                                |          | the tile stale, so a reopened context    |   taken before the ABORT        |
+|                    |                                                |          | takes none of them.                      |   discarded and counted)        |
+|                    |                                                |          |                                          | - +test=abort_origination (no   |
+|                    |                                                |          |                                          |   origination later than 13     |
+|                    |                                                |          |                                          |   cycles after the ABORT)       |
+|                    |                                                |          |                                          | - +test=abort_stale (held flits |
+|                    |                                                |          |                                          |   dropped, none added or        |
+|                    |                                                |          |                                          |   forwarded after the reopen)   |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-18 Phase-2 tag  | The two sub-slices of one operand word have    | Serious  | Fixed. In phase 2, word[4:0] is the      | - +test=phase2_wait (both       |
 |                    | different owners but carried the same word     |          | sub-slice and word[8:5] is zero.         |   sub-slices of one word, a     |

@@ -190,9 +190,11 @@ inputs (``fwd_in_*``) are a subset of the stream inputs, with the window of
 section 3.4. The tracker outputs include 150 ps for the
 tracker's event decode. The tracker inputs include 50 ps for the state decode
 behind ``trk_staged`` and ``trk_release``, and the partition keeps 120 ps for
-its select by context. The operand data, tracker, read-back and configuration
-ports share one budget of 550 ps, which leaves each side at least 140 ps of
-margin. The stream, credit and operand request budgets are derived in section
+its select by context. The ABORT strobe (``trk_abort_valid``,
+``trk_abort_context``) is decoded from the tracker's command register, goes to
+all four partitions alike and is registered at each partition's input. The
+operand data, tracker, read-back and configuration ports share one budget of
+550 ps, which leaves each side at least 140 ps of margin. The stream, credit and operand request budgets are derived in section
 3.4.
 
 3.4 Stream, credits and operand request

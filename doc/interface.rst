@@ -232,8 +232,9 @@ pb_rd_data          out 128   read-back data
 3.6 Tracker and configuration
 -----------------------------
 
-The tracker ports carry events to the tracker and its state and jobs back.
-The configuration ports are static levels from the core-side copy.
+The tracker ports carry events to the tracker, and its state, jobs and ABORT
+strobe back. The configuration ports are static levels from the core-side
+copy.
 
 ===================== === ======== ==============================================
 Name                  Dir Width    Description
@@ -244,7 +245,8 @@ trk_event_context     out 7        context of the event
 trk_write_valid       out 1        one per bank write of a TURN or RESULT
 trk_write_kind        out 1        0 TURN, 1 RESULT
 trk_write_context     out 7        context of the write
-trk_drop              out 1        one-cycle pulse per dropped flit
+trk_drop              out 1        one pulse per dropped or discarded flit,
+                                   at most one per cycle (section 8.5)
 trk_link_up           out 1        level, the link is up
 trk_staged            in  CONTEXTS bit c high when context c is STAGED or later
 trk_release           in  CONTEXTS bit c high when context c is RELEASED or
@@ -252,6 +254,8 @@ trk_release           in  CONTEXTS bit c high when context c is RELEASED or
 trk_origin_valid      in  1        origination job valid
 trk_origin_context    in  7        context of the job
 trk_origin_ready      out 1        job accepted when high with valid
+trk_abort_valid       in  1        one-cycle pulse, an ABORT takes effect
+trk_abort_context     in  7        context of the ABORT
 cfg_link_enable       in  1        the link may come up
 cfg_add_phase         in  1        0 adds phase 1, 1 adds phase 2
 cfg_position          in  5        owned slice or sub-slice on this line
@@ -356,14 +360,22 @@ words always fall in different staging banks. Element e of a word lies in its
 bits 32e + 31 to 32e. The place of every word is given in the ARE Tile Bank
 Map.
 
+A beat is judged by the state of its context in the cycle in which it is
+transferred, which is the state that the commands transferred before it have
+produced (section 5.2). The verdict is kept while the beat waits in the port.
 A beat for a context that is not OPEN is accepted, dropped and counted as an
 ingest error. A beat for an OPEN context is written through the per-bank write
 queues. The port holds two beats that have been taken and not yet written, and
 ``tm_in_ready`` is low while both places are full. A beat waits while its
-slots are held by unread words of an older context, while a write queue that
-it needs is full, and for one cycle when an ABORT of its context takes effect.
-``tm_in_ready`` is low in core reset. The context becomes STAGED when 256
-beats have been accepted for it and written into staging.
+slots are held by unread words of an older context, or while a write queue
+that it needs is full. ``tm_in_ready`` is low in core reset.
+
+The context becomes STAGED once 256 beats have been accepted for it and every
+one of their words has been written into staging. It reads OPEN until then.
+The write queues are checked through a register, so the state changes at the
+end of the second cycle after the cycle in which the last word is written.
+At the earliest, this is the end of the fourth cycle after the transfer of
+the last beat.
 
 5.2 Commands
 ------------
@@ -380,8 +392,11 @@ OPEN   0    FREE                        OPEN, if no other context of its
                                         counted.
 START  1    STAGED                      STARTED, the phase-1 origination job
                                         is queued
-ABORT  2    any                         FREE, staging slots freed, queued
-                                        beats and origination jobs discarded
+ABORT  2    any                         FREE, staging slots freed, beats
+                                        not yet written discarded,
+                                        origination jobs ended, flits held in
+                                        the tile discarded (ARE Tile
+                                        Specification, section 3.1)
 ====== ==== =========================== ======================================
 
 A command in any other state, a command with code 3 and a command for a
@@ -390,8 +405,10 @@ errors.
 
 A command transferred in cycle t applies to the beats transferred in cycle
 t + 1 and later. A beat transferred in the same cycle as the OPEN of its
-context is dropped and counted. Beats of the context taken before the ABORT
-and not yet written are discarded and counted as ingest errors.
+context is dropped and counted. An ABORT discards every beat of its context
+that was taken before it or in its cycle and is not yet fully written, in the
+port or in the write queues. Each such beat is counted once as an ingest
+error, also when one of its two words has already been written.
 
 6 Read-back
 ===========
@@ -436,7 +453,12 @@ other two elements carry the originating tile's operand unchanged and are not
 part of the result.
 
 The STATUS counters are 16 bits wide, saturate at 65,535 and are cleared only
-by a core reset.
+by a core reset. The drop counter of lane X counts the flits that the lane
+drops at the head of its receive buffers and the stale flits of an aborted
+context that partition X discards from its transmit queues and partial-bank
+pools (ARE Tile Specification, section 3.1). The ingest error counter counts
+the dropped beats (section 5.1) and the beats discarded by an ABORT (section
+5.2).
 
 ========== ==================================================================
 Bits       Counter
@@ -550,6 +572,16 @@ A TX word enters the transmit queue of its class. A RESULT word is written
 into the partial bank at {1, context} through the result pool. A turned sum is
 written at {0, context[3:1], word} through the turn pool.
 
+A flit that is in the lane pipeline when an ABORT of its context reaches the
+partition, or that issues in that cycle, still goes to the place reserved for
+it, but its word carries context 127 (``CONTEXT_DISCARD`` in ``are_pkg``),
+which is never below ``TRACKER_CONTEXTS``. A word of the aborted context that
+is on the switch or in the receiving partition's input register at that time
+left the lane unmarked, so the receiving partition compares it with the ABORT
+and with its copy one cycle later. The destination marks both kinds of word stale. A stale
+word leaves its queue or pool at the head, without a launch or a bank write,
+returns its place by the usual credit pulse and is counted as a drop.
+
 8.3 Queue credits
 -----------------
 
@@ -585,16 +617,32 @@ t + 4 at the earliest. The data has no ready, so the top takes every response.
 -----------
 
 Events and writes are registered pulses, at most one of each per cycle and
-partition. ``trk_event_*`` and ``trk_drop`` are registered at issue (cycle 1
-in the ARE Tile Specification, section 5). ``trk_staged`` and ``trk_release``
+partition. ``trk_event_*`` are registered at issue (cycle 1 in the ARE Tile
+Specification, section 5), and so is ``trk_drop`` for a flit dropped at the
+head of a receive buffer. ``trk_write_valid`` is not raised for a stale word
+that leaves a pool without a bank write. ``trk_staged`` and ``trk_release``
 are levels and are registered at the partition input, so a change reaches the
 lane one cycle later. A phase-2 flit at the head of its buffer that finds its
 context not released is tried again one cycle after the lane sees the release.
 
+The tracker takes one drop per cycle and partition, but a head drop and the
+discards of both transmit queues and the partial bank can meet in one cycle.
+The partition keeps the surplus in a drop backlog of 8 bits and raises
+``trk_drop`` in every cycle while the backlog is not zero. The backlog
+saturates at 255, and drops beyond it are not counted.
+
+``trk_abort_valid`` is high for one cycle, in the cycle in which an ABORT takes
+effect in the tracker (cycle t + 1 for an ABORT transferred in cycle t), with
+the context on ``trk_abort_context``. The same strobe goes to all four
+partitions. Each partition registers it at its input and keeps a second copy
+one cycle later for the stream words of section 8.2. The lanes, receive
+buffers, transmit queues and partial bank therefore act on it in cycle t + 2.
+
 An origination job is transferred when ``trk_origin_valid`` and
 ``trk_origin_ready`` are both high, and ``trk_origin_ready`` is offered at
 most every other cycle. The partition originates 16 flits for a job when its
-``add_phase`` is 0 and one flit when it is 1.
+``add_phase`` is 0 and one flit when it is 1, unless an ABORT of the context
+ends the job first.
 
 9 Reset behaviour
 =================
@@ -664,6 +712,16 @@ table shows.
 | Flit for a free slot               | The flit is dropped, its credit is returned and the drop counter   |
 |                                    | of its lane is incremented.                                        |
 +------------------------------------+--------------------------------------------------------------------+
+| Flit of an aborted context held in | An ABORT transferred in cycle t marks the flit stale in cycle      |
+| the tile                           | t + 2. From then on it is never added, turned, written or          |
+|                                    | forwarded, also after the context is reopened and staged again,    |
+|                                    | and it is dropped or discarded and counted where it is held        |
+|                                    | (sections 6.2 and 8.2). No origination of the context issues after |
+|                                    | cycle t + 2. The marks of stored entries take effect at the end of |
+|                                    | cycle t + 2, so in that cycle each port can still launch one flit  |
+|                                    | of the context, which is on tx_flit in cycle t + 3, and each       |
+|                                    | partial bank can still write one of its turned sums or results.    |
++------------------------------------+--------------------------------------------------------------------+
 | Two classes at one transmit port   | The classes alternate when both hold a flit. Within a class the    |
 |                                    | order is kept.                                                     |
 +------------------------------------+--------------------------------------------------------------------+
@@ -672,8 +730,11 @@ table shows.
 +------------------------------------+--------------------------------------------------------------------+
 | Command in a wrong state           | Ignored and counted as a command error.                            |
 +------------------------------------+--------------------------------------------------------------------+
-| Command and beat of one context in | The command applies to beats from the next cycle, so the beat sees |
-| one cycle                          | the state before the command.                                      |
+| Command and beat of one context in | The command applies to beats from the next cycle, so the beat is   |
+| one cycle                          | judged by the state before the command (section 5.1). After an     |
+|                                    | OPEN the beat is dropped, and an ABORT discards it as a beat not   |
+|                                    | yet written (section 5.2). Either way it is counted once as an     |
+|                                    | ingest error.                                                      |
 +------------------------------------+--------------------------------------------------------------------+
 | Beat whose slots an older context  | The beat waits in the ingest port until the older context's words  |
 | holds                              | in those slots have been read.                                     |

@@ -177,9 +177,12 @@ issues at most one flit per cycle.
 +--------------------------------+----------------------------------------------+---------------+
 | Flit at the head               | Action                                       | Tracker event |
 +================================+==============================================+===============+
-| Context FREE or OPEN, or not   | Dropped, credit returned, drop counter of    | none          |
-| below TRACKER_CONTEXTS, or     | the lane incremented                         |               |
-| phase 2 with word[8:5] nonzero |                                              |               |
+| Context FREE or OPEN when the  | Dropped, credit returned, drop counter of    | none          |
+| flit arrives or at the head,   | the lane incremented                         |               |
+| context aborted since the flit |                                              |               |
+| arrived, context not below     |                                              |               |
+| TRACKER_CONTEXTS, or phase 2   |                                              |               |
+| with word[8:5] nonzero         |                                              |               |
 +--------------------------------+----------------------------------------------+---------------+
 | Passed class                   | Forwarded unchanged to the opposite port     | PASS          |
 +--------------------------------+----------------------------------------------+---------------+
@@ -238,13 +241,23 @@ RELEASED  4     STARTED and 16 TURN writes counted (queues     every count of se
 COMPLETE  5     every count of section 3.2 reached             result read back
 ========= ===== ============================================== ================================
 
-ABORT returns a context in any state to FREE and frees its staging slots. Its
-queued beats and queued origination jobs are discarded, and its flits that
-later reach the head of a receive buffer are dropped and counted as flits for
-a free slot. Counts are cleared at OPEN and run from STAGED on, because flits
-can arrive from neighbours that started the context earlier. The lanes see a
-context as staged in every state from STAGED to COMPLETE, and as released in
-RELEASED and COMPLETE.
+A context stays OPEN after its 256th beat until its last words have left the
+write queues (ARE Tile Interface, section 5.1), so its flits are dropped as for
+any OPEN context until then. Counts are cleared at OPEN and run from STAGED
+on, because flits can arrive from neighbours that started the context earlier.
+The lanes see a context as staged in every state from STAGED to COMPLETE, and
+as released in RELEASED and COMPLETE.
+
+ABORT returns a context in any state to FREE and frees its staging slots. It
+discards the beats of the context that are not yet written (ARE Tile
+Interface, section 5.2) and its queued origination jobs, and it ends a job
+that a lane has begun. Every flit of the context that the tile holds when the
+ABORT reaches the partitions is marked stale, in the receive buffers, the lane
+pipeline, the transmit queues and the partial-bank pools. A stale flit is never
+added, turned, written or forwarded, even after the context has been reopened
+and staged again. It is dropped or discarded where it is held and counted as a
+drop of that partition. The cycles in which the ABORT takes effect at the
+ports are given in the ARE Tile Interface, section 10.
 
 When a link goes down, every context that is STAGED, STARTED or RELEASED gets
 its failed flag. A context that becomes STAGED within three cycles after a
