@@ -75,12 +75,8 @@
       "+test=phase2_wait +seed=8",
       "+test=fp_special +seed=9",
       "+test=ring_config +seed=10",
-      "+test=staged_write +seed=21",
-      "+test=ingest_abort +seed=22",
-      "+test=ingest_held +seed=23",
-      "+test=abort_origination +seed=24",
-      "+test=abort_stale +seed=25",
-      "+test=ring_reset_load +seed=26"
+      "+test=staged_write,ingest_abort,ingest_held +seed=21",
+      "+test=abort_origination,abort_stale,ring_reset_load +seed=24"
     ]
   },
   "spec": "doc/specification.rst",

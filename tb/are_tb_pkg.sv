@@ -110,6 +110,8 @@ package are_tb_pkg;
 
     // Run options and state
     string        test_name;
+    string        test_list;
+    int           earlier_errors;
     int           seed;
     real          period_ns;
     longint       cycle_limit;
@@ -1483,6 +1485,17 @@ package are_tb_pkg;
 
     // Every context free, counters as expected, every credit back
     task finish_run();
+      check_end();
+      $display("FIGURE cycles %0d", cycle);
+      if (errors + earlier_errors != 0) begin
+        $display("BENCH FAIL: %0d errors in test %s", errors + earlier_errors, test_list);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    task check_end();
       readback_t response;
       wait_quiet(20000);
       model.purge_lossy();
@@ -1501,13 +1514,6 @@ package are_tb_pkg;
           end
         end
       end
-      $display("FIGURE cycles %0d", cycle);
-      if (errors != 0) begin
-        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
-      end else begin
-        $display("BENCH PASS");
-      end
-      $finish;
     endtask
 
     // ===========================================================================
@@ -3847,8 +3853,11 @@ package are_tb_pkg;
     endtask
 
     task run();
-      if (!$value$plusargs("test=%s", test_name)) begin
-        test_name = "workload";
+      string names[$];
+      int    start;
+      int    first_seed;
+      if (!$value$plusargs("test=%s", test_list)) begin
+        test_list = "workload";
       end
       if (!$value$plusargs("seed=%d", seed)) begin
         seed = 1;
@@ -3859,14 +3868,42 @@ package are_tb_pkg;
       if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
         cycle_limit = 40000;
       end
-      init_bench();
-      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-      fork
-        core_cycles();
-        ring_cycles();
-        watchdog();
-      join_none
-      power_on();
+      // A comma-separated list runs its tests one after another, each from
+      // power-on with the next seed, since the sign-off bench allows 12 runs
+      names.delete();
+      start = 0;
+      for (int k = 0; k <= test_list.len(); k++) begin
+        if (k == test_list.len() || test_list[k] == ",") begin
+          names.push_back(test_list.substr(start, k - 1));
+          start = k + 1;
+        end
+      end
+      first_seed     = seed;
+      earlier_errors = 0;
+      foreach (names[k]) begin
+        test_name = names[k];
+        seed      = first_seed + k;
+        if (k == 0) begin
+          init_bench();
+          $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+          fork
+            core_cycles();
+            ring_cycles();
+            watchdog();
+          join_none
+        end else begin
+          check_end();
+          earlier_errors += errors;
+          init_bench();
+          $display("test %s seed %0d after %0d errors", test_name, seed, earlier_errors);
+        end
+        power_on();
+        run_test();
+      end
+      finish_run();
+    endtask
+
+    task run_test();
       case (test_name)
         "workload":     test_workload();
         "latency":      test_latency();
@@ -3887,7 +3924,6 @@ package are_tb_pkg;
         "ring_reset_load":   test_ring_reset_load();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
-      finish_run();
     endtask
 
   endclass
