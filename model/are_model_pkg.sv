@@ -176,9 +176,9 @@ package are_model_pkg;
     return (flit_class_index == 0) ? P1_CREDITS : P2_CREDITS;
   endfunction
 
-  // Staging slot of a slice
-  function automatic int staging_slot(input int ctx, input int slice);
-    return (16 * ((ctx >> 1) % 3) + slice) % STAGING_SLOTS;
+  // Staging slot of a slice at a given place
+  function automatic int staging_slot(input int ctx, input int place);
+    return (16 * ((ctx >> 1) % 3) + place) % STAGING_SLOTS;
   endfunction
 
   // ===========================================================================
@@ -409,6 +409,22 @@ package are_model_pkg;
     // Set type 0 is row-first, 1 column-first
     function int phase1_adder(input int set_type);
       return find_lane(set_type, 0);
+    endfunction
+
+    // Staging rotation of a group: slice pairs move by ~((origin - 1) >> 1),
+    // or stay for a group without a phase-1 adder. It follows the lanes at
+    // once, while the tile takes a new rotation only once the group is empty.
+    function int slot_rotation(input int set_type);
+      int lane;
+      lane = phase1_adder(set_type);
+      if (lane < 0) begin
+        return 0;
+      end
+      return 15 - ((int'(lanes[lane].origin) + SLICES - 1) % SLICES) / 2;
+    endfunction
+
+    function int slice_place(input int ctx, input int slice);
+      return 2 * ((slice / 2 + slot_rotation(ctx & 1)) % 16) + slice % 2;
     endfunction
 
     function int phase2_adder(input int set_type);

@@ -13,13 +13,15 @@ module are_config (
   input  logic             load_request,
   output logic             load_acknowledge,
   input  logic             idle,
+  input  logic [1:0]       group_busy,
 
   output logic [3:0]       link_enable,
   output logic [3:0]       add_phase,
   output logic [3:0][4:0]  position,
   output logic [3:0][4:0]  origin,
   output logic [3:0][1:0]  turn_target,
-  output logic [3:0][9:0]  pass_count
+  output logic [3:0][9:0]  pass_count,
+  output logic [1:0][3:0]  rotation
 );
 
   // ---------------------------------------------------------------------------
@@ -90,6 +92,40 @@ module are_config (
     assign position[l]    = control_copy[l][6:2];
     assign origin[l]      = control_copy[l][11:7];
     assign turn_target[l] = control_copy[l][13:12];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Staging rotation
+  // ---------------------------------------------------------------------------
+
+  // Group g is read by its phase-1 adder, the lowest lane of dimension g with
+  // add_phase 0. Its slice pairs are rotated by ~((origin - 1) >> 1), so the
+  // 16 slices that the adder reads first take the slots that the next context
+  // reuses. A group without such a lane keeps rotation 0.
+  logic [1:0][3:0] rotation_next;
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    localparam int LOW  = (g == 0) ? 1 : 0;
+    localparam int HIGH = LOW + 2;
+
+    logic [4:0] adder_origin;
+    logic [4:0] before_origin;
+
+    always_comb begin
+      adder_origin     = add_phase[LOW] ? origin[HIGH] : origin[LOW];
+      before_origin    = adder_origin - 5'd1;
+      rotation_next[g] = (add_phase[LOW] & add_phase[HIGH]) ? 4'd0 : ~before_origin[4:1];
+    end
+
+    // The copy loads while every context is FREE or OPEN, so it can change
+    // under an OPEN context that has already written staging. The rotation
+    // is therefore held while the group has a context that is not FREE or
+    // one being opened, and every beat and read of a context sees one value.
+    always_ff @(posedge clk) begin
+      if (~group_busy[g]) begin
+        rotation[g] <= rotation_next[g];
+      end
+    end
   end
 
 endmodule

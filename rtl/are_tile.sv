@@ -160,6 +160,8 @@ module are_tile
   logic [3:0][4:0]                     origin;
   logic [3:0][1:0]                     turn_target;
   logic [3:0][9:0]                     pass_count;
+  logic [1:0][3:0]                     rotation;
+  logic [1:0]                          group_busy;
 
   are_port u_port_n (
     .clk                (clk_core),
@@ -482,6 +484,7 @@ module are_tile
     .request_valid   (request_valid),
     .request_context (request_context),
     .request_word    (request_word),
+    .rotation        (rotation),
     .read_bank       (read_bank),
     .read_port       (read_port),
     .bank_data       (bank_data),
@@ -539,6 +542,7 @@ module are_tile
     .tm_in_context     (tm_in_context),
     .tm_in_beat        (tm_in_beat),
     .tm_in_data        (tm_in_data),
+    .rotation          (rotation),
     .tm_in_cmd_valid   (tm_in_cmd_valid),
     .tm_in_cmd_ready   (tm_in_cmd_ready),
     .tm_in_cmd_op      (tm_in_cmd_op),
@@ -637,7 +641,8 @@ module are_tile
     .add_phase        (add_phase),
     .turn_target      (turn_target),
     .pass_count       (pass_count),
-    .idle             (idle)
+    .idle             (idle),
+    .group_busy       (group_busy)
   );
 
   // ABORT strobe to the partitions
@@ -676,12 +681,14 @@ module are_tile
     .load_request     (load_request),
     .load_acknowledge (load_acknowledge),
     .idle             (idle),
+    .group_busy       (group_busy),
     .link_enable      (link_enable),
     .add_phase        (add_phase),
     .position         (position),
     .origin           (origin),
     .turn_target      (turn_target),
-    .pass_count       (pass_count)
+    .pass_count       (pass_count),
+    .rotation         (rotation)
   );
 
 endmodule

@@ -54,7 +54,8 @@ module are_tracker
   input  logic [3:0]                        add_phase,
   input  logic [3:0][1:0]                   turn_target,
   input  logic [3:0][9:0]                   pass_count,
-  output logic                              idle
+  output logic                              idle,
+  output logic [1:0]                        group_busy
 );
 
   localparam int CONTEXTS    = TRACKER_CONTEXTS;
@@ -179,6 +180,16 @@ module are_tracker
   assign staged   = state_staged;
   assign released = state_released;
   assign idle     = ~|state_staged;
+
+  // A group is busy while one of its contexts is not FREE or is being opened
+  for (genvar g = 0; g < 2; g++) begin : g_busy
+    always_comb begin
+      group_busy[g] = command_valid & (command_op == COMMAND_OPEN) & (command_context[0] == 1'(g));
+      for (int c = g; c < CONTEXTS; c += 2) begin
+        group_busy[g] = group_busy[g] | occupied[c];
+      end
+    end
+  end
 
   // Lookups index the whole context space; contexts out of range read FREE
   logic [SPACE-1:0]      staged_space;

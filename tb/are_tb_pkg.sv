@@ -1164,15 +1164,20 @@ package are_tb_pkg;
       unsent[ctx]          = 0;
     endtask
 
-    // Upper slices first, since they land in slots that the previous context of the group frees first. Within
+    // Beat group m whose slice pair lies at pair place p of the staging order (ARE Tile Bank Map, section 1.3)
+    function int place_group(input int ctx, input int pair_place);
+      return (pair_place + 16 - model.slot_rotation(ctx & 1)) % 16;
+    endfunction
+
+    // Upper places first, since they land in slots that the previous context of the group frees first. Within
     // each half the word index is outer, so that consecutive beats write different banks.
     task ingest_context(input int ctx);
       beat_t beat;
       for (int half = 1; half >= 0; half--) begin
         for (int i = 0; i < 16; i++) begin
-          for (int m = 8 * half; m < 8 * half + 8; m++) begin
+          for (int p = 8 * half; p < 8 * half + 8; p++) begin
             beat.ctx   = ctx;
-            beat.beat  = (m << 4) | i;
+            beat.beat  = (place_group(ctx, p) << 4) | i;
             beat.data  = {random_word(), random_word()};
             beat.store = 1'b1;
             push_beat(beat);
@@ -1221,7 +1226,7 @@ package are_tb_pkg;
       for (int n = 0; n < SLICES; n += group) begin
         for (int i = 0; i < SLICE_WORDS; i++) begin
           for (int k = 0; k < group; k++) begin
-            slice = (n + k + 16) % SLICES;
+            slice = 2 * place_group(ctx, ((n + k + 16) % SLICES) / 2) + (n + k) % 2;
             if (slice != origin) begin
               item.flit = make_flit(ctx, slice * SLICE_WORDS + i, add_data(ctx, slice * SLICE_WORDS + i));
               list.push_back(item);
@@ -1716,35 +1721,35 @@ package are_tb_pkg;
       end
     endtask
 
-    // The lower half lands in slots of the group's previous context, so its slice pairs are sent in the order in
-    // which this tile reads that context's slices 16 to 31. The upper half lands in a free third.
+    // The lower places land in slots of the group's previous context, so their slice pairs are sent in the order
+    // in which this tile reads that context's places 16 to 31. The upper places land in a free third.
     task ingest_in_read_order(input int ctx);
       beat_t beat;
       int    lane;
       int    freed [8];
       lane = model.phase1_adder(ctx & 1);
-      for (int m = 0; m < 8; m++) begin
-        freed[m] = 0;
-        for (int s = SLICES / 2 + 2 * m; s < SLICES / 2 + 2 * m + 2; s++) begin
-          if (adder_steps(lane, s) > freed[m]) begin
-            freed[m] = adder_steps(lane, s);
+      for (int p = 0; p < 8; p++) begin
+        freed[p] = 0;
+        for (int s = 0; s < 2; s++) begin
+          if (adder_steps(lane, 2 * place_group(ctx, 8 + p) + s) > freed[p]) begin
+            freed[p] = adder_steps(lane, 2 * place_group(ctx, 8 + p) + s);
           end
         end
       end
       beat.ctx   = ctx;
       beat.store = 1'b1;
       for (int i = 0; i < 16; i++) begin
-        for (int m = 8; m < 16; m++) begin
-          beat.beat = (m << 4) | i;
+        for (int p = 8; p < 16; p++) begin
+          beat.beat = (place_group(ctx, p) << 4) | i;
           beat.data = {random_word(), random_word()};
           push_beat(beat);
         end
       end
       for (int steps = 0; steps < SLICES; steps++) begin
-        for (int m = 0; m < 8; m++) begin
-          if (freed[m] == steps) begin
+        for (int p = 0; p < 8; p++) begin
+          if (freed[p] == steps) begin
             for (int i = 0; i < 16; i++) begin
-              beat.beat = (m << 4) | i;
+              beat.beat = (place_group(ctx, p) << 4) | i;
               beat.data = {random_word(), random_word()};
               push_beat(beat);
             end
@@ -2603,7 +2608,7 @@ package are_tb_pkg;
       open_context(6);
       for (int i = 0; i < 100; i++) begin
         beat.ctx   = 6;
-        beat.beat  = i;
+        beat.beat  = (place_group(6, i >> 4) << 4) | (i & 15);
         beat.data  = {random_word(), random_word()};
         beat.store = 1'b1;
         push_beat(beat);
@@ -2850,8 +2855,12 @@ package are_tb_pkg;
         fail($sformatf("context %0d in %s while held back from START", held, state_name(response_status.state)));
       end
 
-      // An OPEN context does not hold the load off; the staged ones run on the old roles first
+      // An OPEN context does not hold the load off; the staged ones run on the old roles first. Context 11 takes
+      // half of its beats before the load and half after it, and the load must not move its staging slots.
       open_context(11);
+      for (int number = 0; number < CHUNK_BEATS / 2; number++) begin
+        push_beat(new_beat(11, number, 1'b1));
+      end
       hold_starts = 1'b0;
       while (contexts_done < 4 + int'(held == 6)) begin
         @(posedge pins.clk_core);
@@ -2862,9 +2871,12 @@ package are_tb_pkg;
       if (response_status.state != int'(STATE_OPEN)) begin
         fail($sformatf("context 11 in %s after the load", state_name(response_status.state)));
       end
+      $display("context 11: %0d beats accepted before the load", beats_accepted[11]);
 
       // Swapped roles carry new traffic
-      ingest_context(11);
+      for (int number = CHUNK_BEATS / 2; number < CHUNK_BEATS; number++) begin
+        push_beat(new_beat(11, number, 1'b1));
+      end
       batch.delete();
       for (int ctx = 8; ctx < 11; ctx++) begin
         batch.push_back(ctx);
@@ -2884,16 +2896,16 @@ package are_tb_pkg;
 
     // Staging bank of a word (ARE Tile Bank Map, section 1.3)
     function int staging_bank(input int ctx, input int word);
-      return ((ctx >> 1) % 3 + (word >> 4) + (word & 15)) % 3;
+      return ((ctx >> 1) % 3 + model.slice_place(ctx, word >> 4) + (word & 15)) % 3;
     endfunction
 
-    // Beat number at place n of the order that ingest_context uses
-    function int ingest_beat(input int n);
+    // Beat number at position n of the order that ingest_context uses
+    function int ingest_beat(input int ctx, input int n);
       int half;
       int rest;
       half = 1 - n / 128;
       rest = n % 128;
-      return ((8 * half + rest % 8) << 4) | (rest / 8);
+      return (place_group(ctx, 8 * half + rest % 8) << 4) | (rest / 8);
     endfunction
 
     function beat_t new_beat(input int ctx, input int number, input logic store);
@@ -2909,7 +2921,7 @@ package are_tb_pkg;
     task push_ordered(input int ctx, input int first, input int last, input int skip_a, input int skip_b);
       int number;
       for (int n = first; n <= last; n++) begin
-        number = ingest_beat(n);
+        number = ingest_beat(ctx, n);
         if (number != skip_a && number != skip_b) begin
           push_beat(new_beat(ctx, number, 1'b1));
         end
@@ -2956,10 +2968,11 @@ package are_tb_pkg;
       unsent[ctx]         = 0;
     endfunction
 
-    // Planned phase-1 flits of one lane whose slice lies in slice_low to slice_high and whose word lies in the
-    // given staging bank (any bank for -1), at most count of them, are sent ahead of the rest
-    task send_selected(input int ctx, input int lane, input int slice_low, input int slice_high, input int bank,
+    // Planned phase-1 flits of one lane whose slice has its place in place_low to place_high and whose word lies
+    // in the given staging bank (any bank for -1), at most count of them, are sent ahead of the rest
+    task send_selected(input int ctx, input int lane, input int place_low, input int place_high, input int bank,
                        input int count, output int sent);
+      int       place;
       planned_t list [$];
       planned_t kept [$];
       int       word;
@@ -2967,8 +2980,9 @@ package are_tb_pkg;
       list = plan[ctx][PLAN_PHASE1];
       sent = 0;
       foreach (list[i]) begin
-        word = flit_word(list[i].flit);
-        if (sent < count && list[i].lane == lane && (word >> 4) >= slice_low && (word >> 4) <= slice_high
+        word  = flit_word(list[i].flit);
+        place = model.slice_place(ctx, word >> 4);
+        if (sent < count && list[i].lane == lane && place >= place_low && place <= place_high
             && (bank < 0 || staging_bank(ctx, word) == bank)) begin
           enqueue(list[i].lane, list[i].flit);
           sent++;
@@ -2979,7 +2993,7 @@ package are_tb_pkg;
       plan[ctx][PLAN_PHASE1] = kept;
     endtask
 
-    // Context held is STAGED and STARTED with its slices 16 to 31 read, and context later (held + 2) is OPEN
+    // Context held is STAGED and STARTED with its places 16 to 31 read, and context later (held + 2) is OPEN
     // with 255 beats written. A burst of phase-1 flits of held that all read one bank X keeps X's write queue
     // from draining, and the last beat of later, with one word for X, is taken during the burst. later must
     // stay OPEN until that word is written, and its two flits right behind the burst are dropped and counted.
@@ -3007,12 +3021,12 @@ package are_tb_pkg;
       held      = 0;
       later     = held + 2;
       lane      = model.phase1_adder(held & 1);
-      last_beat = ingest_beat(CHUNK_BEATS - 1);
+      last_beat = ingest_beat(later, CHUNK_BEATS - 1);
       bank_word = ((last_beat >> 4) << 5) | (last_beat & 15);
       bank      = staging_bank(later, bank_word);
       burst     = 72;
 
-      // held staged, started, slices 16 to 31 read
+      // held staged, started, places 16 to 31 read
       open_context(held);
       ingest_context(held);
       wait_staged(held);
@@ -3115,7 +3129,7 @@ package are_tb_pkg;
       configure();
       phase2_early = 1'b0;
       ctx       = 4;
-      last_beat = ingest_beat(CHUNK_BEATS - 1);
+      last_beat = ingest_beat(ctx, CHUNK_BEATS - 1);
       open_context(ctx);
       push_ordered(ctx, 0, 99, -1, -1);
       wait_ingest_taken(500, $sformatf("100 beats of context %0d", ctx));
@@ -3124,7 +3138,7 @@ package are_tb_pkg;
       // Cycle t, then t + 1
       @(posedge pins.clk_core);
       issue_command(int'(COMMAND_ABORT), ctx, 1'b0, id);
-      push_beat(new_beat(ctx, ingest_beat(100), 1'b0));
+      push_beat(new_beat(ctx, ingest_beat(ctx, 100), 1'b0));
       @(posedge pins.clk_core);
       if (commands_accepted <= id || ingest_pending() != 0) begin
         fail("ABORT and its beat not taken in one cycle");
@@ -3149,7 +3163,7 @@ package are_tb_pkg;
       run_context(ctx);
     endtask
 
-    // A beat of h + 2 waits for the slots of h's slices 16 and 17 (later 18 and 19), and a beat of the other
+    // A beat of h + 2 waits for the slots of h's places 16 and 17 (later 18 and 19), and a beat of the other
     // group is taken behind it. Case FREE: the other context is FREE when its beat is taken and OPEN when it
     // goes on, so the beat is dropped and counted. Case ABORT: the other context is OPEN, then aborted and
     // reopened while its beat waits, so the beat is discarded and counted (Interface 5.2).
@@ -3166,9 +3180,9 @@ package are_tb_pkg;
       end
     endtask
 
-    task release_slices(input int held, input int slice);
+    task release_places(input int held, input int place);
       int sent;
-      send_selected(held, model.phase1_adder(held & 1), slice, slice + 1, -1, 2 * SLICE_WORDS, sent);
+      send_selected(held, model.phase1_adder(held & 1), place, place + 1, -1, 2 * SLICE_WORDS, sent);
       wait_quiet(1000);
       wait_cycles(20);
     endtask
@@ -3178,31 +3192,35 @@ package are_tb_pkg;
       int waiting;
       int other;
       int last_beat;
+      int first_beat;
+      int second_beat;
       default_config(30, 10);
       configure();
       phase2_early = 1'b0;
-      held      = 0;
-      waiting   = held + 2;
-      other     = 1;
-      last_beat = ingest_beat(CHUNK_BEATS - 1);
+      held        = 0;
+      waiting     = held + 2;
+      other       = 1;
+      last_beat   = ingest_beat(other, CHUNK_BEATS - 1);
+      first_beat  = place_group(waiting, 0) << 4;
+      second_beat = place_group(waiting, 1) << 4;
       open_context(held);
       ingest_context(held);
       wait_staged(held);
       open_context(waiting);
 
       // FREE when taken, OPEN when it goes on
-      hold_behind(held, waiting, 0, other, last_beat, 1'b0);
+      hold_behind(held, waiting, first_beat, other, last_beat, 1'b0);
       open_context(other);
-      release_slices(held, SLICES / 2);
+      release_places(held, SLICES / 2);
       check_counters($sformatf("with the beat taken while context %0d was FREE counted", other));
 
       // Taken while OPEN, then ABORT and OPEN while it waits
-      hold_behind(held, waiting, 16, other, last_beat, 1'b1);
+      hold_behind(held, waiting, second_beat, other, last_beat, 1'b1);
       command(int'(COMMAND_ABORT), other, 1'b0);
       model.ingest_errors++;
       wait_state(other, int'(STATE_FREE), ALLOW_FREE_OPEN, 0);
       open_context(other);
-      release_slices(held, SLICES / 2 + 2);
+      release_places(held, SLICES / 2 + 2);
       push_ordered(other, 0, CHUNK_BEATS - 1, last_beat, -1);
       wait_ingest_taken(2000, $sformatf("255 beats of the reopened context %0d", other));
       wait_cycles(40);
@@ -3213,7 +3231,7 @@ package are_tb_pkg;
       // Every context runs to the end
       push_beat(new_beat(other, last_beat, 1'b1));
       wait_staged(other);
-      push_ordered(waiting, 0, CHUNK_BEATS - 1, 0, 16);
+      push_ordered(waiting, 0, CHUNK_BEATS - 1, first_beat, second_beat);
       fork
         complete_context(held);
         run_context(waiting);
@@ -3243,7 +3261,7 @@ package are_tb_pkg;
 
     // Flits of one context (and one slice, unless -1) on one port after a given cycle. With owner set, the
     // slice's originations are also checked against the staged words of ctx and of owner, the context that
-    // takes the slot after ctx.
+    // takes the slot after ctx at the place 16 lower.
     task watch_stale(input int port, input int ctx, input int slice, input longint after, input int owner);
       flit_t flit;
       int    word;
@@ -3269,7 +3287,7 @@ package are_tb_pkg;
               stale_wrong_tag = flit[143:128];
             end
             stale_wrong++;
-            if (flit[127:0] === model.staging[owner][word - 16 * SLICE_WORDS]) begin
+            if (flit[127:0] === model.staging[owner][owner_word(ctx, owner, word)]) begin
               stale_foreign++;
             end
           end
@@ -3277,14 +3295,22 @@ package are_tb_pkg;
       end
     endtask
 
-    // Beats of the given beat groups m (word i outer), so that consecutive beats write different banks
-    task ingest_groups(input int ctx, input int first_group, input int last_group, input int skip_group);
+    // Word of owner in the slot that holds word of ctx, for a slice of ctx at place 16 or above
+    function int owner_word(input int ctx, input int owner, input int word);
+      int place;
+      place = model.slice_place(ctx, word >> 4) - SLICES / 2;
+      return (2 * place_group(owner, place / 2) + place % 2) * SLICE_WORDS + (word & 15);
+    endfunction
+
+    // Beats of the slice pairs at pair places first to last (word i outer), so that consecutive beats write
+    // different banks
+    task ingest_places(input int ctx, input int first_pair, input int last_pair, input int skip_pair);
       beat_t beat;
       for (int i = 0; i < 16; i++) begin
-        for (int m = first_group; m <= last_group; m++) begin
-          if (m != skip_group) begin
+        for (int p = first_pair; p <= last_pair; p++) begin
+          if (p != skip_pair) begin
             beat.ctx   = ctx;
-            beat.beat  = (m << 4) | i;
+            beat.beat  = (place_group(ctx, p) << 4) | i;
             beat.data  = {random_word(), random_word()};
             beat.store = 1'b1;
             push_beat(beat);
@@ -3306,17 +3332,18 @@ package are_tb_pkg;
       end
     endtask
 
-    // Context first is STAGED with its origin slice o in 16 to 31. Context next = first + 2 is OPEN, and its
-    // beats for slice o - 16 wait for the slot of slice o, which only the originations of first read. START
-    // first, then ABORT it delay cycles later. With hold set, the opposite port's phase-1 credits are held
-    // and forwarded flits fill its transmit queue, so that no origination can issue before the ABORT.
+    // Context first is STAGED with the place of its origin slice o in 16 to 31. Context next = first + 2 is
+    // OPEN, and its beats for the place 16 lower wait for the slot of slice o, which only the originations of
+    // first read. START first, then ABORT it delay cycles later. With hold set, the opposite port's phase-1
+    // credits are held and forwarded flits fill its transmit queue, so that no origination can issue before
+    // the ABORT.
     task abort_origination_case(input int delay, input logic hold, input logic finish);
       int     first;
       int     next;
       int     lane;
       int     port;
       int     origin;
-      int     group;
+      int     pair;
       longint start_cycle;
       longint abort_cycle;
       string  held_note;
@@ -3325,14 +3352,19 @@ package are_tb_pkg;
       lane   = model.phase1_adder(0);
       port   = opposite_lane(lane);
       origin = int'(model.lanes[lane].origin);
-      group  = (origin - 16) / 2;
+      pair   = (model.slice_place(first, origin) - SLICES / 2) / 2;
+      if (pair < 0) begin
+        fail($sformatf("origin slice %0d of context %0d lies at place %0d, below 16", origin, first,
+                       model.slice_place(first, origin)));
+        return;
+      end
 
       open_context(first);
       ingest_context(first);
       wait_staged(first);
       open_context(next);
-      ingest_groups(next, 8, 15, -1);
-      ingest_groups(next, group, group, -1);
+      ingest_places(next, 8, 15, -1);
+      ingest_places(next, pair, pair, -1);
       while (beats_accepted[next] < CHUNK_BEATS / 2) begin
         @(posedge pins.clk_core);
       end
@@ -3390,7 +3422,7 @@ package are_tb_pkg;
 
       // Context next stages in full and runs on its own words
       if (finish) begin
-        ingest_groups(next, 0, 7, group);
+        ingest_places(next, 0, 7, pair);
         wait_staged(next);
         complete_context(next);
       end else begin
@@ -3441,7 +3473,7 @@ package are_tb_pkg;
       lane = model.phase1_adder(0);
       port = opposite_lane(lane);
 
-      // Slices 16 to 31 of y and its own slice 1 are added first, which frees the slots of x's slices 0 to 15
+      // Places 16 to 31 of y and its own slice 1 are added first, which frees the slots of x's places 0 to 15
       open_context(y);
       ingest_context(y);
       wait_staged(y);
