@@ -53,15 +53,21 @@ i mod 3 = 2    3r + 1  3r + 2  3r
 -----------------------
 
 Context c lies in group t = c[0] and uses third j = (c >> 1) mod 3 of it.
-Slice s (0 to 31) of the context goes into slot q = (16 j + s) mod 48, and
-word i of the slice into row 16 (q div 3) + i of bank (j + s + i) mod 3. The
-bank equals (q + i) mod 3 because 16 and 48 leave the residues 1 and 0 modulo
-3. A lane that reads the 16 words of a slice back to back, as a chain arrives
-on a ring, therefore reads the three banks in turn. The slots of each third
-follow.
+Slice s (0 to 31) of the context is first given a place p, which moves whole
+slice pairs by the rotation h of the group:
+
+    p = 2 ((s[4:1] + h) mod 16) + s[0],    h = ~((o - 1) >> 1) (4 bits)
+
+Here o is the ``origin`` of the group's phase-1 adder, the lowest lane of
+dimension t with ``add_phase`` 0, and a group without such a lane has h = 0.
+Place p goes into slot q = (16 j + p) mod 48, and word i of the slice into row
+16 (q div 3) + i of bank (j + p + i) mod 3. The bank equals (q + i) mod 3
+because 16 and 48 leave the residues 1 and 0 modulo 3. A lane that reads the
+16 words of a slice back to back, as a chain arrives on a ring, therefore reads
+the three banks in turn. The slots of each third follow.
 
 ======= ============================== ==============================
-Third j Slices 0 to 15 in slots        Slices 16 to 31 in slots
+Third j Places 0 to 15 in slots        Places 16 to 31 in slots
 ======= ============================== ==============================
 0       0 to 15                        16 to 31
 1       16 to 31                       32 to 47
@@ -70,20 +76,45 @@ Third j Slices 0 to 15 in slots        Slices 16 to 31 in slots
 
 Contexts 0, 1, 6, 7, 12, 13 and so on use third 0, contexts 2, 3, 8, 9 and so
 on third 1, and contexts 4, 5, 10, 11 and so on third 2. Two contexts of a
-group in number order share one third. The later one stages its slices 0 to 15
-as the earlier one's slices 16 to 31 are read, and its slices 16 to 31 in the
-third that is free. With 40 or 64 contexts this also holds at the wrap from
-the last context number of a group back to 0 or 1. With 80 contexts, contexts
-78 and 0 (and 79 and 1) use the same two thirds, so the wrap waits for the
-whole earlier context.
+group in number order share one third. The later one stages its places 0 to
+15 as the earlier one's places 16 to 31 are read, and its places 16 to 31 in
+the third that is free. With 40 or 64 contexts this also holds at the wrap
+from the last context number of a group back to 0 or 1. With 80 contexts,
+contexts 78 and 0 (and 79 and 1) use the same two thirds, so the wrap waits
+for the whole earlier context.
+
+An adder at position o + 1 reads a context's slices in line order: o first,
+then o - 1, o - 2 and so on, and o + 1 last. The rotation puts the 16 slices
+that it reads first at places 16 to 31, so the slots that the next context
+reuses free as early at every origin as at origin 31. An adder at position
+o - 1 reads in the opposite order, which the rotation does not follow. The
+rotations of some origins are listed below.
+
+====== ======== ==========================
+Origin Rotation Slices at places 16 to 31
+====== ======== ==========================
+31, 0  0        16 to 31
+1, 2   15       18 to 31, 0 and 1
+19, 20 6        4 to 19
+21, 22 5        6 to 21
+29, 30 1        14 to 29
+====== ======== ==========================
+
+The rotation of each group is registered from the core-side copy of the
+configuration. It is held while the group has a context that is not FREE or
+an OPEN of one of its contexts is taking effect, so every beat and read of a
+context use one rotation. A load of the copy while a context of the group is
+OPEN changes the group's rotation only once every context of the group is
+FREE.
 
 1.4 Ingest beats
 ----------------
 
 Beat b of a context (m = b[7:4], i = b[3:0]) carries word i of slice 2m in
 ``tm_in_data[127:0]`` and word i of slice 2m + 1 in ``tm_in_data[255:128]``.
-The two slices fall in adjacent slots, q and q + 1 with q even, and their
-words i lie in banks (q + i) mod 3 and (q + i + 1) mod 3, which always differ.
+The two slices take places 2n and 2n + 1 with n = (m + h) mod 16, so they fall
+in adjacent slots, q and q + 1 with q even, and their words i lie in banks
+(q + i) mod 3 and (q + i + 1) mod 3, which always differ.
 
 1.5 Slot use
 ------------
@@ -126,20 +157,22 @@ i is written at {0, c[3:1], i}, a phase-2 chain of sub-slice k reads
 ------------------------------
 
 Context 5 has c[0] = 1, so it is column-first and lies in staging group 1,
-which the column lane with ``add_phase`` 0 reads. Its third is
-j = (5 >> 1) mod 3 = 2. Slice 7 goes into slot q = (32 + 7) mod 48 = 39, which
-takes rows 208 to 223. Word 3 is in bank (2 + 7 + 3) mod 3 = 0, row
-16 x 13 + 3 = 211. The word is therefore held in row 211 of staging group 1
+which the column lane with ``add_phase`` 0 reads. In this tile that lane has
+position 7 and origin 6, so the group's rotation is h = ~((6 - 1) >> 1) = 13,
+and slice 7 takes place 2 ((3 + 13) mod 16) + 1 = 1. The context's third is
+j = (5 >> 1) mod 3 = 2. Place 1 goes into slot q = (32 + 1) mod 48 = 33,
+which takes rows 176 to 191. Word 3 is in bank (2 + 1 + 3) mod 3 = 0, row
+16 x 11 + 3 = 179. The word is therefore held in row 179 of staging group 1
 bank 0, with bits 63:0 in the low half and bits 127:64 in the high half. Words
-4 and 5 of the slice follow in row 212 of bank 1 and row 213 of bank 2.
+4 and 5 of the slice follow in row 180 of bank 1 and row 181 of bank 2.
 
 Its word index is 7 x 16 + 3 = 115. Slice 7 is 2m + 1 with m = 3, so the word
 arrives in ``tm_in_data[255:128]`` of beat 51 (m = 3, i = 3). The same beat
-carries word 3 of slice 6 in ``tm_in_data[127:0]``, which goes into slot 38,
-row 195 of bank (2 + 6 + 3) mod 3 = 2. A phase-1 flit of this word carries tag 0x0A73 on a column
-link.
+carries word 3 of slice 6 in ``tm_in_data[127:0]``, which takes place 0 and
+goes into slot 32, row 163 of bank (2 + 0 + 3) mod 3 = 2. A phase-1 flit of
+this word carries tag 0x0A73 on a column link.
 
-In a tile that owns slice 7 on its column, the phase-1 sum of this word ends
+The tile owns slice 7 on its column, so the phase-1 sum of this word ends
 there. It is turned into the bank of the row lane with ``add_phase`` 1 at
 address {0, 010, 0011} = 35. In phase 2, sub-slices 6 and 7 (k[4:1] = 3) read
 that word, sub-slice 6 adding elements 0 and 1 and sub-slice 7 elements 2 and
@@ -163,4 +196,4 @@ the column lane with ``add_phase`` 1. For k = 9 they are elements 2 and 3, in
 bits 95:64 and 127:96.
 
 In staging, context 12 uses group 0 and third (12 >> 1) mod 3 = 0, so slice s
-lies in slot s and its word i in bank (s + i) mod 3.
+lies in the slot of its place p and its word i in bank (p + i) mod 3.

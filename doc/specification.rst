@@ -734,17 +734,26 @@ result bank one result write and one read-back.
 ------------
 
 Each group has three banks of 256 words, which are 48 slots of 16 words. A
-context needs 32 slots, two thirds of the group. Context c uses third
-j = (c >> 1) mod 3 for slices 0 to 15 and the next third for slices 16 to 31,
-so the contexts of a group, which step by 2, rotate through the thirds. The
-next context of a group can stage its slices 16 to 31 in the third that the
-context before last has left. It stages its slices 0 to 15 slot by slot as the
-current context's slices 16 to 31 are read, because a slot is free again after
-its 16th read. A group therefore holds one context in use and half of the
-next one.
+context needs 32 slots, two thirds of the group. Each slice s first takes a
+place p = 2 ((s[4:1] + h) mod 16) + s[0], which keeps the two slices of a beat
+in one pair. Context c uses third j = (c >> 1) mod 3 for places 0 to 15 and
+the next third for places 16 to 31, so the contexts of a group, which step by
+2, rotate through the thirds. The next context of a group can stage its places
+16 to 31 in the third that the context before last has left. It stages its
+places 0 to 15 slot by slot as the current context's places 16 to 31 are read,
+because a slot is free again after its 16th read. A group therefore holds one
+context in use and half of the next one.
 
-Slot q = (16 j + s) mod 48 of slice s takes rows 16 (q div 3) to
-16 (q div 3) + 15, and word i of the slice lies in bank (j + s + i) mod 3,
+The rotation h = ~((o - 1) >> 1) (4 bits) follows the ``origin`` o of the
+group's phase-1 adder, and is 0 for a group without one. An adder at position
+o + 1 reads a context's slices in line order from o down to o + 1, so the 16
+slices read first lie at places 16 to 31 and the next context stages as early
+at every origin as at origin 31. The rotation is registered from the
+core-side copy and held while the group has a context that is not FREE or
+being opened, so every beat and read of a context use one map.
+
+Slot q = (16 j + p) mod 48 of place p takes rows 16 (q div 3) to
+16 (q div 3) + 15, and word i of the slice lies in bank (j + p + i) mod 3,
 which is (q + i) mod 3. Consecutive words of a slice therefore rotate over the
 three banks, so a chain whose 16 words arrive back to back reads each bank one
 cycle in three and leaves the other two cycles to the write queue. An ingest
