@@ -26,48 +26,55 @@ module are_slot_map
     residue_sum[2] = (a[0] & b[2]) | (a[1] & b[1]) | (a[2] & b[0]);
   endfunction
 
-  // Place of the slice. Slice pairs are rotated by the group's registered
-  // rotation, so the two slices of a beat stay in one pair.
-  logic [4:0] place;
+  // Place p of the slice. Slice pairs are rotated by the group's registered
+  // rotation, so the two slices of a beat stay in one pair. The carry into
+  // p[4] is the latest bit of the add, so it only steers the last muxes.
+  logic [3:0] pair_place;
+  logic [3:0] place_low;
+  logic       place_high;
 
-  assign place = {slice[4:1] + rotation, slice[0]};
+  assign pair_place = slice[4:1] + rotation;
+  assign place_low  = {pair_place[2:0], slice[0]};
+  assign place_high = pair_place[3];
 
-  // Third j = index mod 3, and bank (j + p + i) mod 3 of place p. Since
-  // 16 mod 3 = 1, p + i has the residue of the 9-bit index {p, i}. Both are
-  // summed as balanced trees of bit pairs.
+  // Third j = index mod 3, and bank (j + p + i) mod 3. Since 16 mod 3 = 1,
+  // p[3:0] + i has the residue of the index {p[3:0], i}, summed as a balanced
+  // tree of bit pairs, and p[4] adds one.
   logic [2:0] context_low;
-  logic [2:0] context_high;
   logic [2:0] word_low;
   logic [2:0] word_high;
   logic [2:0] third;
+  logic [2:0] bank_low;
 
   always_comb begin
-    context_low  = residue_sum(pair_residue(context_index[1:0]), pair_residue(context_index[3:2]));
-    context_high = residue_sum(pair_residue(context_index[5:4]), {1'b0, place[4], ~place[4]});
-    word_low     = residue_sum(pair_residue(word[1:0]), pair_residue(word[3:2]));
-    word_high    = residue_sum(pair_residue(place[1:0]), pair_residue(place[3:2]));
-    third        = residue_sum(context_low, pair_residue(context_index[5:4]));
-    bank         = residue_sum(residue_sum(context_low, context_high), residue_sum(word_low, word_high));
+    context_low = residue_sum(pair_residue(context_index[1:0]), pair_residue(context_index[3:2]));
+    word_low    = residue_sum(pair_residue(word[1:0]), pair_residue(word[3:2]));
+    word_high   = residue_sum(pair_residue(place_low[1:0]), pair_residue(place_low[3:2]));
+    third       = residue_sum(context_low, pair_residue(context_index[5:4]));
+    bank_low    = residue_sum(third, residue_sum(word_low, word_high));
+    bank        = place_high ? {bank_low[1:0], bank_low[2]} : bank_low;
   end
 
-  // Slot q = (16 j + p) mod 48 and its row block q div 3, worked out for all
-  // three thirds and picked by the context's third.
-  logic [2:0][5:0] third_slot;
-  logic [2:0][3:0] third_row;
+  // Slot q = (16 j + p) mod 48 = 16 b + p[3:0] in block third b = (j + p[4])
+  // mod 3, and its row block q div 3, worked out for all three block thirds.
+  logic [2:0]      block;
+  logic [2:0][5:0] block_slot;
+  logic [2:0][3:0] block_row;
 
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      third_slot[j] = 6'((7'(16 * j) + {2'b00, place}) % 7'd48);
-      third_row[j]  = 4'(third_slot[j] / 6'd3);
+    block = place_high ? {third[1:0], third[2]} : third;
+    for (int b = 0; b < 3; b++) begin
+      block_slot[b] = 6'(16 * b) + {2'b00, place_low};
+      block_row[b]  = 4'(block_slot[b] / 6'd3);
     end
   end
 
   always_comb begin
     slot     = '0;
     row_high = '0;
-    for (int j = 0; j < 3; j++) begin
-      slot     = slot     | ({6{third[j]}} & third_slot[j]);
-      row_high = row_high | ({4{third[j]}} & third_row[j]);
+    for (int b = 0; b < 3; b++) begin
+      slot     = slot     | ({6{block[b]}} & block_slot[b]);
+      row_high = row_high | ({4{block[b]}} & block_row[b]);
     end
   end
 
