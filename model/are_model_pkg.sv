@@ -411,16 +411,22 @@ package are_model_pkg;
       return find_lane(set_type, 0);
     endfunction
 
-    // Staging rotation of a group: slice pairs move by ~((origin - 1) >> 1),
-    // or stay for a group without a phase-1 adder. It follows the lanes at
-    // once, while the tile takes a new rotation only once the group is empty.
+    // Staging rotation of a group: slice pairs move by ~((origin - 1) >> 1)
+    // with position = origin + 1, else by 8 - ((origin + 1) >> 1), or stay
+    // for a group without a phase-1 adder. It follows the lanes at once,
+    // while the tile takes a new rotation only once the group is empty.
     function int slot_rotation(input int set_type);
       int lane;
+      int origin;
       lane = phase1_adder(set_type);
       if (lane < 0) begin
         return 0;
       end
-      return 15 - ((int'(lanes[lane].origin) + SLICES - 1) % SLICES) / 2;
+      origin = int'(lanes[lane].origin);
+      if (int'(lanes[lane].position) == (origin + 1) % SLICES) begin
+        return 15 - ((origin + SLICES - 1) % SLICES) / 2;
+      end
+      return (24 - ((origin + 1) % SLICES) / 2) % 16;
     endfunction
 
     function int slice_place(input int ctx, input int slice);

@@ -99,9 +99,12 @@ module are_config (
   // ---------------------------------------------------------------------------
 
   // Group g is read by its phase-1 adder, the lowest lane of dimension g with
-  // add_phase 0. Its slice pairs are rotated by ~((origin - 1) >> 1), so the
-  // 16 slices that the adder reads first take the slots that the next context
-  // reuses. A group without such a lane keeps rotation 0.
+  // add_phase 0. Its slice pairs are rotated so that the 16 slices that the
+  // adder reads first take the slots that the next context reuses. With
+  // position = origin + 1 the chains arrive from slice origin downwards and
+  // the rotation is ~((origin - 1) >> 1), otherwise from origin upwards and
+  // the rotation is 8 - ((origin + 1) >> 1). A group without such a lane
+  // keeps rotation 0.
   logic [1:0][3:0] rotation_next;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
@@ -109,12 +112,22 @@ module are_config (
     localparam int HIGH = LOW + 2;
 
     logic [4:0] adder_origin;
+    logic [4:0] adder_position;
     logic [4:0] before_origin;
+    logic [4:0] after_origin;
 
     always_comb begin
-      adder_origin     = add_phase[LOW] ? origin[HIGH] : origin[LOW];
-      before_origin    = adder_origin - 5'd1;
-      rotation_next[g] = (add_phase[LOW] & add_phase[HIGH]) ? 4'd0 : ~before_origin[4:1];
+      adder_origin   = add_phase[LOW] ? origin[HIGH] : origin[LOW];
+      adder_position = add_phase[LOW] ? position[HIGH] : position[LOW];
+      before_origin  = adder_origin - 5'd1;
+      after_origin   = adder_origin + 5'd1;
+      if (add_phase[LOW] & add_phase[HIGH]) begin
+        rotation_next[g] = 4'd0;
+      end else if (adder_position == after_origin) begin
+        rotation_next[g] = ~before_origin[4:1];
+      end else begin
+        rotation_next[g] = 4'd8 - after_origin[4:1];
+      end
     end
 
     // The copy loads while every context is FREE or OPEN, so it can change
