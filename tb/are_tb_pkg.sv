@@ -1000,9 +1000,12 @@ package are_tb_pkg;
 
     // Tile of a line whose two phase-1 adders originate slice origin and own slice origin + 1, so that the chain
     // of the own slice starts farthest upstream and its slot is freed last
+    // With +line_reverse the adders own slice origin - 1, so their chains arrive from the origin upwards
     task ring_line_config(input int origin, input int phase1_pass, input int phase2_pass);
-      next_config[0] = {1'b1, 1'b0, 5'(origin + 1), 5'(origin), 2'd3, 10'(phase2_pass)};
-      next_config[1] = {1'b1, 1'b0, 5'(origin + 1), 5'(origin), 2'd2, 10'(phase2_pass)};
+      int position;
+      position = $test$plusargs("line_reverse") ? origin - 1 : origin + 1;
+      next_config[0] = {1'b1, 1'b0, 5'(position), 5'(origin), 2'd3, 10'(phase2_pass)};
+      next_config[1] = {1'b1, 1'b0, 5'(position), 5'(origin), 2'd2, 10'(phase2_pass)};
       next_config[2] = {1'b1, 1'b1, 5'd5,  5'd6,  2'd0, 10'(phase1_pass)};
       next_config[3] = {1'b1, 1'b1, 5'd17, 5'd18, 2'd1, 10'(phase1_pass)};
     endtask
@@ -2645,12 +2648,15 @@ package are_tb_pkg;
     // Two origination jobs for one lane, started back to back: the second waits until the lane has sent all
     // sixteen of the first. Context first has every phase-1 word but its origin slice read beforehand, so its
     // one held slot lets context second stage too.
+    // The second context skips the third that holds first's origin slice, which only first's originations read
     task back_to_back_starts();
       int first;
       int second;
       int id;
+      int origin;
       first  = 14;
-      second = 18;
+      origin = int'(model.lanes[model.phase1_adder(first & 1)].origin);
+      second = (model.slice_place(first, origin) >= SLICES / 2) ? 18 : 16;
       open_context(first);
       ingest_context(first);
       wait_staged(first);
