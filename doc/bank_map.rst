@@ -56,7 +56,11 @@ Context c lies in group t = c[0] and uses third j = (c >> 1) mod 3 of it.
 Slice s (0 to 31) of the context is first given a place p, which moves whole
 slice pairs by the rotation h of the group:
 
-    p = 2 ((s[4:1] + h) mod 16) + s[0],    h = ~((o - 1) >> 1) (4 bits)
+    p = 2 ((s[4:1] + h) mod 16) + s[0]
+
+    h = ~((o - 1) >> 1) (4 bits) for an adder at position o + 1
+
+    h = (8 - ((o + 1) >> 1)) mod 16 for an adder at any other position
 
 Here o is the ``origin`` of the group's phase-1 adder, the lowest lane of
 dimension t with ``add_phase`` 0, and a group without such a lane has h = 0.
@@ -84,21 +88,22 @@ contexts 78 and 0 (and 79 and 1) use the same two thirds, so the wrap waits
 for the whole earlier context.
 
 An adder at position o + 1 reads a context's slices in line order: o first,
-then o - 1, o - 2 and so on, and o + 1 last. The rotation puts the 16 slices
-that it reads first at places 16 to 31, so the slots that the next context
-reuses free as early at every origin as at origin 31. An adder at position
-o - 1 reads in the opposite order, which the rotation does not follow. The
-rotations of some origins are listed below.
+then o - 1, o - 2 and so on, and o + 1 last. An adder at position o - 1 reads
+them in the opposite order, from o up to o - 1. Either rotation puts the 16
+slices that the adder reads first, within its first 17 reads, at places 16 to
+31, so the slots that the next context reuses free as early at every origin as
+at origin 31. The rotations of some origins are listed below.
 
-====== ======== ==========================
-Origin Rotation Slices at places 16 to 31
-====== ======== ==========================
-31, 0  0        16 to 31
-1, 2   15       18 to 31, 0 and 1
-19, 20 6        4 to 19
-21, 22 5        6 to 21
-29, 30 1        14 to 29
-====== ======== ==========================
+====== ============= ========================= ============= =========================
+Origin Rotation,     Slices at places 16 to    Rotation,     Slices at places 16 to
+       position o+1  31, position o+1          position o-1  31, position o-1
+====== ============= ========================= ============= =========================
+31, 0  0             16 to 31                  8             0 to 15
+1, 2   15            18 to 31, 0 and 1         7             2 to 17
+19, 20 6             4 to 19                   14            20 to 31, 0 to 3
+21, 22 5             6 to 21                   13            22 to 31, 0 to 5
+29, 30 1             14 to 29                  9             30, 31, 0 to 13
+====== ============= ========================= ============= =========================
 
 The rotation of each group is registered from the core-side copy of the
 configuration. It is held while the group has a context that is not FREE or

@@ -757,13 +757,15 @@ places 0 to 15 slot by slot as the current context's places 16 to 31 are read,
 because a slot is free again after its 16th read. A group therefore holds one
 context in use and half of the next one.
 
-The rotation h = ~((o - 1) >> 1) (4 bits) follows the ``origin`` o of the
-group's phase-1 adder, and is 0 for a group without one. An adder at position
-o + 1 reads a context's slices in line order from o down to o + 1, so the 16
-slices read first lie at places 16 to 31 and the next context stages as early
-at every origin as at origin 31. The rotation is registered from the
-core-side copy and held while the group has a context that is not FREE or
-being opened, so every beat and read of a context use one map.
+The rotation h follows the ``origin`` o and ``position`` of the group's
+phase-1 adder, and is 0 for a group without one. An adder at position o + 1
+reads a context's slices in line order from o down to o + 1, and then
+h = ~((o - 1) >> 1) (4 bits). Any other adder reads from o up to o - 1, and
+then h = (8 - ((o + 1) >> 1)) mod 16. Either way the 16 slices read first lie
+at places 16 to 31 (the ARE Tile Bank Map, section 1.3), so the next context
+stages as early at every origin as at origin 31. The rotation is registered
+from the core-side copy and held while the group has a context that is not
+FREE or being opened, so every beat and read of a context use one map.
 
 Slot q = (16 j + p) mod 48 of place p takes rows 16 (q div 3) to
 16 (q div 3) + 15, and word i of the slice lies in bank (j + p + i) mod 3,
