@@ -23,7 +23,7 @@ BENCH     := model/are_model_pkg.sv tb/are_tb_pkg.sv tb/are_tile_tb.sv
 WARNINGS  := -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
              -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN
 
-.PHONY: run workload build clean
+.PHONY: run workload sweep sweep-ring build clean
 
 # Each run fails unless the bench ends with BENCH PASS. run takes the ring
 # delay of a 32-tile line, workload the same tile without line delay.
@@ -38,6 +38,14 @@ workload: build
 	  | tee $(BUILD)/workload_position.log
 	grep -q '^BENCH PASS' $(BUILD)/workload_position.log
 	! grep -q '^BENCH FAIL' $(BUILD)/workload_position.log
+
+# Every origin in both read directions, failing below 506.9 Gb/s at any.
+# sweep is the line without delay, sweep-ring over the ring delay.
+sweep: build
+	cd $(ROOT) && python3 tests/ring_delay/sweep.py $(BUILD)/bench --test workload --seed $(SEED) --jobs $(THREADS)
+
+sweep-ring: build
+	cd $(ROOT) && python3 tests/ring_delay/sweep.py $(BUILD)/bench --test ring_delay --seed $(SEED) --jobs $(THREADS)
 
 build: $(BUILD)/bench
 
