@@ -252,7 +252,7 @@ check-floorplan-test: $(BUILD)/are_port/4_place.odb
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-.PHONY: ci ci-bench-tile ci-bench-port ci-place ci-floorplan ci-early-port ci-early-tile
+.PHONY: ci ci-bench-tile ci-bench-port ci-sweep ci-place ci-floorplan ci-early-port ci-early-tile
 
 SIGNOFF := signoff
 comma   := ,
@@ -286,7 +286,11 @@ ci-early-port: $(BUILD)/are_port/4_place.odb
 ci-early-tile: $(BUILD)/are_tile/1_synth.v
 	$(call signoff_step,signoff/are_tile.toml --early $(BUILD)/are_tile/1_synth.v,ci_tile_early)
 
-CI_STEPS := ci-bench-tile ci-bench-port ci-place ci-floorplan ci-early-port ci-early-tile
+# The line tile at every origin and read direction, without line delay
+ci-sweep:
+	$(MAKE) -C tests/ring_delay sweep BUILD=$(abspath $(BUILD))/tests/ring_delay THREADS=$(THREADS)
+
+CI_STEPS := ci-bench-tile ci-bench-port ci-sweep ci-place ci-floorplan ci-early-port ci-early-tile
 
 # Every step runs, so that one landing shows all its failures, and the target
 # fails when any step did.
