@@ -140,14 +140,16 @@ those of the ARE Tile Specification, section 11.2.
 |                    | waits for slots that only the started context  |          |                                          |   held low by a waiting beat)   |
 |                    | frees, and the line hangs.                     |          |                                          |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
-| DR-16 Staging      | A tile uses a context's words over about 760   | Serious  | Open. Reuse per 16-word slot is          | - +test=slot_reuse (per-slot    |
-| reuse over the     | cycles of ring delay. Half of the next context |          | specified. With the full ring delay of a |   reuse)                        |
-| real ring delay    | reuses the space of slices that some tiles     |          | 32-tile line (760 cycles),               | - +test=ring_delay, which fails |
-|                    | read last, so it is staged only about 760      |          | +test=ring_delay measures 369.2 Gb/s     |   at 369.2 Gb/s against         |
-|                    | cycles later, and a link carries 527 flits in  |          | received and sent, 65.5% of the line     |   506.9 Gb/s, run by make -C    |
-|                    | that time, about 69% of line rate.             |          | rate, against 506.9 Gb/s, because each   |   tests/ring_delay outside CI   |
-|                    |                                                |          | staging group starts a context only      |                                 |
-|                    |                                                |          | every 804 cycles.                        |                                 |
+| DR-16 Staging      | A tile uses a context's words over about 760   | Serious  | Open. Each group rotates its slice pairs | - +test=slot_reuse (per-slot    |
+| reuse over the     | cycles of ring delay. Half of the next context |          | by its phase-1 adder's origin and read   |   reuse)                        |
+| real ring delay    | reuses the space of slices that some tiles     |          | direction, so the next context reuses    | - make -C tests/ring_delay      |
+|                    | read last, so it is staged only about 760      |          | the slots of the slices read first. With |   sweep (every position, no     |
+|                    | cycles later, and a link carries 527 flits in  |          | the full ring delay of a 32-tile line    |   line delay, 542.2 Gb/s)       |
+|                    | that time, about 69% of line rate.             |          | (760 cycles) the worst position measures | - make -C tests/ring_delay      |
+|                    |                                                |          | 393.0 Gb/s received and sent, 69.8% of   |   sweep-ring, which fails at    |
+|                    |                                                |          | the line rate, against 506.9 Gb/s,       |   393.0 Gb/s against            |
+|                    |                                                |          | because each staging group starts a      |   506.9 Gb/s, outside CI        |
+|                    |                                                |          | context only every 732 cycles.           |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-17 Context lost | A core reset in one tile loses its part of a   | Serious  | Fixed. ABORT returns a context in any    | - +test=link_flap (failed       |
 | by one tile's      | context. A distant tile that saw no link drop  |          | state to FREE and frees its staging, and |   flag, ABORT, slots freed,     |
@@ -176,13 +178,17 @@ those of the ARE Tile Specification, section 11.2.
 DR-16 stays open. In ``+test=ring_delay`` the testbench's neighbours send each
 flit when its chain would reach the tile on a line of 32 tiles, so the last sum
 of the tile's own slice arrives 760 cycles after START (62 hops of 12 cycles
-and 16 words). The tile is configured as the one that reads slices 16 to 31
-last, whose staging the module waits for, and the beats of each context are
-sent in the order in which the tile frees their slots. Each staging group then
-starts a context every 804 cycles, and the tile receives and sends 369.2 Gb/s,
-65.5% of the line rate, against the specification's 506.9 Gb/s. With a ring
-delay of 16 cycles the same run reaches 510.0 Gb/s and passes, so the shortfall
-comes from the ring delay. The neighbours return every credit at once and START
-takes no time in the module, which both favour the design. The run takes about
-3 s of simulation. It is made with ``make -C tests/ring_delay``, outside CI,
-and it fails.
+and 16 words). The beats of each context are sent in the order in which the
+tile frees their slots. ``make -C tests/ring_delay sweep-ring`` runs it at all
+32 origins with the adders at position o + 1 and at o - 1. Each staging group
+then starts a context about every 732 cycles, and the tile receives and sends
+393.0 Gb/s at its worst position (origin 0, adders at o - 1) and 408.9 Gb/s at
+its best, 69.8% to 72.6% of the line rate, against the specification's
+506.9 Gb/s. A context holds its staging slots from ingest until its phase-1
+reads, which span the line's delay, and a group has room for one context and
+half of the next, so the line delay bounds the start rate. Without line delay
+``make -C tests/ring_delay sweep`` reaches 542.2 Gb/s at every position, so the
+shortfall comes from the ring delay. The neighbours return every credit at once
+and START takes no time in the module, which both favour the design. Both
+sweeps run outside the sign-off bench; the first is a landing step, and
+``sweep-ring`` fails.
