@@ -238,10 +238,65 @@ proc aligned_x {master x orientation low high} {
   return $best
 }
 
+# A partition pin that a detailed-route box edge crosses along its depth has
+# no path in either box (route 5, DRT-0255). The pins stand on the
+# partition's horizontal edges, so each copy is moved in y by the least
+# multiple of 9 nm, at most 0.25 um, that keeps every pin the clearance
+# inside one box. The channel check below bounds the move. A partition grown
+# to 107.46 um put all 886 inner pins of u_port_w across a box edge.
+proc clear_y {master orientation y} {
+  global route_box_gcells route_gcell_um route_box_clearance_um
+  set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+  set box_side  [expr {round($route_box_gcells * $route_gcell_um * $dbu)}]
+  set clearance [expr {round($route_box_clearance_um * $dbu)}]
+  set height    [$master getHeight]
+  set flipped   [expr {$orientation in {MX R180}}]
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape yMax] - [$shape yMin] >= [$shape xMax] - [$shape xMin]} {
+          if {$flipped} {
+            lappend spans [list [expr {$height - [$shape yMax]}] [expr {$height - [$shape yMin]}]]
+          } else {
+            lappend spans [list [$shape yMin] [$shape yMax]]
+          }
+        }
+      }
+    }
+  }
+  set step [expr {round(0.009 * $dbu)}]
+  set moves {0}
+  for {set k 1} {$k * $step <= round(0.25 * $dbu)} {incr k} {
+    lappend moves [expr {-$k * $step}] [expr {$k * $step}]
+  }
+  foreach move $moves {
+    set clear 1
+    foreach span $spans {
+      lassign $span low high
+      set low  [expr {$y + $move + $low}]
+      set high [expr {$y + $move + $high}]
+      if {$low / $box_side != ($high - 1) / $box_side ||
+          min($low % $box_side, ($box_side - $high % $box_side) % $box_side) < $clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [expr {$y + $move}]
+    }
+  }
+  error "no move within 0.25 um keeps the pins of the $orientation copy inside one detailed-route box"
+}
+
 set boxes [dict create]
 foreach {name orientation} $partition_places {
   lassign [dict get $origins $name] x y
   set x [um [aligned_x $partition_master [dbu $x] $orientation [dbu $inner_low] [dbu $inner_high]]]
+  set y [um [clear_y $partition_master $orientation [dbu $y]]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
