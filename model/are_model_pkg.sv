@@ -411,10 +411,10 @@ package are_model_pkg;
       return find_lane(set_type, 0);
     endfunction
 
-    // Staging rotation of a group: slice pairs move by ~((origin - 1) >> 1)
-    // with position = origin + 1, else by 8 - ((origin + 1) >> 1), or stay
-    // for a group without a phase-1 adder. It follows the lanes at once,
-    // while the tile takes a new rotation only once the group is empty.
+    // Staging rotation h of a group: ~((origin - 1) >> 1) with position =
+    // origin + 1, else 8 - ((origin + 1) >> 1), or 0 for a group without a
+    // phase-1 adder. It follows the lanes at once, while the tile takes new
+    // halves only once the group is empty.
     function int slot_rotation(input int set_type);
       int lane;
       int origin;
@@ -429,8 +429,10 @@ package are_model_pkg;
       return (24 - ((origin + 1) % SLICES) / 2) % 16;
     endfunction
 
+    // Place {upper, s[3:0]}: a slice pair is in the upper half when bit 3 of
+    // its index plus the rotation is set
     function int slice_place(input int ctx, input int slice);
-      return 2 * ((slice / 2 + slot_rotation(ctx & 1)) % 16) + slice % 2;
+      return 16 * int'((slice / 2 + slot_rotation(ctx & 1)) % 16 >= 8) + slice % 16;
     endfunction
 
     function int phase2_adder(input int set_type);

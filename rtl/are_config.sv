@@ -21,7 +21,7 @@ module are_config (
   output logic [3:0][4:0]  origin,
   output logic [3:0][1:0]  turn_target,
   output logic [3:0][9:0]  pass_count,
-  output logic [1:0][3:0]  rotation
+  output logic [1:0][15:0] upper_pairs
 );
 
   // ---------------------------------------------------------------------------
@@ -95,17 +95,19 @@ module are_config (
   end
 
   // ---------------------------------------------------------------------------
-  // Staging rotation
+  // Staging halves
   // ---------------------------------------------------------------------------
 
   // Group g is read by its phase-1 adder, the lowest lane of dimension g with
-  // add_phase 0. Its slice pairs are rotated so that the 16 slices that the
-  // adder reads first take the slots that the next context reuses. With
-  // position = origin + 1 the chains arrive from slice origin downwards and
-  // the rotation is ~((origin - 1) >> 1), otherwise from origin upwards and
-  // the rotation is 8 - ((origin + 1) >> 1). A group without such a lane
-  // keeps rotation 0.
-  logic [1:0][3:0] rotation_next;
+  // add_phase 0. The 8 slice pairs that the adder reads first take places 16
+  // to 31, whose slots the next context reuses. They are the pairs m with
+  // bit 3 of m + h set, for the rotation h. With position = origin + 1 the
+  // chains arrive from slice origin downwards and h = ~((origin - 1) >> 1),
+  // otherwise from origin upwards and h = 8 - ((origin + 1) >> 1). A group
+  // without such a lane keeps h = 0. The choice is registered as one bit a
+  // pair, so a slot lookup only selects a bit.
+  logic [1:0][3:0]  rotation_next;
+  logic [1:0][15:0] upper_next;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     localparam int LOW  = (g == 0) ? 1 : 0;
@@ -128,15 +130,18 @@ module are_config (
       end else begin
         rotation_next[g] = 4'd8 - after_origin[4:1];
       end
+      for (int m = 0; m < 16; m++) begin
+        upper_next[g][m] = 4'(m + int'(rotation_next[g])) >= 4'd8;
+      end
     end
 
     // The copy loads while every context is FREE or OPEN, so it can change
-    // under an OPEN context that has already written staging. The rotation
-    // is therefore held while the group has a context that is not FREE or
-    // one being opened, and every beat and read of a context sees one value.
+    // under an OPEN context that has already written staging. The halves are
+    // therefore held while the group has a context that is not FREE or one
+    // being opened, and every beat and read of a context sees one map.
     always_ff @(posedge clk) begin
       if (~group_busy[g]) begin
-        rotation[g] <= rotation_next[g];
+        upper_pairs[g] <= upper_next[g];
       end
     end
   end

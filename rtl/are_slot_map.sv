@@ -8,7 +8,7 @@ module are_slot_map
   input  logic [CONTEXT_BITS-2:0] context_index,
   input  logic [4:0]              slice,
   input  logic [3:0]              word,
-  input  logic [3:0]              rotation,
+  input  logic [15:0]             upper_pairs,
   output logic [5:0]              slot,
   output logic [2:0]              bank,
   output logic [3:0]              row_high
@@ -26,16 +26,14 @@ module are_slot_map
     residue_sum[2] = (a[0] & b[2]) | (a[1] & b[1]) | (a[2] & b[0]);
   endfunction
 
-  // Place p of the slice. Slice pairs are rotated by the group's registered
-  // rotation, so the two slices of a beat stay in one pair. The carry into
-  // p[4] is the latest bit of the add, so it only steers the last muxes.
-  logic [3:0] pair_place;
+  // Place p = {upper, s[3:0]} of the slice, where the group's registered
+  // bit for the slice pair gives the half. Both slices of a beat stay in one
+  // pair, and p[4] only steers the last muxes.
   logic [3:0] place_low;
   logic       place_high;
 
-  assign pair_place = slice[4:1] + rotation;
-  assign place_low  = {pair_place[2:0], slice[0]};
-  assign place_high = pair_place[3];
+  assign place_low  = slice[3:0];
+  assign place_high = upper_pairs[slice[4:1]];
 
   // Third j = index mod 3, and bank (j + p + i) mod 3. Since 16 mod 3 = 1,
   // p[3:0] + i has the residue of the index {p[3:0], i}, summed as a balanced

@@ -12,7 +12,7 @@ module are_staging
   input  logic [3:0]                            request_valid,
   input  logic [3:0][CONTEXT_BITS-1:0]          request_context,
   input  logic [3:0][WORD_BITS-1:0]             request_word,
-  input  logic [1:0][3:0]                       rotation,
+  input  logic [1:0][15:0]                      upper_pairs,
 
   output logic [1:0][2:0]                       read_bank,
   output logic [1:0][3:0]                       read_port,
@@ -52,13 +52,13 @@ module are_staging
   logic [3:0][4:0]            request_pair;
   logic [3:0][2:0]            request_bank_select;
 
-  // Lane p reads only group (p + 1) mod 2, so its rotation needs no select
+  // Lane p reads only group (p + 1) mod 2, so its halves need no select
   for (genvar p = 0; p < 4; p++) begin : g_request
     are_slot_map u_slot_map (
       .context_index (request_context[p][CONTEXT_BITS-1:1]),
       .slice         (request_word[p][8:4]),
       .word          (request_word[p][3:0]),
-      .rotation      (rotation[(p + 1) % 2]),
+      .upper_pairs   (upper_pairs[(p + 1) % 2]),
       .slot          (request_slot[p]),
       .bank          (request_bank_select[p]),
       .row_high      (request_row_high[p])

@@ -160,7 +160,7 @@ module are_tile
   logic [3:0][4:0]                     origin;
   logic [3:0][1:0]                     turn_target;
   logic [3:0][9:0]                     pass_count;
-  logic [1:0][3:0]                     rotation;
+  logic [1:0][15:0]                    upper_pairs;
   logic [1:0]                          group_busy;
 
   are_port u_port_n (
@@ -484,7 +484,7 @@ module are_tile
     .request_valid   (request_valid),
     .request_context (request_context),
     .request_word    (request_word),
-    .rotation        (rotation),
+    .upper_pairs     (upper_pairs),
     .read_bank       (read_bank),
     .read_port       (read_port),
     .bank_data       (bank_data),
@@ -542,7 +542,7 @@ module are_tile
     .tm_in_context     (tm_in_context),
     .tm_in_beat        (tm_in_beat),
     .tm_in_data        (tm_in_data),
-    .rotation          (rotation),
+    .upper_pairs       (upper_pairs),
     .tm_in_cmd_valid   (tm_in_cmd_valid),
     .tm_in_cmd_ready   (tm_in_cmd_ready),
     .tm_in_cmd_op      (tm_in_cmd_op),
@@ -688,7 +688,7 @@ module are_tile
     .origin           (origin),
     .turn_target      (turn_target),
     .pass_count       (pass_count),
-    .rotation         (rotation)
+    .upper_pairs      (upper_pairs)
   );
 
 endmodule

@@ -14,7 +14,7 @@ module are_tm_in
   input  logic [CONTEXT_BITS-1:0] tm_in_context,
   input  logic [7:0]              tm_in_beat,
   input  logic [2*DATA_BITS-1:0]  tm_in_data,
-  input  logic [1:0][3:0]         rotation,
+  input  logic [1:0][15:0]        upper_pairs,
 
   input  logic                    tm_in_cmd_valid,
   output logic                    tm_in_cmd_ready,
@@ -54,15 +54,15 @@ module are_tm_in
   logic [2:0] arrival_bank_high;
   logic [3:0] arrival_row_low;
   logic [3:0] arrival_row_high;
-  logic [3:0] arrival_rotation;
+  logic [15:0] arrival_upper;
 
-  assign arrival_rotation = rotation[tm_in_context[0]];
+  assign arrival_upper = upper_pairs[tm_in_context[0]];
 
   are_slot_map u_slot_map_low (
     .context_index (tm_in_context[CONTEXT_BITS-1:1]),
     .slice         ({tm_in_beat[7:4], 1'b0}),
     .word          (tm_in_beat[3:0]),
-    .rotation      (arrival_rotation),
+    .upper_pairs   (arrival_upper),
     .slot          (arrival_slot),
     .bank          (arrival_bank_low),
     .row_high      (arrival_row_low)
@@ -72,7 +72,7 @@ module are_tm_in
     .context_index (tm_in_context[CONTEXT_BITS-1:1]),
     .slice         ({tm_in_beat[7:4], 1'b1}),
     .word          (tm_in_beat[3:0]),
-    .rotation      (arrival_rotation),
+    .upper_pairs   (arrival_upper),
     .slot          (arrival_slot_high),
     .bank          (arrival_bank_high),
     .row_high      (arrival_row_high)

@@ -1171,7 +1171,12 @@ package are_tb_pkg;
 
     // Beat group m whose slice pair lies at pair place p of the staging order (ARE Tile Bank Map, section 1.3)
     function int place_group(input int ctx, input int pair_place);
-      return (pair_place + 16 - model.slot_rotation(ctx & 1)) % 16;
+      int group;
+      group = pair_place % 8;
+      if (model.slice_place(ctx, 2 * group) / 2 != pair_place) begin
+        group += 8;
+      end
+      return group;
     endfunction
 
     // Upper places first, since they land in slots that the previous context of the group frees first. Within
@@ -3444,9 +3449,12 @@ package are_tb_pkg;
       end
     endtask
 
+    // The R1 adder originates slice 26 from position 25, which puts its origin slice at places 16 to 31
     task test_abort_origination();
       readback_t response;
       default_config(30, 10);
+      next_config[1].position = 5'd25;
+      next_config[1].origin   = 5'd26;
       configure();
       phase2_early = 1'b0;
       abort_origination_case(0, 1'b0, 1'b0);
