@@ -53,17 +53,17 @@ i mod 3 = 2    3r + 1  3r + 2  3r
 -----------------------
 
 Context c lies in group t = c[0] and uses third j = (c >> 1) mod 3 of it.
-Slice s (0 to 31) of the context is first given a place p, which moves whole
-slice pairs by the rotation h of the group:
-
-    p = 2 ((s[4:1] + h) mod 16) + s[0]
+Slice s (0 to 31) of the context is first given a place p = 16 u + s[3:0].
+The half u is bit 3 of s[4:1] + h (4 bits), so the two slices of a beat keep
+one pair and the rotation h of the group decides only which half a pair takes:
 
     h = ~((o - 1) >> 1) (4 bits) for an adder at position o + 1
 
     h = (8 - ((o + 1) >> 1)) mod 16 for an adder at any other position
 
 Here o is the ``origin`` of the group's phase-1 adder, the lowest lane of
-dimension t with ``add_phase`` 0, and a group without such a lane has h = 0.
+dimension t with ``add_phase`` 0, and a group without such a lane has h = 0,
+which puts slice s at place s.
 Place p goes into slot q = (16 j + p) mod 48, and word i of the slice into row
 16 (q div 3) + i of bank (j + p + i) mod 3. The bank equals (q + i) mod 3
 because 16 and 48 leave the residues 1 and 0 modulo 3. A lane that reads the
@@ -90,9 +90,10 @@ for the whole earlier context.
 An adder at position o + 1 reads a context's slices in line order: o first,
 then o - 1, o - 2 and so on, and o + 1 last. An adder at position o - 1 reads
 them in the opposite order, from o up to o - 1. Either rotation puts the 16
-slices that the adder reads first, within its first 17 reads, at places 16 to
-31, so the slots that the next context reuses free as early at every origin as
-at origin 31. The rotations of some origins are listed below.
+slices that the adder reads first, within its first 17 reads, in the upper
+half, at places 16 to 31, so the slots that the next context reuses free as
+early at every origin as at origin 31. The rotations of some origins are
+listed below.
 
 ====== ============= ========================= ============= =========================
 Origin Rotation,     Slices at places 16 to    Rotation,     Slices at places 16 to
@@ -105,19 +106,19 @@ Origin Rotation,     Slices at places 16 to    Rotation,     Slices at places 16
 29, 30 1             14 to 29                  9             30, 31, 0 to 13
 ====== ============= ========================= ============= =========================
 
-The rotation of each group is registered from the core-side copy of the
-configuration. It is held while the group has a context that is not FREE or
-an OPEN of one of its contexts is taking effect, so every beat and read of a
-context use one rotation. A load of the copy while a context of the group is
-OPEN changes the group's rotation only once every context of the group is
-FREE.
+The half of each slice pair is registered for each group from the core-side
+copy of the configuration, one bit a pair. The bits are held while the group
+has a context that is not FREE or an OPEN of one of its contexts is taking
+effect, so every beat and read of a context use one map. A load of the copy
+while a context of the group is OPEN changes the group's map only once every
+context of the group is FREE.
 
 1.4 Ingest beats
 ----------------
 
 Beat b of a context (m = b[7:4], i = b[3:0]) carries word i of slice 2m in
 ``tm_in_data[127:0]`` and word i of slice 2m + 1 in ``tm_in_data[255:128]``.
-The two slices take places 2n and 2n + 1 with n = (m + h) mod 16, so they fall
+The two slices take places 2n and 2n + 1 with n = 8 u + m[2:0], so they fall
 in adjacent slots, q and q + 1 with q even, and their words i lie in banks
 (q + i) mod 3 and (q + i + 1) mod 3, which always differ.
 
@@ -163,18 +164,19 @@ i is written at {0, c[3:1], i}, a phase-2 chain of sub-slice k reads
 
 Context 5 has c[0] = 1, so it is column-first and lies in staging group 1,
 which the column lane with ``add_phase`` 0 reads. In this tile that lane has
-position 7 and origin 6, so the group's rotation is h = ~((6 - 1) >> 1) = 13,
-and slice 7 takes place 2 ((3 + 13) mod 16) + 1 = 1. The context's third is
-j = (5 >> 1) mod 3 = 2. Place 1 goes into slot q = (32 + 1) mod 48 = 33,
-which takes rows 176 to 191. Word 3 is in bank (2 + 1 + 3) mod 3 = 0, row
-16 x 11 + 3 = 179. The word is therefore held in row 179 of staging group 1
-bank 0, with bits 63:0 in the low half and bits 127:64 in the high half. Words
-4 and 5 of the slice follow in row 180 of bank 1 and row 181 of bank 2.
+position 7 and origin 6, so the group's rotation is h = ~((6 - 1) >> 1) = 13.
+Slice 7 is in pair 3, and 3 + 13 = 16 has bit 3 clear in 4 bits, so the slice
+takes place 7 in the lower half. The context's third is j = (5 >> 1) mod 3 = 2.
+Place 7 goes into slot q = (32 + 7) mod 48 = 39, which takes rows 208 to 223.
+Word 3 is in bank (2 + 7 + 3) mod 3 = 0, row 16 x 13 + 3 = 211. The word is
+therefore held in row 211 of staging group 1 bank 0, with bits 63:0 in the low
+half and bits 127:64 in the high half. Words 4 and 5 of the slice follow in
+row 212 of bank 1 and row 213 of bank 2.
 
 Its word index is 7 x 16 + 3 = 115. Slice 7 is 2m + 1 with m = 3, so the word
 arrives in ``tm_in_data[255:128]`` of beat 51 (m = 3, i = 3). The same beat
-carries word 3 of slice 6 in ``tm_in_data[127:0]``, which takes place 0 and
-goes into slot 32, row 163 of bank (2 + 0 + 3) mod 3 = 2. A phase-1 flit of
+carries word 3 of slice 6 in ``tm_in_data[127:0]``, which takes place 6 and
+goes into slot 38, row 195 of bank (2 + 6 + 3) mod 3 = 2. A phase-1 flit of
 this word carries tag 0x0A73 on a column link.
 
 The tile owns slice 7 on its column, so the phase-1 sum of this word ends

@@ -140,16 +140,17 @@ those of the ARE Tile Specification, section 11.2.
 |                    | waits for slots that only the started context  |          |                                          |   held low by a waiting beat)   |
 |                    | frees, and the line hangs.                     |          |                                          |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
-| DR-16 Staging      | A tile uses a context's words over about 760   | Serious  | Open. Each group rotates its slice pairs | - +test=slot_reuse (per-slot    |
-| reuse over the     | cycles of ring delay. Half of the next context |          | by its phase-1 adder's origin and read   |   reuse)                        |
-| real ring delay    | reuses the space of slices that some tiles     |          | direction, so the next context reuses    | - make -C tests/ring_delay      |
-|                    | read last, so it is staged only about 760      |          | the slots of the slices read first. With |   sweep (every position, no     |
-|                    | cycles later, and a link carries 527 flits in  |          | the full ring delay of a 32-tile line    |   line delay, 542.2 Gb/s)       |
-|                    | that time, about 69% of line rate.             |          | (760 cycles) the worst position measures | - make -C tests/ring_delay      |
-|                    |                                                |          | 393.0 Gb/s received and sent, 69.8% of   |   sweep-ring, which fails at    |
-|                    |                                                |          | the line rate, against 506.9 Gb/s,       |   393.0 Gb/s against            |
-|                    |                                                |          | because each staging group starts a      |   506.9 Gb/s, outside CI        |
-|                    |                                                |          | context only every 732 cycles.           |                                 |
+| DR-16 Staging      | A tile uses a context's words over about 760   | Serious  | Open. Each group puts the slice pairs    | - +test=slot_reuse (per-slot    |
+| reuse over the     | cycles of ring delay. Half of the next context |          | that its phase-1 adder reads first in    |   reuse)                        |
+| real ring delay    | reuses the space of slices that some tiles     |          | the half of its slots that the next      | - make -C tests/ring_delay      |
+|                    | read last, so it is staged only about 760      |          | context reuses, by the adder's origin    |   sweep (every position, no     |
+|                    | cycles later, and a link carries 527 flits in  |          | and read direction. With the full ring   |   line delay, 542.2 Gb/s)       |
+|                    | that time, about 69% of line rate.             |          | delay of a 32-tile line (760 cycles) the | - make -C tests/ring_delay      |
+|                    |                                                |          | worst position measures 393.0 Gb/s       |   sweep-ring, which fails at    |
+|                    |                                                |          | received and sent, 69.8% of the line     |   393.0 Gb/s against            |
+|                    |                                                |          | rate, against 506.9 Gb/s, because each   |   506.9 Gb/s, outside CI        |
+|                    |                                                |          | staging group starts a context only      |                                 |
+|                    |                                                |          | every 732 cycles.                        |                                 |
 +--------------------+------------------------------------------------+----------+------------------------------------------+---------------------------------+
 | DR-17 Context lost | A core reset in one tile loses its part of a   | Serious  | Fixed. ABORT returns a context in any    | - +test=link_flap (failed       |
 | by one tile's      | context. A distant tile that saw no link drop  |          | state to FREE and frees its staging, and |   flag, ABORT, slots freed,     |

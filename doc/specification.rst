@@ -748,8 +748,8 @@ result bank one result write and one read-back.
 
 Each group has three banks of 256 words, which are 48 slots of 16 words. A
 context needs 32 slots, two thirds of the group. Each slice s first takes a
-place p = 2 ((s[4:1] + h) mod 16) + s[0], which keeps the two slices of a beat
-in one pair. Context c uses third j = (c >> 1) mod 3 for places 0 to 15 and
+place p = 16 u + s[3:0], whose half u is bit 3 of s[4:1] + h (4 bits), so the
+two slices of a beat keep one pair. Context c uses third j = (c >> 1) mod 3 for places 0 to 15 and
 the next third for places 16 to 31, so the contexts of a group, which step by
 2, rotate through the thirds. The next context of a group can stage its places
 16 to 31 in the third that the context before last has left. It stages its
@@ -763,9 +763,10 @@ reads a context's slices in line order from o down to o + 1, and then
 h = ~((o - 1) >> 1) (4 bits). Any other adder reads from o up to o - 1, and
 then h = (8 - ((o + 1) >> 1)) mod 16. Either way the 16 slices read first lie
 at places 16 to 31 (the ARE Tile Bank Map, section 1.3), so the next context
-stages as early at every origin as at origin 31. The rotation is registered
-from the core-side copy and held while the group has a context that is not
-FREE or being opened, so every beat and read of a context use one map.
+stages as early at every origin as at origin 31. The half of each pair is
+registered from the core-side copy and held while the group has a context
+that is not FREE or being opened, so every beat and read of a context use one
+map.
 
 Slot q = (16 j + p) mod 48 of place p takes rows 16 (q div 3) to
 16 (q div 3) + 15, and word i of the slice lies in bank (j + p + i) mod 3,
