@@ -62,7 +62,7 @@
       "+test=link_flap +seed=5",
       "+test=backpressure +seed=6",
       "+test=slot_reuse +seed=7",
-      "+test=phase2_wait +seed=8",
+      "+test=phase2_wait,swapped_roles +seed=8",
       "+test=fp_special +seed=9",
       "+test=ring_config +seed=10",
       "+test=staged_write,ingest_abort,ingest_held +seed=21",

@@ -2393,6 +2393,58 @@ package are_tb_pkg;
         command(int'(COMMAND_ABORT), failed_set[i], 1'b0);
         wait_state(failed_set[i], int'(STATE_FREE), ALLOW_FREE_OPEN, 0);
       end
+      waiting_flush_case();
+    endtask
+
+    // Phase-2 flits that wait for their release when the link goes down leave with the buffer. Stray flits
+    // of a free context sent after link-up must then reach the head and be dropped with their credits.
+    task waiting_flush_case();
+      readback_t response;
+      int        ctx;
+      int        lane;
+      ctx  = 24;
+      lane = model.phase2_adder(ctx & 1);
+      open_context(ctx);
+      ingest_context(ctx);
+      wait_staged(ctx);
+      for (int i = 1; i <= P2_CREDITS; i++) begin
+        enqueue(lane, make_flit(ctx, i, random_word()));
+      end
+      while (send_queue[lane][1].size() != 0) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(40);
+      if (send_inflight[lane][1] != P2_CREDITS) begin
+        fail($sformatf("lane %s holds %0d phase-2 flits of unreleased context %0d, expected %0d", lane_name(lane),
+                       send_inflight[lane][1], ctx, P2_CREDITS));
+      end
+
+      // Link down and up again with both flits still waiting
+      bench_up[lane] = 1'b0;
+      model.link_down();
+      model.lossy[ctx] = 1'b1;
+      abandon[ctx]     = 1'b1;
+      wait_cycles(30);
+      bench_up[lane] = 1'b1;
+      while (!sender_up[lane]) begin
+        @(posedge pins.clk_core);
+      end
+      for (int i = 0; i < P2_CREDITS; i++) begin
+        enqueue(lane, make_flit(30, i, random_word()));
+      end
+      wait_lane_drained(lane, 1, 100, "stray phase-2 flits after link-up");
+
+      // The waiting context failed and is aborted
+      read_status(ctx, response);
+      if (!response.failed || response.state != int'(STATE_STAGED)) begin
+        fail($sformatf("context %0d after its waiting link went down: %s failed %b", ctx,
+                       state_name(response.state), response.failed));
+      end
+      command(int'(COMMAND_ABORT), ctx, 1'b0);
+      wait_state(ctx, int'(STATE_FREE), 'b000101, -1);
+      wait_quiet(1000);
+      model.purge_lossy();
+      model.free_context(ctx);
     endtask
 
     // Every flit of a lane's class issued and credited back, within a number of cycles
@@ -2679,15 +2731,11 @@ package are_tb_pkg;
 
     // Early phase-2 flit of a staged context at the lane that adds phase 2. It waits without a credit while
     // phase-1 passes stream through the same port at one flit per cycle.
-    task early_phase2_case();
-      int     waiting;
-      int     passing;
+    task early_phase2_case(input int waiting, input int passing);
       int     lane;
       int     phase2_credits;
       int     phase1_credits;
       int     window;
-      waiting = 0;
-      passing = 1;
       lane    = model.phase2_adder(waiting & 1);
       window  = 150;
       for (int ctx = waiting; ctx <= passing; ctx++) begin
@@ -2727,10 +2775,56 @@ package are_tb_pkg;
       default_config(200, 80);
       configure();
       phase2_early = 1'b1;
-      early_phase2_case();
+      early_phase2_case(0, 1);
       for (int ctx = 30; ctx < 38; ctx++) begin
         batch.push_back(ctx);
       end
+      run_batch();
+    endtask
+
+    // Passes held back until the result is written: the context must stay RELEASED until its last pass
+    task passes_last_case(input int ctx);
+      readback_t response;
+      open_context(ctx);
+      ingest_context(ctx);
+      wait_staged(ctx);
+      start_context(ctx);
+      send_phase1(ctx);
+      while (!model.released[ctx]) begin
+        @(posedge pins.clk_core);
+      end
+      send_phase2(ctx);
+      while (unsent[ctx] != 0) begin
+        @(posedge pins.clk_core);
+      end
+      wait_quiet(2000);
+      wait_cycles(100);
+      readback(READBACK_RESULT, ctx, response);
+      if (response.result_valid || response.state != int'(STATE_RELEASED) || response.failed) begin
+        fail($sformatf("context %0d in %s (result %b, failed %b) with its %0d passes still to come", ctx,
+                       state_name(response.state), response.result_valid, response.failed,
+                       model.pass_total(ctx & 1)));
+      end
+      send_passes(ctx);
+      finish_context(ctx);
+      finished[ctx] = 1'b1;
+      contexts_done++;
+    endtask
+
+    // Swapped roles: N adds the row-first phase 2 and S adds and turns the column-first phase-1 sums. Contexts
+    // 24 to 31 have both bits of a residue pair set in their group index, which S reads only in this role.
+    task test_swapped_roles();
+      swapped_config(200, 80);
+      configure();
+      phase2_early = 1'b1;
+      early_phase2_case(20, 21);
+      phase2_early = 1'b0;
+      passes_last_case(1);
+      batch.delete();
+      batch.push_back(24);
+      batch.push_back(25);
+      batch.push_back(30);
+      batch.push_back(31);
       run_batch();
     endtask
 
@@ -3960,6 +4054,7 @@ package are_tb_pkg;
         "abort_origination": test_abort_origination();
         "abort_stale":       test_abort_stale();
         "ring_reset_load":   test_ring_reset_load();
+        "swapped_roles":     test_swapped_roles();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
