@@ -2811,6 +2811,73 @@ package are_tb_pkg;
       contexts_done++;
     endtask
 
+    // Turned sums wait in the pool of the phase-2 adder whenever a phase-2 flit reads its operand in the same
+    // cycle. ABORTs of the context that differs from theirs in bit 5 alone, issued in every cycle of the turns,
+    // must leave them in place, so the context is still released.
+    task held_turn_case(input int ctx);
+      int       adder;
+      int       target;
+      int       position;
+      int       id;
+      int       streams [2];
+      planned_t list    [$];
+      planned_t turned  [$];
+      adder    = model.phase1_adder(ctx & 1);
+      target   = model.phase2_adder(ctx & 1);
+      position = int'(model.lanes[adder].position);
+      streams  = '{ctx ^ 2, ctx ^ 4};
+
+      // Two released contexts whose phase-2 flits wait in the bench
+      pause_lane[target] = 1'b1;
+      foreach (streams[i]) begin
+        open_context(streams[i]);
+        ingest_context(streams[i]);
+        wait_staged(streams[i]);
+        start_context(streams[i]);
+        send_phase1(streams[i]);
+        send_passes(streams[i]);
+        while (!model.released[streams[i]]) begin
+          @(posedge pins.clk_core);
+        end
+        send_phase2(streams[i]);
+      end
+
+      // Every phase-1 flit of the context but the sixteen that end here
+      open_context(ctx);
+      ingest_context(ctx);
+      wait_staged(ctx);
+      start_context(ctx);
+      plan_traffic(ctx, PLAN_PHASE1);
+      list = plan[ctx][PLAN_PHASE1];
+      plan[ctx][PLAN_PHASE1].delete();
+      foreach (list[i]) begin
+        if (flit_word(list[i].flit) / SLICE_WORDS == position) begin
+          turned.push_back(list[i]);
+        end else begin
+          enqueue(list[i].lane, list[i].flit);
+        end
+      end
+      wait_lane_drained(adder, 0, 4000, $sformatf("phase-1 flits of context %0d", ctx));
+
+      // The turns meet the phase-2 stream under a run of ABORTs
+      pause_lane[target] = 1'b0;
+      foreach (turned[i]) begin
+        enqueue(turned[i].lane, turned[i].flit);
+      end
+      for (int i = 0; i < 80; i++) begin
+        issue_command(int'(COMMAND_ABORT), ctx ^ 32, 1'b0, id);
+      end
+      while (commands_accepted <= id) begin
+        @(posedge pins.clk_core);
+      end
+      wait_state(ctx, int'(STATE_RELEASED), 'b011000, 0);
+      fork
+        complete_context(streams[0]);
+        complete_context(streams[1]);
+        complete_context(ctx);
+      join
+    endtask
+
     // Swapped roles: N adds the row-first phase 2 and S adds and turns the column-first phase-1 sums. Contexts
     // 24 to 31 have both bits of a residue pair set in their group index, which S reads only in this role.
     task test_swapped_roles();
@@ -2820,6 +2887,7 @@ package are_tb_pkg;
       early_phase2_case(20, 21);
       phase2_early = 1'b0;
       passes_last_case(1);
+      held_turn_case(2);
       batch.delete();
       batch.push_back(24);
       batch.push_back(25);
