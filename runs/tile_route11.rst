@@ -1,0 +1,76 @@
+=====================================================================
+Run record: route 11, both levels rebuilt on the mended RTL
+=====================================================================
+
+1 Design mends and their tests
+==============================
+
+Seven defects were mended in the RTL of both levels before this route.
+Each has a bench test that fails on the RTL of commit 1bfec82, before the
+mends, and passes on the RTL of this route. The six directed tests were
+run one by one at commit 05cdc6b on both RTLs; at 1bfec82 they stop with
+the messages below.
+
+========================= ======================================= =============================================
+Test                      Mend                                    At 1bfec82
+========================= ======================================= =============================================
+staged_write              STAGED once every word of the context   context 2 reads STAGED while 59 flits of the
+                          is written (tracker drain, registered   burst on bank 0 are still to come, then the
+                          write-queue check)                      write queue's assertion
+ingest_abort              a beat is judged by its context's       context 4 reads STAGED with 255 beats of the
+                          state in its transfer cycle             new incarnation written
+ingest_held               an ABORT discards every held beat of    ingest errors 0, expected 1; context 1 reads
+                          the context, in the port and the write  STAGED with 255 new beats
+                          queues
+abort_origination         an ABORT ends a begun origination job   15 originations leave late in the 4-cycle
+                                                                  case, all 16 with the next context's words
+abort_stale               flits of an aborted context held in     the three held flits are added into the
+                          the tile are stale and dropped          reopened context and forwarded
+ring_reset_load           a ring reset clears the load request a  the ABORT 3 cycles after the fall loads
+                          ring cycle before registers 0 to 7      cleared registers and every up_out falls
+========================= ======================================= =============================================
+
+The sign-off bench allows 12 runs, so a run may now name several tests,
+which run one after another from power-on with consecutive seeds. The six
+tests run as ``+test=staged_write,ingest_abort,ingest_held +seed=21`` and
+``+test=abort_origination,abort_stale,ring_reset_load +seed=24`` at both
+levels. On the RTL of 1bfec82 both combined runs fail.
+
+2 Throughput at every line position
+===================================
+
+``make -C tests/ring_delay sweep`` runs the bench's line tile at all 32
+origins, with the phase-1 adders at position o + 1 (reading down from the
+origin) and at o - 1 (reading up), without line delay, and fails if any
+position is below 506.9 Gb/s received or sent. ``sweep-ring`` does the
+same over the 760-cycle ring delay of a 32-tile line.
+
+Before the mend the next context of a group staged its slices 0 to 15 in
+the slots of the running context's slices 16 to 31, which for origins 14
+to 30 hold the slices that the adder reads last. Each group now registers
+one bit for each slice pair, which puts the 8 pairs that its phase-1
+adder reads first in the upper half, whose slots the next context reuses
+(ARE Tile Bank Map, section 1.3). A first version added a rotation to
+the slice pair in every slot lookup. Its placement (section 3) missed
+setup by 237 ps on the tile-memory input path to the write queues, so the
+half is now a registered bit that the lookup selects.
+
+================================== ======================= =======================
+Sweep, seed 1                      Before (commit 542a270) After (commit f29930b)
+================================== ======================= =======================
+Worst position, no line delay      491.3 Gb/s received and 542.2 Gb/s received,
+                                   sent (origin 16)        542.3 Gb/s sent
+Positions below 506.9 Gb/s         32 of 64                0 of 64
+Worst position, ring delay         not run                 393.0 Gb/s (origin 0,
+                                                           adders at o - 1)
+Best position, ring delay          not run                 411.6 Gb/s
+================================== ======================= =======================
+
+Before the mend the bench could not set the adders at o - 1, so its 64
+runs are the 32 downward positions twice. Seeds 2 and 3 give the same
+worst position without line delay. The sign-off workload run (default
+configuration) reads 533.1 Gb/s received and 533.0 Gb/s sent (542.1 and
+541.1 before the mend). Over the ring delay every position still misses,
+because a context holds its slots from ingest until its phase-1 reads,
+which span the line's delay, and each group starts a context only about
+every 732 cycles (design review DR-16).
