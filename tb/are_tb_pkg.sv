@@ -241,6 +241,11 @@ package are_tb_pkg;
     int           bubble_forwarded;
     int           bubble_expected;
 
+    // Class order on one port after its held credits return
+    logic         class_watch;
+    int           class_watch_port;
+    int           class_sequence [$];
+
     function new(virtual are_tile_ports ports);
       pins = ports;
     endfunction
@@ -661,6 +666,9 @@ package are_tb_pkg;
               fail($sformatf("port %s class %0d flit sent without a credit", lane_name(lane), flit_class_index));
             end
             return_due[lane][flit_class_index].push_back(cycle + 2);
+            if (class_watch && lane == class_watch_port) begin
+              class_sequence.push_back(flit_class_index);
+            end
             entry = model.match_transmit(lane, pins.tx_flit[lane], message);
             if (bubble_watch && lane == bubble_port && entry != null) begin
               if (entry.origination && entry.ctx == bubble_context && bubble_forwarded < bubble_expected) begin
@@ -2564,10 +2572,70 @@ package are_tb_pkg;
       fill_queue(column_first, PLAN_PASSES, model.phase1_passer(1), 0);
       fill_queue(column_first, PLAN_PASSES, model.phase2_passer(1), 1);
       fill_queue(column_first, PLAN_PHASE1, model.phase1_adder(1), 0);
+      alternation_case(column_first, row_first);
       fork
         complete_context(column_first);
         complete_context(row_first);
       join
+    endtask
+
+    // Both classes of a port held full behind withheld credits. When the credits return together, the port
+    // alternates its classes until the phase-2 queue is empty, and every flit leaves once in its class order.
+    task alternation_case(input int phase1_ctx, input int phase2_ctx);
+      int lane;
+      int port;
+      int phase1_places;
+      int phase2_places;
+      int phase2_seen;
+      int waited;
+      lane          = model.phase1_adder(phase1_ctx & 1);
+      port          = opposite_lane(lane);
+      phase1_places = P1_CREDITS + TXQ_P1_DEPTH;
+      phase2_places = P2_CREDITS + TXQ_P2_DEPTH;
+      if (model.phase2_passer(phase2_ctx & 1) != lane) begin
+        fail($sformatf("alternation case: lane %s adds phase 1 of context %0d but does not pass phase 2 of %0d",
+                       lane_name(lane), phase1_ctx, phase2_ctx));
+        return;
+      end
+
+      withhold[port] = 1'b1;
+      send_early(phase2_ctx, PLAN_PASSES, lane, phase2_places);
+      send_early(phase1_ctx, PLAN_PHASE1, lane, phase1_places);
+      wait_lane_drained(lane, 1, 200, "the phase-2 flits that fill the held port");
+      wait_lane_drained(lane, 0, 200, "the phase-1 flits that fill the held port");
+      wait_cycles(20);
+      if (tx_outstanding[port][0] != P1_CREDITS || tx_outstanding[port][1] != P2_CREDITS) begin
+        fail($sformatf("port %s sent %0d and %0d flits of classes 0 and 1 with its credits withheld", lane_name(port),
+                       tx_outstanding[port][0], tx_outstanding[port][1]));
+      end
+
+      // Credits of both classes back in the same cycles
+      class_sequence.delete();
+      class_watch_port = port;
+      class_watch      = 1'b1;
+      withhold[port]   = 1'b0;
+      waited           = 0;
+      while (class_sequence.size() < TXQ_P1_DEPTH + TXQ_P2_DEPTH && waited < 200) begin
+        @(posedge pins.clk_core);
+        waited++;
+      end
+      class_watch = 1'b0;
+      if (class_sequence.size() != TXQ_P1_DEPTH + TXQ_P2_DEPTH) begin
+        fail($sformatf("port %s sent %0d of its %0d queued flits after its credits returned", lane_name(port),
+                       class_sequence.size(), TXQ_P1_DEPTH + TXQ_P2_DEPTH));
+      end
+      phase2_seen = 0;
+      for (int i = 0; i < class_sequence.size() && phase2_seen < TXQ_P2_DEPTH; i++) begin
+        if (i > 0 && class_sequence[i] == class_sequence[i - 1]) begin
+          fail($sformatf("port %s sent two class %0d flits in a row (flits %0d and %0d) with both classes queued",
+                         lane_name(port), class_sequence[i], i - 1, i));
+        end
+        phase2_seen += class_sequence[i];
+      end
+      if (phase2_seen != TXQ_P2_DEPTH) begin
+        fail($sformatf("port %s sent %0d of its %0d queued phase-2 flits", lane_name(port), phase2_seen,
+                       TXQ_P2_DEPTH));
+      end
     endtask
 
     task test_backpressure();
@@ -4012,6 +4080,9 @@ package are_tb_pkg;
       bubble_feeder       = 0;
       bubble_forwarded    = 0;
       bubble_expected     = 0;
+      class_watch         = 1'b0;
+      class_watch_port    = 0;
+      class_sequence.delete();
       for (int ctx = 0; ctx < CONTEXT_SPACE; ctx++) begin
         unsent[ctx]          = 0;
         beats_accepted[ctx]  = 0;
