@@ -46,7 +46,7 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Sustained payload with the ring delay of a 32-tile line (760 cycles), worst position | at least 506.9 Gb/s | 393.0 Gb/s received and sent at origin 0 with the adders reading up, at most 411.6 Gb/s at any position (fails) | `make -C tests/ring_delay sweep-ring`, outside CI (design review DR-16, tile_route11) | f29930b |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
 | Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 8), top netlists 20 of 20 (route 10) | `signoff` bench, gatesim (tile_route8, tile_route10) | 7677d2f, b899b0c |
-| Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 24/30 (fails), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 8992955 |
+| Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 25/30 (fails, two survivors equivalent by inspection), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 0b93a4b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.5% / 98.3%; partition 99.2% / 97.4% | `signoff --only coverage`, in CI (tile_route11) | 8992955 |
 | Setup at SS, partition, routed | 0 ps | +8.1 ps | tile_route8, route 8 | 7677d2f |
 | Hold at FF, TT and SS, partition, routed | 0 ps | +3.3 ps, +10.4 ps, +9.8 ps | tile_route8, route 8 | 7677d2f |
