@@ -74,3 +74,47 @@ configuration) reads 533.1 Gb/s received and 533.0 Gb/s sent (542.1 and
 because a context holds its slots from ingest until its phase-1 reads,
 which span the line's delay, and each group starts a context only about
 every 732 cycles (design review DR-16).
+
+3 Floorplans
+============
+
+The mends add about 600 generic cells to the partition, whose floorplan
+keeps the 53% start, so its die grows from 106.11 to 107.46 um (cell and
+macro area 5,854.3 um2, core 105.30 um) and the top's from 301.32 to
+304.56 um. The top's floorplan check that keeps every partition pin inside
+one detailed-route box then failed on the first trial:
+
+.. code-block:: text
+
+   Error: 2_floorplan.tcl, 853 886 partition pins within 0.10 um of a
+   detailed-route box edge, such as u_port_w/cfg_add_phase, ...
+
+All 886 inner pins of u_port_w lay across the box edge at y = 71.82 um.
+The floorplan now moves each copy in y by the least multiple of 9 nm, at
+most 0.25 um, that clears its pins (commit 7313848). u_port_w moved by
+-0.162 um, its channel to u_port_n widened from 11.745 to 11.907 um, and
+the stage passed with every partition and macro pin reached.
+
+Two placement trials of the top ran on the placed partition's views
+(``PORT_VIEW_STAGE=4_place``), in a build of their own:
+
+=============================== ======================= =======================
+Figure at placement, SS         Rotation added in the   Halves as registered
+                                lookup (commit 7313848) bits (commit f29930b)
+=============================== ======================= =======================
+Setup WNS                       -237.0 ps               -114.2 ps
+Setup TNS                       -10,487.7 ps            -2,755.3 ps
+Worst endpoints                 write-queue push and    write-queue push
+                                tm_in entry registers   (-114.2 ps), beat row
+                                                        registers (-74.3 ps),
+                                                        the halves (-57.1 ps)
+Cells (with taps)               32,044                  31,989
+=============================== ======================= =======================
+
+The worst path of the second trial starts at ``tm_in_beat[1]`` behind the
+320 ps input delay, whose input buffer drives 27.0 fF with 172 ps of slew,
+and runs through the slot lookup into the write queues. The halves'
+registers miss because their inputs come from the configuration copy
+across the die; they change only while the group is empty. Neither trial
+went on to the tree stage, whose timing repair sized route 9's placement
+from -84.5 ps to +20.1 ps.

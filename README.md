@@ -10,24 +10,24 @@ tracker, the 256-bit tile-memory ports and the configuration ring. The
 process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 `fakeram_256x64` macros: 12 in staging and two in each partition.
 
-The design is **not signed off**. The partition signs off: route 8,
-rebuilt from an empty build folder on the level track grid, reads SIGNOFF
-PASS in its recorded run (runs/tile_route8.rst). The top's route 10 is the
-top run again to GDS on that partition's routed views (runs/tile_route10.rst).
-Against route 9 its grid adds supply spines along the line where sign-off
-feeds each partition copy and staging macro, and its ECO adds repair rounds
-on the extracted routes (repeaters, delay cells, the partition clock feeds
-set again). Its recorded sign-off run reads SIGNOFF OPEN with 27
-items passed (route 9: 25), every miss on the pending list. The IR drop now
-passes (1.87% / 1.85% against 2%; route 9: 3.09% / 3.31%), and so do the
-clocks item, hold at every corner, routing, DRC, LVS and the macros item.
-Open: setup misses by 28.1 ps at SS on one endpoint, the enable of a copied
-staging clock gate (route 9: -50.7 ps on 10), and 2 pins are over the slew
-limit (route 9: 58). Over the whole tile the insertion is 551.4 ps and the
-skew 84.7 ps at SS, and both pass at every corner (route 9: 568.8 and
-107.6 ps). Route 10's final database comes from the ECO of commit bb41d4f
-and one more repair round with the script of commit b899b0c, whose clean
-rerun has not been run end to end (runs/tile_route10.rst, section 6).
+The design is **not signed off**, and its layout is not that of the
+present RTL. The RTL of both levels now carries the mends of the staging,
+ABORT, ingest, stale-flit and ring-reset defects, and the staging halves
+that keep the sustained payload above 506.9 Gb/s at every line position
+without line delay (542.2 Gb/s at the worst of 64 positions). Each mend has
+a bench test that fails on the RTL before it (runs/tile_route11.rst).
+ROUTE11_STATUS
+
+The layout figures in the table below are those of the partition's route 8
+and the top's route 10, both made on the RTL before the mends (commits up
+to b899b0c). Route 8's partition reads SIGNOFF PASS in its recorded run
+(runs/tile_route8.rst). Route 10's top reads SIGNOFF OPEN with 27 items
+passed: setup misses by 28.1 ps at SS on one endpoint and 2 pins are over
+the slew limit, every miss on the pending list (runs/tile_route10.rst).
+Over the whole tile its insertion is 551.4 ps and its skew 84.7 ps at SS,
+and both pass at every corner. Its final database comes from the ECO of
+commit bb41d4f and one more repair round with the script of commit
+b899b0c, whose clean rerun has not been run end to end.
 
 ![Routed are_tile, route 10](runs/are_tile_final.png)
 
@@ -72,57 +72,67 @@ typical-only Liberty with a 10% derate and are estimates.
 ## Status
 
 Closed: the specification, the interface, the bank map and the review
-table; the protocol models (`make model`); the full RTL at both levels and
-its testbench, with mutants and coverage above their bars and in CI; the
-memory release; constraints for `func` and `shift` at both levels; scan at
-both levels (40 chains); the partition through routing, ECO, GDS, views and
-a full sign-off run that passes (route 8, SIGNOFF PASS); the top through
-routing, ECO and GDS with a full sign-off run, which is open on setup and
-slew only (route 10); the top's IR drop and clocks items and the whole-tile
-insertion and skew; the own checks (floorplan and scan targets,
-four-state reset, SLVT share, scan shift at both levels, flat timing, flat
-insertion and skew, IR-drop split), each seen to fail on a bad input; CI
-(`make ci`).
+table; the protocol models (`make model`); the full RTL at both levels with
+the mends of the staging, ABORT, ingest, stale-flit and ring-reset defects,
+and its testbench, with coverage above its bars and in CI; the
+line-position sweep without line delay (in CI); the memory release;
+constraints for `func` and `shift` at both levels; scan at both levels (40
+chains); the flow through sign-off at both levels on the RTL before the
+mends (partition route 8, SIGNOFF PASS; top route 10, open on setup and
+slew only); the own checks (floorplan and scan targets, four-state reset,
+SLVT share, scan shift at both levels, flat timing, flat insertion and
+skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
-Open, each listed with its figure in `signoff/pending`
-(runs/tile_route10.rst):
+Open, each listed with its figure in `signoff/pending` where sign-off
+judges it:
 
-- Top setup: -28.1 ps at SS on one endpoint, the enable of a copied
-  staging clock gate of queue group 0 bank 1, whose enable net took 103 ps
-  of wire until the last repair round gave it two repeaters. Hold passes at
-  every corner.
-- Top slew: 2 pins over 320 ps (worst 350.3 ps at SS), the loads of a
-  129 um net whose straight and L-shaped paths lie over u_port_s; the ECO
-  places repeaters only on free ground within 30 um of their place on the
-  line, and found none.
-- Flat timing: setup -58.7 ps at SS on 187 endpoints, from u_port_w's
-  outputs through the centre to u_port_n's turn registers, where an AO21x1
-  drives the partition's 19.3 fF input wire with 302.9 ps of slew, which
-  the partition's timing view does not show. Hold passes.
-- Route 10's final database comes from the ECO of commit bb41d4f and one
-  more repair round run by hand with the repair script of commit b899b0c;
-  a clean `make tile-final` runs that script for both repair rounds, which
-  has not been run end to end.
-- The design is larger than planned: 29,823 placed cells per partition
-  (route 8, without taps) against 20,000 planned, and 37,538 at the top
-  (route 10 after its ECO, without taps or fill; route 8: 42,571) against
-  17,000, with `TRACKER_CONTEXTS` at 40, the accepted value nearest the
-  planned size. The top's own area is filled to 27.5% at the floorplan
-  (31.8% in route 4), because the pinwheel of 106.11 um partitions and,
-  from route 5 on, the port bands set the die (301.32 um).
-- Sustained throughput on a line: with the neighbours of the testbench
-  sending each flit when its chain would reach the tile on a 32-tile line
-  (760 cycles of ring delay), `+test=ring_delay` measures 369.2 Gb/s received
-  and sent, 65.5% of the line rate, against 506.9 Gb/s, because each staging
-  group starts a context only every 804 cycles (design review DR-16). With a
-  ring delay of 16 cycles the same run passes at 510.0 Gb/s. The run fails
-  and is kept outside CI, since the sign-off bench needs every run to pass.
-- Surviving mutants, each without a reachable test: a tracker count enable
-  that only reloads equal values, a slot-owner clock gate that loads half a
-  cycle early, a turn from a partition that no consistent configuration
-  turns from, a job pick that needs two phase-1 jobs of one set type pending,
-  the order between event kinds in the tracker's single count, and in the
-  partition the result-pool ordering that no consistent configuration fills.
+- The layout of the present RTL. ROUTE11_OPEN The top was placed once as a
+  trial on the placed partition's views: setup -114.2 ps at SS at
+  placement (route 9: -84.5 ps on the routed partition's views), on the
+  tile-memory input path from `tm_in_beat` through the slot lookup into the
+  write queues, which the tree stage's timing repair has not yet been run
+  on. The tile's views (`make tile-views`) have not been written from a
+  routed tile; the target was seen to stop when the routed database is
+  missing.
+- Tile mutants: 25 of 30 of the all draw caught against 26. Of the five
+  survivors, two are equivalent by inspection (a count enable forced on
+  where the count only reloads its own value, bit 0 of a sum that is only
+  compared with 8), one is not observable at the ports (a slot-owner clock
+  gate), and two need traffic that no legal configuration makes (a turn
+  from S into N, three even contexts staged and waiting at once).
+- Top setup and slew on route 10: -28.1 ps at SS on one endpoint, the
+  enable of a copied staging clock gate, and 2 pins over 320 ps (worst
+  350.3 ps at SS) on a 129 um net over u_port_s. Hold passes at every
+  corner.
+- Flat timing on route 10: setup -58.7 ps at SS on 187 endpoints, from
+  u_port_w's outputs through the centre to u_port_n's turn registers, where
+  an AO21x1 drives the partition's 19.3 fF input wire with 302.9 ps of
+  slew, which the partition's timing view does not show. Hold passes.
+- The design is larger than planned: the mended partition has 30,644 cells
+  at global route (route 11, without taps; route 8: 29,823 at its end)
+  against 20,000 planned, and the top 37,538 (route 10 after its ECO,
+  without taps or fill) against 17,000, with `TRACKER_CONTEXTS` at 40. The
+  partition's floorplan grew from 106.11 to 107.46 um at the same 53%
+  start, and the top's die from 301.32 to 304.56 um. The top's own area is
+  filled to 27.5% at the floorplan (route 8), because the pinwheel of
+  partitions and the port bands set the die.
+- Sustained throughput over the ring delay of a 32-tile line: 393.0 Gb/s
+  received and sent at the worst of 64 positions and at most 411.6 Gb/s at
+  any, against 506.9 Gb/s (design review DR-16). A context holds its
+  staging slots from ingest until its phase-1 reads, which span the line's
+  760-cycle delay, so each staging group starts a context only about every
+  732 cycles. `make -C tests/ring_delay sweep-ring` fails and is kept
+  outside CI.
+- Surviving partition mutants (27 of 30 caught, above the bar): a request
+  tag whose clock-gate enable only feeds requests qualified by valid, a
+  lookup that phase-2 flits at N never reach, and a backlog limit that the
+  drop rate cannot reach.
+- Known limits of the ABORT mend, stated in the interface: in the cycle
+  after the ABORT reaches the partitions each port can still launch one
+  flit of the context and each partial bank write one sum, and no test
+  drives that cycle; a drop past a saturated backlog of 255 is not counted.
+  The forward read direction of the staging halves (adders at origin + 1)
+  is reached only by the line sweep, not by the sign-off bench.
 
 The `signoff` command has no open fault against it (no `tool:` rows).
 
@@ -130,12 +140,14 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (21 minutes on 15 cores from a clean clone at b899b0c, with an empty HOME, beside a top sign-off run; 13 minutes at d1ee30b) |
+| `make ci` | the landing check that `.ci/run` calls (23 minutes on 15 cores from a clean clone at 88d0255, with an empty HOME, beside the partition's detailed route) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, and route 10 left none; the top's ECO runs a first round and two repair rounds on the extracted routes) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
-| `make -C tests/ring_delay` | the tile testbench over the ring delay of a 32-tile line (outside CI; fails, design review DR-16) |
+| `make -C tests/ring_delay sweep` | the line tile at all 32 origins with the phase-1 adders reading down and up, without line delay; fails if any position is below 506.9 Gb/s (in CI) |
+| `make -C tests/ring_delay sweep-ring`, `make -C tests/ring_delay` | the same sweep, and one position (`ORIGIN`, 20 by default), over the ring delay of a 32-tile line (outside CI; fails, design review DR-16) |
+| `make tile-views` | the tile's abstract and one Liberty view per corner from the routed tile and its SPEF; stops if the routed database is missing |
 | `make check-floorplan check-xprop check-slvt check-scan check-scan-tile` | the project's own checks, each with a `-test` target that must fail |
 | `make check-pin-access-test` | the floorplan's pin-access check on the top, seen to pass the placed partition copies and to stop on copies moved off track |
 | `make check-track-grid-test` | the top floorplan's track alignment, seen to stop the stage on the kit's own track grid, where a partition copy cannot have its M3 and M5 pins on track together |
