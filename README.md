@@ -135,8 +135,8 @@ judges it:
   is reached only by the line sweep, not by the sign-off bench. A ring
   reset pulse shorter than a ring cycle that ends just before a `clk_ring`
   edge can clear the load request and leave registers 0 to 7 holding the
-  committed configuration; the copy is then unchanged, as a ring reset
-  alone requires.
+  committed configuration instead of zero; the core-side copy is then
+  unchanged.
 
 The `signoff` command has no open fault against it (no `tool:` rows).
 
