@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Tile bench runs at the worst position of a line
+# Line-tile bench runs, one position or all of them
 # ============================================================================
 
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
