@@ -20,13 +20,13 @@ The partition's views were written again from route 6's final database
 (``make port-views``). Insertion from the clock pin, late arrivals with
 the SDC's derate, is given below.
 
-====== ======================== ========================
+====== ========================= ========================
 Corner Before (min / mean / max) With SPEF
-====== ======================== ========================
-SS     136.0 / 156.1 / 174.8 ps 185.3 / 213.7 / 230.5 ps
-TT     100.3 / 114.6 / 128.9 ps 145.5 / 162.9 / 179.0 ps
-FF     80.2 / 91.4 / 102.9 ps   119.4 / 134.2 / 150.6 ps
-====== ======================== ========================
+====== ========================= ========================
+SS     136.0 / 156.1 / 174.8 ps  185.3 / 213.7 / 230.5 ps
+TT     100.3 / 114.6 / 128.9 ps  145.5 / 162.9 / 179.0 ps
+FF     80.2 / 91.4 / 102.9 ps    119.4 / 134.2 / 150.6 ps
+====== ========================= ========================
 
 The partition's own sign-off, whose SDC drives its clock pin from a BUFx4,
 reads a mean insertion of 223.2 ps at SS, 9.5 ps above the view.

@@ -1,6 +1,6 @@
-================================================================
+=================================================================
 Run record: are_port route 3, link hold and forward stream window
-================================================================
+=================================================================
 
 1 Runs
 ======

@@ -1,6 +1,6 @@
-====================================================
+=======================================================
 Run record: are_tile placement against moved inner pins
-====================================================
+=======================================================
 
 1 Question
 ==========

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run record: are_tile global and detailed route
-=============================================
+==============================================
 
 1 Runs
 ======
