@@ -155,15 +155,15 @@ The routed top (attempt 5 of section 4.1) then went through the ECO and the
 final stage to its database, GDS and SPEF. On the extracted result, read for
 each corner as sign-off does:
 
-=================================== =================== ====================
-Figure                              Before the ECO      After the ECO
-=================================== =================== ====================
+=================================== ==================== ===============================
+Figure                              Before the ECO       After the ECO
+=================================== ==================== ===============================
 Setup at SS (ps)                    -213.5 (TNS -22,071) -111.1 (TNS -777.3)
-Hold (ps)                           -126.3              -126.6
-Threshold-voltage swaps             n/a                 1,249 hold, 506 setup, 244 slew
-Cells (fill aside), SLVT share      36,137, 4.1%        36,137, 5.1%
-Detailed-route violations           31,437              31,437
-=================================== =================== ====================
+Hold (ps)                           -126.3               -126.6
+Threshold-voltage swaps             n/a                  1,249 hold, 506 setup, 244 slew
+Cells (fill aside), SLVT share      36,137, 4.1%         36,137, 5.1%
+Detailed-route violations           31,437               31,437
+=================================== ==================== ===============================
 
 The layout picture is ``are_tile_final.png``: the top's M6 (horizontal) and
 M7 (vertical) wires cover the partitions, most densely over u_port_w,
