@@ -92,6 +92,11 @@ tile, route 10, ECO        bb41d4f are_tile  eco       -56.7      -86.5     -8.2
 tile, route 10, sign-off 1 bb41d4f are_tile  sign-off  -56.7      -86.5     +0.5         0      59,027           tile_route10
 tile, route 10, repair     b899b0c are_tile  eco       -28.1      -28.1     -0.8         0      59,028           tile_route10
 tile, route 10, sign-off   b899b0c are_tile  sign-off  -28.1      -28.1     +2.0         0      59,028           tile_route10
+port, route 11             15deb72 are_port  place     +23.5      0.0       -44.3        n/r    5,958            tile_route11
+port, route 11, tree       15deb72 are_port  cts       -14.3      -48.9     +5.2         n/r    6,413            tile_route11
+port, route 11, groute     15deb72 are_port  groute    -19.9      -57.3     +2.8         0      6,469            tile_route11
+tile, route 11 trial 1     7313848 are_tile  place     -237.0     -10,487.7 -14.6        n/r    59,499           tile_route11
+tile, route 11 trial 2     f29930b are_tile  place     -114.2     -2,755.3  -15.1        n/r    59,466           tile_route11
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -116,5 +116,72 @@ The worst path of the second trial starts at ``tm_in_beat[1]`` behind the
 and runs through the slot lookup into the write queues. The halves'
 registers miss because their inputs come from the configuration copy
 across the die; they change only while the group is empty. Neither trial
-went on to the tree stage, whose timing repair sized route 9's placement
-from -84.5 ps to +20.1 ps.
+went on to the tree stage here, whose timing repair took route 10's
+placement from -97.7 ps to +20.0 ps.
+
+4 Partition, route 11
+=====================
+
+``make port-final port-views THREADS=8`` ran from an empty build folder
+on the mended partition RTL (commit 15deb72; the partition's RTL and flow
+did not change after it). Its figures up to global route:
+
+=============================== ======================= =======================
+Figure                          Route 8                 Route 11
+=============================== ======================= =======================
+Die side                        106.11 um               107.46 um
+Cells at placement, with taps   n/r                     26,841
+Setup at SS, placement          n/r                     +23.5 ps
+Setup at SS, tree               n/r                     -14.3 ps (TNS -48.9)
+Setup at SS, global route       n/r                     -19.9 ps (TNS -57.3)
+Global-route overflow           0                       0
+Cells at global route           n/r                     30,644
+=============================== ======================= =======================
+
+PORT_ROUTE_RESULT
+
+5 Function checks
+=================
+
+``signoff run ... --only lock,design,bench,coverage,mutants`` at both
+levels on the final RTL and bench (commit 0b93a4b):
+
+============================ ======================== ========================
+Item                         are_port                 are_tile
+============================ ======================== ========================
+Bench runs (12)              all pass                 all pass
+Lines / branches covered     99.2% / 97.4%            99.5% / 98.3%
+Mutants, all draw            27 of 30 (bar 26)        25 of 30 (bar 26)
+Mutants, control draw        17 of 20                 18 of 20
+============================ ======================== ========================
+
+The mutant draw follows the RTL, so the mends brought new survivors at both
+levels. The bench gained, beside the six tests of section 1: a swapped
+configuration with contexts 24 to 31, a link drop with both phase-2
+credits held, context 1's release held until its result is written, an
+early phase-2 flit of context 20, turned sums held in the turn pool under
+ABORTs of a near key, and port S alternating its two classes after both
+credit kinds were withheld. Each was seen to catch its mutant in a bench
+built on the single mutation. The tile's five survivors are listed with
+their reasons in ``signoff/pending``. The forward read direction of the
+staging halves is not reached by the sign-off bench (its configurations
+put the adders at origin - 1), only by the line sweep.
+
+6 CI
+====
+
+``.ci/run`` passed 7 of 7 steps from a clean clone at commit 88d0255 with
+an empty HOME in 23 minutes, beside the partition's detailed route. The
+tile's bench step reads OPEN on its pending mutants row.
+
+7 Not run
+=========
+
+- The partition's ECO, final stage, views and sign-off, and the whole top
+  flow on the routed partition, so neither level of the present RTL has a
+  sign-off run. No ECO script or patch was written for these mends: the
+  re-layout replaces route 8 and route 10 as a whole.
+- ``make tile-views`` on a routed tile. The target was seen to stop with
+  ``build/are_tile/8_final.odb build/are_tile/8_final.spef missing``.
+- Flat timing, the whole-tile clock check, the IR-drop split, the SLVT
+  count and the scan checks on the present RTL.

@@ -88,7 +88,7 @@ judges it:
 
 - The layout of the present RTL. ROUTE11_OPEN The top was placed once as a
   trial on the placed partition's views: setup -114.2 ps at SS at
-  placement (route 9: -84.5 ps on the routed partition's views), on the
+  placement (route 10: -97.7 ps on the routed partition's views), on the
   tile-memory input path from `tm_in_beat` through the slot lookup into the
   write queues, which the tree stage's timing repair has not yet been run
   on. The tile's views (`make tile-views`) have not been written from a
