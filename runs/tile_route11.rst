@@ -138,7 +138,15 @@ Global-route overflow           0                       0
 Cells at global route           n/r                     30,644
 =============================== ======================= =======================
 
-PORT_ROUTE_RESULT
+Detailed routing, run to its default of 64 passes, left 16,279 violations
+after the first pass, 880 after the fourth, 23 after the 17th and 7 after
+the 30th. From the 36th to the 43rd pass 6 stayed: five shorts (one on M3,
+four on M4) and one M4 spacing. Route 8's partition had none after its
+eighth pass. The 44th pass had run for over 20 minutes when the run was
+stopped at 14:48, to land the session, so no routed database or router
+report was written and the six were not located. The next run should end
+detailed routing at a bounded pass count, so that the router's report shows
+where they lie.
 
 5 Function checks
 =================

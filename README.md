@@ -16,7 +16,11 @@ ABORT, ingest, stale-flit and ring-reset defects, and the staging halves
 that keep the sustained payload above 506.9 Gb/s at every line position
 without line delay (542.2 Gb/s at the worst of 64 positions). Each mend has
 a bench test that fails on the RTL before it (runs/tile_route11.rst).
-ROUTE11_STATUS
+Route 11, the partition rebuilt from synthesis on the mended RTL, reached
+detailed routing, where 6 violations (five shorts on M3 and M4, one M4
+spacing) stayed from the 36th to the 43rd pass. The run was stopped in the
+44th pass, so neither level of the present RTL has a routed database or a
+sign-off run.
 
 The layout figures in the table below are those of the partition's route 8
 and the top's route 10, both made on the RTL before the mends (commits up
@@ -29,9 +33,11 @@ and both pass at every corner. Its final database comes from the ECO of
 commit bb41d4f and one more repair round with the script of commit
 b899b0c, whose clean rerun has not been run end to end.
 
-![Routed are_tile, route 10](runs/are_tile_final.png)
+![Placed are_tile of the present RTL, route 11 trial on the placed partition's views](runs/are_tile_place.png)
 
-![Routed are_port](runs/are_port_final.png)
+![Routed are_tile before the mends, route 10](runs/are_tile_final.png)
+
+![Routed are_port before the mends, route 8](runs/are_port_final.png)
 
 ## Targets and results
 
@@ -45,7 +51,7 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Sustained payload sent, at the worst line position | at least 506.9 Gb/s | 542.3 Gb/s; 533.0 Gb/s in the sign-off workload run | `make -C tests/ring_delay sweep`; `+test=workload` (tile_route11) | f29930b |
 | Sustained payload with the ring delay of a 32-tile line (760 cycles), worst position | at least 506.9 Gb/s | 393.0 Gb/s received and sent at origin 0 with the adders reading up, at most 411.6 Gb/s at any position (fails) | `make -C tests/ring_delay sweep-ring`, outside CI (design review DR-16, tile_route11) | f29930b |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 10 of 10 at both levels; partition netlists 20 of 20 (route 8), top netlists 20 of 20 (route 10) | `signoff` bench, gatesim (tile_route8, tile_route10) | 7677d2f, b899b0c |
+| Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; on the RTL before the mends, partition netlists 20 of 20 (route 8) and top netlists 20 of 20 (route 10); gate-level runs of the present RTL not made | `signoff` bench (tile_route11), gatesim (tile_route8, tile_route10) | 0b93a4b, 7677d2f, b899b0c |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 25/30 (fails, two survivors equivalent by inspection), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 0b93a4b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.5% / 98.3%; partition 99.2% / 97.4% | `signoff --only coverage`, in CI (tile_route11) | 8992955 |
 | Setup at SS, partition, routed | 0 ps | +8.1 ps | tile_route8, route 8 | 7677d2f |
@@ -86,7 +92,9 @@ skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 Open, each listed with its figure in `signoff/pending` where sign-off
 judges it:
 
-- The layout of the present RTL. ROUTE11_OPEN The top was placed once as a
+- The layout of the present RTL. Route 11's partition stopped in detailed
+  routing with 6 violations (runs/tile_route11.rst, section 4), and the top
+  has not been run on it. The top was placed once as a
   trial on the placed partition's views: setup -114.2 ps at SS at
   placement (route 10: -97.7 ps on the routed partition's views), on the
   tile-memory input path from `tm_in_beat` through the slot lookup into the
