@@ -192,4 +192,7 @@ tile's bench step reads OPEN on its pending mutants row.
 - ``make tile-views`` on a routed tile. The target was seen to stop with
   ``build/are_tile/8_final.odb build/are_tile/8_final.spef missing``.
 - Flat timing, the whole-tile clock check, the IR-drop split, the SLVT
-  count and the scan checks on the present RTL.
+  count and the scan checks on the present RTL. ``make check-xprop`` was
+  run on it and reads no unknown control output in 6,729 samples, and its
+  failing input (the copy without the ``tm_in_cmd_ready`` reset) still
+  fails with 63.

@@ -67,9 +67,9 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Setup / hold, top, routed | 0 ps | setup -28.1 ps at SS on 1 endpoint (TNS -28.1 ps), the enable of a copied staging clock gate; hold passes at every corner (route 9: -50.7 ps on 10 endpoints / -21.1 ps at FF) | `signoff` slack, recorded (tile_route10, top route 10) | b899b0c |
 | Routing, top | clean | 0 detailed-route violations after pass 6 and after each ECO round's incremental route; sign-off: routing, judged DRC rules (193 windows) and LVS (0 shorts, 0 opens) pass | tile_route10, top route 10 | b899b0c |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
-| Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8) | `make check-floorplan` | 7677d2f |
+| Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8); 11.63 to 11.91 um on the present RTL (route 11 trial floorplan) | `make check-floorplan`; the floorplan stage's channel check (tile_route11) | 7677d2f, f29930b |
 | Placed instances | about 97,000 | 156,830 cells without taps or fill (4 x 29,823 in the partition, 37,538 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route10) | 7677d2f, b899b0c |
-| No control output unknown after reset | none | none in 6,729 samples | `make check-xprop` | 808a6d6 |
+| No control output unknown after reset | none | none in 6,729 samples on the present RTL; the copy without the `tm_in_cmd_ready` reset fails (63 unknown) | `make check-xprop`, `make check-xprop-test` (tile_route11) | 56221fb |
 | Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10) | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10) | 7677d2f, b899b0c |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
