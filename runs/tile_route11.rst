@@ -195,4 +195,6 @@ tile's bench step reads OPEN on its pending mutants row.
   count and the scan checks on the present RTL. ``make check-xprop`` was
   run on it and reads no unknown control output in 6,729 samples, and its
   failing input (the copy without the ``tm_in_cmd_ready`` reset) still
-  fails with 63.
+  fails with 63. ``make check-scan check-scan-test`` was run on the placed
+  partition of route 11: all 8 chains shift (7,442 flops, 0 wrong bits),
+  and the copy with one chain opened fails, as it must.

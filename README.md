@@ -70,7 +70,7 @@ route 8 (`runs/signoff.csv`, record tile_route8, commit 7677d2f).
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8); 11.63 to 11.91 um on the present RTL (route 11 trial floorplan) | `make check-floorplan`; the floorplan stage's channel check (tile_route11) | 7677d2f, f29930b |
 | Placed instances | about 97,000 | 156,830 cells without taps or fill (4 x 29,823 in the partition, 37,538 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route10) | 7677d2f, b899b0c |
 | No control output unknown after reset | none | none in 6,729 samples on the present RTL; the copy without the `tm_in_cmd_ready` reset fails (63 unknown) | `make check-xprop`, `make check-xprop-test` (tile_route11) | 56221fb |
-| Scan shift through every chain | all 40 chains | partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10) | `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10) | 7677d2f, b899b0c |
+| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the placed netlist (7,442 flops, route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10) | `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10) | 5aadc77, 7677d2f, b899b0c |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
