@@ -179,8 +179,9 @@ put the adders at origin - 1), only by the line sweep.
 ====
 
 ``.ci/run`` passed 7 of 7 steps from a clean clone at commit 88d0255 with
-an empty HOME in 23 minutes, beside the partition's detailed route. The
-tile's bench step reads OPEN on its pending mutants row.
+an empty HOME in 23 minutes, beside the partition's detailed route, and
+again at commit 7afee6d in 22 minutes. The tile's bench step reads OPEN on
+its pending mutants row.
 
 7 Not run
 =========

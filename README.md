@@ -152,7 +152,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (23 minutes on 15 cores from a clean clone at 88d0255, with an empty HOME, beside the partition's detailed route) |
+| `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 7afee6d, with an empty HOME; 23 minutes at 88d0255 beside the partition's detailed route) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the top's detailed routing ends after pass 6, and route 10 left none; the top's ECO runs a first round and two repair rounds on the extracted routes) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
