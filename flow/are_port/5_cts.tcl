@@ -16,6 +16,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Padding is a setting of the session, not of the database, so the stages
+# after placement set it again. Without it, route 11 legalized 206 hold
+# cells and 98 port buffers into 56 um2 under the link pin strip (75% of
+# the area), and its detailed router kept 14 violations there after 20
+# passes.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+
 # -----------------------------------------------------------------------------
 # Partial bank clock pins
 # -----------------------------------------------------------------------------

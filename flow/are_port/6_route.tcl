@@ -72,6 +72,8 @@ foreach net $held_clock_nets {
 puts "route: [llength $released_gates] clock gates released and [llength $held_clock_nets] clock nets held for electrical repair"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
+# The placement's padding holds for the repair cells too (see 5_cts.tcl).
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/6_congestion_markers_repair.rpt
 check_placement -verbose
@@ -95,16 +97,39 @@ if {[check_antennas] > 0} {
 # Detailed route
 # -----------------------------------------------------------------------------
 
+# Route 11 went from 16,279 violations to 14 by pass 20 and 6 by pass 36,
+# and kept those 6 through pass 43, at 2 to 9 minutes a pass; route 8 was
+# clean after pass 8. Routing again the nets named in the 14 violations
+# (one round of ten passes) took them to 224 and back to 69 by its sixth
+# pass. The router therefore stops after a bounded number of passes, and a
+# violation left is reported here and judged by sign-off's routing and DRC
+# items; the database is written either way.
+set route_end_iterations 20
+
 detailed_route \
-  -output_drc $results/reports/6_route_drc.rpt \
-  -verbose    1
+  -output_drc      $results/reports/6_route_drc.rpt \
+  -droute_end_iter $route_end_iterations \
+  -verbose         1
+write_db $results/6_route.odb
+
+set route_violations 0
+set report [open $results/reports/6_route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr route_violations
+  }
+}
+close $report
+if {$route_violations > 0} {
+  puts "route: WARNING $route_violations detailed-route violations left after pass $route_end_iterations (reports/6_route_drc.rpt)"
+} else {
+  puts "route: no detailed-route violations left"
+}
 
 set antenna_violations [check_antennas]
 if {$antenna_violations > 0} {
   puts "route: $antenna_violations antenna violations after detailed route"
 }
-
-write_db $results/6_route.odb
 
 # -----------------------------------------------------------------------------
 # Reports
