@@ -97,6 +97,14 @@ port, route 11, tree       15deb72 are_port  cts       -14.3      -48.9     +5.2
 port, route 11, groute     15deb72 are_port  groute    -19.9      -57.3     +2.8         0      6,469            tile_route11
 tile, route 11 trial 1     7313848 are_tile  place     -237.0     -10,487.7 -14.6        n/r    59,499           tile_route11
 tile, route 11 trial 2     f29930b are_tile  place     -114.2     -2,755.3  -15.1        n/r    59,466           tile_route11
+port, route 12, tree       76aee93 are_port  cts       -5.6       -9.4      +10.0        n/r    6,408            tile_route12
+port, route 12, groute     76aee93 are_port  groute    -18.5      -85.3     +4.4         0      6,461            tile_route12
+port, route 12, ECO        76aee93 are_port  eco       +8.0       0.0       -2.9         3      6,461            tile_route12
+port, route 12, sign-off   76aee93 are_port  sign-off  +8.1       0.0       -3.1         3      6,461            tile_route12
+tile, route 12 trial       trial   are_tile  place     -77.7      -2,336.9  -14.5        n/r    59,484           tile_route12
+tile, route 12 trial, tree trial   are_tile  cts       +2.9       0.0       +10.0        n/r    60,015           tile_route12
+tile, route 12 trial, grt  trial   are_tile  groute    -87.3      -11,355.6 -94.1        1,122  60,246           tile_route12
+tile, route 12 trial, rte  trial   are_tile  route     n/r        n/r       n/r          101    60,246           tile_route12
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a
