@@ -126,8 +126,8 @@ judges it:
   u_port_w's outputs through the centre to u_port_n's turn registers, where
   an AO21x1 drives the partition's 19.3 fF input wire with 302.9 ps of
   slew, which the partition's timing view does not show. Hold passes.
-- The design is larger than planned: the mended partition has 30,644 cells
-  at global route (route 11, without taps; route 8: 29,823 at its end)
+- The design is larger than planned: the mended partition has 30,551 cells
+  on its final database (route 12, without taps or fill; route 8: 29,823)
   against 20,000 planned, and the top 37,538 (route 10 after its ECO,
   without taps or fill) against 17,000, with `TRACKER_CONTEXTS` at 40. The
   partition's floorplan grew from 106.11 to 107.46 um at the same 53%
