@@ -88,8 +88,8 @@ constraints for `func` and `shift` at both levels; scan at both levels (40
 chains); the flow through sign-off at both levels on the RTL before the
 mends (partition route 8, SIGNOFF PASS; top route 10, open on setup and
 slew only), and the partition of the present RTL to GDS and sign-off
-(route 12, open on four listed items); the own checks (floorplan and scan targets, four-state reset,
-SLVT share, scan shift at both levels, flat timing, flat insertion and
+(route 12, open on four listed items); the own checks (floorplan and scan
+targets, four-state reset, SLVT share, scan shift at both levels, flat timing, flat insertion and
 skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending` where sign-off
@@ -102,10 +102,11 @@ judges it:
   input wired straight to its chain's first register; and 3 router
   violations on M4 (one short to VDD, which LVS reports too) in a spot
   under the link pin strip where the tree stage had packed 109 hold cells
-  and 98 port buffers. The mends these need are a second electrical repair
-  after the route stage's timing repair, and an ECO that can insert and
-  resize cells with incremental routing, as the top's does; neither has
-  been written or run. The top has no routed database of the present RTL:
+  and 98 port buffers. The slew and hold misses need a second electrical
+  repair after the route stage's timing repair, or an ECO that can insert
+  and resize cells with incremental routing, as the top's does; the
+  router's spot needs more room for those cells. None of these has been
+  written or run. The top has no routed database of the present RTL:
   its trial on route 11's tree-stage partition views read setup -87.3 ps
   and hold -94.1 ps at global route, on paths from u_port_w's forward
   outputs through the centre into its turn inputs, and was not taken past
