@@ -105,6 +105,13 @@ tile, route 12 trial       trial   are_tile  place     -77.7      -2,336.9  -14.
 tile, route 12 trial, tree trial   are_tile  cts       +2.9       0.0       +10.0        n/r    60,015           tile_route12
 tile, route 12 trial, grt  trial   are_tile  groute    -87.3      -11,355.6 -94.1        1,122  60,246           tile_route12
 tile, route 12 trial, rte  trial   are_tile  route     n/r        n/r       n/r          101    60,246           tile_route12
+port, ECO 13               3f9a5d2 are_port  eco       +8.8       0.0       +1.5         1      6,462            tile_route13
+port, ECO 13, sign-off     3f9a5d2 are_port  sign-off  +11.0      0.0       +2.4         1      6,462            tile_route13
+port, ECO 13 with blocks   trial   are_port  eco       n/r        n/r       n/r          17     n/r              tile_route13
+tile, route 13             be68aeb are_tile  place     -80.5      -1,620.6  -14.6        n/r    59,466           tile_route13
+tile, route 13, tree       be68aeb are_tile  cts       +20.0      0.0       +10.0        n/r    59,983           tile_route13
+tile, route 13, groute     be68aeb are_tile  groute    -91.7      -2,693.8  -20.0        1,030  60,231           tile_route13
+tile, route 13, route      be68aeb are_tile  route     -218.0     -33,324.8 -45.8        70     60,231           tile_route13
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

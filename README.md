@@ -10,22 +10,33 @@ tracker, the 256-bit tile-memory ports and the configuration ring. The
 process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 `fakeram_256x64` macros: 12 in staging and two in each partition.
 
-The design is **not signed off**, and the top's layout is not that of the
-present RTL. The RTL of both levels now carries the mends of the staging,
-ABORT, ingest, stale-flit and ring-reset defects, and the staging halves
+The design is **not signed off**. The RTL of both levels now carries the
+mends of the staging, ABORT, ingest, stale-flit and ring-reset defects,
+and the staging halves
 that keep the sustained payload above 506.9 Gb/s at every line position
 without line delay (542.2 Gb/s at the worst of 64 positions). Each mend has
 a bench test that fails on the RTL before it (runs/tile_route11.rst).
 
-The partition of the present RTL is routed (route 12, runs/tile_route12.rst)
-and reads SIGNOFF OPEN in its recorded run, 23 items passed: setup passes
-(+8.1 ps at SS), but hold misses by 3.1 ps at FF on one scan input, 73 pins
-are over the slew limit on one 94-load net, and the detailed router left 3
-violations on M4 (one a short to VDD) under the link pin strip. Each is on
-the pending list with its cause; the first run, without those rows, read
-SIGNOFF FAIL on the same four items. The top was run only as a trial, on the tree-stage views of route
-11's partition; the trial reached detailed routing, with setup -87.3 ps
-and hold -94.1 ps at global route (route 10: -42.0 ps and -4.2 ps).
+The partition of the present RTL is routed (route 12) and taken through
+an ECO that splits nets over the slew limit, adds delay cells for hold and
+routes the router's marker nets again, in incremental routing (ECO 13,
+runs/tile_route13.rst). Its recorded run reads SIGNOFF OPEN with 26 items
+passed: setup +11.0 ps at SS, hold +2.4 ps at FF, no pin over the slew
+limit and LVS clean; the one open item is a router violation on M4, a
+signal wire 0.012 um too close to a VSS via stack under the link pin
+strip, on the pending list with its cause.
+
+The top of the present RTL is routed for the first time (top route 13),
+on the views of route 12's partition, written before ECO 13 changed it,
+and has no sign-off run. It met setup and hold after its tree (+20.0 ps
+and +10.0 ps), read -91.7 ps of setup and -20.0 ps of hold at global route
+(route 10: -42.0 ps and -4.2 ps) with 1,030 of overflow, and left 70
+detailed-route violations after pass 6. On the extracted routes, before
+its ECO, setup read -218.0 ps at SS, on paths from the ingest buffer's
+read pointer to the staging queues of bank 2 in both groups: on the worst,
+two long wires take 148.6 ps and 124.7 ps, and the capture clock comes
+129.7 ps before the launch clock. Its ECO stage was not completed, so this
+top has no final database, views or sign-off run (runs/tile_route13.rst).
 
 The top's figures in the table below are those of route 10, made on the RTL
 before the mends (commit b899b0c): SIGNOFF OPEN with 27 items passed, setup
@@ -36,16 +47,18 @@ clean rerun has not been run end to end.
 
 ![Placed are_tile of the present RTL, route 11 trial on the placed partition's views](runs/are_tile_place.png)
 
+![Routed are_tile of the present RTL before its ECO, top route 13 on route 12's partition](runs/are_tile_route13.png)
+
 ![Routed are_tile before the mends, route 10](runs/are_tile_final.png)
 
-![Routed are_port of the present RTL, route 12](runs/are_port_final.png)
+![Routed are_port of the present RTL, ECO 13 on route 12](runs/are_port_final.png)
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit that made it.
-The partition's routed figures come from its recorded sign-off run of
-route 12, the present RTL (`runs/signoff.csv`, record tile_route12, commit
-76aee93); route 8's, on the RTL before the mends, are given beside them.
+The partition's routed figures come from its recorded sign-off run of ECO
+13 on route 12's routed partition, the present RTL (`runs/signoff.csv`,
+record tile_route13, commit 3f9a5d2).
 
 | target | limit | measured | run (record) | commit |
 |---|---|---|---|---|
@@ -56,23 +69,23 @@ route 12, the present RTL (`runs/signoff.csv`, record tile_route12, commit
 | Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; on the RTL before the mends, partition netlists 20 of 20 (route 8) and top netlists 20 of 20 (route 10); gate-level runs of the present RTL not made | `signoff` bench (tile_route11), gatesim (tile_route8, tile_route10) | 0b93a4b, 7677d2f, b899b0c |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 25/30 (fails, two survivors equivalent by inspection), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 0b93a4b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.5% / 98.3%; partition 99.2% / 97.4% | `signoff --only coverage`, in CI (tile_route11) | 8992955 |
-| Setup at SS, partition, routed | 0 ps | +8.1 ps (route 8: +8.1 ps) | tile_route12, route 12 | 76aee93 |
-| Hold at FF, TT and SS, partition, routed | 0 ps | -3.1 ps at FF on 1 endpoint, scan_in[7] to its chain's first register (fails), +0.7 ps at TT, +4.8 ps at SS (route 8: +3.3 ps, +10.4 ps, +9.8 ps) | tile_route12, route 12 | 76aee93 |
-| Slew, partition | at most 320 ps | 73 pins over at SS, 68 at TT and FF, worst 462.3 ps at SS, all on one 94-load net (fails; route 8: worst 281.6 ps) | tile_route12, route 12 | 76aee93 |
-| Routing, DRC, LVS, partition | clean | 3 router violations on M4 (2 spacing, 1 short to VDD), LVS 1 short; judged DRC rules pass on 36 of 121 windows (fails; route 8 clean) | tile_route12, route 12 | 76aee93 |
-| Static IR drop, partition share | at most 1% | 0.280% VDD, 0.452% VSS (route 8: 0.267%, 0.302%) | tile_route12, route 12 | 76aee93 |
-| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | route 12: 259.0 ps / 68.7 ps at SS, 194.8 ps / 54.6 ps at TT, 159.9 ps / 47.7 ps at FF over 7,444 sinks (own check; route 8: 262.4 ps / 47.9 ps at SS); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route12) | 76aee93 |
+| Setup at SS, partition, routed | 0 ps | +11.0 ps (route 12 before its ECO's edits: +8.1 ps) | tile_route13, ECO 13 | 3f9a5d2 |
+| Hold at FF, TT and SS, partition, routed | 0 ps | +2.4 ps at FF, +11.4 ps at TT, +9.0 ps at SS (route 12: -3.1 ps at FF on scan_in[7]) | tile_route13, ECO 13 | 3f9a5d2 |
+| Slew, partition | at most 320 ps | 0 pins over, worst 300.2 ps at SS (route 12: 73 pins over on one 94-load net, worst 462.3 ps) | tile_route13, ECO 13 | 3f9a5d2 |
+| Routing, DRC, LVS, partition | clean | 1 router violation on M4, net3394 too close to a VSS via stack (fails; route 12: 3, one a short to VDD); LVS passes (0 shorts, 0 opens); judged DRC rules pass on 36 of 121 windows | tile_route13, ECO 13 | 3f9a5d2 |
+| Static IR drop, partition share | at most 1% | 0.280% VDD, 0.452% VSS | tile_route13, ECO 13 | 3f9a5d2 |
+| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 260.0 ps / 68.6 ps at SS, 195.3 ps / 54.3 ps at TT, 160.1 ps / 46.9 ps at FF over 7,444 sinks (own check); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route13, ECO 13) | 3f9a5d2 |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 551.4 ps / 84.7 ps at SS, 435.8 ps / 89.5 ps at TT, 374.5 ps / 93.5 ps at FF over 34,774 sinks (passes at every corner; route 9: 568.8 ps / 107.6 ps at SS); clk_ring 185.8 ps / 55.6 ps at SS | `make clock-tree-check` on the final top (tile_route10, top route 10) | b899b0c |
 | Flat timing over both levels | 0 ps | setup -58.7 ps at SS (187 endpoints, func); hold at SS and FF, setup at FF and shift pass (route 9: setup -80.6 ps, hold -21.1 ps at FF) | `make flat-timing` on the final top (tile_route10, top route 10) | b899b0c |
 | Static IR drop, top | at most 2% | 1.87% VDD (13.1 mV at the staging macro u_bank_g0_b1_hi), 1.85% VSS (13.0 mV at u_bank_g1_b1_hi), the partitions at most 10.6 mV (route 9: 3.09% / 3.31%, at the partitions); split check: the top's own share 1.747% / 1.721%, the partition fed as u_port_e 0.352% and as u_port_s 0.348%, sums 1.747% / 1.721% against 3% | `signoff` ir; `make check-ir-split` (tile_route10, top route 10) | b899b0c |
-| SLVT share of cells | at most 28% | partition 6.3% (1,921 of 30,551 cells, route 12; route 8: 6.1%), top 5.5% (2,050 of 37,538, route 10) on the final databases | `scripts/check_slvt.py` (tile_route12, tile_route10) | 76aee93, b899b0c |
+| SLVT share of cells | at most 28% | partition 6.3% (1,926 of 30,559 cells, ECO 13), top 5.5% (2,050 of 37,538, route 10) on the final databases | `scripts/check_slvt.py` (tile_route13, tile_route10) | 3f9a5d2, b899b0c |
 | Setup / hold, top, routed | 0 ps | setup -28.1 ps at SS on 1 endpoint (TNS -28.1 ps), the enable of a copied staging clock gate; hold passes at every corner (route 9: -50.7 ps on 10 endpoints / -21.1 ps at FF) | `signoff` slack, recorded (tile_route10, top route 10) | b899b0c |
 | Routing, top | clean | 0 detailed-route violations after pass 6 and after each ECO round's incremental route; sign-off: routing, judged DRC rules (193 windows) and LVS (0 shorts, 0 opens) pass | tile_route10, top route 10 | b899b0c |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8); 11.63 to 11.91 um on the present RTL (route 11 trial floorplan) | `make check-floorplan`; the floorplan stage's channel check (tile_route11) | 7677d2f, f29930b |
 | Placed instances | about 97,000 | 156,830 cells without taps or fill (4 x 29,823 in the partition, 37,538 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route10) | 7677d2f, b899b0c |
 | No control output unknown after reset | none | none in 6,729 samples on the present RTL; the copy without the `tm_in_cmd_ready` reset fails (63 unknown) | `make check-xprop`, `make check-xprop-test` (tile_route11) | 56221fb |
-| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10) | `make check-scan-final` (tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10) | 76aee93, 5aadc77, 7677d2f, b899b0c |
+| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, ECO 13; the same on route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10) | `make check-scan-final` (tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10) | 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
@@ -88,31 +101,27 @@ constraints for `func` and `shift` at both levels; scan at both levels (40
 chains); the flow through sign-off at both levels on the RTL before the
 mends (partition route 8, SIGNOFF PASS; top route 10, open on setup and
 slew only), and the partition of the present RTL to GDS and sign-off
-(route 12, open on four listed items); the own checks (floorplan and scan
+(ECO 13 on route 12, open on one router violation); the own checks (floorplan and scan
 targets, four-state reset, SLVT share, scan shift at both levels, flat timing, flat insertion and
 skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending` where sign-off
 judges it:
 
-- The layout of the present RTL. The partition is routed (route 12) and
-  misses on four items, each on the pending list: 73 pins over the slew
-  limit on one 94-load net that the route stage's timing repair left at
-  428.6 ps and the swap-only ECO cannot mend; hold -3.1 ps at FF on a scan
-  input wired straight to its chain's first register; and 3 router
-  violations on M4 (one short to VDD, which LVS reports too) in a spot
-  under the link pin strip where the tree stage had packed 109 hold cells
-  and 98 port buffers. The slew and hold misses need a second electrical
-  repair after the route stage's timing repair, or an ECO that can insert
-  and resize cells with incremental routing, as the top's does; the
-  router's spot needs more room for those cells. None of these has been
-  written or run. The top has no routed database of the present RTL:
-  its trial on route 11's tree-stage partition views read setup -87.3 ps
-  and hold -94.1 ps at global route, on paths from u_port_w's forward
-  outputs through the centre into its turn inputs, and was not taken past
-  detailed routing. The tile's views (`make tile-views`) have not been
-  written from a routed tile; the target was seen to stop when the routed
-  database is missing.
+- The layout of the present RTL. The partition (ECO 13) is open on one
+  router violation on M4: net3394 runs 0.012 um from the VSS via stack of
+  an M5 strap under the top-edge link pin strip, where the route stage
+  left three violations and the ECO's routing cleared two. Blocking the
+  markers' boxes for the ECO's routing made 17 there, and was dropped.
+  The top (route 13) is routed on route 12's partition views and must be
+  built again on ECO 13's (`make tile-final` does so from committed
+  files). Its extracted routes miss setup by 218.0 ps at SS before the ECO,
+  on the ingest read pointer's paths to the staging queues of bank 2 in
+  both groups: long wires across the die, and a capture clock 129.7 ps
+  earlier than the launch clock. Its ECO, final stage, views (`make
+  tile-views`), sign-off, flat timing, whole-tile clock check, drop split
+  and tile scan shift have not been run on the present RTL; `make
+  tile-views` was seen to stop when the routed database is missing.
 - Tile mutants: 25 of 30 of the all draw caught against 26. Of the five
   survivors, two are equivalent by inspection (a count enable forced on
   where the count only reloads its own value, bit 0 of a sum that is only
@@ -127,8 +136,8 @@ judges it:
   u_port_w's outputs through the centre to u_port_n's turn registers, where
   an AO21x1 drives the partition's 19.3 fF input wire with 302.9 ps of
   slew, which the partition's timing view does not show. Hold passes.
-- The design is larger than planned: the mended partition has 30,551 cells
-  on its final database (route 12, without taps or fill; route 8: 29,823)
+- The design is larger than planned: the mended partition has 30,559 cells
+  on its final database (ECO 13, without taps or fill; route 8: 29,823)
   against 20,000 planned, and the top 37,538 (route 10 after its ECO,
   without taps or fill) against 17,000, with `TRACKER_CONTEXTS` at 40. The
   partition's floorplan grew from 106.11 to 107.46 um at the same 53%
@@ -165,7 +174,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 7afee6d, with an empty HOME; 23 minutes at 88d0255 beside the partition's detailed route) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the partition's detailed routing stops after pass 20 and the top's after pass 6, and each reports the violations left; the top's ECO runs a first round and two repair rounds on the extracted routes) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the partition's detailed routing stops after pass 20 and the top's after pass 6, and each reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO runs a first round and two repair rounds on the extracted routes) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make -C tests/ring_delay sweep` | the line tile at all 32 origins with the phase-1 adders reading down and up, without line delay; fails if any position is below 506.9 Gb/s (in CI) |
