@@ -193,6 +193,16 @@ GDS, views or sign-off run.
   wires that the global route repair had buffered on the first routes'
   parasitics. Route 10's top, on the RTL before the staging halves, read
   -42.0 ps at global route.
+- On that worst path at SS on the extracted routes, the launch clock
+  passes a BUFx4 trim buffer of the tree stage (clkbuf_trim_2_3_13) that
+  drives 43.9 fF with 149.5 ps of slew, and the BUFx8 leaf buffer after it
+  takes 86.7 ps; the capture clock reaches its gated queue register at
+  433.0 ps through five delay buffers and a clock-gate copy. The ECO's
+  first round sizes such trim buffers up after routing (20 on this
+  database); the tree stage puts in every trim buffer as a BUFx4
+  (cts_trim_buffer). This comes from one STA session on the route
+  stage's database with the ECO's extracted SPEF
+  (``report_checks -format full_clock_expanded``).
 - The router's two spots of violations lie in the top's own area beside
   the partitions; the tree and route stages of the top, unlike the
   partition's since route 12, legalize without setting the placement
