@@ -172,7 +172,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 7afee6d, with an empty HOME; 23 minutes at 88d0255 beside the partition's detailed route) |
+| `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 7afee6d, with an empty HOME; 25 minutes at 2aa262e at the lowest priority beside the top's ECO, 7 of 7 steps passed) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the partition's detailed routing stops after pass 20 and the top's after pass 6, and each reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO runs a first round and two repair rounds on the extracted routes) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
