@@ -112,6 +112,7 @@ tile, route 13             be68aeb are_tile  place     -80.5      -1,620.6  -14.
 tile, route 13, tree       be68aeb are_tile  cts       +20.0      0.0       +10.0        n/r    59,983           tile_route13
 tile, route 13, groute     be68aeb are_tile  groute    -91.7      -2,693.8  -20.0        1,030  60,231           tile_route13
 tile, route 13, route      be68aeb are_tile  route     -218.0     -33,324.8 -45.8        70     60,231           tile_route13
+tile, route 13, ECO 1      be68aeb are_tile  eco       -108.0     -1,105.6  -27.4        547    60,241           tile_route13
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -177,9 +177,26 @@ limit after them) and added 89 delay cells for hold, 1,096 new or resized
 cells and 2,436 nets in all. Its incremental detailed route stopped on a
 pin without an access point after passes 0 and 1 (9,366 and 598
 violations); the stage removed that net's wires and started the router
-again (9,888 after pass 0). The stage, its two repair rounds and the
-final stage were not completed, so this top has no ECO, final database,
-GDS, views or sign-off run.
+again, which then left 9,888, 1,131, 862, 600, 592, 554 and 547 violations
+after passes 0 to 6. On its own extraction the first round's database
+read:
+
+================================ =====================
+Figure                           ECO, first round
+================================ =====================
+Setup / TNS at SS                -108.0 / -1,105.6 ps
+Hold (worst corner)              -27.4 ps
+Router violations                547
+Cell area                        60,241 um2
+================================ =====================
+
+The worst hold misses left are at tm_out_data[53]_reg and
+tm_out_data[94]_reg (-27.4 and -23.4 ps) and at u_port_e's scan inputs
+(-14.0 to -5.1 ps). The first repair round then put in 90 repeaters and
+22 delay cells (180 new or resized cells, 385 nets to route again) and
+had begun its incremental route; that round, the second and the final
+stage were not completed, so this top has no ECO database, final
+database, GDS, views or sign-off run.
 
 4 Causes and next steps
 =======================
@@ -209,6 +226,10 @@ GDS, views or sign-off run.
   padding again (a setting of the session).
 - The partition's last marker sits beside the VSS via stack of an M5
   strap, at a track that every routing of net3394 has taken.
+
+The top's placement on ECO 13's views (``make tile-place``, six threads)
+read -89.7 ps / -2,378.1 ps at SS and hold -14.3 ps; its later stages were
+not run.
 
 Not run: the top's ECO to its end, its final stage, ``make tile-views``,
 the tile's sign-off, flat timing, the whole-tile clock check, the drop

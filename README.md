@@ -35,8 +35,10 @@ detailed-route violations after pass 6. On the extracted routes, before
 its ECO, setup read -218.0 ps at SS, on paths from the ingest buffer's
 read pointer to the staging queues of bank 2 in both groups: on the worst,
 two long wires take 148.6 ps and 124.7 ps, and the capture clock comes
-129.7 ps before the launch clock. Its ECO stage was not completed, so this
-top has no final database, views or sign-off run (runs/tile_route13.rst).
+129.7 ps before the launch clock. The ECO's first round took setup to
+-108.0 ps and hold to -27.4 ps and left 547 router violations; its repair
+rounds were not completed, so this top has no final database, views or
+sign-off run (runs/tile_route13.rst).
 
 The top's figures in the table below are those of route 10, made on the RTL
 before the mends (commit b899b0c): SIGNOFF OPEN with 27 items passed, setup
