@@ -12,10 +12,10 @@ process is ASAP7, closed at 1.1 GHz at SS (0.63 V, 100 C), with 20
 
 The design is **not signed off**. The RTL of both levels now carries the
 mends of the staging, ABORT, ingest, stale-flit and ring-reset defects,
-and the staging halves
-that keep the sustained payload above 506.9 Gb/s at every line position
-without line delay (542.2 Gb/s at the worst of 64 positions). Each mend has
-a bench test that fails on the RTL before it (runs/tile_route11.rst).
+and the staging halves that keep the sustained payload above 506.9 Gb/s
+at every line position without line delay (542.2 Gb/s at the worst of 64
+positions). Each mend has a bench test that fails on the RTL before it
+(runs/tile_route11.rst).
 
 The partition of the present RTL is routed (route 12) and taken through
 an ECO that splits nets over the slew limit, adds delay cells for hold and
