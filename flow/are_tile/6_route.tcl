@@ -12,6 +12,9 @@ foreach corner $corners {
 
 read_db $results/5_cts.odb
 source flow/common/estimates.tcl
+# The placement's padding, which lives in the session, for every
+# legalization of this stage.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
 }

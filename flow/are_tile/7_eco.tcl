@@ -450,6 +450,10 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
+# New and resized cells keep the placement's padding from their locked
+# neighbours, so that the router finds access to their pins: placed without
+# it, route 13's first round left 547 router violations.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -582,11 +586,12 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 set_case_analysis 0 [get_ports scan_en]
 report_stage 7_eco_first
 
-# Two repair rounds (eco_repair.tcl) follow, each reading the last round's
-# extracted routes in a session of its own; the second writes 7_eco.odb. On
-# route 10 one repair round left setup at -56.7 ps at SS at a net whose
-# second repeater had found no free ground on its line.
-foreach {from to} {7_eco_first 7_eco_second 7_eco_second 7_eco} {
+# One repair round (eco_repair.tcl) follows, reading the first round's
+# extracted routes in a session of its own, and writes 7_eco.odb. Each round's
+# incremental detailed route passes over the whole die: route 13's first
+# round took 90 minutes at eight threads, so a second repair round would
+# not leave the tile's flow within a working day.
+foreach {from to} {7_eco_first 7_eco} {
   set ::env(ECO_REPAIR_FROM) $from
   set ::env(ECO_REPAIR_TO)   $to
   exec openroad -no_init -exit -threads [thread_count] flow/are_tile/eco_repair.tcl >@ stdout 2>@ stderr

@@ -288,6 +288,8 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
+# As in the first round, new cells keep the placement's padding.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
