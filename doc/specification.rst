@@ -426,8 +426,12 @@ enable on ``scan_en``.
 ----------
 
 Each reset asserts asynchronously at its pin, is synchronized into its own
-domain by ``are_reset_sync`` and is applied synchronously. A pulse of any
-length resets its whole domain. ASAP7 scan flops have no asynchronous reset.
+domain by ``are_reset_sync`` and is applied synchronously. A reset pulse
+lasts at least one cycle of its domain's clock (0.909 ns for ``rst_core_n``,
+10 ns for ``rst_ring_n``). A shorter ring reset that ends just before a
+``clk_ring`` edge can clear the load request and leave ring registers 0 to 7
+holding the committed configuration instead of zero; the core-side copy is
+then unchanged. ASAP7 scan flops have no asynchronous reset.
 The partition receives the core reset as a synchronous input and registers it
 before use. A reset of one domain alone does what the table shows.
 

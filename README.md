@@ -162,11 +162,9 @@ judges it:
   flit of the context and each partial bank write one sum, and no test
   drives that cycle; a drop past a saturated backlog of 255 is not counted.
   The forward read direction of the staging halves (adders at origin + 1)
-  is reached only by the line sweep, not by the sign-off bench. A ring
-  reset pulse shorter than a ring cycle that ends just before a `clk_ring`
-  edge can clear the load request and leave registers 0 to 7 holding the
-  committed configuration instead of zero; the core-side copy is then
-  unchanged.
+  is reached only by the line sweep, not by the sign-off bench. The
+  shortest reset pulse, and what a shorter ring reset leaves, are stated in
+  the specification, section 7.2.
 
 The `signoff` command has no open fault against it (no `tool:` rows).
 
