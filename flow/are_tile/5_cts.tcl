@@ -12,10 +12,6 @@ foreach corner $corners {
 
 read_db $results/4_place.odb
 source flow/common/estimates.tcl
-# Padding lives in the session, not in the database: every legalization here
-# keeps the placement's gaps, without which the detailed router of route 13
-# left 70 violations among abutted clock and repair cells.
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
 foreach {layer resistance} $upper_layer_rc {
   set_layer_rc -layer $layer -resistance $resistance
 }
@@ -767,33 +763,6 @@ proc trim_net {net pass round floor} {
   return $added
 }
 
-# Each trim buffer is sized for its load once it is legalized: the first
-# cell of the list whose output slew on the placement's wires stays within
-# cts_trim_slew_ps, or the last. In route 13 a BUFx4 trim high in the tree
-# drove 43.9 fF of routed wire with 149.5 ps of slew, and the register under
-# it launched the top's worst path 80 ps after the registers' mean
-# (tile_route13, section 3). Returns the number of trims resized.
-set cts_trim_slew_ps 50
-set cts_trim_sizes   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-proc size_trims {} {
-  global block cts_trim_slew_ps cts_trim_sizes
-  set resized 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_trim_* [$inst getName]]} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/Y]
-    set index [lsearch -exact $cts_trim_sizes [[$inst getMaster] getName]]
-    while {$index >= 0 && $index < [llength $cts_trim_sizes] - 1 && \
-           max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $cts_trim_slew_ps} {
-      incr index
-      $inst swapMaster [[ord::get_db] findMaster [lindex $cts_trim_sizes $index]]
-      incr resized
-    }
-  }
-  return $resized
-}
-
 proc trim_early_branches {pass {least 0}} {
   global block clock_net cts_trim_rounds cts_trim_window_ps place_max_displacement arrival_of below_cache trims
   for {set round 1} {$round <= $cts_trim_rounds} {incr round} {
@@ -811,12 +780,7 @@ proc trim_early_branches {pass {least 0}} {
     set early [trim_net $clock_net $pass $round $floor]
     detailed_placement -max_displacement $place_max_displacement
     estimate_parasitics -placement
-    set resized [size_trims]
-    if {$resized > 0} {
-      detailed_placement -max_displacement $place_max_displacement
-      estimate_parasitics -placement
-    }
-    puts [format "cts: trim pass %d round %d, latest register %.1f ps, %d early branches delayed, %d trim sizes up" $pass $round $latest $early $resized]
+    puts [format "cts: trim pass %d round %d, latest register %.1f ps, %d early branches delayed" $pass $round $latest $early]
     if {$early == 0} {
       break
     }
