@@ -586,13 +586,21 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
 set_case_analysis 0 [get_ports scan_en]
 report_stage 7_eco_first
 
-# One repair round (eco_repair.tcl) follows, reading the first round's
-# extracted routes in a session of its own, and writes 7_eco.odb. Each round's
-# incremental detailed route passes over the whole die: route 13's first
-# round took 90 minutes at eight threads, so a second repair round would
-# not leave the tile's flow within a working day.
-foreach {from to} {7_eco_first 7_eco} {
+# Repair rounds (eco_repair.tcl) can follow, each reading the last round's
+# extracted routes in a session of its own, the last one writing 7_eco.odb.
+# Each round's incremental detailed route passes over the whole die, twice
+# at full size: route 13's first round took 90 minutes at eight threads, so
+# the tile's flow runs the first round alone, whose database and extraction
+# become 7_eco's. Route 10's final database had two repair rounds.
+set eco_repair_rounds {}
+set from 7_eco_first
+foreach to $eco_repair_rounds {
   set ::env(ECO_REPAIR_FROM) $from
   set ::env(ECO_REPAIR_TO)   $to
   exec openroad -no_init -exit -threads [thread_count] flow/are_tile/eco_repair.tcl >@ stdout 2>@ stderr
+  set from $to
+}
+if {$from ne "7_eco"} {
+  file copy -force $results/$from.odb  $results/7_eco.odb
+  file copy -force $results/$from.spef $results/7_eco.spef
 }
