@@ -113,6 +113,13 @@ tile, route 13, tree       be68aeb are_tile  cts       +20.0      0.0       +10.
 tile, route 13, groute     be68aeb are_tile  groute    -91.7      -2,693.8  -20.0        1,030  60,231           tile_route13
 tile, route 13, route      be68aeb are_tile  route     -218.0     -33,324.8 -45.8        70     60,231           tile_route13
 tile, route 13, ECO 1      be68aeb are_tile  eco       -108.0     -1,105.6  -27.4        547    60,241           tile_route13
+tile, route 14             7fd84e7 are_tile  place     -89.7      -2,378.1  -14.3        n/r    59,496           tile_route14
+tile, sized trims, tree    trial   are_tile  cts       -13.4      -16.9     +10.0        n/r    60,048           tile_route14
+tile, route 14, tree       4fbada3 are_tile  cts       +20.0      0.0       +10.0        n/r    60,036           tile_route14
+tile, route 14, groute     82a3c1d are_tile  groute    -109.7     -940.4    -30.9        961    60,275           tile_route14
+tile, route 14, route      82a3c1d are_tile  route     -134.7     n/r       n/r          97     60,275           tile_route14
+tile, route 14, ECO 1      82a3c1d are_tile  eco       -99.5      -1,232.3  -21.3        579    60,284           tile_route14
+tile, route 14, sign-off   82a3c1d are_tile  sign-off  -99.5      -1,289    -23.0        579    60,284           tile_route14
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -19,24 +19,24 @@ are_port,setup_slack_ns,0.01101
 are_port,synth_cells,26211
 are_port,timed_endpoints,31114
 are_port,wire_length_um,236846
-are_tile,bench_cycles,4367
+are_tile,bench_cycles,4529
 are_tile,bench_forward_latency_cycles,12
-are_tile,bench_ingest_beats_per_cycle,0.78
-are_tile,bench_ingest_stall_cycles,179
-are_tile,bench_rx_credit_wait_cycles,264
-are_tile,bench_rx_payload_gbps,543.6
-are_tile,bench_tx_credits_in_use,7.71
-are_tile,bench_tx_payload_gbps,542.7
-are_tile,cell_area_um2,5360.19
-are_tile,core_area_um2,89496.7
-are_tile,die_area_um2,90793.7
+are_tile,bench_ingest_beats_per_cycle,0.761
+are_tile,bench_ingest_stall_cycles,230
+are_tile,bench_rx_credit_wait_cycles,639
+are_tile,bench_rx_payload_gbps,533.1
+are_tile,bench_tx_credits_in_use,7.57
+are_tile,bench_tx_payload_gbps,533
+are_tile,cell_area_um2,5459.57
+are_tile,core_area_um2,91445.8
+are_tile,die_area_um2,92756.8
 are_tile,excepted_endpoints,412
 are_tile,exceptions,14
-are_tile,hold_slack_ns,0.002041
+are_tile,hold_slack_ns,-0.022954
 are_tile,max_delays_ns,10.909
 are_tile,period_ns,0.909
-are_tile,power_mw,224.783
-are_tile,setup_slack_ns,-0.028113
-are_tile,synth_cells,25339
-are_tile,timed_endpoints,30930
-are_tile,wire_length_um,1.09034e+06
+are_tile,power_mw,224.293
+are_tile,setup_slack_ns,-0.099486
+are_tile,synth_cells,25597
+are_tile,timed_endpoints,31478
+are_tile,wire_length_um,1.1293e+06

@@ -26,32 +26,27 @@ limit and LVS clean; the one open item is a router violation on M4, a
 signal wire 0.012 um too close to a VSS via stack under the link pin
 strip, on the pending list with its cause.
 
-The top of the present RTL is routed for the first time (top route 13),
-on the views of route 12's partition, written before ECO 13 changed it,
-and has no sign-off run. It met setup and hold after its tree (+20.0 ps
-and +10.0 ps), read -91.7 ps of setup and -20.0 ps of hold at global route
-(route 10: -42.0 ps and -4.2 ps) with 1,030 of overflow, and left 70
-detailed-route violations after pass 6. On the extracted routes, before
-its ECO, setup read -218.0 ps at SS, on paths from the ingest buffer's
-read pointer to the staging queues of bank 2 in both groups: on the worst,
-two long wires take 148.6 ps and 124.7 ps, and the capture clock comes
-129.7 ps before the launch clock. The ECO's first round took setup to
--108.0 ps and hold to -27.4 ps and left 547 router violations; its repair
-rounds were not completed, so this top has no final database, views or
-sign-off run (runs/tile_route13.rst).
+The top of the present RTL is built to its final database on ECO 13's
+partition views (top route 14, runs/tile_route14.rst), with the placement
+padding set again from the route stage on and an ECO of one round. Its
+recorded sign-off run reads SIGNOFF FAIL with 22 items passed: setup -99.5 ps at SS on 74
+endpoints, from u_port_w's pb_rd_data[94] output to the tile-memory output
+register; hold -23.0 ps at FF on 24 endpoints at u_port_e's scan inputs;
+58 pins over the slew limit at SS (worst 627.2 ps); static drop 2.18% on
+VDD and 2.08% on VSS at the corner staging macros; 29 violations in
+sign-off's routing check, all at u_port_w's lower inner corner, where
+staging macro clock feeds cross signal nets, and 4 shorted groups of the
+same nets in LVS. `make tile-views` wrote its abstract and one Liberty
+view per corner. Route 13, built on route 12's partition views, stopped
+in its ECO.
 
-The top's figures in the table below are those of route 10, made on the RTL
-before the mends (commit b899b0c): SIGNOFF OPEN with 27 items passed, setup
-28.1 ps short at SS on one endpoint and 2 pins over the slew limit
-(runs/tile_route10.rst). Its final database comes from the ECO of commit
-bb41d4f and one more repair round with the script of commit b899b0c, whose
-clean rerun has not been run end to end.
+The figures of route 10, made on the RTL before the mends (commit
+b899b0c, SIGNOFF OPEN with 27 items passed, setup 28.1 ps short at SS on
+one endpoint and 2 pins over the slew limit), stay in runs/tile_route10.rst.
 
 ![Placed are_tile of the present RTL, route 11 trial on the placed partition's views](runs/are_tile_place.png)
 
-![Routed are_tile of the present RTL before its ECO, top route 13 on route 12's partition](runs/are_tile_route13.png)
-
-![Routed are_tile before the mends, route 10](runs/are_tile_final.png)
+![Routed are_tile of the present RTL, top route 14 on ECO 13's partition](runs/are_tile_final.png)
 
 ![Routed are_port of the present RTL, ECO 13 on route 12](runs/are_port_final.png)
 
@@ -68,26 +63,27 @@ record tile_route13, commit 3f9a5d2).
 | Sustained payload sent, at the worst line position | at least 506.9 Gb/s | 542.3 Gb/s; 533.0 Gb/s in the sign-off workload run | `make -C tests/ring_delay sweep`; `+test=workload` (tile_route11) | f29930b |
 | Sustained payload with the ring delay of a 32-tile line (760 cycles), worst position | at least 506.9 Gb/s | 393.0 Gb/s received and sent at origin 0 with the adders reading up, at most 411.6 Gb/s at any position (fails) | `make -C tests/ring_delay sweep-ring`, outside CI (design review DR-16, tile_route11) | f29930b |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; on the RTL before the mends, partition netlists 20 of 20 (route 8) and top netlists 20 of 20 (route 10); gate-level runs of the present RTL not made | `signoff` bench (tile_route11), gatesim (tile_route8, tile_route10) | 0b93a4b, 7677d2f, b899b0c |
+| Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; gate-level: 24 of 24 items on the synthesised and final netlists of top route 14 | `signoff` bench (tile_route11), gatesim (tile_route14) | 0b93a4b, 82a3c1d |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 25/30 (fails, two survivors equivalent by inspection), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 0b93a4b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.5% / 98.3%; partition 99.2% / 97.4% | `signoff --only coverage`, in CI (tile_route11) | 8992955 |
 | Setup at SS, partition, routed | 0 ps | +11.0 ps (route 12 before its ECO's edits: +8.1 ps) | tile_route13, ECO 13 | 3f9a5d2 |
 | Hold at FF, TT and SS, partition, routed | 0 ps | +2.4 ps at FF, +11.4 ps at TT, +9.0 ps at SS (route 12: -3.1 ps at FF on scan_in[7]) | tile_route13, ECO 13 | 3f9a5d2 |
 | Slew, partition | at most 320 ps | 0 pins over, worst 300.2 ps at SS (route 12: 73 pins over on one 94-load net, worst 462.3 ps) | tile_route13, ECO 13 | 3f9a5d2 |
+| Slew, top | at most 320 ps | 58 pins over at SS, 39 at TT, 37 at FF, worst 627.2 ps at SS (fails; route 10: 2 pins over, worst 350.3 ps) | `signoff` electrical, recorded (tile_route14, top route 14) | 82a3c1d |
 | Routing, DRC, LVS, partition | clean | 1 router violation on M4, net3394 too close to a VSS via stack (fails; route 12: 3, one a short to VDD); LVS passes (0 shorts, 0 opens); judged DRC rules pass on 36 of 121 windows | tile_route13, ECO 13 | 3f9a5d2 |
 | Static IR drop, partition share | at most 1% | 0.280% VDD, 0.452% VSS | tile_route13, ECO 13 | 3f9a5d2 |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 260.0 ps / 68.6 ps at SS, 195.3 ps / 54.3 ps at TT, 160.1 ps / 46.9 ps at FF over 7,444 sinks (own check); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route13, ECO 13) | 3f9a5d2 |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 551.4 ps / 84.7 ps at SS, 435.8 ps / 89.5 ps at TT, 374.5 ps / 93.5 ps at FF over 34,774 sinks (passes at every corner; route 9: 568.8 ps / 107.6 ps at SS); clk_ring 185.8 ps / 55.6 ps at SS | `make clock-tree-check` on the final top (tile_route10, top route 10) | b899b0c |
-| Flat timing over both levels | 0 ps | setup -58.7 ps at SS (187 endpoints, func); hold at SS and FF, setup at FF and shift pass (route 9: setup -80.6 ps, hold -21.1 ps at FF) | `make flat-timing` on the final top (tile_route10, top route 10) | b899b0c |
-| Static IR drop, top | at most 2% | 1.87% VDD (13.1 mV at the staging macro u_bank_g0_b1_hi), 1.85% VSS (13.0 mV at u_bank_g1_b1_hi), the partitions at most 10.6 mV (route 9: 3.09% / 3.31%, at the partitions); split check: the top's own share 1.747% / 1.721%, the partition fed as u_port_e 0.352% and as u_port_s 0.348%, sums 1.747% / 1.721% against 3% | `signoff` ir; `make check-ir-split` (tile_route10, top route 10) | b899b0c |
-| SLVT share of cells | at most 28% | partition 6.3% (1,926 of 30,559 cells, ECO 13), top 5.5% (2,050 of 37,538, route 10) on the final databases | `scripts/check_slvt.py` (tile_route13, tile_route10) | 3f9a5d2, b899b0c |
-| Setup / hold, top, routed | 0 ps | setup -28.1 ps at SS on 1 endpoint (TNS -28.1 ps), the enable of a copied staging clock gate; hold passes at every corner (route 9: -50.7 ps on 10 endpoints / -21.1 ps at FF) | `signoff` slack, recorded (tile_route10, top route 10) | b899b0c |
-| Routing, top | clean | 0 detailed-route violations after pass 6 and after each ECO round's incremental route; sign-off: routing, judged DRC rules (193 windows) and LVS (0 shorts, 0 opens) pass | tile_route10, top route 10 | b899b0c |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 603.3 ps / 141.4 ps at SS, 464.7 ps / 113.6 ps at TT, 398.5 ps / 109.5 ps at FF over 35,172 sinks (fails; route 10: 551.4 ps / 84.7 ps at SS); clk_ring 154.9 ps / 42.0 ps at SS | `make clock-tree-check` on the final top (tile_route14, top route 14) | 82a3c1d |
+| Flat timing over both levels | 0 ps | setup -105.8 ps at SS (441 endpoints, func; TNS -13,528.3 ps), hold -14.5 ps at FF (13 endpoints, func and shift); setup at FF, shift at SS and hold at SS pass (route 10: setup -58.7 ps, hold passed) | `make flat-timing` on the final top (tile_route14, top route 14) | 82a3c1d |
+| Static IR drop, top | at most 2% | 2.18% VDD (15.2 mV at the staging macro u_bank_g0_b1_hi), 2.08% VSS (14.6 mV at u_bank_g1_b1_hi) (fails; route 10: 1.87% / 1.85% at the same macros); split check: the top's own share 2.012% on VDD (over its 2% at the staging macro u_bank_g0_b1_hi) and 1.927% on VSS, the partition fed as u_port_n 0.336% and 0.496%; the worst sums, 2.012% and 1.927%, lie in the top and pass the 3% limit | `signoff` ir; `make check-ir-split` (tile_route14, top route 14) | 82a3c1d |
+| SLVT share of cells | at most 28% | partition 6.3% (1,926 of 30,559 cells, ECO 13), top 5.9% (2,221 of 37,877, route 14) on the final databases | `scripts/check_slvt.py` (tile_route13, tile_route14) | 3f9a5d2, 82a3c1d |
+| Setup / hold, top, routed | 0 ps | setup -99.5 ps at SS on 74 endpoints (TNS -1,289 ps), from u_port_w's pb_rd_data[94] output to tm_out_data[94]_reg; hold -23.0 ps at FF on 24 endpoints and -2.7 ps at TT on 2, at u_port_e's scan inputs (route 10: setup -28.1 ps, hold passed) | `signoff` slack, recorded (tile_route14, top route 14) | 82a3c1d |
+| Routing, top | clean | sign-off's routing check: 29 violations, all within 3 um of u_port_w's lower inner corner; the router's own report: 579 after the ECO's incremental route (route stage: 97 after pass 6); LVS 4 shorted groups of nets, three with staging macro clock feeds; judged DRC rules pass on 193 of 961 windows (fails; route 10: all clean) | tile_route14, top route 14 | 82a3c1d |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8); 11.63 to 11.91 um on the present RTL (route 11 trial floorplan) | `make check-floorplan`; the floorplan stage's channel check (tile_route11) | 7677d2f, f29930b |
-| Placed instances | about 97,000 | 156,830 cells without taps or fill (4 x 29,823 in the partition, 37,538 at the top after its ECO) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route8, tile_route10) | 7677d2f, b899b0c |
+| Placed instances | about 97,000 | 160,113 cells without taps or fill (4 x 30,559 in the partition, ECO 13, and 37,877 at the top, route 14) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route13, tile_route14) | 3f9a5d2, 82a3c1d |
 | No control output unknown after reset | none | none in 6,729 samples on the present RTL; the copy without the `tm_in_cmd_ready` reset fails (63 unknown) | `make check-xprop`, `make check-xprop-test` (tile_route11) | 56221fb |
-| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, ECO 13; the same on route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10) | `make check-scan-final` (tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10) | 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c |
+| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, ECO 13; the same on route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10); present RTL: tile 40 of 40 (35,282 flops, 0 wrong bits) on top route 14's final database | `make check-scan-final` (tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10, tile_route14) | 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c, 82a3c1d |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
@@ -103,7 +99,8 @@ constraints for `func` and `shift` at both levels; scan at both levels (40
 chains); the flow through sign-off at both levels on the RTL before the
 mends (partition route 8, SIGNOFF PASS; top route 10, open on setup and
 slew only), and the partition of the present RTL to GDS and sign-off
-(ECO 13 on route 12, open on one router violation); the own checks (floorplan and scan
+(ECO 13 on route 12, open on one router violation), and the top of the
+present RTL to GDS, views and sign-off (route 14, open); the own checks (floorplan and scan
 targets, four-state reset, SLVT share, scan shift at both levels, flat timing, flat insertion and
 skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
 
@@ -115,32 +112,25 @@ judges it:
   an M5 strap under the top-edge link pin strip, where the route stage
   left three violations and the ECO's routing cleared two. Blocking the
   markers' boxes for the ECO's routing made 17 there, and was dropped.
-  The top (route 13) is routed on route 12's partition views and must be
-  built again on ECO 13's (`make tile-final` does so from committed
-  files). Its extracted routes miss setup by 218.0 ps at SS before the ECO,
-  on the ingest read pointer's paths to the staging queues of bank 2 in
-  both groups: long wires across the die, and a capture clock 129.7 ps
-  earlier than the launch clock. Its ECO, final stage, views (`make
-  tile-views`), sign-off, flat timing, whole-tile clock check, drop split
-  and tile scan shift have not been run on the present RTL; `make
-  tile-views` was seen to stop when the routed database is missing.
+  The top (route 14) is open on setup, hold, slew, drop, routing and LVS,
+  each with its figure in `signoff/pending`. Sign-off's routing check
+  finds 29 violations, all within 3 um of u_port_w's lower inner corner,
+  where the clock feeds of four staging macros cross signal nets; LVS
+  finds 4 shorted groups of nets there. The router's own report lists 579
+  after the ECO, most of them at that corner, beside u_port_e's and in
+  the centre, where the ECO put in its cells. The ECO runs one round, which resizes drivers but puts no
+  repeater on a long net, and leaves 58 pins over the slew limit. The
+  whole-tile clock check fails (603.3 ps of insertion and 141.4 ps of skew
+  at SS).
 - Tile mutants: 25 of 30 of the all draw caught against 26. Of the five
   survivors, two are equivalent by inspection (a count enable forced on
   where the count only reloads its own value, bit 0 of a sum that is only
   compared with 8), one is not observable at the ports (a slot-owner clock
   gate), and two need traffic that no legal configuration makes (a turn
   from S into N, three even contexts staged and waiting at once).
-- Top setup and slew on route 10: -28.1 ps at SS on one endpoint, the
-  enable of a copied staging clock gate, and 2 pins over 320 ps (worst
-  350.3 ps at SS) on a 129 um net over u_port_s. Hold passes at every
-  corner.
-- Flat timing on route 10: setup -58.7 ps at SS on 187 endpoints, from
-  u_port_w's outputs through the centre to u_port_n's turn registers, where
-  an AO21x1 drives the partition's 19.3 fF input wire with 302.9 ps of
-  slew, which the partition's timing view does not show. Hold passes.
 - The design is larger than planned: the mended partition has 30,559 cells
   on its final database (ECO 13, without taps or fill; route 8: 29,823)
-  against 20,000 planned, and the top 37,538 (route 10 after its ECO,
+  against 20,000 planned, and the top 37,877 (route 14 after its ECO,
   without taps or fill) against 17,000, with `TRACKER_CONTEXTS` at 40. The
   partition's floorplan grew from 106.11 to 107.46 um at the same 53%
   start, and the top's die from 301.32 to 304.56 um. The top's own area is
@@ -172,9 +162,9 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 7afee6d, with an empty HOME; 25 minutes at 2aa262e at the lowest priority beside the top's ECO, 7 of 7 steps passed) |
+| `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 82a3c1d, with an empty HOME, at the lowest priority beside the top's route stage, 7 of 7 steps passed) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the partition's detailed routing stops after pass 20 and the top's after pass 6, and each reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO runs a first round and two repair rounds on the extracted routes) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the partition's detailed routing stops after pass 20 and the top's after pass 6, and each reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO runs one round on the extracted routes and stops its incremental detailed route after pass 6; its repair rounds, `flow/are_tile/eco_repair.tcl`, ran within `make tile-final` up to commit 7fd84e7 and are no longer called) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make -C tests/ring_delay sweep` | the line tile at all 32 origins with the phase-1 adders reading down and up, without line delay; fails if any position is below 506.9 Gb/s (in CI) |
