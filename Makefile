@@ -155,9 +155,8 @@ $(foreach stage,$(filter-out 1_synth,$(STAGES)),$(BUILD)/are_tile/$(stage).hash)
 # insertion at SS.
 $(BUILD)/are_tile/5_cts.hash: $(PORT_VIEWS)/are_port_SS.clock
 
-# The ECO repairs at TT as well, and the GDS holds the partition's. Its two
-# rounds share their procedures.
-$(BUILD)/are_tile/7_eco.hash: $(PORT_VIEWS)/are_port_TT.lib flow/are_tile/eco_procs.tcl flow/are_tile/eco_repair.tcl
+# The ECO repairs at TT as well, and the GDS holds the partition's.
+$(BUILD)/are_tile/7_eco.hash: $(PORT_VIEWS)/are_port_TT.lib flow/are_tile/eco_procs.tcl
 
 $(BUILD)/are_tile/8_final.hash: $(BUILD)/are_port/8_final.gds
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# 7_eco.tcl -- are_tile timing ECO on the routed database, first round
+# 7_eco.tcl -- are_tile timing ECO on the routed database
 # =============================================================================
 
 source flow/common/platform.tcl
@@ -11,10 +11,16 @@ set corners                {SS TT FF}
 set eco_hold_margin_ps     2
 set eco_setup_margin_ps    2
 set eco_passes             3
-set eco_route_last_pass    6
+set eco_route_last_pass    20
 set eco_hold_cells_max     6
 set eco_hold_setup_room_ps 40
 set eco_hold_reach_um      4
+# The staging macros' pins crowd one edge, and a partition pin has no row
+# beside it, so a delay cell in front of a macro or partition pin lands
+# farther away: 41 of 59 at staging macro pins moved more than 4 um on
+# route 9's database, and every one at u_port_e's scan inputs was taken out
+# again on route 14's.
+set eco_hold_block_reach_um 12
 set eco_upsize_rounds      4
 source flow/common/libraries.tcl
 foreach corner $corners {
@@ -112,7 +118,7 @@ puts "eco: $clock_upsized clock trim buffers one or two sizes up for slew"
 # them with 336 ps of slew at SS, over the 320 ps limit. A repeater of the
 # chains' own cell goes half-way on free ground when the slew there is over
 # eco_chain_root_slew_ps, before the feeds are set, so that they take its
-# delay in. Put in by the second round instead, after the feeds, it moved
+# delay in. Put in by a later ECO round instead, after the feeds, it moved
 # u_port_e's pin 82 ps earlier than u_port_w's on route 9 and cost 60 ps of
 # setup between them.
 set eco_chain_root_slew_ps 150
@@ -383,6 +389,64 @@ for {set round 1} {$round <= $eco_upsize_rounds} {incr round} {
 puts "eco: [llength [slew_violators]] pins over the slew limit after the upsizing"
 
 # -----------------------------------------------------------------------------
+# Repeaters on long nets
+# -----------------------------------------------------------------------------
+
+# A net still over the slew limit, or one whose wire takes more than
+# eco_wire_ps from its driver to a load on a failing setup path at SS, gets
+# a repeater for every repair_step_um of its length (eco_procs.tcl). Up to
+# route 10 these went in by a second round on the first round's routes,
+# whose incremental detailed route passed over the whole die once more; with
+# the first round alone, route 14's sign-off found 58 pins over the slew
+# limit, worst 627.2 ps on the scan enables of copied clock gates. Clock
+# nets keep the feeds set above.
+set eco_wire_ps 25
+set repeated [dict create]
+set slew_nets {}
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: slew violator $name not found"
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![dict exists $repeated [$net getName]]} {
+    dict set repeated [$net getName] 1
+    lappend slew_nets $net
+  }
+}
+foreach net $slew_nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: clock net [$net getName] over the slew limit is left as built"
+    continue
+  }
+  repeat_net $net slew
+}
+
+set setup_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $eco_setup_margin_ps -group_path_count 100000 -endpoint_path_count 1 -corner SS] {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && [get_property $pin direction] eq "input"} {
+      lassign $previous previous_pin previous_arrival
+      set wire_ps [expr {[get_property $point arrival] - $previous_arrival}]
+      if {[get_property $previous_pin direction] eq "output" && $wire_ps > $eco_wire_ps} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {![dict exists $repeated [$net getName]]} {
+          dict set repeated [$net getName] 1
+          lappend setup_nets [list $net [format "setup, %.0f ps of wire" $wire_ps]]
+        }
+      }
+    }
+    set previous [list $pin [get_property $point arrival]]
+  }
+}
+foreach item $setup_nets {
+  repeat_net {*}$item
+}
+puts "eco: $repeater_count repeaters on [llength $slew_nets] nets over the slew limit and [llength $setup_nets] long setup wires"
+
+# -----------------------------------------------------------------------------
 # Hold cells in incremental routing
 # -----------------------------------------------------------------------------
 
@@ -405,6 +469,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $released_nets] port nets released"
 
+# The nets from the port buffers to the partition pins are held since
+# placement as well; a delay cell needs them released (RSZ-3017 at 35 of
+# u_port_n's link inputs on route 10).
+set hold_endpoints [failing min $eco_hold_margin_ps]
+foreach endpoint $hold_endpoints {
+  set net [[sta::sta_to_db_pin [get_pins [get_full_name $endpoint]]] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend released_nets $net
+  }
+}
+
 # One delay cell at a time in front of each failing endpoint, placed at its
 # pin, while the endpoint keeps setup room for the cell and its new wire.
 # repair_timing -hold stalled at u_port_e's link inputs and took back all but
@@ -412,22 +488,24 @@ puts "eco: [llength $released_nets] port nets released"
 set hold_master [lindex [get_lib_cells $hold_cells] 0]
 set hold_count  0
 set hold_targets [dict create]
-foreach endpoint [failing min $eco_hold_margin_ps] {
+foreach endpoint $hold_endpoints {
   set name     [get_full_name $endpoint]
   set iterm    [sta::sta_to_db_pin [get_pins $name]]
-  set box      [$iterm getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set location [iterm_centre $iterm]
+  set reach    [expr {[[[$iterm getInst] getMaster] isBlock] ? $eco_hold_block_reach_um : $eco_hold_reach_um}]
   for {set cell 0} {$cell < $eco_hold_cells_max} {incr cell} {
     set pin [get_pins $name]
     if {[get_property $pin slack_min] >= $eco_hold_margin_ps || [get_property $pin slack_max] < $eco_hold_setup_room_ps} {
       break
     }
-    insert_buffer -buffer_cell $hold_master -load_pins $pin -location $location \
-      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count
+    if {[catch {insert_buffer -buffer_cell $hold_master -load_pins $pin -location $location \
+      -buffer_name eco_hold_$hold_count -net_name eco_hold_net_$hold_count} message]} {
+      puts "eco: no delay cell at $name: $message"
+      break
+    }
     foreach driver [[$iterm getNet] getITerms] {
       if {[$driver isOutputSignal]} {
-        dict set hold_targets [[$driver getInst] getName] $location
+        dict set hold_targets [[$driver getInst] getName] [list {*}$location $reach]
       }
     }
     incr hold_count
@@ -452,7 +530,7 @@ foreach inst [$block getInsts] {
 }
 # New and resized cells keep the placement's padding from their locked
 # neighbours, so that the router finds access to their pins: placed without
-# it, route 13's first round left 547 router violations.
+# it, route 13's ECO left 547 router violations.
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 foreach inst $locked {
@@ -466,12 +544,13 @@ check_placement -verbose
 # each one beyond reach is taken out again and its hold miss is left.
 set far_cells {}
 set far_nets  {}
-dict for {name location} $hold_targets {
+dict for {name target} $hold_targets {
+  lassign $target target_x target_y reach
   set inst [$block findInst $name]
   set box  [$inst getBBox]
-  set dx [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - [lindex $location 0]}]
-  set dy [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - [lindex $location 1]}]
-  if {hypot($dx, $dy) > $eco_hold_reach_um} {
+  set dx [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $target_x}]
+  set dy [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $target_y}]
+  if {hypot($dx, $dy) > $reach} {
     lappend far_cells $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -490,7 +569,7 @@ foreach name $far_cells {
     incr kept
   }
 }
-puts "eco: [llength $far_cells] delay cells beyond $eco_hold_reach_um um of their endpoints, $kept of them kept"
+puts "eco: [llength $far_cells] delay cells beyond reach of their endpoints, $kept of them kept"
 
 foreach net $released_nets {
   $net setDoNotTouch 1
@@ -567,40 +646,22 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: $pin_name has no access point (attempt $attempt), wires of [$net getName] removed, detailed route again"
 }
 
-write_db $results/7_eco_first.odb
+write_db $results/7_eco.odb
 
 # -----------------------------------------------------------------------------
-# Reports and the second round
+# Reports
 # -----------------------------------------------------------------------------
 
 exec openroad -no_init -exit -threads [thread_count] << [join [list \
-  "read_db $results/7_eco_first.odb" \
+  "read_db $results/7_eco.odb" \
   "extract_parasitics -ext_model_file $kit/$extraction_rules" \
-  "write_spef $results/7_eco_first.spef"] \n] >@ stdout 2>@ stderr
+  "write_spef $results/7_eco.spef"] \n] >@ stdout 2>@ stderr
 foreach corner $corners {
-  read_spef -corner $corner $results/7_eco_first.spef
+  read_spef -corner $corner $results/7_eco.spef
 }
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
   puts [format "eco: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
+puts "eco: [llength [slew_violators]] pins over the slew limit on the extracted routes"
 set_case_analysis 0 [get_ports scan_en]
-report_stage 7_eco_first
-
-# Repair rounds (eco_repair.tcl) can follow, each reading the last round's
-# extracted routes in a session of its own, the last one writing 7_eco.odb.
-# Each round's incremental detailed route passes over the whole die, twice
-# at full size: route 13's first round took 90 minutes at eight threads, so
-# the tile's flow runs the first round alone, whose database and extraction
-# become 7_eco's. Route 10's final database had two repair rounds.
-set eco_repair_rounds {}
-set from 7_eco_first
-foreach to $eco_repair_rounds {
-  set ::env(ECO_REPAIR_FROM) $from
-  set ::env(ECO_REPAIR_TO)   $to
-  exec openroad -no_init -exit -threads [thread_count] flow/are_tile/eco_repair.tcl >@ stdout 2>@ stderr
-  set from $to
-}
-if {$from ne "7_eco"} {
-  file copy -force $results/$from.odb  $results/7_eco.odb
-  file copy -force $results/$from.spef $results/7_eco.spef
-}
+report_stage 7_eco

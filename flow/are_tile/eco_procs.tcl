@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_procs.tcl -- are_tile ECO procedures, shared by both ECO rounds
+# eco_procs.tcl -- are_tile ECO procedures
 # =============================================================================
 
 # The flavours from fast to slow are SL, L and R.

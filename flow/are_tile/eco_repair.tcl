@@ -2,7 +2,9 @@
 # eco_repair.tcl -- are_tile timing ECO, second round on the first's routes
 # =============================================================================
 
-# Run by 7_eco.tcl once the first round is routed and extracted. The first
+# The flow no longer calls this round: 7_eco.tcl now puts in its repeaters
+# and delay cells before its own incremental route. It reads the database
+# and extraction named by ECO_REPAIR_FROM and writes ECO_REPAIR_TO. The first
 # round works on the extracted routes of the route stage, but its own edits
 # (clock feeds, upsized drivers, delay cells) are timed on estimates until
 # they are routed: route 9's sign-off found a setup miss at copied clock

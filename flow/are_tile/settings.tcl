@@ -327,11 +327,13 @@ set route_rip_up_rounds    8
 
 # Detailed routing passes. Over the congested global routes of route 2 the
 # top's violations went 61,735, 41,241, 40,855 and 31,437 over the first four
-# passes, at 10 to 15 minutes each, and the stage ended there. With the inner
-# pins spread, the later passes repair only what is left, and the bound keeps
-# a run that does not converge from running on: seven passes, counting pass
-# 0, end within about one and a half hours at that pace.
-set route_end_iterations   6
+# passes, at 10 to 15 minutes each, and the bound keeps a run that does not
+# converge from running on. Route 14 stopped after pass 6 with 97 left
+# (237, 121, 115 and 97 after passes 3 to 6), most of them at u_port_w's
+# lower inner corner, where sign-off later found shorts; the partition's
+# router took 137 to 3 between its passes 7 and 20 (route 12), each pass on
+# only what was left.
+set route_end_iterations   20
 set extraction_rules       rcx_patterns.rules
 
 # -----------------------------------------------------------------------------
