@@ -116,9 +116,6 @@ STAGE_PAIRS := $(join $(addsuffix :,$(wordlist 2,$(words $(STAGES)),$(STAGES))),
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
 $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_PAIRS),$(eval $(call openroad_stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# The partition's stages after placement set its padding from one file.
-$(foreach stage,5_cts 6_route 7_eco,$(BUILD)/are_port/$(stage).hash): flow/are_port/padding.tcl
-
 # -----------------------------------------------------------------------------
 # Partition views
 # -----------------------------------------------------------------------------

@@ -16,10 +16,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The placement's padding, and wider padding for the link inputs' hold
-# cells, are set again before each legalization (padding.tcl).
-source flow/are_port/padding.tcl
-set_stage_padding
+# Padding is a setting of the session, not of the database, so the stages
+# after placement set it again. Without it, route 11 legalized 206 hold
+# cells and 98 port buffers into 56 um2 under the link pin strip (75% of
+# the area), and its detailed router kept 14 violations there after 20
+# passes.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 
 # -----------------------------------------------------------------------------
 # Partial bank clock pins
@@ -193,13 +195,11 @@ set_dont_use [get_lib_cells $hold_cells]
 
 # Legalizing 2,000 hold cells in the pin strip moved them far enough to cost
 # the stream inputs 16 ps of setup, so the second round follows legalization.
-set_stage_padding
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
 
-set_stage_padding
 detailed_placement
 check_placement -verbose
 

@@ -72,9 +72,8 @@ foreach net $held_clock_nets {
 puts "route: [llength $released_gates] clock gates released and [llength $held_clock_nets] clock nets held for electrical repair"
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -verbose
-# The placement's padding holds for the repair cells too (padding.tcl).
-source flow/are_port/padding.tcl
-set_stage_padding
+# The placement's padding holds for the repair cells too (see 5_cts.tcl).
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/6_congestion_markers_repair.rpt
 check_placement -verbose

@@ -428,7 +428,7 @@ close $report
 puts "eco: [dict size $marker_nets] signal nets named in the route stage's markers: [dict keys $marker_nets]"
 
 # Legalization with every unchanged cell locked, and the placement's padding
-# set again (a session setting, padding.tcl)
+# set again (a session setting, see 5_cts.tcl)
 set locked {}
 set changed_insts 0
 foreach inst [$block getInsts] {
@@ -442,8 +442,7 @@ foreach inst [$block getInsts] {
     incr changed_insts
   }
 }
-source flow/are_port/padding.tcl
-set_stage_padding
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -74,11 +74,6 @@ set clock_layers           M4-M5
 set place_density          0.60
 set place_pad_left         1
 set place_pad_right        1
-
-# Hold cells in the link pin band, up to the port buffers' reach from the top
-# edge, take two sites of padding on each side (padding.tcl).
-set link_band_um           12
-set link_hold_pad_sites    2
 set image_resolution_um    0.1
 
 # Input buffers are drawn back to within this distance of their pins
