@@ -131,8 +131,12 @@ cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
 # -----------------------------------------------------------------------------
 
 # Pin slots on the vertical layers along one edge, between two x positions,
-# every pin_spacing_tracks tracks, clear of the M5 supply straps.
-proc edge_slots {x_low x_high} {
+# every pin_spacing_tracks tracks, clear of the M5 supply straps. With
+# clear_vias, the M3 slots also keep clear of the straps, whose via stacks
+# put an M3 pad on every row under them. The link group fills every slot,
+# and in route 12 and in its repeat five of its M3 pins stood over one strap
+# pair; the router left its 3 and 5 violations beside those via stacks.
+proc edge_slots {x_low x_high {clear_vias 0}} {
   global pin_layers_vertical pin_spacing_tracks strap_layer strap_offset_um
   global strap_pitch_um strap_width_um strap_spacing_um core_low
   set slots {}
@@ -145,7 +149,7 @@ proc edge_slots {x_low x_high} {
     set step       [expr {$pitch * $pin_spacing_tracks}]
     set x          [expr {$offset + ceil(($x_low - $offset) / $step) * $step}]
     for {} {$x <= $x_high} {set x [expr {$x + $step}]} {
-      if {$layer eq $strap_layer} {
+      if {$layer eq $strap_layer || $clear_vias} {
         set phase [expr {fmod($x - $core_low - $strap_offset_um, $strap_pitch_um)}]
         if {$phase < 0} {
           set phase [expr {$phase + $strap_pitch_um}]
@@ -190,7 +194,7 @@ foreach port [lmap port [get_ports *] {get_full_name $port}] {
 
 # Link group on the top edge, centred at three quarters of the width.
 set center   [expr {$link_pin_center * $die_side}]
-set slots    [edge_slots [expr {$die_side / 2}] [expr {$die_side - $core_margin_um}]]
+set slots    [edge_slots [expr {$die_side / 2}] [expr {$die_side - $core_margin_um}] 1]
 set nearest  [lsearch -real -sorted -bisect -index 0 $slots $center]
 set first    [expr {$nearest - [llength $link_pins] / 2}]
 if {$first < 0 || $first + [llength $link_pins] > [llength $slots]} {
