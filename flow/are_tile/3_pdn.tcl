@@ -775,6 +775,330 @@ if {$spine_count != $synth_partition_count + 12} {
 }
 
 # -----------------------------------------------------------------------------
+# Edge bands
+# -----------------------------------------------------------------------------
+
+# Between a core edge and the nearest bundle of the rail whose bumps stand
+# farther from it, that rail had at most one M8 and one M9 strap, and the
+# corner staging macros there read the tile's worst drop (route 14:
+# u_bank_g0_b1_hi on VDD, u_bank_g1_b1_hi on VSS), on the M7 runs to the
+# rail's first M8 strap and on the M8 and M9 runs from its last bump. Every
+# gap of the strap pattern in such a band that holds a bump-width strap with
+# band_strap_spacing_um on either side gets one strap of that rail, on M8 and
+# on M9. The grid generator left out every strap in these gaps that stood
+# less than about 1.5 um from its neighbours, which only straps of 0.6 um or
+# less avoid, so they are drawn here like the spines' M8 straps. The rail's
+# M8 and M9 straps are lengthened to cross them. They carry no bump.
+set band_width   [expr {round($bump_strap_width_um * $dbu)}]
+set band_spacing [expr {round($band_strap_spacing_um * $dbu)}]
+set band_reach   [expr {[bump_bundle_span] / 2}]
+set low_net      [expr {[lindex [dict get $bumps VSS] 0] > [lindex [dict get $bumps VDD] 0] ? "VSS" : "VDD"}]
+set high_net     [expr {[lindex [dict get $bumps VDD] end] < [lindex [dict get $bumps VSS] end] ? "VDD" : "VSS"}]
+set low_end      [expr {round(([lindex [dict get $bumps $low_net] 0] - $band_reach) * $dbu)}]
+set high_start   [expr {round(([lindex [dict get $bumps $high_net] end] + $band_reach) * $dbu)}]
+
+# Straps of a net on M8 or M9 that span most of the core, as
+# {low high from to swire box}: low and high across the strap, from and to
+# along it, in dbu
+proc long_straps {net layer} {
+  set block [ord::get_db_block]
+  set horizontal [expr {$layer eq "M8"}]
+  set core [$block getCoreArea]
+  set span [expr {$horizontal ? [$core dx] : [$core dy]}]
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$horizontal} {
+        set strap [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      } else {
+        set strap [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+      if {[lindex $strap 3] - [lindex $strap 2] > $span / 2} {
+        lappend straps [concat $strap [list $swire $box]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $straps]
+}
+
+# True if a box comes nearer than the spacing to a supply shape of the other
+# rail on its layer
+proc other_net_near {layer net candidate spacing} {
+  lassign $candidate cx0 cy0 cx1 cy1
+  foreach box [supply_boxes [expr {$net eq "VDD" ? "VSS" : "VDD"}] $layer] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $cx1 + $spacing && $x1 > $cx0 - $spacing && $y0 < $cy1 + $spacing && $y1 > $cy0 - $spacing} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc strap_box {layer low high from to} {
+  if {$layer eq "M8"} {
+    return [list $from $low $to $high]
+  }
+  return [list $low $from $high $to]
+}
+
+# Band strap places, by layer
+set core_edges [dict create M8 [list [$core yMin] [$core yMax]] M9 [list [$core xMin] [$core xMax]]]
+set band_places [dict create M8 {} M9 {}]
+foreach layer {M8 M9} {
+  lassign [dict get $core_edges $layer] edge_low edge_high
+  set spans [list [list $edge_low $edge_low] [list $edge_high $edge_high]]
+  foreach net {VDD VSS} {
+    foreach strap [long_straps $net $layer] {
+      lappend spans [lrange $strap 0 1]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  foreach below [lrange $spans 0 end-1] above [lrange $spans 1 end] {
+    set gap_low  [lindex $below 1]
+    set gap_high [lindex $above 0]
+    if {$gap_high - $gap_low < $band_width + 2 * $band_spacing} {
+      continue
+    }
+    if {$gap_high <= $low_end} {
+      set net $low_net
+    } elseif {$gap_low >= $high_start} {
+      set net $high_net
+    } else {
+      continue
+    }
+    set low [expr {($gap_low + $gap_high - $band_width) / 2}]
+    dict lappend band_places $layer [list $net $low [expr {$low + $band_width}]]
+  }
+}
+
+# The rail's straps on each layer are lengthened where they stop short of its
+# band straps on the other layer, with vias where the added length crosses
+# the rail's straps. Each band strap then runs as far as the rail's longest.
+set other_layer [dict create M8 M9 M9 M8]
+set lengthened  0
+set band_vias   0
+foreach layer {M8 M9} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set other      [dict get $other_layer $layer]
+  foreach net {VDD VSS} {
+    set ends {}
+    foreach place [dict get $band_places $other] {
+      if {[lindex $place 0] eq $net} {
+        lappend ends {*}[lrange $place 1 2]
+      }
+    }
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set from [tcl::mathfunc::min {*}$ends]
+    set to   [tcl::mathfunc::max {*}$ends]
+    foreach strap [long_straps $net $layer] {
+      lassign $strap low high strap_from strap_to swire box
+      set added {}
+      if {$from < $strap_from} {
+        lappend added [strap_box $layer $low $high $from $strap_from]
+      }
+      if {$to > $strap_to} {
+        lappend added [strap_box $layer $low $high $strap_to $to]
+      }
+      if {[llength $added] == 0} {
+        continue
+      }
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $tech_layer {*}[strap_box $layer $low $high [expr {min($from, $strap_from)}] [expr {max($to, $strap_to)}]] $type
+      foreach piece $added {
+        if {[other_net_near $layer $net $piece $band_spacing]} {
+          error [format "%s %s strap at %.3f um lengthened within %.1f um of another supply shape" \
+            $layer $net [expr {($low + $high) / 2.0 / $dbu}] $band_strap_spacing_um]
+        }
+        incr band_vias [crossing_vias $net $piece $other $via_m8_m9 $band_width [expr {$layer eq "M9"}]]
+      }
+      incr lengthened
+    }
+  }
+}
+
+set band_extent [dict create]
+foreach layer {M8 M9} {
+  foreach net {VDD VSS} {
+    set ends {}
+    foreach strap [long_straps $net $layer] {
+      lappend ends {*}[lrange $strap 2 3]
+    }
+    dict set band_extent $layer $net [list [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends]]
+  }
+}
+
+# M9 band straps first, with vias to the rail's M8 straps; then the M8 band
+# straps, with vias to the rail's M7 and M9 straps, the M9 band straps among
+# them.
+set band_count 0
+foreach layer {M9 M8} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  foreach place [dict get $band_places $layer] {
+    lassign $place net low high
+    lassign [dict get $band_extent $layer $net] from to
+    set strap [strap_box $layer $low $high $from $to]
+    if {[spine_conflict $layer $net $strap $band_spacing]} {
+      error [format "%s band strap of %s at %.3f um within %.1f um of another supply shape" \
+        $layer $net [expr {($low + $high) / 2.0 / $dbu}] $band_strap_spacing_um]
+    }
+    odb::dbSBox_create [lindex [[$block findNet $net] getSWires] 0] $tech_layer {*}$strap STRIPE
+    if {$layer eq "M9"} {
+      set vias [crossing_vias $net $strap M8 $via_m8_m9 $band_width 1]
+    } else {
+      set vias [crossing_vias $net $strap M9 $via_m8_m9 $band_width 0]
+      incr vias [crossing_vias $net $strap M7 $via_m7_m8 [expr {round(0.544 * $dbu)}] 0]
+    }
+    incr band_vias $vias
+    incr band_count
+    puts [format "pdn: %s band strap of %s at %.3f um, %.2f to %.2f um, %d vias" $layer $net \
+      [expr {($low + $high) / 2.0 / $dbu}] [expr {$from / double($dbu)}] [expr {$to / double($dbu)}] $vias]
+  }
+}
+if {$band_count == 0} {
+  error "no edge band strap drawn"
+}
+puts "pdn: $band_count edge band straps, $lengthened straps lengthened to them, $band_vias vias"
+
+# -----------------------------------------------------------------------------
+# Staging macro M7 straps
+# -----------------------------------------------------------------------------
+
+# A staging macro's current climbs from its M6 straps to the M7 straps, of
+# which the core grid puts one of each rail every 10.8 um, two over a macro,
+# and runs along them to the rail's nearest M8 strap. An M7 strap of each
+# rail halfway between the rail's core straps over each macro halves that
+# run. It spans the macro and its halo, and reaches on to the rail's nearest
+# M8 strap beyond either edge within sram_m7_reach_um, but never into a
+# partition's halo, with vias to the rail's M6 and M8 straps that it crosses.
+# A macro grid on M7 cut the core straps at every macro, so these are drawn
+# here.
+set m7_strap_width  [expr {round([dict get $m7_strap width] * $dbu)}]
+set m7_strap_space  [expr {round([dict get $m7_strap spacing] * $dbu)}]
+set m7_half_pitch   [expr {round([dict get $m7_strap pitch] * $dbu / 2)}]
+set sram_m7_reach   [expr {round($sram_m7_reach_um * $dbu)}]
+set macro_halo      [expr {round($macro_halo_um * $dbu)}]
+set sram_m7_count   0
+set sram_m7_length  0
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $synth_partition} {
+    set box [$inst getBBox]
+    set halo [expr {round($partition_halo_um * $dbu)}]
+    lappend partition_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+# Macros stacked in one column, such as u_bank_g0_b2_lo and _hi, take one
+# set of straps along the column.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set box  [$inst getBBox]
+  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [list [$inst getName]]]
+  set merged {}
+  foreach column $columns {
+    lassign $column cx0 cy0 cx1 cy1 names
+    if {$cx0 == [lindex $area 0] && $cx1 == [lindex $area 2] &&
+        $cy0 <= [lindex $area 3] + 2 * $macro_halo && $cy1 >= [lindex $area 1] - 2 * $macro_halo} {
+      set area [list $cx0 [expr {min($cy0, [lindex $area 1])}] $cx1 [expr {max($cy1, [lindex $area 3])}] \
+        [concat $names [lindex $area 4]]]
+    } else {
+      lappend merged $column
+    }
+  }
+  set columns [concat $merged [list $area]]
+}
+
+# Shapes that a strap crosses from side to side, as crossing_vias counts them
+proc crossing_count {net strap layer min_width} {
+  lassign $strap sx0 sy0 sx1 sy1
+  set count 0
+  foreach box [supply_boxes $net $layer] {
+    lassign $box x0 y0 x1 y1
+    if {$y1 - $y0 >= $min_width && $x0 <= $sx0 && $x1 >= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set grid_m7 [dict create VDD [supply_boxes VDD M7] VSS [supply_boxes VSS M7]]
+foreach column $columns {
+  lassign $column x_min y_min x_max y_max names
+  set y0  [expr {max($y_min - $macro_halo, [$core yMin])}]
+  set y1  [expr {min($y_max + $macro_halo, [$core yMax])}]
+  set straps 0
+  foreach net {VDD VSS} {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set core_straps {}
+    foreach strap [dict get $grid_m7 $net] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx1 - $sx0 == $m7_strap_width && min($sy1, $y_max) - max($sy0, $y_min) > ($y_max - $y_min) / 2} {
+        lappend core_straps [expr {($sx0 + $sx1) / 2}]
+      }
+    }
+    set low  $y0
+    set high $y1
+    foreach strap [supply_boxes $net M8] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sy1 - $sy0 < $band_width || $sx0 > $x_min || $sx1 < $x_max} {
+        continue
+      }
+      if {$sy1 < $y0 && $sy0 >= $y0 - $sram_m7_reach} {
+        set low [expr {min($low, $sy0)}]
+      }
+      if {$sy0 > $y1 && $sy1 <= $y1 + $sram_m7_reach} {
+        set high [expr {max($high, $sy1)}]
+      }
+    }
+    foreach partition $partition_boxes {
+      lassign $partition px0 py0 px1 py1
+      if {$px0 < $x_max && $px1 > $x_min} {
+        if {$py1 <= $y_min} {
+          set low [expr {max($low, $py1)}]
+        } elseif {$py0 >= $y_max} {
+          set high [expr {min($high, $py0)}]
+        }
+      }
+    }
+    set places {}
+    foreach centre $core_straps {
+      lappend places [expr {$centre - $m7_half_pitch}] [expr {$centre + $m7_half_pitch}]
+    }
+    foreach x [lsort -integer -unique $places] {
+      if {$x - $m7_strap_width / 2 < $x_min || $x + $m7_strap_width / 2 > $x_max} {
+        continue
+      }
+      set strap [list [expr {$x - $m7_strap_width / 2}] $low [expr {$x + $m7_strap_width / 2}] $high]
+      if {[spine_conflict M7 $net $strap $m7_strap_space] || [crossing_count $net $strap M6 $m6_width] == 0 ||
+          [crossing_count $net $strap M8 $band_width] == 0} {
+        continue
+      }
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M7] {*}$strap STRIPE
+      set down [crossing_vias $net $strap M6 $via_m6_m7 $m6_width 1]
+      set up   [crossing_vias $net $strap M8 $via_m7_m8 $band_width 1]
+      incr straps
+      incr sram_m7_length [expr {$high - $low}]
+      puts [format "pdn: %s %s M7 strap at x %.3f um, y %.2f to %.2f um, %d M6 and %d M8 vias" [join $names ", "] $net \
+        [expr {$x / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] $down $up]
+    }
+  }
+  if {$straps == 0} {
+    error "no M7 strap over [join $names {, }]"
+  }
+  incr sram_m7_count $straps
+}
+puts [format "pdn: %d M7 straps over the staging macros, %.1f um in all" $sram_m7_count [expr {$sram_m7_length / double($dbu)}]]
+
+# -----------------------------------------------------------------------------
 # Bumps
 # -----------------------------------------------------------------------------
 

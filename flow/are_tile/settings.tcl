@@ -123,6 +123,7 @@ set m7_strap               {width 0.544 spacing 0.544 pitch 10.8  offset 2.7}
 # grid read up to 5.1% there and 2.6% at the staging macros.
 set partition_m6_strap     {width 0.288 spacing 0.096 pitch 5.4}
 set sram_m6_strap          {width 0.288 spacing 0.096 pitch 5.4}
+set sram_m7_reach_um       6.0
 
 # Injection spines (3_pdn.tcl). Sign-off draws each partition copy's
 # current at the middle of each of its M5 supply pins, and each staging
@@ -183,6 +184,7 @@ set bump_pitch_um          37.0
 set bump_strap_width_um    1.6
 set bump_bundle_straps     3
 set bump_bundle_pitch_um   4.0
+set band_strap_spacing_um  1.0
 
 # Cut pitches that keep the via arrays of the upper grid legal: V6 and V7
 # need 45 nm between cuts, and the default V8 arrays break the GDS writer.
