@@ -489,8 +489,13 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error "eco: detailed route failed on attempt $attempt: $message"
   }
+  # The database keeps the escapes of bracketed names, and the router's
+  # message sometimes drops them.
   set slash [string last / $pin_name]
-  set inst  [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
   if {$inst eq "NULL"} {
     error "eco: no instance for the pin without access point $pin_name"
   }
