@@ -472,7 +472,16 @@ puts "eco: [llength $released_nets] port nets released"
 # The nets from the port buffers to the partition pins are held since
 # placement as well; a delay cell needs them released (RSZ-3017 at 35 of
 # u_port_n's link inputs on route 10).
-set hold_endpoints [failing min $eco_hold_margin_ps]
+# A delay cell goes in front of an instance pin only: a failing output port
+# keeps its miss and is listed.
+set hold_endpoints {}
+foreach endpoint [failing min $eco_hold_margin_ps] {
+  if {[get_pins -quiet [get_full_name $endpoint]] eq ""} {
+    puts "eco: hold miss at the output port [get_full_name $endpoint] left as it is"
+    continue
+  }
+  lappend hold_endpoints $endpoint
+}
 foreach endpoint $hold_endpoints {
   set net [[sta::sta_to_db_pin [get_pins [get_full_name $endpoint]]] getNet]
   if {$net ne "NULL" && [$net isDoNotTouch]} {
