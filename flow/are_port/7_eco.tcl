@@ -473,21 +473,36 @@ puts "eco: $changed_insts new or resized cells, [dict size $touched] nets to rou
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $results/reports/7_eco_congestion_markers.rpt
 
-# A pin whose access the new cells take away stops the router; that pin's
-# net loses its wires and the router starts again (DRT-1231 on a trial that
-# buffered a routed net, see settings.tcl).
+# A pin whose access the new cells take away stops the router (DRT-1231 on
+# a trial that buffered a routed net, see settings.tcl), and route 15's ECO
+# stopped so on three untouched scan pins in turn. Routed again in the same
+# session, each attempt started from the last one's partial routes and the
+# fourth ended at 766 violations. Each attempt therefore runs in a session
+# of its own on the database as the edits left it, with the wires of every
+# net whose pin stopped an earlier attempt removed.
+write_db $results/7_eco_edits.odb
+set ripped {}
 for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {
-    tee -variable route_log [list detailed_route \
-      -output_drc      $results/reports/7_eco_drc.rpt \
-      -droute_end_iter $eco_route_last_pass \
-      -verbose         1]
-  } message]} {
+  set script [list "read_db $results/7_eco_edits.odb" "set block \[ord::get_db_block\]"]
+  foreach name $ripped {
+    lappend script "odb::dbWire_destroy \[\[\$block findNet {$name}\] getWire\]"
+  }
+  lappend script \
+    "set_routing_layers -signal $signal_layers -clock $clock_layers" \
+    "if {\[catch {detailed_route -output_drc $results/reports/7_eco_drc.rpt -droute_end_iter $eco_route_last_pass -verbose 1}\]} {exit 1}" \
+    "write_db $results/7_eco.odb"
+  file delete -force $results/7_eco.odb
+  set route_log $results/logs/7_eco_route_$attempt.log
+  catch {exec openroad -no_init -exit -threads [thread_count] << [join $script \n] > $route_log 2>@1}
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  puts "eco: route attempt $attempt, [lmap line [regexp -all -inline {Number of violations = \d+} $text] {lindex $line end}] violations by pass"
+  if {[file exists $results/7_eco.odb]} {
     break
   }
-  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "eco: detailed route failed on attempt $attempt: $message"
+  if {$attempt >= $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco: detailed route failed on attempt $attempt ($route_log)"
   }
   # The database keeps the escapes of bracketed names, and the router's
   # message sometimes drops them.
@@ -500,12 +515,12 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: no instance for the pin without access point $pin_name"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getName] in $ripped} {
+    error "eco: the pin without access point $pin_name has no routed net to route again"
   }
-  puts "eco: $pin_name has no access point (attempt $attempt), wires of [$net getName] removed, detailed route again"
+  lappend ripped [$net getName]
+  puts "eco: $pin_name has no access point (attempt $attempt), [$net getName] routed again from the start"
 }
-write_db $results/7_eco.odb
 
 set route_violations 0
 set report [open $results/reports/7_eco_drc.rpt]
