@@ -120,6 +120,16 @@ tile, route 14, groute     82a3c1d are_tile  groute    -109.7     -940.4    -30.
 tile, route 14, route      82a3c1d are_tile  route     -134.7     n/r       n/r          97     60,275           tile_route14
 tile, route 14, ECO 1      82a3c1d are_tile  eco       -99.5      -1,232.3  -21.3        579    60,284           tile_route14
 tile, route 14, sign-off   82a3c1d are_tile  sign-off  -99.5      -1,289    -23.0        579    60,284           tile_route14
+port, route 15, padding    eb923ea are_port  route     -10.3      -63.2     +7.8         5      6,459            tile_route15
+port, route 15, tree       84e13ee are_port  cts       -1.3       -1.3      +10.0        n/r    6,408            tile_route15
+port, route 15, route      84e13ee are_port  route     -9.8       -50.1     +9.5         0      6,460            tile_route15
+port, route 15, ECO 1      71057bd are_port  eco       +7.4       0.0       +6.6         766    6,461            tile_route15
+port, route 15, ECO 2      797b007 are_port  eco       +7.4       0.0       +6.6         0      6,461            tile_route15
+port, route 15, sign-off   797b007 are_port  sign-off  +6.8       0.0       +6.6         0      6,461            tile_route15
+tile, trial on tree views  trial   are_tile  cts       +2.4       0.0       +10.0        n/r    59,986           tile_route15
+tile, trial, groute        trial   are_tile  groute    -153.5     -62,468.8 -82.2        1,225  60,275           tile_route15
+tile, trial, route         trial   are_tile  route     n/r        n/r       n/r          1      60,275           tile_route15
+tile, trial, ECO           trial   are_tile  eco       -81.8      -5,200.8  -10.3        1      n/r              tile_route15
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

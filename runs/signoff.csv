@@ -7,18 +7,18 @@ are_port,bench_rx_credit_wait_cycles,639
 are_port,bench_rx_payload_gbps,533.1
 are_port,bench_tx_credits_in_use,7.57
 are_port,bench_tx_payload_gbps,533
-are_port,cell_area_um2,5018.12
+are_port,cell_area_um2,5017.31
 are_port,core_area_um2,11088.1
 are_port,die_area_um2,11547.7
 are_port,excepted_endpoints,0
 are_port,exceptions,2
-are_port,hold_slack_ns,0.002399
+are_port,hold_slack_ns,0.006586
 are_port,period_ns,0.909
-are_port,power_mw,28.8055
-are_port,setup_slack_ns,0.01101
+are_port,power_mw,28.8467
+are_port,setup_slack_ns,0.006757
 are_port,synth_cells,26211
 are_port,timed_endpoints,31114
-are_port,wire_length_um,236846
+are_port,wire_length_um,235399
 are_tile,bench_cycles,4529
 are_tile,bench_forward_latency_cycles,12
 are_tile,bench_ingest_beats_per_cycle,0.761

@@ -17,28 +17,34 @@ at every line position without line delay (542.2 Gb/s at the worst of 64
 positions). Each mend has a bench test that fails on the RTL before it
 (runs/tile_route11.rst).
 
-The partition of the present RTL is routed (route 12) and taken through
-an ECO that splits nets over the slew limit, adds delay cells for hold and
-routes the router's marker nets again, in incremental routing (ECO 13,
-runs/tile_route13.rst). Its recorded run reads SIGNOFF OPEN with 26 items
-passed: setup +11.0 ps at SS, hold +2.4 ps at FF, no pin over the slew
-limit and LVS clean; the one open item is a router violation on M4, a
-signal wire 0.012 um too close to a VSS via stack under the link pin
-strip, on the pending list with its cause.
+The partition of the present RTL is signed off: partition route 15
+(commit 797b007, runs/tile_route15.rst) reads SIGNOFF PASS with 27 items
+passed, setup +6.8 ps at SS, hold +6.6 ps at FF, no pin over the slew
+limit (worst 303.4 ps), no router violation, LVS and DRC clean and a static
+drop of 0.409% on VDD and 0.712% on VSS. Its floorplan keeps the link
+group's M3 pins clear of the supply straps' via stacks, where all of route
+12's router violations lay, and its ECO routes each attempt in a session
+of its own, since three scan pins in turn stopped its incremental route
+without an access point.
 
-The top of the present RTL is built to its final database on ECO 13's
-partition views (top route 14, runs/tile_route14.rst), with the placement
-padding set again from the route stage on and an ECO of one round. Its
-recorded sign-off run reads SIGNOFF FAIL with 22 items passed: setup -99.5 ps at SS on 74
-endpoints, from u_port_w's pb_rd_data[94] output to the tile-memory output
-register; hold -23.0 ps at FF on 24 endpoints at u_port_e's scan inputs;
-58 pins over the slew limit at SS (worst 627.2 ps); static drop 2.18% on
-VDD and 2.08% on VSS at the corner staging macros; 29 violations in
-sign-off's routing check, all at u_port_w's lower inner corner, where
-staging macro clock feeds cross signal nets, and 4 shorted groups of the
-same nets in LVS. `make tile-views` wrote its abstract and one Liberty
-view per corner. Route 13, built on route 12's partition views, stopped
-in its ECO.
+The top is not signed off, and it has not been built on route 15's
+partition. Its last finished layout is route 14 on the views of the
+earlier partition ECO 13 (flow of commit 82a3c1d, records at 3efaeb1,
+runs/tile_route14.rst), whose recorded sign-off reads SIGNOFF FAIL with 22
+items passed: setup -99.5 ps at SS on 74 endpoints, from u_port_w's
+pb_rd_data[94] output to the tile-memory output register; hold -23.0 ps at
+FF on 24 endpoints at u_port_e's scan inputs; 58 pins over the slew limit
+at SS (worst 627.2 ps); static drop 2.18% on VDD and 2.08% on VSS at the
+corner staging macros; 29 violations in sign-off's routing check and 4
+shorted groups of nets in LVS, all beside u_port_w's lower inner corner.
+The top's flow has changed since: its ECO puts in repeaters and delay
+cells in its single round, both levels route to pass 20, and its grid
+gains edge-band straps and M7 straps over the staging macros (estimated at
+0.82% and 0.92% at the worst corner macros). A top trial on the
+partition's tree-stage views routed with one violation left after pass 20,
+in u_port_w's side margin, and its ECO ran to its end with the same one.
+`make signoff` from a clean checkout builds the top with these changes on
+route 15's partition; no such top has been built yet.
 
 The figures of route 10, made on the RTL before the mends (commit
 b899b0c, SIGNOFF OPEN with 27 items passed, setup 28.1 ps short at SS on
@@ -48,14 +54,14 @@ one endpoint and 2 pins over the slew limit), stay in runs/tile_route10.rst.
 
 ![Routed are_tile of the present RTL, top route 14 on ECO 13's partition](runs/are_tile_final.png)
 
-![Routed are_port of the present RTL, ECO 13 on route 12](runs/are_port_final.png)
+![Routed are_port of the present RTL, route 15, signed off](runs/are_port_final.png)
 
 ## Targets and results
 
 Each figure names the run record in `runs/` and the commit that made it.
-The partition's routed figures come from its recorded sign-off run of ECO
-13 on route 12's routed partition, the present RTL (`runs/signoff.csv`,
-record tile_route13, commit 3f9a5d2).
+The partition's routed figures come from its recorded sign-off run of
+route 15, the present RTL (`runs/signoff.csv`, record tile_route15, commit
+797b007).
 
 | target | limit | measured | run (record) | commit |
 |---|---|---|---|---|
@@ -66,24 +72,24 @@ record tile_route13, commit 3f9a5d2).
 | Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; gate-level: 24 of 24 items on the synthesised and final netlists of top route 14 | `signoff` bench (tile_route11), gatesim (tile_route14) | 0b93a4b, 82a3c1d |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 25/30 (fails, two survivors equivalent by inspection), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 0b93a4b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.5% / 98.3%; partition 99.2% / 97.4% | `signoff --only coverage`, in CI (tile_route11) | 8992955 |
-| Setup at SS, partition, routed | 0 ps | +11.0 ps (route 12 before its ECO's edits: +8.1 ps) | tile_route13, ECO 13 | 3f9a5d2 |
-| Hold at FF, TT and SS, partition, routed | 0 ps | +2.4 ps at FF, +11.4 ps at TT, +9.0 ps at SS (route 12: -3.1 ps at FF on scan_in[7]) | tile_route13, ECO 13 | 3f9a5d2 |
-| Slew, partition | at most 320 ps | 0 pins over, worst 300.2 ps at SS (route 12: 73 pins over on one 94-load net, worst 462.3 ps) | tile_route13, ECO 13 | 3f9a5d2 |
+| Setup at SS, partition, routed | 0 ps | +6.8 ps, from the `rx_valid` input (ECO 13: +11.0 ps) | tile_route15, route 15 | 797b007 |
+| Hold at FF, TT and SS, partition, routed | 0 ps | +6.6 ps at FF, +14.5 ps at TT, +12.2 ps at SS (ECO 13: +2.4 ps at FF) | tile_route15, route 15 | 797b007 |
+| Slew, partition | at most 320 ps | 0 pins over, worst 303.4 ps at FF (ECO 13: 300.2 ps at SS) | tile_route15, route 15 | 797b007 |
 | Slew, top | at most 320 ps | 58 pins over at SS, 39 at TT, 37 at FF, worst 627.2 ps at SS (fails; route 10: 2 pins over, worst 350.3 ps) | `signoff` electrical, recorded (tile_route14, top route 14) | 82a3c1d |
-| Routing, DRC, LVS, partition | clean | 1 router violation on M4, net3394 too close to a VSS via stack (fails; route 12: 3, one a short to VDD); LVS passes (0 shorts, 0 opens); judged DRC rules pass on 36 of 121 windows | tile_route13, ECO 13 | 3f9a5d2 |
-| Static IR drop, partition share | at most 1% | 0.280% VDD, 0.452% VSS | tile_route13, ECO 13 | 3f9a5d2 |
-| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 260.0 ps / 68.6 ps at SS, 195.3 ps / 54.3 ps at TT, 160.1 ps / 46.9 ps at FF over 7,444 sinks (own check); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route13, ECO 13) | 3f9a5d2 |
+| Routing, DRC, LVS, partition | clean | 0 router violations after the route stage's pass 8 and the ECO's last route; DRC and LVS pass (0 shorts, 0 opens) (ECO 13: 1 router violation on M4 beside an M5 strap's via stack) | tile_route15, route 15 | 797b007 |
+| Static IR drop, partition share | at most 1% | 0.409% VDD, 0.712% VSS, at the clock feed buffer of the lower partial-bank macro (ECO 13: 0.280% and 0.452%) | tile_route15, route 15 | 797b007 |
+| Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 255.9 ps / 52.3 ps at SS, 190.8 ps / 39.6 ps at TT, 155.8 ps / 34.2 ps at FF over 7,444 sinks (own check); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route15, route 15) | 797b007 |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 603.3 ps / 141.4 ps at SS, 464.7 ps / 113.6 ps at TT, 398.5 ps / 109.5 ps at FF over 35,172 sinks (fails; route 10: 551.4 ps / 84.7 ps at SS); clk_ring 154.9 ps / 42.0 ps at SS | `make clock-tree-check` on the final top (tile_route14, top route 14) | 82a3c1d |
 | Flat timing over both levels | 0 ps | setup -105.8 ps at SS (441 endpoints, func; TNS -13,528.3 ps), hold -14.5 ps at FF (13 endpoints, func and shift); setup at FF, shift at SS and hold at SS pass (route 10: setup -58.7 ps, hold passed) | `make flat-timing` on the final top (tile_route14, top route 14) | 82a3c1d |
 | Static IR drop, top | at most 2% | 2.18% VDD (15.2 mV at the staging macro u_bank_g0_b1_hi), 2.08% VSS (14.6 mV at u_bank_g1_b1_hi) (fails; route 10: 1.87% / 1.85% at the same macros); split check: the top's own share 2.012% on VDD (over its 2% at the staging macro u_bank_g0_b1_hi) and 1.927% on VSS, the partition fed as u_port_n 0.336% and 0.496%; the worst sums, 2.012% and 1.927%, lie in the top and pass the 3% limit | `signoff` ir; `make check-ir-split` (tile_route14, top route 14) | 82a3c1d |
-| SLVT share of cells | at most 28% | partition 6.3% (1,926 of 30,559 cells, ECO 13), top 5.9% (2,221 of 37,877, route 14) on the final databases | `scripts/check_slvt.py` (tile_route13, tile_route14) | 3f9a5d2, 82a3c1d |
+| SLVT share of cells | at most 28% | partition 6.2% (1,904 of 30,575 cells, route 15), top 5.9% (2,221 of 37,877, route 14) on the final databases | `scripts/check_slvt.py` (tile_route15, tile_route14) | 797b007, 82a3c1d |
 | Setup / hold, top, routed | 0 ps | setup -99.5 ps at SS on 74 endpoints (TNS -1,289 ps), from u_port_w's pb_rd_data[94] output to tm_out_data[94]_reg; hold -23.0 ps at FF on 24 endpoints and -2.7 ps at TT on 2, at u_port_e's scan inputs (route 10: setup -28.1 ps, hold passed) | `signoff` slack, recorded (tile_route14, top route 14) | 82a3c1d |
 | Routing, top | clean | sign-off's routing check: 29 violations, all within 3 um of u_port_w's lower inner corner; the router's own report: 579 after the ECO's incremental route (route stage: 97 after pass 6); LVS 4 shorted groups of nets, three with staging macro clock feeds; judged DRC rules pass on 193 of 961 windows (fails; route 10: all clean) | tile_route14, top route 14 | 82a3c1d |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8); 11.63 to 11.91 um on the present RTL (route 11 trial floorplan) | `make check-floorplan`; the floorplan stage's channel check (tile_route11) | 7677d2f, f29930b |
-| Placed instances | about 97,000 | 160,113 cells without taps or fill (4 x 30,559 in the partition, ECO 13, and 37,877 at the top, route 14) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route13, tile_route14) | 3f9a5d2, 82a3c1d |
+| Placed instances | about 97,000 | 160,177 cells without taps or fill (4 x 30,575 in the partition, route 15, and 37,877 at the top, route 14) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route15, tile_route14) | 797b007, 82a3c1d |
 | No control output unknown after reset | none | none in 6,729 samples on the present RTL; the copy without the `tm_in_cmd_ready` reset fails (63 unknown) | `make check-xprop`, `make check-xprop-test` (tile_route11) | 56221fb |
-| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, ECO 13; the same on route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10); present RTL: tile 40 of 40 (35,282 flops, 0 wrong bits) on top route 14's final database | `make check-scan-final` (tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10, tile_route14) | 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c, 82a3c1d |
+| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, route 15; the same on ECO 13 and route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10); present RTL: tile 40 of 40 (35,282 flops, 0 wrong bits) on top route 14's final database | `make check-scan-final` (tile_route15, tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10, tile_route14) | 797b007, 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c, 82a3c1d |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
@@ -98,38 +104,38 @@ line-position sweep without line delay (in CI); the memory release;
 constraints for `func` and `shift` at both levels; scan at both levels (40
 chains); the flow through sign-off at both levels on the RTL before the
 mends (partition route 8, SIGNOFF PASS; top route 10, open on setup and
-slew only), and the partition of the present RTL to GDS and sign-off
-(ECO 13 on route 12, open on one router violation), and the top of the
-present RTL to GDS, views and sign-off (route 14, open); the own checks (floorplan and scan
-targets, four-state reset, SLVT share, scan shift at both levels, flat timing, flat insertion and
-skew, IR-drop split), each seen to fail on a bad input; CI (`make ci`).
+slew only); the partition of the present RTL to GDS, views and sign-off
+(route 15, SIGNOFF PASS); the top of the present RTL to GDS, views and
+sign-off on the earlier partition (route 14, failing); the own checks
+(floorplan and scan targets, four-state reset, SLVT share, scan shift at
+both levels, flat timing, flat insertion and skew, IR-drop split), each
+seen to fail on a bad input; CI (`make ci`).
 
 Open, each listed with its figure in `signoff/pending` where sign-off
 judges it:
 
-- The layout of the present RTL. The partition (ECO 13) is open on one
-  router violation on M4: net3394 runs 0.012 um from the VSS via stack of
-  an M5 strap under the top-edge link pin strip, where the route stage
-  left three violations and the ECO's routing cleared two. Blocking the
-  markers' boxes for the ECO's routing made 17 there, and was dropped.
-  The top (route 14) is open on setup, hold, slew, drop, routing and LVS,
-  each with its figure in `signoff/pending`. Sign-off's routing check
-  finds 29 violations, all within 3 um of u_port_w's lower inner corner,
-  where the clock feeds of four staging macros cross signal nets; LVS
-  finds 4 shorted groups of nets there. The router's own report lists 579
-  after the ECO, most of them at that corner, beside u_port_e's and in
-  the centre, where the ECO put in its cells. The ECO runs one round, which resizes drivers but puts no
-  repeater on a long net, and leaves 58 pins over the slew limit. The
-  whole-tile clock check fails (603.3 ps of insertion and 141.4 ps of skew
-  at SS).
-- Tile mutants: 25 of 30 of the all draw caught against 26. Of the five
-  survivors, two are equivalent by inspection (a count enable forced on
-  where the count only reloads its own value, bit 0 of a sum that is only
-  compared with 8), one is not observable at the ports (a slot-owner clock
-  gate), and two need traffic that no legal configuration makes (a turn
-  from S into N, three even contexts staged and waiting at once).
-- The design is larger than planned: the mended partition has 30,559 cells
-  on its final database (ECO 13, without taps or fill; route 8: 29,823)
+- The top's layout of the present RTL. The recorded top (route 14, on the
+  earlier partition ECO 13) is open on setup, hold, slew, drop, routing and
+  LVS, each with its figure in `signoff/pending`. Its routing and LVS
+  faults lie beside u_port_w's lower inner corner, next to the partition's
+  side margin, which the partition abstract leaves open on M1 to M5 and
+  where the top trial's last router violation lies. Its ECO ran
+  one round without repeaters and left 58 pins over the slew limit; the
+  ECO now places repeaters and delay cells in that round, and both levels
+  route to pass 20, which took a top trial from 123 violations after pass
+  6 to 1. The whole-tile clock check fails on route 14 (603.3 ps of
+  insertion and 141.4 ps of skew at SS). The top has not been built on
+  route 15's partition, whose link pins moved.
+- Tile mutants: 25 of 30 of the all draw caught against 26. No legal
+  stimulus reaches the five survivors: two change no output (a count
+  enable forced on where the count only reloads its own value, bit 0 of a
+  sum that is only compared with 8), but the check's proof of each stops
+  undecided on the whole tile; one loads a slot owner half a cycle early
+  while its only reader is masked; and two need traffic that no legal
+  configuration makes (a turn from S into N, three even contexts started
+  with their originations pending).
+- The design is larger than planned: the mended partition has 30,575 cells
+  on its final database (route 15, without taps or fill; route 8: 29,823)
   against 20,000 planned, and the top 37,877 (route 14 after its ECO,
   without taps or fill) against 17,000, with `TRACKER_CONTEXTS` at 40. The
   partition's floorplan grew from 106.11 to 107.46 um at the same 53%
@@ -162,9 +168,9 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (22 minutes on 15 cores from a clean clone at 82a3c1d, with an empty HOME, at the lowest priority beside the top's route stage, 7 of 7 steps passed) |
+| `make ci` | the landing check that `.ci/run` calls (25 minutes on 15 cores from a clean clone at 797b007, with an empty HOME, at the lowest priority beside the partition's ECO, 7 of 7 steps passed) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (the partition's detailed routing stops after pass 20 and the top's after pass 6, and each reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO runs one round on the extracted routes and stops its incremental detailed route after pass 6; its repair rounds, `flow/are_tile/eco_repair.tcl`, ran within `make tile-final` up to commit 7fd84e7 and are no longer called) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (detailed routing stops after pass 20 at both levels and reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO works in one round on the extracted routes, with swaps, upsizing, repeaters on nets over the slew limit and on long setup wires, and delay cells for hold, and stops its incremental detailed route after pass 20; its former repair rounds, `flow/are_tile/eco_repair.tcl`, ran within `make tile-final` up to commit 7fd84e7 and are no longer called) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make -C tests/ring_delay sweep` | the line tile at all 32 origins with the phase-1 adders reading down and up, without line delay; fails if any position is below 506.9 Gb/s (in CI) |
