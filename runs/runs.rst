@@ -130,6 +130,7 @@ tile, trial on tree views  trial   are_tile  cts       +2.4       0.0       +10.
 tile, trial, groute        trial   are_tile  groute    -153.5     -62,468.8 -82.2        1,225  60,275           tile_route15
 tile, trial, route         trial   are_tile  route     n/r        n/r       n/r          1      60,275           tile_route15
 tile, trial, ECO           trial   are_tile  eco       -81.8      -5,200.8  -10.3        1      n/r              tile_route15
+tile, route 15 placement   92f3cef are_tile  place     -83.2      -1,402.1  -14.6        n/r    59,478           tile_route15
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -280,19 +280,30 @@ The sign-off check leaves 0 and 19 as survivors because its own proof of
 each stops undecided on the whole tile. ``signoff run --only mutants``
 read 25 of 30 caught again, and ``--only bench`` 16 of 16 items.
 
-6 Own checks and what was not run
+6 Top placement on route 15's partition
+=======================================
+
+``make tile-place`` ran at the end of the session on route 15's views
+(twelve threads), with the grid of commit 12eb7ee: the grid stage drew its
+12 edge-band straps with 577 vias and 25 M7 straps over the staging macros,
+and its supply check found every shape connected. The placement read
+-83.2 / -1,402.1 ps of setup at SS and -14.6 ps of hold (route 14's:
+-89.7 / -2,378.1 ps and -14.3 ps). The power sources that the target
+writes came out unchanged. The later stages were not run.
+
+7 Own checks and what was not run
 =================================
 
 ``make check-floorplan`` passes its eight partition items on route 15's
 placement (link pins 296, x 73.94 to 87.14 um; inner pins 886) and reads
 NOT RUN for the top, whose floorplan was not built in this build folder.
 
-Not run: the top on route 15's partition; sign-off or DRC on the new top grid; flat timing, the
+Not run: the top's stages after placement on route 15's partition; sign-off or DRC on the new top grid; flat timing, the
 whole-tile clock check and the drop split; ``make check-xprop`` and the
 ``-test`` targets of the own checks (neither the RTL nor the checks
 changed).
 
-7 Causes and next steps
+8 Causes and next steps
 =======================
 
 - The partition ECO's incremental route finds no access point for scan

@@ -44,7 +44,8 @@ gains edge-band straps and M7 straps over the staging macros (estimated at
 partition's tree-stage views routed with one violation left after pass 20,
 in u_port_w's side margin, and its ECO ran to its end with the same one.
 `make signoff` from a clean checkout builds the top with these changes on
-route 15's partition; no such top has been built yet.
+route 15's partition; it has been placed (-83.2 ps at SS) but not yet
+built further.
 
 The figures of route 10, made on the RTL before the mends (commit
 b899b0c, SIGNOFF OPEN with 27 items passed, setup 28.1 ps short at SS on
@@ -168,7 +169,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that `.ci/run` calls (25 minutes on 15 cores from a clean clone at 797b007, with an empty HOME, at the lowest priority beside the partition's ECO, 7 of 7 steps passed) |
+| `make ci` | the landing check that `.ci/run` calls (12 minutes on 15 cores from a clean clone at 92f3cef, with an empty HOME, at the lowest priority beside the top's placement, 7 of 7 steps passed) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
 | `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (detailed routing stops after pass 20 at both levels and reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO works in one round on the extracted routes, with swaps, upsizing, repeaters on nets over the slew limit and on long setup wires, and delay cells for hold, and stops its incremental detailed route after pass 20; its former repair rounds, `flow/are_tile/eco_repair.tcl`, ran within `make tile-final` up to commit 7fd84e7 and are no longer called) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
