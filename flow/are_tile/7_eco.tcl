@@ -301,6 +301,30 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Port registers on the flat mean
+# -----------------------------------------------------------------------------
+
+# The tree stage balances the top's registers on placement estimates of
+# their wires, within its trim window, and sets the partitions on their
+# mean. On routed wires the branches that hang on long nets come later. In
+# a trial on the tree-stage database, the top's 783 port registers lay
+# 20.4 ps before to 30.4 ps after the flat mean at SS on the estimates, and
+# 9.4 ps before to 58.5 ps after it on the global routes, where a BUFx4 trim
+# above 31 of them drove 41.2 fF with 141.2 ps of slew (tile_route16).
+# Sign-off allows 45.45 ps at every corner. The port registers are
+# therefore set back on the flat mean here, on the extracted routes, once
+# the partitions and macros are fed: the clock cells of each register more
+# than eco_port_window_ps from it at some corner change flavour.
+set eco_port_window_ps 25
+set eco_port_rounds    4
+read_partition_insertion
+set port_pins [port_register_pins]
+report_port_registers $port_pins "before the swaps,"
+set port_swaps [balance_port_registers $port_pins $eco_port_window_ps $eco_port_rounds]
+puts "eco: $port_swaps clock cells of port registers swapped"
+report_port_registers $port_pins "after the swaps,"
+
+# -----------------------------------------------------------------------------
 # Threshold-voltage swaps
 # -----------------------------------------------------------------------------
 
@@ -672,5 +696,6 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
   puts [format "eco: hold miss left at %s, %.1f ps" [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
 puts "eco: [llength [slew_violators]] pins over the slew limit on the extracted routes"
+report_port_registers $port_pins "on the extracted routes,"
 set_case_analysis 0 [get_ports scan_en]
 report_stage 7_eco

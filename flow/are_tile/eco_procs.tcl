@@ -363,3 +363,301 @@ proc repeat_net {net reason {clock_cell ""}} {
   }
   return $placed
 }
+
+# -----------------------------------------------------------------------------
+# Port registers on the flat mean
+# -----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period
+# (45.45 ps) of the mean clock arrival at every corner, the mean taken over
+# every register of the flat tile, the partitions' included. The partitions
+# hold about 84% of those registers, and the feeds set their mean on the
+# top's, so the flat mean is projected from the top's registers and from
+# each partition's clock pin plus its own insertion, weighted by its sinks.
+# Arrivals are those of the sign-off's port budgets: midway between early
+# and late, in ps, at each corner.
+
+# Partition insertion at each corner, from its views: the late mean, and the
+# number of sinks
+proc read_partition_insertion {} {
+  global partition_views synth_partition corners partition_insertion_by_corner partition_sinks
+  set partition_insertion_by_corner [dict create]
+  foreach corner $corners {
+    set file [open $partition_views/${synth_partition}_$corner.clock]
+    set text [read $file]
+    close $file
+    if {![regexp {mean ([0-9.]+)} $text -> mean] || ![regexp {sinks ([0-9]+)} $text -> sinks]} {
+      error "no mean or sinks in the $corner clock insertion of $synth_partition"
+    }
+    dict set partition_insertion_by_corner $corner $mean
+    set partition_sinks $sinks
+  }
+}
+
+# Arrival of a register clock pin at each corner, in ps: {corner ps ...}
+proc pin_arrivals {pin} {
+  # Arrivals are brought up to date after an edit before paths are read
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk_core]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $found clk_core] {expr {$seconds * 1e12}}]
+}
+
+# Projected flat mean at each corner, in ps
+proc flat_means {} {
+  global synth_partition partition_insertion_by_corner partition_sinks cts_late_derate
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies clk_core]} {
+    error "no register on clk_core"
+  }
+  set sums   [dict create]
+  set counts [dict create]
+  dict for {pin by_corner} [dict get $latencies clk_core] {
+    dict for {corner seconds} $by_corner {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict incr counts $corner
+      dict set sums $corner [expr {[dict get $sums $corner] + $seconds * 1e12}]
+    }
+  }
+  foreach inst [get_cells -filter "ref_name == $synth_partition"] {
+    set arrivals [pin_arrivals [get_pins [get_full_name $inst]/clk]]
+    if {![llength $arrivals]} {
+      error "no core clock at [get_full_name $inst]/clk"
+    }
+    dict for {corner ps} $arrivals {
+      # The views give late arrivals; the mean of early and late is the
+      # nominal arrival.
+      set inner [expr {[dict get $partition_insertion_by_corner $corner] / $cts_late_derate}]
+      dict incr counts $corner $partition_sinks
+      dict set sums $corner [expr {[dict get $sums $corner] + $partition_sinks * ($ps + $inner)}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
+}
+
+# Clock pins of the top's registers on port paths in func: those that a data
+# input reaches and those that reach an output. scan_en is held low, as in
+# the mode.
+proc port_register_pins {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk_core clk_ring rst_core_n rst_ring_n scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set cells [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set pins {}
+  foreach name [dict keys $cells] {
+    set pin [get_pins $name/CLK]
+    set arrivals [pin_arrivals $pin]
+    if {[llength $arrivals]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Offset from the mean of a pin: the one of largest size over the corners
+proc pin_offset {pin means} {
+  set worst 0.0
+  dict for {corner ps} [pin_arrivals $pin] {
+    set offset [expr {$ps - [dict get $means $corner]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# Largest size of offset over a set of pins
+proc worst_offset {pins means} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([pin_offset $pin $means]))}]
+  }
+  return $worst
+}
+
+# Buffers and clock gates from a register's clock pin up to the port, the
+# leaf first
+proc clock_path {iterm} {
+  set cells {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver [pin_driver $iterm]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } else {
+      break
+    }
+    lappend cells $driver
+  }
+  return $cells
+}
+
+# Register instances below a clock cell, by a walk of the tree
+proc clock_cell_registers {inst} {
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set registers {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    set name [[$cell getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $name] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend registers $cell
+    } elseif {[regexp {^(BUF|ICG)} $name]} {
+      lappend registers {*}[clock_cell_registers $cell]
+    }
+  }
+  return $registers
+}
+
+# The ECO's parasitics come from the extracted SPEF and stay on the nets
+# through a swap of flavour; a session on estimated parasitics estimates
+# them again here.
+proc clock_cell_swapped {} {
+}
+
+# A clock cell below which lie more registers than this is shared by too
+# much of the tree for a port register's branch to be moved through it.
+set eco_port_branch_max 400
+
+# Moves the branches of port registers that lie more than the window from
+# the flat mean at some corner: a late register's clock cells, from its leaf
+# upwards, go to the faster flavour and an early register's to the slower
+# one, each kept only if the largest offset of the port registers below it
+# falls. A swap of flavour keeps the cell's footprint, pins and routes. Returns the number of cells changed.
+proc balance_port_registers {port_pins window rounds} {
+  global eco_port_branch_max
+  set port_of [dict create]
+  foreach pin $port_pins {
+    dict set port_of [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+  }
+  set changed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set means [flat_means]
+    set outliers {}
+    foreach pin $port_pins {
+      set offset [pin_offset $pin $means]
+      if {abs($offset) > $window} {
+        lappend outliers [list $pin $offset]
+      }
+    }
+    puts [format "eco: port registers round %d, flat mean %s, %d of %d beyond %.0f ps, worst %.1f ps" \
+      $round [join [dict values [dict map {corner ps} $means {format "%s %.1f" $corner $ps}]] ", "] \
+      [llength $outliers] [llength $port_pins] $window [worst_offset $port_pins $means]]
+    if {![llength $outliers]} {
+      break
+    }
+    set touched [dict create]
+    set round_changed 0
+    foreach outlier [lsort -real -decreasing -index 1 [lmap item $outliers {list [lindex $item 0] [expr {abs([lindex $item 1])}]}]] {
+      set pin [lindex $outlier 0]
+      set offset [pin_offset $pin $means]
+      if {abs($offset) <= $window} {
+        continue
+      }
+      set direction [expr {$offset > 0 ? -1 : 1}]
+      foreach inst [clock_path [sta::sta_to_db_pin $pin]] {
+        if {[dict exists $touched [$inst getName]]} {
+          continue
+        }
+        set registers [clock_cell_registers $inst]
+        if {[llength $registers] > $eco_port_branch_max} {
+          break
+        }
+        set below {}
+        foreach register $registers {
+          set name [$register getName]
+          if {[dict exists $port_of $name]} {
+            lappend below [dict get $port_of $name]
+          }
+        }
+        set before [worst_offset $below $means]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach master [list [next_flavour $inst $direction]] {
+          if {$master eq ""} {
+            continue
+          }
+          set old [$inst getMaster]
+          $inst swapMaster $master
+          clock_cell_swapped
+          set after [worst_offset $below $means]
+          if {$after < $before - 0.5} {
+            puts [format "eco: port registers, %s %s to %s, %d port registers below from %.1f to %.1f ps" \
+              [$inst getName] [$old getName] [$master getName] [llength $below] $before $after]
+            set before $after
+            dict set touched [$inst getName] 1
+            incr round_changed
+          } else {
+            $inst swapMaster $old
+            clock_cell_swapped
+          }
+        }
+        $inst setDoNotTouch $held
+        if {abs([pin_offset $pin $means]) <= $window} {
+          break
+        }
+      }
+    }
+    incr changed $round_changed
+    if {$round_changed == 0} {
+      break
+    }
+  }
+  return $changed
+}
+
+# Offsets of the port registers from the flat mean at each corner, printed
+proc report_port_registers {port_pins label} {
+  set means [flat_means]
+  set worst ""
+  dict for {corner mean} $means {
+    set high ""
+    set low ""
+    foreach pin $port_pins {
+      set arrivals [pin_arrivals $pin]
+      set offset [expr {[dict get $arrivals $corner] - $mean}]
+      if {$high eq "" || $offset > [lindex $high 1]} {
+        set high [list [get_full_name $pin] $offset]
+      }
+      if {$low eq "" || $offset < [lindex $low 1]} {
+        set low [list [get_full_name $pin] $offset]
+      }
+    }
+    puts [format "eco: %s port registers at %s, flat mean %.1f ps: latest %s %+.1f ps, earliest %s %+.1f ps" \
+      $label $corner $mean {*}$high {*}$low]
+  }
+}
