@@ -131,6 +131,11 @@ tile, trial, groute        trial   are_tile  groute    -153.5     -62,468.8 -82.
 tile, trial, route         trial   are_tile  route     n/r        n/r       n/r          1      60,275           tile_route15
 tile, trial, ECO           trial   are_tile  eco       -81.8      -5,200.8  -10.3        1      n/r              tile_route15
 tile, route 15 placement   92f3cef are_tile  place     -83.2      -1,402.1  -14.6        n/r    59,478           tile_route15
+port, route 16, ECO        bd8cb4f are_port  eco       +7.4       0.0       +6.6         0      6,461            tile_route16
+tile, route 16 trial tree  trial   are_tile  cts       +19.0      0.0       +10.0        n/r    59,982           tile_route16
+tile, route 16 placement   bd8cb4f are_tile  place     -83.2      -1,402.1  -14.6        n/r    59,478           tile_route16
+tile, route 16, tree       bd8cb4f are_tile  cts       +12.8      0.0       +10.0        n/r    59,986           tile_route16
+tile, route 16, route      bd8cb4f are_tile  route     -104.3     -1,685.8  -42.1        0      60,208           tile_route16
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a
