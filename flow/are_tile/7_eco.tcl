@@ -301,23 +301,23 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Port registers on the flat mean
+# Port registers on the mean
 # -----------------------------------------------------------------------------
 
 # The tree stage balances the top's registers on placement estimates of
-# their wires, within its trim window, and sets the partitions on their
-# mean. On routed wires the branches that hang on long nets come later. In
-# a trial on the tree-stage database, the top's 783 port registers lay
-# 20.4 ps before to 30.4 ps after the flat mean at SS on the estimates, and
-# 9.4 ps before to 58.5 ps after it on the global routes, where a BUFx4 trim
-# above 31 of them drove 41.2 fF with 141.2 ps of slew (tile_route16).
-# Sign-off allows 45.45 ps at every corner. The port registers are
-# therefore set back on the flat mean here, on the extracted routes, once
-# the partitions and macros are fed: the clock cells of each register more
-# than eco_port_window_ps from it at some corner change flavour.
+# their wires, within its trim window, and nothing after it looks at the
+# port registers. On routed wires the branches that hang on long nets come
+# later: in a trial on the tree-stage database, the top's 783 port
+# registers lay 15.5 ps before to 35.3 ps after the registers' mean at SS
+# on the estimates, and 27.8 ps before to 40.1 ps after it on the global
+# routes, where a BUFx4 trim above 31 of them drove 41.2 fF with 141.2 ps
+# of slew (tile_route16). Sign-off allows 45.45 ps at every corner. The
+# port registers are therefore set back on the mean here, on the extracted
+# routes, once the partitions and macros are fed: the clock cells of each
+# register more than eco_port_window_ps from it at some corner change
+# flavour.
 set eco_port_window_ps 25
 set eco_port_rounds    4
-read_partition_insertion
 set port_pins [port_register_pins]
 report_port_registers $port_pins "before the swaps,"
 set port_swaps [balance_port_registers $port_pins $eco_port_window_ps $eco_port_rounds]

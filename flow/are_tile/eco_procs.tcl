@@ -365,34 +365,15 @@ proc repeat_net {net reason {clock_cell ""}} {
 }
 
 # -----------------------------------------------------------------------------
-# Port registers on the flat mean
+# Port registers on the mean
 # -----------------------------------------------------------------------------
 
 # Sign-off holds every register on a port path within 5% of the period
-# (45.45 ps) of the mean clock arrival at every corner, the mean taken over
-# every register of the flat tile, the partitions' included. The partitions
-# hold about 84% of those registers, and the feeds set their mean on the
-# top's, so the flat mean is projected from the top's registers and from
-# each partition's clock pin plus its own insertion, weighted by its sinks.
-# Arrivals are those of the sign-off's port budgets: midway between early
-# and late, in ps, at each corner.
-
-# Partition insertion at each corner, from its views: the late mean, and the
-# number of sinks
-proc read_partition_insertion {} {
-  global partition_views synth_partition corners partition_insertion_by_corner partition_sinks
-  set partition_insertion_by_corner [dict create]
-  foreach corner $corners {
-    set file [open $partition_views/${synth_partition}_$corner.clock]
-    set text [read $file]
-    close $file
-    if {![regexp {mean ([0-9.]+)} $text -> mean] || ![regexp {sinks ([0-9]+)} $text -> sinks]} {
-      error "no mean or sinks in the $corner clock insertion of $synth_partition"
-    }
-    dict set partition_insertion_by_corner $corner $mean
-    set partition_sinks $sinks
-  }
-}
+# (45.45 ps) of the mean clock arrival at every corner. The mean is that of
+# the port budgets (at_mean_arrival): every register of the top, midway
+# between early and late, with the partitions and staging macros, which
+# sign-off times by their views, left out. Arrivals are in ps at each
+# corner.
 
 # Arrival of a register clock pin at each corner, in ps: {corner ps ...}
 proc pin_arrivals {pin} {
@@ -405,9 +386,8 @@ proc pin_arrivals {pin} {
   return [dict map {corner seconds} [dict get $found clk_core] {expr {$seconds * 1e12}}]
 }
 
-# Projected flat mean at each corner, in ps
-proc flat_means {} {
-  global synth_partition partition_insertion_by_corner partition_sinks cts_late_derate
+# Mean register arrival at each corner, in ps
+proc register_means {} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   if {![dict exists $latencies clk_core]} {
     error "no register on clk_core"
@@ -421,19 +401,6 @@ proc flat_means {} {
       }
       dict incr counts $corner
       dict set sums $corner [expr {[dict get $sums $corner] + $seconds * 1e12}]
-    }
-  }
-  foreach inst [get_cells -filter "ref_name == $synth_partition"] {
-    set arrivals [pin_arrivals [get_pins [get_full_name $inst]/clk]]
-    if {![llength $arrivals]} {
-      error "no core clock at [get_full_name $inst]/clk"
-    }
-    dict for {corner ps} $arrivals {
-      # The views give late arrivals; the mean of early and late is the
-      # nominal arrival.
-      set inner [expr {[dict get $partition_insertion_by_corner $corner] / $cts_late_derate}]
-      dict incr counts $corner $partition_sinks
-      dict set sums $corner [expr {[dict get $sums $corner] + $partition_sinks * ($ps + $inner)}]
     }
   }
   return [dict map {corner sum} $sums {expr {$sum / [dict get $counts $corner]}}]
@@ -554,7 +521,7 @@ proc clock_cell_swapped {} {
 set eco_port_branch_max 400
 
 # Moves the branches of port registers that lie more than the window from
-# the flat mean at some corner: a late register's clock cells, from its leaf
+# the mean at some corner: a late register's clock cells, from its leaf
 # upwards, go to the faster flavour and an early register's to the slower
 # one, each kept only if the largest offset of the port registers below it
 # falls. A swap of flavour keeps the cell's footprint, pins and routes. Returns the number of cells changed.
@@ -566,7 +533,7 @@ proc balance_port_registers {port_pins window rounds} {
   }
   set changed 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    set means [flat_means]
+    set means [register_means]
     set outliers {}
     foreach pin $port_pins {
       set offset [pin_offset $pin $means]
@@ -574,7 +541,7 @@ proc balance_port_registers {port_pins window rounds} {
         lappend outliers [list $pin $offset]
       }
     }
-    puts [format "eco: port registers round %d, flat mean %s, %d of %d beyond %.0f ps, worst %.1f ps" \
+    puts [format "eco: port registers round %d, mean %s, %d of %d beyond %.0f ps, worst %.1f ps" \
       $round [join [dict values [dict map {corner ps} $means {format "%s %.1f" $corner $ps}]] ", "] \
       [llength $outliers] [llength $port_pins] $window [worst_offset $port_pins $means]]
     if {![llength $outliers]} {
@@ -640,9 +607,9 @@ proc balance_port_registers {port_pins window rounds} {
   return $changed
 }
 
-# Offsets of the port registers from the flat mean at each corner, printed
+# Offsets of the port registers from the mean at each corner, printed
 proc report_port_registers {port_pins label} {
-  set means [flat_means]
+  set means [register_means]
   set worst ""
   dict for {corner mean} $means {
     set high ""
@@ -657,7 +624,7 @@ proc report_port_registers {port_pins label} {
         set low [list [get_full_name $pin] $offset]
       }
     }
-    puts [format "eco: %s port registers at %s, flat mean %.1f ps: latest %s %+.1f ps, earliest %s %+.1f ps" \
+    puts [format "eco: %s port registers at %s, mean %.1f ps: latest %s %+.1f ps, earliest %s %+.1f ps" \
       $label $corner $mean {*}$high {*}$low]
   }
 }
