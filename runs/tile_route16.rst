@@ -39,43 +39,33 @@ stands for the same flow.
 
 Sign-off counts 783 port registers in func, all in the top: the registers
 that a data input reaches and those that reach an output, with scan_en
-low. Each must lie within 45.45 ps of the mean clock arrival of every
-register of the flat tile, midway between early and late, at every
-corner. The four partitions hold 29,776 of those registers (84%), so the
-mean is that of the partition clock pins plus their own insertion, pulled
-a little towards the top's 5,384.
+low. Each must lie within 45.45 ps of the mean clock arrival of the top's
+registers, midway between early and late, at every corner; the
+partitions and staging macros are timed by their views and left out of
+the mean.
 
 The tree stage balances the top's registers on placement estimates of the
 clock wires (one layer's resistance and capacitance) into a 60 ps trim
-window and sets the partition pins on the top's mean. Nothing after it
-looks at the port registers. A trial on the partition's tree-stage views
-(``PORT_VIEW_STAGE=5_cts``, not sign-off) measured them against the flat
-mean projected from the top's registers and the partition pins:
+window. Nothing after it looks at the port registers. A trial on the
+partition's tree-stage views (``PORT_VIEW_STAGE=5_cts``, not sign-off)
+measured them against the registers' mean:
 
 ================================ ========================= =========================
-Port registers from the flat      Tree stage, estimates     Same database, global
-mean, SS                                                    routes (no repair)
+Port registers from the mean, SS  Tree stage, estimates     Same database, global
+                                                            routes (no repair)
 ================================ ========================= =========================
-Flat mean                         467.6 ps                  479.5 ps
-Earliest                          -20.4 ps (tm_out_data)    -9.4 ps (query_context)
-Latest                            +30.4 ps (beat_row)       +58.5 ps (u_tm_in entry_data)
-Over 45.45 ps                     0                         27
+Mean of the top's registers       462.7 ps                  497.9 ps
+Earliest                          -15.5 ps (tm_out_data)    -27.8 ps (query_context)
+Latest                            +35.3 ps (beat_row)       +40.1 ps (u_tm_in entry_data)
 ================================ ========================= =========================
 
-On the global routes the top's registers came 35 ps later on average and
-the partition pins 9 to 21 ps later, but u_port_w's 14 ps earlier, and
-the branches on long nets moved most. The trim ``clkbuf_trim_2_6_0``, a
+On the global routes the top's registers came 35 ps later on average, and
+the branches on long nets moved most: the trim ``clkbuf_trim_2_6_0``, a
 BUFx4 above 31 port registers of the ingest path, drove 41.2 fF with
 141.2 ps of slew and took 72.1 ps, and the leaf buffer behind it 81.3 ps.
-The tile-memory output registers, 4.5 to 20.4 ps before the mean on the
-estimates, came up to 42.7 ps after it.
-
-The ECO sets the partition pins on the routed top mean in steps of one
-delay buffer. On route 16's routed top (section 4) the pins came 214.6 to
-234.5 ps against a target of 286.5 ps and were expected at 269.8 to
-288.9 ps after the added buffers, so the flat mean stood below the top's
-own, and the tile-memory output registers lay up to 46.5 ps after it at FF
-before the mend below.
+The ECO of bd8cb4f sized up trims whose slew passed 80 ps but did not set
+the port registers on the mean; the clean build's tile-memory output
+registers ended 64.5 ps after it.
 
 The trial's route stage stopped at its legalization after repair
 (DPL-0036 on one repair buffer, ``wire29419``); the cause was not looked
@@ -84,43 +74,43 @@ into, since route 16's own route stage ran through.
 3 Mend
 ======
 
-The ECO (commit 001b044) now sets the port registers back on the flat mean
-once the partitions and staging macros are fed. It projects the flat mean
-at each corner, finds the port registers as sign-off counts them (783 on
-both databases) and, for each one more than 25 ps from the mean at some
-corner, swaps its clock cells, from the leaf upwards, to the faster
-flavour when it is late and to the slower one when it is early. A swap is
-kept only if the largest offset of the port registers below the cell
-falls, and a cell above more than 400 registers is left. A flavour swap
-keeps the cell's footprint, pins and routes. The ECO prints the offsets
-before and after the swaps and on its final extraction.
+The ECO (commit 001b044) sets the port registers back on the mean once
+the partitions and staging macros are fed. It finds the port registers as
+sign-off counts them (783 on both databases) and, for each one more than
+25 ps from the mean at some corner, swaps its clock cells, from the leaf
+upwards, to the faster flavour when it is late and to the slower one when
+it is early. A swap is kept only if the largest offset of the port
+registers below the cell falls, and a cell above more than 400 registers
+is left. A flavour swap keeps the cell's footprint, pins and routes. The
+ECO prints the offsets before and after the swaps and on its final
+extraction.
 
-The procedure ran first on the trial's global routes, with the parasitics
-estimated again after each swap (the extracted SPEF of the ECO stays on
-the nets through a swap; a check on the partition's final database found
-the same arrivals after re-reading it). Four rounds, 75 swaps, 19 minutes:
+In commit 001b044, which route 16 ran, the mean also took in the
+partitions' registers, projected from each partition's clock pin and the
+insertion of its views; sign-off's mean leaves them out. The next commit
+takes the top's registers alone: on route 16's final database and SPEF
+the corrected procedures give sign-off's means (467.1, 353.5 and 290.7 ps)
+and its port-skew figures below to 0.1 ps. That commit's ECO has not run.
 
-================================ ===================== =====================
-Trial, global routes             Before                After
-================================ ===================== =====================
-Port registers beyond 25 ps      479 of 783            0
-Latest / earliest at SS          +58.5 / -9.4 ps       +25.0 / -6.9 ps
-Latest / earliest at TT          +43.7 / -21.4 ps      +22.8 / -18.0 ps
-Latest / earliest at FF          +36.2 / -28.5 ps      +24.4 / -24.8 ps
-================================ ===================== =====================
+The procedure ran first on the trial's global routes, against the mean
+with the partitions, with the parasitics estimated again after each swap
+(the extracted SPEF of the ECO stays on the nets through a swap; a check
+on the partition's final database found the same arrivals after
+re-reading it). Four rounds and 75 swaps, in 19 minutes, took the port
+registers beyond 25 ps of that mean from 479 to none.
 
 On estimated parasitics a swap drops the estimate of the cell's nets: the
 first runs of the procedure read an 82 ps gain at one leaf buffer from a
 swap of flavour alone, which is why the trial estimates again after each
 swap. A first version also tried one drive strength up; the mend swaps
-flavours only, which need no new legal place or route, and they sufficed
-in the trial.
+flavours only, which need no new legal place or route.
 
 4 Top route 16
 ==============
 
 ``make tile-place tile-route THREADS=8`` on route 16's partition views,
-then ``make tile-final THREADS=12`` with the mend.
+then ``make tile-final THREADS=12`` with the ECO of commit 001b044, then
+``signoff run signoff/are_tile.toml --only clocks`` on the final database.
 
 ================================ =====================================================
 Stage (SS unless named)          Figure
@@ -137,17 +127,39 @@ Route stage, extracted           -104.3 / -1,685.8 ps, hold -42.1 ps
 ECO, feeds                       top mean 497.5 ps (late); partition pins 214.6 to
                                  234.5 ps, 1 to 3 delay buffers each, expected 269.8
                                  to 288.9 ps against 286.5 ps
-ECO, port registers before       latest +40.5 ps at SS, +44.2 ps at TT, +46.5 ps at FF
-                                 (tile-memory output registers); earliest -26.0 ps
-                                 (beat_row_high[3]); 311 of 783 beyond 25 ps
-ECO, port registers after the    63 clock cells swapped in two rounds; the second found
-swaps                            no swap that helped the 39 left beyond 25 ps. Latest /
-                                 earliest: +24.5 / -24.0 ps at SS, +20.6 / -20.3 ps at
-                                 TT, +33.4 / -16.0 ps at FF (tm_out_data[108]_reg
-                                 latest at FF)
-ECO, threshold-voltage swaps     pass 1: 521 for hold, 594 for setup
+ECO, port registers              63 clock cells swapped in two rounds; against the mean
+                                 with the partitions, 311 of 783 beyond 25 ps before
+                                 and 39 after, worst 46.5 ps before and 33.4 ps after
+ECO, threshold-voltage swaps     pass 1: 521 for hold, 594 for setup; pass 2: 111 and 66
+ECO, other edits                 90 repeaters, 179 delay cells for hold (21 taken out
+                                 again), 1,760 new or resized cells
+ECO, extracted                   -69.7 / -2,623.9 ps, hold -51.2 ps; 21 pins over the
+                                 slew limit; 99 hold misses left
 ================================ =====================================================
 
-Not run in this build: the rest of the ECO's figures, the final stage, the
-views, sign-off and the project's own checks on the top. The top's last
-finished layout and recorded sign-off stay route 14's (tile_route14).
+Sign-off's clocks item on the final database (660 s) passes every item;
+its only failure is the pending row of the miss, which was then removed:
+
+.. code-block:: text
+
+   pass port_skew/func/SS/clk_core: 0.027656 ns (at most 0.04545),
+        u_staging.g_queue_group[0].g_queue_bank[0].u_queue.push_low_reg/CLK at 0.4394,
+        mean 0.4671; 0 of 783 port registers over
+   pass port_skew/func/TT/clk_core: 0.027016 ns, the same register at 0.3265, mean 0.3535
+   pass port_skew/func/FF/clk_core: 0.030302 ns, tm_out_data[108]_reg/CLK at 0.321,
+        mean 0.2907; 0 of 783 port registers over
+   pass slew/func/TT: 35.487 ps (at most 60); tree/func: 5534 clock pins
+   FAIL clocks: nothing fails under the pending row are_tile:clocks: remove the row
+
+On the final database the partition clock pins come at 301.2 to 347.4 ps
+at SS (midway), where the ECO expected 269.8 to 288.9 ps (late). The ECO's
+repeater on the chain root net (224.1 ps of slew) and the feed buffers
+are measured before their nets have extracted parasitics, and the chain's
+first buffers after the repeater take 82.7 ps on the routed wire. Sign-off
+leaves the partition registers out of the port skew, but this moves the
+partitions against the top for the link and partition-output paths. It
+was not mended in this build.
+
+Not run on route 16's top: sign-off's other items, the views and the
+project's own checks. The top's last finished layout with a recorded
+sign-off stays route 14's (tile_route14).
