@@ -160,6 +160,10 @@ leaves the partition registers out of the port skew, but this moves the
 partitions against the top for the link and partition-output paths. It
 was not mended in this build.
 
+.. figure:: are_tile_route16.png
+
+   Route 16's final top (scripts/layout_picture.tcl at 0.3 um a pixel).
+
 Not run on route 16's top: sign-off's other items, the views and the
 project's own checks. The top's last finished layout with a recorded
 sign-off stays route 14's (tile_route14).
