@@ -137,6 +137,7 @@ tile, route 16 placement   bd8cb4f are_tile  place     -83.2      -1,402.1  -14.
 tile, route 16, tree       bd8cb4f are_tile  cts       +12.8      0.0       +10.0        n/r    59,986           tile_route16
 tile, route 16, route      bd8cb4f are_tile  route     -104.3     -1,685.8  -42.1        0      60,208           tile_route16
 tile, route 16, ECO        001b044 are_tile  eco       -69.7      -2,623.9  -51.2        n/r    n/r              tile_route16
+tile, route 16, ECO 2      30f5a5c are_tile  eco       -75.3      -2,440.7  -51.7        n/r    n/r              tile_route16
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

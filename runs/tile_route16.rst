@@ -90,7 +90,8 @@ partitions' registers, projected from each partition's clock pin and the
 insertion of its views; sign-off's mean leaves them out. The next commit
 takes the top's registers alone: on route 16's final database and SPEF
 the corrected procedures give sign-off's means (467.1, 353.5 and 290.7 ps)
-and its port-skew figures below to 0.1 ps. That commit's ECO has not run.
+and its port-skew figures below to 0.1 ps. That ECO then ran again on
+route 16's routed top (section 5).
 
 The procedure ran first on the trial's global routes, against the mean
 with the partitions, with the parasitics estimated again after each swap
@@ -159,6 +160,42 @@ first buffers after the repeater take 82.7 ps on the routed wire. Sign-off
 leaves the partition registers out of the port skew, but this moves the
 partitions against the top for the link and partition-output paths. It
 was not mended in this build.
+
+5 The ECO of commit 30f5a5c
+===========================
+
+``make tile-final THREADS=12`` ran the ECO again from route 16's routed
+database with the mean of the top's registers, then the final stage, then
+``signoff run signoff/are_tile.toml --only clocks``.
+
+================================ =====================================================
+Stage (SS unless named)          Figure
+================================ =====================================================
+ECO, port registers before       +38.8 / -27.8 ps at SS, +39.9 / -23.7 ps at FF
+                                 (tile-memory output registers latest); 188 of 783
+                                 beyond 25 ps
+ECO, port registers after        35 clock cells swapped in four rounds (about 25
+                                 minutes); +24.9 / -22.1 ps at SS, +26.9 / -21.7 ps
+                                 at FF
+ECO, extracted                   port registers +23.1 / -23.6 ps at SS, +22.1 / -23.9
+                                 ps at TT, +27.5 / -24.1 ps at FF; setup -75.3 /
+                                 -2,440.7 ps, hold -51.7 ps; 18 pins over the slew
+                                 limit; 77 hold misses left
+================================ =====================================================
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 718 s
+   pass port_skew/func/SS/clk_core: 0.023605 ns (at most 0.04545),
+        query_context[3]_reg/CLK at 0.4434, mean 0.467; 0 of 783 port registers over
+   pass port_skew/func/TT/clk_core: 0.023856 ns, arrival_context[2]_reg/CLK at 0.3295,
+        mean 0.3534; 0 of 783 port registers over
+   pass port_skew/func/FF/clk_core: 0.027453 ns, tm_out_data[108]_reg/CLK at 0.318,
+        mean 0.2905; 0 of 783 port registers over
+
+The ECO's own report on its final extraction gave the same figures. The
+picture below is of the final database of section 4; this run's final
+database was not drawn.
 
 .. figure:: are_tile_route16.png
 

@@ -81,7 +81,7 @@ route 15, the present RTL (`runs/signoff.csv`, record tile_route15, commit
 | Static IR drop, partition share | at most 1% | 0.409% VDD, 0.712% VSS, at the clock feed buffer of the lower partial-bank macro (ECO 13: 0.280% and 0.452%) | tile_route15, route 15 | 797b007 |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 255.9 ps / 52.3 ps at SS, 190.8 ps / 39.6 ps at TT, 155.8 ps / 34.2 ps at FF over 7,444 sinks (own check); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route15, route 15) | 797b007 |
 | Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 603.3 ps / 141.4 ps at SS, 464.7 ps / 113.6 ps at TT, 398.5 ps / 109.5 ps at FF over 35,172 sinks (fails; route 10: 551.4 ps / 84.7 ps at SS); clk_ring 154.9 ps / 42.0 ps at SS | `make clock-tree-check` on the final top (tile_route14, top route 14) | 82a3c1d |
-| Port registers' clock against the mean, top | within 45.45 ps (5% of the period) at every corner | 27.7 ps at SS, 27.0 ps at TT, 30.3 ps at FF, 0 of 783 port registers over, on route 16's final top (a clean build of bd8cb4f read 64.5, 62.2 and 59.7 ps) | `signoff run signoff/are_tile.toml --only clocks` (tile_route16) | 001b044 (its ECO's mean corrected after the run, not run again) |
+| Port registers' clock against the mean, top | within 45.45 ps (5% of the period) at every corner | 23.6 ps at SS, 23.9 ps at TT, 27.5 ps at FF, 0 of 783 port registers over, on route 16's final top with the present ECO (a clean build of bd8cb4f read 64.5, 62.2 and 59.7 ps) | `signoff run signoff/are_tile.toml --only clocks` (tile_route16) | 30f5a5c |
 | Flat timing over both levels | 0 ps | setup -105.8 ps at SS (441 endpoints, func; TNS -13,528.3 ps), hold -14.5 ps at FF (13 endpoints, func and shift); setup at FF, shift at SS and hold at SS pass (route 10: setup -58.7 ps, hold passed) | `make flat-timing` on the final top (tile_route14, top route 14) | 82a3c1d |
 | Static IR drop, top | at most 2% | 2.18% VDD (15.2 mV at the staging macro u_bank_g0_b1_hi), 2.08% VSS (14.6 mV at u_bank_g1_b1_hi) (fails; route 10: 1.87% / 1.85% at the same macros); split check: the top's own share 2.012% on VDD (over its 2% at the staging macro u_bank_g0_b1_hi) and 1.927% on VSS, the partition fed as u_port_n 0.336% and 0.496%; the worst sums, 2.012% and 1.927%, lie in the top and pass the 3% limit | `signoff` ir; `make check-ir-split` (tile_route14, top route 14) | 82a3c1d |
 | SLVT share of cells | at most 28% | partition 6.2% (1,904 of 30,575 cells, route 15), top 5.9% (2,221 of 37,877, route 14) on the final databases | `scripts/check_slvt.py` (tile_route15, tile_route14) | 797b007, 82a3c1d |
@@ -131,7 +131,7 @@ judges it:
   whose link pins moved.
 - Route 16's top (the present flow, on the present partition) reached its
   final database; only sign-off's clocks item was run on it, which passes
-  (port skew 30.3 ps at worst, against 45.45 ps). A clean build of bd8cb4f
+  (port skew 27.5 ps at worst, against 45.45 ps). A clean build of bd8cb4f
   had failed that item at every corner (64.5 ps at SS): the tree stage
   balances the top's registers on placement estimates of the clock wires,
   and on routed wires the branches on long nets come later. The ECO now
