@@ -153,7 +153,7 @@ $(foreach stage,$(filter-out 1_synth,$(STAGES)),$(BUILD)/are_tile/$(stage).hash)
 $(BUILD)/are_tile/5_cts.hash: $(PORT_VIEWS)/are_port_SS.clock
 
 # The ECO repairs at TT as well, and the GDS holds the partition's.
-$(BUILD)/are_tile/7_eco.hash: $(PORT_VIEWS)/are_port_TT.lib flow/are_tile/eco_procs.tcl
+$(BUILD)/are_tile/7_eco.hash: $(PORT_VIEWS)/are_port_TT.lib flow/are_tile/eco_procs.tcl flow/are_tile/eco_round.tcl
 
 $(BUILD)/are_tile/8_final.hash: $(BUILD)/are_port/8_final.gds
 

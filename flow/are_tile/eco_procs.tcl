@@ -45,6 +45,50 @@ proc pin_driver {iterm} {
   return ""
 }
 
+proc match_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock cells of a feed, from the pin back while their names match one of
+# patterns, go to the faster flavour while that brings the pin's arrival at
+# SS nearer target; a swap that does not is taken back. Returns the count
+# of swaps and the pin's arrival.
+proc quicken_feed {pin_name iterm patterns target tolerance max_cells} {
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  set cell    [pin_driver $iterm]
+  set swapped 0
+  set visited 0
+  while {$arrival > $target + $tolerance && $cell ne "" && [match_any $patterns [$cell getName]] && $visited < $max_cells} {
+    incr visited
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    set master [next_flavour $cell -1]
+    if {$master ne ""} {
+      set old [$cell getMaster]
+      $cell swapMaster $master
+      set faster [get_property [get_pins $pin_name] arrival_max_rise]
+      if {abs($faster - $target) < abs($arrival - $target)} {
+        set arrival $faster
+        incr swapped
+      } else {
+        $cell swapMaster $old
+      }
+    }
+    $cell setDoNotTouch $held
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set cell [pin_driver $input]
+  }
+  return [list $swapped $arrival]
+}
+
 proc flavour_of {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
     return [list $stem $flavour]
