@@ -17,7 +17,7 @@ endif
 .DELETE_ON_ERROR:
 .PHONY: port-place tile-place memories FORCE
 .PHONY: port-cts port-route port-eco port-final port-views power-sources
-.PHONY: tile-cts tile-route tile-eco tile-final
+.PHONY: tile-cts tile-route tile-eco-clock tile-eco-first tile-eco tile-final
 
 port-place: $(BUILD)/are_port/4_place.odb
 
@@ -34,6 +34,10 @@ tile-place: $(BUILD)/are_tile/4_place.odb signoff/are_tile.power.toml
 tile-cts: $(BUILD)/are_tile/5_cts.odb
 
 tile-route: $(BUILD)/are_tile/6_route.odb
+
+tile-eco-clock: $(BUILD)/are_tile/7_eco_clock.odb
+
+tile-eco-first: $(BUILD)/are_tile/7_eco_first.odb
 
 tile-eco: $(BUILD)/are_tile/7_eco.odb
 
@@ -143,9 +147,20 @@ $(PORT_VIEWS)/are_port.lef: $(PORT_VIEWS)/are_port_SS.lib ;
 # Each session also writes the partition's clock insertion at its corner.
 $(PORT_VIEWS)/are_port_%.clock: $(PORT_VIEWS)/are_port_%.lib ;
 
+# The top's ECO runs in three passes, each a stage with its own database
+# (flow/are_tile/7_eco_clock.tcl): 7_eco_clock on the routed database,
+# 7_eco_first on it, and the tile's 7_eco on 7_eco_first, so that a changed
+# pass is redone from its own stage on.
+TILE_ECO_STAGES := 7_eco_clock 7_eco_first
+
+$(eval $(call openroad_stage,are_tile,7_eco_clock,6_route))
+$(eval $(call openroad_stage,are_tile,7_eco_first,7_eco_clock))
+
+$(BUILD)/are_tile/7_eco.hash: $(BUILD)/are_tile/7_eco_first.odb
+
 # The top's stages read the partition's views and check its floorplan, so a
 # new partition redoes them.
-$(foreach stage,$(filter-out 1_synth,$(STAGES)),$(BUILD)/are_tile/$(stage).hash): \
+$(foreach stage,$(filter-out 1_synth,$(STAGES)) $(TILE_ECO_STAGES),$(BUILD)/are_tile/$(stage).hash): \
   $(PORT_VIEWS)/are_port.lef $(PORT_VIEWS)/are_port_SS.lib $(PORT_VIEWS)/are_port_FF.lib $(BUILD)/are_port/2_floorplan.odb
 
 # The top's tree reaches the partition pins ahead by the partition's own
@@ -153,7 +168,8 @@ $(foreach stage,$(filter-out 1_synth,$(STAGES)),$(BUILD)/are_tile/$(stage).hash)
 $(BUILD)/are_tile/5_cts.hash: $(PORT_VIEWS)/are_port_SS.clock
 
 # The ECO repairs at TT as well, and the GDS holds the partition's.
-$(BUILD)/are_tile/7_eco.hash: $(PORT_VIEWS)/are_port_TT.lib flow/are_tile/eco_procs.tcl flow/are_tile/eco_round.tcl
+$(foreach stage,7_eco $(TILE_ECO_STAGES),$(BUILD)/are_tile/$(stage).hash): \
+  $(PORT_VIEWS)/are_port_TT.lib flow/are_tile/eco_procs.tcl flow/are_tile/eco_round.tcl
 
 $(BUILD)/are_tile/8_final.hash: $(BUILD)/are_port/8_final.gds
 

@@ -56,14 +56,21 @@ proc match_any {patterns name} {
 
 # Clock cells of a feed, from the pin back while their names match one of
 # patterns, go to the faster flavour while that brings the pin's arrival at
-# SS nearer target; a swap that does not is taken back. Returns the count
-# of swaps and the pin's arrival.
+# SS nearer target; a swap that does not is taken back. The walk stops at a
+# cell that drives more than the next cell of the feed, such as the root of
+# the four partition chains, since a swap there moves the other feeds
+# unseen. Returns the count of swaps and the pin's arrival.
 proc quicken_feed {pin_name iterm patterns target tolerance max_cells} {
   set arrival [get_property [get_pins $pin_name] arrival_max_rise]
   set cell    [pin_driver $iterm]
   set swapped 0
   set visited 0
   while {$arrival > $target + $tolerance && $cell ne "" && [match_any $patterns [$cell getName]] && $visited < $max_cells} {
+    set output_term [$cell findITerm Y]
+    set output [expr {$output_term eq "NULL" ? "NULL" : [$output_term getNet]}]
+    if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
+      break
+    }
     incr visited
     set held [$cell isDoNotTouch]
     $cell setDoNotTouch 0

@@ -2,11 +2,12 @@
 # eco_round.tcl -- one pass of the are_tile timing ECO, in a session of its own
 # =============================================================================
 
-# 7_eco.tcl runs this script once for each pass. The environment names the
-# pass:
+# The stages 7_eco_clock, 7_eco_first and 7_eco each run this script once,
+# as one pass of the ECO (7_eco_clock.tcl). The environment names the pass:
 #   ECO_FROM   database the pass starts from, in the results folder
 #   ECO_TO     database it writes, and the name of its reports
-#   ECO_SPEF   extraction of ECO_FROM written by the pass before, or empty
+#   ECO_SPEF   stage whose extraction of ECO_FROM the pass before wrote
+#              (ECO_SPEF.spef), or empty to extract ECO_FROM here
 #   ECO_FEEDS  1: the partition and macro clock feeds are set on the mean
 #   ECO_PORTS  1: the port registers are set on the mean
 #   ECO_REPAIR 1: swaps, upsizing, repeaters and delay cells for the data
@@ -18,12 +19,12 @@ source flow/common/report.tcl
 
 foreach name {ECO_FROM ECO_TO ECO_SPEF ECO_FEEDS ECO_PORTS ECO_REPAIR ECO_PASS} {
   if {![info exists ::env($name)]} {
-    error "eco: $name is not set; the stage runs this script from 7_eco.tcl"
+    error "eco: $name is not set; the ECO's stage scripts run this script"
   }
 }
 set eco_from   $::env(ECO_FROM)
 set eco_to     $::env(ECO_TO)
-set eco_spef   $::env(ECO_SPEF)
+set eco_spef   [expr {$::env(ECO_SPEF) eq "" ? "" : "$results/$::env(ECO_SPEF).spef"}]
 set eco_feeds  $::env(ECO_FEEDS)
 set eco_ports  $::env(ECO_PORTS)
 set eco_repair $::env(ECO_REPAIR)
@@ -48,6 +49,12 @@ set eco_upsize_rounds      4
 source flow/common/libraries.tcl
 foreach corner $corners {
   read_liberty -corner $corner $partition_views/${synth_partition}_$corner.lib
+}
+
+# Nothing of an earlier run of the pass is read again.
+file delete -force $results/$eco_to.odb $results/$eco_to.spef $results/${eco_to}_before.spef
+if {$eco_spef ne "" && ![file exists $eco_spef]} {
+  error "eco: no extraction $eco_spef of $eco_from"
 }
 
 read_db $results/$eco_from.odb
@@ -343,10 +350,14 @@ if {$eco_feeds} {
       incr removed
     }
 
-    # Still late: the feed's cells go to the faster flavour from the pin back
+    # Still late: the feed's cells go to the faster flavour from the pin
+    # back, through the launch chain that carries a far feed's long wire. On
+    # route 16's final top u_bank_g0_b0_hi's clock came about 100 ps after the
+    # top's mean, 73 ps of it on one launch net's routed wire, and the walk
+    # had stopped at the feed buffer.
     set faster 0
     if {$arrival > $top_mean + $macro_tolerance_ps} {
-      lassign [quicken_feed $name/clk $iterm {clkbuf_feed_* clkbuf_eco_feed*} \
+      lassign [quicken_feed $name/clk $iterm {clkbuf_feed_* clkbuf_eco_feed* clkbuf_launch_*} \
         $top_mean $macro_tolerance_ps $feed_faster_max] faster arrival
     }
 
