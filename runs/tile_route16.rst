@@ -201,6 +201,52 @@ database was not drawn.
 
    Route 16's final top (scripts/layout_picture.tcl at 0.3 um a pixel).
 
-Not run on route 16's top: sign-off's other items, the views and the
-project's own checks. The top's last finished layout with a recorded
-sign-off stays route 14's (tile_route14).
+6 Physical items on the final top of section 5
+==============================================
+
+``signoff run signoff/are_tile.toml --only
+routing,lvs,ir,slack,electrical,antenna -j 8`` ran on the final database
+of section 5, without ``--record``: it is not in ``runs/signoff.csv``, and
+its out folder was lost with the build machine. Its lines, as read from
+the run:
+
+================================ =====================================================
+Item                             Figure
+================================ =====================================================
+routing                          0 violations, 0 shorts, 0 of 40,800 nets open
+lvs                              0 shorts, 0 opens
+ir                               static drop 1.4557% on VDD (10.2 mV at
+                                 clkbuf_trim_1_2_3) and 1.6149% on VSS (11.3 mV at
+                                 clkbuf_trim_1_3_7), against 2%
+slack                            setup -75.3 ps at SS on 96 endpoints (-2,253 ps in
+                                 all), worst u_port_e's pb_rd_data[34] output to
+                                 tm_out_data[34]_reg; output setup -0.7 ps at
+                                 lnk_e_tx_flit[5]; hold -51.7 ps at FF on 77
+                                 endpoints, worst into u_port_n's pb_rd_req_valid,
+                                 -27.7 ps at TT on 5 and -4.6 ps at SS at u_port_w's
+                                 scan_in[5]
+electrical                       18 pins over the slew limit at SS and 4 at TT and FF,
+                                 worst 447.2 ps at a hold delay cell's input
+antenna                          not applicable on the kit
+================================ =====================================================
+
+An analysis session on the same database and SPEF (outside sign-off)
+split the setup misses at SS into partition to top (47 endpoints, worst
+-75.3 ps), partition to partition (33, -56.4 ps) and top to top (22,
+-49.7 ps, from tm_in_context[0] through about 450 ps of
+logic to the beat-row registers), and the hold misses at FF into top to
+partition (11, -51.7 ps) and top to top (65, -20.7 ps, mostly at the
+write-data and address inputs of staging macros u_bank_g1_b0 and
+u_bank_g1_b1). The partition clock pins came at 322.3 to 371.9 ps at SS
+(late) against the feed target of 286.5 ps, and staging macro
+u_bank_g0_b0_hi's clock about 100 ps after the top's mean, 73 ps of it on
+the routed wire of one net of its launch chain, whose global route ran
+about 270 um for a 100 um span.
+
+The pending rows of the routing, LVS and IR items were taken out on this
+run alone; since it is not a recorded sign-off of a handed-over layout,
+they are listed again with route 14's recorded figures and these.
+
+Not run on route 16's top: sign-off's other items (drc among them), the
+views and the project's own checks. The top's last finished layout with a
+recorded sign-off stays route 14's (tile_route14).

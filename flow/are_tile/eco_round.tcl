@@ -113,7 +113,7 @@ global_route -start_incremental -allow_congestion
 # and its new clock cells and nets are routed and extracted before the next
 # pass sets them again: measured before their nets had parasitics, route
 # 16's chain-root repeater and feed buffers brought the partition clock pins
-# 36 to 85 ps after the mean's target (tile_route17, section 2).
+# 36 to 85 ps after the mean's target (tile_route16, section 4).
 set feed_nets [dict create]
 if {$eco_feeds} {
   # Trim buffers of the tree stage that drive long routed nets with a slew over

@@ -27,25 +27,34 @@ group's M3 pins clear of the supply straps' via stacks, where all of route
 of its own, since three scan pins in turn stopped its incremental route
 without an access point.
 
-The top is not signed off, and it has not been built on route 15's
-partition. Its last finished layout is route 14 on the views of the
-earlier partition ECO 13 (flow of commit 82a3c1d, records at 3efaeb1,
-runs/tile_route14.rst), whose recorded sign-off reads SIGNOFF FAIL with 22
-items passed: setup -99.5 ps at SS on 74 endpoints, from u_port_w's
-pb_rd_data[94] output to the tile-memory output register; hold -23.0 ps at
-FF on 24 endpoints at u_port_e's scan inputs; 58 pins over the slew limit
-at SS (worst 627.2 ps); static drop 2.18% on VDD and 2.08% on VSS at the
-corner staging macros; 29 violations in sign-off's routing check and 4
-shorted groups of nets in LVS, all beside u_port_w's lower inner corner.
-The top's flow has changed since: its ECO puts in repeaters and delay
-cells in its single round, both levels route to pass 20, and its grid
-gains edge-band straps and M7 straps over the staging macros (estimated at
-0.82% and 0.92% at the worst corner macros). A top trial on the
-partition's tree-stage views routed with one violation left after pass 20,
-in u_port_w's side margin, and its ECO ran to its end with the same one.
-`make signoff` from a clean checkout builds the top with these changes on
-route 15's partition; it has been placed (-83.2 ps at SS) but not yet
-built further.
+The top is not signed off. Its last finished layout with a recorded
+sign-off is route 14, on the views of the earlier partition ECO 13 (flow
+of commit 82a3c1d, records at 3efaeb1, runs/tile_route14.rst): SIGNOFF
+FAIL with 22 items passed, setup -99.5 ps at SS on 74 endpoints, hold
+-23.0 ps at FF on 24, 58 pins over the slew limit (worst 627.2 ps), static
+drop 2.18% on VDD and 2.08% on VSS, 29 violations in sign-off's routing
+check and 4 shorted groups of nets in LVS; the own checks read flat setup
+-105.8 ps and hold -14.5 ps, and whole-tile clk_core insertion 603.3 ps and
+skew 141.4 ps at SS.
+
+The newest top, route 16 (flow of commit 30f5a5c, runs/tile_route16.rst),
+reached a final database on route 15's partition with an ECO of one round.
+Of sign-off, only its clocks item was recorded, which passes (port skew
+27.5 ps at worst against 45.45 ps). A run of the physical items that was
+not recorded read setup -75.3 ps at SS on 96 endpoints, hold -51.7 ps at
+FF on 77, 18 pins over the slew limit (worst 447.2 ps), and no routing,
+LVS or drop failure (1.456% on VDD, 1.615% on VSS). Its partition clock
+pins came 36 to 85 ps after the ECO's feed target, because the ECO set the
+feeds before its new clock cells' nets had extracted parasitics. The views,
+drc, the other sign-off items and the own checks were not run on it.
+
+The top's ECO now runs in three passes, each a stage with its own database
+(`7_eco_clock`, `7_eco_first`, `7_eco`), on the database and extraction of
+the one before: the feeds are set on extracted wires, and a second repair
+reaches what the first one's routes left. It has not been run on a routed
+top. `make signoff` from a clean checkout of the present flow has not been
+run through: the partition takes about two hours to its views, and the
+top's placement, tree and route stages about three more before its ECO.
 
 The figures of route 10, made on the RTL before the mends (commit
 b899b0c, SIGNOFF OPEN with 27 items passed, setup 28.1 ps short at SS on
@@ -118,26 +127,15 @@ judges it:
 
 - The top's layout of the present RTL. The recorded top (route 14, on the
   earlier partition ECO 13) is open on setup, hold, slew, drop, routing and
-  LVS, each with its figure in `signoff/pending`. Its routing and LVS
-  faults lie beside u_port_w's lower inner corner, next to the partition's
-  side margin, which the partition abstract leaves open on M1 to M5 and
-  where the top trial's last router violation lies. Its ECO ran
-  one round without repeaters and left 58 pins over the slew limit; the
-  ECO now places repeaters and delay cells in that round, and both levels
-  route to pass 20, which took a top trial from 123 violations after pass
-  6 to 1. The whole-tile clock check fails on route 14 (603.3 ps of
-  insertion and 141.4 ps of skew at SS). The top has not been signed off
-  on the present partition (route 15, built again unchanged as route 16),
-  whose link pins moved.
-- Route 16's top (the present flow, on the present partition) reached its
-  final database; only sign-off's clocks item was run on it, which passes
-  (port skew 27.5 ps at worst, against 45.45 ps). A clean build of bd8cb4f
-  had failed that item at every corner (64.5 ps at SS): the tree stage
-  balances the top's registers on placement estimates of the clock wires,
-  and on routed wires the branches on long nets come later. The ECO now
-  sets each port register back on the registers' mean by swapping the
-  flavour of its clock cells. Its other sign-off items, views and own
-  checks were not run.
+  LVS, and on the whole-tile clock check, each with its figure in
+  `signoff/pending`, where route 16's unrecorded figures stand beside
+  them. Route 16's top, on the present partition, passes sign-off's
+  recorded clocks item; the port registers are set on the mean of the
+  top's registers by flavour swaps of their clock cells, after a clean
+  build of bd8cb4f had failed that item at every corner (64.5 ps at SS).
+  Its setup and hold misses come mostly from partition clock pins set late
+  by the ECO's feed step, which the three-pass ECO is built to mend; no top
+  has been routed with it.
 - Tile mutants: 25 of 30 of the all draw caught against 26. No legal
   stimulus reaches the five survivors: two change no output (a count
   enable forced on where the count only reloads its own value, bit 0 of a
@@ -182,7 +180,7 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 |---|---|
 | `make ci` | the landing check that `.ci/run` calls (12 minutes on 15 cores from a clean clone at 92f3cef, with an empty HOME, at the lowest priority beside the top's placement, 7 of 7 steps passed) |
 | `make port-place`, `make tile-place` | synthesis, floorplan, grid and placement of each level |
-| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (detailed routing stops after pass 20 at both levels and reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO works in one round on the extracted routes, with swaps, upsizing, repeaters on nets over the slew limit and on long setup wires, and delay cells for hold, and stops its incremental detailed route after pass 20; its former repair rounds, `flow/are_tile/eco_repair.tcl`, ran within `make tile-final` up to commit 7fd84e7 and are no longer called) |
+| `make port-final port-views`, `make tile-final` | clock tree, routing, ECO, fill and GDS of each level, and the partition's views (detailed routing stops after pass 20 at both levels and reports the violations left; the partition's ECO swaps threshold voltages, then splits nets over the slew limit, adds delay cells for hold and routes the route stage's marker nets again in incremental routing, stopping after pass 10; the top's ECO runs in three passes, each a stage with its own database (`make tile-eco-clock`, `tile-eco-first`, `tile-eco`): the first sets the partition and staging-macro clock feeds alone, and the second and third set the feeds again on extracted wires, the port registers on the registers' mean, and make swaps, upsizing, repeaters on nets over the slew limit and on long setup wires, and delay cells for hold, each on the extracted routes of the pass before and stopping its incremental detailed route after pass 20; its former repair rounds, `flow/are_tile/eco_repair.tcl`, ran within `make tile-final` up to commit 7fd84e7 and are no longer called) |
 | `make signoff` | both levels to GDS, both sign-off runs (recorded) and the own checks below |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make -C tests/ring_delay sweep` | the line tile at all 32 origins with the phase-1 adders reading down and up, without line delay; fails if any position is below 506.9 Gb/s (in CI) |
