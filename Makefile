@@ -2,7 +2,14 @@
 # Makefile -- memory set, synthesis and physical design stages
 # =============================================================================
 
-THREADS  ?= 8
+# Thread counts are pinned per level, since the placer and the detailed
+# router give the same layout again only at the same count: the partition's
+# signed-off layout (route 15) was built at 10, and the top at 12 from route
+# 17 on. THREADS is what the tests and analysis sessions use.
+THREADS      ?= 8
+PORT_THREADS := 10
+TILE_THREADS := 12
+level_threads = $(if $(filter are_port,$(1)),$(PORT_THREADS),$(TILE_THREADS))
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 BUILD    := build
@@ -110,7 +117,7 @@ $(BUILD)/$(1)/$(2).hash: $(call inputs,$(1),$(2)) $(call sdc,$(1)) $(call output
 	$$(stamp)
 
 $(call output,$(1),$(2)): $(BUILD)/$(1)/$(2).hash
-	$(call run,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(call run,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(call level_threads,$(1)) \
 	  flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -139,7 +146,7 @@ $(PORT_VIEWS)/views.hash: $(COMMON) flow/are_port/settings.tcl flow/are_port/vie
 	$(stamp)
 
 $(PORT_VIEWS)/are_port_%.lib: $(PORT_VIEWS)/views.hash
-	$(call run,are_port) CORNER=$* VIEW_STAGE=$(PORT_VIEW_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(call run,are_port) CORNER=$* VIEW_STAGE=$(PORT_VIEW_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(PORT_THREADS) \
 	  flow/are_port/views.tcl > $(BUILD)/are_port/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/are_port/logs/views_$*.log; exit 1; }
 
 $(PORT_VIEWS)/are_port.lef: $(PORT_VIEWS)/are_port_SS.lib ;
@@ -205,7 +212,7 @@ $(TILE_VIEWS)/views.hash: FORCE
 endif
 
 $(TILE_VIEWS)/are_tile_%.lib: $(TILE_VIEWS)/views.hash
-	$(call run,are_tile) CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(call run,are_tile) CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(TILE_THREADS) \
 	  flow/are_tile/views.tcl > $(BUILD)/are_tile/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/are_tile/logs/views_$*.log; exit 1; }
 
 $(TILE_VIEWS)/are_tile.lef: $(TILE_VIEWS)/are_tile_SS.lib ;

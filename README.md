@@ -191,6 +191,11 @@ The `signoff` command has no open fault against it (no `tool:` rows).
 | `make check-track-grid-test` | the top floorplan's track alignment, seen to stop the stage on the kit's own track grid, where a partition copy cannot have its M3 and M5 pins on track together |
 | `make flat-timing clock-tree-check check-ir-split` | flat timing, flat insertion and skew, and the IR-drop split over both levels |
 
+Each level's stages run at a thread count pinned in the Makefile, 10 for
+the partition and 12 for the top, since the placer and the detailed router
+give the same layout again only at the same count. Route 15's partition
+was built at 10; tops up to route 16 were placed, built and routed at 8.
+
 Required tools: the installed `signoff` command (the project's sign-off,
 configured in `signoff/`), Yosys with read_slang, OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and rumur for
