@@ -138,6 +138,15 @@ tile, route 16, tree       bd8cb4f are_tile  cts       +12.8      0.0       +10.
 tile, route 16, route      bd8cb4f are_tile  route     -104.3     -1,685.8  -42.1        0      60,208           tile_route16
 tile, route 16, ECO        001b044 are_tile  eco       -69.7      -2,623.9  -51.2        n/r    n/r              tile_route16
 tile, route 16, ECO 2      30f5a5c are_tile  eco       -75.3      -2,440.7  -51.7        n/r    n/r              tile_route16
+port, route 17, sign-off   4db73e2 are_port  sign-off  +6.8       0.0       +6.6         0      6,461            tile_route17
+tile, route 17 placement   4db73e2 are_tile  place     -83.2      -1,402.1  -14.6        n/r    59,478           tile_route17
+tile, route 17, tree       4db73e2 are_tile  cts       +12.8      0.0       +10.0        n/r    59,986           tile_route17
+tile, route 17, groute     4db73e2 are_tile  groute    -29.5      -433.6    -24.8        1,095  60,227           tile_route17
+tile, route 17, route      4db73e2 are_tile  route     -99.5      -4,020.2  -49.7        0      60,227           tile_route17
+tile, route 17, ECO pass 1 4db73e2 are_tile  eco       -145.7     -8,254.0  -55.9        0      60,228           tile_route17
+tile, route 17, ECO pass 2 4db73e2 are_tile  eco       -182.9     -2,036.2  -11.1        0      60,264           tile_route17
+tile, route 17, ECO pass 3 4db73e2 are_tile  eco       -85.7      -3,296.2  -11.1        0      60,274           tile_route17
+tile, route 17, sign-off   4db73e2 are_tile  sign-off  -85.7      -2,678    -8.0         0      60,274           tile_route17
 ========================== ======= ========= ========= ========== ========= ============ ====== ================ ====================================
 
 The testbench runs are recorded in bench_workload_throughput. "n/r" marks a

@@ -21,40 +21,39 @@ The partition of the present RTL is signed off: partition route 15
 (commit 797b007, runs/tile_route15.rst) reads SIGNOFF PASS with 27 items
 passed, setup +6.8 ps at SS, hold +6.6 ps at FF, no pin over the slew
 limit (worst 303.4 ps), no router violation, LVS and DRC clean and a static
-drop of 0.409% on VDD and 0.712% on VSS. Its floorplan keeps the link
-group's M3 pins clear of the supply straps' via stacks, where all of route
-12's router violations lay, and its ECO routes each attempt in a session
-of its own, since three scan pins in turn stopped its incremental route
-without an access point.
+drop of 0.409% on VDD and 0.712% on VSS. Route 17 (commit 4db73e2,
+runs/tile_route17.rst) built it again from an empty build folder with the
+same figures at every stage, and its recorded sign-off reads SIGNOFF PASS
+again. Its floorplan keeps the link group's M3 pins clear of the supply
+straps' via stacks, and its ECO routes each attempt in a session of its
+own.
 
-The top is not signed off. Its last finished layout with a recorded
-sign-off is route 14, on the views of the earlier partition ECO 13 (flow
-of commit 82a3c1d, records at 3efaeb1, runs/tile_route14.rst): SIGNOFF
-FAIL with 22 items passed, setup -99.5 ps at SS on 74 endpoints, hold
--23.0 ps at FF on 24, 58 pins over the slew limit (worst 627.2 ps), static
-drop 2.18% on VDD and 2.08% on VSS, 29 violations in sign-off's routing
-check and 4 shorted groups of nets in LVS; the own checks read flat setup
--105.8 ps and hold -14.5 ps, and whole-tile clk_core insertion 603.3 ps and
-skew 141.4 ps at SS.
+The top is not signed off. Its newest layout, route 17 (flow of commit
+4db73e2, on route 17's partition, runs/tile_route17.rst), was built from
+an empty build folder through the ECO's three passes and the final stage.
+Its recorded sign-off reads SIGNOFF OPEN with 26 items passed: routing,
+LVS, DRC, IR drop (1.511% on VDD, 1.657% on VSS), port skew and the other
+clock items pass; setup misses by 85.7 ps at SS on 86 endpoints, hold by
+8.0 ps at FF on 2, and 15 pins are over the slew limit (worst 392.2 ps).
+The own checks read flat setup -85.7 ps and hold -8.0 ps, and whole-tile
+clk_core insertion 562.6 ps and skew 123.5 ps at SS against 600 ps and
+100 ps; the IR-drop split, scan and SLVT checks pass. The ECO's passes set
+the partition clocks on their target on the routed wires (288.7 to 297.5
+ps at SS against 288.3 ps), where route 16's single-round ECO had left
+them 36 to 85 ps late. The setup misses lie at the write data of two
+staging macros, at the link inputs into the partitions and at the copied
+clock gates of the first ingest entry; their causes are in the run record.
 
-The newest top, route 16 (flow of commit 30f5a5c, runs/tile_route16.rst),
-reached a final database on route 15's partition with an ECO of one round.
-Of sign-off, only its clocks item was recorded, which passes (port skew
-27.5 ps at worst against 45.45 ps). A run of the physical items that was
-not recorded read setup -75.3 ps at SS on 96 endpoints, hold -51.7 ps at
-FF on 77, 18 pins over the slew limit (worst 447.2 ps), and no routing,
-LVS or drop failure (1.456% on VDD, 1.615% on VSS). Its partition clock
-pins came 36 to 85 ps after the ECO's feed target, because the ECO set the
-feeds before its new clock cells' nets had extracted parasitics. The views,
-drc, the other sign-off items and the own checks were not run on it.
+The top's last layout before route 17 with a recorded sign-off was route
+14 (flow of commit 82a3c1d, records at 3efaeb1): SIGNOFF FAIL, setup -99.5
+ps at SS, hold -23.0 ps at FF, 58 pins over the slew limit, 29 routing
+violations and 4 shorted groups of nets in LVS. Route 16 (commit 30f5a5c,
+runs/tile_route16.rst) recorded only sign-off's clocks item.
 
-The top's ECO now runs in three passes, each a stage with its own database
-(`7_eco_clock`, `7_eco_first`, `7_eco`), on the database and extraction of
-the one before: the feeds are set on extracted wires, and a second repair
-reaches what the first one's routes left. It has not been run on a routed
-top. `make signoff` from a clean checkout of the present flow has not been
-run through: the partition takes about two hours to its views, and the
-top's placement, tree and route stages about three more before its ECO.
+`make signoff` from a clean checkout has not been run as one command.
+Route 17 ran its steps one by one from an empty build folder: 4 hours 33
+minutes from the partition's synthesis to the top's final database, then
+6 minutes for the partition's sign-off and 19 for the top's.
 
 The figures of route 10, made on the RTL before the mends (commit
 b899b0c, SIGNOFF OPEN with 27 items passed, setup 28.1 ps short at SS on
@@ -62,7 +61,7 @@ one endpoint and 2 pins over the slew limit), stay in runs/tile_route10.rst.
 
 ![Placed are_tile of the present RTL, route 11 trial on the placed partition's views](runs/are_tile_place.png)
 
-![Routed are_tile of the present RTL, top route 14 on ECO 13's partition](runs/are_tile_final.png)
+![Routed are_tile of the present RTL, top route 17](runs/are_tile_route17.png)
 
 ![Routed are_port of the present RTL, route 15, signed off](runs/are_port_final.png)
 
@@ -70,8 +69,10 @@ one endpoint and 2 pins over the slew limit), stay in runs/tile_route10.rst.
 
 Each figure names the run record in `runs/` and the commit that made it.
 The partition's routed figures come from its recorded sign-off run of
-route 15, the present RTL (`runs/signoff.csv`, record tile_route15, commit
-797b007).
+route 15, the present RTL (record tile_route15, commit 797b007), which
+route 17 built and signed off again with the same figures (record
+tile_route17, commit 4db73e2); the top's come from route 17's recorded
+sign-off run and own checks (`runs/signoff.csv`).
 
 | target | limit | measured | run (record) | commit |
 |---|---|---|---|---|
@@ -79,28 +80,28 @@ route 15, the present RTL (`runs/signoff.csv`, record tile_route15, commit
 | Sustained payload sent, at the worst line position | at least 506.9 Gb/s | 542.3 Gb/s; 533.0 Gb/s in the sign-off workload run | `make -C tests/ring_delay sweep`; `+test=workload` (tile_route11) | f29930b |
 | Sustained payload with the ring delay of a 32-tile line (760 cycles), worst position | at least 506.9 Gb/s | 393.0 Gb/s received and sent at origin 0 with the adders reading up, at most 411.6 Gb/s at any position (fails) | `make -C tests/ring_delay sweep-ring`, outside CI (design review DR-16, tile_route11) | f29930b |
 | Forward latency, port to opposite port | at most 13 cycles | 12 cycles | `+test=latency` | 58aad43 |
-| Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; gate-level: 24 of 24 items on the synthesised and final netlists of top route 14 | `signoff` bench (tile_route11), gatesim (tile_route14) | 0b93a4b, 82a3c1d |
+| Testbench runs | all pass | 12 of 12 runs (17 tests) at both levels on the present RTL; gate-level: 24 of 24 items in sign-off's gatesim item on top route 17 | `signoff` bench (tile_route11), gatesim (tile_route17) | 0b93a4b, 4db73e2 |
 | Mutants caught (all / control) | 26 of 30, 14 of 20 | tile 25/30 (fails, two survivors equivalent by inspection), 18/20; partition 27/30, 17/20 | `signoff --only mutants`, in CI (tile_route11) | 0b93a4b |
 | Coverage (lines / branches) | 90% / 90% | tile 99.5% / 98.3%; partition 99.2% / 97.4% | `signoff --only coverage`, in CI (tile_route11) | 8992955 |
 | Setup at SS, partition, routed | 0 ps | +6.8 ps, from the `rx_valid` input (ECO 13: +11.0 ps) | tile_route15, route 15 | 797b007 |
 | Hold at FF, TT and SS, partition, routed | 0 ps | +6.6 ps at FF, +14.5 ps at TT, +12.2 ps at SS (ECO 13: +2.4 ps at FF) | tile_route15, route 15 | 797b007 |
 | Slew, partition | at most 320 ps | 0 pins over, worst 303.4 ps at FF (ECO 13: 300.2 ps at SS) | tile_route15, route 15 | 797b007 |
-| Slew, top | at most 320 ps | 58 pins over at SS, 39 at TT, 37 at FF, worst 627.2 ps at SS (fails; route 10: 2 pins over, worst 350.3 ps) | `signoff` electrical, recorded (tile_route14, top route 14) | 82a3c1d |
+| Slew, top | at most 320 ps | 15 pins over at SS, 6 at TT and FF, worst 392.2 ps at SS at an ECO repeater's input (fails; route 14: 58 pins over, worst 627.2 ps; route 10: 2 pins over, worst 350.3 ps) | `signoff` electrical, recorded (tile_route17, top route 17) | 4db73e2 |
 | Routing, DRC, LVS, partition | clean | 0 router violations after the route stage's pass 8 and the ECO's last route; DRC and LVS pass (0 shorts, 0 opens) (ECO 13: 1 router violation on M4 beside an M5 strap's via stack) | tile_route15, route 15 | 797b007 |
 | Static IR drop, partition share | at most 1% | 0.409% VDD, 0.712% VSS, at the clock feed buffer of the lower partial-bank macro (ECO 13: 0.280% and 0.452%) | tile_route15, route 15 | 797b007 |
 | Insertion delay / skew, partition alone | at most 600 ps / 100 ps | 255.9 ps / 52.3 ps at SS, 190.8 ps / 39.6 ps at TT, 155.8 ps / 34.2 ps at FF over 7,444 sinks (own check); sign-off clocks pass | `make clock-tree-check FLAT_DESIGN=are_port`; `signoff` clocks (tile_route15, route 15) | 797b007 |
-| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 603.3 ps / 141.4 ps at SS, 464.7 ps / 113.6 ps at TT, 398.5 ps / 109.5 ps at FF over 35,172 sinks (fails; route 10: 551.4 ps / 84.7 ps at SS); clk_ring 154.9 ps / 42.0 ps at SS | `make clock-tree-check` on the final top (tile_route14, top route 14) | 82a3c1d |
-| Port registers' clock against the mean, top | within 45.45 ps (5% of the period) at every corner | 23.6 ps at SS, 23.9 ps at TT, 27.5 ps at FF, 0 of 783 port registers over, on route 16's final top with the present ECO (a clean build of bd8cb4f read 64.5, 62.2 and 59.7 ps) | `signoff run signoff/are_tile.toml --only clocks` (tile_route16) | 30f5a5c |
-| Flat timing over both levels | 0 ps | setup -105.8 ps at SS (441 endpoints, func; TNS -13,528.3 ps), hold -14.5 ps at FF (13 endpoints, func and shift); setup at FF, shift at SS and hold at SS pass (route 10: setup -58.7 ps, hold passed) | `make flat-timing` on the final top (tile_route14, top route 14) | 82a3c1d |
-| Static IR drop, top | at most 2% | 2.18% VDD (15.2 mV at the staging macro u_bank_g0_b1_hi), 2.08% VSS (14.6 mV at u_bank_g1_b1_hi) (fails; route 10: 1.87% / 1.85% at the same macros); split check: the top's own share 2.012% on VDD (over its 2% at the staging macro u_bank_g0_b1_hi) and 1.927% on VSS, the partition fed as u_port_n 0.336% and 0.496%; the worst sums, 2.012% and 1.927%, lie in the top and pass the 3% limit | `signoff` ir; `make check-ir-split` (tile_route14, top route 14) | 82a3c1d |
-| SLVT share of cells | at most 28% | partition 6.2% (1,904 of 30,575 cells, route 15), top 5.9% (2,221 of 37,877, route 14) on the final databases | `scripts/check_slvt.py` (tile_route15, tile_route14) | 797b007, 82a3c1d |
-| Setup / hold, top, routed | 0 ps | setup -99.5 ps at SS on 74 endpoints (TNS -1,289 ps), from u_port_w's pb_rd_data[94] output to tm_out_data[94]_reg; hold -23.0 ps at FF on 24 endpoints and -2.7 ps at TT on 2, at u_port_e's scan inputs (route 10: setup -28.1 ps, hold passed) | `signoff` slack, recorded (tile_route14, top route 14) | 82a3c1d |
-| Routing, top | clean | sign-off's routing check: 29 violations, all within 3 um of u_port_w's lower inner corner; the router's own report: 579 after the ECO's incremental route (route stage: 97 after pass 6); LVS 4 shorted groups of nets, three with staging macro clock feeds; judged DRC rules pass on 193 of 961 windows (fails; route 10: all clean) | tile_route14, top route 14 | 82a3c1d |
+| Insertion delay / skew, whole tile | at most 600 ps / 100 ps | clk_core 562.6 ps / 123.5 ps at SS, 439.4 ps / 113.9 ps at TT, 377.3 ps / 113.4 ps at FF over 35,172 sinks (skew fails; route 14: 603.3 ps / 141.4 ps at SS; route 10: 551.4 ps / 84.7 ps); clk_ring 167.7 ps / 56.9 ps at SS | `make clock-tree-check` on the final top (tile_route17, top route 17) | 4db73e2 |
+| Port registers' clock against the mean, top | within 45.45 ps (5% of the period) at every corner | 0 of 783 port registers over at every corner; the ECO's extraction reads +25.0 / -24.2 ps at SS, +17.4 / -24.6 ps at TT, +26.2 / -24.7 ps at FF (a clean build of bd8cb4f read 64.5, 62.2 and 59.7 ps) | `signoff` clocks, recorded (tile_route17, top route 17) | 4db73e2 |
+| Flat timing over both levels | 0 ps | setup -85.7 ps at SS (432 endpoints, func; TNS -9,707.0 ps), hold -8.0 ps at FF (2 endpoints, func and shift); setup at FF, shift at SS and hold at SS pass (route 14: setup -105.8 ps, hold -14.5 ps; route 10: setup -58.7 ps, hold passed) | `make flat-timing` on the final top (tile_route17, top route 17) | 4db73e2 |
+| Static IR drop, top | at most 2% | 1.511% VDD (10.6 mV at clkbuf_trim_1_1_7), 1.657% VSS (11.6 mV at clkbuf_trim_1_2_3) (route 14: 2.18% / 2.08%); split check: the top 1.521% and 1.647%, the partition 0.454% and 0.764% of its 1% share, sums within 3% | `signoff` ir, recorded; `make check-ir-split` (tile_route17, top route 17) | 4db73e2 |
+| SLVT share of cells | at most 28% | partition 6.2% (1,905 of 30,575 cells), top 6.9% (2,580 of 37,549) on route 17's final databases | `make check-slvt-final` (tile_route17) | 4db73e2 |
+| Setup / hold, top, routed | 0 ps | setup -85.7 ps at SS on 86 endpoints (-2,678 ps in all), from the read pointer of staging queue bank 1 of group 0 to the write data of u_bank_g0_b1_lo; hold -8.0 ps at FF on 2 endpoints, from ring_in_valid to ring_out_data[19]_reg; TT hold passes (route 14: setup -99.5 ps, hold -23.0 ps at FF; route 10: setup -28.1 ps, hold passed) | `signoff` slack, recorded (tile_route17, top route 17) | 4db73e2 |
+| Routing, top | clean | sign-off's routing check: 0 violations, 0 shorts, 0 of 40,858 signal nets open; the router's own report: 0 after the route stage's pass 11 and after each ECO pass; LVS 0 shorts and 0 of 40,860 nets open; judged DRC rules pass on 193 of 961 windows (route 14: 29 violations and 4 shorted groups) | `signoff` routing, lvs, drc, recorded (tile_route17, top route 17) | 4db73e2 |
 | Starting utilization | 53% | partition 52.95%; top 27.53% of its own area at floorplan (top route 8, die 301.32 um) | `make check-floorplan` | 7677d2f |
 | Channels between partitions | at most 12 um | 11.68 to 11.81 um (top route 8); 11.63 to 11.91 um on the present RTL (route 11 trial floorplan) | `make check-floorplan`; the floorplan stage's channel check (tile_route11) | 7677d2f, f29930b |
-| Placed instances | about 97,000 | 160,177 cells without taps or fill (4 x 30,575 in the partition, route 15, and 37,877 at the top, route 14) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route15, tile_route14) | 797b007, 82a3c1d |
+| Placed instances | about 97,000 | 159,849 cells without taps or fill (4 x 30,575 in the partition and 37,549 at the top, route 17) and 20 macros, with `TRACKER_CONTEXTS` at 40 | `scripts/check_slvt.py` counts (tile_route17) | 4db73e2 |
 | No control output unknown after reset | none | none in 6,729 samples on the present RTL; the copy without the `tm_in_cmd_ready` reset fails (63 unknown) | `make check-xprop`, `make check-xprop-test` (tile_route11) | 56221fb |
-| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, route 15; the same on ECO 13 and route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10); present RTL: tile 40 of 40 (35,282 flops, 0 wrong bits) on top route 14's final database | `make check-scan-final` (tile_route15, tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10, tile_route14) | 797b007, 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c, 82a3c1d |
+| Scan shift through every chain | all 40 chains | present RTL: partition 8 of 8 on the routed netlist (7,442 flops, 0 wrong bits, route 15; the same on ECO 13 and route 12) and on the placed netlist (route 11; the copy with one chain opened fails); before the mends: partition 8 of 8 on the routed netlist (7,374 flops, route 8); tile 40 of 40 (34,884 flops, 0 wrong bits) on the final top with the routed partition (route 10); present RTL: tile 40 of 40 (35,282 flops, 0 wrong bits) on the final databases of top routes 14 and 17 | `make check-scan-final` (tile_route15, tile_route13, tile_route12); `make check-scan check-scan-test` (tile_route11); `make check-scan-final`; the commands of `make check-scan-tile` with `SCAN_TILE_DB=build/are_tile/8_final.odb` (tile_route8, tile_route10, tile_route14, tile_route17) | 797b007, 3f9a5d2, 76aee93, 5aadc77, 7677d2f, b899b0c, 82a3c1d, 4db73e2 |
 
 Timing and power figures that touch `fakeram_256x64` rest on its
 typical-only Liberty with a 10% derate and are estimates.
@@ -116,8 +117,9 @@ constraints for `func` and `shift` at both levels; scan at both levels (40
 chains); the flow through sign-off at both levels on the RTL before the
 mends (partition route 8, SIGNOFF PASS; top route 10, open on setup and
 slew only); the partition of the present RTL to GDS, views and sign-off
-(route 15, SIGNOFF PASS); the top of the present RTL to GDS, views and
-sign-off on the earlier partition (route 14, failing); the own checks
+(route 15, SIGNOFF PASS); the top of the present RTL to GDS and a recorded
+sign-off on the present partition (route 17, open on setup, hold and
+slew); the own checks
 (floorplan and scan targets, four-state reset, SLVT share, scan shift at
 both levels, flat timing, flat insertion and skew, IR-drop split), each
 seen to fail on a bad input; CI (`make ci`).
@@ -125,17 +127,16 @@ seen to fail on a bad input; CI (`make ci`).
 Open, each listed with its figure in `signoff/pending` where sign-off
 judges it:
 
-- The top's layout of the present RTL. The recorded top (route 14, on the
-  earlier partition ECO 13) is open on setup, hold, slew, drop, routing and
-  LVS, and on the whole-tile clock check, each with its figure in
-  `signoff/pending`, where route 16's unrecorded figures stand beside
-  them. Route 16's top, on the present partition, passes sign-off's
-  recorded clocks item; the port registers are set on the mean of the
-  top's registers by flavour swaps of their clock cells, after a clean
-  build of bd8cb4f had failed that item at every corner (64.5 ps at SS).
-  Its setup and hold misses come mostly from partition clock pins set late
-  by the ECO's feed step, which the three-pass ECO is built to mend; no top
-  has been routed with it.
+- The top's timing. Route 17's recorded sign-off misses setup by 85.7 ps
+  at SS on 86 endpoints (the write data of staging macros u_bank_g0_b1_lo
+  and u_bank_g0_b1_hi, the link inputs into the partitions and the copied
+  clock gates of the first ingest entry), hold by 8.0 ps at FF on 2
+  endpoints, and has 15 pins over the slew limit; whole-tile clk_core skew
+  is 123.5 ps at SS against 100 ps. Each is listed with its figure and
+  cause in `signoff/pending`. The block clocks that the ECO sets on the
+  registers' mean trade the slack of paths into the partitions and
+  staging macros against that of paths out of them; the ECO does not yet
+  weigh the two.
 - Tile mutants: 25 of 30 of the all draw caught against 26. No legal
   stimulus reaches the five survivors: two change no output (a count
   enable forced on where the count only reloads its own value, bit 0 of a
