@@ -106,8 +106,8 @@ Time                             13 minutes              25 minutes             
 ================================ ======================= ======================= =======================
 
 The feeds now hold on the routes. Set on nets without parasitics, the
-first pass's repeater and delay cells brought the partition clock pins 51
-to 92 ps after what it expected, as in route 16; the second pass took them
+first pass's repeater and delay cells brought the partition clock pins 55
+to 73 ps after what it expected, as in route 16; the second pass took them
 back on the extracted wires, and the third found them 1.1 to 10.2 ps after
 the target, within one delay cell's step. Route 16's final top had them
 at 322.3 to 371.9 ps. The port registers stayed within 25 ps of the mean
@@ -152,10 +152,10 @@ Hold                             2, -11.1 ps          ``ring_in_valid`` to
                                                       at ``operand_data[486]_reg``
 ================================ ==================== ======================================
 
-The write-data misses were the route stage's worst already (-99.5 ps); the
-first pass took 57 ps more from them, when it took the two delay cells
-that the tree stage had put ahead of ``u_bank_g0_b1_lo``'s feed out to set
-its clock on the mean (547.6 to 490.2 ps). The link-input misses come from
+The write-data misses were the route stage's worst already (-99.5 ps).
+The first pass took out the two delay cells that the tree stage had put
+ahead of ``u_bank_g0_b1_lo``'s feed, to set its clock on the mean (547.6
+ps, 490.2 ps expected), and the worst of them went to -145.7 ps. The link-input misses come from
 the same rule at the partitions: route 16's partition clocks, 36 to 85 ps
 late, gave the link inputs that much room and took it from the partition
 outputs; on the mean, the outputs pass and the link inputs miss by up to
@@ -172,7 +172,8 @@ the third pass; the final database holds the fill, the GDS and the SPEF.
 The first recorded run of ``make signoff-tile`` (19 minutes at the
 command's own core count) read SIGNOFF FAIL with 23 items passed. Its
 routing, lvs and ir items failed on their pending rows alone, since
-nothing failed under them, and every other item they hold passed:
+nothing failed under them, and every other item they hold passed. Its
+lines, condensed from the run's log and its report:
 
 .. code-block:: text
 
@@ -202,7 +203,8 @@ nothing failed under them, and every other item they hold passed:
 On this recorded run the routing, LVS and IR-drop rows were taken out of
 ``signoff/pending``, and the slack, electrical, flat-timing and
 clock-insertion rows were written with this layout's figures. The run was
-then made again on the same final database with that pending list:
+then made again on the same final database with that pending list
+(condensed):
 
 .. code-block:: text
 
@@ -297,9 +299,10 @@ shows:
 
 - Setup at the write data of ``u_bank_g0_b1_lo`` and ``u_bank_g0_b1_hi``
   (71 endpoints, -85.7 ps): a 51-load select net from the read pointer of
-  queue bank 1 of group 0 and wires of 145 um span to the macro pins, made
-  worse by 57 ps when the first pass took the tree stage's delay cells out
-  of the macro's feed to set its clock on the registers' mean.
+  queue bank 1 of group 0 and wires of 145 um span to the macro pins; the
+  first pass took the tree stage's delay cells out of the macro's feed to
+  set its clock on the registers' mean, and the worst went from -99.5 to
+  -145.7 ps.
 - Setup at the link inputs into the partitions (53 endpoints, -26.9 ps):
   the partition clocks on the registers' mean leave the input budget of
   450 ps too little; route 16's late partition clocks passed them and

@@ -147,7 +147,7 @@ judges it:
   with their originations pending).
 - The design is larger than planned: the mended partition has 30,575 cells
   on its final database (route 15, without taps or fill; route 8: 29,823)
-  against 20,000 planned, and the top 37,877 (route 14 after its ECO,
+  against 20,000 planned, and the top 37,549 (route 17's final database,
   without taps or fill) against 17,000, with `TRACKER_CONTEXTS` at 40. The
   partition's floorplan grew from 106.11 to 107.46 um at the same 53%
   start, and the top's die from 301.32 to 304.56 um. The top's own area is
