@@ -318,9 +318,36 @@ shows:
   upsizing rounds.
 - Whole-tile skew 123.5 ps, from the spread of the top's own registers.
 
-The clock edits for the first three items trade the slack of paths into a
-block against that of paths out of it; the ECO places each block clock on
-the mean without weighing them. A next layout would set each partition
-and macro clock within the window that its paths in and out allow, and
-keep the wires of nets whose cells change flavour only.
+An analysis session on the final database and SPEF (outside sign-off)
+read the worst slack of the paths into and out of each block:
+
+================================ =================== =================== ===================
+Block                            Setup at SS, in /   Hold at FF, in /    Room to move its
+                                 out                 out                 clock
+================================ =================== =================== ===================
+``u_bank_g0_b1_lo``              -85.7 / +288.3 ps   +36.2 / +212.3 ps   later, beyond the
+                                                                         setup miss; hold
+                                                                         into it then needs
+                                                                         delay cells
+``u_bank_g0_b1_hi``              -59.7 / +297.6 ps   +5.2 / +230.3 ps    later, with delay
+                                                                         cells for hold
+``u_port_w``                     -26.9 / +2.1 ps     +26.5 / +27.9 ps    none: about -12 ps
+                                                                         each way at best
+``u_port_e``                     -12.9 / +3.2 ps     +18.0 / +33.1 ps    none: about -5 ps
+                                                                         each way at best
+``u_port_n``, ``u_port_s``       +18.3 / +20.1 ps,   +8.9 / +77.0 ps,    not needed
+                                 +13.5 / +8.6 ps     +28.3 / +39.3 ps
+================================ =================== =================== ===================
+
+The staging macros' write-data misses can thus be mended by setting their
+clocks later than the mean, as the tree stage had them, with delay cells
+for the hold that this costs. The link inputs cannot be mended by the
+partition clocks alone: ``u_port_w`` has 2.1 ps of room on its outputs.
+Its worst link input spends 83.6 ps at the top between the port and the
+partition pin, through a BUFx2 port buffer that drives 13.4 fF with
+79.3 ps of slew and an ECO repeater, which a stronger port buffer would
+shorten. A next layout would set each staging macro clock within the
+window that its paths in and out allow, rather than on the mean, size the
+link input buffers for their wires, and keep the wires of nets whose cells
+change flavour only.
 

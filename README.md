@@ -133,10 +133,11 @@ judges it:
   clock gates of the first ingest entry), hold by 8.0 ps at FF on 2
   endpoints, and has 15 pins over the slew limit; whole-tile clk_core skew
   is 123.5 ps at SS against 100 ps. Each is listed with its figure and
-  cause in `signoff/pending`. The block clocks that the ECO sets on the
-  registers' mean trade the slack of paths into the partitions and
-  staging macros against that of paths out of them; the ECO does not yet
-  weigh the two.
+  cause in `signoff/pending`. The ECO sets the staging macro clocks on the
+  registers' mean, although the two macros whose write data misses have
+  over 280 ps of room on their outputs; the partitions' link inputs have
+  no such room, and their time goes in the top's port buffers and wires
+  (runs/tile_route17.rst, section 7).
 - Tile mutants: 25 of 30 of the all draw caught against 26. No legal
   stimulus reaches the five survivors: two change no output (a count
   enable forced on where the count only reloads its own value, bit 0 of a
